@@ -1,0 +1,362 @@
+Implementation plan
+===================
+
+The compounder renders four live planes of a matrix-probe cardiac scan from the
+beamformed data of four steered volume firings. Four slice engines, one
+partition placed four times, each keep a rolling window of their plane's
+samples, interpolate every pixel from all four firings, weight each firing by
+its coherence factor and write a 16-bit pixel. The top receives the sample
+stream, routes it to the engines, holds the geometry tables and the register
+file, and merges the four planes into one pixel stream. The design is in ASAP7
+at 1.06 GHz (0.943 ns), with 38 single-port 256x64 SRAMs. The ports and
+registers are specified in ``doc/interface.rst``.
+
+Levels
+------
+
+=========== ==================== ================ ==================================
+level       module               instances        sign-off configuration
+=========== ==================== ================ ==================================
+partition   ``slice_engine``     ``u_engine0-3``  ``signoff/slice_engine.toml``
+top         ``slice_compounder`` 1                ``signoff/slice_compounder.toml``
+=========== ==================== ================ ==================================
+
+The engine is hardened once and placed four times in orientation R0. Its only
+parameter is ``LANES`` (default 2), which the top does not override. Every SRAM
+is an ``sram_256x64``, every clock gate a ``clock_gate``, every data
+synchronizer a ``sync_2ff`` and every reset synchronizer a ``reset_sync``.
+
+Numbers and arithmetic
+----------------------
+
+Every value below is an integer. ``>>`` is an arithmetic shift (floor
+division by a power of two) and ``&`` a bitwise AND on the two's-complement
+value. The reference model (``model/``) implements exactly these steps, and
+the RTL must match it bit for bit.
+
+Sample
+~~~~~~
+
+A sample holds I and Q as signed 20-bit numbers and E as an unsigned 24-bit
+number. E is the incoherent energy in units of 2^16 of I^2 (K = 16).
+
+Pixel address
+~~~~~~~~~~~~~
+
+For plane ``p``, firing ``f`` and row ``r`` (0 to 255), the anchor is
+``k = min(r >> 4, 14)`` and ``j = r - 16k`` (0 to 31). With ``A[k]`` a field
+of entry ``{p, f, k}``, the row's value of that field is
+
+``A_r = 16 * A[k] + j * (A[k+1] - A[k])``
+
+so rows 241 to 255 are extrapolated from the entries of rows 224 and 240.
+Column ``c`` (0 to 255) then has the beam and range positions
+
+``PB = 16 * BEAM_START_r + c * BEAM_STEP_r``
+
+``PR = 256 * RANGE_START_r + c * RANGE_STEP_r``
+
+both in units of 2^-18 and within a signed 32-bit range. The bilinear origin
+and fractions are
+
+``b = PB >> 18``, ``fb = (PB >> 10) & 255``, ``s = PR >> 18``, ``fr = (PR >> 10) & 255``.
+
+Firing ``f`` is in the window at this pixel when ``0 <= b <= 14`` and
+``0 <= s <= 254``. Only such a firing reads samples. A pixel with no firing in
+the window is blank.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each of I, Q and E, with ``X00 = X(b, s)``, ``X01 = X(b, s+1)``,
+``X10 = X(b+1, s)`` and ``X11 = X(b+1, s+1)``:
+
+``top = 256 * X00 + (X01 - X00) * fr``
+
+``bot = 256 * X10 + (X11 - X10) * fr``
+
+``Xi = (256 * top + (bot - top) * fb + 32768) >> 16``
+
+The results keep the input widths: Ii and Qi signed 20 bits, Ei unsigned
+24 bits.
+
+Envelope
+~~~~~~~~
+
+With ``hi = max(|Ii|, |Qi|)`` and ``lo = min(|Ii|, |Qi|)``, the envelope is
+``env = hi + (lo >> 2) + (lo >> 3)``, an unsigned 20-bit number (at most
+720,896).
+
+Weight
+~~~~~~
+
+The logarithm ``mlog(x)`` of an unsigned number is -4096 for ``x = 0`` and
+otherwise ``64 * n + m``, where ``n`` is the position of the leading one and
+``m`` the six bits below it (padded with zeros where ``n < 6``). With
+``P2 = Ii^2 + Qi^2`` (unsigned 40 bits):
+
+``d = min(0, mlog(P2) - mlog(Ei) - 64 * 16)``
+
+in units of 2^-6, so ``d`` is the log2 of the coherence factor, clamped at 0.
+With ``x = d * PLANE_EXP`` (units of 2^-10, at most 0), ``n = x >> 10``,
+``f = x & 1023`` and ``sh = -n``:
+
+``w = min(4095, ((64 + (f >> 4)) * 64) >> sh)`` for ``sh <= 12``, else 0.
+
+``w`` is the 12-bit weight, 4096 being full scale. A firing outside the window
+has ``w = 0``. The weight is registered twice, with the firing's in-window
+bit, and the second register feeds both the product and the weight sum.
+
+Accumulation and division
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the four firings of a pixel:
+
+``esum = sum((w * env) >> 6)`` (unsigned 28 bits)
+
+``wsum = sum(w)`` (unsigned 14 bits)
+
+The pixel is ``min(65535, (4 * esum) // wsum)``, or 0 when ``wsum = 0``. A
+blank pixel is therefore 0, and so is a pixel rendered blank by the window
+rules below.
+
+Widths
+~~~~~~
+
+================================ =========== ==========================
+value                            width       format
+================================ =========== ==========================
+sample I, Q                      20          signed
+sample E                         24          unsigned
+row field ``A_r``                23          signed
+PB, PR                           32          signed, 18 fraction bits
+b, s                             14          signed integers
+fb, fr                           8           unsigned fractions
+interpolated Ii, Qi, Ei          20, 20, 24  as the sample
+env                              20          unsigned
+P2                               40          unsigned
+mlog                             13          signed, 6 fraction bits
+d                                14          signed, 6 fraction bits
+PLANE_EXP                        8           unsigned, 4 fraction bits
+x                                22          signed, 10 fraction bits
+w                                12          unsigned, 4096 = 1.0
+product ``(w * env) >> 6``       26          unsigned
+esum (accumulator)               28          unsigned
+wsum                             14          unsigned
+pixel                            16          unsigned
+================================ =========== ==========================
+
+Four full-scale products (4095 x 720,895 >> 6) sum to under 2^28, so the
+accumulator cannot wrap.
+
+Slice engine
+------------
+
+Window
+~~~~~~
+
+Each lane has four banks, one for each combination of beam parity and range
+parity. Sample (beam ``x``, range ``y``) of firing ``f`` lies in bank
+``(x & 1, y & 1)`` at address ``{f[1:0], x[3:1], y[3:1]}``, so a bank word is
+reused every 16 range samples and the window holds four blocks, in slots
+``n mod 4``. A write group is the four beats of one 2x2 group and fills the four
+banks of a lane in one cycle. Each lane's copy is written in a cycle of its
+own, whenever that lane's banks do not read. The read for origin ``(b, s)``
+addresses each bank with the beam of its parity among ``b`` and ``b+1`` and
+the range of its parity among ``s`` and ``s+1``, and a crossbar returns the
+four words to the positions ``00``, ``01``, ``10`` and ``11``.
+
+Blocks and slots
+~~~~~~~~~~~~~~~~
+
+An engine keeps ``base``, the lowest block it still holds, and ``recv``, the
+number of blocks whose groups have all been written to every lane copy (or
+dropped). It receives blocks in order and stores a group of block ``n`` only
+when ``n >= base``. The top passes block ``n`` only when ``n < base + 4``.
+
+Before a row starts, the engine computes the row's extent from the positions at
+columns 0 and 255 of all four firings: with ``s`` of each of those eight
+points clipped to 0..254, ``lo = min >> 2`` and ``hi = (max + 1) >> 2``. The
+row is valid when ``lo >= base`` and ``hi <= lo + 3``. When a valid row
+starts (its first pixel is issued), ``base`` becomes ``lo``, which releases
+blocks ``base`` to ``lo - 1`` in order, one ``crd_release`` pulse each. Row 0
+has no row before it, so its release happens as soon as its extent is known. A
+row that is not valid is rendered blank (all pixels 0), sets
+``STATUS.ROW_WINDOW`` (one ``sts_error`` pulse) and leaves ``base`` as it is.
+
+Row 0 of a volume starts only when ``recv >= base + 4``, when ``recv`` is 64,
+or when the volume has ended (``smp_eov``), so the first rows do not stall
+while the window fills. A release can then come no earlier than the start of
+row 1. Each pixel compares ``hi_pix``, the largest ``(s + 1) >> 2`` among its
+firings in the window, with ``recv``. While ``hi_pix >= recv`` the lanes stall
+at that pixel. A stall at any pixel but the first of a row is a mid-row
+starvation and is reported on ``sts_starve`` in every stalled cycle. Once the
+top has signalled the end of the volume (``smp_eov``), a pixel with
+``hi_pix >= recv`` does not stall: it is rendered blank and sets
+``STATUS.ROW_WINDOW``.
+
+After row 255 has been issued, the engine sends ``crd_done``, drops every
+further group and waits for ``smp_start``.
+
+Lanes
+~~~~~
+
+Lane ``k`` renders the pixels whose column is ``k`` modulo ``LANES``, one firing
+a cycle, so the lanes render columns ``LANES*m`` to ``LANES*m+LANES-1`` of one
+firing in the same cycle and an engine delivers one pixel every ``4/LANES``
+cycles. The four firings of a pixel are issued in four consecutive cycles.
+Lanes ``2i`` and ``2i+1`` form a pair. When both read in the same cycle with the
+same origin ``(b, s)``, one read serves both, and the other lane's banks take
+a pending write group. The lane whose copy has more pending groups is the one
+that writes; lane ``2i+1`` writes on a tie. A lane that does not read
+(stall, blank firing or shared read) writes if it has a pending group.
+
+Write groups wait in a buffer of eight groups. The issue of a new pixel waits
+while six or more groups are pending, so the buffer cannot overflow: the top
+sends at most one group every four cycles, and a cycle without reads writes a
+group to every lane.
+
+Pipeline
+~~~~~~~~
+
+============ ========== ====================================================
+unit         stages     work
+============ ========== ====================================================
+coord_gen    row setup  fetches 8 entries, forms the row fields, extent, lo, hi
+coord_gen    1          pixel positions (one adder a firing), origin, fractions
+issue        1          stall and write decisions, bank addresses
+banks        1          SRAM read (data captured in flops)
+interp       1          parity crossbar
+interp       3          range then beam interpolation, rounding
+magnitude    2          absolute values, envelope, squares, P2
+weight       3          mlog, d, x, exp2; first weight register
+weight       1          second weight register (revision B1 clamp ahead of it)
+accumulator  2          product, then the one-cycle 28-bit add with clear select
+divider      16         one quotient bit a stage, shared by the lanes
+pixel_out    1          four-pixel words, output FIFO
+============ ========== ====================================================
+
+The stage counts are the plan's; the RTL may add stages, since nothing after
+the issue stage stalls. The issue stage admits a pixel only when the output
+FIFO has room for every pixel in flight, so the pipeline after it never stops.
+
+Revision B1 design-in
+~~~~~~~~~~~~~~~~~~~~~
+
+A0 already carries every net that the B1 changes tap: each lane's first weight
+register with its in-window bit (the clamp raises ``w`` below 256 to 256 for
+in-window firings between the first and second registers), the engines'
+``sts_starve`` outputs, and the ``STATUS`` write strobe with its full data.
+``STATUS`` bit 4 reads 0 in A0.
+
+Engine ports
+~~~~~~~~~~~~
+
+Every engine input and output is registered next to its pin, and every top
+flop that faces an engine pin is placed next to it.
+
+================== ===== ====== =================================================
+port               dir   width  description
+================== ===== ====== =================================================
+``clk``            in    1      core clock
+``rst_n``          in    1      synchronous reset, active low
+``scan_en``        in    1      scan shift enable, clock gates' test enable
+``scan_in``        in    8      scan chain inputs
+``scan_out``       out   8      scan chain outputs
+``smp_valid``      in    1      a beat for this engine
+``smp_data``       in    64     the sample
+``smp_tag``        in    14     ``{block[5:0], firing[1:0], beam_pair[2:0], range_pair, offset[1:0]}``
+``smp_start``      in    1      pulse: a new volume starts
+``smp_eov``        in    1      pulse: no further block of this volume will come
+``crd_release``    out   1      pulse: the lowest held block is released
+``crd_done``       out   1      pulse: the slice is finished; every later block is free
+``geo_req``        out   1      pulse: fetch entry ``geo_addr``
+``geo_addr``       out   6      ``{firing[1:0], anchor[3:0]}`` of this plane
+``geo_ack``        in    1      pulse: ``geo_data`` holds the requested entry
+``geo_data``       in    64     the entry
+``cfg_exp``        in    8      PLANE_EXP of this plane, taken at ``smp_start``
+``pix_valid``      out   1      a word of four pixels
+``pix_data``       out   64     columns ``4k`` to ``4k+3``
+``pix_last``       out   1      last word of a row
+``pix_first``      out   1      first word of a slice
+``pix_ready``      in    1      the engine may send while it sees this high
+``sts_starve``     out   1      stalled for samples in mid-row this cycle
+``sts_error``      out   1      pulse: a blank row or pixel set ROW_WINDOW
+================== ===== ====== =================================================
+
+An engine has at most one geometry fetch outstanding. The top lowers
+``pix_ready`` early enough to store eight more words after it falls. The
+engine's window, row state and output FIFO are cleared at ``smp_start``.
+After ``rst_n`` the engine waits for ``smp_start`` as if it had finished a
+slice.
+
+Top
+---
+
+The top's units lie west to east along the south band.
+
+* ``input_stage`` registers ``s_axis_*`` and ``frame_sync`` at the pins, counts
+  the volume position of each taken beat, and drives ``s_axis_tready`` from a
+  flop. It computes ready from the credit state one beat ahead: while ready is
+  high it requires a slot for the beat after the one that may be taken now. A
+  skid FIFO of eight beats takes the beats already in flight.
+* ``sample_router`` keeps, for each engine, the number of released blocks and a
+  done flag, holds a marked beat until all four engines are done, swaps the
+  tables and clears ``CTRL.COMMIT``, sends ``smp_start``, and drives the beat
+  bus to the engines in two pipeline stages. It discards beats of done engines,
+  beats outside a volume and beats beyond block 63. It sends ``smp_eov`` once
+  per volume, after block 63 or when a mark arrives early.
+* ``geom_tables`` holds the two tables and answers the engines' fetches round
+  robin from the active one. APB stores go to the inactive one.
+* ``apb_regs`` is the APB3 slave in the APB domain and the register file in the
+  core domain, joined by a four-phase request and acknowledge handshake whose
+  address and data are held while the request is up.
+* ``row_buffers`` stores each engine's words in its own 256x64 SRAM, four rows
+  of 64 words, behind a small input FIFO. A write has priority over a read of
+  the same SRAM.
+* ``output_merge`` picks the next plane with a complete row, round robin, reads
+  its 64 words and sends them through a registered output stage with a skid
+  register, so ``m_axis_tready`` reaches only flops at the east edge.
+
+Resets, clocks and test
+-----------------------
+
+``rst_n`` and ``apb_rst_n`` each pass a two-stage ``reset_sync`` (asynchronous
+assertion, synchronous release). A third ``reset_sync``, clocked by ``apb_clk``
+with ``rst_n`` as its input, tells the APB slave that the core is in reset. The
+engines receive the synchronized core reset through one register stage. Every
+other flop has a synchronous reset. ``s_axis_tready``, ``m_axis_tvalid`` and
+``apb_pready`` are ANDed after their flops with their domain's synchronized
+reset, which falls as soon as the reset pin does. In ``scan_mode`` every
+``reset_sync`` output is held inactive.
+
+Scan is full: every flop except the synchronizers is a scan flop, with chains
+of one clock each. An engine has eight chains. The top has six ``clk`` chains
+and two ``apb_clk`` chains of its own, and the engines' 32 chains are brought
+to top ports: ``scan_in[8e+i]`` feeds chain ``i`` of engine ``e``,
+``scan_in[32+i]`` the top's ``clk`` chain ``i`` and ``scan_in[38+i]`` its
+``apb_clk`` chain ``i``. Clock gates are ``ICGx1`` cells whose test enable is
+``scan_en``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
+``scan_mode`` at 1.
+
+Throughput
+----------
+
+A lane issues one firing a cycle, so at ``LANES = 2`` an engine renders a
+256-pixel row in 512 cycles and a slice in 131,072 cycles plus the rows' stalls.
+From the first pixel's beat to the last one's the output spans 131,070 cycles
+(123.6 us at 0.943 ns) without stalls. The goal of
+``slice_ns * LANES / 2 <= 124,000`` ns leaves 423 cycles for stalls and for the
+merge's waits over a whole slice.
+
+Bank writes cost no issue cycles while the lanes share reads often enough. A
+block brings 64 groups for each lane copy. At the planned geometry a plane
+passes 256 range samples in 256 rows, one block every four rows (2048 cycles),
+and adjacent columns have the same origin in about nine cycles in ten, so each
+lane copy has about 900 free cycles for its 64 writes. A plane with no blank
+pixel and no shared reads would need 128 stall cycles a block, 8,192 over the
+slice, which is the case that the sharing removes.
+
+The input supplies a block for all four engines in 1024 cycles while an engine
+uses one in 2048, so after the window has filled a row waits for samples only
+when the replay falls behind.

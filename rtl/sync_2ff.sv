@@ -1,0 +1,20 @@
+module sync_2ff (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      q    <= 1'b0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule
