@@ -1,0 +1,88 @@
+{
+  "top": "slice_engine",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/coord_gen.sv",
+    "rtl/pixel_issue.sv",
+    "rtl/window_banks.sv",
+    "rtl/interp.sv",
+    "rtl/magnitude.sv",
+    "rtl/weight.sv",
+    "rtl/accumulator.sv",
+    "rtl/divider.sv",
+    "rtl/result_queue.sv",
+    "rtl/pixel_out.sv",
+    "rtl/slice_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "slice_compounder_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/input_stage.sv",
+      "rtl/sample_router.sv",
+      "rtl/engine_port.sv",
+      "rtl/geom_tables.sv",
+      "rtl/apb_slave.sv",
+      "rtl/reg_file.sv",
+      "rtl/apb_regs.sv",
+      "rtl/row_buffers.sv",
+      "rtl/output_merge.sv",
+      "rtl/slice_compounder.sv",
+      "tb/apb_master.sv",
+      "tb/stream_source.sv",
+      "tb/pixel_checker.sv",
+      "tb/slice_compounder_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 90,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload",
+      "+test=commit",
+      "+test=full_width",
+      "+test=resets",
+      "+test=depths +seed=1",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/compounder.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/slice_engine_func.sdc",
+      "constraints/slice_engine_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "slice_time_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

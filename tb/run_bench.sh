@@ -1,0 +1,59 @@
+#!/bin/bash
+# builds the testbench of a design file with verilator and runs each entry of
+# its plusargs from the project root, with a log and the run time of each
+#   tb/run_bench.sh [design.json] [plusargs filter]
+set -eu
+cd "$(dirname "$0")/.."
+
+config=${1:-design.json}
+filter=${2:-}
+name=$(basename "$config" .json)
+build=build/tb/$name
+mkdir -p "$build"
+
+python3 - "$config" >"$build/bench.env" <<'EOF'
+import json
+import shlex
+import sys
+
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+files = design["files"] + bench["files"]
+print("top=" + shlex.quote(bench["top"]))
+print("files=(" + " ".join(shlex.quote(path) for path in files) + ")")
+print("runs=(" + " ".join(shlex.quote(run) for run in bench["plusargs"]) + ")")
+print("period=" + str(design["clocks"][0]["period_ns"]))
+EOF
+source "$build/bench.env"
+
+# the macro model and the kit's clock gate cell stand in for the views
+# that signoff supplies itself
+kit_cells=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+  --top-module "$top" --Mdir "$build/obj" -o sim \
+  tb/models/fakeram_256x64.sv "$kit_cells" "${files[@]}" >"$build/build.log" 2>&1 || {
+  tail -n 40 "$build/build.log"
+  exit 1
+}
+
+failed=0
+total=0
+for run in "${runs[@]}"; do
+  if [ -n "$filter" ] && [[ "$run" != *"$filter"* ]]; then
+    continue
+  fi
+  log="$build/$(echo "$run" | tr -d '+' | tr ' =' ',_').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/sim" $run "+period_ns=$period" >"$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+  printf '%-30s %6.1f s  %s\n' "$run" "$seconds" "${verdict:-no verdict}"
+  if [ "$verdict" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+    grep -E '^ERROR' "$log" | head -n 8 | sed 's/^/    /'
+  fi
+done
+printf 'total %.1f s, %d failed\n' "$total" "$failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,973 @@
+`timescale 1ns / 1ps
+
+module slice_compounder_tb;
+
+  // registers
+  localparam logic [11:0] ID           = 12'h000;
+  localparam logic [11:0] CTRL         = 12'h004;
+  localparam logic [11:0] STATUS       = 12'h008;
+  localparam logic [11:0] PLANE_EXP    = 12'h010;
+  localparam logic [11:0] GEOM_ADDR    = 12'h020;
+  localparam logic [11:0] GEOM_DATA_LO = 12'h024;
+  localparam logic [11:0] GEOM_DATA_HI = 12'h028;
+  localparam logic [11:0] STARVE_CNT   = 12'h030;
+
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] COMMIT = 32'h2;
+  localparam logic [31:0] TABLE  = 32'h4;
+
+  localparam logic [31:0] BLOCK_LEN     = 32'h1;
+  localparam logic [31:0] FRAME_OVERRUN = 32'h2;
+  localparam logic [31:0] GEOM_PENDING  = 32'h4;
+  localparam logic [31:0] ROW_WINDOW    = 32'h8;
+
+  // test vectors
+  localparam int VOL_A = 0;
+  localparam int VOL_B = 1;
+
+  localparam int GEO_TILT  = 0;
+  localparam int GEO_TILT2 = 1;
+  localparam int GEO_FULL  = 2;
+  localparam int GEO_ZOOM  = 3;
+  localparam int GEO_BAD   = 4;
+
+  localparam int TILT_A  = 0;
+  localparam int TILT_B  = 1;
+  localparam int TILT2_A = 2;
+  localparam int FULL_A  = 3;
+  localparam int ZOOM_A  = 4;
+  localparam int BAD_A   = 5;
+  localparam int SHORT_A = 6;
+
+  localparam int VOLUME_BEATS = 65536;
+  localparam int LINES = 1030;
+
+  localparam logic [7:0] EXPONENTS [4] = '{8'h10, 8'h08, 8'h20, 8'h18};
+
+  string geometry_name [5] = '{"geo_tilt", "geo_tilt2", "geo_full", "geo_zoom", "geo_bad"};
+
+  logic [63:0] geometry [5 * 256];
+
+  initial begin
+    for (int g = 0; g < 5; g++) begin
+      $readmemh({"tests/cases/geometry/", geometry_name[g], ".hex"}, geometry, 256 * g, 256 * g + 255);
+    end
+  end
+
+  // clocks and resets
+  real  period_ns = 0.943;
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+
+  initial begin
+    realtime high;
+    realtime low;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $rtoi(period_ns * 500.0) / 1000.0;
+    low = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - high;
+    forever begin
+      #(low) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  // apb_clk is asynchronous to clk and starts with an odd phase
+  initial begin
+    #3.3;
+    forever begin
+      #5 apb_clk = ~apb_clk;
+    end
+  end
+
+  // ports
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tuser;
+  logic [1:0]  m_axis_tdest;
+  logic        m_axis_tready;
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        source_sync;
+  logic        extra_sync = 1'b0;
+  logic        frame_sync;
+  logic [39:0] scan_out;
+
+  assign frame_sync = source_sync | extra_sync;
+
+  slice_compounder dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tdest  (m_axis_tdest),
+    .m_axis_tready (m_axis_tready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .frame_sync    (frame_sync),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (40'h0),
+    .scan_out      (scan_out)
+  );
+
+  stream_source source (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .frame_sync    (source_sync)
+  );
+
+  pixel_checker pixels (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tdest  (m_axis_tdest),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  apb_master apb (
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // bookkeeping
+  string test = "workload";
+  int    seed = 1;
+  int    errors = 0;
+  int    lanes = 2;
+  real   limit_us = 2000.0;
+
+  function automatic void report(input string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR at %0.3f us: %s", $realtime / 1000.0, text);
+    end
+  endfunction
+
+  function automatic int all_errors();
+    return errors + source.errors + pixels.errors + apb.errors;
+  endfunction
+
+  task automatic finish_run();
+    $display("%s: %0d rows compared, %0d mismatches, %0d beats in, %0d beats out, %0d apb accesses, %0.1f us",
+             test, pixels.rows_compared, pixels.mismatches, source.taken, pixels.taken, apb.accesses,
+             $realtime / 1000.0);
+    if (all_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", all_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // register access
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    apb.access(1'b1, address, data, unused, error);
+    if (error) begin
+      report($sformatf("write of 0x%08x to 0x%03x: apb_pslverr", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb.access(1'b0, address, 32'h0, data, error);
+    if (error) begin
+      report($sformatf("read of 0x%03x: apb_pslverr", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== want) begin
+      report($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x", what, address, data, want));
+    end
+  endtask
+
+  task automatic check_status(input logic [31:0] required, input logic [31:0] allowed, input string what);
+    logic [31:0] data;
+    reg_read(STATUS, data);
+    if ((data & required) != required || (data & ~(required | allowed)) != 0) begin
+      report($sformatf("%s: STATUS 0x%08x, expected 0x%08x", what, data, required));
+    end
+  endtask
+
+  function automatic logic [31:0] render_status(input int render);
+    return pixels.expected[render * LINES + 1024];
+  endfunction
+
+  // the resets fall after time 0 so that their edges reach every flop, and
+  // outputs are judged only once the resets have acted
+  task automatic power_on();
+    logic [31:0] id;
+    #1;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #10;
+    source.armed = 1'b1;
+    pixels.armed = 1'b1;
+    #10;
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    repeat (6) @(posedge apb_clk);
+    reg_read(ID, id);
+    if (id[31:16] != 16'h534C || id[15:4] != 0 || id[3:0] < 1 || id[3:0] > 4) begin
+      report($sformatf("ID reads 0x%08x", id));
+    end
+    lanes = id[3:0] >= 1 && id[3:0] <= 4 ? int'(id[3:0]) : 2;
+  endtask
+
+  task automatic load_geometry(input int table_id);
+    reg_write(GEOM_ADDR, 32'h0);
+    for (int address = 0; address < 256; address++) begin
+      reg_write(GEOM_DATA_LO, geometry[256 * table_id + address][31:0]);
+      reg_write(GEOM_DATA_HI, geometry[256 * table_id + address][63:32]);
+    end
+  endtask
+
+  task automatic set_exponents();
+    for (int p = 0; p < 4; p++) begin
+      reg_write(PLANE_EXP + 12'(4 * p), 32'(EXPONENTS[p]));
+    end
+  endtask
+
+  task automatic configure(input int table_id);
+    load_geometry(table_id);
+    set_exponents();
+    reg_write(CTRL, ENABLE | COMMIT);
+  endtask
+
+  task automatic wait_volumes(input int count);
+    while (pixels.volumes_done() < count) begin
+      @(posedge apb_clk);
+    end
+  endtask
+
+  task automatic wait_rows(input int volume, input int rows);
+    while (pixels.rows_done(volume) < rows) begin
+      @(posedge apb_clk);
+    end
+  endtask
+
+  task automatic wait_position(input int volume, input int position);
+    while (source.volume < volume || (source.volume == volume && source.position < position)) begin
+      @(posedge apb_clk);
+    end
+  endtask
+
+  function automatic int slice_ns(input int volume);
+    real longest;
+    longest = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      if (pixels.last_time[volume][p] - pixels.first_time[volume][p] > longest) begin
+        longest = pixels.last_time[volume][p] - pixels.first_time[volume][p];
+      end
+    end
+    return $rtoi(longest + 0.5);
+  endfunction
+
+  task automatic check_starve_zero();
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(STARVE_CNT + 12'(4 * p), 32'h0, $sformatf("STARVE_CNT%0d without gaps", p));
+    end
+  endtask
+
+  // geometry arithmetic of the pixel address, for the expectations that
+  // depend on which blocks a row needs
+  function automatic longint row_field(input int table_id, input int plane, input int firing, input int row,
+                                       input int field);
+    int          anchor;
+    int          offset;
+    logic [63:0] first;
+    logic [63:0] second;
+    longint      a0;
+    longint      a1;
+    anchor = row >> 4 < 14 ? row >> 4 : 14;
+    offset = row - 16 * anchor;
+    first = geometry[256 * table_id + 64 * plane + 16 * firing + anchor];
+    second = geometry[256 * table_id + 64 * plane + 16 * firing + anchor + 1];
+    a0 = longint'($signed(first[16 * field +: 16]));
+    a1 = longint'($signed(second[16 * field +: 16]));
+    return 16 * a0 + offset * (a1 - a0);
+  endfunction
+
+  function automatic longint range_origin(input int table_id, input int plane, input int firing, input int row,
+                                          input int column);
+    longint position;
+    position = 256 * row_field(table_id, plane, firing, row, 2) + column * row_field(table_id, plane, firing, row, 3);
+    return position >>> 18;
+  endfunction
+
+  function automatic longint beam_origin(input int table_id, input int plane, input int firing, input int row,
+                                         input int column);
+    longint position;
+    position = 16 * row_field(table_id, plane, firing, row, 0) + column * row_field(table_id, plane, firing, row, 1);
+    return position >>> 18;
+  endfunction
+
+  function automatic int row_low(input int table_id, input int plane, input int row);
+    longint least;
+    least = 254;
+    for (int f = 0; f < 4; f++) begin
+      for (int c = 0; c < 256; c += 255) begin
+        longint s;
+        s = range_origin(table_id, plane, f, row, c);
+        s = s < 0 ? 0 : s > 254 ? 254 : s;
+        if (s < least) begin
+          least = s;
+        end
+      end
+    end
+    return int'(least >> 2);
+  endfunction
+
+  // highest block that the pixel reads, or -1 for a blank pixel
+  function automatic int pixel_high(input int table_id, input int plane, input int row, input int column);
+    int high;
+    high = -1;
+    for (int f = 0; f < 4; f++) begin
+      longint b;
+      longint s;
+      b = beam_origin(table_id, plane, f, row, column);
+      s = range_origin(table_id, plane, f, row, column);
+      if (b >= 0 && b <= 14 && s >= 0 && s <= 254 && int'((s + 1) >> 2) > high) begin
+        high = int'((s + 1) >> 2);
+      end
+    end
+    return high;
+  endfunction
+
+  // ready rule at the start of the volume: the window of the engine that
+  // owns the first beat without a slot fills at `fill`, its first release
+  // needs a row whose extent starts above that of row 0, and rows take at
+  // least 1024 / LANES cycles each
+  task automatic watch_ready_rule(input int volume, input int render, input int table_id);
+    int first;
+    int engine;
+    int fill;
+    int row;
+    first = int'(pixels.expected[render * LINES + 1025]);
+    engine = (first >> 8) & 3;
+    fill = first - 1024 + 256 * engine - (first & 1023) + 255;
+    row = 1;
+    while (row < 256 && row_low(table_id, engine, row) <= row_low(table_id, engine, 0)) begin
+      row++;
+    end
+    source.rule_volume = volume;
+    source.rule_position = first;
+    source.rule_fill = fill;
+    source.rule_release_cycles = longint'(row * 1024 / lanes);
+    $display("ready rule: position %0d has no slot, engine %0d window full at %0d, release no earlier than row %0d",
+             first, engine, fill, row);
+  endtask
+
+  task automatic check_ready_rule_ran();
+    if (source.last_slot_cycle < 0 || source.resume_cycle < 0) begin
+      report("ready rule: the volume never reached the first beat without a slot");
+    end else begin
+      $display("ready rule: %0d beats taken after position %0d, input resumed after %0d cycles",
+               source.beats_after_last_slot, source.rule_position - 1,
+               source.resume_cycle - source.last_slot_cycle);
+    end
+  endtask
+
+  // tests
+  task automatic test_workload();
+    configure(GEO_TILT);
+    pixels.expect_volume(TILT_A, 256);
+    watch_ready_rule(0, TILT_A, GEO_TILT);
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_volumes(1);
+    check_ready_rule_ran();
+    check_status(render_status(TILT_A), 0, "after tilt_a");
+    check_starve_zero();
+    $display("FIGURE slice_ns %0d", slice_ns(0));
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  task automatic test_commit();
+    logic [31:0] data;
+    logic [31:0] dropped;
+    bit          swapped;
+    bit          mark_taken;
+    bit          rendering;
+
+    configure(GEO_TILT);
+    pixels.expect_volume(TILT_A, 256);
+    pixels.expect_volume(TILT_B, 256);
+    pixels.expect_volume(TILT_A, 256);
+    pixels.expect_volume(TILT2_A, 32);
+    source.queue(VOL_A, VOLUME_BEATS);
+    source.queue(VOL_B, VOLUME_BEATS);
+    source.queue(VOL_A, VOLUME_BEATS);
+
+    // the third volume is under way once a row of it is out
+    wait_rows(2, 1);
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL in the third volume");
+    load_geometry(GEO_TILT2);
+    reg_write(CTRL, ENABLE | COMMIT);
+    reg_expect(CTRL, ENABLE | COMMIT | TABLE, "CTRL with a commit pending");
+    source.queue(VOL_A, VOLUME_BEATS);
+
+    // an entry of anchor 1 of plane 0 firing 0 while the commit is pending
+    dropped = ~geometry[256 * GEO_TILT2 + 1][31:0];
+    reg_write(GEOM_ADDR, 32'h1);
+    reg_write(GEOM_DATA_LO, dropped);
+    reg_write(GEOM_DATA_HI, ~geometry[256 * GEO_TILT2 + 1][63:32]);
+    reg_expect(GEOM_ADDR, 32'h2, "GEOM_ADDR after a dropped store");
+    reg_expect(GEOM_DATA_LO, dropped, "GEOM_DATA_LO after a dropped store");
+    check_status(GEOM_PENDING, 0, "after a store with a commit pending");
+    if (pixels.rows_done(2) == 256) begin
+      report("test too slow: the third volume ended before the commit was checked");
+    end
+
+    // COMMIT holds until the fourth volume's mark, then TABLE flips
+    swapped = 0;
+    do begin
+      rendering = pixels.volume_out(3);
+      reg_read(CTRL, data);
+      mark_taken = source.volume >= 3 && source.position > 0;
+      if (data == (ENABLE | COMMIT | TABLE)) begin
+        if (swapped || rendering) begin
+          report($sformatf("CTRL reads 0x%08x after the tables swapped", data));
+        end
+      end else if (data == ENABLE) begin
+        if (!mark_taken) begin
+          report("CTRL.COMMIT cleared before the fourth volume's mark");
+        end
+        swapped = 1;
+      end else begin
+        report($sformatf("CTRL reads 0x%08x while a commit is pending", data));
+      end
+      repeat (100) @(posedge apb_clk);
+    end while (!rendering && all_errors() == 0);
+    if (!swapped) begin
+      report("CTRL.TABLE did not flip at the fourth volume");
+    end
+
+    wait_rows(3, 32);
+    check_status(GEOM_PENDING | render_status(TILT_A) | render_status(TILT_B), render_status(TILT2_A),
+                 "after the commit");
+  endtask
+
+  // the volume after full_a is cut short after block 40 by a frame_sync;
+  // every frame_sync here follows the last beat of a volume at once
+  task automatic test_full_width();
+    int  slice;
+    bit  rendering;
+
+    configure(GEO_FULL);
+    pixels.expect_volume(FULL_A, 256);
+    pixels.expect_volume(SHORT_A, 256);
+    pixels.expect_volume(TILT_A, 32);
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_rows(0, 1);
+    load_geometry(GEO_TILT);
+    reg_write(CTRL, ENABLE | COMMIT);
+    source.queue(VOL_A, 41 * 1024);
+    source.queue(VOL_A, VOLUME_BEATS);
+    if (source.started > 1) begin
+      report("test too slow: the first volume ended before the next was queued");
+    end
+
+    wait_volumes(1);
+    slice = slice_ns(0);
+    $display("full-width slice %0d ns at %0d lanes, %0d ns at two", slice, lanes, slice * lanes / 2);
+    if (slice * lanes / 2 > 124000) begin
+      report($sformatf("full-width slice takes %0d ns at two lanes, over 124000 ns", slice * lanes / 2));
+    end
+    rendering = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (pixels.last_time[0][p] > source.sync_time[1]) begin
+        rendering = 1;
+      end
+    end
+    if (!rendering) begin
+      report("frame_sync came after the last row of full_a, so the engines were not rendering");
+    end
+    check_status(render_status(FULL_A), render_status(SHORT_A), "after full_a");
+
+    wait_volumes(2);
+    if ((render_status(SHORT_A) & ROW_WINDOW) == 0) begin
+      report("short_a is expected without ROW_WINDOW");
+    end
+    check_status(render_status(FULL_A) | render_status(SHORT_A), 0, "after the volume cut short");
+    reg_write(STATUS, ROW_WINDOW);
+    wait_rows(2, 32);
+    check_status(0, render_status(TILT_A), "in the volume after the one cut short");
+  endtask
+
+  // which engines must stall in mid-row once the samples before `position`
+  // are used up, and a gap long enough for every engine to get there
+  task automatic plan_starvation(input int table_id, input int position, output int gap, output bit expected [4]);
+    int starving;
+    gap = 3000;
+    starving = 0;
+    for (int p = 0; p < 4; p++) begin
+      int received;
+      int start_row;
+      int row;
+      int column;
+      received = position / 1024 + ((position % 1024) >= 256 * (p + 1) ? 1 : 0);
+      start_row = 0;
+      while (start_row < 255 && row_low(table_id, p, start_row) < position / 1024 - 4) begin
+        start_row++;
+      end
+      row = start_row;
+      column = -1;
+      while (row < 256 && column < 0) begin
+        for (int c = 0; c < 256; c++) begin
+          if (pixel_high(table_id, p, row, c) >= received) begin
+            column = c;
+            break;
+          end
+        end
+        if (column < 0) begin
+          row++;
+        end
+      end
+      expected[p] = row < 256 && column >= lanes;
+      starving += int'(expected[p]);
+      if ((row - start_row + 2) * 1536 / lanes + 2000 > gap) begin
+        gap = (row - start_row + 2) * 1536 / lanes + 2000;
+      end
+      $display("plane %0d runs out of samples at row %0d column %0d", p, row, column);
+    end
+    if (starving == 0) begin
+      report("no engine is expected to stall in mid-row");
+    end
+  endtask
+
+  // core reset in mid-volume, then a volume with a gap in the samples and
+  // an apb reset in its middle
+  task automatic test_resets();
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] exponent0;
+    longint      beats_at_release;
+    int          gap;
+    bit          starving [4];
+
+    configure(GEO_TILT);
+    pixels.expect_volume(TILT_A, 256);
+    pixels.expect_volume(TILT_A, 256);
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_position(0, 12000);
+    if (pixels.rows_done(0) == 0) begin
+      report("no row out before the core reset");
+    end
+
+    // core reset while an access to CTRL is in flight
+    fork
+      begin
+        apb.access(1'b0, CTRL, 32'h0, data, error);
+        if (!error || data != 0) begin
+          report($sformatf("CTRL read in flight at the core reset: apb_pslverr %0d, data 0x%08x", error, data));
+        end
+      end
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #2;
+        rst_n = 1'b0;
+        #0.01;
+        if (s_axis_tready || m_axis_tvalid) begin
+          report("s_axis_tready or m_axis_tvalid high as rst_n falls");
+        end
+      end
+    join
+
+    apb.access(1'b0, CTRL, 32'h0, data, error);
+    if (!error || data != 0) begin
+      report($sformatf("CTRL read in core reset: apb_pslverr %0d, data 0x%08x", error, data));
+    end
+    apb.access(1'b1, CTRL, ENABLE | COMMIT, data, error);
+    if (!error) begin
+      report("CTRL write in core reset: no apb_pslverr");
+    end
+    apb.access(1'b0, ID, 32'h0, data, error);
+    if (error || data[31:16] != 16'h534C) begin
+      report($sformatf("ID read in core reset: apb_pslverr %0d, data 0x%08x", error, data));
+    end
+    repeat (4) @(posedge apb_clk);
+
+    // release: no beat and no frame mark in the first cycles
+    pixels.restart(1);
+    beats_at_release = pixels.taken;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    extra_sync = 1'b1;
+    @(posedge clk);
+    if (!s_axis_tvalid || s_axis_tready) begin
+      report($sformatf("first cycle after the core reset: s_axis_tvalid %0d, s_axis_tready %0d",
+                       s_axis_tvalid, s_axis_tready));
+    end
+    #0.2;
+    extra_sync = 1'b0;
+    @(posedge clk);
+    if (s_axis_tready) begin
+      report("second cycle after the core reset: s_axis_tready high");
+    end
+    @(posedge clk);
+    for (int cycle = 4; cycle < 24; cycle++) begin
+      @(posedge clk);
+      if (!s_axis_tready) begin
+        report($sformatf("cycle %0d after the core reset: beats not discarded, s_axis_tready low", cycle));
+      end
+    end
+
+    // a write right after the release either fails or takes effect
+    apb.access(1'b1, PLANE_EXP, 32'h33, data, error);
+    exponent0 = error ? 32'h10 : 32'h33;
+    repeat (4) @(posedge apb_clk);
+    reg_expect(CTRL, 32'h0, "CTRL after the core reset");
+    reg_expect(STATUS, 32'h0, "STATUS after the core reset");
+    reg_expect(PLANE_EXP, exponent0, "PLANE_EXP0 written as the core reset ended");
+    for (int p = 1; p < 4; p++) begin
+      reg_expect(PLANE_EXP + 12'(4 * p), 32'h10, $sformatf("PLANE_EXP%0d after the core reset", p));
+    end
+    reg_expect(GEOM_ADDR, 32'h0, "GEOM_ADDR after the core reset");
+    reg_expect(GEOM_DATA_LO, 32'h0, "GEOM_DATA_LO after the core reset");
+    reg_expect(GEOM_DATA_HI, 32'h0, "GEOM_DATA_HI after the core reset");
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(STARVE_CNT + 12'(4 * p), 32'h0, $sformatf("STARVE_CNT%0d after the core reset", p));
+    end
+    if (pixels.taken != beats_at_release) begin
+      report("output after the core reset without a volume");
+    end
+
+    // the tables keep their contents and table 0 is active again, so a
+    // commit brings back the table loaded before the reset
+    plan_starvation(GEO_TILT, 20000, gap, starving);
+    source.hold_volume = 1;
+    source.hold_position = 20000;
+    source.hold_cycles = gap;
+    $display("s_axis_tvalid low for %0d cycles before position 20000", gap);
+    watch_ready_rule(1, TILT_A, GEO_TILT);
+    set_exponents();
+    reg_write(CTRL, ENABLE | COMMIT);
+    source.stop_request = 1'b1;
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_rows(1, 1);
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL in the volume after the core reset");
+
+    // apb reset after the gap, with a write in flight
+    wait_position(1, 30000);
+    fork
+      apb.access(1'b1, GEOM_DATA_LO, 32'h12345678, data, error);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #2;
+        apb_rst_n = 1'b0;
+        #0.01;
+        if (apb_pready) begin
+          report("apb_pready high as apb_rst_n falls");
+        end
+      end
+    join
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      @(negedge apb_clk);
+      if (apb_pready) begin
+        report("apb_pready high during the apb reset");
+      end
+    end
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    apb.start_now();
+    apb.access(1'b0, PLANE_EXP + 12'h4, 32'h0, data, error);
+    if (error || data != 32'(EXPONENTS[1])) begin
+      report($sformatf("PLANE_EXP1 read in the first cycle after the apb reset: apb_pslverr %0d, data 0x%08x",
+                       error, data));
+    end
+    reg_read(GEOM_DATA_LO, data);
+    if (data != 32'h0 && data != 32'h12345678) begin
+      report($sformatf("write cut by the apb reset left GEOM_DATA_LO at 0x%08x", data));
+    end
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL after the apb reset");
+
+    wait_volumes(2);
+    check_ready_rule_ran();
+    check_status(render_status(TILT_A), 0, "after the resets");
+    for (int p = 0; p < 4; p++) begin
+      reg_read(STARVE_CNT + 12'(4 * p), data);
+      $display("STARVE_CNT%0d %0d", p, data);
+      if (starving[p] && data == 0) begin
+        report($sformatf("STARVE_CNT%0d is 0 after engine %0d stalled in mid-row", p, p));
+      end
+    end
+  endtask
+
+  // planes of different depth over two volumes, the second under random
+  // back-pressure and gaps in the samples
+  task automatic test_depths();
+    configure(GEO_ZOOM);
+    pixels.expect_volume(ZOOM_A, 256);
+    pixels.expect_volume(ZOOM_A, 256);
+    watch_ready_rule(1, ZOOM_A, GEO_ZOOM);
+    source.queue(VOL_A, VOLUME_BEATS);
+    source.queue(VOL_A, VOLUME_BEATS);
+    while (source.started < 2) begin
+      @(posedge apb_clk);
+    end
+    pixels.ready_percent = 60;
+    source.gap_percent = 10;
+    wait_volumes(1);
+    check_status(render_status(ZOOM_A), 0, "after the first zoomed volume");
+    wait_volumes(2);
+    check_ready_rule_ran();
+    check_status(render_status(ZOOM_A), 0, "after two zoomed volumes");
+  endtask
+
+  // register fields, then geo_bad in a volume with a wrong s_axis_tlast, a
+  // missing one, and beats beyond block 63
+  task automatic test_registers();
+    logic [31:0] data;
+    logic        error;
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h02C, 12'h040, 12'h044, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+
+    // reset values
+    apb.access(1'b0, ID, 32'h0, data, error);
+    if (apb.wait_cycles != 0) begin
+      report($sformatf("ID read took %0d wait states", apb.wait_cycles));
+    end
+    reg_expect(CTRL, 32'h0, "CTRL reset value");
+    reg_expect(STATUS, 32'h0, "STATUS reset value");
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(PLANE_EXP + 12'(4 * p), 32'h10, $sformatf("PLANE_EXP%0d reset value", p));
+      reg_expect(STARVE_CNT + 12'(4 * p), 32'h0, $sformatf("STARVE_CNT%0d reset value", p));
+    end
+    reg_expect(GEOM_ADDR, 32'h0, "GEOM_ADDR reset value");
+    reg_expect(GEOM_DATA_LO, 32'h0, "GEOM_DATA_LO reset value");
+    reg_expect(GEOM_DATA_HI, 32'h0, "GEOM_DATA_HI reset value");
+
+    // unmapped offsets
+    foreach (unmapped[i]) begin
+      apb.access(1'b1, unmapped[i], 32'hFFFFFFFF, data, error);
+      if (error) begin
+        report($sformatf("write to unmapped 0x%03x: apb_pslverr", unmapped[i]));
+      end
+      apb.access(1'b0, unmapped[i], 32'h0, data, error);
+      if (error || data != 0 || apb.wait_cycles != 0) begin
+        report($sformatf("read of unmapped 0x%03x: apb_pslverr %0d, data 0x%08x, %0d wait states",
+                         unmapped[i], error, data, apb.wait_cycles));
+      end
+    end
+    reg_expect(STATUS, 32'h0, "STATUS after writes to unmapped offsets");
+    reg_expect(GEOM_DATA_HI, 32'h0, "GEOM_DATA_HI after writes to unmapped offsets");
+    reg_expect(GEOM_ADDR, 32'h0, "GEOM_ADDR after writes to unmapped offsets");
+
+    // read-only registers and fields
+    reg_write(ID, 32'h0);
+    reg_read(ID, data);
+    if (data[31:16] != 16'h534C || int'(data[3:0]) != lanes) begin
+      report($sformatf("ID reads 0x%08x after a write", data));
+    end
+    for (int p = 0; p < 4; p++) begin
+      reg_write(STARVE_CNT + 12'(4 * p), 32'hFFFFFFFF);
+      reg_expect(STARVE_CNT + 12'(4 * p), 32'h0, $sformatf("STARVE_CNT%0d after a write", p));
+    end
+    reg_write(CTRL, 32'hFFFFFFFF & ~COMMIT);
+    reg_expect(CTRL, ENABLE, "CTRL after writing every bit but COMMIT");
+    reg_write(CTRL, 32'h0);
+    reg_expect(CTRL, 32'h0, "CTRL after clearing ENABLE");
+    reg_write(STATUS, 32'hFFFFFFFF);
+    reg_expect(STATUS, 32'h0, "STATUS after writing ones");
+
+    // read-write fields
+    for (int p = 0; p < 4; p++) begin
+      reg_write(PLANE_EXP + 12'(4 * p), 32'hFFFFFF00 | 32'(8'h5A + 8'(p)));
+      reg_expect(PLANE_EXP + 12'(4 * p), 32'(8'h5A + 8'(p)), $sformatf("PLANE_EXP%0d", p));
+      reg_write(PLANE_EXP + 12'(4 * p), 32'h000000A5);
+      reg_expect(PLANE_EXP + 12'(4 * p), 32'h000000A5, $sformatf("PLANE_EXP%0d", p));
+    end
+    reg_write(GEOM_DATA_LO, 32'hA5C3_0F96);
+    reg_write(GEOM_ADDR, 32'h5A);
+    reg_expect(GEOM_ADDR, 32'h5A, "GEOM_ADDR");
+    reg_expect(GEOM_DATA_LO, 32'hA5C3_0F96, "GEOM_DATA_LO");
+    reg_write(GEOM_DATA_LO, 32'h5A3C_F069);
+    reg_expect(GEOM_DATA_LO, 32'h5A3C_F069, "GEOM_DATA_LO");
+
+    // a store increments GEOM_ADDR, which wraps at 256
+    reg_write(GEOM_DATA_HI, 32'h9669_C33C);
+    reg_expect(GEOM_DATA_HI, 32'h9669_C33C, "GEOM_DATA_HI");
+    reg_expect(GEOM_ADDR, 32'h5B, "GEOM_ADDR after a store");
+    reg_write(GEOM_ADDR, 32'hFF);
+    reg_write(GEOM_DATA_HI, 32'h0000_0001);
+    reg_expect(GEOM_ADDR, 32'h00, "GEOM_ADDR after a store at 255");
+    reg_write(GEOM_DATA_LO, 32'h0);
+    reg_write(GEOM_DATA_HI, 32'h0);
+    reg_expect(GEOM_ADDR, 32'h01, "GEOM_ADDR after the next store");
+    reg_expect(STATUS, 32'h0, "STATUS after stores without a commit");
+
+    // COMMIT is set by writing 1, cannot be withdrawn, and drops stores
+    reg_write(CTRL, COMMIT);
+    reg_expect(CTRL, COMMIT, "CTRL after setting COMMIT");
+    reg_write(CTRL, 32'h0);
+    reg_expect(CTRL, COMMIT, "CTRL after writing 0 to COMMIT");
+    reg_write(GEOM_ADDR, 32'h10);
+    reg_write(GEOM_DATA_HI, 32'h0);
+    reg_expect(GEOM_ADDR, 32'h11, "GEOM_ADDR after a dropped store");
+    reg_expect(STATUS, GEOM_PENDING, "STATUS after a store with a commit pending");
+    reg_write(STATUS, ~GEOM_PENDING);
+    reg_expect(STATUS, GEOM_PENDING, "STATUS after writing 0 to GEOM_PENDING");
+    reg_write(STATUS, GEOM_PENDING);
+    reg_expect(STATUS, 32'h0, "STATUS after clearing GEOM_PENDING");
+
+    // a mark with ENABLE clear swaps the tables and renders nothing
+    source.queue(VOL_B, 2048);
+    while (source.started < 1 || source.sending) begin
+      @(posedge apb_clk);
+    end
+    reg_expect(CTRL, TABLE, "CTRL after a mark with ENABLE clear");
+    if (pixels.taken != 0) begin
+      report("output from a volume started with ENABLE clear");
+    end
+
+    // positions count from the mark, not from s_axis_tlast, so the volume
+    // still renders bad_a
+    load_geometry(GEO_BAD);
+    set_exponents();
+    reg_write(CTRL, ENABLE | COMMIT);
+    reg_expect(CTRL, ENABLE | COMMIT | TABLE, "CTRL before the volume");
+    pixels.expect_volume(BAD_A, 256);
+    source.flip_volume = 1;
+    source.flip_position[0] = 5000;
+    source.flip_position[1] = 10 * 1024 - 1;
+    source.queue(VOL_A, VOLUME_BEATS + 3000);
+    wait_rows(0, 1);
+    reg_expect(CTRL, ENABLE, "CTRL in the volume");
+
+    // exponents are taken at the volume start, and a volume whose ENABLE is
+    // cleared still completes
+    for (int p = 0; p < 4; p++) begin
+      reg_write(PLANE_EXP + 12'(4 * p), 32'(8'h40 * p));
+      reg_expect(PLANE_EXP + 12'(4 * p), 32'(8'h40 * p), $sformatf("PLANE_EXP%0d in a volume", p));
+    end
+    reg_write(CTRL, 32'h0);
+    reg_expect(CTRL, 32'h0, "CTRL after clearing ENABLE in a volume");
+    wait_position(1, 11000);
+    check_status(BLOCK_LEN, ROW_WINDOW, "after a wrong s_axis_tlast");
+
+    // a clear that meets a stream of overrun events leaves the bit set
+    wait_position(1, VOLUME_BEATS + 200);
+    reg_write(STATUS, FRAME_OVERRUN);
+    if (source.position >= VOLUME_BEATS + 2900) begin
+      report("test too slow: the overrun beats ended before the clear");
+    end
+    while (source.sending) begin
+      @(posedge apb_clk);
+    end
+    check_status(BLOCK_LEN | FRAME_OVERRUN, ROW_WINDOW, "after beats beyond block 63");
+    reg_write(STATUS, BLOCK_LEN | FRAME_OVERRUN);
+    check_status(0, ROW_WINDOW, "after clearing BLOCK_LEN and FRAME_OVERRUN");
+
+    wait_volumes(1);
+    if ((render_status(BAD_A) & ROW_WINDOW) == 0) begin
+      report("bad_a is expected without ROW_WINDOW");
+    end
+    check_status(render_status(BAD_A), 0, "after bad_a");
+    reg_write(STATUS, ROW_WINDOW);
+    reg_expect(STATUS, 32'h0, "STATUS after clearing ROW_WINDOW");
+
+    // the next volume starts with ENABLE clear and is discarded
+    source.queue(VOL_A, 4096);
+    while (source.started < 3 || source.sending) begin
+      @(posedge apb_clk);
+    end
+    repeat (200) @(posedge apb_clk);
+    if (pixels.taken != 256 * 64 * 4) begin
+      report("output from a volume started with ENABLE clear");
+    end
+  endtask
+
+  // watchdog: a run that stops making progress fails
+  initial begin
+    longint progress;
+    longint last;
+    last = -1;
+    forever begin
+      #(100000);
+      progress = source.taken + pixels.taken + apb.accesses;
+      if (progress == last) begin
+        report("watchdog: no beat or register access in 100 us");
+        finish_run();
+      end
+      last = progress;
+      if ($realtime > limit_us * 1000.0) begin
+        report($sformatf("watchdog: run longer than %0.0f us", limit_us));
+        finish_run();
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    power_on();
+    case (test)
+      "workload":   test_workload();
+      "commit":     test_commit();
+      "full_width": test_full_width();
+      "resets":     test_resets();
+      "depths":     test_depths();
+      "registers":  test_registers();
+      default:        report($sformatf("unknown test %s", test));
+    endcase
+    repeat (10) @(posedge apb_clk);
+    finish_run();
+  end
+
+endmodule
