@@ -177,10 +177,14 @@ when ``n >= base``. The top passes block ``n`` only when ``n < base + 4``.
 Before a row starts, the engine computes the row's extent from the positions at
 columns 0 and 255 of all four firings: with ``s`` of each of those eight
 points clipped to 0..254, ``lo = min >> 2`` and ``hi = (max + 1) >> 2``. The
-row is valid when ``lo >= base`` and ``hi <= lo + 3``. When a valid row
-starts (its first pixel is issued), ``base`` becomes ``lo``, which releases
-blocks ``base`` to ``lo - 1`` in order, one ``crd_release`` pulse each. Row 0
-has no row before it, so its release happens as soon as its extent is known. A
+row is valid when ``lo >= base`` and ``hi <= lo + 3``. A row opens as soon as
+the row before it has been issued completely, and a valid row then sets
+``base`` to ``lo``, which releases blocks ``base`` to ``lo - 1`` in order, one
+``crd_release`` pulse each. The release must not wait for the row's first
+pixel, because that pixel may need block ``base + 4``, which the top sends
+only after the release. The previous row's reads have been issued by then, and
+a released slot is written no earlier than several cycles later. Row 0 has no
+row before it, so its release happens as soon as its extent is known. A
 row that is not valid is rendered blank (all pixels 0), sets
 ``STATUS.ROW_WINDOW`` (one ``sts_error`` pulse) and leaves ``base`` as it is.
 
@@ -193,10 +197,11 @@ at that pixel. A stall at any pixel but the first of a row is a mid-row
 starvation and is reported on ``sts_starve`` in every stalled cycle. Once the
 top has signalled the end of the volume (``smp_eov``), a pixel with
 ``hi_pix >= recv`` does not stall: it is rendered blank and sets
-``STATUS.ROW_WINDOW``.
+``STATUS.ROW_WINDOW``. ``smp_eov`` takes effect only after the write buffer
+has drained, so that groups that arrived before it count in ``recv``.
 
-After row 255 has been issued, the engine sends ``crd_done``, drops every
-further group and waits for ``smp_start``.
+After row 255 has been issued and every output word has left, the engine
+sends ``crd_done``, drops every further group and waits for ``smp_start``.
 
 Lanes
 ~~~~~

@@ -14,14 +14,29 @@ module accumulator (
 
   localparam int LATENCY = 2;
 
-  // product stage
-  logic        term_valid;
-  logic        term_first;
-  logic        term_last;
-  logic [25:0] term;
-  logic [11:0] term_w;
-  logic [31:0] product;
-  logic        product_clk;
+  // control
+  logic product_valid;
+  logic product_first;
+  logic product_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      out_valid     <= 1'b0;
+    end else begin
+      product_valid <= in_valid;
+      out_valid     <= product_valid & product_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first <= in_first;
+    product_last  <= in_last;
+  end
+
+  // data clocks
+  logic product_clk;
+  logic sum_clk;
 
   clock_gate u_product_gate (
     .clk         (clk),
@@ -30,52 +45,39 @@ module accumulator (
     .gclk        (product_clk)
   );
 
-  assign product = in_w * in_env;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-    end else begin
-      term_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge product_clk) begin
-    term       <= product[31:6];
-    term_w     <= in_w;
-    term_first <= in_first;
-    term_last  <= in_last;
-  end
-
-  // the one-cycle loop: a pixel's four terms arrive back to back
-  logic [27:0] esum_q;
-  logic [13:0] wsum_q;
-  logic        sum_valid_q;
-  logic        sum_clk;
-
-  // the loop has its own gate, which doubles as its enable
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (term_valid),
+    .enable      (product_valid),
     .test_enable (scan_en),
     .gclk        (sum_clk)
   );
 
+  // weighted envelope, split at weight bit 6
+  // with w = 64 * high + low, (w * env) >> 6 is exactly (low * env) >> 6 plus
+  // high * env, so the two partial products are added in the loop
+  logic [25:0] low_product;
+  logic [19:0] low_term;
+  logic [25:0] high_term;
+  logic [11:0] product_w;
+
+  assign low_product = in_w[5:0] * in_env;
+
+  always_ff @(posedge product_clk) begin
+    low_term  <= low_product[25:6];
+    high_term <= in_w[11:6] * in_env;
+    product_w <= in_w;
+  end
+
+  // sums
+  logic [27:0] esum_q;
+  logic [13:0] wsum_q;
+
   always_ff @(posedge sum_clk) begin
-    esum_q <= (term_first ? 28'd0 : esum_q) + 28'(term);
-    wsum_q <= (term_first ? 14'd0 : wsum_q) + 14'(term_w);
+    esum_q <= (product_first ? 28'd0 : esum_q) + 28'(low_term) + 28'(high_term);
+    wsum_q <= (product_first ? 14'd0 : wsum_q) + 14'(product_w);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid_q <= 1'b0;
-    end else begin
-      sum_valid_q <= term_valid & term_last;
-    end
-  end
-
-  assign out_valid = sum_valid_q;
-  assign out_esum  = esum_q;
-  assign out_wsum  = wsum_q;
+  assign out_esum = esum_q;
+  assign out_wsum = wsum_q;
 
 endmodule

@@ -41,6 +41,7 @@ module coord_gen #(
   logic        fetch_busy;
   logic        fetch_stale;
   logic        next_valid;
+  logic        row_loaded;
   logic [5:0]  next_lo;
   logic [5:0]  next_hi;
 
@@ -53,6 +54,7 @@ module coord_gen #(
   logic        a_load_row;
   logic        field_run;
   logic        a_busy;
+  logic        ext_done;
 
   assign anchor      = (setup_row[7:4] == 4'd15) ? 4'd14 : setup_row[7:4];
   assign row_offset  = (setup_row[7:4] == 4'd15) ? {1'b1, setup_row[3:0]} : {1'b0, setup_row[3:0]};
@@ -89,8 +91,6 @@ module coord_gen #(
   end
 
   // fetch sequence of one row
-  logic ext_done;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       setup_run  <= 1'b0;
@@ -98,12 +98,14 @@ module coord_gen #(
       fetch_sent <= 4'd0;
       fetch_got  <= 4'd0;
       next_valid <= 1'b0;
+      row_loaded <= 1'b0;
     end else if (start) begin
       setup_run  <= 1'b1;
       setup_row  <= 8'd0;
       fetch_sent <= 4'd0;
       fetch_got  <= 4'd0;
       next_valid <= 1'b0;
+      row_loaded <= 1'b0;
     end else begin
       if (fetch_issue) begin
         fetch_sent <= fetch_sent + 4'd1;
@@ -116,12 +118,14 @@ module coord_gen #(
         setup_run  <= 1'b0;
       end else if (a_load_row) begin
         next_valid <= 1'b0;
-        if (setup_row != 8'd255) begin
-          setup_run  <= 1'b1;
-          setup_row  <= setup_row + 8'd1;
-          fetch_sent <= 4'd0;
-          fetch_got  <= 4'd0;
-        end
+      end
+      // the next row's setup starts a cycle after the load, off the issue decision path
+      row_loaded <= a_load_row;
+      if (row_loaded && (setup_row != 8'd255)) begin
+        setup_run  <= 1'b1;
+        setup_row  <= setup_row + 8'd1;
+        fetch_sent <= 4'd0;
+        fetch_got  <= 4'd0;
       end
     end
   end
@@ -217,6 +221,7 @@ module coord_gen #(
   logic [21:0]              product;
   logic [22:0]              field_new;
   logic [3:0][3:0][22:0]    field;
+  logic [16*23-1:0]         field_flat;
 
   always_ff @(posedge clk) begin
     offset <= row_offset;
@@ -241,14 +246,17 @@ module coord_gen #(
 
   assign field_new = $signed({product_start, 4'b0000}) + $signed(product);
 
-  for (genvar f = 0; f < 4; f++) begin : g_firing
-    for (genvar i = 0; i < 4; i++) begin : g_field
+  for (genvar gf = 0; gf < 4; gf++) begin : g_firing
+    for (genvar gi = 0; gi < 4; gi++) begin : g_field
+      logic        value_enable;
       logic        value_clk;
       logic [22:0] value;
 
+      assign value_enable = product_valid && (product_firing == gf) && (product_index == gi);
+
       clock_gate u_field_gate (
         .clk         (clk),
-        .enable      (product_valid && (product_firing == f) && (product_index == i)),
+        .enable      (value_enable),
         .test_enable (scan_en),
         .gclk        (value_clk)
       );
@@ -257,9 +265,11 @@ module coord_gen #(
         value <= field_new;
       end
 
-      assign field[f][i] = value;
+      assign field_flat[23*(4*gf+gi) +: 23] = value;
     end
   end
+
+  assign field = field_flat;
 
   // row extent from the ranges at columns 0 and 255
   logic                     span_valid;
@@ -454,18 +464,6 @@ module coord_gen #(
 
   assign update_on = update_start || a_busy;
 
-  always_comb begin
-    for (int f = 0; f < 4; f++) begin
-      field_select[f] = (a_index == f);
-    end
-    row_field = '0;
-    for (int f = 0; f < 4; f++) begin
-      for (int i = 0; i < 4; i++) begin
-        row_field[i] = row_field[i] | (field[f][i] & {23{field_select[f]}});
-      end
-    end
-  end
-
   // small constant multiples by shift and add
   function automatic logic [31:0] multiple(input logic [22:0] value, input int factor);
     logic [31:0] wide;
@@ -479,16 +477,12 @@ module coord_gen #(
     endcase
   endfunction
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      if (update_load) begin
-        beam_sum[l]  = {{5{row_field[0][22]}}, row_field[0], 4'b0000} + multiple(row_field[1], l);
-        range_sum[l] = {row_field[2][22], row_field[2], 8'd0} + multiple(row_field[3], l);
-      end else begin
-        beam_sum[l]  = a_beam_pos[l][0] + a_beam_step[0];
-        range_sum[l] = a_range_pos[l][0] + a_range_step[0];
-      end
-    end
+  for (genvar gf = 0; gf < 4; gf++) begin : g_select
+    assign field_select[gf] = (a_index == gf);
+  end
+
+  for (genvar gi = 0; gi < 4; gi++) begin : g_row_field
+    assign row_field[gi] = (field[0][gi] & {23{field_select[0]}}) | (field[1][gi] & {23{field_select[1]}}) | (field[2][gi] & {23{field_select[2]}}) | (field[3][gi] & {23{field_select[3]}});
   end
 
   clock_gate u_rotate_gate (
@@ -498,49 +492,77 @@ module coord_gen #(
     .gclk        (rotate_clk)
   );
 
-  always_ff @(posedge rotate_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      a_beam_pos[l]  <= {beam_sum[l], a_beam_pos[l][3:1]};
-      a_range_pos[l] <= {range_sum[l], a_range_pos[l][3:1]};
+  for (genvar gl = 0; gl < LANES; gl++) begin : g_adder
+    logic [3:0][31:0] beam_ring;
+    logic [3:0][31:0] range_ring;
+
+    assign beam_sum[gl]  = update_load ? {{5{row_field[0][22]}}, row_field[0], 4'b0000} + multiple(row_field[1], gl) : beam_ring[0] + a_beam_step[0];
+    assign range_sum[gl] = update_load ? {row_field[2][22], row_field[2], 8'd0} + multiple(row_field[3], gl) : range_ring[0] + a_range_step[0];
+
+    always_ff @(posedge rotate_clk) begin
+      beam_ring  <= {beam_sum[gl], beam_ring[3:1]};
+      range_ring <= {range_sum[gl], range_ring[3:1]};
     end
+
+    assign a_beam_pos[gl]  = beam_ring;
+    assign a_range_pos[gl] = range_ring;
+  end
+
+  always_ff @(posedge rotate_clk) begin
     a_beam_step  <= {update_load ? multiple(row_field[1], LANES) : a_beam_step[0], a_beam_step[3:1]};
     a_range_step <= {update_load ? multiple(row_field[3], LANES) : a_range_step[0], a_range_step[3:1]};
   end
 
   // origin, fractions and window of each firing
-  logic [LANES-1:0][3:0][13:0]     pos_beam;
-  logic [LANES-1:0][3:0][13:0]     pos_range;
   logic [LANES-1:0][3:0]           pos_inwin;
-  logic [LANES-1:0][3:0][8:0]      pos_next;
+  logic [LANES-1:0][3:0][5:0]      pos_block;
+  logic [LANES-1:0][3:0][3:0]      pos_beam;
+  logic [LANES-1:0][3:0][7:0]      pos_range;
+  logic [LANES-1:0][3:0][7:0]      pos_fb;
+  logic [LANES-1:0][3:0][7:0]      pos_fr;
   logic [LANES-1:0]                lane_valid;
   logic [2:0]                      npix;
   logic [PAIR_W-1:0][3:0]          pair_same;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int f = 0; f < 4; f++) begin
-        pos_beam[l][f]  = a_beam_pos[l][f][31:18];
-        pos_range[l][f] = a_range_pos[l][f][31:18];
-        pos_inwin[l][f] = (pos_beam[l][f][13:4] == 10'd0) && (pos_beam[l][f][3:0] != 4'd15) && (pos_range[l][f][13:8] == 6'd0) && (pos_range[l][f][7:0] != 8'd255);
-        pos_next[l][f]  = {1'b0, pos_range[l][f][7:0]} + 9'd1;
-      end
+  for (genvar gl = 0; gl < LANES; gl++) begin : g_lane
+    assign lane_valid[gl] = (a_column + 9'(gl)) < 9'd256;
+
+    for (genvar gf = 0; gf < 4; gf++) begin : g_firing
+      logic [31:0] beam_position;
+      logic [31:0] range_position;
+      logic [13:0] beam;
+      logic [13:0] range;
+      logic [8:0]  range_next;
+
+      assign beam_position  = a_beam_pos[gl][gf];
+      assign range_position = a_range_pos[gl][gf];
+      assign beam           = beam_position[31:18];
+      assign range          = range_position[31:18];
+      assign range_next     = {1'b0, range[7:0]} + 9'd1;
+
+      assign pos_inwin[gl][gf] = (beam[13:4] == 10'd0) && (beam[3:0] != 4'd15) && (range[13:8] == 6'd0) && (range[7:0] != 8'd255);
+      assign pos_block[gl][gf] = range_next[7:2];
+      assign pos_beam[gl][gf]  = beam[3:0];
+      assign pos_range[gl][gf] = range[7:0];
+      assign pos_fb[gl][gf]    = beam_position[17:10];
+      assign pos_fr[gl][gf]    = range_position[17:10];
     end
   end
 
   always_comb begin
     npix = 3'd0;
     for (int l = 0; l < LANES; l++) begin
-      lane_valid[l] = (a_column + 9'(l)) < 9'd256;
       npix = npix + {2'b00, lane_valid[l]};
     end
   end
 
-  always_comb begin
-    pair_same = '0;
-    for (int i = 0; i < PAIRS; i++) begin
-      for (int f = 0; f < 4; f++) begin
-        pair_same[i][f] = (pos_beam[2*i][f][3:0] == pos_beam[2*i+1][f][3:0]) && (pos_range[2*i][f][7:0] == pos_range[2*i+1][f][7:0]);
-      end
+  if (PAIRS == 0) begin : g_single
+    assign pair_same = '0;
+  end
+
+  for (genvar gp = 0; gp < PAIRS; gp++) begin : g_pair
+    for (genvar gf = 0; gf < 4; gf++) begin : g_firing
+      assign pair_same[gp][gf] = (pos_beam[2*gp][gf] == pos_beam[2*gp+1][gf]) && (pos_range[2*gp][gf] == pos_range[2*gp+1][gf]);
     end
   end
 
@@ -573,16 +595,12 @@ module coord_gen #(
     cand_npix       <= npix;
     cand_lane_valid <= lane_valid;
     cand_same       <= pair_same;
-    for (int l = 0; l < LANES; l++) begin
-      cand_inwin[l] <= pos_inwin[l];
-      for (int f = 0; f < 4; f++) begin
-        cand_block[l][f] <= pos_next[l][f][7:2];
-        cand_beam[l][f]  <= pos_beam[l][f][3:0];
-        cand_range[l][f] <= pos_range[l][f][7:0];
-        cand_fb[l][f]    <= a_beam_pos[l][f][17:10];
-        cand_fr[l][f]    <= a_range_pos[l][f][17:10];
-      end
-    end
+    cand_inwin      <= pos_inwin;
+    cand_block      <= pos_block;
+    cand_beam       <= pos_beam;
+    cand_range      <= pos_range;
+    cand_fb         <= pos_fb;
+    cand_fr         <= pos_fr;
   end
 
 endmodule

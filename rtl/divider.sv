@@ -13,83 +13,123 @@ module divider #(
   output logic [TAG_W-1:0] out_tag
 );
 
-  // two quotient bits a stage; the quotient of 4 * esum / wsum is below 2^16
-  // whenever wsum is not 0, so the first remainder is esum's top bits
+  // two quotient bits a stage
   localparam int STAGES  = 8;
-  localparam int LATENCY = STAGES + 1;
+  localparam int LATENCY = STAGES;
 
-  logic [STAGES:0] valid_pipe;
+  // control pipeline
+  logic [STAGES-1:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[STAGES-1:0], in_valid};
+      valid_pipe <= {valid_pipe[STAGES-2:0], in_valid};
     end
   end
 
-  // one clock gate for the whole pipeline: it is busy at least every other
-  // cycle while an engine renders
-  logic data_clk;
+  assign out_valid = valid_pipe[STAGES-1];
 
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (in_valid | (|valid_pipe[STAGES-1:0])),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-  );
+  // dividend 4 * esum, first partial remainder and overflow
+  // the quotient fits 16 bits exactly when esum >> 14 is below wsum
+  logic [13:0] start_remainder;
+  logic [15:0] start_bits;
+  logic        start_zero;
+  logic        start_saturate;
 
-  // stage 0 takes the dividend 4 * esum, the remainder from its top 14 bits
-  logic [13:0]      remainder [STAGES+1];
-  logic [15:0]      low_bits  [STAGES+1];
-  logic [13:0]      divisor   [STAGES+1];
-  logic [15:0]      quotient  [STAGES+1];
-  logic             zero      [STAGES+1];
-  logic [TAG_W-1:0] tag       [STAGES+1];
+  assign start_remainder = in_esum[27:14];
+  assign start_bits      = {in_esum[13:0], 2'b00};
+  assign start_zero      = in_wsum == '0;
+  assign start_saturate  = start_remainder >= in_wsum;
 
+  logic [STAGES-1:0] stage_enable;
 
-  // restoring steps
-  logic [13:0] next_remainder [STAGES];
-  logic [1:0]  next_bits      [STAGES];
+  assign stage_enable = {valid_pipe[STAGES-2:0], in_valid};
 
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_step
-    logic [14:0] first_trial;
-    logic [13:0] first_rest;
-    logic        first_bit;
-    logic [14:0] second_trial;
-    logic [13:0] second_rest;
-    logic        second_bit;
+  // stages
+  // shift holds the dividend bits still to come in its upper part and the
+  // quotient bits found so far in its lower part
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    logic [13:0]      remainder_in;
+    logic [13:0]      divisor_in;
+    logic [15:0]      shift_in;
+    logic             zero_in;
+    logic             saturate_in;
+    logic [TAG_W-1:0] tag_in;
+    logic [15:0]      shift_q;
+    logic [TAG_W-1:0] tag_q;
 
-    assign first_trial  = {remainder[stage], low_bits[stage][15]};
-    assign first_bit    = first_trial >= {1'b0, divisor[stage]};
-    assign first_rest   = first_bit ? 14'(first_trial - {1'b0, divisor[stage]}) : first_trial[13:0];
-    assign second_trial = {first_rest, low_bits[stage][14]};
-    assign second_bit   = second_trial >= {1'b0, divisor[stage]};
-    assign second_rest  = second_bit ? 14'(second_trial - {1'b0, divisor[stage]}) : second_trial[13:0];
+    if (stage == 0) begin : g_input
+      assign remainder_in = start_remainder;
+      assign divisor_in   = in_wsum;
+      assign shift_in     = start_bits;
+      assign zero_in      = start_zero;
+      assign saturate_in  = start_saturate;
+      assign tag_in       = in_tag;
+    end else begin : g_chain
+      assign remainder_in = g_stage[stage-1].g_carry.remainder_q;
+      assign divisor_in   = g_stage[stage-1].g_carry.divisor_q;
+      assign shift_in     = g_stage[stage-1].shift_q;
+      assign zero_in      = g_stage[stage-1].g_carry.zero_q;
+      assign saturate_in  = g_stage[stage-1].g_carry.saturate_q;
+      assign tag_in       = g_stage[stage-1].tag_q;
+    end
 
-    assign next_remainder[stage] = second_rest;
-    assign next_bits[stage]      = {first_bit, second_bit};
-  end
+    // two restoring steps
+    logic [14:0] trial_high;
+    logic [15:0] difference_high;
+    logic        bit_high;
+    logic [13:0] remainder_high;
+    logic [14:0] trial_low;
+    logic [15:0] difference_low;
+    logic        bit_low;
+    logic [13:0] remainder_low;
 
-  always_ff @(posedge data_clk) begin
-    remainder[0] <= in_esum[27:14];
-    low_bits[0]  <= {in_esum[13:0], 2'b00};
-    divisor[0]   <= in_wsum;
-    quotient[0]  <= 16'd0;
-    zero[0]      <= in_wsum == 14'd0;
-    tag[0]       <= in_tag;
-    for (int stage = 0; stage < STAGES; stage++) begin
-      remainder[stage+1] <= next_remainder[stage];
-      low_bits[stage+1]  <= {low_bits[stage][13:0], 2'b00};
-      divisor[stage+1]   <= divisor[stage];
-      quotient[stage+1]  <= {quotient[stage][13:0], next_bits[stage]};
-      zero[stage+1]      <= zero[stage];
-      tag[stage+1]       <= tag[stage];
+    assign trial_high      = {remainder_in, shift_in[15]};
+    assign difference_high = {1'b0, trial_high} - {2'b00, divisor_in};
+    assign bit_high        = !difference_high[15];
+    assign remainder_high  = bit_high ? difference_high[13:0] : trial_high[13:0];
+    assign trial_low       = {remainder_high, shift_in[14]};
+    assign difference_low  = {1'b0, trial_low} - {2'b00, divisor_in};
+    assign bit_low         = !difference_low[15];
+    assign remainder_low   = bit_low ? difference_low[13:0] : trial_low[13:0];
+
+    // a zero weight sum gives 0 and an overflow 65535, bit by bit
+    logic [1:0] quotient_bits;
+
+    assign quotient_bits = zero_in ? 2'b00 : saturate_in ? 2'b11 : {bit_high, bit_low};
+
+    logic stage_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      shift_q <= {shift_in[13:0], quotient_bits};
+      tag_q   <= tag_in;
+    end
+
+    // the last stage needs no partial remainder
+    if (stage < STAGES - 1) begin : g_carry
+      logic [13:0] remainder_q;
+      logic [13:0] divisor_q;
+      logic        zero_q;
+      logic        saturate_q;
+
+      always_ff @(posedge stage_clk) begin
+        remainder_q <= remainder_low;
+        divisor_q   <= divisor_in;
+        zero_q      <= zero_in;
+        saturate_q  <= saturate_in;
+      end
     end
   end
 
-  assign out_valid = valid_pipe[STAGES];
-  assign out_pixel = zero[STAGES] ? 16'd0 : quotient[STAGES];
-  assign out_tag   = tag[STAGES];
+  assign out_pixel = g_stage[STAGES-1].shift_q;
+  assign out_tag   = g_stage[STAGES-1].tag_q;
 
 endmodule

@@ -20,7 +20,7 @@ module interp (
   output logic [23:0]        out_e
 );
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 4;
 
   // control pipeline
   logic [LATENCY-1:0] valid_pipe;
@@ -111,76 +111,41 @@ module interp (
     assign sample_10 = W'(UNSIGNED ? $signed({1'b0, field_10}) : $signed(field_10));
     assign sample_11 = W'(UNSIGNED ? $signed({1'b0, field_11}) : $signed(field_11));
 
-    // range differences
+    // corner differences
     logic signed [W-1:0] corner_00;
-    logic signed [W-1:0] corner_10;
-    logic signed [W:0]   range_delta_0;
-    logic signed [W:0]   range_delta_1;
+    logic signed [W:0]   range_delta;
+    logic signed [W:0]   beam_delta;
+    logic signed [W+1:0] twist;
     logic [7:0]          fb_1;
     logic [7:0]          fr_1;
 
     always_ff @(posedge stage_clk[1]) begin
-      corner_00     <= sample_00;
-      corner_10     <= sample_10;
-      range_delta_0 <= sample_01 - sample_00;
-      range_delta_1 <= sample_11 - sample_10;
-      fb_1          <= fb_0;
-      fr_1          <= fr_0;
+      corner_00   <= sample_00;
+      range_delta <= sample_01 - sample_00;
+      beam_delta  <= sample_10 - sample_00;
+      twist       <= sample_11 - sample_10 - sample_01 + sample_00;
+      fb_1        <= fb_0;
+      fr_1        <= fr_0;
     end
 
-    // range products, split at fraction bit 4
-    logic signed [4:0]         fr_low;
-    logic signed [4:0]         fr_high;
-    logic signed [DELTA_W-1:0] top_low;
-    logic signed [W+4:0]       top_high;
-    logic signed [DELTA_W-1:0] bot_low;
-    logic signed [W+4:0]       bot_high;
-    logic [7:0]                fb_2;
-
-    assign fr_low  = $signed({1'b0, fr_1[3:0]});
-    assign fr_high = $signed({1'b0, fr_1[7:4]});
-
-    always_ff @(posedge stage_clk[2]) begin
-      top_low  <= (DELTA_W'(corner_00) <<< 8) + range_delta_0 * fr_low;
-      top_high <= range_delta_0 * fr_high;
-      bot_low  <= (DELTA_W'(corner_10) <<< 8) + range_delta_1 * fr_low;
-      bot_high <= range_delta_1 * fr_high;
-      fb_2     <= fb_1;
-    end
-
-    // range sums
-    // delta is bot - top, taken straight from the four partial products
+    // range interpolation
     logic signed [TOP_W-1:0]   top;
     logic signed [DELTA_W-1:0] delta;
-    logic [7:0]                fb_3;
+    logic [7:0]                fb_2;
 
-    always_ff @(posedge stage_clk[3]) begin
-      top   <= top_low + (top_high <<< 4);
-      delta <= bot_low + (bot_high <<< 4) - top_low - (top_high <<< 4);
-      fb_3  <= fb_2;
+    always_ff @(posedge stage_clk[2]) begin
+      top   <= (TOP_W'(corner_00) <<< 8) + range_delta * $signed({1'b0, fr_1});
+      delta <= (DELTA_W'(beam_delta) <<< 8) + twist * $signed({1'b0, fr_1});
+      fb_2  <= fb_1;
     end
 
-    // beam products, split at fraction bit 4
-    logic signed [4:0]         fb_low;
-    logic signed [4:0]         fb_high;
-    logic signed [BLEND_W-1:0] blend_low;
-    logic signed [W+11:0]      blend_high;
-
-    assign fb_low  = $signed({1'b0, fb_3[3:0]});
-    assign fb_high = $signed({1'b0, fb_3[7:4]});
-
-    always_ff @(posedge stage_clk[4]) begin
-      blend_low  <= (BLEND_W'(top) <<< 8) + delta * fb_low + BLEND_W'(32768);
-      blend_high <= delta * fb_high;
-    end
-
-    // beam sum and rounding
+    // beam interpolation and rounding
     logic signed [BLEND_W-1:0] blend;
     logic signed [W-1:0]       result;
 
-    assign blend = blend_low + (blend_high <<< 4);
+    assign blend = (BLEND_W'(top) <<< 8) + delta * $signed({1'b0, fb_2}) + BLEND_W'(32768);
 
-    always_ff @(posedge stage_clk[5]) begin
+    always_ff @(posedge stage_clk[3]) begin
       result <= blend[BLEND_W-1:16];
     end
   end

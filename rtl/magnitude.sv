@@ -18,7 +18,7 @@ module magnitude (
   output logic [23:0]        out_e
 );
 
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 2;
 
   // control pipeline
   logic [LATENCY-1:0] valid_pipe;
@@ -45,68 +45,74 @@ module magnitude (
   assign out_last  = last_pipe[LATENCY-1];
   assign out_inwin = inwin_pipe[LATENCY-1];
 
-  // one clock gate for the data stages, open while a firing in the window is
-  // in any of them
-  logic data_clk;
+  // data clocks, running only for in-window firings
+  logic [LATENCY-1:0] stage_enable;
+  logic [LATENCY-1:0] stage_clk;
 
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (|{valid_pipe[LATENCY-2:0] & inwin_pipe[LATENCY-2:0], in_valid & in_inwin}),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-  );
+  assign stage_enable = {valid_pipe[0] & inwin_pipe[0], in_valid & in_inwin};
 
-  // absolute values
-  logic [19:0] abs_i;
-  logic [19:0] abs_q;
-  logic [23:0] e_0;
-
-  always_ff @(posedge data_clk) begin
-    abs_i <= in_i[19] ? 20'(-in_i) : 20'(in_i);
-    abs_q <= in_q[19] ? 20'(-in_q) : 20'(in_q);
-    e_0   <= in_e;
+  for (genvar stage = 0; stage < LATENCY; stage++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[stage])
+    );
   end
 
-  // envelope and partial squares, split at bit 10
-  logic [19:0] larger;
-  logic [19:0] smaller;
-  logic [19:0] env_1;
-  logic [23:0] e_1;
-  logic [19:0] i_high_high;
-  logic [20:0] i_high_low;
-  logic [19:0] i_low_low;
-  logic [19:0] q_high_high;
-  logic [20:0] q_high_low;
-  logic [19:0] q_low_low;
+  // partial squares
+  // each component is split at bit 10 into a signed upper and an unsigned
+  // lower half, so every product is 10 x 10 bits
+  logic signed [9:0]  upper_i;
+  logic signed [10:0] lower_i;
+  logic signed [9:0]  upper_q;
+  logic signed [10:0] lower_q;
+  logic [18:0]        upper_square_i;
+  logic signed [19:0] cross_i;
+  logic [19:0]        lower_square_i;
+  logic [18:0]        upper_square_q;
+  logic signed [19:0] cross_q;
+  logic [19:0]        lower_square_q;
+  logic [19:0]        abs_i;
+  logic [19:0]        abs_q;
+  logic [23:0]        energy;
+
+  assign upper_i = in_i[19:10];
+  assign lower_i = $signed({1'b0, in_i[9:0]});
+  assign upper_q = in_q[19:10];
+  assign lower_q = $signed({1'b0, in_q[9:0]});
+
+  always_ff @(posedge stage_clk[0]) begin
+    upper_square_i <= 19'(upper_i * upper_i);
+    cross_i        <= 20'(upper_i * lower_i);
+    lower_square_i <= 20'(in_i[9:0] * in_i[9:0]);
+    upper_square_q <= 19'(upper_q * upper_q);
+    cross_q        <= 20'(upper_q * lower_q);
+    lower_square_q <= 20'(in_q[9:0] * in_q[9:0]);
+    abs_i          <= in_i[19] ? 20'(-in_i) : 20'(in_i);
+    abs_q          <= in_q[19] ? 20'(-in_q) : 20'(in_q);
+    energy         <= in_e;
+  end
+
+  // envelope and power
+  logic [19:0]        larger;
+  logic [19:0]        smaller;
+  logic signed [40:0] power;
 
   assign larger  = abs_i > abs_q ? abs_i : abs_q;
   assign smaller = abs_i > abs_q ? abs_q : abs_i;
 
-  always_ff @(posedge data_clk) begin
-    env_1       <= larger + (smaller >> 2) + (smaller >> 3);
-    e_1         <= e_0;
-    i_high_high <= abs_i[19:10] * abs_i[19:10];
-    i_high_low  <= 21'(abs_i[19:10] * abs_i[9:0]) << 1;
-    i_low_low   <= abs_i[9:0] * abs_i[9:0];
-    q_high_high <= abs_q[19:10] * abs_q[19:10];
-    q_high_low  <= 21'(abs_q[19:10] * abs_q[9:0]) << 1;
-    q_low_low   <= abs_q[9:0] * abs_q[9:0];
+  assign power = ($signed({1'b0, upper_square_i}) <<< 20)
+               + ($signed({1'b0, upper_square_q}) <<< 20)
+               + (cross_i <<< 11)
+               + (cross_q <<< 11)
+               + $signed({1'b0, lower_square_i})
+               + $signed({1'b0, lower_square_q});
+
+  always_ff @(posedge stage_clk[1]) begin
+    out_env <= larger + (smaller >> 2) + (smaller >> 3);
+    out_p2  <= power[39:0];
+    out_e   <= energy;
   end
-
-  // sum of squares
-  logic [39:0] p2_2;
-  logic [19:0] env_2;
-  logic [23:0] e_2;
-
-  always_ff @(posedge data_clk) begin
-    p2_2  <= ({i_high_high, 20'b0} + {i_high_low, 10'b0} + 40'(i_low_low))
-           + ({q_high_high, 20'b0} + {q_high_low, 10'b0} + 40'(q_low_low));
-    env_2 <= env_1;
-    e_2   <= e_1;
-  end
-
-  assign out_env = env_2;
-  assign out_p2  = p2_2;
-  assign out_e   = e_2;
 
 endmodule

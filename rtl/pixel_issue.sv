@@ -97,6 +97,7 @@ module pixel_issue #(
   logic                  credit_ok;
   logic                  buffer_ok;
   logic [LANES-1:0]      lane_blank;
+  logic [LANES-1:0]      lane_full;
   logic                  go;
 
   assign evaluate     = (mode == RUN) && (!active || (phase == 2'd3));
@@ -108,22 +109,19 @@ module pixel_issue #(
   assign release_wait = cand_first && (cand_row == 8'd0) && !row_opened;
   assign credit_ok    = credits >= CREDIT_W'(cand_npix);
 
-  always_comb begin
-    buffer_ok = 1'b1;
-    for (int k = 0; k < LANES; k++) begin
-      lane_need[k] = 1'b0;
-      for (int f = 0; f < 4; f++) begin
-        if (cand_lane_valid[k] && cand_inwin[k][f] && ({1'b0, cand_block[k][f]} >= recv)) begin
-          lane_need[k] = 1'b1;
-        end
-      end
-      lane_blank[k] = eov_done && lane_need[k];
-      if (pending[k] >= 4'd6) begin
-        buffer_ok = 1'b0;
-      end
+  for (genvar gk = 0; gk < LANES; gk++) begin : g_need
+    logic [3:0] firing_need;
+
+    for (genvar gf = 0; gf < 4; gf++) begin : g_firing
+      assign firing_need[gf] = cand_inwin[gk][gf] && ({1'b0, cand_block[gk][gf]} >= recv);
     end
+
+    assign lane_need[gk]  = cand_lane_valid[gk] && (|firing_need);
+    assign lane_blank[gk] = eov_done && lane_need[gk];
+    assign lane_full[gk]  = (pending[gk] >= 4'd6);
   end
 
+  assign buffer_ok  = !(|lane_full);
   assign recv_stall = row_pass && (|lane_need) && !eov_done;
   assign go         = evaluate && cand_valid && !recv_stall && !fill_wait && !release_wait && credit_ok && buffer_ok;
   assign take       = go;
@@ -187,6 +185,7 @@ module pixel_issue #(
         mode <= DRAIN;
       end
 
+      // done only once every word has left, so a restart never meets words in flight
       crd_done <= 1'b0;
       if ((mode == DRAIN) && !active && (credits == CREDIT_W'(CREDITS)) && (released == base)) begin
         mode     <= IDLE;
@@ -223,7 +222,12 @@ module pixel_issue #(
     end
   end
 
-  logic slot_clk;
+  logic                         slot_clk;
+  logic [LANES-1:0][3:0]        slot_inwin_next;
+
+  for (genvar gk = 0; gk < LANES; gk++) begin : g_slot
+    assign slot_inwin_next[gk] = (row_pass && !lane_blank[gk] && cand_lane_valid[gk]) ? cand_inwin[gk] : 4'd0;
+  end
 
   clock_gate u_slot_gate (
     .clk         (clk),
@@ -234,14 +238,12 @@ module pixel_issue #(
 
   always_ff @(posedge slot_clk) begin
     slot_lane_valid <= cand_lane_valid;
+    slot_inwin      <= slot_inwin_next;
     slot_beam       <= cand_beam;
     slot_range      <= cand_range;
     slot_fb         <= cand_fb;
     slot_fr         <= cand_fr;
     slot_same       <= cand_same;
-    for (int k = 0; k < LANES; k++) begin
-      slot_inwin[k] <= (row_pass && !lane_blank[k] && cand_lane_valid[k]) ? cand_inwin[k] : 4'd0;
-    end
   end
 
   // bank reads and writes of this cycle
@@ -249,63 +251,63 @@ module pixel_issue #(
   logic [PAIR_W-1:0]     share;
   logic [PAIR_W-1:0]     odd_writes;
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      read_want[k] = active && slot_inwin[k][phase];
-    end
-    share      = '0;
-    odd_writes = '0;
-    for (int i = 0; i < PAIRS; i++) begin
-      share[i]      = slot_same[i][phase] && read_want[2*i] && read_want[2*i+1];
-      odd_writes[i] = pending[2*i+1] >= pending[2*i];
-    end
-    for (int k = 0; k < LANES; k++) begin
-      lane_partner[k] = 1'b0;
-      if ((k / 2) < PAIRS) begin
-        lane_partner[k] = share[k/2] && (odd_writes[k/2] == k[0]);
-      end
-      bank_read[k]  = read_want[k] && !lane_partner[k];
-      bank_write[k] = !bank_read[k] && (pending[k] != 4'd0);
-    end
-  end
-
   assign read_firing = phase;
   assign lane_first  = (phase == 2'd0);
   assign lane_last   = (phase == 2'd3);
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      lane_valid[k] = active && slot_lane_valid[k];
-      lane_inwin[k] = read_want[k];
-      read_beam[k]  = slot_beam[k][phase];
-      read_range[k] = slot_range[k][phase][3:0];
-      lane_bpar[k]  = slot_beam[k][phase][0];
-      lane_spar[k]  = slot_range[k][phase][0];
-      lane_fb[k]    = slot_fb[k][phase];
-      lane_fr[k]    = slot_fr[k][phase];
-    end
+  if (PAIRS == 0) begin : g_single
+    assign share      = '0;
+    assign odd_writes = '0;
   end
 
-  // a read must find its blocks resident
-  logic [LANES-1:0][7:0] read_origin;
-  logic [LANES-1:0][8:0] read_next;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      read_origin[k] = slot_range[k][phase];
-      read_next[k]   = {1'b0, read_origin[k]} + 9'd1;
-    end
+  for (genvar gp = 0; gp < PAIRS; gp++) begin : g_pair
+    assign share[gp]      = slot_same[gp][phase] && read_want[2*gp] && read_want[2*gp+1];
+    assign odd_writes[gp] = (pending[2*gp+1] >= pending[2*gp]);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (read_want[k]) begin
-          assert (read_origin[k][7:2] >= base);
-          assert ({1'b0, read_next[k][7:2]} < recv);
-          assert ({1'b0, read_next[k][7:2]} <= {1'b0, base} + 7'd3);
-        end
+  for (genvar gk = 0; gk < LANES; gk++) begin : g_lane
+    logic [3:0] beam;
+    logic [7:0] range;
+
+    assign beam  = slot_beam[gk][phase];
+    assign range = slot_range[gk][phase];
+
+    assign read_want[gk]  = active && slot_inwin[gk][phase];
+    assign lane_valid[gk] = active && slot_lane_valid[gk];
+    assign lane_inwin[gk] = read_want[gk];
+    assign read_beam[gk]  = beam;
+    assign read_range[gk] = range[3:0];
+    assign lane_bpar[gk]  = beam[0];
+    assign lane_spar[gk]  = range[0];
+    assign lane_fb[gk]    = slot_fb[gk][phase];
+    assign lane_fr[gk]    = slot_fr[gk][phase];
+
+    // the lane with more pending groups writes while its partner's read serves both
+    if ((gk / 2) < PAIRS) begin : g_paired
+      assign lane_partner[gk] = share[gk/2] && (odd_writes[gk/2] == (gk % 2 == 1));
+    end else begin : g_unpaired
+      assign lane_partner[gk] = 1'b0;
+    end
+
+    assign bank_read[gk]  = read_want[gk] && !lane_partner[gk];
+    assign bank_write[gk] = !bank_read[gk] && (pending[gk] != 4'd0);
+
+    // a read must find its blocks resident
+    logic [8:0] range_next;
+
+    assign range_next = {1'b0, range} + 9'd1;
+
+    always @(posedge clk) begin
+      if (rst_n && read_want[gk]) begin
+        assert (range[7:2] >= base);
+        assert ({1'b0, range_next[7:2]} < recv);
+        assert ({1'b0, range_next[7:2]} <= {1'b0, base} + 7'd3);
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
       assert (credits <= CREDIT_W'(CREDITS));
     end
   end

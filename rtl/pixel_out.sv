@@ -56,13 +56,16 @@ module pixel_out #(
   assign pop        = ready && !fifo_empty;
   assign word_sent  = pop;
 
-  for (genvar e = 0; e < WORDS; e++) begin : g_word
+  for (genvar ge = 0; ge < WORDS; ge++) begin : g_word
+    logic        word_enable;
     logic        word_clk;
     logic [65:0] word;
 
+    assign word_enable = word_push && (fifo_write[AW-1:0] == ge);
+
     clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (word_push && (fifo_write[AW-1:0] == e)),
+      .enable      (word_enable),
       .test_enable (scan_en),
       .gclk        (word_clk)
     );
@@ -71,7 +74,7 @@ module pixel_out #(
       word <= {word_first, word_last, word_data};
     end
 
-    assign fifo_word[e] = word;
+    assign fifo_word[ge] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -121,7 +124,7 @@ module pixel_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!word_push || !fifo_full);
       assert (read_select == (WORDS'(1) << fifo_read[AW-1:0]));

@@ -92,7 +92,7 @@ module result_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert ((in_valid & hold_valid & ~pick) == '0);
     end

@@ -73,11 +73,34 @@ module slice_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic beat_clk;
+  logic entry_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (geo_ack),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     in_smp_data <= smp_data;
     in_smp_tag  <= smp_tag;
+  end
+
+  always_ff @(posedge entry_clk) begin
     in_geo_data <= geo_data;
-    in_cfg_exp  <= cfg_exp;
+  end
+
+  always_ff @(posedge clk) begin
+    in_cfg_exp <= cfg_exp;
   end
 
   always_ff @(posedge clk) begin
@@ -262,7 +285,7 @@ module slice_engine #(
   logic [LANES-1:0][27:0]        acc_esum;
   logic [LANES-1:0][13:0]        acc_wsum;
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
+  for (genvar gk = 0; gk < LANES; gk++) begin : g_lane
     logic                ip_valid;
     logic                ip_first;
     logic                ip_last;
@@ -287,15 +310,15 @@ module slice_engine #(
       .clk       (clk),
       .rst_n     (reset_n),
       .scan_en   (scan_en),
-      .in_valid  (interp_valid[k]),
-      .in_first  (interp_first[k]),
-      .in_last   (interp_last[k]),
-      .in_inwin  (interp_inwin[k]),
-      .in_bpar   (interp_bpar[k]),
-      .in_spar   (interp_spar[k]),
-      .in_fb     (interp_fb[k]),
-      .in_fr     (interp_fr[k]),
-      .in_words  (interp_words[k]),
+      .in_valid  (interp_valid[gk]),
+      .in_first  (interp_first[gk]),
+      .in_last   (interp_last[gk]),
+      .in_inwin  (interp_inwin[gk]),
+      .in_bpar   (interp_bpar[gk]),
+      .in_spar   (interp_spar[gk]),
+      .in_fb     (interp_fb[gk]),
+      .in_fr     (interp_fr[gk]),
+      .in_words  (interp_words[gk]),
       .out_valid (ip_valid),
       .out_first (ip_first),
       .out_last  (ip_last),
@@ -353,9 +376,9 @@ module slice_engine #(
       .in_last   (wt_last),
       .in_w      (wt_w),
       .in_env    (wt_env),
-      .out_valid (acc_valid[k]),
-      .out_esum  (acc_esum[k]),
-      .out_wsum  (acc_wsum[k])
+      .out_valid (acc_valid[gk]),
+      .out_esum  (acc_esum[gk]),
+      .out_wsum  (acc_wsum[gk])
     );
   end
 

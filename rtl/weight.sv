@@ -17,13 +17,13 @@ module weight (
   output logic [19:0] out_env
 );
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 4;
 
   // control pipeline
   logic [LATENCY-1:0] valid_pipe;
   logic [LATENCY-1:0] first_pipe;
   logic [LATENCY-1:0] last_pipe;
-  logic [LATENCY-3:0] inwin_pipe;
+  logic [1:0]         inwin_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -36,103 +36,150 @@ module weight (
   always_ff @(posedge clk) begin
     first_pipe <= {first_pipe[LATENCY-2:0], in_first};
     last_pipe  <= {last_pipe[LATENCY-2:0], in_last};
-    inwin_pipe <= {inwin_pipe[LATENCY-4:0], in_inwin};
+    inwin_pipe <= {inwin_pipe[0], in_inwin};
   end
 
   assign out_valid = valid_pipe[LATENCY-1];
   assign out_first = first_pipe[LATENCY-1];
   assign out_last  = last_pipe[LATENCY-1];
 
-  // one clock gate for the data stages, open while a firing is in any of them
-  logic data_clk;
+  // data clocks
+  // the log stages run only for in-window firings, the weight registers for
+  // every firing because a firing outside the window must load a zero weight
+  logic [LATENCY-1:0] stage_enable;
+  logic [LATENCY-1:0] stage_clk;
 
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (|{valid_pipe[LATENCY-2:0], in_valid}),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-  );
+  assign stage_enable[0] = in_valid & in_inwin;
+  assign stage_enable[1] = valid_pipe[0] & inwin_pipe[0];
+  assign stage_enable[2] = valid_pipe[1];
+  assign stage_enable[3] = valid_pipe[2];
 
-  // logarithms: leading one and the six bits below it
-  function automatic logic signed [12:0] mlog40(input logic [39:0] value);
-    logic [5:0]  position;
-    logic [45:0] padded;
-    position = 6'd0;
+  for (genvar stage = 0; stage < LATENCY; stage++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[stage])
+    );
+  end
+
+  // leading ones
+  // every bit below the leading one is set in the smeared value, so the
+  // leading one is the only set bit whose upper neighbour is clear
+  logic [39:0] power_smear_1;
+  logic [39:0] power_smear_2;
+  logic [39:0] power_smear_4;
+  logic [39:0] power_smear_8;
+  logic [39:0] power_smear_16;
+  logic [39:0] power_smear;
+  logic [39:0] power_lead;
+  logic [45:0] power_padded;
+  logic [5:0]  power_position;
+  logic [5:0]  power_mantissa;
+  logic [23:0] energy_smear_1;
+  logic [23:0] energy_smear_2;
+  logic [23:0] energy_smear_4;
+  logic [23:0] energy_smear_8;
+  logic [23:0] energy_smear;
+  logic [23:0] energy_lead;
+  logic [29:0] energy_padded;
+  logic [4:0]  energy_position;
+  logic [5:0]  energy_mantissa;
+
+  assign power_smear_1  = in_p2 | (in_p2 >> 1);
+  assign power_smear_2  = power_smear_1 | (power_smear_1 >> 2);
+  assign power_smear_4  = power_smear_2 | (power_smear_2 >> 4);
+  assign power_smear_8  = power_smear_4 | (power_smear_4 >> 8);
+  assign power_smear_16 = power_smear_8 | (power_smear_8 >> 16);
+  assign power_smear    = power_smear_16 | (power_smear_16 >> 32);
+  assign power_lead     = power_smear & ~(power_smear >> 1);
+  assign power_padded   = {in_p2, 6'd0};
+
+  assign energy_smear_1 = in_e | (in_e >> 1);
+  assign energy_smear_2 = energy_smear_1 | (energy_smear_1 >> 2);
+  assign energy_smear_4 = energy_smear_2 | (energy_smear_2 >> 4);
+  assign energy_smear_8 = energy_smear_4 | (energy_smear_4 >> 8);
+  assign energy_smear   = energy_smear_8 | (energy_smear_8 >> 16);
+  assign energy_lead    = energy_smear & ~(energy_smear >> 1);
+  assign energy_padded  = {in_e, 6'd0};
+
+  always_comb begin
+    power_position = '0;
+    power_mantissa = '0;
     for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (value[bit_index]) begin
-        position = 6'(bit_index);
-      end
+      power_position = power_position | (power_lead[bit_index] ? 6'(bit_index) : 6'd0);
+      power_mantissa = power_mantissa | (power_lead[bit_index] ? power_padded[bit_index +: 6] : 6'd0);
     end
-    padded = {value, 6'b0} >> position;
-    if (value == 40'd0) begin
-      return -13'sd4096;
+    energy_position = '0;
+    energy_mantissa = '0;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      energy_position = energy_position | (energy_lead[bit_index] ? 5'(bit_index) : 5'd0);
+      energy_mantissa = energy_mantissa | (energy_lead[bit_index] ? energy_padded[bit_index +: 6] : 6'd0);
     end
-    return $signed({1'b0, position, padded[5:0]});
-  endfunction
-
-  logic signed [12:0] log_coherent;
-  logic signed [12:0] log_energy;
-  logic [19:0]        env_0;
-
-  always_ff @(posedge data_clk) begin
-    log_coherent <= mlog40(in_p2);
-    log_energy   <= mlog40({16'b0, in_e});
-    env_0        <= in_env;
   end
 
-  // log ratio, clamped at 0
-  logic signed [14:0] ratio;
-  logic signed [13:0] ratio_1;
-  logic [19:0]        env_1;
+  // log ratio
+  logic signed [12:0] power_log;
+  logic signed [12:0] energy_log;
+  logic signed [13:0] log_ratio;
 
-  assign ratio = 15'(log_coherent) - 15'(log_energy) - 15'sd1024;
+  assign power_log  = in_p2 == '0 ? -13'sd4096 : $signed({1'b0, power_position, power_mantissa});
+  assign energy_log = in_e == '0 ? -13'sd4096 : $signed({2'b0, energy_position, energy_mantissa});
+  assign log_ratio  = power_log - energy_log - 14'sd1024;
 
-  always_ff @(posedge data_clk) begin
-    ratio_1 <= ratio > 0 ? 14'sd0 : 14'(ratio);
-    env_1   <= env_0;
+  // the ratio is clamped at zero by keeping only negative values
+  logic signed [13:0] log_factor;
+  logic [19:0]        env_log;
+
+  always_ff @(posedge stage_clk[0]) begin
+    log_factor <= log_ratio[13] ? log_ratio : 14'sd0;
+    env_log    <= in_env;
   end
 
-  // exponent product
-  logic signed [21:0] scaled_2;
-  logic [19:0]        env_2;
+  // exponent
+  logic signed [21:0] scaled_log;
+  logic [19:0]        env_scaled;
 
-  always_ff @(posedge data_clk) begin
-    scaled_2 <= ratio_1 * $signed({1'b0, cfg_exp});
-    env_2    <= env_1;
+  always_ff @(posedge stage_clk[1]) begin
+    scaled_log <= log_factor * $signed({1'b0, cfg_exp});
+    env_scaled <= env_log;
   end
 
-  // exp2 of the scaled ratio: mantissa 1.f from the top fraction bits
-  logic [11:0] shift;
-  logic [12:0] mantissa;
-  logic [12:0] power;
-  logic [19:0] env_3;
+  // exp2 to the first weight register
+  logic signed [11:0] whole_part;
+  logic [3:0]         shift;
+  logic               in_range;
+  logic [12:0]        mantissa;
+  logic [12:0]        shifted;
+  logic [11:0]        weight_value;
+  logic [11:0]        w1_q;
+  logic [19:0]        env_weighted;
 
-  assign shift    = 12'(-(scaled_2 >>> 10));
-  assign mantissa = {1'b0, 6'd1, scaled_2[9:4]} << 6;
-  assign power    = shift > 12'd12 ? 13'd0 : mantissa >> shift;
+  // inwin1_q has no load in A0 and must survive synthesis, because the
+  // revision B1 clamp between w1_q and w2_q taps it
+  (* keep *) logic    inwin1_q;
 
-  // first weight register; a firing outside the window weighs nothing.
-  // inwin1_q has no load in this revision and is kept for the weight clamp of
-  // revision B1, which sits between w1_q and w2_q
-  logic [11:0] w1_q;
-  (* keep *) logic inwin1_q;
+  assign whole_part   = scaled_log[21:10];
+  assign in_range     = whole_part >= -12'sd12;
+  assign shift        = 4'(-whole_part);
+  assign mantissa     = {1'b1, scaled_log[9:4], 6'd0};
+  assign shifted      = mantissa >> shift;
+  assign weight_value = !in_range ? 12'd0 : whole_part == '0 ? 12'd4095 : shifted[11:0];
 
-  always_ff @(posedge data_clk) begin
-    w1_q     <= !inwin_pipe[2] ? 12'd0 : power[12] ? 12'd4095 : power[11:0];
-    inwin1_q <= inwin_pipe[2];
-    env_3    <= env_2;
+  always_ff @(posedge stage_clk[2]) begin
+    w1_q         <= inwin_pipe[1] ? weight_value : 12'd0;
+    inwin1_q     <= inwin_pipe[1];
+    env_weighted <= env_scaled;
   end
 
-  // second weight register, right ahead of the product and the weight sum
+  // second weight register
   logic [11:0] w2_q;
-  logic [19:0] env_4;
 
-  always_ff @(posedge data_clk) begin
-    w2_q  <= w1_q;
-    env_4 <= env_3;
+  always_ff @(posedge stage_clk[3]) begin
+    w2_q    <= w1_q;
+    out_env <= env_weighted;
   end
 
-  assign out_w   = w2_q;
-  assign out_env = env_4;
+  assign out_w = w2_q;
 
 endmodule

@@ -80,18 +80,22 @@ module window_banks #(
 
   // group entries, one beat a word
   logic [7:0][3:0][63:0]  entry_word;
+  logic [32*64-1:0]       entry_flat;
   logic [7:0][7:0]        entry_address;
   logic [7:0][5:0]        entry_block;
   logic [7:0]             entry_last;
 
-  for (genvar e = 0; e < 8; e++) begin : g_entry
-    for (genvar j = 0; j < 4; j++) begin : g_word
+  for (genvar ge = 0; ge < 8; ge++) begin : g_entry
+    for (genvar gj = 0; gj < 4; gj++) begin : g_word
+      logic        word_enable;
       logic        word_clk;
       logic [63:0] word;
 
+      assign word_enable = smp_valid && (fill_index == ge) && (beat_offset == gj);
+
       clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (smp_valid && (fill_index == e) && (beat_offset == j)),
+        .enable      (word_enable),
         .test_enable (scan_en),
         .gclk        (word_clk)
       );
@@ -100,9 +104,9 @@ module window_banks #(
         word <= smp_data;
       end
 
-      assign entry_word[e][j] = word;
+      assign entry_flat[64*(4*ge+gj) +: 64] = word;
 
-      if (j == 3) begin : g_tag
+      if (gj == 3) begin : g_tag
         logic [7:0] address;
         logic [5:0] block;
         logic       last;
@@ -113,12 +117,14 @@ module window_banks #(
           last    <= (smp_tag[7:0] == 8'hff);
         end
 
-        assign entry_address[e] = address;
-        assign entry_block[e]   = block;
-        assign entry_last[e]    = last;
+        assign entry_address[ge] = address;
+        assign entry_block[ge]   = block;
+        assign entry_last[ge]    = last;
       end
     end
   end
+
+  assign entry_word = entry_flat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,9 +166,7 @@ module window_banks #(
   // bank commands
   logic [LANES-1:0]            bank_ce;
   logic [LANES-1:0]            bank_we;
-  logic [LANES-1:0][3:0][7:0]  bank_address;
-  logic [LANES-1:0][7:0]       bank_entry;
-  logic [LANES-1:0][3:0][63:0] bank_wdata;
+  logic [LANES-1:0][3:0][63:0] bank_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,46 +178,57 @@ module window_banks #(
     end
   end
 
-  // bank (x, y) holds beam parity x and range parity y
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      bank_entry[k] <= 8'd1 << read_ptr[k][2:0];
-      for (int j = 0; j < 4; j++) begin
-        if (bank_write[k]) begin
-          bank_address[k][j] <= entry_address[read_ptr[k][2:0]];
+  for (genvar gk = 0; gk < LANES; gk++) begin : g_copy
+    logic       copy_ce;
+    logic       copy_we;
+    logic       copy_write;
+    logic [2:0] head;
+    logic [3:0] beam;
+    logic [3:0] range;
+    logic [2:0] beam_even;
+    logic [2:0] range_even;
+    logic [7:0] entry_select;
+
+    assign copy_ce    = bank_ce[gk];
+    assign copy_we    = bank_we[gk];
+    assign copy_write = bank_write[gk];
+    assign head       = read_ptr[gk][2:0];
+    assign beam       = read_beam[gk];
+    assign range      = read_range[gk];
+    assign beam_even  = beam[3:1] + {2'b00, beam[0]};
+    assign range_even = range[3:1] + {2'b00, range[0]};
+
+    // one-hot entry select, so the write data is a flat AND-OR of the eight entries
+    always_ff @(posedge clk) begin
+      entry_select <= 8'd1 << head;
+    end
+
+    // bank (x, y) holds beam parity x and range parity y
+    for (genvar gj = 0; gj < 4; gj++) begin : g_bank
+      logic [7:0]  address;
+      logic [63:0] wdata;
+      logic [63:0] rdata;
+
+      always_ff @(posedge clk) begin
+        if (copy_write) begin
+          address <= entry_address[head];
         end else begin
-          bank_address[k][j][7:6] <= read_firing;
-          bank_address[k][j][5:3] <= j[1] ? read_beam[k][3:1] : read_beam[k][3:1] + {2'b00, read_beam[k][0]};
-          bank_address[k][j][2:0] <= j[0] ? read_range[k][3:1] : read_range[k][3:1] + {2'b00, read_range[k][0]};
+          address <= {read_firing, (gj >= 2) ? beam[3:1] : beam_even, (gj % 2 == 1) ? range[3:1] : range_even};
         end
       end
-    end
-  end
 
-  // one-hot entry select, so the write data is a flat AND-OR of the eight entries
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        bank_wdata[k][j] = '0;
-        for (int e = 0; e < 8; e++) begin
-          bank_wdata[k][j] = bank_wdata[k][j] | (entry_word[e][j] & {64{bank_entry[k][e]}});
-        end
-      end
-    end
-  end
+      assign wdata = (entry_word[0][gj] & {64{entry_select[0]}}) | (entry_word[1][gj] & {64{entry_select[1]}}) | (entry_word[2][gj] & {64{entry_select[2]}}) | (entry_word[3][gj] & {64{entry_select[3]}}) | (entry_word[4][gj] & {64{entry_select[4]}}) | (entry_word[5][gj] & {64{entry_select[5]}}) | (entry_word[6][gj] & {64{entry_select[6]}}) | (entry_word[7][gj] & {64{entry_select[7]}});
 
-  logic [LANES-1:0][3:0][63:0] bank_rdata;
-
-  for (genvar k = 0; k < LANES; k++) begin : g_copy
-    for (genvar j = 0; j < 4; j++) begin : g_bank
       sram_256x64 u_sram (
         .clk   (clk),
-        .ce    (bank_ce[k]),
-        .we    (bank_we[k]),
-        .addr  (bank_address[k][j]),
-        .wdata (bank_wdata[k][j]),
-        .rdata (bank_rdata[k][j])
+        .ce    (copy_ce),
+        .we    (copy_we),
+        .addr  (address),
+        .wdata (wdata),
+        .rdata (rdata)
       );
+
+      assign bank_rdata[gk][gj] = rdata;
     end
   end
 
@@ -257,26 +272,26 @@ module window_banks #(
     side_partner[1] <= side_partner[0];
   end
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    assign interp_valid[k] = side_valid[1][k];
-    assign interp_first[k] = side_first[1];
-    assign interp_last[k]  = side_last[1];
-    assign interp_inwin[k] = side_inwin[1][k];
-    assign interp_bpar[k]  = side_bpar[1][k];
-    assign interp_spar[k]  = side_spar[1][k];
-    assign interp_fb[k]    = side_fb[1][k];
-    assign interp_fr[k]    = side_fr[1][k];
+  for (genvar gk = 0; gk < LANES; gk++) begin : g_lane
+    assign interp_valid[gk] = side_valid[1][gk];
+    assign interp_first[gk] = side_first[1];
+    assign interp_last[gk]  = side_last[1];
+    assign interp_inwin[gk] = side_inwin[1][gk];
+    assign interp_bpar[gk]  = side_bpar[1][gk];
+    assign interp_spar[gk]  = side_spar[1][gk];
+    assign interp_fb[gk]    = side_fb[1][gk];
+    assign interp_fr[gk]    = side_fr[1][gk];
 
     // a lane served by its partner's read takes the partner's words
-    if ((k ^ 1) < LANES) begin : g_pair
-      assign interp_words[k] = side_partner[1][k] ? bank_rdata[k^1] : bank_rdata[k];
+    if ((gk ^ 1) < LANES) begin : g_pair
+      assign interp_words[gk] = side_partner[1][gk] ? bank_rdata[gk^1] : bank_rdata[gk];
     end else begin : g_single
-      assign interp_words[k] = bank_rdata[k];
+      assign interp_words[gk] = bank_rdata[gk];
     end
   end
 
   // buffer bounds
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && !start) begin
       if (smp_valid) begin
         assert ((write_ptr - tail_ptr) < 4'd8);
