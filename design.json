@@ -68,11 +68,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=commit",
-      "+test=full_width",
-      "+test=resets",
-      "+test=depths +seed=1",
-      "+test=registers"
+      "+test=registers",
+      "+test=zoom_resets +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

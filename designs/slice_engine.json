@@ -57,11 +57,8 @@
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=workload",
-      "+test=commit",
-      "+test=full_width",
-      "+test=resets",
-      "+test=depths +seed=1",
-      "+test=registers"
+      "+test=registers",
+      "+test=zoom_resets +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,8 +28,9 @@ First review
        both lanes when their origins match, so the other lane's banks take a
        write. Blank firings and stalls free cycles too. Writes wait in an
        eight-group buffer.
-     - ``workload`` (``FIGURE slice_ns``) and ``full_width`` (every pixel has
-       all four firings in the window; fails above the goal)
+     - ``workload`` (``FIGURE slice_ns`` from ``tilt_a``, and ``full_a``,
+       where every pixel has all four firings in the window and which fails
+       above the goal)
    * - R2
      - The tables swapped at every frame mark, so static geometry alternated
        with a table that was never written, and a reload cut by a frame mark
@@ -38,14 +39,16 @@ First review
      - ``CTRL.COMMIT``: the swap happens at a mark only while it is set, and
        the core clears it. A store while it is set is dropped and sets
        ``STATUS.GEOM_PENDING``.
-     - ``commit`` (three volumes on one load, then a store while a commit is
-       pending)
+     - ``workload`` (a commit set during a volume swaps the tables at the next
+       mark, and a store while it is pending is dropped) and ``zoom_resets``
+       (a second volume on one load)
    * - R3
      - 256 entries give anchors for rows 0 to 240 only, so rows 241 to 255 had
        no closing entry.
      - serious
      - Rows 241 to 255 are extrapolated from the entries of rows 224 and 240.
-     - every run compares all 256 rows of every plane with the model
+     - ``workload`` and ``zoom_resets`` compare all 256 rows of every plane of
+       each full volume with the model
    * - R4
      - A row started only with all its blocks resident and no block was
        released before the row passed it, so mid-row starvation could not
@@ -54,7 +57,7 @@ First review
      - A row starts once its first pixel can be rendered, and each pixel waits
        for its highest block. A stall after the first pixel of a row drives
        ``sts_starve``.
-     - ``starve`` (``s_axis_tvalid`` held low in mid-row, ``STARVE_CNT``
+     - ``zoom_resets`` (``s_axis_tvalid`` held low in mid-row, ``STARVE_CNT``
        nonzero); ``workload`` (``STARVE_CNT`` zero)
    * - R5
      - ``frame_sync`` acted at once, dropping the last rows of slices still
@@ -62,15 +65,15 @@ First review
      - serious
      - ``frame_sync`` becomes a mark on the next beat taken, the marked beat
        waits until every engine has finished, and the count restarts at it.
-     - ``frame_sync`` (a mark right after a volume's last beat, and an early
-       mark)
+     - ``workload`` (a mark right after a volume's last beat) and
+       ``zoom_resets`` (an early mark)
    * - R6
      - Slots held at the end of a plane were never freed, so the second
        volume stopped the stream.
      - serious
      - Every block takes a slot in order and is released in order. A finished
        engine frees every slot, and the mark restarts the windows.
-     - ``depths`` and ``commit`` (several volumes in one run)
+     - ``workload`` and ``zoom_resets`` (several volumes in one run)
    * - R7
      - The shared stream paces every plane to the slowest, so a plane zoomed to
        half the depth stretched another plane's slice to about 180 us.
@@ -78,14 +81,15 @@ First review
      - The geometry rule keeps row ``r`` of every plane in the same three
        blocks for the throughput goal. Other geometry completes at a slower
        rate, which the plan derives.
-     - ``workload`` (conforming planes); ``depths`` (a zoomed plane completes)
+     - ``workload`` (conforming planes); ``zoom_resets`` (a zoomed plane
+       completes)
    * - R8
      - A row whose geometry reached a block that had already passed waited for
        ever and stopped all four planes.
      - serious
      - A row outside the window is rendered blank and sets
        ``STATUS.ROW_WINDOW``.
-     - ``bad_geometry``
+     - ``zoom_resets`` (``geo_bad`` after the core reset)
    * - R9
      - In a core reset alone, ready stayed high in the edge after the reset
        asserted, and after the release the fabric's mid-volume beat was taken
@@ -94,8 +98,8 @@ First review
      - ``s_axis_tready`` and ``m_axis_tvalid`` are gated after their flops by
        the asynchronously asserted reset. After a core reset the input discards
        beats until a frame mark.
-     - ``resets`` (each domain alone in mid-traffic, and an access in the first
-       cycle after each release)
+     - ``zoom_resets`` (each domain alone in mid-traffic, and an access in the
+       first cycle after each release)
    * - R10
      - A B1 clamp built from spare gates up to 30 um away costs 180 to 400 ps
        at SS against a 100 ps reserve on the weight-to-multiplier path.
@@ -118,13 +122,15 @@ First review
      - minor
      - Each product is shifted right by 6, so four full-scale terms stay below
        2^28.
-     - every run on ``vol_a``, which holds a full-scale coherent target
+     - every volume of ``vol_a`` in ``workload`` and ``zoom_resets``, which
+       holds a full-scale coherent target
    * - R13
      - log2(0) and a zero weight sum were undefined.
      - minor
      - log2(0) is -4096 (the most negative code) and a zero weight sum gives
        pixel 0.
-     - every run on ``vol_a``, which holds an anechoic region
+     - every volume of ``vol_a`` in ``workload`` and ``zoom_resets``, which
+       holds an anechoic region
    * - R14
      - The B1 clamp would raise the zero weight of a firing outside the window.
      - minor
@@ -137,13 +143,14 @@ First review
      - minor
      - E counts energy in units of 2^16 of I^2, and the log ratio is clamped
        at 0.
-     - every run on ``vol_a`` (coherent targets and incoherent clutter)
+     - every volume of ``vol_a`` in ``workload`` and ``zoom_resets`` (coherent
+       targets and incoherent clutter)
    * - R16
      - The kit's SRAM model ORs a write into the old word.
      - minor
      - The project's own model of ``fakeram_256x64`` replaces the word and is
        named to sign-off.
-     - ``commit`` and ``depths`` (several volumes rewrite every slot)
+     - ``workload`` and ``zoom_resets`` (several volumes rewrite every slot)
 
 Second review
 -------------
@@ -163,14 +170,14 @@ Second review
      - serious
      - The marked beat waits at the router, with ``s_axis_tready`` low, until
        all four engines have finished the old volume.
-     - ``frame_sync`` (mark right after the last beat)
+     - ``workload`` (mark right after the last beat)
    * - S2
      - A block that no row needed took no slot, so a later block reused the
        bank words of a block still in use when the output was held.
      - serious
      - Every block takes a slot in order and slots are released in order, so
        the window is always four consecutive blocks.
-     - ``backpressure`` (``m_axis_tready`` held low at random)
+     - ``zoom_resets`` (``m_axis_tready`` held low at random)
    * - S3
      - A short volume, or a row past the last sample, stalled the engines for a
        block that never came.
@@ -178,21 +185,21 @@ Second review
      - The router signals the end of the volume (``smp_eov``). Pixels that
        need a missing block are rendered 0 and set ``STATUS.ROW_WINDOW``.
        Range 255 and above is outside the window, so no pixel needs block 64.
-     - ``frame_sync`` (mark after block 40)
+     - ``zoom_resets`` (mark after block 40)
    * - S4
      - Software could overwrite the table that an engine still read after the
        commit bit cleared.
      - serious
      - The swap and the clear of ``COMMIT`` happen only when every engine has
        finished the old volume, so the inactive table is never read.
-     - ``commit``
+     - ``workload``
    * - S5
      - A core reset alone left the core's configuration different from what
        APB read back.
      - minor
      - Every register except ``ID`` is kept in the core domain, so a core reset
        clears what APB reads too, and software programs it again.
-     - ``resets``
+     - ``zoom_resets``
    * - S6
      - The first row of a tilted plane started with one block resident and
        stalled for hundreds of cycles, which counted as mid-row starvation in

@@ -34,8 +34,11 @@ module pixel_checker (
     end
   end
 
-  // rendered volumes expected in order, with the rows of each to compare
+  // rendered volumes expected in order, with the rows of each to compare and
+  // the row from which plan_later applies
   int plan_render [VOLUMES] = '{default: 0};
+  int plan_later [VOLUMES] = '{default: 0};
+  int plan_split [VOLUMES] = '{default: 256};
   int plan_rows [VOLUMES] = '{default: 0};
   int planned = 0;
 
@@ -63,7 +66,13 @@ module pixel_checker (
   end
 
   task automatic expect_volume(input int render, input int rows);
+    expect_split(render, 256, render, rows);
+  endtask
+
+  task automatic expect_split(input int render, input int split, input int later, input int rows);
     plan_render[planned] = render;
+    plan_split[planned] = split;
+    plan_later[planned] = later;
     plan_rows[planned] = rows;
     planned++;
   endtask
@@ -89,6 +98,13 @@ module pixel_checker (
       end
     end
     return least;
+  endfunction
+
+  function automatic int plane_rows(input int volume, input int plane);
+    if (plane_volume[plane] != volume) begin
+      return plane_volume[plane] > volume ? 256 : 0;
+    end
+    return plane_row[plane];
   endfunction
 
   function automatic bit volume_out(input int volume);
@@ -130,6 +146,7 @@ module pixel_checker (
     int          volume;
     int          row;
     int          beat;
+    int          render;
     logic [31:0] want;
     logic [31:0] have;
 
@@ -169,13 +186,14 @@ module pixel_checker (
     open_plane = -1;
     plane_beat[plane] = 0;
     if (row < plan_rows[volume]) begin
+      render = row < plan_split[volume] ? plan_render[volume] : plan_later[volume];
       have = ~plane_crc[plane];
-      want = expected[plan_render[volume] * LINES + 256 * plane + row];
+      want = expected[render * LINES + 256 * plane + row];
       rows_compared++;
       if (have != want) begin
         mismatches++;
         report($sformatf("volume %0d (%s) plane %0d row %0d: crc %08x, expected %08x",
-                         volume, render_name[plan_render[volume]], plane, row, have, want));
+                         volume, render_name[render], plane, row, have, want));
       end
     end
     if (row == 255) begin

@@ -176,7 +176,7 @@ module slice_compounder_tb;
   int    seed = 1;
   int    errors = 0;
   int    lanes = 2;
-  real   limit_us = 2000.0;
+  real   limit_us = 600.0;
 
   function automatic void report(input string text);
     errors++;
@@ -297,6 +297,12 @@ module slice_compounder_tb;
     end
   endtask
 
+  task automatic wait_plane_rows(input int volume, input int plane, input int rows);
+    while (pixels.plane_rows(volume, plane) < rows) begin
+      @(posedge apb_clk);
+    end
+  endtask
+
   task automatic wait_position(input int volume, input int position);
     while (source.volume < volume || (source.volume == volume && source.position < position)) begin
       @(posedge apb_clk);
@@ -313,6 +319,51 @@ module slice_compounder_tb;
     end
     return $rtoi(longest + 0.5);
   endfunction
+
+  // the mark of the next volume came while `volume` was still rendering
+  task automatic check_mark_in_render(input int volume);
+    bit rendering;
+    rendering = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (pixels.last_time[volume][p] > source.sync_time[volume + 1]) begin
+        rendering = 1;
+      end
+    end
+    if (!rendering) begin
+      report($sformatf("frame_sync came after the last row of volume %0d, so the engines were not rendering", volume));
+    end
+  endtask
+
+  // COMMIT holds until the mark of `volume` is taken and clears once that
+  // volume renders
+  task automatic watch_commit(input int volume, input logic [31:0] pending, input logic [31:0] swapped_value);
+    logic [31:0] data;
+    bit          swapped;
+    bit          mark_taken;
+    bit          rendering;
+    swapped = 0;
+    do begin
+      rendering = pixels.volume_out(volume);
+      reg_read(CTRL, data);
+      mark_taken = source.volume >= volume && source.position > 0;
+      if (data == pending) begin
+        if (swapped || rendering) begin
+          report($sformatf("CTRL reads 0x%08x after the tables swapped", data));
+        end
+      end else if (data == swapped_value) begin
+        if (!mark_taken) begin
+          report($sformatf("CTRL.COMMIT cleared before the mark of volume %0d", volume));
+        end
+        swapped = 1;
+      end else begin
+        report($sformatf("CTRL reads 0x%08x while a commit is pending", data));
+      end
+      repeat (100) @(posedge apb_clk);
+    end while (!rendering && all_errors() == 0);
+    if (!swapped) begin
+      report($sformatf("CTRL.TABLE did not flip at the mark of volume %0d", volume));
+    end
+  endtask
 
   task automatic check_starve_zero();
     for (int p = 0; p < 4; p++) begin
@@ -385,6 +436,36 @@ module slice_compounder_tb;
     return high;
   endfunction
 
+  // first row of the plane with a pixel that reads block `block` or above
+  function automatic int first_row_reading(input int table_id, input int plane, input int block);
+    for (int row = 0; row < 256; row++) begin
+      for (int c = 0; c < 256; c++) begin
+        if (pixel_high(table_id, plane, row, c) >= block) begin
+          return row;
+        end
+      end
+    end
+    return 256;
+  endfunction
+
+  // last row that reads an entry in which two tables differ
+  function automatic int last_row_between(input int first, input int second);
+    int last;
+    last = -1;
+    for (int address = 0; address < 256; address++) begin
+      if (geometry[256 * first + address] != geometry[256 * second + address]) begin
+        int anchor;
+        int row;
+        anchor = address & 15;
+        row = anchor >= 14 ? 255 : 16 * anchor + 15;
+        if (row > last) begin
+          last = row;
+        end
+      end
+    end
+    return last;
+  endfunction
+
   // ready rule at the start of the volume: the window of the engine that
   // owns the first beat without a slot fills at `fill`, its first release
   // needs a row whose extent starts above that of row 0, and rows take at
@@ -405,6 +486,10 @@ module slice_compounder_tb;
     source.rule_position = first;
     source.rule_fill = fill;
     source.rule_release_cycles = longint'(row * 1024 / lanes);
+    source.fill_cycle = -1;
+    source.last_slot_cycle = -1;
+    source.resume_cycle = -1;
+    source.beats_after_last_slot = 0;
     $display("ready rule: position %0d has no slot, engine %0d window full at %0d, release no earlier than row %0d",
              first, engine, fill, row);
   endtask
@@ -417,132 +502,6 @@ module slice_compounder_tb;
                source.beats_after_last_slot, source.rule_position - 1,
                source.resume_cycle - source.last_slot_cycle);
     end
-  endtask
-
-  // tests
-  task automatic test_workload();
-    configure(GEO_TILT);
-    pixels.expect_volume(TILT_A, 256);
-    watch_ready_rule(0, TILT_A, GEO_TILT);
-    source.queue(VOL_A, VOLUME_BEATS);
-    wait_volumes(1);
-    check_ready_rule_ran();
-    check_status(render_status(TILT_A), 0, "after tilt_a");
-    check_starve_zero();
-    $display("FIGURE slice_ns %0d", slice_ns(0));
-    $display("FIGURE lanes %0d", lanes);
-  endtask
-
-  task automatic test_commit();
-    logic [31:0] data;
-    logic [31:0] dropped;
-    bit          swapped;
-    bit          mark_taken;
-    bit          rendering;
-
-    configure(GEO_TILT);
-    pixels.expect_volume(TILT_A, 256);
-    pixels.expect_volume(TILT_B, 256);
-    pixels.expect_volume(TILT_A, 256);
-    pixels.expect_volume(TILT2_A, 32);
-    source.queue(VOL_A, VOLUME_BEATS);
-    source.queue(VOL_B, VOLUME_BEATS);
-    source.queue(VOL_A, VOLUME_BEATS);
-
-    // the third volume is under way once a row of it is out
-    wait_rows(2, 1);
-    reg_expect(CTRL, ENABLE | TABLE, "CTRL in the third volume");
-    load_geometry(GEO_TILT2);
-    reg_write(CTRL, ENABLE | COMMIT);
-    reg_expect(CTRL, ENABLE | COMMIT | TABLE, "CTRL with a commit pending");
-    source.queue(VOL_A, VOLUME_BEATS);
-
-    // an entry of anchor 1 of plane 0 firing 0 while the commit is pending
-    dropped = ~geometry[256 * GEO_TILT2 + 1][31:0];
-    reg_write(GEOM_ADDR, 32'h1);
-    reg_write(GEOM_DATA_LO, dropped);
-    reg_write(GEOM_DATA_HI, ~geometry[256 * GEO_TILT2 + 1][63:32]);
-    reg_expect(GEOM_ADDR, 32'h2, "GEOM_ADDR after a dropped store");
-    reg_expect(GEOM_DATA_LO, dropped, "GEOM_DATA_LO after a dropped store");
-    check_status(GEOM_PENDING, 0, "after a store with a commit pending");
-    if (pixels.rows_done(2) == 256) begin
-      report("test too slow: the third volume ended before the commit was checked");
-    end
-
-    // COMMIT holds until the fourth volume's mark, then TABLE flips
-    swapped = 0;
-    do begin
-      rendering = pixels.volume_out(3);
-      reg_read(CTRL, data);
-      mark_taken = source.volume >= 3 && source.position > 0;
-      if (data == (ENABLE | COMMIT | TABLE)) begin
-        if (swapped || rendering) begin
-          report($sformatf("CTRL reads 0x%08x after the tables swapped", data));
-        end
-      end else if (data == ENABLE) begin
-        if (!mark_taken) begin
-          report("CTRL.COMMIT cleared before the fourth volume's mark");
-        end
-        swapped = 1;
-      end else begin
-        report($sformatf("CTRL reads 0x%08x while a commit is pending", data));
-      end
-      repeat (100) @(posedge apb_clk);
-    end while (!rendering && all_errors() == 0);
-    if (!swapped) begin
-      report("CTRL.TABLE did not flip at the fourth volume");
-    end
-
-    wait_rows(3, 32);
-    check_status(GEOM_PENDING | render_status(TILT_A) | render_status(TILT_B), render_status(TILT2_A),
-                 "after the commit");
-  endtask
-
-  // the volume after full_a is cut short after block 40 by a frame_sync;
-  // every frame_sync here follows the last beat of a volume at once
-  task automatic test_full_width();
-    int  slice;
-    bit  rendering;
-
-    configure(GEO_FULL);
-    pixels.expect_volume(FULL_A, 256);
-    pixels.expect_volume(SHORT_A, 256);
-    pixels.expect_volume(TILT_A, 32);
-    source.queue(VOL_A, VOLUME_BEATS);
-    wait_rows(0, 1);
-    load_geometry(GEO_TILT);
-    reg_write(CTRL, ENABLE | COMMIT);
-    source.queue(VOL_A, 41 * 1024);
-    source.queue(VOL_A, VOLUME_BEATS);
-    if (source.started > 1) begin
-      report("test too slow: the first volume ended before the next was queued");
-    end
-
-    wait_volumes(1);
-    slice = slice_ns(0);
-    $display("full-width slice %0d ns at %0d lanes, %0d ns at two", slice, lanes, slice * lanes / 2);
-    if (slice * lanes / 2 > 124000) begin
-      report($sformatf("full-width slice takes %0d ns at two lanes, over 124000 ns", slice * lanes / 2));
-    end
-    rendering = 0;
-    for (int p = 0; p < 4; p++) begin
-      if (pixels.last_time[0][p] > source.sync_time[1]) begin
-        rendering = 1;
-      end
-    end
-    if (!rendering) begin
-      report("frame_sync came after the last row of full_a, so the engines were not rendering");
-    end
-    check_status(render_status(FULL_A), render_status(SHORT_A), "after full_a");
-
-    wait_volumes(2);
-    if ((render_status(SHORT_A) & ROW_WINDOW) == 0) begin
-      report("short_a is expected without ROW_WINDOW");
-    end
-    check_status(render_status(FULL_A) | render_status(SHORT_A), 0, "after the volume cut short");
-    reg_write(STATUS, ROW_WINDOW);
-    wait_rows(2, 32);
-    check_status(0, render_status(TILT_A), "in the volume after the one cut short");
   endtask
 
   // which engines must stall in mid-row once the samples before `position`
@@ -586,191 +545,7 @@ module slice_compounder_tb;
     end
   endtask
 
-  // core reset in mid-volume, then a volume with a gap in the samples and
-  // an apb reset in its middle
-  task automatic test_resets();
-    logic [31:0] data;
-    logic        error;
-    logic [31:0] exponent0;
-    longint      beats_at_release;
-    int          gap;
-    bit          starving [4];
-
-    configure(GEO_TILT);
-    pixels.expect_volume(TILT_A, 256);
-    pixels.expect_volume(TILT_A, 256);
-    source.queue(VOL_A, VOLUME_BEATS);
-    wait_position(0, 12000);
-    if (pixels.rows_done(0) == 0) begin
-      report("no row out before the core reset");
-    end
-
-    // core reset while an access to CTRL is in flight
-    fork
-      begin
-        apb.access(1'b0, CTRL, 32'h0, data, error);
-        if (!error || data != 0) begin
-          report($sformatf("CTRL read in flight at the core reset: apb_pslverr %0d, data 0x%08x", error, data));
-        end
-      end
-      begin
-        @(posedge apb_clk);
-        @(posedge apb_clk);
-        #2;
-        rst_n = 1'b0;
-        #0.01;
-        if (s_axis_tready || m_axis_tvalid) begin
-          report("s_axis_tready or m_axis_tvalid high as rst_n falls");
-        end
-      end
-    join
-
-    apb.access(1'b0, CTRL, 32'h0, data, error);
-    if (!error || data != 0) begin
-      report($sformatf("CTRL read in core reset: apb_pslverr %0d, data 0x%08x", error, data));
-    end
-    apb.access(1'b1, CTRL, ENABLE | COMMIT, data, error);
-    if (!error) begin
-      report("CTRL write in core reset: no apb_pslverr");
-    end
-    apb.access(1'b0, ID, 32'h0, data, error);
-    if (error || data[31:16] != 16'h534C) begin
-      report($sformatf("ID read in core reset: apb_pslverr %0d, data 0x%08x", error, data));
-    end
-    repeat (4) @(posedge apb_clk);
-
-    // release: no beat and no frame mark in the first cycles
-    pixels.restart(1);
-    beats_at_release = pixels.taken;
-    @(posedge clk);
-    #0.2;
-    rst_n = 1'b1;
-    extra_sync = 1'b1;
-    @(posedge clk);
-    if (!s_axis_tvalid || s_axis_tready) begin
-      report($sformatf("first cycle after the core reset: s_axis_tvalid %0d, s_axis_tready %0d",
-                       s_axis_tvalid, s_axis_tready));
-    end
-    #0.2;
-    extra_sync = 1'b0;
-    @(posedge clk);
-    if (s_axis_tready) begin
-      report("second cycle after the core reset: s_axis_tready high");
-    end
-    @(posedge clk);
-    for (int cycle = 4; cycle < 24; cycle++) begin
-      @(posedge clk);
-      if (!s_axis_tready) begin
-        report($sformatf("cycle %0d after the core reset: beats not discarded, s_axis_tready low", cycle));
-      end
-    end
-
-    // a write right after the release either fails or takes effect
-    apb.access(1'b1, PLANE_EXP, 32'h33, data, error);
-    exponent0 = error ? 32'h10 : 32'h33;
-    repeat (4) @(posedge apb_clk);
-    reg_expect(CTRL, 32'h0, "CTRL after the core reset");
-    reg_expect(STATUS, 32'h0, "STATUS after the core reset");
-    reg_expect(PLANE_EXP, exponent0, "PLANE_EXP0 written as the core reset ended");
-    for (int p = 1; p < 4; p++) begin
-      reg_expect(PLANE_EXP + 12'(4 * p), 32'h10, $sformatf("PLANE_EXP%0d after the core reset", p));
-    end
-    reg_expect(GEOM_ADDR, 32'h0, "GEOM_ADDR after the core reset");
-    reg_expect(GEOM_DATA_LO, 32'h0, "GEOM_DATA_LO after the core reset");
-    reg_expect(GEOM_DATA_HI, 32'h0, "GEOM_DATA_HI after the core reset");
-    for (int p = 0; p < 4; p++) begin
-      reg_expect(STARVE_CNT + 12'(4 * p), 32'h0, $sformatf("STARVE_CNT%0d after the core reset", p));
-    end
-    if (pixels.taken != beats_at_release) begin
-      report("output after the core reset without a volume");
-    end
-
-    // the tables keep their contents and table 0 is active again, so a
-    // commit brings back the table loaded before the reset
-    plan_starvation(GEO_TILT, 20000, gap, starving);
-    source.hold_volume = 1;
-    source.hold_position = 20000;
-    source.hold_cycles = gap;
-    $display("s_axis_tvalid low for %0d cycles before position 20000", gap);
-    watch_ready_rule(1, TILT_A, GEO_TILT);
-    set_exponents();
-    reg_write(CTRL, ENABLE | COMMIT);
-    source.stop_request = 1'b1;
-    source.queue(VOL_A, VOLUME_BEATS);
-    wait_rows(1, 1);
-    reg_expect(CTRL, ENABLE | TABLE, "CTRL in the volume after the core reset");
-
-    // apb reset after the gap, with a write in flight
-    wait_position(1, 30000);
-    fork
-      apb.access(1'b1, GEOM_DATA_LO, 32'h12345678, data, error);
-      begin
-        @(posedge apb_clk);
-        @(posedge apb_clk);
-        #2;
-        apb_rst_n = 1'b0;
-        #0.01;
-        if (apb_pready) begin
-          report("apb_pready high as apb_rst_n falls");
-        end
-      end
-    join
-    for (int cycle = 0; cycle < 20; cycle++) begin
-      @(negedge apb_clk);
-      if (apb_pready) begin
-        report("apb_pready high during the apb reset");
-      end
-    end
-    @(posedge apb_clk);
-    #1;
-    apb_rst_n = 1'b1;
-    apb.start_now();
-    apb.access(1'b0, PLANE_EXP + 12'h4, 32'h0, data, error);
-    if (error || data != 32'(EXPONENTS[1])) begin
-      report($sformatf("PLANE_EXP1 read in the first cycle after the apb reset: apb_pslverr %0d, data 0x%08x",
-                       error, data));
-    end
-    reg_read(GEOM_DATA_LO, data);
-    if (data != 32'h0 && data != 32'h12345678) begin
-      report($sformatf("write cut by the apb reset left GEOM_DATA_LO at 0x%08x", data));
-    end
-    reg_expect(CTRL, ENABLE | TABLE, "CTRL after the apb reset");
-
-    wait_volumes(2);
-    check_ready_rule_ran();
-    check_status(render_status(TILT_A), 0, "after the resets");
-    for (int p = 0; p < 4; p++) begin
-      reg_read(STARVE_CNT + 12'(4 * p), data);
-      $display("STARVE_CNT%0d %0d", p, data);
-      if (starving[p] && data == 0) begin
-        report($sformatf("STARVE_CNT%0d is 0 after engine %0d stalled in mid-row", p, p));
-      end
-    end
-  endtask
-
-  // planes of different depth over two volumes, the second under random
-  // back-pressure and gaps in the samples
-  task automatic test_depths();
-    configure(GEO_ZOOM);
-    pixels.expect_volume(ZOOM_A, 256);
-    pixels.expect_volume(ZOOM_A, 256);
-    watch_ready_rule(1, ZOOM_A, GEO_ZOOM);
-    source.queue(VOL_A, VOLUME_BEATS);
-    source.queue(VOL_A, VOLUME_BEATS);
-    while (source.started < 2) begin
-      @(posedge apb_clk);
-    end
-    pixels.ready_percent = 60;
-    source.gap_percent = 10;
-    wait_volumes(1);
-    check_status(render_status(ZOOM_A), 0, "after the first zoomed volume");
-    wait_volumes(2);
-    check_ready_rule_ran();
-    check_status(render_status(ZOOM_A), 0, "after two zoomed volumes");
-  endtask
-
-  // register fields, then geo_bad in a volume with a wrong s_axis_tlast, a
-  // missing one, and beats beyond block 63
+  // tests
   task automatic test_registers();
     logic [31:0] data;
     logic        error;
@@ -869,65 +644,349 @@ module slice_compounder_tb;
     while (source.started < 1 || source.sending) begin
       @(posedge apb_clk);
     end
+    repeat (200) @(posedge apb_clk);
     reg_expect(CTRL, TABLE, "CTRL after a mark with ENABLE clear");
     if (pixels.taken != 0) begin
       report("output from a volume started with ENABLE clear");
     end
+  endtask
 
-    // positions count from the mark, not from s_axis_tlast, so the volume
-    // still renders bad_a
-    load_geometry(GEO_BAD);
-    set_exponents();
-    reg_write(CTRL, ENABLE | COMMIT);
-    reg_expect(CTRL, ENABLE | COMMIT | TABLE, "CTRL before the volume");
-    pixels.expect_volume(BAD_A, 256);
-    source.flip_volume = 1;
-    source.flip_position[0] = 5000;
-    source.flip_position[1] = 10 * 1024 - 1;
-    source.queue(VOL_A, VOLUME_BEATS + 3000);
+  // tilt_a, then full_a from geo_full, which is committed in tilt_a with a
+  // store dropped while the commit is pending. ENABLE is cleared in full_a,
+  // so the next volume is discarded while its mark swaps the tables back.
+  task automatic test_workload();
+    logic [31:0] dropped;
+    int          slice;
+    longint      beats;
+
+    configure(GEO_TILT);
+    pixels.expect_volume(TILT_A, 256);
+    pixels.expect_volume(FULL_A, 256);
+    watch_ready_rule(0, TILT_A, GEO_TILT);
+    source.queue(VOL_A, VOLUME_BEATS);
+    source.queue(VOL_A, VOLUME_BEATS);
+
+    // geo_full into the inactive table once tilt_a is under way
     wait_rows(0, 1);
-    reg_expect(CTRL, ENABLE, "CTRL in the volume");
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL in tilt_a");
+    load_geometry(GEO_FULL);
+    reg_write(CTRL, ENABLE | COMMIT);
+    reg_expect(CTRL, ENABLE | COMMIT | TABLE, "CTRL with a commit pending");
 
-    // exponents are taken at the volume start, and a volume whose ENABLE is
-    // cleared still completes
-    for (int p = 0; p < 4; p++) begin
-      reg_write(PLANE_EXP + 12'(4 * p), 32'(8'h40 * p));
-      reg_expect(PLANE_EXP + 12'(4 * p), 32'(8'h40 * p), $sformatf("PLANE_EXP%0d in a volume", p));
+    // an entry of anchor 1 of plane 0 firing 0 while the commit is pending
+    dropped = ~geometry[256 * GEO_FULL + 1][31:0];
+    reg_write(GEOM_ADDR, 32'h1);
+    reg_write(GEOM_DATA_LO, dropped);
+    reg_write(GEOM_DATA_HI, ~geometry[256 * GEO_FULL + 1][63:32]);
+    reg_expect(GEOM_ADDR, 32'h2, "GEOM_ADDR after a dropped store");
+    reg_expect(GEOM_DATA_LO, dropped, "GEOM_DATA_LO after a dropped store");
+    check_status(GEOM_PENDING, render_status(TILT_A), "after a store with a commit pending");
+    if (pixels.rows_done(0) == 256) begin
+      report("test too slow: tilt_a ended before the commit was checked");
     end
-    reg_write(CTRL, 32'h0);
-    reg_expect(CTRL, 32'h0, "CTRL after clearing ENABLE in a volume");
-    wait_position(1, 11000);
-    check_status(BLOCK_LEN, ROW_WINDOW, "after a wrong s_axis_tlast");
-
-    // a clear that meets a stream of overrun events leaves the bit set
-    wait_position(1, VOLUME_BEATS + 200);
-    reg_write(STATUS, FRAME_OVERRUN);
-    if (source.position >= VOLUME_BEATS + 2900) begin
-      report("test too slow: the overrun beats ended before the clear");
-    end
-    while (source.sending) begin
-      @(posedge apb_clk);
-    end
-    check_status(BLOCK_LEN | FRAME_OVERRUN, ROW_WINDOW, "after beats beyond block 63");
-    reg_write(STATUS, BLOCK_LEN | FRAME_OVERRUN);
-    check_status(0, ROW_WINDOW, "after clearing BLOCK_LEN and FRAME_OVERRUN");
+    watch_commit(1, ENABLE | COMMIT | TABLE, ENABLE);
 
     wait_volumes(1);
-    if ((render_status(BAD_A) & ROW_WINDOW) == 0) begin
-      report("bad_a is expected without ROW_WINDOW");
-    end
-    check_status(render_status(BAD_A), 0, "after bad_a");
-    reg_write(STATUS, ROW_WINDOW);
-    reg_expect(STATUS, 32'h0, "STATUS after clearing ROW_WINDOW");
+    check_ready_rule_ran();
+    check_status(GEOM_PENDING | render_status(TILT_A), render_status(FULL_A), "after tilt_a");
+    check_starve_zero();
+    check_mark_in_render(0);
+    $display("FIGURE slice_ns %0d", slice_ns(0));
+    $display("FIGURE lanes %0d", lanes);
 
-    // the next volume starts with ENABLE clear and is discarded
-    source.queue(VOL_A, 4096);
+    // ENABLE cleared and geo_tilt committed again in the middle of full_a
+    wait_rows(1, 128);
+    reg_write(CTRL, COMMIT);
+    reg_expect(CTRL, COMMIT, "CTRL after clearing ENABLE in a volume");
+    source.queue(VOL_B, 2048);
+
+    wait_volumes(2);
+    slice = slice_ns(1);
+    $display("full-width slice %0d ns at %0d lanes, %0d ns at two", slice, lanes, slice * lanes / 2);
+    if (slice * lanes / 2 > 124000) begin
+      report($sformatf("full-width slice takes %0d ns at two lanes, over 124000 ns", slice * lanes / 2));
+    end
+    check_status(GEOM_PENDING | render_status(TILT_A) | render_status(FULL_A), 0, "after full_a");
+
+    // the discarded volume swaps the tables and renders nothing
+    beats = pixels.taken;
     while (source.started < 3 || source.sending) begin
       @(posedge apb_clk);
     end
     repeat (200) @(posedge apb_clk);
-    if (pixels.taken != 256 * 64 * 4) begin
+    reg_expect(CTRL, TABLE, "CTRL after a mark with ENABLE clear");
+    if (pixels.taken != beats) begin
       report("output from a volume started with ENABLE clear");
+    end
+  endtask
+
+  // zoom_a over a volume with a wrong s_axis_tlast, a missing one and beats
+  // beyond block 63, and then on the same table under back-pressure and gaps
+  // in the samples. A core reset cuts the second volume. geo_bad, loaded into
+  // table 0 before the reset, renders next in a volume that ends after block
+  // 40, with a gap in the samples and an apb reset, and then in the first rows
+  // of a full volume.
+  task automatic test_zoom_resets();
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] exponent0;
+    longint      beats_at_release;
+    int          bad_rows;
+    int          cut_first;
+    int          cut_rows;
+    int          gap;
+    bit          starving [4];
+    bit          stalled;
+
+    // geo_bad differs from geo_tilt only in rows that read no block past 40,
+    // so the volume cut short follows bad_a up to the last of those rows and
+    // short_a after it
+    bad_rows = last_row_between(GEO_BAD, GEO_TILT) + 1;
+    cut_first = 256;
+    cut_rows = 0;
+    for (int p = 0; p < 4; p++) begin
+      int row;
+      row = first_row_reading(GEO_BAD, p, 41);
+      cut_first = row < cut_first ? row : cut_first;
+      cut_rows = row + 4 > cut_rows ? row + 4 : cut_rows;
+    end
+    $display("bad_a up to row %0d and short_a after it, first row past block 40 at %0d",
+             bad_rows - 1, cut_first);
+    if (bad_rows + 8 > cut_first || cut_rows > 256) begin
+      report("geo_bad's corrupt rows reach the rows that read a block past 40");
+    end
+    if ((render_status(BAD_A) & ROW_WINDOW) == 0 || (render_status(SHORT_A) & ROW_WINDOW) == 0) begin
+      report("bad_a or short_a is expected without ROW_WINDOW");
+    end
+    configure(GEO_ZOOM);
+    pixels.expect_volume(ZOOM_A, 256);
+    pixels.expect_volume(ZOOM_A, 256);
+    pixels.expect_split(BAD_A, bad_rows, SHORT_A, 256);
+    pixels.expect_volume(BAD_A, 4);
+    watch_ready_rule(1, ZOOM_A, GEO_ZOOM);
+    source.flip_volume = 0;
+    source.flip_position[0] = 5000;
+    source.flip_position[1] = 10 * 1024 - 1;
+    source.queue(VOL_A, VOLUME_BEATS + 3000);
+    source.queue(VOL_A, VOLUME_BEATS);
+    pixels.ready_percent = 60;
+    source.gap_percent = 10;
+    wait_plane_rows(0, 0, 1);
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL in the zoomed volume");
+
+    // exponents are taken at the volume start
+    for (int p = 0; p < 4; p++) begin
+      reg_write(PLANE_EXP + 12'(4 * p), 32'(8'h40 * p));
+      reg_expect(PLANE_EXP + 12'(4 * p), 32'(8'h40 * p), $sformatf("PLANE_EXP%0d in a volume", p));
+    end
+
+    // geo_bad into table 0, for the volume after the core reset
+    load_geometry(GEO_BAD);
+
+    // positions count from the mark, not from s_axis_tlast
+    wait_position(0, 11000);
+    check_status(BLOCK_LEN, render_status(ZOOM_A), "after a wrong s_axis_tlast");
+
+    // a clear that meets a stream of overrun events leaves the bit set
+    wait_position(0, VOLUME_BEATS + 200);
+    reg_write(STATUS, FRAME_OVERRUN);
+    if (source.position >= VOLUME_BEATS + 2900) begin
+      report("test too slow: the overrun beats ended before the clear");
+    end
+    set_exponents();
+    wait_position(0, VOLUME_BEATS + 3000);
+    check_status(BLOCK_LEN | FRAME_OVERRUN, render_status(ZOOM_A), "after beats beyond block 63");
+    reg_write(STATUS, BLOCK_LEN | FRAME_OVERRUN);
+    check_status(0, render_status(ZOOM_A), "after clearing BLOCK_LEN and FRAME_OVERRUN");
+    wait_volumes(1);
+    check_status(render_status(ZOOM_A), 0, "after the zoomed volume");
+
+    // first rows of the planes whose row 0 lies in the first blocks
+    for (int p = 0; p < 4; p++) begin
+      if (row_low(GEO_ZOOM, p, 0) < 4) begin
+        wait_plane_rows(1, p, 8);
+      end
+    end
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL in the second zoomed volume");
+    check_ready_rule_ran();
+    pixels.ready_percent = 100;
+    source.gap_percent = 0;
+    repeat (2) @(posedge apb_clk);
+
+    // core reset while an access to CTRL is in flight
+    fork
+      begin
+        apb.access(1'b0, CTRL, 32'h0, data, error);
+        if (!error || data != 0) begin
+          report($sformatf("CTRL read in flight at the core reset: apb_pslverr %0d, data 0x%08x", error, data));
+        end
+      end
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #2;
+        rst_n = 1'b0;
+        #0.01;
+        if (s_axis_tready || m_axis_tvalid) begin
+          report("s_axis_tready or m_axis_tvalid high as rst_n falls");
+        end
+      end
+    join
+
+    apb.access(1'b0, CTRL, 32'h0, data, error);
+    if (!error || data != 0) begin
+      report($sformatf("CTRL read in core reset: apb_pslverr %0d, data 0x%08x", error, data));
+    end
+    apb.access(1'b1, CTRL, ENABLE | COMMIT, data, error);
+    if (!error) begin
+      report("CTRL write in core reset: no apb_pslverr");
+    end
+    apb.access(1'b0, ID, 32'h0, data, error);
+    if (error || data[31:16] != 16'h534C) begin
+      report($sformatf("ID read in core reset: apb_pslverr %0d, data 0x%08x", error, data));
+    end
+    repeat (4) @(posedge apb_clk);
+
+    // release: no beat and no frame mark in the first cycles
+    pixels.restart(2);
+    beats_at_release = pixels.taken;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    extra_sync = 1'b1;
+    @(posedge clk);
+    if (!s_axis_tvalid || s_axis_tready) begin
+      report($sformatf("first cycle after the core reset: s_axis_tvalid %0d, s_axis_tready %0d",
+                       s_axis_tvalid, s_axis_tready));
+    end
+    #0.2;
+    extra_sync = 1'b0;
+    @(posedge clk);
+    if (s_axis_tready) begin
+      report("second cycle after the core reset: s_axis_tready high");
+    end
+    @(posedge clk);
+    for (int cycle = 4; cycle < 24; cycle++) begin
+      @(posedge clk);
+      if (!s_axis_tready) begin
+        report($sformatf("cycle %0d after the core reset: beats not discarded, s_axis_tready low", cycle));
+      end
+    end
+
+    // a write right after the release either fails or takes effect
+    apb.access(1'b1, PLANE_EXP, 32'h33, data, error);
+    exponent0 = error ? 32'h10 : 32'h33;
+    repeat (4) @(posedge apb_clk);
+    reg_expect(CTRL, 32'h0, "CTRL after the core reset");
+    reg_expect(STATUS, 32'h0, "STATUS after the core reset");
+    reg_expect(PLANE_EXP, exponent0, "PLANE_EXP0 written as the core reset ended");
+    for (int p = 1; p < 4; p++) begin
+      reg_expect(PLANE_EXP + 12'(4 * p), 32'h10, $sformatf("PLANE_EXP%0d after the core reset", p));
+    end
+    reg_expect(GEOM_ADDR, 32'h0, "GEOM_ADDR after the core reset");
+    reg_expect(GEOM_DATA_LO, 32'h0, "GEOM_DATA_LO after the core reset");
+    reg_expect(GEOM_DATA_HI, 32'h0, "GEOM_DATA_HI after the core reset");
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(STARVE_CNT + 12'(4 * p), 32'h0, $sformatf("STARVE_CNT%0d after the core reset", p));
+    end
+    if (pixels.taken != beats_at_release) begin
+      report("output after the core reset without a volume");
+    end
+
+    // the tables keep their contents and table 0 is active again, so
+    // geo_bad renders without a commit
+    plan_starvation(GEO_BAD, 20000, gap, starving);
+    source.hold_volume = 2;
+    source.hold_position = 20000;
+    source.hold_cycles = gap;
+    $display("s_axis_tvalid low for up to %0d cycles before position 20000", gap);
+    watch_ready_rule(2, BAD_A, GEO_BAD);
+    set_exponents();
+    reg_write(CTRL, ENABLE);
+    source.stop_request = 1'b1;
+    source.queue(VOL_A, 41 * 1024);
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_rows(2, 1);
+    reg_expect(CTRL, ENABLE, "CTRL in the volume after the core reset");
+
+    // the gap ends early once every engine expected to stall has counted
+    wait_position(2, 20000);
+    do begin
+      stalled = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (starving[p]) begin
+          reg_read(STARVE_CNT + 12'(4 * p), data);
+          stalled &= data != 0;
+        end
+      end
+    end while (!stalled && source.gap_left > 0);
+    $display("s_axis_tvalid low for %0d cycles", gap - source.gap_left);
+    source.gap_left = 0;
+
+    // apb reset after the gap, with a write in flight, and back-pressure
+    // over the rows outside the window
+    wait_position(2, 30000);
+    pixels.ready_percent = 60;
+    fork
+      apb.access(1'b1, GEOM_DATA_LO, 32'h12345678, data, error);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #2;
+        apb_rst_n = 1'b0;
+        #0.01;
+        if (apb_pready) begin
+          report("apb_pready high as apb_rst_n falls");
+        end
+      end
+    join
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      @(negedge apb_clk);
+      if (apb_pready) begin
+        report("apb_pready high during the apb reset");
+      end
+    end
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    apb.start_now();
+    apb.access(1'b0, PLANE_EXP + 12'h4, 32'h0, data, error);
+    if (error || data != 32'(EXPONENTS[1])) begin
+      report($sformatf("PLANE_EXP1 read in the first cycle after the apb reset: apb_pslverr %0d, data 0x%08x",
+                       error, data));
+    end
+    reg_read(GEOM_DATA_LO, data);
+    if (data != 32'h0 && data != 32'h12345678) begin
+      report($sformatf("write cut by the apb reset left GEOM_DATA_LO at 0x%08x", data));
+    end
+    reg_expect(CTRL, ENABLE, "CTRL after the apb reset");
+
+    // ROW_WINDOW from the rows outside the window, and again from the rows
+    // that read a missing block
+    wait_rows(2, bad_rows);
+    check_ready_rule_ran();
+    check_status(render_status(BAD_A), 0, $sformatf("after %0d rows of bad_a", bad_rows));
+    reg_write(STATUS, ROW_WINDOW);
+    for (int p = 0; p < 4; p++) begin
+      if (pixels.plane_rows(2, p) + 4 > cut_first) begin
+        report("test too slow: rows that read a missing block came before ROW_WINDOW was cleared");
+      end
+    end
+    wait_rows(2, cut_rows);
+    check_status(render_status(SHORT_A), 0, $sformatf("after %0d rows of the volume cut short", cut_rows));
+
+    // the block count restarts at the mark after the volume cut short
+    wait_volumes(3);
+    reg_write(STATUS, ROW_WINDOW);
+    wait_rows(3, 4);
+    check_status(0, 0, "in the volume after the one cut short");
+    reg_expect(CTRL, ENABLE, "CTRL in the volume after the one cut short");
+    for (int p = 0; p < 4; p++) begin
+      reg_read(STARVE_CNT + 12'(4 * p), data);
+      $display("STARVE_CNT%0d %0d", p, data);
+      if (starving[p] && data == 0) begin
+        report($sformatf("STARVE_CNT%0d is 0 after engine %0d stalled in mid-row", p, p));
+      end
     end
   endtask
 
@@ -958,13 +1017,19 @@ module slice_compounder_tb;
     end
     power_on();
     case (test)
-      "workload":   test_workload();
-      "commit":     test_commit();
-      "full_width": test_full_width();
-      "resets":     test_resets();
-      "depths":     test_depths();
-      "registers":  test_registers();
-      default:        report($sformatf("unknown test %s", test));
+      "workload": begin
+        limit_us = 450.0;
+        test_workload();
+      end
+      "zoom_resets": begin
+        limit_us = 500.0;
+        test_zoom_resets();
+      end
+      "registers": begin
+        limit_us = 50.0;
+        test_registers();
+      end
+      default: report($sformatf("unknown test %s", test));
     endcase
     repeat (10) @(posedge apb_clk);
     finish_run();
