@@ -1,0 +1,51 @@
+set platform /opt/orfs/flow/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+foreach lef [split $::env(EXTRA_LEFS)] {
+  read_lef $lef
+}
+
+# timing views at the slow corner; the first library read sets the units (ps, fF).
+# The kit's libraries hold timing groups on output pins, which the reader
+# would report at every cell.
+suppress_message STA 1212
+set corner SS
+foreach vt {LVT SLVT RVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach lib [split $::env(EXTRA_LIBS)] {
+  read_liberty $lib
+}
+
+# a stage's database with its constraints, the cells that repair must not
+# pick, wire parasitics and routing layers
+proc load_design {database sdc} {
+  read_db $::env(BUILD_DIR)/$database
+  read_sdc $sdc
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+  source $::platform/setRC.tcl
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+}
+
+# the flow leaves the scan controls free, so that repair buffers their nets;
+# the sign-off modes hold them by case analysis
+proc free_scan_controls {} {
+  foreach port {scan_en scan_mode} {
+    if {[llength [get_ports -quiet $port]]} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
