@@ -131,30 +131,21 @@ module coord_gen #(
   end
 
   // entries k and k+1 of the firing
-  logic        low_clk;
-  logic        high_clk;
+  // entry k is always the answer just before that of entry k+1, so each
+  // answer shifts the pair along
+  logic        entry_clk;
   logic [63:0] entry_low;
   logic [63:0] entry_high;
 
-  clock_gate u_low_gate (
+  clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (ack_even),
+    .enable      (ack_taken),
     .test_enable (scan_en),
-    .gclk        (low_clk)
+    .gclk        (entry_clk)
   );
 
-  clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (ack_odd),
-    .test_enable (scan_en),
-    .gclk        (high_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    entry_low <= geo_data;
-  end
-
-  always_ff @(posedge high_clk) begin
+  always_ff @(posedge entry_clk) begin
+    entry_low  <= entry_high;
     entry_high <= geo_data;
   end
 
@@ -246,27 +237,19 @@ module coord_gen #(
 
   assign field_new = $signed({product_start, 4'b0000}) + $signed(product);
 
-  for (genvar gf = 0; gf < 4; gf++) begin : g_firing
-    for (genvar gi = 0; gi < 4; gi++) begin : g_field
-      logic        value_enable;
-      logic        value_clk;
-      logic [22:0] value;
+  // a row's 16 fields come in order of firing and then field, and a row is
+  // loaded only after all of them, so a shift register puts each in its place
+  logic field_clk;
 
-      assign value_enable = product_valid && (product_firing == gf) && (product_index == gi);
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gclk        (field_clk)
+  );
 
-      clock_gate u_field_gate (
-        .clk         (clk),
-        .enable      (value_enable),
-        .test_enable (scan_en),
-        .gclk        (value_clk)
-      );
-
-      always_ff @(posedge value_clk) begin
-        value <= field_new;
-      end
-
-      assign field_flat[23*(4*gf+gi) +: 23] = value;
-    end
+  always_ff @(posedge field_clk) begin
+    field_flat <= {field_new, field_flat[16*23-1:23]};
   end
 
   assign field = field_flat;

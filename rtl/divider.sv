@@ -42,9 +42,18 @@ module divider #(
   assign start_zero      = in_wsum == '0;
   assign start_saturate  = start_remainder >= in_wsum;
 
+  // one clock for every stage, running while any stage holds a division
   logic [STAGES-1:0] stage_enable;
+  logic              stage_clk;
 
   assign stage_enable = {valid_pipe[STAGES-2:0], in_valid};
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (|stage_enable),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
 
   // stages
   // shift holds the dividend bits still to come in its upper part and the
@@ -98,15 +107,6 @@ module divider #(
     logic [1:0] quotient_bits;
 
     assign quotient_bits = zero_in ? 2'b00 : saturate_in ? 2'b11 : {bit_high, bit_low};
-
-    logic stage_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_enable[stage]),
-      .test_enable (scan_en),
-      .gclk        (stage_clk)
-    );
 
     always_ff @(posedge stage_clk) begin
       shift_q <= {shift_in[13:0], quotient_bits};

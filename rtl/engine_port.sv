@@ -50,7 +50,6 @@ module engine_port (
 
   // toward the engine
   logic smp_clk;
-  logic geo_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,9 +71,11 @@ module engine_port (
     cfg_exp <= band_cfg_exp;
   end
 
+  // the sample and entry registers share one gate, because each is read only
+  // in the cycle after its own valid and entries are rare
   clock_gate u_smp_gate (
     .clk         (clk),
-    .enable      (band_smp_valid),
+    .enable      (band_smp_valid | band_geo_ack),
     .test_enable (scan_en),
     .gclk        (smp_clk)
   );
@@ -82,16 +83,6 @@ module engine_port (
   always_ff @(posedge smp_clk) begin
     smp_data <= band_smp_data;
     smp_tag  <= band_smp_tag;
-  end
-
-  clock_gate u_geo_gate (
-    .clk         (clk),
-    .enable      (band_geo_ack),
-    .test_enable (scan_en),
-    .gclk        (geo_clk)
-  );
-
-  always_ff @(posedge geo_clk) begin
     geo_data <= band_geo_data;
   end
 

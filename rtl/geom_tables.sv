@@ -109,8 +109,7 @@ module geom_tables (
   logic [3:0]  ack_second_q;
   logic [63:0] data_first_q;
   logic [63:0] data_second_q;
-  logic        first_clk;
-  logic        second_clk;
+  logic        reply_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,25 +125,16 @@ module geom_tables (
     end
   end
 
-  clock_gate u_first_gate (
+  // both data stages run while either holds a reply
+  clock_gate u_reply_gate (
     .clk         (clk),
-    .enable      (|read_q),
+    .enable      ((|read_q) | (|ack_first_q)),
     .test_enable (scan_en),
-    .gclk        (first_clk)
+    .gclk        (reply_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    data_first_q <= read_table_q ? table1_rdata : table0_rdata;
-  end
-
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (|ack_first_q),
-    .test_enable (scan_en),
-    .gclk        (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
+  always_ff @(posedge reply_clk) begin
+    data_first_q  <= read_table_q ? table1_rdata : table0_rdata;
     data_second_q <= data_first_q;
   end
 

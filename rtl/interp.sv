@@ -48,11 +48,19 @@ module interp (
   assign out_inwin = inwin_pipe[LATENCY-1];
 
   // data stages
-  // every component has its own clock gates, so its copies of the parity and
-  // fraction flops stay separate and each drives one component's logic
+  // one gate runs every stage while any of them holds an in-window firing, and
+  // a stage without one loads values that nothing reads
   logic [LATENCY-1:0] stage_enable;
+  logic               data_clk;
 
   assign stage_enable = {valid_pipe[LATENCY-2:0] & inwin_pipe[LATENCY-2:0], in_valid & in_inwin};
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (|stage_enable),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
 
   for (genvar component = 0; component < 3; component++) begin : g_component
     localparam int  LOW       = 20 * component;
@@ -63,17 +71,6 @@ module interp (
     localparam int  DELTA_W   = W + 9;
     localparam int  BLEND_W   = W + 16;
 
-    logic [LATENCY-1:0] stage_clk;
-
-    for (genvar stage = 0; stage < LATENCY; stage++) begin : g_stage_gate
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (stage_enable[stage]),
-        .test_enable (scan_en),
-        .gclk        (stage_clk[stage])
-      );
-    end
-
     // bank word capture
     logic [FIELD-1:0] bank_q [4];
     logic             bpar_q;
@@ -81,10 +78,16 @@ module interp (
     logic [7:0]       fb_0;
     logic [7:0]       fr_0;
 
-    always_ff @(posedge stage_clk[0]) begin
+    always_ff @(posedge data_clk) begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_q[bank] <= in_words[64 * bank + LOW +: FIELD];
       end
+    end
+
+    // keep stops synthesis from merging the equal parity and fraction flops of
+    // the three components, so that each copy drives one component's logic
+    (* keep *)
+    always_ff @(posedge data_clk) begin
       bpar_q <= in_bpar;
       spar_q <= in_spar;
       fb_0   <= in_fb;
@@ -119,13 +122,17 @@ module interp (
     logic [7:0]          fb_1;
     logic [7:0]          fr_1;
 
-    always_ff @(posedge stage_clk[1]) begin
+    always_ff @(posedge data_clk) begin
       corner_00   <= sample_00;
       range_delta <= sample_01 - sample_00;
       beam_delta  <= sample_10 - sample_00;
       twist       <= sample_11 - sample_10 - sample_01 + sample_00;
-      fb_1        <= fb_0;
-      fr_1        <= fr_0;
+    end
+
+    (* keep *)
+    always_ff @(posedge data_clk) begin
+      fb_1 <= fb_0;
+      fr_1 <= fr_0;
     end
 
     // range interpolation
@@ -133,10 +140,14 @@ module interp (
     logic signed [DELTA_W-1:0] delta;
     logic [7:0]                fb_2;
 
-    always_ff @(posedge stage_clk[2]) begin
+    always_ff @(posedge data_clk) begin
       top   <= (TOP_W'(corner_00) <<< 8) + range_delta * $signed({1'b0, fr_1});
       delta <= (DELTA_W'(beam_delta) <<< 8) + twist * $signed({1'b0, fr_1});
-      fb_2  <= fb_1;
+    end
+
+    (* keep *)
+    always_ff @(posedge data_clk) begin
+      fb_2 <= fb_1;
     end
 
     // beam interpolation and rounding
@@ -145,7 +156,7 @@ module interp (
 
     assign blend = (BLEND_W'(top) <<< 8) + delta * $signed({1'b0, fb_2}) + BLEND_W'(32768);
 
-    always_ff @(posedge stage_clk[3]) begin
+    always_ff @(posedge data_clk) begin
       result <= blend[BLEND_W-1:16];
     end
   end

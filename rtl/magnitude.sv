@@ -45,20 +45,18 @@ module magnitude (
   assign out_last  = last_pipe[LATENCY-1];
   assign out_inwin = inwin_pipe[LATENCY-1];
 
-  // data clocks, running only for in-window firings
+  // data clock, running while either stage holds an in-window firing
   logic [LATENCY-1:0] stage_enable;
-  logic [LATENCY-1:0] stage_clk;
+  logic               data_clk;
 
   assign stage_enable = {valid_pipe[0] & inwin_pipe[0], in_valid & in_inwin};
 
-  for (genvar stage = 0; stage < LATENCY; stage++) begin : g_stage_gate
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_enable[stage]),
-      .test_enable (scan_en),
-      .gclk        (stage_clk[stage])
-    );
-  end
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (|stage_enable),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
 
   // partial squares
   // each component is split at bit 10 into a signed upper and an unsigned
@@ -82,7 +80,7 @@ module magnitude (
   assign upper_q = in_q[19:10];
   assign lower_q = $signed({1'b0, in_q[9:0]});
 
-  always_ff @(posedge stage_clk[0]) begin
+  always_ff @(posedge data_clk) begin
     upper_square_i <= 19'(upper_i * upper_i);
     cross_i        <= 20'(upper_i * lower_i);
     lower_square_i <= 20'(in_i[9:0] * in_i[9:0]);
@@ -109,7 +107,7 @@ module magnitude (
                + $signed({1'b0, lower_square_i})
                + $signed({1'b0, lower_square_q});
 
-  always_ff @(posedge stage_clk[1]) begin
+  always_ff @(posedge data_clk) begin
     out_env <= larger + (smaller >> 2) + (smaller >> 3);
     out_p2  <= power[39:0];
     out_e   <= energy;

@@ -155,8 +155,6 @@ module reg_file (
   logic [31:0] geom_hi_q;
   logic        store_valid_q;
   logic [7:0]  store_addr_q;
-  logic        geom_lo_clk;
-  logic        geom_hi_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,33 +172,27 @@ module reg_file (
     end
   end
 
-  clock_gate u_geom_lo_gate (
+  // the entry words and the read data run on one gate, opened by every request
+  logic access_clk;
+
+  clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (geom_lo_wr | ~rst_n),
+    .enable      (strobe | ~rst_n),
     .test_enable (scan_en),
-    .gclk        (geom_lo_clk)
+    .gclk        (access_clk)
   );
 
-  always_ff @(posedge geom_lo_clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       geom_lo_q <= '0;
-    end else begin
-      geom_lo_q <= req_wdata;
-    end
-  end
-
-  clock_gate u_geom_hi_gate (
-    .clk         (clk),
-    .enable      (geom_hi_wr | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (geom_hi_clk)
-  );
-
-  always_ff @(posedge geom_hi_clk) begin
-    if (!rst_n) begin
       geom_hi_q <= '0;
     end else begin
-      geom_hi_q <= req_wdata;
+      if (geom_lo_wr) begin
+        geom_lo_q <= req_wdata;
+      end
+      if (geom_hi_wr) begin
+        geom_hi_q <= req_wdata;
+      end
     end
   end
 
@@ -208,24 +200,23 @@ module reg_file (
   assign store_addr  = store_addr_q;
   assign store_data  = {geom_hi_q, geom_lo_q};
 
-  // starvation counters, clocked only while their engine starves
+  // starvation counters, clocked only while an engine starves
   logic [3:0][31:0] starve_count_q;
+  logic             count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((|starve_q) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
 
   for (genvar n = 0; n < 4; n++) begin : g_starve
-    logic count_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (starve_q[n] | ~rst_n),
-      .test_enable (scan_en),
-      .gclk        (count_clk)
-    );
-
     always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         starve_count_q[n] <= '0;
       end else begin
-        starve_count_q[n] <= starve_count_q[n] + 32'd1;
+        starve_count_q[n] <= starve_count_q[n] + 32'(starve_q[n]);
       end
     end
   end
@@ -233,7 +224,6 @@ module reg_file (
   // read data, sampled at the request and held while it is acknowledged
   logic [31:0] read_value;
   logic [31:0] rdata_q;
-  logic        rdata_clk;
 
   always_comb begin
     case (req_index)
@@ -254,15 +244,10 @@ module reg_file (
     endcase
   end
 
-  clock_gate u_rdata_gate (
-    .clk         (clk),
-    .enable      (strobe),
-    .test_enable (scan_en),
-    .gclk        (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
-    rdata_q <= read_value;
+  always_ff @(posedge access_clk) begin
+    if (strobe) begin
+      rdata_q <= read_value;
+    end
   end
 
   assign rdata = rdata_q;

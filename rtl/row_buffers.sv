@@ -32,7 +32,7 @@ module row_buffers (
     logic        last_mid_q;
     logic        first_mid_q;
     logic [63:0] data_mid_q;
-    logic        mid_clk;
+    logic        data_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -46,14 +46,15 @@ module row_buffers (
       end
     end
 
-    clock_gate u_mid_gate (
+    // both data stages run while either holds a word
+    clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (pix_valid[p]),
+      .enable      (pix_valid[p] | valid_mid_q),
       .test_enable (scan_en),
-      .gclk        (mid_clk)
+      .gclk        (data_clk)
     );
 
-    always_ff @(posedge mid_clk) begin
+    always_ff @(posedge data_clk) begin
       data_mid_q <= pix_data[p];
     end
 
@@ -62,7 +63,6 @@ module row_buffers (
     logic        last_in_q;
     logic        first_in_q;
     logic [63:0] data_in_q;
-    logic        in_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -76,14 +76,7 @@ module row_buffers (
       end
     end
 
-    clock_gate u_in_gate (
-      .clk         (clk),
-      .enable      (valid_mid_q),
-      .test_enable (scan_en),
-      .gclk        (in_clk)
-    );
-
-    always_ff @(posedge in_clk) begin
+    always_ff @(posedge data_clk) begin
       data_in_q <= data_mid_q;
     end
 

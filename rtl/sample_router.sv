@@ -114,7 +114,7 @@ module sample_router (
   logic [63:0]     data_first_q;
   logic [13:0]     tag_first_q;
   logic [3:0][7:0] exp_first_q;
-  logic            first_clk;
+  logic            bus_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,14 +132,15 @@ module sample_router (
     exp_first_q <= plane_exp;
   end
 
-  clock_gate u_first_gate (
+  // both stages of the bus run while either holds a beat
+  clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (dispatch),
+    .enable      (dispatch | (|valid_first_q)),
     .test_enable (scan_en),
-    .gclk        (first_clk)
+    .gclk        (bus_clk)
   );
 
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge bus_clk) begin
     data_first_q <= beat_data;
     tag_first_q  <= {beat_position[15:10], beat_position[7:0]};
   end
@@ -151,7 +152,6 @@ module sample_router (
   logic [63:0]     data_second_q;
   logic [13:0]     tag_second_q;
   logic [3:0][7:0] exp_second_q;
-  logic            second_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,14 +169,7 @@ module sample_router (
     exp_second_q <= exp_first_q;
   end
 
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (|valid_first_q),
-    .test_enable (scan_en),
-    .gclk        (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
+  always_ff @(posedge bus_clk) begin
     data_second_q <= data_first_q;
     tag_second_q  <= tag_first_q;
   end

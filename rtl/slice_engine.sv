@@ -73,29 +73,20 @@ module slice_engine #(
     end
   end
 
-  logic beat_clk;
-  logic entry_clk;
+  // the sample and entry registers share one gate, because each is read only
+  // in the cycle after its own valid
+  logic pin_clk;
 
-  clock_gate u_beat_gate (
+  clock_gate u_pin_gate (
     .clk         (clk),
-    .enable      (smp_valid),
+    .enable      (smp_valid | geo_ack),
     .test_enable (scan_en),
-    .gclk        (beat_clk)
+    .gclk        (pin_clk)
   );
 
-  clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (geo_ack),
-    .test_enable (scan_en),
-    .gclk        (entry_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge pin_clk) begin
     in_smp_data <= smp_data;
     in_smp_tag  <= smp_tag;
-  end
-
-  always_ff @(posedge entry_clk) begin
     in_geo_data <= geo_data;
   end
 

@@ -43,25 +43,23 @@ module weight (
   assign out_first = first_pipe[LATENCY-1];
   assign out_last  = last_pipe[LATENCY-1];
 
-  // data clocks
-  // the log stages run only for in-window firings, the weight registers for
-  // every firing because a firing outside the window must load a zero weight
+  // data clock
+  // the log stages need only in-window firings, the weight registers every
+  // firing because a firing outside the window must load a zero weight
   logic [LATENCY-1:0] stage_enable;
-  logic [LATENCY-1:0] stage_clk;
+  logic               data_clk;
 
   assign stage_enable[0] = in_valid & in_inwin;
   assign stage_enable[1] = valid_pipe[0] & inwin_pipe[0];
   assign stage_enable[2] = valid_pipe[1];
   assign stage_enable[3] = valid_pipe[2];
 
-  for (genvar stage = 0; stage < LATENCY; stage++) begin : g_stage_gate
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_enable[stage]),
-      .test_enable (scan_en),
-      .gclk        (stage_clk[stage])
-    );
-  end
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (|stage_enable),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
 
   // leading ones
   // every bit below the leading one is set in the smeared value, so the
@@ -131,7 +129,7 @@ module weight (
   logic signed [13:0] log_factor;
   logic [19:0]        env_log;
 
-  always_ff @(posedge stage_clk[0]) begin
+  always_ff @(posedge data_clk) begin
     log_factor <= log_ratio[13] ? log_ratio : 14'sd0;
     env_log    <= in_env;
   end
@@ -140,7 +138,7 @@ module weight (
   logic signed [21:0] scaled_log;
   logic [19:0]        env_scaled;
 
-  always_ff @(posedge stage_clk[1]) begin
+  always_ff @(posedge data_clk) begin
     scaled_log <= log_factor * $signed({1'b0, cfg_exp});
     env_scaled <= env_log;
   end
@@ -166,7 +164,7 @@ module weight (
   assign shifted      = mantissa >> shift;
   assign weight_value = !in_range ? 12'd0 : whole_part == '0 ? 12'd4095 : shifted[11:0];
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge data_clk) begin
     w1_q         <= inwin_pipe[1] ? weight_value : 12'd0;
     inwin1_q     <= inwin_pipe[1];
     env_weighted <= env_scaled;
@@ -175,7 +173,7 @@ module weight (
   // second weight register
   logic [11:0] w2_q;
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge data_clk) begin
     w2_q    <= w1_q;
     out_env <= env_weighted;
   end

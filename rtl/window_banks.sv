@@ -78,7 +78,9 @@ module window_banks #(
     end
   end
 
-  // group entries, one beat a word
+  // group entries
+  // a group's beats come in order of offset, so each beat of an entry shifts
+  // the entry's words along and the fourth leaves every word in its place
   logic [7:0][3:0][63:0]  entry_word;
   logic [32*64-1:0]       entry_flat;
   logic [7:0][7:0]        entry_address;
@@ -86,42 +88,33 @@ module window_banks #(
   logic [7:0]             entry_last;
 
   for (genvar ge = 0; ge < 8; ge++) begin : g_entry
-    for (genvar gj = 0; gj < 4; gj++) begin : g_word
-      logic        word_enable;
-      logic        word_clk;
-      logic [63:0] word;
+    logic         entry_enable;
+    logic         entry_clk;
+    logic [255:0] words;
+    logic [7:0]   address;
+    logic [5:0]   block;
+    logic         last;
 
-      assign word_enable = smp_valid && (fill_index == ge) && (beat_offset == gj);
+    assign entry_enable = smp_valid && (fill_index == ge);
 
-      clock_gate u_word_gate (
-        .clk         (clk),
-        .enable      (word_enable),
-        .test_enable (scan_en),
-        .gclk        (word_clk)
-      );
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
 
-      always_ff @(posedge word_clk) begin
-        word <= smp_data;
-      end
-
-      assign entry_flat[64*(4*ge+gj) +: 64] = word;
-
-      if (gj == 3) begin : g_tag
-        logic [7:0] address;
-        logic [5:0] block;
-        logic       last;
-
-        always_ff @(posedge word_clk) begin
-          address <= beat_address;
-          block   <= beat_block;
-          last    <= (smp_tag[7:0] == 8'hff);
-        end
-
-        assign entry_address[ge] = address;
-        assign entry_block[ge]   = block;
-        assign entry_last[ge]    = last;
-      end
+    always_ff @(posedge entry_clk) begin
+      words   <= {smp_data, words[255:64]};
+      address <= beat_address;
+      block   <= beat_block;
+      last    <= (smp_tag[7:0] == 8'hff);
     end
+
+    assign entry_flat[256*ge +: 256] = words;
+    assign entry_address[ge]         = address;
+    assign entry_block[ge]           = block;
+    assign entry_last[ge]            = last;
   end
 
   assign entry_word = entry_flat;
