@@ -1,0 +1,31 @@
+Runs
+====
+
+One row a run that decided something, failed runs included. Timing is at SS
+with the func SDC, OCV derates and uncertainty. Placement rows are before the
+clock tree (ideal clocks, estimated wires), so overflow and DRC are not
+measured yet. Area is standard-cell area without macros.
+
+====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
+run    level        stage reached     WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)   RTL and flow
+====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
+B1     top          bench (signoff)   --        --        --        --       --    --           6b9eed6
+B2     top          bench (signoff)   --        --        --        --       --    --           da70919
+S1     engine       synthesis         --        --        --        --       --    14,674       working tree
+P1     engine       detailed place    -1.5      -2.9      +5.8      --       --    9,303        working tree
+P3     engine       detailed place    -2.3      -2.3      +5.7      --       --    10,159       0405968
+T1     top          detailed place    -132.6    -132.6    +9.1      --       --    1,929        working tree
+T2     top          detailed place    +30.8     0.0       +8.2      --       --    2,127        0405968
+M1     top          coverage, mutants --        --        --        --       --    --           da70919
+====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
+
+"working tree" marks a run on files that were committed later in changed
+form; its record says what changed.
+
+Records
+-------
+
+* ``bench_first.rst``: B1 and B2, the first bench runs and the APB fault.
+* ``engine_size.rst``: S1 and P1 to P3, the engine's size and outline.
+* ``top_place.rst``: T1 and T2.
+* ``mutants_first.rst``: M1, coverage and the first mutant draw.

@@ -1,0 +1,108 @@
+# Notornis-CMP live-slice compounder
+
+The adaptive-weight live-slice compounder of a matrix-probe cardiac ultrasound
+SoC, in ASAP7 at 1.06 GHz. It takes the beamformed samples of four steered
+volume firings on a 64-bit AXI4-Stream input, renders four live planes of
+256 x 256 pixels in four slice engines (one partition placed four times),
+weights every firing by its coherence factor, and merges the planes into one
+64-bit pixel stream. Software configures it over APB3. The specification is
+`doc/plan.rst` with `doc/interface.rst`, and the review of the plan is
+`doc/design_review.rst`.
+
+![placed top level: four engines along the north edge, the band of top logic
+along the south edge](doc/images/slice_compounder_place.png)
+
+The picture is the top level after detailed placement (`make top`, picture
+written by `flow/report.tcl` and scaled down). The design is **not signed
+off**. It has been taken through detailed placement at both levels. Scan,
+clock trees, routing, GDS, the hand-off views and a whole `signoff` run have
+not been done yet.
+
+## Targets and results
+
+Figures are from the commit that carries this README unless a row says
+otherwise. Timing is at SS (0.63 V, 100 C) with the func SDC, 5% OCV derates
+and the specification's uncertainty, after detailed placement with ideal
+clocks and estimated wires, so it is not sign-off timing.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 943 ps | engine WNS -2.3 ps, top WNS +30.8 ps after placement | `make engine`, `make top` (runs/README.rst, P3 and T2) |
+| hold | 8 ps uncertainty | engine +5.7 ps, top +8.2 ps after placement | same runs |
+| slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff --only bench`, workload run |
+| engine outline | 1.4:1 at 52% | 147.0 x 205.74 um, 52.6% placed | `make check-floorplan` |
+| top outline | 2:1, channels at most 12 um | 624 x 312 um, 10 um channels | `flow/floorplan_top.py` |
+| engine cells | about 26,000 | 85,843 placed, 83,145 synthesized | `make engine` (open, see below) |
+| top's own cells | about 15,000 | 20,228 placed | `make top` |
+| SRAMs | 38 | 38 (8 per engine, 6 at the top) | RTL |
+| SLVT share | at most 25% | under 0.1% | placement reports |
+| RTL coverage | 90% lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` (commit da70919) |
+| mutants | 85% of 30, 70% of 20 in control | 70% and 90% (commit da70919) | `signoff --only mutants` (open) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | not measured yet | |
+| spare cells | about 2% within 30 um | not built yet | |
+
+The engine is about three times the planned 26,000 cells. The datapath that
+the specification fixes bit for bit (nine fraction multiplies, two 20-bit
+squares, the log, exponent and exp2 chain, and the 28-bit product of each
+lane) needs about 20,000 cells a lane at 943 ps, and the write buffer,
+coordinate generator and pipeline registers add about 10,000 flops. The
+outlines are therefore sized from the measured area at the specified ratios
+and utilization rather than from the estimate. The engine's synthesized
+netlist holds about 77,000 cells without buffers, against the 78,000 that
+sign-off's size check allows (1.5 times the locked 52,000), so there is little
+room left. `LANES` stays at 2: one lane halves the cell count but cannot share
+bank reads with a partner, and its write stalls break the slice-time goal on
+full-width rows.
+
+## Open items
+
+- Mutants: 21 of 30 caught over all modules against 26 needed. Better tests
+  for the survivors are under way; two survivors (a clock gate's enable held
+  high and an SRAM enable held high in an idle cycle) change only power.
+- Scan insertion, spare-cell groups, clock trees, routing, GDS, hand-off views
+  and a whole `signoff` run at each level, with the project's own checks (scan
+  shift simulation, flat timing) that need them.
+- Engine size against the estimate, above.
+- Design review rows R10, R11 and R14 need layout or revision B1.
+- Revision B1 (metal-only respin) has not started.
+
+## Tools
+
+The project needs the installed OpenROAD, OpenSTA, Yosys (with `read_slang`),
+Verilator, Icarus Verilog, Python 3, the ASAP7 platform of
+OpenROAD-flow-scripts read where it lies (`/opt/orfs/flow/platforms/asap7`),
+and the machine's `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` is signed off.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the landing checks, as CI runs them (about 50 minutes) |
+| `make vectors` | regenerate `tests/cases` from the reference model |
+| `make bench` | the bench on RTL with Verilator, each run timed |
+| `make function` | `signoff` function checks at the top |
+| `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make engine`, `make top` | the flow through detailed placement at each level |
+| `make check-floorplan` | the placed engine against the floorplan and scan targets |
+
+`make test` is the test command. It runs the model's self-check, the vector
+check, `signoff --only lock,design,bench,mutants` at both levels, the engine
+through global placement with its landing checks, `signoff --early` at both
+levels, and the floorplan check with its bad-input case, and ends with a line
+`N passed, M failed`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level bench and the SRAM model |
+| `model/` | bit-accurate reference model and vector generator |
+| `tests/cases/` | vectors written by the model, and the floorplan check's bad input |
+| `tests/xcheck/` | the four-state reset check |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis, floorplan, power grid and placement stages |
+| `signoff/` | sign-off configurations and the specification's locked limits |
+| `runs/` | the table of runs and a record of each run that decided something |
