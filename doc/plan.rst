@@ -344,6 +344,88 @@ to top ports: ``scan_in[8e+i]`` feeds chain ``i`` of engine ``e``,
 ``scan_en``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1.
 
+Size
+----
+
+The first synthesis at full size gave 70,800 cells for one engine
+(14,674 um2, LVT, mapped for delay at 800 ps) and 11,200 for the top's own
+logic, with ``LANES = 2``. The plan's estimates were 26,000 and 15,000. The
+engine's datapath is fixed by the arithmetic above, and one lane of it needs
+about 20,000 cells at this clock (interp alone about 13,600). ``LANES`` stays
+at 2, the planned value, because it is the only setting that meets the
+slice-time goal on full-width rows: a single lane has no partner to share bank
+reads with, so each of the 64 write groups of a block costs an issue cycle,
+about 2% of a slice. The run and the cell counts by unit are recorded in
+``runs/engine_size.rst``. The outlines below are therefore derived from the
+placed area, not from the estimate.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine's core holds its placed cells and taps (about 9,700 um2 after
+placement) and eight SRAMs of 16.72 x 42 um (5,618 um2). At 52% utilization
+that needs a core of about 29,500 um2, and at 1.4:1 a die of
+147.0 x 205.74 um. The SRAMs form two groups of four in the north half, one
+group a lane, flush with the north edge and with the west or east edge. Each
+group is two columns of two SRAMs. The left column is mirrored (MY) so that
+both columns' pin edges face one vertical channel of 14 um, which is kept
+free of cells by a placement blockage. The SRAM pins are on M4 along one
+edge, so they escape into that channel. The logic fills the south half and
+the gap between the groups, and every pin lies on the south edge.
+
+Top
+~~~
+
+Four engines of 147.0 um with three 10 um channels and a margin at each side
+set the width to 624 um, and 2:1 sets the height to 312 um. The engines stand
+in a row along the north edge, the channels between them under placement
+blockages. The band below them, about 105 um tall, holds the top's logic: the
+input stage, router, geometry tables and APB block at the west end, the row
+buffers and the merge at the east end. ``s_axis_*`` enter on the west edge,
+``m_axis_*`` leave on the east edge, and APB, ``frame_sync``, clocks, resets
+and scan are on the south edge.
+
+Timing budgets
+--------------
+
+The specification's port budgets count from the mean clock arrival at the
+port registers. At the sample input, 613 ps of the 943 ps period lie outside,
+so after 30 ps of uncertainty and the 5% derate about 270 ps remain for the
+pin, its wire and the capture flop's setup. ``s_axis_*`` are therefore
+captured by flops next to their pins, and ``s_axis_tready`` leaves a flop
+through one AND gate, whose reset input comes from a synchronizer of its own.
+The pixel output leaves 490 ps inside (424 ps outside), taken by the output
+register at the east edge. APB has 6 ns of its 10 ns period inside.
+
+Every engine input and output is registered next to its pin, and every top
+flop that faces an engine pin is placed next to it, so a path across the
+engine boundary runs from a flop at one side to a flop at the other. Each side
+takes half the period: the engine's port budgets are 50% of the period on
+every input and output, and the top gives the same half to its side.
+
+The write bus from the router to the farthest engine spans about 550 um, so it
+carries two pipeline stages (one at the router, one in mid band) before the
+engine's port register, and the pixel returns carry one stage in mid band.
+The SRAM read data (218 ps at typical, derated by 10% as a typical-only view)
+is captured in flops before the parity crossbar. The accumulator's loop is the
+only path that cannot be pipelined.
+
+Power
+-----
+
+The engine's grid has M1 and M2 rails and M5 and M6 straps on a 5.4 um
+pitch, and its supply pins are its M6 straps. Over the SRAMs the M5 straps
+start 2.5 um in from each edge, so no strap covers an SRAM pin. The top adds
+M7 straps on a 10.8 um pitch that land on the engines' M6 pins, and an M8 and
+M9 mesh on a 25 um pitch. The 3% static drop is shared as 1.0% inside an
+engine and 2.0% at the top, because the drops of the two levels add, and each
+SRAM is counted at 2.5 mW. The top is fed at bump sites on a 50 um pitch for
+each rail, each given to sign-off as points along the M9 straps under a 16 um
+pad.
+
 Throughput
 ----------
 
