@@ -69,7 +69,8 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=zoom_resets +seed=1"
+      "+test=zoom_resets +seed=1",
+      "+test=stall_resets"
     ]
   },
   "spec": "doc/interface.rst",

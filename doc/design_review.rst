@@ -58,7 +58,8 @@ First review
        for its highest block. A stall after the first pixel of a row drives
        ``sts_starve``.
      - ``zoom_resets`` (``s_axis_tvalid`` held low in mid-row, ``STARVE_CNT``
-       nonzero); ``workload`` (``STARVE_CNT`` zero)
+       nonzero); ``workload`` (``STARVE_CNT`` zero); ``stall_resets``
+       (``STARVE_CNT`` cleared by a one-cycle core reset in mid-row starvation)
    * - R5
      - ``frame_sync`` acted at once, dropping the last rows of slices still
        being rendered and tagging old beats in the skid as the new volume.
@@ -99,7 +100,8 @@ First review
        the asynchronously asserted reset. After a core reset the input discards
        beats until a frame mark.
      - ``zoom_resets`` (each domain alone in mid-traffic, and an access in the
-       first cycle after each release)
+       first cycle after each release); ``stall_resets`` (a one-cycle core
+       reset in mid-traffic, and both resets held off in ``scan_mode``)
    * - R10
      - A B1 clamp built from spare gates up to 30 um away costs 180 to 400 ps
        at SS against a 100 ps reserve on the weight-to-multiplier path.
@@ -177,7 +179,8 @@ Second review
      - serious
      - Every block takes a slot in order and slots are released in order, so
        the window is always four consecutive blocks.
-     - ``zoom_resets`` (``m_axis_tready`` held low at random)
+     - ``zoom_resets`` (``m_axis_tready`` held low at random);
+       ``stall_resets`` (``m_axis_tready`` held low until every engine stalls)
    * - S3
      - A short volume, or a row past the last sample, stalled the engines for a
        block that never came.

@@ -55,10 +55,11 @@ def tilt_shape(plane, firing, anchor):
     range_start = centre - tilt / 2 + range_offset
     range_step = (tilt + (firing - 1.5) * 0.2) / 255
 
+    # column 0 is blank and column 1 has only the last firing
     steer = (firing - 1.5) * 0.1
     wobble = 0.02 * ((anchor + plane) % 3 - 1)
-    beam_start = -0.25 + steer + wobble
-    beam_step = 15.5 / 255
+    beam_start = -0.19 + steer + wobble
+    beam_step = (15.5 - (firing - 1.5) * 0.04) / 255
     return beam_start, beam_step, range_start, range_step
 
 
@@ -80,10 +81,10 @@ def full_shape(plane, firing, anchor):
     centre = row * 250 / 255
     tilt = 1.5 + 1.5 * triangle(min(anchor, 14), 4 * plane + 1)
     range_start = centre + 0.05 * firing
-    range_step = tilt / 255
+    range_step = (tilt + 0.05 * firing) / 255
 
     beam_start = 0.02 + 0.02 * firing
-    beam_step = 14.9 / 255
+    beam_step = (14.9 - 0.04 * firing) / 255
     return beam_start, beam_step, range_start, range_step
 
 
@@ -98,9 +99,9 @@ def zoom_shape(plane, firing, anchor):
         centre = 60 + row * 130 / 255
         tilt = -2.0
     range_start = centre - tilt / 2 + (firing - 1.5) * 0.2
-    range_step = tilt / 255
+    range_step = (tilt + (firing - 1.5) * 0.2) / 255
     beam_start = -0.25 + (firing - 1.5) * 0.1
-    beam_step = 15.5 / 255
+    beam_step = (15.5 - (firing - 1.5) * 0.04) / 255
     return beam_start, beam_step, range_start, range_step
 
 

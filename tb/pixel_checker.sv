@@ -52,6 +52,7 @@ module pixel_checker (
   int          open_plane = -1;
 
   int     ready_percent = 100;
+  bit     ready_toggle = 1'b0;
   longint taken = 0;
   int     rows_compared = 0;
   int     mismatches = 0;
@@ -221,7 +222,11 @@ module pixel_checker (
       held = m_axis_tvalid && !m_axis_tready;
       held_beat = {m_axis_tdata, m_axis_tlast, m_axis_tuser, m_axis_tdest};
     end
-    m_axis_tready <= ready_percent >= 100 || $urandom_range(99) < ready_percent;
+    if (ready_toggle) begin
+      m_axis_tready <= !m_axis_tready;
+    end else begin
+      m_axis_tready <= ready_percent >= 100 || $urandom_range(99) < ready_percent;
+    end
   end
 
 endmodule

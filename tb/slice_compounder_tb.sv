@@ -103,6 +103,7 @@ module slice_compounder_tb;
   logic        source_sync;
   logic        extra_sync = 1'b0;
   logic        frame_sync;
+  logic        scan_mode = 1'b0;
   logic [39:0] scan_out;
 
   assign frame_sync = source_sync | extra_sync;
@@ -132,14 +133,15 @@ module slice_compounder_tb;
     .apb_pslverr   (apb_pslverr),
     .frame_sync    (frame_sync),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (40'h0),
     .scan_out      (scan_out)
   );
 
+  // in scan_mode the resets do not reach the core, so the models ignore them
   stream_source source (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n | scan_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -149,7 +151,7 @@ module slice_compounder_tb;
 
   pixel_checker pixels (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n | scan_mode),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
@@ -160,7 +162,7 @@ module slice_compounder_tb;
 
   apb_master apb (
     .apb_clk     (apb_clk),
-    .apb_rst_n   (apb_rst_n),
+    .apb_rst_n   (apb_rst_n | scan_mode),
     .apb_paddr   (apb_paddr),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -990,6 +992,134 @@ module slice_compounder_tb;
     end
   endtask
 
+  // tilt_b with the output held until every engine has stalled and then
+  // taken in every other cycle, so that the first beat of a slice passes the
+  // skid register. Resets of both domains in scan_mode leave the volume
+  // rendering. A core reset of one cycle while engines starve in mid-row
+  // ends it, and after a commit the first rows of tilt_a follow from the
+  // table that the reset kept.
+  task automatic test_stall_resets();
+    logic [31:0] data;
+    logic        error;
+    longint      beats_at_reset;
+    int          gap;
+    int          position;
+    int          cycles;
+    bit          starving [4];
+
+    configure(GEO_TILT);
+    pixels.expect_volume(TILT_B, 256);
+    pixels.expect_volume(TILT_A, 256);
+    watch_ready_rule(0, TILT_B, GEO_TILT);
+
+    // a gap of one cycle three beats before the window fills
+    source.hold_volume = 0;
+    source.hold_position = source.rule_position - 3;
+    source.hold_cycles = 1;
+    pixels.ready_percent = 0;
+    source.queue(VOL_B, VOLUME_BEATS);
+
+    // the engines stall on full row buffers a few rows into the volume
+    wait_position(0, 4000);
+    #8000;
+    pixels.ready_toggle = 1'b1;
+    wait_rows(0, 2);
+    pixels.ready_toggle = 1'b0;
+    pixels.ready_percent = 100;
+
+    // scan_mode holds every reset synchronizer inactive
+    wait_rows(0, 8);
+    check_ready_rule_ran();
+    scan_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!(s_axis_tready && m_axis_tvalid) && cycles < 20000);
+    if (cycles == 20000) begin
+      report("no cycle with s_axis_tready and m_axis_tvalid both high for the reset in scan_mode");
+    end
+    fork
+      begin
+        apb.access(1'b0, PLANE_EXP + 12'h8, 32'h0, data, error);
+        if (error || data != 32'(EXPONENTS[2])) begin
+          report($sformatf("PLANE_EXP2 read with rst_n low in scan_mode: apb_pslverr %0d, data 0x%08x", error, data));
+        end
+      end
+      begin
+        rst_n = 1'b0;
+        #0.01;
+        if (!s_axis_tready || !m_axis_tvalid) begin
+          report("s_axis_tready or m_axis_tvalid fell with rst_n in scan_mode");
+        end
+      end
+    join
+    @(posedge apb_clk);
+    #1;
+    rst_n = 1'b1;
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b0;
+    apb.access(1'b0, PLANE_EXP + 12'hC, 32'h0, data, error);
+    if (error || data != 32'(EXPONENTS[3])) begin
+      report($sformatf("PLANE_EXP3 read with apb_rst_n low in scan_mode: apb_pslverr %0d, data 0x%08x", error, data));
+    end
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    scan_mode = 1'b0;
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL after the resets in scan_mode");
+
+    // a gap in the samples inside engine 3's part of a block, so that engine
+    // 3 starves in mid-row some rows before the others run out. The one-cycle
+    // core reset comes as soon as it does, while the others still render.
+    position = (source.position / 1024 + 4) * 1024 + 896;
+    plan_starvation(GEO_TILT, position, gap, starving);
+    if (!starving[3]) begin
+      report("engine 3 is not expected to starve in mid-row");
+    end
+    source.hold_volume = 0;
+    source.hold_position = position;
+    source.hold_cycles = gap;
+    wait_position(0, position);
+    do begin
+      reg_read(STARVE_CNT + 12'hC, data);
+    end while (data == 0 && source.gap_left > 0);
+    if (data == 0) begin
+      report("engine 3 did not starve in mid-row before the core reset");
+    end
+    @(posedge clk);
+    #0.2;
+    pixels.restart(1);
+    beats_at_reset = pixels.taken;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    source.stop_request = 1'b1;
+    source.gap_left = 0;
+
+    // the counts restart from 0 and nothing is rendered without a volume
+    repeat (20) @(posedge apb_clk);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(STARVE_CNT + 12'(4 * p), 32'h0, $sformatf("STARVE_CNT%0d after a core reset in mid-row", p));
+    end
+    reg_expect(CTRL, 32'h0, "CTRL after the one-cycle core reset");
+    repeat (200) @(posedge apb_clk);
+    if (pixels.taken != beats_at_reset) begin
+      report("output after the one-cycle core reset without a volume");
+    end
+
+    set_exponents();
+    reg_write(CTRL, ENABLE | COMMIT);
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_rows(1, 8);
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL in the volume after the one-cycle core reset");
+    check_status(0, 0, "in the volume after the one-cycle core reset");
+  endtask
+
   // watchdog: a run that stops making progress fails
   initial begin
     longint progress;
@@ -1028,6 +1158,10 @@ module slice_compounder_tb;
       "registers": begin
         limit_us = 50.0;
         test_registers();
+      end
+      "stall_resets": begin
+        limit_us = 250.0;
+        test_stall_resets();
       end
       default: report($sformatf("unknown test %s", test));
     endcase

@@ -57,6 +57,7 @@ module stream_source (
   longint last_slot_cycle = -1;
   longint resume_cycle = -1;
   int     beats_after_last_slot = 0;
+  bit     taken_before = 1'b0;
 
   initial begin
     s_axis_tdata  = '0;
@@ -121,6 +122,13 @@ module stream_source (
     if (armed && !rst_n && s_axis_tready) begin
       report("s_axis_tready high during core reset");
     end
+
+    // below the first beat without a slot, ready holds while valid does
+    if (rst_n && volume == rule_volume && s_axis_tvalid && !s_axis_tready && taken_before && position >= 2 &&
+        position < rule_position) begin
+      report($sformatf("ready rule: s_axis_tready fell before position %0d, which has a slot", position));
+    end
+    taken_before = s_axis_tvalid && s_axis_tready;
 
     if (s_axis_tvalid && s_axis_tready) begin
       note_taken();
