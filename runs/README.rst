@@ -17,6 +17,7 @@ P3     engine       detailed place    -2.3      -2.3      +5.7      --       -- 
 T1     top          detailed place    -132.6    -132.6    +9.1      --       --    1,929        working tree
 T2     top          detailed place    +30.8     0.0       +8.2      --       --    2,127        0405968
 M1     top          coverage, mutants --        --        --        --       --    --           da70919
+M2     top          mutants           --        --        --        --       --    --           c90fded
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -28,4 +29,4 @@ Records
 * ``bench_first.rst``: B1 and B2, the first bench runs and the APB fault.
 * ``engine_size.rst``: S1 and P1 to P3, the engine's size and outline.
 * ``top_place.rst``: T1 and T2.
-* ``mutants_first.rst``: M1, coverage and the first mutant draw.
+* ``mutants_first.rst``: M1 and M2, coverage and the mutant draws.

@@ -9,7 +9,7 @@ passed in control logic::
   fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
   pass control: 90 % (at least 70), 18 of 20 caught
 
-The run took 996 s. The survivors and the test that each needs:
+The run took 996 s. The survivors and the test that each needed:
 
 ========================================================== =====================================================
 survivor                                                   test
@@ -26,5 +26,26 @@ interp: a clock gate's enable held high                     none: only power cha
 row_buffers: SRAM enable held high                          none: an idle read
 ========================================================== =====================================================
 
-Those tests are being added; this record is completed with the next mutant
-run.
+M2 ran the same command with ``--only lock,design,bench,mutants`` on the
+bench of commit c90fded, which adds those tests (a fourth run,
+``stall_resets``, a ready check in the stream source, and geometries whose
+firings differ in their steps). The mutant check passed over all modules and
+in control logic in 565 s. Four mutants survive over all modules:
+
+* row_buffers: the row count's bit 2 stuck at 0
+* reg_file: the starvation flag's reset removed
+* pixel_issue: the row validity taken for every pixel of a row
+* row_buffers: SRAM enable held high (an idle read)
+
+and one in control logic, a clock gate's enable held high at an engine's pin
+registers, which changes only power. The first three change function and
+still need a test; they stand in this record as known weaknesses of the
+bench.
+
+============ ======== ========
+figure       M1       M2
+============ ======== ========
+all          21 / 30  26 / 30
+control      18 / 20  passed
+run time (s) 996      565
+============ ======== ========
