@@ -46,6 +46,6 @@ bench.
 figure       M1       M2
 ============ ======== ========
 all          21 / 30  26 / 30
-control      18 / 20  passed
+control      18 / 20  19 / 20
 run time (s) 996      565
 ============ ======== ========
