@@ -58,7 +58,8 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=zoom_resets +seed=1"
+      "+test=zoom_resets +seed=1",
+      "+test=stall_resets"
     ]
   },
   "spec": "doc/plan.rst",
