@@ -22,4 +22,11 @@ make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
 # synthesis buffers; repair after placement sizes the nets afresh
 remove_buffers
 
+# synthesis leaves one tie cell of each kind, so every tied pin gets its own
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  set cell [lindex [split $tie /] 0]
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$tie
+}
+
 write_db $::env(BUILD_DIR)/2_1_init.odb

@@ -67,6 +67,12 @@ slice_compounder_PLACE_DENSITY := 0.60
 slice_compounder_PLACE_ARGS := -timing_driven
 slice_compounder_MAX_ROUTING_LAYER := M7
 
+# ports whose registers are placed beside their pins: the engine's placer
+# meets its own budgets, while the top's sample and pixel ports must be
+# registered within a few um of the west and east edges
+slice_engine_PORT_REGISTER_PORTS :=
+slice_compounder_PORT_REGISTER_PORTS := s_axis_* m_axis_* frame_sync
+
 # the top reads the engine as a macro
 slice_engine_EXTRA_LEFS :=
 slice_engine_EXTRA_LIBS :=
@@ -80,6 +86,7 @@ level_env = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen NUM_CORES=$(NUM_CORES) FLOW_DI
   SDC_FUNC=$($(1)_SDC_FUNC) DIE_AREA="$($(1)_DIE_AREA)" CORE_AREA="$($(1)_CORE_AREA)" \
   PDN_TCL=$($(1)_PDN) POST_FLOORPLAN_HOOKS="$(POST_FLOORPLAN_HOOKS)" \
   POST_GLOBAL_PLACE_HOOKS="$(POST_GLOBAL_PLACE_HOOKS)" \
+  PORT_REGISTER_PORTS="$($(1)_PORT_REGISTER_PORTS)" \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) PLACE_ARGS="$($(1)_PLACE_ARGS)" MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
   EXTRA_LEFS="$($(1)_EXTRA_LEFS)" EXTRA_LIBS="$($(1)_EXTRA_LIBS)"
 

@@ -43,9 +43,9 @@ close $handle
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose
 
-# pictures about 2,000 pixels wide: placement without the grid, and the
-# routing congestion map
-set resolution [expr {[[[ord::get_db_block] getDieArea] dx] / $dbu / 2000.0}]
+# pictures at 0.1 um a pixel, fine enough to draw every cell: placement
+# without the grid, and the routing congestion map
+set resolution 0.1
 set hide_grid {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 save_image -resolution $resolution {*}$hide_grid $::env(BUILD_DIR)/3_place.png
 save_image -resolution $resolution {*}$hide_grid -display_option {{Heat Maps/Routing Congestion} true} $::env(BUILD_DIR)/3_place_congestion.png
