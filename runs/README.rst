@@ -16,12 +16,17 @@ P1     engine       detailed place    -1.5      -2.9      +5.8      --       -- 
 P3     engine       detailed place    -2.3      -2.3      +5.7      --       --    10,159       0405968
 T1     top          detailed place    -132.6    -132.6    +9.1      --       --    1,929        working tree
 T2     top          detailed place    +30.8     0.0       +8.2      --       --    2,127        0405968
+P4     engine       detailed place    +10.5     0.0       +5.7      0        --    9,852        acdb0a7
+T3     top          detailed place    +26.1     0.0       +9.2      0        --    1,949        acdb0a7
 M1     top          coverage, mutants --        --        --        --       --    --           da70919
 M2     top          mutants           --        --        --        --       --    --           c90fded
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
-form; its record says what changed.
+form; its record says what changed. P4 and T3 ran the flow of acdb0a7 on the
+RTL as it stood while the clock gates of 09b63f9 were being shared, before
+that commit's last edits. Their overflow is from a global route run for the
+report after placement.
 
 Records
 -------

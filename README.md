@@ -27,15 +27,16 @@ clocks and estimated wires, so it is not sign-off timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 943 ps | engine WNS -2.3 ps, top WNS +30.8 ps after placement | `make engine`, `make top` (runs/README.rst, P3 and T2) |
-| hold | 8 ps uncertainty | engine +5.7 ps, top +8.2 ps after placement | same runs |
+| core clock | 943 ps | engine WNS +10.5 ps, top WNS +26.1 ps after placement | `make engine`, `make top` (runs/README.rst, P4 and T3) |
+| hold | 8 ps uncertainty | engine +5.7 ps, top +9.2 ps after placement (ideal clocks) | same runs |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff --only bench`, workload run |
-| engine outline | 1.4:1 at 52% | 147.0 x 205.74 um, 52.6% placed | `make check-floorplan` |
+| engine outline | 1.4:1 at 52% | 147.0 x 205.74 um, 52.5% placed | `make check-floorplan` |
 | top outline | 2:1, channels at most 12 um | 624 x 312 um, 10 um channels | `flow/floorplan_top.py` |
-| engine cells | about 26,000 | 85,843 placed, 83,145 synthesized | `make engine` (open, see below) |
-| top's own cells | about 15,000 | 20,228 placed | `make top` |
+| engine cells | about 26,000 | 82,690 placed | `make engine` (open, see below) |
+| top's own cells | about 15,000 | 18,277 placed | `make top` |
 | SRAMs | 38 | 38 (8 per engine, 6 at the top) | RTL |
-| SLVT share | at most 25% | under 0.1% | placement reports |
+| SLVT share | at most 25% | 1 cell in the engine, none at the top | placement reports |
+| routing congestion | no overflow | global route 0 overflow at both levels (16.3% and 4.3% used) | placement reports |
 | RTL coverage | 90% lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` (commit da70919) |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%) and 19 of 20 (95%) in control | `signoff --only mutants` at the top (runs/mutants_first.rst, M2) |
 | static IR drop | 3% per rail (1.0% engine, 2.0% top) | not measured yet | |
