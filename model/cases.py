@@ -6,10 +6,13 @@ from model.compounder import (
 
 EXPONENTS = (0x10, 0x08, 0x20, 0x18)
 
+# high enough that a coherent pixel keeps a weight of 4095 only at a log ratio of exactly 0
+STEEP_EXPONENTS = (0xFF, 0x40, 0x80, 0xC0)
+
 # name: geometry, volume, PLANE_EXP0..3, blocks before the next frame mark
 RENDERS = {
     "tilt_a": ("geo_tilt", "vol_a", EXPONENTS, 64),
-    "tilt_b": ("geo_tilt", "vol_b", EXPONENTS, 64),
+    "tilt_b": ("geo_tilt", "vol_b", STEEP_EXPONENTS, 64),
     "tilt2_a": ("geo_tilt2", "vol_a", EXPONENTS, 64),
     "full_a": ("geo_full", "vol_a", EXPONENTS, 64),
     "zoom_a": ("geo_zoom", "vol_a", EXPONENTS, 64),

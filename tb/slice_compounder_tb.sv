@@ -43,6 +43,10 @@ module slice_compounder_tb;
   localparam int LINES = 1030;
 
   localparam logic [7:0] EXPONENTS [4] = '{8'h10, 8'h08, 8'h20, 8'h18};
+  localparam logic [7:0] STEEP_EXPONENTS [4] = '{8'hFF, 8'h40, 8'h80, 8'hC0};
+
+  // exponents of the next render
+  logic [7:0] exponents [4] = EXPONENTS;
 
   string geometry_name [5] = '{"geo_tilt", "geo_tilt2", "geo_full", "geo_zoom", "geo_bad"};
 
@@ -277,7 +281,7 @@ module slice_compounder_tb;
 
   task automatic set_exponents();
     for (int p = 0; p < 4; p++) begin
-      reg_write(PLANE_EXP + 12'(4 * p), 32'(EXPONENTS[p]));
+      reg_write(PLANE_EXP + 12'(4 * p), 32'(exponents[p]));
     end
   endtask
 
@@ -1007,6 +1011,7 @@ module slice_compounder_tb;
     int          cycles;
     bit          starving [4];
 
+    exponents = STEEP_EXPONENTS;
     configure(GEO_TILT);
     pixels.expect_volume(TILT_B, 256);
     pixels.expect_volume(TILT_A, 256);
@@ -1043,7 +1048,7 @@ module slice_compounder_tb;
     fork
       begin
         apb.access(1'b0, PLANE_EXP + 12'h8, 32'h0, data, error);
-        if (error || data != 32'(EXPONENTS[2])) begin
+        if (error || data != 32'(STEEP_EXPONENTS[2])) begin
           report($sformatf("PLANE_EXP2 read with rst_n low in scan_mode: apb_pslverr %0d, data 0x%08x", error, data));
         end
       end
@@ -1062,7 +1067,7 @@ module slice_compounder_tb;
     #1;
     apb_rst_n = 1'b0;
     apb.access(1'b0, PLANE_EXP + 12'hC, 32'h0, data, error);
-    if (error || data != 32'(EXPONENTS[3])) begin
+    if (error || data != 32'(STEEP_EXPONENTS[3])) begin
       report($sformatf("PLANE_EXP3 read with apb_rst_n low in scan_mode: apb_pslverr %0d, data 0x%08x", error, data));
     end
     @(posedge apb_clk);
@@ -1112,6 +1117,7 @@ module slice_compounder_tb;
       report("output after the one-cycle core reset without a volume");
     end
 
+    exponents = EXPONENTS;
     set_exponents();
     reg_write(CTRL, ENABLE | COMMIT);
     source.queue(VOL_A, VOLUME_BEATS);
