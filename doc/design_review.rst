@@ -146,9 +146,10 @@ First review
      - E counts energy in units of 2^16 of I^2, and the log ratio is clamped
        at 0.
      - every volume of ``vol_a`` in ``workload`` and ``zoom_resets`` (coherent
-       targets and incoherent clutter); ``stall_resets`` (``tilt_b`` with
-       ``PLANE_EXP`` from 0x40 to 0xFF, where a clamped coherent pixel keeps
-       a weight of 4095 only at a log ratio of exactly 0)
+       targets and incoherent clutter); ``workload`` (``full_a``) and
+       ``stall_resets`` (``tilt_b``), both with ``PLANE_EXP`` from 0x40 to
+       0xFF, where a clamped coherent pixel keeps a weight of 4095 only at a
+       log ratio of exactly 0
    * - R16
      - The kit's SRAM model ORs a write into the old word.
      - minor

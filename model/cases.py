@@ -14,7 +14,7 @@ RENDERS = {
     "tilt_a": ("geo_tilt", "vol_a", EXPONENTS, 64),
     "tilt_b": ("geo_tilt", "vol_b", STEEP_EXPONENTS, 64),
     "tilt2_a": ("geo_tilt2", "vol_a", EXPONENTS, 64),
-    "full_a": ("geo_full", "vol_a", EXPONENTS, 64),
+    "full_a": ("geo_full", "vol_a", STEEP_EXPONENTS, 64),
     "zoom_a": ("geo_zoom", "vol_a", EXPONENTS, 64),
     "bad_a": ("geo_bad", "vol_a", EXPONENTS, 64),
     "short_a": ("geo_tilt", "vol_a", EXPONENTS, 41),

@@ -679,6 +679,10 @@ module slice_compounder_tb;
     reg_write(CTRL, ENABLE | COMMIT);
     reg_expect(CTRL, ENABLE | COMMIT | TABLE, "CTRL with a commit pending");
 
+    // full_a takes the steep exponents at its mark; tilt_a keeps its own
+    exponents = STEEP_EXPONENTS;
+    set_exponents();
+
     // an entry of anchor 1 of plane 0 firing 0 while the commit is pending
     dropped = ~geometry[256 * GEO_FULL + 1][31:0];
     reg_write(GEOM_ADDR, 32'h1);
