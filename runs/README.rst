@@ -20,6 +20,9 @@ P4     engine       detailed place    +10.5     0.0       +5.7      0        -- 
 T3     top          detailed place    +26.1     0.0       +9.2      0        --    1,949        acdb0a7
 M1     top          coverage, mutants --        --        --        --       --    --           da70919
 M2     top          mutants           --        --        --        --       --    --           c90fded
+M3     engine       mutants           --        --        --        --       --    --           de0aafd
+M4     engine       mutants           --        --        --        --       --    --           b836267
+M5     top          mutants           --        --        --        --       --    --           b836267
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -34,4 +37,4 @@ Records
 * ``bench_first.rst``: B1 and B2, the first bench runs and the APB fault.
 * ``engine_size.rst``: S1 and P1 to P3, the engine's size and outline.
 * ``top_place.rst``: T1 and T2.
-* ``mutants_first.rst``: M1 and M2, coverage and the mutant draws.
+* ``mutants_first.rst``: M1 to M5, coverage and the mutant draws at both levels.

@@ -32,15 +32,23 @@ bench of commit c90fded, which adds those tests (a fourth run,
 firings differ in their steps). The mutant check passed over all modules and
 in control logic in 565 s. Four mutants survive over all modules:
 
-* row_buffers: the row count's bit 2 stuck at 0
-* reg_file: the starvation flag's reset removed
-* pixel_issue: the row validity taken for every pixel of a row
-* row_buffers: SRAM enable held high (an idle read)
+* row_buffers: the row count's bit 2 stuck at 0. A row buffer's fill peaked
+  at 244 of 256 words in the held-output test, because ready falls above 240
+  words, so the count reaches 4 only while the merge reads that plane's oldest
+  row, and the merge ignores the count while it reads.
+* reg_file: the starvation flag's reset removed. The core reset lasts at
+  least two clock edges after the synchronizer, and the flag's source is
+  reset at the first, so the flag is 0 after the second however short the
+  pulse on ``rst_n``.
+* pixel_issue: the row validity taken from the row's extent for every pixel.
+  The extent and ``base`` do not change within a row once it has opened, so
+  this equals the registered validity.
+* row_buffers: SRAM enable held high (an idle read).
 
 and one in control logic, a clock gate's enable held high at an engine's pin
-registers, which changes only power. The first three change function and
-still need a test; they stand in this record as known weaknesses of the
-bench.
+registers, which changes only power. These conclusions come from reading the
+RTL and from probes in scratch copies of it, not from a proof, so they stand
+here as reasoning that a later proof or test may overturn.
 
 ============ ======== ========
 figure       M1       M2
@@ -49,3 +57,30 @@ all          21 / 30  26 / 30
 control      18 / 20  19 / 20
 run time (s) 996      565
 ============ ======== ========
+
+At the engine level (``signoff/slice_engine.toml``, the same bench with the
+engine tested where it stands, mutants drawn in the engine's modules) M3 on
+commit de0aafd caught 25 of 30 over all modules, one short. One survivor was
+an error in the clamp of the log ratio (a positive log factor when it should
+be 0) in lane 0 alone: with every exponent below 0x40 the weight saturates at
+4095 either way, and ``tilt_b``, rendered with steep exponents, has its
+clamped coherent firings only in odd columns within the rows that
+``stall_resets`` reaches. Commit b836267 renders ``full_a`` with the steep
+exponents too, with about 300 clamped firings in even columns of every plane.
+M4 (engine) and M5 (top) ran ``--only lock,design,bench,mutants`` on that
+commit, the test command of CI.
+
+============ ======== ======== ========
+figure       M3       M4       M5
+============ ======== ======== ========
+level        engine   engine   top
+all          25 / 30  26 / 30  26 / 30
+control      18 / 20  18 / 20  19 / 20
+run time (s) 444      457      654
+============ ======== ======== ========
+
+The engine-level survivors that remain change nothing at the compounder's
+ports: ``pix_first`` rising between words (the top reads it only with
+``pix_valid``), an extra step of the coordinate generator after row 255, a
+write-buffer entry's block number that is read only for a block's last group,
+which always lands in entry 7, and an SRAM read during reset.

@@ -38,7 +38,7 @@ clocks and estimated wires, so it is not sign-off timing.
 | SLVT share | at most 25% | 1 cell in the engine, none at the top | placement reports |
 | routing congestion | no overflow | global route 0 overflow at both levels (16.3% and 4.3% used) | placement reports |
 | RTL coverage | 90% lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` (commit da70919) |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%) and 19 of 20 (95%) in control | `signoff --only mutants` at the top (runs/mutants_first.rst, M2) |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; engine 26 of 30 and 18 of 20 | `signoff --only mutants` at both levels (runs/mutants_first.rst, M4 and M5) |
 | static IR drop | 3% per rail (1.0% engine, 2.0% top) | not measured yet | |
 | spare cells | about 2% within 30 um | not built yet | |
 
@@ -57,8 +57,9 @@ full-width rows.
 
 ## Open items
 
-- Mutants pass at the top with four survivors, two of which change only
-  power or an idle SRAM read (runs/mutants_first.rst).
+- Mutants pass at both levels. The survivors were judged unobservable at
+  the ports by reading the RTL and by probes, not by proof
+  (runs/mutants_first.rst).
 - Scan insertion, spare-cell groups, clock trees, routing, GDS, hand-off views
   and a whole `signoff` run at each level, with the project's own checks (scan
   shift simulation, flat timing) that need them.
@@ -78,7 +79,7 @@ and the machine's `signoff` command, which is the project's sign-off. Only
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them (about 50 minutes) |
+| `make test` | the landing checks, as CI runs them (about 40 minutes) |
 | `make vectors` | regenerate `tests/cases` from the reference model |
 | `make bench` | the bench on RTL with Verilator, each run timed |
 | `make function` | `signoff` function checks at the top |
