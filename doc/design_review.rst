@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reading only, by
-reviewers who had no part in it. Each row gives the failing case that was
+The plan was reviewed twice against the requirements, by reading only. Each
+row gives the failing case that was
 shown, its severity, the fix that the specification now carries, and the bench
 run (``+test=NAME`` of ``tb/slice_compounder_tb.sv``) or layout run that covers
 it. A run named here that has not yet passed is listed in the README's open
