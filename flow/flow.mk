@@ -51,10 +51,39 @@ slice_compounder_FLOORPLAN := $(FLOW_DIR)/floorplan_top.py
 slice_engine_PDN := $(FLOW_DIR)/pdn_engine.tcl
 slice_compounder_PDN := $(FLOW_DIR)/pdn_top.tcl
 
-# scan replacement after the floorplan and spare groups after global
-# placement enter as hook scripts
-POST_FLOORPLAN_HOOKS ?=
-POST_GLOBAL_PLACE_HOOKS ?=
+# scan replacement after the floorplan; spare groups and chain stitching
+# after global placement
+POST_FLOORPLAN_HOOKS := $(FLOW_DIR)/scan_replace.tcl
+POST_GLOBAL_PLACE_HOOKS := $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl
+
+# scan chains, clock port:first index:count. The engine's eight chains are
+# its scan_in and scan_out[7:0]; the top's own are [37:32] on clk and
+# [39:38] on apb_clk, while [31:0] run through the engines.
+slice_engine_SCAN_CHAINS := clk:0:8
+slice_compounder_SCAN_CHAINS := clk:32:6 apb_clk:38:2
+
+# spare groups: about 2% of the instances, every cell within 30 um of a
+# group (28 um or 29 um between centres, so that legalization keeps a
+# margin; the top's band needs the wider reach to stay near 2%), a
+# scan flop of each local clock, and in the engine a group beside each
+# lane's weight registers for the clamp of revision B1
+slice_engine_SPARE_REACH := 28
+slice_compounder_SPARE_REACH := 29
+SPARE_SHARE := 0.02
+slice_engine_SPARE_CLOCKS := clk
+slice_engine_SPARE_NEAR := *u_weight.w1_q*
+slice_compounder_SPARE_CLOCKS := clk apb_clk
+slice_compounder_SPARE_NEAR :=
+
+# clock tree buffers, low threshold as the flops are
+CTS_ROOT_BUF := BUFx12_ASAP7_75t_L
+CTS_BUFS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
+# repair margins in ps: setup for the gap between the flow's estimate and
+# sign-off's extraction, hold for the 4 to 6 ps that a block loses in flat
+# timing
+SETUP_MARGIN := 10
+HOLD_MARGIN := 10
 
 # placement and routing layers. The top's band holds 3% of cells, and its
 # global route on a plain placement overflows nowhere, but the placer's own
@@ -73,11 +102,15 @@ slice_compounder_MAX_ROUTING_LAYER := M7
 slice_engine_PORT_REGISTER_PORTS :=
 slice_compounder_PORT_REGISTER_PORTS := s_axis_* m_axis_* frame_sync
 
-# the top reads the engine as a macro
+# the top reads the routed engine as a macro: its abstract, a timing view
+# for each corner (CORNER stands for the corner's name) and its GDS
 slice_engine_EXTRA_LEFS :=
 slice_engine_EXTRA_LIBS :=
-slice_compounder_EXTRA_LEFS := $(BUILD_ROOT)/$(ENGINE)/3_abstract.lef
-slice_compounder_EXTRA_LIBS := $(BUILD_ROOT)/$(ENGINE)/3_abstract_slow.lib
+slice_engine_EXTRA_GDS :=
+slice_compounder_EXTRA_LEFS := $(BUILD_ROOT)/$(ENGINE)/6_final.lef
+slice_compounder_EXTRA_LIBS := $(BUILD_ROOT)/$(ENGINE)/6_final_CORNER.lib
+slice_compounder_EXTRA_LIB_FILES := $(foreach corner,SS TT FF,$(BUILD_ROOT)/$(ENGINE)/6_final_$(corner).lib)
+slice_compounder_EXTRA_GDS := $(BUILD_ROOT)/$(ENGINE)/6_final.gds
 
 level_env = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
   DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) RTL_FILES="$($(1)_RTL)" \
@@ -88,7 +121,10 @@ level_env = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen NUM_CORES=$(NUM_CORES) FLOW_DI
   POST_GLOBAL_PLACE_HOOKS="$(POST_GLOBAL_PLACE_HOOKS)" \
   PORT_REGISTER_PORTS="$($(1)_PORT_REGISTER_PORTS)" \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) PLACE_ARGS="$($(1)_PLACE_ARGS)" MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) \
-  EXTRA_LEFS="$($(1)_EXTRA_LEFS)" EXTRA_LIBS="$($(1)_EXTRA_LIBS)"
+  EXTRA_LEFS="$($(1)_EXTRA_LEFS)" EXTRA_LIBS="$($(1)_EXTRA_LIBS)" \
+  SCAN_CHAINS="$($(1)_SCAN_CHAINS)" SPARE_CLOCKS="$($(1)_SPARE_CLOCKS)" SPARE_NEAR="$($(1)_SPARE_NEAR)" \
+  SPARE_REACH=$($(1)_SPARE_REACH) SPARE_SHARE=$(SPARE_SHARE) \
+  CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUFS="$(CTS_BUFS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
 # run one stage of a level with its log under build/LEVEL/logs
 define stage
@@ -109,16 +145,16 @@ endef
 $(BUILD_ROOT)/%/1_synth.v: $$($$*_RTL) $(FLOW_DIR)/synth.tcl
 	$(call stage,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
-$(BUILD_ROOT)/%/2_1_init.odb: $(BUILD_ROOT)/%/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC) $$($$*_EXTRA_LEFS) $$($$*_EXTRA_LIBS)
+$(BUILD_ROOT)/%/2_1_init.odb: $(BUILD_ROOT)/%/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC) $$($$*_EXTRA_LEFS) $$($$*_EXTRA_LIB_FILES)
 	$(call stage,2_1_init,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 
 $(BUILD_ROOT)/%/2_2_macros.odb: $(BUILD_ROOT)/%/2_1_init.odb $$($$*_FLOORPLAN) $(FLOW_DIR)/floorplan_common.py
 	$(call stage,2_2_macros,$(ODB_PYTHON) $($*_FLOORPLAN))
 
-$(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_2_macros.odb $(FLOW_DIR)/power.tcl $$($$*_PDN) $(FLOW_DIR)/load.tcl
+$(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/2_2_macros.odb $(FLOW_DIR)/power.tcl $$($$*_PDN) $(FLOW_DIR)/load.tcl $(POST_FLOORPLAN_HOOKS)
 	$(call stage,2_3_power,$(OPENROAD) $(FLOW_DIR)/power.tcl)
 
-$(BUILD_ROOT)/%/3_1_global_place.odb: $(BUILD_ROOT)/%/2_floorplan.odb $(FLOW_DIR)/global_place.tcl
+$(BUILD_ROOT)/%/3_1_global_place.odb: $(BUILD_ROOT)/%/2_floorplan.odb $(FLOW_DIR)/global_place.tcl $(POST_GLOBAL_PLACE_HOOKS)
 	$(call stage,3_1_global_place,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
 
 $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/3_1_global_place.odb $(FLOW_DIR)/detail_place.tcl
@@ -127,19 +163,63 @@ $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/3_1_global_place.odb $(FLOW_DIR)/de
 $(BUILD_ROOT)/%/reports/3_place.rpt: $(BUILD_ROOT)/%/3_place.odb $(FLOW_DIR)/report.tcl
 	$(call stage,3_3_report,$(OPENROAD) $(FLOW_DIR)/report.tcl)
 
-$(BUILD_ROOT)/%/3_abstract.lef $(BUILD_ROOT)/%/3_abstract_slow.lib: $(BUILD_ROOT)/%/3_place.odb $(FLOW_DIR)/abstract.tcl
-	$(call stage,3_4_abstract,$(OPENROAD) $(FLOW_DIR)/abstract.tcl)
+$(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/3_place.odb $(FLOW_DIR)/cts.tcl
+	$(call stage,4_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+$(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/4_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(call stage,5_1_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+
+$(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
+	$(call stage,5_2_route,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+$(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.def $(BUILD_ROOT)/%/6_final.v $(BUILD_ROOT)/%/6_final.spef $(BUILD_ROOT)/%/6_final.lef &: $(BUILD_ROOT)/%/5_route.odb $(FLOW_DIR)/final.tcl
+	$(call stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
+
+# timing views, one corner a session
+$(BUILD_ROOT)/%/6_final_SS.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tcl
+	$(call stage,6_view_SS,CORNERS=SS $(OPENROAD) $(FLOW_DIR)/views.tcl)
+$(BUILD_ROOT)/%/6_final_TT.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tcl
+	$(call stage,6_view_TT,CORNERS=TT $(OPENROAD) $(FLOW_DIR)/views.tcl)
+$(BUILD_ROOT)/%/6_final_FF.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tcl
+	$(call stage,6_view_FF,CORNERS=FF $(OPENROAD) $(FLOW_DIR)/views.tcl)
+
+# GDS: the DEF streamed by the installed flow's KLayout scripts, where they
+# lie, with the cells' layouts (the SRAMs have none in the kit) and, at the
+# top, the engine's
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+KLAYOUT_UTIL := $(FLOW_HOME)/util
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+$(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.def $$($$*_EXTRA_GDS)
+	@mkdir -p $(BUILD_ROOT)/$*/logs
+	$(PYTHON_EXE) $(KLAYOUT_UTIL)/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_ROOT)/$*/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $($*_EXTRA_LEFS) \
+	  --reference-dir $(BUILD_ROOT)/$* > $(BUILD_ROOT)/$*/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$* -rd in_def=$(BUILD_ROOT)/$*/6_final.def \
+	  -rd in_files="$(CELL_GDS) $($*_EXTRA_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(BUILD_ROOT)/$*/klayout.lyt -rd layer_map="" -r $(KLAYOUT_UTIL)/def2stream.py >> $(BUILD_ROOT)/$*/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD_ROOT)/$*/logs/6_gds.log; exit 1; }
+	mv $@.tmp $@
 
 $(BUILD_ROOT)/%/reports/ci_checks.rpt: $(BUILD_ROOT)/%/3_1_global_place.odb $(FLOW_DIR)/ci_checks.tcl
 	$(call stage,ci_checks,$(OPENROAD) $(FLOW_DIR)/ci_checks.tcl)
 
-.PHONY: synth-engine synth-top engine top engine-abstract ci-engine check-floorplan check-floorplan-top check-floorplan-bad
+.PHONY: synth-engine synth-top engine-place top-place engine-grt top-grt engine top engine-views ci-engine check-floorplan check-floorplan-top check-floorplan-bad
+
+level_views = $(foreach file,6_final.gds 6_final.lef 6_final.v 6_final.spef 6_final_SS.lib 6_final_TT.lib 6_final_FF.lib,$(BUILD_ROOT)/$(1)/$(file))
 
 synth-engine: $(BUILD_ROOT)/$(ENGINE)/1_synth.v
 synth-top: $(BUILD_ROOT)/$(TOP)/1_synth.v
-engine: $(BUILD_ROOT)/$(ENGINE)/reports/3_place.rpt
-engine-abstract: $(BUILD_ROOT)/$(ENGINE)/3_abstract.lef
-top: $(BUILD_ROOT)/$(TOP)/reports/3_place.rpt
+engine-place: $(BUILD_ROOT)/$(ENGINE)/reports/3_place.rpt
+top-place: $(BUILD_ROOT)/$(TOP)/reports/3_place.rpt
+engine-grt: $(BUILD_ROOT)/$(ENGINE)/5_1_grt.odb
+top-grt: $(BUILD_ROOT)/$(TOP)/5_1_grt.odb
+engine engine-views: $(call level_views,$(ENGINE))
+top: $(call level_views,$(TOP))
 
 # landing check: the engine through global placement with its sign-off rules
 ci-engine: $(BUILD_ROOT)/$(ENGINE)/reports/ci_checks.rpt
@@ -155,14 +235,38 @@ check-floorplan-top: $(BUILD_ROOT)/$(TOP)/3_place.odb
 	@$(CHECK_FLOORPLAN) --db $< --level $(TOP) --limits signoff/$(TOP).limits.toml > $(<D)/reports/check_floorplan.txt 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|NOTE)|passed|Error" $(<D)/reports/check_floorplan.txt; exit $$status
 
-# the check must fail, for the right reasons, on a floorplan that breaks them
-BAD_FLOORPLAN_FAILURES := "west group channel width" "west sram channel free of cells" "orientation of bank_east\[0\]" "pin sides"
-check-floorplan-bad:
-	@output=$$($(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/slice_engine.def --level $(ENGINE) \
-	  --limits signoff/$(ENGINE).limits.toml 2>&1); status=$$?; \
+# the check must fail, for the right reasons, on floorplans that break them.
+# The first has misplaced srams, a cell in a channel, a pin on the wrong edge
+# and no spare cells. The second has two spare groups: spare_g1 lacks an
+# XOR2, leaves a NAND2 input open and holds a flop on the clock port after
+# the tree is built, with SI and QN open, and u_far lies 80 um from the
+# complete spare_g0.
+BAD_FLOORPLAN_FAILURES := "west group channel width" "west sram channel free of cells" "orientation of bank_east\[0\]" "pin sides" \
+  "spare share: 0 spare cells"
+BAD_SPARES_FAILURES := "spare group mix: 1 of 2 groups .*; spare_g1 lacks XOR2$$" "spare reach: worst 79.73 um from u_far" \
+  "spare inputs tied: .*: spare_g1_NAND2x1_0/B$$" \
+  "spare flops on leaves and chains: 1 of 2 .*spare_g1_flop_clk: CLK on the clk port after its tree is built, SI undriven, QN drives nothing, on no chain"
+
+# $(1): the DEF, $(2): the FAIL lines it must give
+define check_bad_floorplan
+	@output=$$($(CHECK_FLOORPLAN) --def $(1) --level $(ENGINE) --limits signoff/$(ENGINE).limits.toml 2>&1); status=$$?; \
 	echo "$$output" | grep -E "^FAIL"; \
-	if [ $$status -ne 1 ]; then echo "check_floorplan passed a bad floorplan (status $$status)"; exit 1; fi; \
-	for failure in $(BAD_FLOORPLAN_FAILURES); do \
+	if [ $$status -ne 1 ]; then echo "check_floorplan passed $(1) (status $$status)"; exit 1; fi; \
+	for failure in $(2); do \
 	  echo "$$output" | grep -q "^FAIL $$failure" || { echo "check_floorplan missed: $$failure"; exit 1; }; \
 	done; \
-	echo "check_floorplan rejects the bad floorplan"
+	echo "check_floorplan rejects $(1)"
+endef
+
+check-floorplan-bad:
+	$(call check_bad_floorplan,tests/cases/floorplan_bad/slice_engine.def,$(BAD_FLOORPLAN_FAILURES))
+	$(call check_bad_floorplan,tests/cases/floorplan_bad/slice_engine_spares.def,$(BAD_SPARES_FAILURES))
+
+# the top's supply feed points for signoff's drop analysis, from the power
+# grid of its floorplan (generated, committed)
+.PHONY: bumps
+bumps: $(BUILD_ROOT)/$(TOP)/2_floorplan.odb scripts/bump_sources.py
+	openroad -python -no_init -exit scripts/bump_sources.py --db $< 2>/dev/null \
+	  | grep -v -E "^(OpenROAD|Features|This program|Components)" > signoff/$(TOP).bumps.toml.tmp
+	@grep -q "^sources.VSS" signoff/$(TOP).bumps.toml.tmp || { echo "bumps: no sources written"; exit 1; }
+	mv signoff/$(TOP).bumps.toml.tmp signoff/$(TOP).bumps.toml

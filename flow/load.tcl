@@ -11,27 +11,36 @@ foreach lef [split $::env(EXTRA_LEFS)] {
   read_lef $lef
 }
 
-# timing views at the slow corner; the first library read sets the units (ps, fF).
-# The kit's libraries hold timing groups on output pins, which the reader
-# would report at every cell.
+# timing views at the corners that CORNERS names (SS and FF by default, so
+# that repair sees setup at the slow one and hold at the fast one; a view of
+# the block is written with one corner alone). The first library read sets the
+# units (ps, fF). The kit's libraries hold timing groups on output pins, which
+# the reader would report at every cell.
 suppress_message STA 1212
-set corner SS
-foreach vt {LVT SLVT RVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-foreach lib [split $::env(EXTRA_LIBS)] {
-  read_liberty $lib
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "SS FF"}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach vt {LVT SLVT RVT} {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # the sram has a typical view only, which serves every corner
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  foreach lib [split $::env(EXTRA_LIBS)] {
+    read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+  }
 }
 
 # a stage's database with its constraints, the cells that repair must not
-# pick, wire parasitics and routing layers
-proc load_design {database sdc} {
+# pick, wire parasitics and routing layers. Once the tree is built the SDC
+# propagates the clocks and counts port budgets from the registers' mean
+# clock arrival.
+proc load_design {database sdc {tree_built 0}} {
   read_db $::env(BUILD_DIR)/$database
+  set ::clock_tree_built $tree_built
   read_sdc $sdc
   foreach pattern $::env(DONT_USE_CELLS) {
     set_dont_use [get_lib_cells */$pattern]

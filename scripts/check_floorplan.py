@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -19,6 +20,8 @@ TARGETS = {
         "strap_clearance": 2.0,
         "pin_sides": {"*": "south"},
         "scan_chains": 8,
+        "engine_scan_chains": 0,
+        "spare_clocks": ("clk",),
     },
     "slice_compounder": {
         "die": (624.0, 312.0),
@@ -30,7 +33,12 @@ TARGETS = {
         "band": 105.0,
         "strap_clearance": 2.0,
         "pin_sides": {"s_axis_": "west", "m_axis_": "east", "*": "south"},
+        # six clk and two apb_clk chains through the top's own flops, and
+        # the engines' eight chains each, which enter an engine at its
+        # scan_in[i] and leave at its scan_out[i]
         "scan_chains": 8,
+        "engine_scan_chains": 32,
+        "spare_clocks": ("clk", "apb_clk"),
     },
 }
 
@@ -41,6 +49,14 @@ ASPECT_TOLERANCE = 0.02
 UTILIZATION_TOLERANCE = 5.0
 BAND_TOLERANCE = 4.0
 SLVT_SHARE = 25.0
+
+# spare cells: about 2% of the instances (taken as 1.5% to 2.5%), every cell
+# within 30 um of a group, and in each group these gate kinds, a tie cell and
+# one scan flop for each local clock of the level
+SPARE_SHARE = (1.5, 2.5)
+SPARE_REACH = 30.0
+SPARE_GATES = ("NAND2", "NOR2", "INV", "AO22", "OA22", "XOR2", "BUF")
+SPARE_NAME = re.compile(r"^spare_g(\d+)_")
 
 results = []
 
@@ -303,7 +319,7 @@ def following(net):
     return found
 
 
-def check_scan(block, target):
+def check_scan(block, target, chains):
     if target.get("engines"):
         # chain i of engine e runs from scan_in[8e+i] to scan_out[8e+i]
         linked = 0
@@ -326,31 +342,297 @@ def check_scan(block, target):
             linked += reaches_engine and reaches_port
         check("engine chains at the top ports", linked == 8 * target["engines"],
               f"{linked} of {8 * target['engines']} engine chains joined to their scan_in and scan_out ports")
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
-    if not scan_flops:
-        print(f"NOTE scan: no scan flops yet, so the {target['scan_chains']} chains are not counted")
-        return
-    chains = 0
-    for bterm in block.getBTerms():
-        if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
-            continue
-        net = bterm.getNet()
-        visited = set()
-        while net is not None and net.getId() not in visited:
-            visited.add(net.getId())
-            if any(out.getName().startswith("scan_out") for out in net.getBTerms()):
-                chains += 1
+    scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    own = sum(1 for start, (end, flops, engines) in chains.items()
+              if end == start.replace("scan_in", "scan_out") and flops and not engines)
+    through = sum(1 for start, (end, flops, engines) in chains.items()
+                  if end == start.replace("scan_in", "scan_out") and engines)
+    check("scan chains", bool(scan_flops) and own == target["scan_chains"] and through == target["engine_scan_chains"],
+          f"{len(scan_flops)} scan flops; {own} chains from scan_in[k] to scan_out[k] through the level's own flops and "
+          f"{through} through an engine, against {target['scan_chains']} and {target['engine_scan_chains']}")
+
+
+def is_scan_flop(inst):
+    master = inst.getMaster()
+    return master.findMTerm("SI") is not None and master.findMTerm("SE") is not None
+
+
+def output_net(inst):
+    return next((out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None), None)
+
+
+# the chain that starts at a scan_in port: each net leads to the SI pin of
+# the next flop, through buffers and inverters, or at the top into an
+# engine's scan_in[i] and out of its scan_out[i]. Gives the scan_out port
+# reached (None if none), the flops passed and the number of engines passed.
+def walk_chain(bterm):
+    net = bterm.getNet()
+    flops = []
+    engines = 0
+    visited = set()
+    while net is not None and net.getId() not in visited:
+        visited.add(net.getId())
+        ends = [out.getName() for out in net.getBTerms() if out.getName().startswith("scan_out")]
+        if ends:
+            return ends[0], flops, engines
+        step = None
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" and is_scan_flop(inst):
+                flops.append(inst)
+                step = output_net(inst)
                 break
-            step = None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SI":
-                    step = next((out.getNet() for out in iterm.getInst().getITerms()
-                                 if out.isOutputSignal() and out.getNet() is not None), None)
-                    break
-            if step is None:
-                step = next(iter(following(net)), None)
-            net = step
-    check("scan chains", chains == target["scan_chains"], f"{chains} chains from scan_in to scan_out against {target['scan_chains']}")
+            match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if match and inst.getMaster().isBlock():
+                out = inst.findITerm(f"scan_out[{match.group(1)}]")
+                step = out.getNet() if out is not None else None
+                engines += 1
+                break
+        if step is None:
+            step = next(iter(following(net)), None)
+        net = step
+    return None, flops, engines
+
+
+def scan_chains(block):
+    return {bterm.getName(): walk_chain(bterm) for bterm in block.getBTerms()
+            if bterm.getName().startswith("scan_in") and bterm.getNet() is not None}
+
+
+# instances that count toward the spare share: standard cells apart from
+# taps, fill and decap (by LEF class: WELLTAP, SPACER), end caps and antenna
+# diodes; macros and engines are not counted
+NOT_COUNTED = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
+
+
+def counted(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not master.getType().startswith(NOT_COUNTED)
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+# the kind of a spare cell: a gate kind, TIE or flop
+def spare_kind(inst):
+    name = inst.getMaster().getName()
+    match = re.match(r"^(NAND2|NOR2|INV|AO22|OA22|XOR2|BUF)x", name)
+    if match:
+        return match.group(1)
+    if re.match(r"^TIE(HI|LO)x", name):
+        return "TIE"
+    if is_scan_flop(inst):
+        return "flop"
+    return None
+
+
+BUFFER = re.compile(r"^(BUF|HB)")
+
+
+# the cell or port that drives a net: ("port", name), ("cell", iterm) or
+# (None, reason)
+def driver(net):
+    if net is None:
+        return None, "no net"
+    ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    cells = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(ports) + len(cells) != 1:
+        return None, f"{len(ports) + len(cells)} drivers on {net.getName()}"
+    return ("port", ports[0]) if ports else ("cell", cells[0])
+
+
+# the input port behind a net through buffers, or None
+def port_behind(net):
+    for _ in range(64):
+        kind, source = driver(net)
+        if kind == "port":
+            return source
+        if kind is None or not BUFFER.match(source.getInst().getMaster().getName()):
+            return None
+        pin = source.getInst().findITerm("A")
+        net = pin.getNet() if pin is not None else None
+    return None
+
+
+def spare_groups(block):
+    groups = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match and counted(inst):
+            groups.setdefault(int(match.group(1)), []).append(inst)
+    return groups
+
+
+def check_spare_share(block, groups):
+    total = sum(1 for inst in block.getInsts() if counted(inst))
+    spares = sum(len(members) for members in groups.values())
+    share = 100.0 * spares / total if total else 0.0
+    check("spare share", spares > 0 and SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          f"{spares} spare cells in {len(groups)} groups of {total} standard cells without taps, fill and decap "
+          f"({share:.2f}%) against {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}%")
+
+
+# groups that hold every gate kind, a tie cell and one scan flop of each
+# local clock; gives the set of complete groups
+def check_spare_mix(groups, clocks):
+    complete = set()
+    faults = []
+    for index, members in sorted(groups.items()):
+        kinds = set()
+        flop_clocks = []
+        for inst in members:
+            kind = spare_kind(inst)
+            if kind == "flop":
+                pin = inst.findITerm("CLK")
+                flop_clocks.append(port_behind(pin.getNet() if pin is not None else None))
+            elif kind:
+                kinds.add(kind)
+        missing = [kind for kind in SPARE_GATES if kind not in kinds] + ([] if "TIE" in kinds else ["a tie cell"])
+        issues = [f"lacks {', '.join(missing)}"] if missing else []
+        for clock in clocks:
+            count = flop_clocks.count(clock)
+            if count != 1:
+                issues.append(f"{count} flops on {clock}")
+        strays = sum(1 for clock in flop_clocks if clock not in clocks)
+        if strays:
+            issues.append(f"{strays} flops on no local clock")
+        if issues:
+            faults.append(f"spare_g{index} {', '.join(issues)}")
+        else:
+            complete.add(index)
+    check("spare group mix", bool(groups) and not faults,
+          f"{len(complete)} of {len(groups)} groups hold {', '.join(SPARE_GATES)}, a tie cell and one scan flop on each of "
+          f"{', '.join(clocks)}" + (f"; {'; '.join(faults[:3])}" if faults else ""))
+    return complete
+
+
+# every counted cell that is not a spare within SPARE_REACH of a spare cell
+# of a complete group, measured from cell centre to spare cell centre
+def check_spare_reach(block, groups, complete, um):
+    sets = []
+    for index in sorted(complete):
+        points = [(*centre(inst), inst.getName()) for inst in groups[index]]
+        box = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points))
+        sets.append((box, points))
+    cells = [inst for inst in block.getInsts() if counted(inst) and not SPARE_NAME.match(inst.getName())]
+    unplaced = [inst.getName() for inst in cells if inst.getPlacementStatus() in ("NONE", "UNPLACED")]
+    if not sets or unplaced or not cells:
+        check("spare reach", False, f"{len(sets)} complete spare groups, {len(cells)} cells, {len(unplaced)} of them unplaced")
+        return
+    reach = SPARE_REACH * um
+    worst = (-1.0, None, None)
+    beyond = 0
+    for inst in cells:
+        x, y = centre(inst)
+        order = sorted((math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3])), i)
+                       for i, (box, _) in enumerate(sets))
+        best = (math.inf, None)
+        for bound, i in order:
+            if bound >= best[0]:
+                break
+            for px, py, name in sets[i][1]:
+                distance = math.hypot(px - x, py - y)
+                if distance < best[0]:
+                    best = (distance, name)
+        beyond += best[0] > reach
+        if best[0] > worst[0]:
+            worst = (best[0], inst, best[1])
+    distance, inst, spare = worst
+    x, y = centre(inst)
+    check("spare reach", beyond == 0,
+          f"worst {distance / um:.2f} um from {inst.getName()} at ({x / um:.1f}, {y / um:.1f}) to {spare}; {beyond} of {len(cells)} "
+          f"cells beyond {SPARE_REACH} um, from cell centre to the nearest spare cell centre in a group with the full mix "
+          f"({len(sets)} groups)")
+
+
+# spare gates' inputs and spare flops' D on a tie-low net of their own group
+def check_spare_ties(groups):
+    faults = []
+    total = 0
+    for index, members in sorted(groups.items()):
+        for inst in members:
+            kind = spare_kind(inst)
+            if kind in (None, "TIE"):
+                continue
+            total += 1
+            pins = [inst.findITerm("D")] if kind == "flop" else [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+            for pin in pins:
+                source_kind, source = driver(pin.getNet() if pin is not None else None)
+                tied = (source_kind == "cell" and source.getInst().getMaster().getName().startswith("TIELO")
+                        and source.getInst().getName().startswith(f"spare_g{index}_tie_lo"))
+                if not tied:
+                    faults.append(f"{inst.getName()}/{pin.getMTerm().getName() if pin is not None else 'D'}")
+    check("spare inputs tied", total > 0 and not faults,
+          f"{total} spare gates and flops, {len(faults)} data inputs not on a tie-low net of their group"
+          + (f": {', '.join(faults[:4])}" if faults else ""))
+
+
+# each spare flop: CLK on a clock tree buffer's output (or on the clock port
+# while no tree is built), SI driven, QN loaded, SE on scan_en and the flop
+# on a chain from scan_in[k] to scan_out[k]
+def check_spare_flops(block, groups, clocks, chains):
+    on_chain = {}
+    for start, (end, flops, _) in chains.items():
+        if end == start.replace("scan_in", "scan_out"):
+            for inst in flops:
+                on_chain[inst.getName()] = start
+    # a tree is built once the clock port drives buffers
+    built = {}
+    for clock in clocks:
+        bterm = block.findBTerm(clock)
+        net = bterm.getNet() if bterm is not None else None
+        built[clock] = net is not None and any(iterm.isInputSignal() and BUFFER.match(iterm.getInst().getMaster().getName())
+                                               for iterm in net.getITerms())
+    flops = [inst for members in groups.values() for inst in members if spare_kind(inst) == "flop"]
+    faults = []
+    leaves = roots = 0
+    for inst in flops:
+        problems = []
+        pin = inst.findITerm("CLK")
+        net = pin.getNet() if pin is not None else None
+        kind, source = driver(net)
+        clock = port_behind(net)
+        if clock not in clocks:
+            problems.append("CLK not on a local clock")
+        elif kind == "port":
+            if built[clock]:
+                problems.append(f"CLK on the {clock} port after its tree is built")
+            roots += 1
+        elif kind == "cell" and BUFFER.match(source.getInst().getMaster().getName()):
+            leaves += 1
+        else:
+            problems.append("CLK not on a clock buffer")
+        kind, source = driver(inst.findITerm("SI").getNet())
+        if not (kind == "port" or (kind == "cell" and (is_scan_flop(source.getInst())
+                                                       or source.getMTerm().getName() in ("Q", "QN")
+                                                       or re.match(r"^(BUF|HB|INV)", source.getInst().getMaster().getName())))):
+            problems.append("SI undriven" if kind is None else "SI driven by logic")
+        out = output_net(inst)
+        if out is None or not (any(iterm.isInputSignal() for iterm in out.getITerms())
+                               or any(bterm.getIoType() == "OUTPUT" for bterm in out.getBTerms())):
+            problems.append("QN drives nothing")
+        if port_behind(inst.findITerm("SE").getNet()) != "scan_en":
+            problems.append("SE not on scan_en")
+        if inst.getName() not in on_chain:
+            problems.append("on no chain from scan_in to scan_out")
+        if problems:
+            faults.append(f"{inst.getName()}: {', '.join(problems)}")
+    when = "; before the tree, on the clock port" if roots and not leaves else ""
+    check("spare flops on leaves and chains", bool(flops) and not faults,
+          f"{len(flops) - len(faults)} of {len(flops)} spare flops ready, {leaves} on a clock buffer's output and {roots} on "
+          f"the clock port{when}" + (f"; {'; '.join(faults[:3])}" if faults else ""))
+
+
+def check_spares(block, target, chains, um):
+    groups = spare_groups(block)
+    check_spare_share(block, groups)
+    complete = check_spare_mix(groups, target["spare_clocks"])
+    check_spare_reach(block, groups, complete, um)
+    check_spare_ties(groups)
+    check_spare_flops(block, groups, target["spare_clocks"], chains)
 
 
 def main():
@@ -380,7 +662,9 @@ def main():
     check_pins(block, target)
     check_layers(block, tech, settings, limits, target, um)
     check_threshold_mix(block)
-    check_scan(block, target)
+    chains = scan_chains(block)
+    check_scan(block, target, chains)
+    check_spares(block, target, chains, um)
 
     for name, ok, detail in results:
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")

@@ -7,7 +7,16 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [files]
 synth = "build/slice_engine/1_synth.v"
-odb = "build/slice_engine/3_place.odb"
+odb = "build/slice_engine/6_final.odb"
+gds = "build/slice_engine/6_final.gds"
+
+# scan is inserted in the layout: every flop but none of a reset
+# synchronizer becomes a scan flop, chained from scan_in to scan_out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into chains after synthesis"
 
 # the engine's own port budgets: the top registers every signal that faces an
 # engine pin, and each side of such a path takes half the period

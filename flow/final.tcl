@@ -1,0 +1,30 @@
+# The routed database as final: database, DEF and netlist are written before
+# extraction, which drops the router's patches; then the block's own
+# extraction (the kit's rules), the timing on it at both corners, the
+# abstract LEF and the pictures.
+source $::env(FLOW_DIR)/load.tcl
+load_design 5_route.odb $::env(SDC_FUNC) 1
+set reports $::env(BUILD_DIR)/reports
+global_connect
+check_placement -verbose
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/6_final.v
+
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+
+report_worst_slack -max -digits 1 > $reports/6_final.rpt
+report_worst_slack -min -digits 1 >> $reports/6_final.rpt
+report_tns -digits 1 >> $reports/6_final.rpt
+report_clock_skew -digits 1 >> $reports/6_final.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 > $reports/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $reports/6_final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_power >> $reports/6_final.rpt
+
+# every layer that the block routes on is blocked whole over it
+write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/6_final.lef
+
+set hide_grid {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -resolution 0.1 {*}$hide_grid $::env(BUILD_DIR)/6_final.png

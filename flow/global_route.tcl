@@ -1,0 +1,38 @@
+# Global route, its congestion report and a timing look on the routed
+# estimate, repair on that estimate, and the decap and filler cells. The
+# engine routes signals on M2 to M6 and the top on M2 to M7; M8 and M9 carry
+# only the top's power mesh. Clock nets stay on M4 and above.
+source $::env(FLOW_DIR)/load.tcl
+load_design 4_cts.odb $::env(SDC_FUNC) 1
+free_scan_controls
+set reports $::env(BUILD_DIR)/reports
+
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# repair on the routed estimate, then the changed nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# decap and filler cells before detailed routing, so that the router sees
+# them; decaps first, where they fit
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+write_db $::env(BUILD_DIR)/5_1_grt.odb

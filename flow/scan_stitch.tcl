@@ -1,0 +1,161 @@
+# Scan chain stitching, sourced after global placement and the spare groups.
+# Every SDFHx1 is put on a chain of its own clock. SCAN_CHAINS lists, for
+# each clock port, the first scan_in and scan_out index and the number of
+# chains: "clk:0:8" gives clk eight chains on scan_in[0..7]. A domain's flops
+# are cut into equal vertical stripes, one a chain; each chain runs north up
+# the west half of its stripe and back south down the east half, in rows of
+# five um whose direction alternates, so that it starts and ends near the
+# south edge where the scan pins are. SDFHx1 shifts through its inverted
+# output, so a chain of odd length delivers its input inverted. No chain ends
+# on a synchronizer's first stage (a name with "sync" and "meta"), because
+# crossings would then see that stage read by a port.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {5 * $dbu}]
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# rows of one band, alternating direction
+proc serpentine {points upward} {
+  set rows [dict create]
+  foreach point $points {
+    dict lappend rows [expr {[lindex $point 2] / $::band}] $point
+  }
+  set order [lsort -integer [dict keys $rows]]
+  if {!$upward} {
+    set order [lreverse $order]
+  }
+  set result {}
+  set east 1
+  foreach row $order {
+    set sorted [lsort -integer -index 1 [dict get $rows $row]]
+    if {!$east} {
+      set sorted [lreverse $sorted]
+    }
+    lappend result {*}$sorted
+    set east [expr {!$east}]
+  }
+  return $result
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return $bterm
+}
+
+proc output_net {inst index} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block scan_[$inst getName]_qn]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# flops by clock
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  if {$clock eq ""} {
+    error "scan: no clock port found behind [$inst getName]/CLK"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clock [list $inst $x $y]
+}
+
+set configured {}
+foreach entry [split $::env(SCAN_CHAINS)] {
+  lassign [split $entry :] clock first count
+  lappend configured $clock
+  if {![dict exists $domains $clock]} {
+    error "scan: no scan flop on clock $clock"
+  }
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  set total [llength $flops]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count}]
+    set stripe [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+    set half [expr {[llength $stripe] / 2}]
+    set ordered [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] 1] \
+                        [serpentine [lrange $stripe $half end] 0]]
+    # keep a synchronizer's first stage off the end of the chain
+    set last [expr {[llength $ordered] - 1}]
+    for {set i $last} {$i > 0} {incr i -1} {
+      set name [[lindex $ordered $i 0] getName]
+      if {!([string match *sync* $name] && [string match *meta* $name])} break
+    }
+    if {$i != $last} {
+      set ordered [concat [lrange $ordered 0 [expr {$i - 1}]] [lrange $ordered [expr {$i + 1}] end] [list [lindex $ordered $i]]]
+    }
+    set index [expr {$first + $chain}]
+    # scan_in to the first flop
+    set in_bterm [port_net scan_in\[$index\]]
+    set in_net [$in_bterm getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block scan_in_$index]
+      $in_bterm connect $in_net
+    }
+    set previous $in_net
+    foreach item $ordered {
+      set inst [lindex $item 0]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst $index]
+    }
+    # the last output to scan_out, whose tie cell from synthesis goes
+    set out_bterm [port_net scan_out\[$index\]]
+    set old_net [$out_bterm getNet]
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        } else {
+          error "scan: scan_out\[$index\] drives [$inst getName]"
+        }
+      }
+      $out_bterm disconnect
+      odb::dbNet_destroy $old_net
+    }
+    $out_bterm connect $previous
+    puts "scan: chain $index on $clock, [llength $ordered] flops, ends at [[lindex $ordered end 0] getName]"
+  }
+}
+dict for {clock flops} $domains {
+  if {[lsearch -exact $configured $clock] < 0} {
+    error "scan: [llength $flops] scan flops on $clock, which has no chain"
+  }
+}
