@@ -36,3 +36,105 @@ xcheck:
 
 xcheck-bad:
 	tests/xcheck/run.sh bad
+
+# scan shift simulation of the gate netlists: every chain traced, then
+# shifted with a pseudo-random stream in icarus (scripts/scan_sim.py)
+.PHONY: scan-sim-engine scan-sim-top scan-sim-bad
+SCAN_SIM := python3 scripts/scan_sim.py
+SCAN_SIM_DIR ?= $(BUILD_ROOT)/scansim
+SCAN_SIM_ENGINE_NETLIST ?= $(BUILD_ROOT)/$(ENGINE)/6_final.v
+SCAN_SIM_TOP_NETLIST ?= $(BUILD_ROOT)/$(TOP)/6_final.v
+SCAN_SIM_TIMEOUT ?= 5400
+
+scan-sim-engine:
+	$(SCAN_SIM) run --level $(ENGINE) --netlist $(SCAN_SIM_ENGINE_NETLIST) \
+	  --out $(SCAN_SIM_DIR)/$(ENGINE) --timeout $(SCAN_SIM_TIMEOUT)
+
+scan-sim-top:
+	$(SCAN_SIM) run --level $(TOP) --netlist $(SCAN_SIM_TOP_NETLIST) \
+	  --module-netlist $(SCAN_SIM_ENGINE_NETLIST) --out $(SCAN_SIM_DIR)/$(TOP) --timeout $(SCAN_SIM_TIMEOUT)
+
+# the check must fail on chains 2 and 5 of an engine netlist with two SI
+# connections swapped, and on chain 3 of one with a scan enable tied low
+scan-sim-bad:
+	$(SCAN_SIM) bad --level $(ENGINE) --netlist $(SCAN_SIM_ENGINE_NETLIST) \
+	  --out $(SCAN_SIM_DIR)/bad --swap-chains 2 5 --se-chain 3 --timeout $(SCAN_SIM_TIMEOUT)
+
+# flat timing across the hierarchy: the engine's final netlist linked under
+# the top's, the top's parasitics and each engine copy's own, and one OpenSTA
+# session for each mode and corner (scripts/flat_timing.tcl). The inputs are
+# those that sign-off writes from each level's final layout; with
+# FLAT_TIMING_SOURCE=flow they are the flow's own 6_final views. CORNER in a
+# parasitics path stands for the corner's name.
+.PHONY: flat-timing flat-timing-bad
+FLAT_TIMING_SOURCE ?= signoff
+ifeq ($(FLAT_TIMING_SOURCE),flow)
+FLAT_TIMING_ENGINE_NETLIST ?= $(BUILD_ROOT)/$(ENGINE)/6_final.v
+FLAT_TIMING_TOP_NETLIST ?= $(BUILD_ROOT)/$(TOP)/6_final.v
+FLAT_TIMING_ENGINE_SPEF ?= $(BUILD_ROOT)/$(ENGINE)/6_final.spef
+FLAT_TIMING_TOP_SPEF ?= $(BUILD_ROOT)/$(TOP)/6_final.spef
+else
+FLAT_TIMING_ENGINE_NETLIST ?= $(BUILD_ROOT)/signoff/$(ENGINE)_full/layout/final.v
+FLAT_TIMING_TOP_NETLIST ?= $(BUILD_ROOT)/signoff/$(TOP)_full/layout/final.v
+FLAT_TIMING_ENGINE_SPEF ?= $(BUILD_ROOT)/signoff/$(ENGINE)_full/parasitics/CORNER.spef
+FLAT_TIMING_TOP_SPEF ?= $(BUILD_ROOT)/signoff/$(TOP)_full/parasitics/CORNER.spef
+endif
+FLAT_TIMING_DIR ?= $(BUILD_ROOT)/flat_timing
+FLAT_TIMING_MODES ?= func shift
+FLAT_TIMING_CORNERS ?= SS FF
+FLAT_TIMING_SESSIONS ?= $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(mode)_$(corner)))
+FLAT_TIMING_ENGINES ?= u_engine0 u_engine1 u_engine2 u_engine3
+FLAT_TIMING_PATHS ?= 5
+# sessions side by side (each takes one thread and 2 to 5 GB) and the
+# longest a session may take, in seconds
+FLAT_TIMING_JOBS ?= 2
+FLAT_TIMING_TIMEOUT ?= 3600
+# development only, never a result: 1 reads no parasitics, or keeps the
+# clocks ideal for a netlist without its clock tree
+FLAT_TIMING_NO_SPEF ?= 0
+FLAT_TIMING_IDEAL_CLOCKS ?= 0
+# a late cell derate set after the SDC; flat-timing-bad sets it
+FLAT_TIMING_LATE_DERATE ?=
+FLAT_TIMING_BAD_DERATE := 1.5
+
+flat_timing_env = FLAT_TIMING_OUT=$(FLAT_TIMING_DIR) FLAT_TIMING_PLATFORM=$(PLATFORM_DIR) \
+  FLAT_TIMING_ENGINE_NETLIST=$(FLAT_TIMING_ENGINE_NETLIST) FLAT_TIMING_TOP_NETLIST=$(FLAT_TIMING_TOP_NETLIST) \
+  FLAT_TIMING_ENGINE_SPEF=$(FLAT_TIMING_ENGINE_SPEF) FLAT_TIMING_TOP_SPEF=$(FLAT_TIMING_TOP_SPEF) \
+  FLAT_TIMING_ENGINES="$(FLAT_TIMING_ENGINES)" FLAT_TIMING_PATHS=$(FLAT_TIMING_PATHS) \
+  FLAT_TIMING_NO_SPEF=$(FLAT_TIMING_NO_SPEF) FLAT_TIMING_IDEAL_CLOCKS=$(FLAT_TIMING_IDEAL_CLOCKS) \
+  FLAT_TIMING_LATE_DERATE=$(FLAT_TIMING_LATE_DERATE) FLAT_TIMING_SESSIONS="$(FLAT_TIMING_SESSIONS)"
+
+# every session runs, whatever another's outcome; the summary then fails on a
+# session that failed or left no result
+flat-timing:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@rm -f $(FLAT_TIMING_DIR)/*.result $(FLAT_TIMING_DIR)/summary.rpt
+	-@$(MAKE) --no-print-directory -k -j $(FLAT_TIMING_JOBS) $(addprefix flat-timing-session-,$(FLAT_TIMING_SESSIONS))
+	@$(flat_timing_env) FLAT_TIMING_STEP=summary sta -no_init -exit scripts/flat_timing.tcl
+
+flat-timing-session-%:
+	@echo "flat timing $*: $(FLAT_TIMING_DIR)/$*.rpt"
+	@start=$$(date +%s); \
+	$(flat_timing_env) FLAT_TIMING_MODE=$(word 1,$(subst _, ,$*)) FLAT_TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_TIMING_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	  timeout $(FLAT_TIMING_TIMEOUT) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_TIMING_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "flat timing $*: timed out after $(FLAT_TIMING_TIMEOUT) s" | tee -a $(FLAT_TIMING_DIR)/$*.log; fi; \
+	echo "flat timing $*: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# the check must fail on a design that misses setup: the same inputs with a
+# late cell derate of 1.5 in place of the SDC's 1.05, in the func mode at SS.
+# It passes only when the session ran, printed the negative setup slack and
+# failed on slack alone, with no input, parasitics, hierarchy or constraint
+# fault (a development switch's own failure aside).
+flat-timing-bad:
+	@output=$$($(MAKE) --no-print-directory flat-timing FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/bad \
+	  FLAT_TIMING_SESSIONS=func_SS FLAT_TIMING_LATE_DERATE=$(FLAT_TIMING_BAD_DERATE) 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^(mode |func |FAIL|FLAT TIMING)"; \
+	if [ $$status -eq 0 ]; then echo "flat timing passed a design with a late derate of $(FLAT_TIMING_BAD_DERATE)"; exit 1; fi; \
+	echo "$$output" | grep -qE "^FAIL func SS slack: setup slack -[0-9.]+ ps" \
+	  || { echo "flat timing did not fail on the negative setup slack"; exit 1; }; \
+	other=$$(echo "$$output" | grep -E "^FAIL func SS" | grep -vE "^FAIL func SS (slack: |.*development switch)"); \
+	if [ -n "$$other" ]; then echo "flat timing failed for another reason too:"; echo "$$other"; exit 1; fi; \
+	echo "flat timing rejects the design under a late derate of $(FLAT_TIMING_BAD_DERATE)"
