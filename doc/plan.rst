@@ -344,6 +344,75 @@ to top ports: ``scan_in[8e+i]`` feeds chain ``i`` of engine ``e``,
 ``scan_en``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1.
 
+Scan is inserted in the layout flow. After the floorplan every ``DFFHQNx1`` is
+replaced by an ``SDFHx1`` of the same name (``flow/scan_replace.tcl``); the
+reset synchronizers' ``DFFASRHQNx1`` flops have no scan twin and stay off the
+chains. ``SDFHx1`` has only the inverted output, as ``DFFHQNx1`` has, so each
+stage of a chain inverts and a chain of odd length delivers its input
+inverted. After global placement the chains are stitched by location
+(``flow/scan_stitch.tcl``): a clock's flops are cut into equal vertical
+stripes, one a chain, and each chain runs north through the west half of its
+stripe and back south through the east half, so that it starts and ends near
+the scan pins on the south edge. No chain ends on a synchronizer's first
+stage. The flow leaves ``scan_en`` and ``scan_mode`` free, so that repair
+times and mends the shift paths too; the ``func`` and ``shift`` modes of
+sign-off hold them by case analysis.
+
+Spare cells
+-----------
+
+Spare groups are placed after global placement (``flow/spares.tcl``). Each
+group holds the gates NAND2, NOR2, INV, AO22, OA22, XOR2 and BUF, a tie-low
+cell for every eight gates that holds their inputs, a tie-high where the
+share leaves room, and one ``SDFHx1`` for each local clock: ``clk`` in the
+engine, ``clk`` and ``apb_clk`` at the top. The spare flop's clock pin is on
+the clock's root net before the tree is built, so the tree gives it a leaf,
+and it is stitched into a chain like any other flop. Groups stand on a
+staggered grid whose circles cover the whole free core area (the core less
+macros, their halos and placement blockages), 28 um in the engine and 29 um at
+the top between a group's centre and any free point, so that cells added by
+later stages are also within the specification's 30 um. In the engine one
+more group stands at the centroid of each lane's weight registers, where
+revision B1 builds its clamp. Gates and ties are ``dont_touch``; the flops are
+not, because the clock tree builder stops on a ``dont_touch`` sink.
+
+The engine's groups take about 2% of its instances (21 groups of 66 gates).
+The top's band is about 105 um tall and 620 um long, and covering it within
+reach needs about 40 groups; with the least mix of seven gates, a tie and two
+flops a group, that is about 3% of the top's own instances, above the
+specification's "about 2%".
+
+Clock trees
+-----------
+
+Each level builds its own tree (``flow/cts.tcl``) from ``BUFx12`` at the root
+and ``BUFx4`` and ``BUFx8`` below, with clock wires estimated on M5. The SRAMs'
+clock pins leave the clock net before the tree is built, because the tree
+builder would otherwise clock them from a macro tree of their own, apart from
+the registers around them; afterwards each is connected to the leaf net of
+the register tree nearest its clock pin. At the top the engines' ``clk`` pins
+are sinks whose insertion delay the tree builder reads from the engine's
+timing views (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs),
+so the top's registers are balanced to the engines' registers. Once the tree
+stands the SDC is read again with ``::clock_tree_built`` set, so that the
+port budgets count from the registers' mean clock arrival, and setup and hold
+are repaired at SS and FF.
+
+Routing and views
+-----------------
+
+Signals route on M2 to M6 in the engine and M2 to M7 at the top, clock nets
+from M4 up. After global routing the flow repairs on the routed estimate,
+places decap and filler cells, and routes in detail
+(``flow/global_route.tcl``, ``flow/detail_route.tcl``). ``flow/final.tcl``
+writes the final database, DEF and netlist, extracts with the kit's rules,
+and writes the SPEF and an abstract LEF whose routing layers are blocked
+whole. ``flow/views.tcl`` writes a Liberty view of a level for each corner
+(SS, TT, FF), each in a session with that corner alone and from the
+functional SDC without port drivers. The GDS is streamed from the DEF by the
+installed flow's KLayout scripts with the cells' layouts and, at the top, the
+engine's GDS. ``make engine`` and ``make top`` build all of these.
+
 Size
 ----
 

@@ -1,7 +1,9 @@
-# Clock tree. The SRAMs' clock pins leave the clock net before the tree is
-# built, because the tree builder would otherwise give them a macro tree of
-# their own, clocked apart from the registers around them; afterwards each
-# hangs on the leaf buffer of the register tree nearest its pin. Clock wires
+# Clock tree. The tree builder puts the SRAMs' clock pins, with the clock
+# gates and hardened blocks, on a macro tree that it balances apart from the
+# registers. Hanging the SRAMs on the register tree's leaves instead was
+# tried in the engine: it clocked them later than the registers that launch
+# their inputs, and hold repair then needed 15,677 buffers against 9,967
+# with the macro tree. Clock wires
 # are estimated on M5, and the SDC is read again once the tree stands, so
 # that the port budgets follow the registers' mean clock arrival. Setup and
 # hold are then repaired with the scan controls free, so that shift paths
@@ -11,52 +13,10 @@ load_design 3_place.odb $::env(SDC_FUNC)
 free_scan_controls
 set block [ord::get_db_block]
 
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_pins $iterm
-  $iterm disconnect
-}
-
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFS) \
   -sink_clustering_enable -repair_clock_nets
-
-# each SRAM on the nearest leaf net, that is a tree buffer's output that
-# clocks registers
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    set sink [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$sink getName]]} {
-      lassign [$inst getLocation] x y
-      lappend leaves [list $net $x $y]
-      break
-    }
-  }
-}
-if {[llength $sram_pins] > 0 && [llength $leaves] == 0} {
-  error "cts: no leaf buffer found for the srams"
-}
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  set best_d 1e18
-  foreach leaf $leaves {
-    set d [expr {hypot([lindex $leaf 1] - $x, [lindex $leaf 2] - $y)}]
-    if {$d < $best_d} {
-      set best_d $d
-      set best [lindex $leaf 0]
-    }
-  }
-  $iterm connect $best
-  puts "cts: [[$iterm getInst] getName] clocked from [$best getName], [format %.1f [expr {$best_d / [$block getDbUnitsPerMicron]}]] um away"
-}
 
 # the constraints again, now with propagated clocks and port budgets from
 # the tree
@@ -64,11 +24,65 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 free_scan_controls
 estimate_parasitics -placement
+
+# the clock arrival at a pin at one corner, in ps
+proc pin_arrival {pin corner {clock clk}} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock $corner]} {
+    error "cts: no arrival of $clock at $pin"
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+
+# hardened blocks (the engines at the top): the tree builder balances the
+# top's registers to a block's clock pin plus the block's longest insertion
+# delay, which leaves them later than the block's registers on average. Each
+# block's clock pin therefore gets a chain of buffers after the tree, until
+# the pin's arrival plus the block's mean insertion delay (the midpoint of its
+# view's min and max clock tree paths) reaches the mean arrival at the top's
+# registers, at SS. The same buffers scale with the tree at FF.
+proc view_insertion {cell corner} {
+  foreach lib [split $::env(EXTRA_LIBS)] {
+    set file [string map [list CORNER $corner] $lib]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[string first "cell (\"$cell\")" $text] < 0 && [string first "cell ($cell)" $text] < 0} continue
+    if {[regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> low] &&
+        [regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> high]} {
+      return [expr {($low + $high) / 2.0}]
+    }
+    error "cts: no clock tree paths in the view $file"
+  }
+  error "cts: no view of $cell at $corner"
+}
+set balanced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+  set pin [$inst getName]/clk
+  set target [expr {[mean_clock_arrival clk SS] - [view_insertion [$master getName] SS]}]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  while {[pin_arrival $pin SS] < $target - 10 && $count < 40} {
+    set net [get_nets -of_objects [get_pins $pin]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [get_pins $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.0}]] \
+      -buffer_name [$inst getName]_clock_delay_$count -net_name [$inst getName]_clock_delay_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts "cts: [$inst getName] clock pin at [format %.1f [pin_arrival $pin SS]] ps after $count buffers, target [format %.1f $target] ps at SS"
+  incr balanced
+}
 report_clock_skew -digits 1
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_connect
 detailed_placement
 optimize_mirroring

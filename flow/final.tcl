@@ -5,8 +5,20 @@
 source $::env(FLOW_DIR)/load.tcl
 load_design 5_route.odb $::env(SDC_FUNC) 1
 set reports $::env(BUILD_DIR)/reports
+set block [ord::get_db_block]
 global_connect
 check_placement -verbose
+
+# a net that bears the name of an instance (the spare groups' tie nets)
+# can't be declared beside it in Verilog, so it takes a suffix
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that shared an instance's name"
 write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/6_final.v
@@ -21,7 +33,6 @@ report_clock_skew -digits 1 >> $reports/6_final.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 > $reports/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $reports/6_final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
-report_power >> $reports/6_final.rpt
 
 # every layer that the block routes on is blocked whole over it
 write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/6_final.lef

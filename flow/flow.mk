@@ -80,10 +80,20 @@ CTS_ROOT_BUF := BUFx12_ASAP7_75t_L
 CTS_BUFS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # repair margins in ps: setup for the gap between the flow's estimate and
-# sign-off's extraction, hold for the 4 to 6 ps that a block loses in flat
-# timing
+# sign-off's extraction, hold in the engine for the 4 to 6 ps that a block
+# loses in flat timing
 SETUP_MARGIN := 10
-HOLD_MARGIN := 10
+slice_engine_HOLD_MARGIN := 10
+# at the top the sample input's port registers sit at the far end of a tree
+# of about 860 ps (SS), whose 5% derates leave their hold and setup about
+# 100 ps apart with no common clock path to share; with a 10 ps hold margin
+# repair left those paths at -85 ps (RSZ-0064), with 108 ps of setup slack
+# (run X3, runs/clock_tree.rst)
+slice_compounder_HOLD_MARGIN := 2
+
+# hold repair may add buffers up to this share of the instances; the SRAM
+# inputs and the top's engine boundary need more than the default 20%
+HOLD_BUFFER_PERCENT := 60
 
 # placement and routing layers. The top's band holds 3% of cells, and its
 # global route on a plain placement overflows nowhere, but the placer's own
@@ -124,7 +134,7 @@ level_env = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen NUM_CORES=$(NUM_CORES) FLOW_DI
   EXTRA_LEFS="$($(1)_EXTRA_LEFS)" EXTRA_LIBS="$($(1)_EXTRA_LIBS)" \
   SCAN_CHAINS="$($(1)_SCAN_CHAINS)" SPARE_CLOCKS="$($(1)_SPARE_CLOCKS)" SPARE_NEAR="$($(1)_SPARE_NEAR)" \
   SPARE_REACH=$($(1)_SPARE_REACH) SPARE_SHARE=$(SPARE_SHARE) \
-  CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUFS="$(CTS_BUFS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+  CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUFS="$(CTS_BUFS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT)
 
 # run one stage of a level with its log under build/LEVEL/logs
 define stage
@@ -195,15 +205,18 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 $(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.def $$($$*_EXTRA_GDS)
-	@mkdir -p $(BUILD_ROOT)/$*/logs
+	@mkdir -p $(BUILD_ROOT)/$*/logs $(BUILD_ROOT)/$*/gds
+	@# KLayout reads every LEF beside the DEF, so the DEF is streamed from a
+	@# folder of its own, away from the level's abstracts
+	cp $(BUILD_ROOT)/$*/6_final.def $(BUILD_ROOT)/$*/gds/6_final.def
 	$(PYTHON_EXE) $(KLAYOUT_UTIL)/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD_ROOT)/$*/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $($*_EXTRA_LEFS) \
-	  --reference-dir $(BUILD_ROOT)/$* > $(BUILD_ROOT)/$*/logs/6_gds.log 2>&1
-	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$* -rd in_def=$(BUILD_ROOT)/$*/6_final.def \
-	  -rd in_files="$(CELL_GDS) $($*_EXTRA_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
-	  -rd tech_file=$(BUILD_ROOT)/$*/klayout.lyt -rd layer_map="" -r $(KLAYOUT_UTIL)/def2stream.py >> $(BUILD_ROOT)/$*/logs/6_gds.log 2>&1 \
+	  --output $(BUILD_ROOT)/$*/gds/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $($*_EXTRA_LEFS) \
+	  --reference-dir $(BUILD_ROOT)/$*/gds > $(BUILD_ROOT)/$*/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$* -rd in_def=$(BUILD_ROOT)/$*/gds/6_final.def \
+	  -rd in_files="$(CELL_GDS) $($*_EXTRA_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.tmp.gds) \
+	  -rd tech_file=$(BUILD_ROOT)/$*/gds/klayout.lyt -rd layer_map="" -r $(KLAYOUT_UTIL)/def2stream.py >> $(BUILD_ROOT)/$*/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD_ROOT)/$*/logs/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 $(BUILD_ROOT)/%/reports/ci_checks.rpt: $(BUILD_ROOT)/%/3_1_global_place.odb $(FLOW_DIR)/ci_checks.tcl
 	$(call stage,ci_checks,$(OPENROAD) $(FLOW_DIR)/ci_checks.tcl)

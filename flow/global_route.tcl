@@ -1,5 +1,5 @@
 # Global route, its congestion report and a timing look on the routed
-# estimate, repair on that estimate, and the decap and filler cells. The
+# estimate, and repair on that estimate. The
 # engine routes signals on M2 to M6 and the top on M2 to M7; M8 and M9 carry
 # only the top's power mesh. Clock nets stay on M4 and above.
 source $::env(FLOW_DIR)/load.tcl
@@ -20,7 +20,7 @@ report_tns -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_connect
@@ -30,9 +30,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# decap and filler cells before detailed routing, so that the router sees
-# them; decaps first, where they fit
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
 write_db $::env(BUILD_DIR)/5_1_grt.odb

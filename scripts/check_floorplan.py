@@ -148,10 +148,13 @@ def check_outline(block, target, um):
 def check_utilization(block, target, um):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / um / um
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / um / um
+    # filler and decap cells (LEF class CORE SPACER) fill what is left, so
+    # they are not counted
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not inst.getMaster().getType().startswith("CORE_SPACER")) / um / um
     utilization = 100.0 * used / core_area
     check("utilization", abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
-          f"{utilization:.1f}% of the core (cells, taps and macros) against {target['utilization']}%")
+          f"{utilization:.1f}% of the core (cells, taps and macros, without filler and decap) against {target['utilization']}%")
 
 
 def check_engine_srams(block, target, um):
@@ -362,9 +365,12 @@ def output_net(inst):
 
 
 # the chain that starts at a scan_in port: each net leads to the SI pin of
-# the next flop, through buffers and inverters, or at the top into an
-# engine's scan_in[i] and out of its scan_out[i]. Gives the scan_out port
-# reached (None if none), the flops passed and the number of engines passed.
+# the next flop, through buffers and inverters (repair buffers and hold
+# buffers included), or at the top into an engine's scan_in[i] and out of its
+# scan_out[i]. Every net reached through buffers and inverters is searched,
+# since a flop's output also feeds its functional loads; more than one next
+# stage ends the walk as broken. Gives the scan_out port reached (None if
+# none), the flops passed and the number of engines passed.
 def walk_chain(bterm):
     net = bterm.getNet()
     flops = []
@@ -372,25 +378,29 @@ def walk_chain(bterm):
     visited = set()
     while net is not None and net.getId() not in visited:
         visited.add(net.getId())
-        ends = [out.getName() for out in net.getBTerms() if out.getName().startswith("scan_out")]
-        if ends:
-            return ends[0], flops, engines
-        step = None
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            if pin == "SI" and is_scan_flop(inst):
-                flops.append(inst)
-                step = output_net(inst)
-                break
-            match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
-            if match and inst.getMaster().isBlock():
-                out = inst.findITerm(f"scan_out[{match.group(1)}]")
-                step = out.getNet() if out is not None else None
-                engines += 1
-                break
-        if step is None:
-            step = next(iter(following(net)), None)
+        group = [net] + following(net)
+        steps = []
+        ends = []
+        for member in group:
+            ends += [out.getName() for out in member.getBTerms() if out.getName().startswith("scan_out")]
+            for iterm in member.getITerms():
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if pin == "SI" and is_scan_flop(inst):
+                    steps.append(("flop", inst, output_net(inst)))
+                match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+                if match and inst.getMaster().isBlock():
+                    out = inst.findITerm(f"scan_out[{match.group(1)}]")
+                    steps.append(("engine", inst, out.getNet() if out is not None else None))
+        if len(steps) > 1:
+            return None, flops, engines
+        if not steps:
+            return (ends[0] if ends else None), flops, engines
+        kind, inst, step = steps[0]
+        if kind == "flop":
+            flops.append(inst)
+        else:
+            engines += 1
         net = step
     return None, flops, engines
 

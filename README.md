@@ -84,8 +84,18 @@ and the machine's `signoff` command, which is the project's sign-off. Only
 | `make bench` | the bench on RTL with Verilator, each run timed |
 | `make function` | `signoff` function checks at the top |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `make engine`, `make top` | the flow through detailed placement at each level |
-| `make check-floorplan` | the placed engine against the floorplan and scan targets |
+| `make engine`, `make top` | the flow to GDS and the hand-off views at each level (engine first) |
+| `make engine-place`, `make top-place` | the flow through detailed placement, with reports and pictures |
+| `make engine-grt`, `make top-grt` | the flow through global routing and its repair |
+| `make check-floorplan`, `check-floorplan-top` | a placed level against the floorplan, scan and spare-cell targets |
+| `make check-floorplan-bad` | the same check on two bad inputs, which it must reject |
+| `make scan-sim-engine`, `scan-sim-top`, `scan-sim-bad` | scan shift simulation of the final netlists through every chain, and its bad inputs |
+| `make flat-timing`, `flat-timing-bad` | flat timing across the hierarchy in OpenSTA, every mode at SS and FF, and its bad input |
+| `make bumps` | the top's supply feed points for sign-off's drop analysis (`signoff/slice_compounder.bumps.toml`) |
+
+The views of a level are in `build/LEVEL/`: `6_final.gds`, `6_final.lef`,
+`6_final.v`, `6_final.spef`, `6_final_SS.lib`, `6_final_TT.lib` and
+`6_final_FF.lib`; the SDC by mode is `constraints/LEVEL_MODE.sdc`.
 
 `make test` is the test command. It runs the model's self-check, the vector
 check, `signoff --only lock,design,bench,mutants` at both levels, the engine
@@ -103,7 +113,8 @@ levels, and the floorplan check with its bad-input case, and ends with a line
 | `model/` | bit-accurate reference model and vector generator |
 | `tests/cases/` | vectors written by the model, and the floorplan check's bad input |
 | `tests/xcheck/` | the four-state reset check |
+| `scripts/` | the project's own checks (floorplan and spares, scan simulation, flat timing) and the bump generator |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, power grid and placement stages |
+| `flow/` | synthesis, floorplan, power grid, scan, spare cells, placement, clock tree, routing and view stages |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
