@@ -110,14 +110,20 @@ First review
        between the two registers, with a spare group beside each lane's weight
        registers.
      - A0 layout run record (slack on ``w1_q`` to ``w2_q``) and B1 sign-off
-       timing; not run yet
+       timing; not run yet. The engine's A0 layout (run E1) has a spare group
+       at the centroid of each lane's weight registers, and its setup is met
+       at every corner, but the slack of the ``w1_q`` to ``w2_q`` paths was
+       not read out in this pass
    * - R11
      - With one feed point a bump, the top's drop reached 2.2 to 3.3% against
        its 2.0% share.
      - serious
      - Each bump is given to sign-off as points along the M9 straps under a
        16 um pad.
-     - ``signoff`` ``ir`` at both levels; not run yet
+     - ``signoff`` ``ir`` at both levels. The engine's (run E1, fed over its
+       M6 pins) read 1.10% on VDD and 1.06% on VSS against its 1.0% share,
+       and stands open. The top's, with the bump points of
+       ``signoff/slice_compounder.bumps.toml``, has not run yet
    * - R12
      - A 12-bit weight times a 20-bit envelope over four firings needs 34 bits,
        so the 28-bit add wrapped on bright coherent pixels.

@@ -23,6 +23,15 @@ M2     top          mutants           --        --        --        --       -- 
 M3     engine       mutants           --        --        --        --       --    --           de0aafd
 M4     engine       mutants           --        --        --        --       --    --           b836267
 M5     top          mutants           --        --        --        --       --    --           b836267
+C1     engine       clock tree        +7.4      0.0       +6.6      --       --    --           4cd27f8
+C2     engine       clock tree        --        --        -214.1    --       --    --           working tree
+C3     engine       clock tree        --        --        -880.8    --       --    --           working tree
+C4     engine       clock tree        +8.5      0.0       -7.5      --       --    --           f902f67
+X1     top          clock tree        -137.2    -1048.5   -168.3    --       --    --           working tree
+X2     top          clock tree        -307.4    -8366.5   -249.8    --       --    --           working tree
+X3     top          clock tree        -137.2    -278.6    -162.3    --       --    --           working tree
+E1     engine       GDS, signoff      met       0.0       -2.9      0        4     --           f902f67
+T5     top          global route      -2.0      -7.5      -28.6     0        --    --           f902f67
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -31,6 +40,10 @@ RTL as it stood while the clock gates of 09b63f9 were being shared, before
 that commit's last edits. Their overflow is from a global route run for the
 report after placement.
 
+From C1 on, timing is at the worse of SS and FF, both loaded. E1's slack is
+sign-off's (extracted, every mode and corner); its DRC column counts the
+router's markers. T5 is the flow's estimate after global-route repair.
+
 Records
 -------
 
@@ -38,3 +51,8 @@ Records
 * ``engine_size.rst``: S1 and P1 to P3, the engine's size and outline.
 * ``top_place.rst``: T1 and T2.
 * ``mutants_first.rst``: M1 to M5, coverage and the mutant draws at both levels.
+* ``clock_tree.rst``: C1 to C4 (the engine's tree and its SRAM clocks) and X1
+  to X3 (the top's tree against the engines' insertion delay). C-rows are
+  after repair where the record says so; X-rows are before repair.
+* ``first_pass.rst``: E1, the engine to GDS and its whole ``signoff`` run,
+  and T5, the top to global routing.
