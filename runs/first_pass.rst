@@ -31,7 +31,12 @@ Flow, in order:
   at SS on scan shift paths (sign-off, below, reads those paths differently).
   GDS, LEF, SPEF and a Liberty view for SS, TT and FF.
 
-Sign-off (E1), check by check: lock, design, size, structure, placement,
+Sign-off (E1) took 3,208 s at 6 jobs and ended ``SIGNOFF FAIL``:
+``signoff/pending`` was written from its results while it ran, so the run
+read no pending list, and it was not repeated. Its figures are in
+``runs/signoff.csv`` (setup +12.1 ps at SS against the flow's own +103.3 ps,
+power 78.2 mW, 77,386 logic cells in the synthesized netlist, 95,936 placed
+cells, 4 router markers). Check by check: lock, design, size, structure, placement,
 electrical, parasitics, corners, grid, lvs, equiv, exceptions, constrained,
 sdc, crossings, macros, bench, coverage, power and drc pass. Failed, each in
 ``signoff/pending``:

@@ -15,8 +15,9 @@ in the south half](doc/images/slice_engine_final.png)
 The picture is the routed engine (`make engine`, written by `flow/final.tcl`
 and scaled down). The design is **not signed off**. This is the first full
 pass: the engine has been taken to GDS and through a whole `signoff` run
-(E1 in `runs/README.rst`), which ends open with the misses listed in
-`signoff/pending`. The top level has been placed, given its clock tree and
+(E1 in `runs/README.rst`). That run ended `SIGNOFF FAIL`: its misses were
+written to `signoff/pending` from its results while it ran, and the run was
+not repeated with the list. The top level has been placed, given its clock tree and
 globally routed on views of the engine written before the engine's detailed
 routing (run T5); its detailed routing, GDS and `signoff` run were not
 finished in this pass.
@@ -35,7 +36,7 @@ rows name the flow stage that measured them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner | `signoff` E1 (`slack`) |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +12.1 ps (func, SS) | `signoff` E1 (`slack`) |
 | engine hold | met at every corner | 3 of 17,864 endpoints miss by up to 2.9 ps at FF, all scan shift paths (QN to SI) | `signoff` E1 (`slack`), pending |
 | engine clock slew | 60 ps at TT | one pin over: a spare flop's clock at 110.5 ps | `signoff` E1 (`clocks`), pending |
 | engine LVS, equivalence, crossings | clean | pass | `signoff` E1 |
@@ -50,9 +51,11 @@ rows name the flow stage that measured them.
 | spare cells | about 2%, every cell within 30 um | engine 1,617 cells in 21 groups, 1.69% of its routed instances, worst 25.4 um; top 410 cells in 41 groups, about 3.2% | `check_floorplan.py` on 6_final; T5 placement log |
 | scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes | `make scan-sim-engine` on 6_final.v |
 | routing | no violation | engine: 4 router markers (M4 spacing at the rdata[0] pins of the lower SRAMs) | `flow/detail_route.tcl` |
-| RTL coverage | 90% lines and branches | 99.4% lines, 99.0% branches | `signoff` E1 (`coverage`) |
-| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20; engine 26 of 30 and 18 of 20 | `signoff --only mutants` (runs/mutants_first.rst, M4 and M5) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | see E1 | `signoff` E1 (`ir`) |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench) | `signoff` E1 (`coverage`) |
+| mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95% (E1); top 26 of 30 and 19 of 20 (M5) | `signoff` E1; runs/mutants_first.rst |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 1.10% (VDD) and 1.06% (VSS), open; top not run | `signoff` E1 (`ir`), pending |
+| engine power | (recorded) | 78.2 mW in the workload, 44.3 mW of it the SRAMs at 2.5 mW each plus Liberty | `signoff` E1 (`power`) |
+| engine size | `files.synth` at most 1.5 x 52,000 logic cells | 77,386 logic cells | `signoff` E1 (`size`) |
 
 The engine is about three and a half times the planned 26,000 cells. The
 datapath that the specification fixes bit for bit (nine fraction multiplies,
