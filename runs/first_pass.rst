@@ -58,6 +58,12 @@ sdc, crossings, macros, bench, coverage, power and drc pass. Failed, each in
 - ir: VDD 1.10% and VSS 1.06% against the engine's 1.0%, worst at a clock
   delay buffer at (51.1, 153.6) um between the SRAM groups.
 
+A second run with the pending list, ``signoff run signoff/slice_engine.toml
+--only routing,ir,clocks,slack -j 4``, on the same databases, read the rows:
+slack, clocks and routing ended OPEN; ir had not finished when this record
+was written. gatesim and rtl were not run again, so their rows are not yet
+seen to match.
+
 The project's own checks on the final database: ``make scan-sim-engine``
 passed all 8 chains (Icarus, 1,207 shift cycles); ``check_floorplan.py``
 passed 35 of 36 (utilization 59.7% against 52% failed; spare share 1.69%,
