@@ -138,3 +138,25 @@ flat-timing-bad:
 	other=$$(echo "$$output" | grep -E "^FAIL func SS" | grep -vE "^FAIL func SS (slack: |.*development switch)"); \
 	if [ -n "$$other" ]; then echo "flat timing failed for another reason too:"; echo "$$other"; exit 1; fi; \
 	echo "flat timing rejects the design under a late derate of $(FLAT_TIMING_BAD_DERATE)"
+
+# slack of the engine's weight register paths (w1_q to w2_q) at SS against
+# the 400 ps that a clamp of revision B1 would cost (design review, row
+# R10), on the netlist and parasitics that sign-off writes from the engine's
+# final layout. The bad-input target asks for more room than any path has
+# at this clock (a full period), which must fail.
+.PHONY: weight-paths weight-paths-bad
+WEIGHT_DIR ?= $(BUILD_ROOT)/weight
+WEIGHT_NETLIST ?= $(BUILD_ROOT)/signoff/$(ENGINE)_full/layout/final.v
+WEIGHT_SPEF ?= $(BUILD_ROOT)/signoff/$(ENGINE)_full/parasitics/SS.spef
+weight_env = WEIGHT_NETLIST=$(WEIGHT_NETLIST) WEIGHT_SPEF=$(WEIGHT_SPEF) \
+  WEIGHT_SDC=constraints/$(ENGINE)_func.sdc WEIGHT_PLATFORM=$(PLATFORM_DIR)
+
+weight-paths:
+	@mkdir -p $(WEIGHT_DIR)
+	$(weight_env) WEIGHT_NEED=400 WEIGHT_REPORT=$(WEIGHT_DIR)/weight_paths.rpt sta -no_init -exit scripts/weight_paths.tcl
+
+weight-paths-bad:
+	@mkdir -p $(WEIGHT_DIR)
+	@if $(weight_env) WEIGHT_NEED=943 WEIGHT_REPORT=$(WEIGHT_DIR)/weight_paths_bad.rpt sta -no_init -exit scripts/weight_paths.tcl; then \
+	  echo "weight-paths-bad: the readout passed a need of a full period"; exit 1; \
+	else echo "weight-paths-bad: the readout failed as it must"; fi

@@ -152,8 +152,20 @@ endef
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-$(BUILD_ROOT)/%/1_synth.v: $$($$*_RTL) $(FLOW_DIR)/synth.tcl
+# synthesis. A netlist equal to the one before keeps its date, so that an
+# RTL change that synthesis does not see (a simulation check, a comment)
+# redoes no later stage.
+$(BUILD_ROOT)/%/1_synth.stamp: $$($$*_RTL) $(FLOW_DIR)/synth.tcl
+	@mkdir -p $(BUILD_ROOT)/$*
+	@if [ -f $(BUILD_ROOT)/$*/1_synth.v ]; then cp -p $(BUILD_ROOT)/$*/1_synth.v $(BUILD_ROOT)/$*/1_synth.prev.v; fi
 	$(call stage,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+	@if cmp -s $(BUILD_ROOT)/$*/1_synth.v $(BUILD_ROOT)/$*/1_synth.prev.v; then \
+	  mv $(BUILD_ROOT)/$*/1_synth.prev.v $(BUILD_ROOT)/$*/1_synth.v; echo "$*: netlist unchanged, its date kept"; \
+	else rm -f $(BUILD_ROOT)/$*/1_synth.prev.v; fi
+	@touch $@
+
+$(BUILD_ROOT)/%/1_synth.v: $(BUILD_ROOT)/%/1_synth.stamp
+	@true
 
 $(BUILD_ROOT)/%/2_1_init.odb: $(BUILD_ROOT)/%/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC) $$($$*_EXTRA_LEFS) $$($$*_EXTRA_LIB_FILES)
 	$(call stage,2_1_init,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)

@@ -234,10 +234,31 @@ module input_stage (
   assign beat_beyond   = entry_beyond[read_pointer_q];
 
   // checks
+  // a power-up state is arbitrary until the reset has acted, so in
+  // simulation the checks start after the first clock edge with reset
+  // asserted. With SYNTHESIS defined they are read without the flag:
+  // synthesis ignores assertions, but the procedures around them still
+  // order its mapping, so the netlist does not depend on the flag.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!taken || fill_q != 4'(DEPTH) || beat_pop);
+    end
+  end
+`else
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!taken || fill_q != 4'(DEPTH) || beat_pop);
     end
   end
+`endif
 
 endmodule

@@ -297,6 +297,29 @@ module pixel_issue #(
 
     assign range_next = {1'b0, range} + 9'd1;
 
+    // checks
+    // a power-up state is arbitrary until the reset has acted, so in
+    // simulation the checks start after the first clock edge with reset
+    // asserted. With SYNTHESIS defined they are read without the flag:
+    // synthesis ignores assertions, but the procedures around them still
+    // order its mapping, so the netlist does not depend on the flag.
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always @(posedge clk) begin
+      if (rst_n && reset_seen && read_want[gk]) begin
+        assert (range[7:2] >= base);
+        assert ({1'b0, range_next[7:2]} < recv);
+        assert ({1'b0, range_next[7:2]} <= {1'b0, base} + 7'd3);
+      end
+    end
+`else
     always @(posedge clk) begin
       if (rst_n && read_want[gk]) begin
         assert (range[7:2] >= base);
@@ -304,12 +327,35 @@ module pixel_issue #(
         assert ({1'b0, range_next[7:2]} <= {1'b0, base} + 7'd3);
       end
     end
+`endif
   end
 
+  // checks
+  // a power-up state is arbitrary until the reset has acted, so in
+  // simulation the checks start after the first clock edge with reset
+  // asserted. With SYNTHESIS defined they are read without the flag:
+  // synthesis ignores assertions, but the procedures around them still
+  // order its mapping, so the netlist does not depend on the flag.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (credits <= CREDIT_W'(CREDITS));
+    end
+  end
+`else
   always @(posedge clk) begin
     if (rst_n) begin
       assert (credits <= CREDIT_W'(CREDITS));
     end
   end
+`endif
 
 endmodule

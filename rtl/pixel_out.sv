@@ -124,11 +124,34 @@ module pixel_out #(
     end
   end
 
+  // checks
+  // a power-up state is arbitrary until the reset has acted, so in
+  // simulation the checks start after the first clock edge with reset
+  // asserted. With SYNTHESIS defined they are read without the flag:
+  // synthesis ignores assertions, but the procedures around them still
+  // order its mapping, so the netlist does not depend on the flag.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!word_push || !fifo_full);
+      assert (read_select == (WORDS'(1) << fifo_read[AW-1:0]));
+    end
+  end
+`else
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!word_push || !fifo_full);
       assert (read_select == (WORDS'(1) << fifo_read[AW-1:0]));
     end
   end
+`endif
 
 endmodule

@@ -132,12 +132,34 @@ module row_buffers (
     assign row_first[p]     = first_flag_q[read_slot_q];
 
     // checks
+    // a power-up state is arbitrary until the reset has acted, so in
+    // simulation the checks start after the first clock edge with reset
+    // asserted. With SYNTHESIS defined they are read without the flag:
+    // synthesis ignores assertions, but the procedures around them still
+    // order its mapping, so the netlist does not depend on the flag.
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (fill_q <= 9'(CAPACITY));
+        assert (!(valid_in_q & last_in_q) || (write_addr_q[5:0] == 6'd63));
+      end
+    end
+`else
     always @(posedge clk) begin
       if (rst_n) begin
         assert (fill_q <= 9'(CAPACITY));
         assert (!(valid_in_q & last_in_q) || (write_addr_q[5:0] == 6'd63));
       end
     end
+`endif
   end
 
   assign read_grant = |grant;

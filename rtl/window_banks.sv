@@ -284,6 +284,34 @@ module window_banks #(
   end
 
   // buffer bounds
+  // a power-up state is arbitrary until the reset has acted, so in
+  // simulation the checks start after the first clock edge with reset
+  // asserted. With SYNTHESIS defined they are read without the flag:
+  // synthesis ignores assertions, but the procedures around them still
+  // order its mapping, so the netlist does not depend on the flag.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && !start) begin
+      if (smp_valid) begin
+        assert ((write_ptr - tail_ptr) < 4'd8);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (bank_write[k]) begin
+          assert (pending[k] != 4'd0);
+          assert (!bank_read[k]);
+        end
+      end
+    end
+  end
+`else
   always @(posedge clk) begin
     if (rst_n && !start) begin
       if (smp_valid) begin
@@ -297,5 +325,6 @@ module window_banks #(
       end
     end
   end
+`endif
 
 endmodule
