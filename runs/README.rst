@@ -32,6 +32,8 @@ X2     top          clock tree        -307.4    -8366.5   -249.8    --       -- 
 X3     top          clock tree        -137.2    -278.6    -162.3    --       --    --           working tree
 E1     engine       GDS, signoff      met       0.0       -2.9      0        4     --           f902f67
 T5     top          global route      -2.0      -7.5      -28.6     0        --    --           f902f67
+E2     engine       signoff (E1)      +12.1     0.0       -2.9      0        4     --           b044dbd
+X4     engine       ECO, stopped      +21.9     0.0       -12.8     --       --    --           working tree
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -42,7 +44,9 @@ report after placement.
 
 From C1 on, timing is at the worse of SS and FF, both loaded. E1's slack is
 sign-off's (extracted, every mode and corner); its DRC column counts the
-router's markers. T5 is the flow's estimate after global-route repair.
+router's markers. T5 is the flow's estimate after global-route repair. X4's
+figures are the routed engine's own extraction, read back, before its edits;
+the run was stopped in detailed routing and wrote nothing.
 
 Records
 -------
@@ -54,5 +58,6 @@ Records
 * ``clock_tree.rst``: C1 to C4 (the engine's tree and its SRAM clocks) and X1
   to X3 (the top's tree against the engines' insertion delay). C-rows are
   after repair where the record says so; X-rows are before repair.
-* ``first_pass.rst``: E1, the engine to GDS and its whole ``signoff`` run,
-  and T5, the top to global routing.
+* ``first_pass.rst``: E1, the engine to GDS and its whole ``signoff`` run;
+  E2, that run again on the same layout with the pending list; X4, an ECO
+  trial on the routed engine; T5, the top to global routing.

@@ -1,5 +1,5 @@
-First full pass: E1 (engine) and T5 (top)
-==========================================
+First full pass: E1 and E2 (engine), T5 and T6 (top)
+====================================================
 
 E1: the engine to GDS and its whole sign-off run
 ------------------------------------------------
@@ -27,8 +27,8 @@ Flow, in order:
   the 64th (M4 spacing at the ``rdata[0]`` pins of the lower SRAMs beside the
   SRAM stacked above). About 2 hours at 8 threads, up to 20 GB.
 - Final: 95,936 standard cells without fill, 59.7% of the core without fill
-  and decap; the flow's own extraction read setup +103.3 ps and hold -45.9 ps
-  at SS on scan shift paths (sign-off, below, reads those paths differently).
+  and decap; the flow's report read setup +103.3 ps and hold -45.9 ps at
+  SS, but without wire parasitics (see the correction after E2).
   GDS, LEF, SPEF and a Liberty view for SS, TT and FF.
 
 Sign-off (E1) took 3,208 s at 6 jobs and ended ``SIGNOFF FAIL``:
@@ -68,6 +68,73 @@ The project's own checks on the final database: ``make scan-sim-engine``
 passed all 8 chains (Icarus, 1,207 shift cycles); ``check_floorplan.py``
 passed 35 of 36 (utilization 59.7% against 52% failed; spare share 1.69%,
 worst reach 25.4 um, SLVT 1.2%).
+
+E2: the engine's whole sign-off run again, with its pending list
+----------------------------------------------------------------
+
+The layout of E1 unchanged, the RTL of b044dbd (each module's checks start at
+its first reset cycle; both synthesized netlists byte-identical to E1's),
+and ``signoff/pending`` written from E1's misses:
+``signoff run signoff/slice_engine.toml -j 6 --record --out
+build/signoff/slice_engine_full``, 3,154 s. It ended ``SIGNOFF OPEN``:
+22 checks pass, gatesim among them now (8 of 8: seeds 1 to 3 and all-ones
+on the synthesized and the final netlist), and every miss stands on its
+row:
+
+- slack: hold at FF in func and shift, -2.9 ps at 3 of 17,864 endpoints (scan
+  shift paths, QN to SI); setup +12.1 ps at SS.
+- clocks: ``spare_g15_flop_clk/CLK`` at 110.5 ps against 60 ps at TT.
+- routing: the 4 M4 spacing markers at the lower SRAMs' ``rdata[0]``.
+- rtl: 3,290 of 8,670 registers and 36 of 600 SRAM address inputs. The cause
+  is in synthesis, not the RTL: the memory passes inside ``synth`` turn the
+  interpolator's ``bank_q`` and the window banks' sideband stages into
+  memories, fold the registered parity index into the read ports and merge
+  those address flops across components (so that one component's crossbar
+  reads another's parity flops; equal in operation, but not what the RTL
+  names), and join ``side_partner``'s two words into one register. The
+  check then withdraws its guesses for the registers that synthesis merged
+  legitimately (lane 1's control pipes into lane 0's, shared SRAM address
+  bits), and 127 RTL registers and their loads are left unmatched. With
+  ``proc``, ``memory_collect`` and ``memory_map`` before ``synth`` the same
+  RTL passed rtl 7 of 7 on a floorplan database; the netlist changes (four
+  flops renamed, the crossbars read their own flops), so the engine is to
+  be synthesized and laid out again.
+- ir: VDD 1.10% (7.67 mV) and VSS 1.06% against 1.0%, at ``delaybuf_13_clk``
+  (51.1, 153.6) um beside the west SRAM group.
+
+``make weight-paths`` on this run's netlist and SS parasitics (review row
+R10): the weight register paths (``w1_q`` to ``w2_q``, which synthesis names
+``u_accumulator.in_w``) have 789.4 ps of setup slack at worst in lane 0 and
+761.6 ps in lane 1, against the 180 to 400 ps that a B1 clamp would cost.
+``make weight-paths-bad`` (a need of 943 ps) fails as it must.
+Correction to E1's flow figures
+-------------------------------
+
+``flow/final.tcl`` of f902f67 extracts and writes the SPEF but does not read
+it back, so its reports (``6_final.rpt``: setup +103.3 ps, hold -45.9 ps) are
+timed without wire parasitics and are not figures of the layout. The ECO
+trial below read the same extraction back on the routed database: setup
++21.9 ps and hold -12.8 ps, the worse of SS and FF. The fix (read the SPEF
+back) is in ``flow/final.tcl`` from the next layout on.
+
+X4: an ECO trial on the routed engine
+-------------------------------------
+
+An ECO stage (``flow/eco.tcl``, not part of the flow) on ``5_route.odb`` of
+E1, at 6 threads: the kit's extraction read back and timed at SS and FF;
+one flop clock pin above 65 ps at SS (``spare_g15_flop_clk/CLK``,
+119.1 ps), buffered; 522 hold endpoints below the 10 ps margin, repaired
+with 550 buffers and none left below 0 ps; only the new cells legalized
+(551 cells, at most 13.9 um); the wires of the 549 nets whose pins changed
+and of the 4 marked nets removed; fill; incremental global route; detailed
+route. The detailed router read a guide for every net (748,030 guides),
+assigned tracks for the whole block and counted 790,046 markers halfway
+through its first pass, at 30 GB: it routed the block again over the wires
+it kept rather than the changed nets alone. The run was stopped there and
+nothing was written. The engine's hold and clock-slew misses stand, and the
+stage stays out of the flow until its routing is incremental. The committed
+script adds what X4 did not run: setup repair without a margin, up to four
+rounds of hold buffers, and legalization of resized cells.
 
 T5: the top to global routing
 -----------------------------
