@@ -110,10 +110,12 @@ First review
        between the two registers, with a spare group beside each lane's weight
        registers.
      - A0 layout run record (slack on ``w1_q`` to ``w2_q``) and B1 sign-off
-       timing; not run yet. The engine's A0 layout (run E1) has a spare group
-       at the centroid of each lane's weight registers, and its setup is met
-       at every corner, but the slack of the ``w1_q`` to ``w2_q`` paths was
-       not read out in this pass
+       timing. The engine's A0 layout (run E1, read out in run E2 by
+       ``make weight-paths`` on sign-off's netlist and SS parasitics) has a
+       spare group at the centroid of each lane's weight registers, and its
+       weight register paths have 761.6 ps of setup slack at worst (lane 1;
+       789.4 ps in lane 0) against the clamp's 180 to 400 ps. B1 has not
+       started
    * - R11
      - With one feed point a bump, the top's drop reached 2.2 to 3.3% against
        its 2.0% share.
