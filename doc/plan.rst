@@ -439,7 +439,9 @@ placement) and eight SRAMs of 16.72 x 42 um (5,618 um2). At 52% utilization
 that needs a core of about 29,500 um2, and at 1.4:1 a die of
 147.0 x 205.74 um. The SRAMs form two groups of four in the north half, one
 group a lane, flush with the north edge and with the west or east edge. Each
-group is two columns of two SRAMs. The left column is mirrored (MY) so that
+group is two columns of two SRAMs, the two of a column 2 um apart: abutted,
+the route to the pin at the top of the lower SRAM's pin edge ran beside the
+upper SRAM's outline and broke the M4 spacing rule (run E2). The left column is mirrored (MY) so that
 both columns' pin edges face one vertical channel of 14 um, which is kept
 free of cells by a placement blockage. The SRAM pins are on M4 along one
 edge, so they escape into that channel. The logic fills the south half and
@@ -485,8 +487,11 @@ only path that cannot be pipelined.
 Power
 -----
 
-The engine's grid has M1 and M2 rails and M5 and M6 straps on a 5.4 um
-pitch, and its supply pins are its M6 straps. Over the SRAMs the M5 straps
+The engine's grid has M1 and M2 rails, M5 straps on a 2.7 um pitch and M6
+straps on a 5.4 um pitch, and its supply pins are its M6 straps. The first
+layout had M5 on 5.4 um too and dropped 1.10% on VDD (run E2), worst at
+the clock buffers beside the west SRAM group, where the current runs along
+the thin M1 and M2 rails to the next M5 strap. Over the SRAMs the M5 straps
 start 2.5 um in from each edge, so no strap covers an SRAM pin. The top adds
 M7 straps on a 10.8 um pitch that land on the engines' M6 pins, and an M8 and
 M9 mesh on a 25 um pitch. The 3% static drop is shared as 1.0% inside an

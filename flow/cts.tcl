@@ -84,7 +84,10 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_connect
-detailed_placement
+# the tree builder places the SRAMs' delay buffers at their clock pins,
+# inside an SRAM group, which has no rows; the nearest rows can lie more
+# than the default 100 rows away (half a group's 86 um height)
+detailed_placement -max_displacement {500 400}
 optimize_mirroring
 check_placement -verbose
 

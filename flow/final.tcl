@@ -25,6 +25,9 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/6_final.
 
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_final.spef
+# timing reads the extraction back: without it the reports below would
+# have no wire parasitics
+read_spef $::env(BUILD_DIR)/6_final.spef
 
 report_worst_slack -max -digits 1 > $reports/6_final.rpt
 report_worst_slack -min -digits 1 >> $reports/6_final.rpt

@@ -19,6 +19,9 @@ outline = Outline(block)
 # channel between them.
 channel = outline.um(14.0)
 halo = outline.um(2.0)
+# stacked srams stand apart, so that a route can reach the pin at the top of
+# the lower one's pin edge without passing beside the upper one's outline
+stack_gap = outline.um(2.0)
 srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"]
 
 # a lane's banks differ only in the last index of their names; the lane whose
@@ -41,7 +44,7 @@ for lane, banks in enumerate(groups[key] for key in sorted(groups)):
     for index, inst in enumerate(banks):
         x, orient = columns[index % 2]
         # pins sit on M4 tracks when the origin is on the 48 nm grid
-        y = outline.snap_down(outline.core.yMax() - (index // 2 + 1) * height, outline.um(0.048))
+        y = outline.snap_down(outline.core.yMax() - (index // 2 + 1) * height - (index // 2) * stack_gap, outline.um(0.048))
         inst.setOrient(orient)
         inst.setLocation(x, y)
         inst.setPlacementStatus("FIRM")

@@ -27,6 +27,16 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
+# small arrays (the interpolator's bank_q and the window banks' sideband
+# stages) become word registers named as in the rtl before the memory passes
+# inside synth run: those would fold a registered read index into the read
+# ports, merge the folded address flops across components, and join an
+# array's words into one register, so that the netlist's registers no longer
+# follow the rtl's names and each component could read another's flops
+yosys proc
+memory_collect
+memory_map
+
 # the named modules stay blocks of their own, so that synthesis does not
 # merge their equal registers with others far away
 foreach module $::env(KEEP_MODULES) {

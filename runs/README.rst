@@ -34,6 +34,9 @@ E1     engine       GDS, signoff      met       0.0       -2.9      0        4  
 T5     top          global route      -2.0      -7.5      -28.6     0        --    --           f902f67
 E2     engine       signoff (E1)      +12.1     0.0       -2.9      0        4     --           b044dbd
 X4     engine       ECO, stopped      +21.9     0.0       -12.8     --       --    --           working tree
+R1     engine       rtl (signoff)     --        --        --        --       --    15,150       working tree
+N1     engine       global route      -41.9     -355.0    -4.1      0        --    --           working tree
+F1     top          function          --        --        --        --       --    --           26908e2
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -60,4 +63,6 @@ Records
   after repair where the record says so; X-rows are before repair.
 * ``first_pass.rst``: E1, the engine to GDS and its whole ``signoff`` run;
   E2, that run again on the same layout with the pending list; X4, an ECO
-  trial on the routed engine; T5, the top to global routing.
+  trial on the routed engine; R1, the rtl check on synthesis variants; N1,
+  the engine's next flow to global routing; F1, the function checks at the
+  top; T5, the top to global routing.

@@ -96,9 +96,9 @@ row:
   legitimately (lane 1's control pipes into lane 0's, shared SRAM address
   bits), and 127 RTL registers and their loads are left unmatched. With
   ``proc``, ``memory_collect`` and ``memory_map`` before ``synth`` the same
-  RTL passed rtl 7 of 7 on a floorplan database; the netlist changes (four
-  flops renamed, the crossbars read their own flops), so the engine is to
-  be synthesized and laid out again.
+  RTL passed rtl 7 of 7 on a floorplan database (run R1 below); the netlist
+  changes (four flops renamed, the crossbars read their own flops), so the
+  engine is to be synthesized and laid out again.
 - ir: VDD 1.10% (7.67 mV) and VSS 1.06% against 1.0%, at ``delaybuf_13_clk``
   (51.1, 153.6) um beside the west SRAM group.
 
@@ -135,6 +135,62 @@ nothing was written. The engine's hold and clock-slew misses stand, and the
 stage stays out of the flow until its routing is incremental. The committed
 script adds what X4 did not run: setup repair without a margin, up to four
 rounds of hold buffers, and legalization of resized cells.
+
+R1: the rtl check on synthesis variants
+---------------------------------------
+
+Each variant synthesized in a scratch folder, taken to ``2_1_init.odb`` and
+judged by ``signoff run --only rtl -j 4`` through a copy of the engine's
+configuration whose ``[files]`` name that netlist and database (about
+265 s each):
+
+- the flow unchanged (netlist byte-identical to E1's): FAIL, 3,289 of 8,648
+  registers and 36 SRAM inputs, as in E1;
+- ``synth -nordff``: FAIL, 3,103 registers; the 370 points of the parity
+  crossbars gone, ``side_partner`` and the unmatched registers left;
+- ``proc``, ``memory_collect`` and ``memory_map`` ahead of ``synth``: PASS,
+  7 of 7 (17 of 26,895 points rest on the random runs). 8,609 flops as
+  before, four renamed (``side_first[0][0]`` to ``side_first[0]``,
+  ``side_last[0][0]`` to ``side_last[0]``, ``side_partner[0][2..3]`` to
+  ``side_partner[1][0..1]``), cell area 15,248 to 15,150 um2.
+
+The last is the change now in ``flow/synth.tcl``.
+
+N1: the engine's next flow to global routing
+--------------------------------------------
+
+``make BUILD_ROOT=build/next build/next/slice_engine/5_1_grt.odb
+NUM_CORES=6`` on the flow changes committed with this record: synthesis
+with the arrays mapped to registers first (R1), 2 um between stacked SRAMs,
+M5 straps on 2.7 um, and the tree's legalization allowed 400 rows of
+displacement (the first try stopped with DPL-0036 on four of the SRAMs'
+delay buffers, which the tree builder placed in the gap between stacked
+SRAMs, more than 100 rows from a row).
+
+- Synthesis: 79,150 cells, 15,150 um2, 8,609 flops.
+- Placement: 55.2% of the core; ``check_floorplan.py`` on ``3_place.odb``
+  passed 36 of 36. Setup -0.4 ps with ideal clocks.
+- Clock tree: 6,875 hold buffers (E1: 9,967); setup +9.6 ps, hold -8.9 ps
+  on placement estimates. 447 s.
+- Global route: no overflow (19.9% used); setup -39.3 ps and hold -32.3 ps
+  before repair. Setup repair reached +9.7 ps, but after hold repair (1,406
+  buffers), legalization and the incremental route setup read -41.9 ps
+  (TNS -355 ps) and hold -4.1 ps. 1,015 s.
+
+It stopped there: with setup 42 ps short, detailed routing was not
+started. Where the hold buffers and legalization cost those 50 ps is not
+yet read; E1 lost nothing there.
+
+F1: the function checks at the top on the guarded RTL
+-----------------------------------------------------
+
+``make function SIGNOFF_CORES=6`` (lock, design, bench, coverage and mutants
+of ``signoff/slice_compounder.toml``) on the RTL of b044dbd:
+``SIGNOFF PARTIAL`` with all five passing. Bench 8 of 8; coverage 99.4% of
+lines (1,162 of 1,169) and 99.1% of branches (422 of 426), the misses in
+``apb_slave.sv``, ``coord_gen.sv`` and ``divider.sv``; mutants 26 of 30
+(86.7%) and 20 of 20 in control. ``make xcheck`` passed and ``make
+xcheck-bad`` failed on its broken-reset input, as it must.
 
 T5: the top to global routing
 -----------------------------
