@@ -521,3 +521,17 @@ slice, which is the case that the sharing removes.
 The input supplies a block for all four engines in 1024 cycles while an engine
 uses one in 2048, so after the window has filled a row waits for samples only
 when the replay falls behind.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it. On that RTL the top's
+bench passes, coverage at the top's bench is 99.4% of lines and 99.1% of
+branches, the mutant draws pass at both levels, the engine's gate-level
+simulation passes from four power-up states, and the four-state reset check
+passes (runs E2 and F1). The outlines measured on the placed databases are
+those of the floorplan above: the engine's die 147.0 x 205.74 um (core
+144.83 x 203.58 um, 1.40:1) and the top's 624.0 x 312.0 um (core 621.81 x
+309.69 um, 2:1). After freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. Changes to synthesis,
+floorplan and flow are not RTL changes.

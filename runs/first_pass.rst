@@ -192,6 +192,27 @@ lines (1,162 of 1,169) and 99.1% of branches (422 of 426), the misses in
 (86.7%) and 20 of 20 in control. ``make xcheck`` passed and ``make
 xcheck-bad`` failed on its broken-reset input, as it must.
 
+T6: the top on the final engine views
+-------------------------------------
+
+``make top NUM_CORES=8`` on the flow of 5f69a1d, with the engine's final
+views of E1 (abstract LEF, a Liberty view for each corner, GDS).
+
+- Spares, scan and placement as in T5.
+- Clock tree: engine clock pins at 384.7 to 399.5 ps against targets of
+  385.6 to 387.2 ps at SS (2 to 4 buffers each); 3,288 hold buffers
+  (RSZ-0064: not every hold path repaired); setup +1.4 ps, hold -5.8 ps on
+  placement estimates. 205 s.
+- Global route: no overflow (4.95% used); setup -49.8 ps and hold -33.8 ps
+  before repair, setup -19.0 ps (at ``scan_out[25]`` and the APB register
+  file's clock gate enable, RSZ-0062) and hold -20.2 ps (at the sample input's
+  port registers ``u_input.port_data_q``, RSZ-0064) after it, with 447 hold
+  buffers. 359 s.
+- Detailed route: 6,486 markers after the first pass, 1,773 after the
+  second, 133 after the 13th and 94 after the 16th. From the 4th pass on each
+  pass ran on one thread for about 6 minutes, so the router works through
+  one region at a time.
+
 T5: the top to global routing
 -----------------------------
 

@@ -14,48 +14,53 @@ in the south half](doc/images/slice_engine_final.png)
 
 The picture is the routed engine (`make engine`, written by `flow/final.tcl`
 and scaled down). The design is **not signed off**. This is the first full
-pass: the engine has been taken to GDS and through a whole `signoff` run
-(E1 in `runs/README.rst`). That run ended `SIGNOFF FAIL`: its misses were
-written to `signoff/pending` from its results while it ran, and the run was
-not repeated with the list. The top level has been placed, given its clock tree and
-globally routed on views of the engine written before the engine's detailed
-routing (run T5); its detailed routing, GDS and `signoff` run were not
-finished in this pass.
+pass. The engine has been taken to GDS and through two whole `signoff` runs
+on that layout: E1, and E2 with the pending list, which ended
+`SIGNOFF OPEN` (22 checks pass; slack, clocks, routing, rtl and ir are open
+on their rows in `signoff/pending`). The top (run T6) was placed, given
+its clock tree against the E1 engine's final timing views and globally
+routed; its detailed routing was still converging when this was written, so
+it has no GDS and no `signoff` run yet.
 
-RTL freeze is not declared yet. Coverage passes (99.4% of lines, 99.0% of
-branches at the top's bench), but the gate-level simulation of run E1 calls
-for one more RTL change: the RTL assertions must start checking only once
-reset has reached them (see the open items). Freeze follows once that change
-has passed the bench, the mutants and the gate-level simulation.
+RTL freeze is declared: see the section below. The flow changes that the
+engine's misses call for (synthesis, SRAM stacking, power grid) are
+committed and tried through global routing (run N1), but the engine's GDS
+and views, and every figure of E1 and E2 below, come from the flow before
+them: the next layout pass builds both levels again from them.
 
 ## Targets and results
 
 Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
-rows name the flow stage that measured them.
+rows name the flow stage or the project's own check that measured them.
+Engine figures are of the layout of E1 (flow of f902f67).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +12.1 ps (func, SS) | `signoff` E1 (`slack`) |
-| engine hold | met at every corner | 3 of 17,864 endpoints miss by up to 2.9 ps at FF, all scan shift paths (QN to SI) | `signoff` E1 (`slack`), pending |
-| engine clock slew | 60 ps at TT | one pin over: a spare flop's clock at 110.5 ps | `signoff` E1 (`clocks`), pending |
-| engine LVS, equivalence, crossings | clean | pass | `signoff` E1 |
-| engine gate-level simulation | bench passes on the netlists | fails at the first clock edge from random and all-ones power-up states (an RTL assertion of the top, not the netlist) | `signoff` E1 (`gatesim`), pending |
-| top timing | met at every corner | setup -2.0 ps, hold -28.6 ps after global-route repair (flow estimate) | T5, `flow/global_route.tcl` |
-| slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff --only bench`, workload run |
-| engine outline | 1.4:1 at 52% | 147.0 x 205.74 um; 55.1% after placement, 59.7% after the tree, repair and routing (without fill) | `make check-floorplan` on 3_place and 6_final |
-| top outline | 2:1, channels at most 12 um | 624 x 312 um, 10 um channels | `make check-floorplan-top` (placement) |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +12.1 ps (func, SS) | `signoff` E2 (`slack`) |
+| engine hold | met at every corner | 3 of 17,864 endpoints miss by up to 2.9 ps at FF, all scan shift paths (QN to SI) | `signoff` E2 (`slack`), pending |
+| engine clock slew | 60 ps at TT | one pin over: a spare flop's clock at 110.5 ps | `signoff` E2 (`clocks`), pending |
+| engine LVS, equivalence, crossings, DRC | clean | pass | `signoff` E2 |
+| engine gate-level simulation | bench passes on the netlists | passes from seeds 1 to 3 and all-ones, synthesized and final netlist | `signoff` E2 (`gatesim`) |
+| engine RTL against netlist | registers and SRAM inputs match | 3,290 of 8,670 registers and 36 SRAM inputs differ (cause in synthesis; fixed in the flow, not yet laid out) | `signoff` E2 (`rtl`), pending |
+| engine routing | no violation | 4 M4 spacing markers at the lower SRAMs' `rdata[0]` pins | `signoff` E2 (`routing`), pending |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 1.10% (VDD) and 1.06% (VSS); top not run | `signoff` E2 (`ir`), pending |
+| weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 761.6 ps of setup slack at worst | `make weight-paths` on E2 |
+| top timing | met at every corner | setup -19.0 ps, hold -20.2 ps after global-route repair (flow estimate; hold at the sample input's port registers) | T6, `flow/global_route.tcl` |
+| slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` E2 (`bench`) |
+| ready rule | ready falls at most 4 cycles after the sample that fills a window | the bench's ready-rule check passes (at the start of one volume of the workload test: ready holds while a slot is free, and at most 4 beats follow the last beat with a slot) | `signoff` E2 (`bench`) |
+| engine outline | 1.4:1 at 52% | 147.0 x 205.74 um (1.40:1); 55.1% after placement, 59.7% after the tree, repair and routing (without fill) | `check_floorplan.py` on 3_place and 6_final |
+| top outline | 2:1, channels at most 12 um | 624 x 312 um (2:1), 10 um channels | `make check-floorplan-top` (placement) |
 | engine cells | about 26,000 | 95,936 routed (9,967 hold buffers after the tree) | E1 |
 | SRAMs | 38 | 38 (8 per engine, 6 at the top) | RTL |
 | SLVT share | at most 25% | 1.2% of the engine's cells | `check_floorplan.py` on 6_final |
-| spare cells | about 2%, every cell within 30 um | engine 1,617 cells in 21 groups, 1.69% of its routed instances, worst 25.4 um; top 410 cells in 41 groups, about 3.2% | `check_floorplan.py` on 6_final; T5 placement log |
+| spare cells | about 2%, every cell within 30 um | engine 1,617 cells in 21 groups, 1.69% of its routed instances, worst 25.4 um; top 410 cells in 41 groups, about 3.2% (T5) | `check_floorplan.py` on 6_final |
 | scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes | `make scan-sim-engine` on 6_final.v |
-| routing | no violation | engine: 4 router markers (M4 spacing at the rdata[0] pins of the lower SRAMs) | `flow/detail_route.tcl` |
-| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench) | `signoff` E1 (`coverage`) |
-| mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95% (E1); top 26 of 30 and 19 of 20 (M5) | `signoff` E1; runs/mutants_first.rst |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 1.10% (VDD) and 1.06% (VSS), open; top not run | `signoff` E1 (`ir`), pending |
-| engine power | (recorded) | 78.2 mW in the workload, 44.3 mW of it the SRAMs at 2.5 mW each plus Liberty | `signoff` E1 (`power`) |
-| engine size | `files.synth` at most 1.5 x 52,000 logic cells | 77,386 logic cells | `signoff` E1 (`size`) |
+| four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
+| RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.1% branches at the top (F1) | `signoff` E2 (`coverage`) |
+| mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95% (E2); top 86.7% and 100% (F1) | `signoff` E2 |
+| engine power | (recorded) | 78.2 mW in the workload | `signoff` E2 (`power`) |
+| engine size | `files.synth` at most 1.5 x 52,000 logic cells | 77,386 logic cells | `signoff` E2 (`size`) |
 
 The engine is about three and a half times the planned 26,000 cells. The
 datapath that the specification fixes bit for bit (nine fraction multiplies,
@@ -68,43 +73,57 @@ the estimate. `LANES` stays at 2: one lane halves the cell count but cannot
 share bank reads with a partner, and its write stalls break the slice-time
 goal on full-width rows.
 
+## RTL freeze
+
+The RTL is frozen from the commit that declares it (its message says so).
+On that RTL the top's bench passes, coverage at the top's bench is 99.4%
+of lines and 99.1% of branches (run F1), the mutant draws pass at both
+levels, the engine's gate-level simulation passes from four power-up states
+(E2), and the
+four-state reset check passes. The outlines measured on the placed
+databases: engine die 147.0 x 205.74 um (core 144.83 x 203.58 um, 1.40:1),
+top die 624.0 x 312.0 um (core 621.81 x 309.69 um, 2:1). From here on an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The synthesis change below is not an RTL change.
+
 ## Open items
 
 Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
-of their own (`NAME:own:...`).
+of their own (`targets:...`).
 
 - Engine hold: three scan shift paths miss by up to 2.9 ps at FF, between
-  flops on clock branches about 100 ps apart. The fix is an ECO stage on the
-  routed database (hold buffers on those paths), not written yet.
-- Engine clock slew: one spare flop's clock pin at 110.5 ps. The same ECO
-  can buffer it.
-- Gate-level simulation: the RTL's assertions (for example in
-  `row_buffers.sv`) check state at the first clock edge, before the reset
-  has reached them from a random or all-ones power-up state. The fix is to
-  enable each module's checks from its first reset cycle on. The netlists
-  are not at fault: the synthesized and the final netlist fail the same way
-  at the same time.
-- Engine utilization after routing is 59.7% against 52%, and its routed
-  instance count grew to 95,936, so the spare share fell to 1.69%.
-- The engine's router left 4 spacing markers on M4 where the lower SRAMs'
-  `rdata[0]` pins lie next to the upper SRAMs of the same column; a gap
-  between stacked SRAMs in the floorplan is the fix.
-- The top's spare groups take about 3.2% of its instances: covering its
-  105 um band within reach needs about 40 groups, and the least mix is ten
-  cells.
+  flops on clock branches about 100 ps apart; one spare flop's clock pin is
+  at 110.5 ps against 60 ps at TT. An ECO stage on the routed database
+  (`flow/eco.tcl`, run X4) fixed both in its timing, but its incremental
+  detailed route took up every net of the block and was stopped, so the
+  stage is not part of the flow; the misses wait for the next layout.
+- Engine `rtl`: the memory passes inside synthesis rename and merge the
+  registers of two small arrays, so that the netlist's registers no longer
+  follow the RTL's names. `flow/synth.tcl` now maps those arrays to
+  registers first (the `rtl` check then passed on a floorplan database);
+  the engine's layout is from before that change.
+- Engine routing: 4 M4 spacing markers where the lower SRAMs' `rdata[0]`
+  pins lie next to the upper SRAMs; the floorplan now leaves 2 um between
+  stacked SRAMs (run N1, not yet routed).
+- Engine drop: 1.10% against 1.0%, along the M1 and M2 rails beside the west
+  SRAM group; the grid now has M5 straps on 2.7 um (run N1, not yet
+  analysed).
+- Engine utilization after routing is 59.7% against 52%, and the spare share
+  1.69%. The next pass keeps the outline; N1 placed at 55.2% with 6,875 hold
+  buffers after the tree where E1 needed 9,967.
 - The top's clock tree is about 860 ps deep at SS, because the tree builder
-  balances its registers to the engines' pins plus their longest insertion
-  delay; its 5% derates then leave the sample input's port registers with
-  about 100 ps between hold and setup (runs/clock_tree.rst). The top was
-  globally routed with setup -2.0 ps and hold -28.6 ps on estimates.
-- The top's detailed routing, GDS, views and `signoff` run, the scan shift
-  simulation of the top, the flat timing across the hierarchy and the top's
-  drop analysis with the bump feed points (review row R11) have not been
-  done. The top was placed on engine views written from the engine's
-  global-routed database, not its final one.
-- Design review rows R10 (slack of the weight register paths) and R14 need
-  revision B1; R11 needs the top's `signoff` run.
+  balances its registers to the engines' pins plus their insertion delay;
+  with 5% derates the sample input's port registers keep about 100 ps
+  between hold and setup (runs/clock_tree.rst), and global-route repair
+  left hold at -20.2 ps there (T6).
+- The top's spare groups take about 3.2% of its instances: covering its
+  105 um band within reach needs about 40 groups of at least ten cells.
+- The top's detailed routing, GDS, views and `signoff` run, its scan shift
+  simulation, flat timing across the hierarchy and the top's drop with the
+  bump points (review row R11) are not done.
+- Design review rows R11 (the top's drop with the bump points) and R14
+  (B1's bench) are open; R10 is read out on the A0 layout (E2).
 - Revision B1 (metal-only respin) has not started.
 
 ## Tools
@@ -131,6 +150,7 @@ and the machine's `signoff` command, which is the project's sign-off. Only
 | `make check-floorplan-bad` | the same check on two bad inputs, which it must reject |
 | `make scan-sim-engine`, `scan-sim-top`, `scan-sim-bad` | scan shift simulation of the final netlists through every chain, and its bad inputs |
 | `make flat-timing`, `flat-timing-bad` | flat timing across the hierarchy in OpenSTA, every mode at SS and FF, and its bad input |
+| `make weight-paths`, `weight-paths-bad` | setup slack of the engine's weight register paths against a B1 clamp's 400 ps (review row R10), and its bad input |
 | `make bumps` | the top's supply feed points for sign-off's drop analysis (`signoff/slice_compounder.bumps.toml`) |
 
 The views of a level are in `build/LEVEL/`: `6_final.gds`, `6_final.lef`,
