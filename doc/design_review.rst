@@ -122,10 +122,14 @@ First review
      - serious
      - Each bump is given to sign-off as points along the M9 straps under a
        16 um pad.
-     - ``signoff`` ``ir`` at both levels. The engine's (run E1, fed over its
-       M6 pins) read 1.10% on VDD and 1.06% on VSS against its 1.0% share,
-       and stands open. The top's, with the bump points of
-       ``signoff/slice_compounder.bumps.toml``, has not run yet
+     - ``signoff`` ``ir`` at both levels. The engine's (runs E1 and E2, fed
+       over its M6 pins) read 1.10% on VDD and 1.06% on VSS against its 1.0%
+       share. The top's (run T6, fed at the 360 bump points of
+       ``signoff/slice_compounder.bumps.toml``) read 4.66% on VDD and 5.08%
+       on VSS against its 2.0%, worst inside the engines' outlines, where
+       the top reaches the engines' M6 pins only through M7 straps on
+       10.8 um. Both stand open; the engine's M5 straps are now on 2.7 um,
+       and the top's grid over the engines is to be denser
    * - R12
      - A 12-bit weight times a 20-bit envelope over four firings needs 34 bits,
        so the 28-bit add wrapped on bright coherent pixels.

@@ -387,10 +387,15 @@ Clock trees
 
 Each level builds its own tree (``flow/cts.tcl``) from ``BUFx12`` at the root
 and ``BUFx4`` and ``BUFx8`` below, with clock wires estimated on M5. The SRAMs'
-clock pins leave the clock net before the tree is built, because the tree
-builder would otherwise clock them from a macro tree of their own, apart from
-the registers around them; afterwards each is connected to the leaf net of
-the register tree nearest its clock pin. At the top the engines' ``clk`` pins
+clock pins belong on the register tree, beside the registers that launch
+their inputs. The flow does not do that yet: the tree builder puts them,
+with the clock gates, on a macro tree that it balances apart from the
+registers. The three ways tried of hanging them on the register tree's
+leaves clocked them from a gated branch (a functional fault), or later
+than their launching registers (15,677 hold buffers against 9,967), or
+from an unbuffered net up to 178 um away (runs C1 to C3 in
+``runs/clock_tree.rst``), so the macro tree stands until a tap that the
+register tree serves within reach is built for them. At the top the engines' ``clk`` pins
 are sinks whose insertion delay the tree builder reads from the engine's
 timing views (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs),
 so the top's registers are balanced to the engines' registers. Once the tree

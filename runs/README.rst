@@ -37,7 +37,7 @@ X4     engine       ECO, stopped      +21.9     0.0       -12.8     --       -- 
 R1     engine       rtl (signoff)     --        --        --        --       --    15,150       39038c5
 N1     engine       global route      -41.9     -355.0    -4.1      0        --    --           39038c5
 F1     top          function          --        --        --        --       --    --           26908e2
-T6     top          detailed route    -19.0     -357.7    -20.2     0        --    --           5f69a1d
+T6     top          GDS, signoff      -68.8     -4840     -6.6      0        0     --           5f69a1d
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -48,8 +48,8 @@ report after placement.
 
 From C1 on, timing is at the worse of SS and FF, both loaded. E1's slack is
 sign-off's (extracted, every mode and corner); its DRC column counts the
-router's markers. T5 and T6 are the flow's estimates after global-route
-repair. X4's figures are the routed engine's own extraction, read back,
+router's markers. T5 is the flow's estimate after global-route repair; T6's
+slack is sign-off's with the engine's timing views. X4's figures are the routed engine's own extraction, read back,
 before its edits; the run was stopped in detailed routing and wrote
 nothing.
 

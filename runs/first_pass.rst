@@ -178,8 +178,13 @@ SRAMs, more than 100 rows from a row).
   (TNS -355 ps) and hold -4.1 ps. 1,015 s.
 
 It stopped there: with setup 42 ps short, detailed routing was not
-started. Where the hold buffers and legalization cost those 50 ps is not
-yet read; E1 lost nothing there.
+started. The worst paths (read on ``5_1_grt.odb`` with the global-route
+estimate) run inside one interpolator component, from ``fr_1[5]`` to
+``delta[25]``, ``[29]`` and ``[31]`` of lane 1, component 2: the launching
+flop's clock arrives at 430 ps and the capturing flop's at 377 ps, so 53 ps
+of skew between two branches of the gated interpolator clock, and a
+``NOR2x1`` behind a buffer of fanout 41 takes 120 ps. E1 lost nothing
+there; the skew between those branches is the next thing to read.
 
 F1: the function checks at the top on the guarded RTL
 -----------------------------------------------------
@@ -209,9 +214,69 @@ views of E1 (abstract LEF, a Liberty view for each corner, GDS).
   port registers ``u_input.port_data_q``, RSZ-0064) after it, with 447 hold
   buffers. 359 s.
 - Detailed route: 6,486 markers after the first pass, 1,773 after the
-  second, 133 after the 13th and 94 after the 16th. From the 4th pass on each
-  pass ran on one thread for about 6 minutes, so the router works through
-  one region at a time.
+  second, 133 after the 13th, 94 after the 16th and none after its last
+  pass. From the 4th pass on each pass ran on one thread for about 6
+  minutes, so the router worked through one region at a time. 10,839 s.
+- Final: 19,920 standard cells without taps, fill and decap; the flow's own
+  extraction, read back, gave setup -54.2 ps (``m_axis_tready`` to the
+  merge's skid register) and hold -9.9 ps, the worse of SS and FF. GDS with
+  the engine's GDS, LEF, SPEF and a Liberty view for each corner.
+- ``check_floorplan.py`` on ``6_final.odb``: 38 of 38 pass: 624 x 312 um,
+  10.0 um channels, spare share 2.06% (410 cells in 41 groups of 19,920
+  cells; 3.23% after global placement, before the tree's and repair's
+  buffers), worst reach 28.5 um, SLVT 1.0% of the cells without taps, fill
+  and decap, 32 engine chains and 8 own chains.
+
+.. image:: ../doc/images/slice_compounder_final.png
+   :alt: routed top: four engines in a row along the north edge, the top's
+         logic and its six SRAMs in the band below
+
+The picture is ``6_final.png`` of ``flow/final.tcl``, scaled to 1,000 pixels
+wide with ImageMagick.
+
+T6's sign-off: ``signoff run signoff/slice_compounder.toml -j 8 --record
+--out build/signoff/slice_compounder_full`` with the engine's views of E1,
+started before the top's rows were in ``signoff/pending``. Check by check:
+lock, size, structure, design, equiv, parasitics, corners, crossings,
+placement, constrained, exceptions, sdc, grid, power, coverage (99.4% and
+99.1%), bench, gatesim, rtl, macros, routing, lvs and mutants pass
+(DRC had not finished when this was written). Failed, each now a row of ``signoff/pending``:
+
+- slack: setup -68.8 ps at SS in func (149 of 8,483 endpoints), from
+  ``m_axis_tready`` through the merge's ready logic to its skid register;
+  the port's 424 ps budget counts from the pixel port registers' clock,
+  698 ps into the tree, and hold repair had put three buffers (65 ps) on the
+  port. Hold -6.6 ps at FF (28 endpoints), -5.0 ps at TT and -3.2 ps at SS,
+  on scan shift paths; the top repairs hold with a 2 ps margin.
+- clocks: 26 of 3,726 clock pins above 60 ps at TT, worst 161.2 ps at
+  ``spare_g31_flop_apb_clk``: the spare groups' ``apb_clk`` flops stand
+  across the band, far from the small ``apb_clk`` tree.
+- electrical: slew 404.9 ps against 320 at SS on ``place3547/Y`` (10 pins at
+  SS, 1 at TT and FF), long nets from the sample router to the engines'
+  sample registers.
+- ir: VSS 5.08% and VDD 4.66% against 2.0%, fed at the 360 bump points of
+  ``signoff/slice_compounder.bumps.toml``, worst inside the engines'
+  outlines: each engine's current reaches its M6 pin straps only through
+  the top's M7 straps on 10.8 um (review row R11).
+
+With those rows, ``signoff run signoff/slice_compounder.toml --only
+electrical,slack,clocks,ir -j 4 --out
+build/signoff/slice_compounder_pending_keys`` read all four as ``OPEN``.
+
+The project's own checks on the top's final netlists:
+
+- ``make scan-sim-top``: all 40 chains pass (32 through the engines, 6 on
+  ``clk`` and 2 on ``apb_clk``; Icarus, 1,207 shift cycles, 1,589 s).
+- ``make flat-timing`` on sign-off's netlists and parasitics of E2 (engine)
+  and T6 (top), one OpenSTA session a mode and corner, every engine copy with
+  its own SPEF: it fails, as the layouts do. func SS setup -94.2 ps (171
+  endpoints; -68.8 ps at the top with the engine's views), worst path through
+  an engine's pins -5.7 ps setup; hold -6.6 ps at FF (40 endpoints) and
+  -3.2 ps at SS; no unannotated net. The first try stopped on a spare gate's
+  output that has no net; ``scripts/flat_timing.tcl`` now counts such a pin
+  as driving nothing. ``make flat-timing-bad`` (a late derate of 1.5) fails
+  on setup as it must.
+- ``check_floorplan.py`` on ``6_final.odb``: 38 of 38 (above).
 
 T5: the top to global routing
 -----------------------------

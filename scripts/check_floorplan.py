@@ -294,12 +294,16 @@ def check_layers(block, tech, settings, limits, target, um):
 def check_threshold_mix(block):
     flavors = {"L": 0, "SL": 0, "R": 0}
     for inst in std_cells(block):
+        # taps, fill and decap follow their neighbours' flavour and would
+        # dilute the share
+        if not counted(inst):
+            continue
         match = re.search(r"_ASAP7_75t_(L|SL|R)$", inst.getMaster().getName())
         if match:
             flavors[match.group(1)] += 1
     total = sum(flavors.values())
     share = 100.0 * flavors["SL"] / total if total else 0.0
-    check("slvt share", share <= SLVT_SHARE, f"{flavors['SL']} of {total} cells ({share:.1f}%) against at most {SLVT_SHARE}%")
+    check("slvt share", share <= SLVT_SHARE, f"{flavors['SL']} of {total} standard cells without taps, fill and decap ({share:.1f}%) against at most {SLVT_SHARE}%")
 
 
 # nets that a net drives through chains of buffers and inverters

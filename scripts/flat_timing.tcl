@@ -127,6 +127,10 @@ proc load_count {driver} {
   set pins [get_pins -quiet $driver]
   if {[llength $pins] == 1} {
     set nets [get_nets -quiet -of_objects $pins]
+    # an output pin on no net (a spare gate's, say) drives nothing
+    if {$nets eq "NULL" || ![llength $nets]} {
+      return 0
+    }
   } else {
     # a top port drives the top net of its name
     set nets [get_nets -quiet $driver]

@@ -17,10 +17,12 @@ and scaled down). The design is **not signed off**. This is the first full
 pass. The engine has been taken to GDS and through two whole `signoff` runs
 on that layout: E1, and E2 with the pending list, which ended
 `SIGNOFF OPEN` (22 checks pass; slack, clocks, routing, rtl and ir are open
-on their rows in `signoff/pending`). The top (run T6) was placed, given
-its clock tree against the E1 engine's final timing views and globally
-routed; its detailed routing was still converging when this was written, so
-it has no GDS and no `signoff` run yet.
+on their rows in `signoff/pending`). The top (run T6) has been taken to
+GDS on the E1 engine's final views, with no router marker, and through a
+whole `signoff` run, whose DRC had not finished when this was written; a
+repeat of the failing checks with the top's rows read them all as `OPEN`. Slack, clocks, electrical and ir fail
+there and stand in `signoff/pending`; the top's layout picture is in
+`runs/first_pass.rst`.
 
 RTL freeze is declared: see the section below. The flow changes that the
 engine's misses call for (synthesis, SRAM stacking, power grid) are
@@ -44,18 +46,23 @@ Engine figures are of the layout of E1 (flow of f902f67).
 | engine gate-level simulation | bench passes on the netlists | passes from seeds 1 to 3 and all-ones, synthesized and final netlist | `signoff` E2 (`gatesim`) |
 | engine RTL against netlist | registers and SRAM inputs match | 3,290 of 8,670 registers and 36 SRAM inputs differ (cause in synthesis; fixed in the flow, not yet laid out) | `signoff` E2 (`rtl`), pending |
 | engine routing | no violation | 4 M4 spacing markers at the lower SRAMs' `rdata[0]` pins | `signoff` E2 (`routing`), pending |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 1.10% (VDD) and 1.06% (VSS); top not run | `signoff` E2 (`ir`), pending |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 1.10% (VDD) and 1.06% (VSS); top 4.66% (VDD) and 5.08% (VSS) at the 360 bump points | `signoff` E2 and T6 (`ir`), pending |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 761.6 ps of setup slack at worst | `make weight-paths` on E2 |
-| top timing | met at every corner | setup -19.0 ps, hold -20.2 ps after global-route repair (flow estimate; hold at the sample input's port registers) | T6, `flow/global_route.tcl` |
+| top setup at 943 ps | met at SS, TT, FF | -68.8 ps at SS in func (149 endpoints, `m_axis_tready` to the merge's skid register); met in shift | `signoff` T6 (`slack`), pending |
+| top hold | met at every corner | -6.6 ps at FF (28 endpoints), -3.2 ps at SS, scan shift paths | `signoff` T6 (`slack`), pending |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | 26 clock pins over, worst 161.2 ps (spare `apb_clk` flops); 10 data pins over at SS, worst 404.9 ps | `signoff` T6 (`clocks`, `electrical`), pending |
+| top LVS, equivalence, crossings, routing | clean | pass | `signoff` T6 |
+| top DRC | clean | not finished when this was written | `signoff` T6 (`drc`) |
+| flat timing across the hierarchy | met | func SS setup -94.2 ps, paths through an engine's pins -5.7 ps; hold -6.6 ps at FF | `make flat-timing` on E2 and T6 |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` E2 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the sample that fills a window | the bench's ready-rule check passes (at the start of one volume of the workload test: ready holds while a slot is free, and at most 4 beats follow the last beat with a slot) | `signoff` E2 (`bench`) |
 | engine outline | 1.4:1 at 52% | 147.0 x 205.74 um (1.40:1); 55.1% after placement, 59.7% after the tree, repair and routing (without fill) | `check_floorplan.py` on 3_place and 6_final |
-| top outline | 2:1, channels at most 12 um | 624 x 312 um (2:1), 10 um channels | `make check-floorplan-top` (placement) |
+| top outline | 2:1, channels at most 12 um | 624 x 312 um (2:1), 10.0 um channels | `check_floorplan.py` on 6_final |
 | engine cells | about 26,000 | 95,936 routed (9,967 hold buffers after the tree) | E1 |
 | SRAMs | 38 | 38 (8 per engine, 6 at the top) | RTL |
-| SLVT share | at most 25% | 1.2% of the engine's cells | `check_floorplan.py` on 6_final |
-| spare cells | about 2%, every cell within 30 um | engine 1,617 cells in 21 groups, 1.69% of its routed instances, worst 25.4 um; top 410 cells in 41 groups, about 3.2% (T5) | `check_floorplan.py` on 6_final |
-| scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes | `make scan-sim-engine` on 6_final.v |
+| SLVT share | at most 25% | 1.2% of the engine's and 1.0% of the top's standard cells (without taps, fill and decap) | `check_floorplan.py` on 6_final |
+| spare cells | about 2%, every cell within 30 um | engine 1,617 cells in 21 groups, 1.69% of its routed instances, worst 25.4 um; top 410 cells in 41 groups, 2.06% of its routed cells, worst 28.5 um | `check_floorplan.py` on 6_final |
+| scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes; top 40 chains (32 through the engines, 6 on `clk`, 2 on `apb_clk`) pass | `make scan-sim-engine`, `scan-sim-top` on 6_final.v |
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.1% branches at the top (F1) | `signoff` E2 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95% (E2); top 86.7% and 100% (F1) | `signoff` E2 |
@@ -113,17 +120,32 @@ of their own (`targets:...`).
   1.69%. The next pass keeps the outline; N1 placed at 55.2% with 6,875 hold
   buffers after the tree where E1 needed 9,967.
 - The top's clock tree is about 860 ps deep at SS, because the tree builder
-  balances its registers to the engines' pins plus their insertion delay;
-  with 5% derates the sample input's port registers keep about 100 ps
-  between hold and setup (runs/clock_tree.rst), and global-route repair
-  left hold at -20.2 ps there (T6).
-- The top's spare groups take about 3.2% of its instances: covering its
-  105 um band within reach needs about 40 groups of at least ten cells.
-- The top's detailed routing, GDS, views and `signoff` run, its scan shift
-  simulation, flat timing across the hierarchy and the top's drop with the
-  bump points (review row R11) are not done.
-- Design review rows R11 (the top's drop with the bump points) and R14
-  (B1's bench) are open; R10 is read out on the A0 layout (E2).
+  balances its registers to the engines' pins plus their insertion delay.
+  Port budgets count from that late clock, so `m_axis_tready` misses setup
+  by 68.8 ps into the merge's skid register (hold repair had put 65 ps of
+  buffers on the port), and the flat timing across the hierarchy reads
+  -94.2 ps. A shallower top tree, or a register on `m_axis_tready`, is the
+  next step.
+- Top hold: scan shift paths miss by up to 6.6 ps at FF; the top repairs
+  hold with a 2 ps margin (runs/clock_tree.rst), which the sign-off
+  extraction does not leave.
+- Top slew: the spare groups' `apb_clk` flops hang on long leaf wires (26
+  clock pins over 60 ps at TT), and 10 data pins on the sample router's long
+  nets are over 320 ps at SS.
+- Top drop: 4.66% (VDD) and 5.08% (VSS) against 2.0% at the bump points of
+  review row R11, worst inside the engines' outlines, where each engine is
+  fed only through the top's M7 straps on 10.8 um; the grid over the
+  engines is to be denser.
+- The SRAMs' clock pins stay on the tree builder's macro tree at both
+  levels, not on the register tree that the plan asks for: the ways tried
+  of moving them clocked them from a gated branch, too late, or from too
+  far (runs C1 to C3, `runs/clock_tree.rst`).
+- The top was placed and routed against the E1 engine views; the next
+  engine layout (N1's flow) changes those views, so the top follows it.
+- The top's detailed routing took 10,839 s, most of it single-threaded passes
+  of about 6 minutes over a few hundred markers.
+- Design review rows R11 (the top's drop, run T6: fails) and R14 (B1's
+  bench) are open; R10 is read out on the A0 layout (E2).
 - Revision B1 (metal-only respin) has not started.
 
 ## Tools
