@@ -1,8 +1,10 @@
 # ECO on the routed database, before the final stage. Not part of the flow
-# yet: on the routed engine (run X4 in runs/first_pass.rst) its detailed
-# routing read a guide for every net and routed the whole block again over
-# the wires it kept, so that the stage waits for routing that takes up the
-# changed nets alone.
+# yet. On the routed engine (run X4 in runs/first_pass.rst) its detailed
+# routing read a guide for every net and counted 790,046 markers; with the
+# guides of unchanged nets cleared (run X5) it read 8,311 guides and found
+# no marker through 20% of its first pass, and then the same 790,053
+# markers, which come from the wiring it kept as the router reads it back.
+# The stage waits until that is understood.
 #
 # The routed wires are
 # extracted with the kit's rules and timed at both corners; then
@@ -202,6 +204,7 @@ if {[file exists $drc_report]} {
   }
 }
 set destroyed 0
+set dirty_db {}
 foreach name [lsort -unique $dirty] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -210,6 +213,7 @@ foreach name [lsort -unique $dirty] {
   if {$net eq "NULL"} {
     error "eco: net $name not found"
   }
+  lappend dirty_db [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -227,6 +231,19 @@ foreach flavor {L SL R} {
 filler_placement $fill_cells
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+# the detailed router takes up every net that has a guide: only the
+# changed nets keep theirs
+set dirty_names [lsort -unique $dirty_db]
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  if {[lsearch -sorted $dirty_names [$net getName]] < 0} {
+    $net clearGuides
+  } else {
+    incr kept
+  }
+}
+puts "eco: guides kept on $kept nets"
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(BUILD_DIR)/5_3_eco.odb
 

@@ -34,6 +34,7 @@ E1     engine       GDS, signoff      met       0.0       -2.9      0        4  
 T5     top          global route      -2.0      -7.5      -28.6     0        --    --           f902f67
 E2     engine       signoff (E1)      +12.1     0.0       -2.9      0        4     --           b044dbd
 X4     engine       ECO, stopped      +21.9     0.0       -12.8     --       --    --           working tree
+X5     engine       ECO, stopped      +21.9     0.0       -12.8     --       --    --           working tree
 R1     engine       rtl (signoff)     --        --        --        --       --    15,150       39038c5
 N1     engine       global route      -41.9     -355.0    -4.1      0        --    --           39038c5
 F1     top          function          --        --        --        --       --    --           26908e2
@@ -49,9 +50,9 @@ report after placement.
 From C1 on, timing is at the worse of SS and FF, both loaded. E1's slack is
 sign-off's (extracted, every mode and corner); its DRC column counts the
 router's markers. T5 is the flow's estimate after global-route repair; T6's
-slack is sign-off's with the engine's timing views. X4's figures are the routed engine's own extraction, read back,
-before its edits; the run was stopped in detailed routing and wrote
-nothing.
+slack is sign-off's with the engine's timing views. X4's and X5's figures
+are the routed engine's own extraction, read back, before their edits; both
+were stopped in detailed routing and wrote nothing.
 
 Records
 -------
@@ -64,8 +65,8 @@ Records
   to X3 (the top's tree against the engines' insertion delay). C-rows are
   after repair where the record says so; X-rows are before repair.
 * ``first_pass.rst``: E1, the engine to GDS and its whole ``signoff`` run;
-  E2, that run again on the same layout with the pending list; X4, an ECO
-  trial on the routed engine; R1, the rtl check on synthesis variants; N1,
+  E2, that run again on the same layout with the pending list; X4 and X5,
+  ECO trials on the routed engine; R1, the rtl check on synthesis variants; N1,
   the engine's next flow to global routing; F1, the function checks at the
   top; T6, the top on the engine's final views; T5, the top to global
   routing.

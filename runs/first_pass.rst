@@ -136,6 +136,16 @@ stage stays out of the flow until its routing is incremental. The committed
 script adds what X4 did not run: setup repair without a margin, up to four
 rounds of hold buffers, and legalization of resized cells.
 
+X5 ran that script again on the same database, now with the guides of every
+unchanged net cleared before detailed routing, at 6 threads. Setup repair
+changed nothing (+21.9 ps), hold repair again left no endpoint below 0 ps,
+and the router read 8,311 guides of the 1,100 changed or marked nets and
+assigned tracks for them alone. Its first pass had no marker at 10% and 20%,
+and 790,053 at 30% and 40%, nearly the count of X4: the markers come from
+the wiring that the router keeps and reads back, not from routing every net
+again. It was stopped there at 29 GB, which the top's sign-off run beside it
+could not spare.
+
 R1: the rtl check on synthesis variants
 ---------------------------------------
 
