@@ -34,11 +34,11 @@ E1     engine       GDS, signoff      met       0.0       -2.9      0        4  
 T5     top          global route      -2.0      -7.5      -28.6     0        --    --           f902f67
 E2     engine       signoff (E1)      +12.1     0.0       -2.9      0        4     --           b044dbd
 X4     engine       ECO, stopped      +21.9     0.0       -12.8     --       --    --           working tree
-X5     engine       ECO, stopped      +21.9     0.0       -12.8     --       --    --           working tree
+X5     engine       ECO, stopped      +21.9     0.0       -12.8     --       --    --           a55ce4d
 R1     engine       rtl (signoff)     --        --        --        --       --    15,150       39038c5
 N1     engine       global route      -41.9     -355.0    -4.1      0        --    --           39038c5
 F1     top          function          --        --        --        --       --    --           26908e2
-T6     top          GDS, signoff      -68.8     -4840     -6.6      0        0     --           5f69a1d
+T6     top          GDS, signoff      -68.8     -4840     -6.6      0        0     2,754        5f69a1d
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed

@@ -246,11 +246,15 @@ wide with ImageMagick.
 
 T6's sign-off: ``signoff run signoff/slice_compounder.toml -j 8 --record
 --out build/signoff/slice_compounder_full`` with the engine's views of E1,
-started before the top's rows were in ``signoff/pending``. Check by check:
+started before the top's rows were in ``signoff/pending``; 5,122 s, most of
+it DRC over 404 windows of the merged GDS. It ended ``SIGNOFF FAIL`` (24
+passed; failed: ir, slack, clocks, electrical, whose rows were written while
+it ran; levels open, as the engine's own run is OPEN). Its figures are in
+``runs/signoff.csv`` (power 352.1 mW with the four engines). Check by check:
 lock, size, structure, design, equiv, parasitics, corners, crossings,
 placement, constrained, exceptions, sdc, grid, power, coverage (99.4% and
-99.1%), bench, gatesim, rtl, macros, routing, lvs and mutants pass
-(DRC had not finished when this was written). Failed, each now a row of ``signoff/pending``:
+99.1%), bench, gatesim, rtl, macros, routing, lvs, mutants, drc and goals
+pass. Failed, each now a row of ``signoff/pending``:
 
 - slack: setup -68.8 ps at SS in func (149 of 8,483 endpoints), from
   ``m_axis_tready`` through the merge's ready logic to its skid register;

@@ -1,4 +1,20 @@
 name,figure,value
+slice_compounder,bench_lanes,2
+slice_compounder,bench_slice_ns,123247
+slice_compounder,cell_area_um2,2754.05
+slice_compounder,core_area_um2,192568
+slice_compounder,die_area_um2,194688
+slice_compounder,excepted_endpoints,780
+slice_compounder,exceptions,20
+slice_compounder,hold_slack_ns,-0.006551
+slice_compounder,max_delays_ns,10.943
+slice_compounder,period_ns,0.943
+slice_compounder,power_mw,352.131
+slice_compounder,setup_slack_ns,-0.068831
+slice_compounder,slice_time_ns,123247
+slice_compounder,synth_cells,11379
+slice_compounder,timed_endpoints,17273
+slice_compounder,wire_length_um,304315
 slice_engine,bench_lanes,2
 slice_engine,bench_slice_ns,123247
 slice_engine,cell_area_um2,11915.1

@@ -19,8 +19,10 @@ on that layout: E1, and E2 with the pending list, which ended
 `SIGNOFF OPEN` (22 checks pass; slack, clocks, routing, rtl and ir are open
 on their rows in `signoff/pending`). The top (run T6) has been taken to
 GDS on the E1 engine's final views, with no router marker, and through a
-whole `signoff` run, whose DRC had not finished when this was written; a
-repeat of the failing checks with the top's rows read them all as `OPEN`. Slack, clocks, electrical and ir fail
+whole `signoff` run (T6, 5,122 s, DRC the longest): 24 checks pass, DRC
+and LVS among them. That run ended `SIGNOFF FAIL` because the top's rows
+were written into `signoff/pending` from its results while it ran; a repeat
+of the four failing checks with the rows read them all as `OPEN`. Slack, clocks, electrical and ir fail
 there and stand in `signoff/pending`; the top's layout picture is in
 `runs/first_pass.rst`.
 
@@ -35,7 +37,8 @@ them: the next layout pass builds both levels again from them.
 Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
-Engine figures are of the layout of E1 (flow of f902f67).
+Engine figures are of the layout of E1 (flow of f902f67), top figures of
+T6 (flow of 5f69a1d); `runs/README.rst` gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,7 +55,7 @@ Engine figures are of the layout of E1 (flow of f902f67).
 | top hold | met at every corner | -6.6 ps at FF (28 endpoints), -3.2 ps at SS, scan shift paths | `signoff` T6 (`slack`), pending |
 | top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | 26 clock pins over, worst 161.2 ps (spare `apb_clk` flops); 10 data pins over at SS, worst 404.9 ps | `signoff` T6 (`clocks`, `electrical`), pending |
 | top LVS, equivalence, crossings, routing | clean | pass | `signoff` T6 |
-| top DRC | clean | not finished when this was written | `signoff` T6 (`drc`) |
+| top DRC | clean | pass (404 windows of the merged GDS) | `signoff` T6 (`drc`) |
 | flat timing across the hierarchy | met | func SS setup -94.2 ps, paths through an engine's pins -5.7 ps; hold -6.6 ps at FF | `make flat-timing` on E2 and T6 |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` E2 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the sample that fills a window | the bench's ready-rule check passes (at the start of one volume of the workload test: ready holds while a slot is free, and at most 4 beats follow the last beat with a slot) | `signoff` E2 (`bench`) |
@@ -66,7 +69,7 @@ Engine figures are of the layout of E1 (flow of f902f67).
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.1% branches at the top (F1) | `signoff` E2 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95% (E2); top 86.7% and 100% (F1) | `signoff` E2 |
-| engine power | (recorded) | 78.2 mW in the workload | `signoff` E2 (`power`) |
+| power | (recorded) | engine 78.2 mW in the workload; top 352.1 mW with its four engines | `signoff` E2 and T6 (`power`) |
 | engine size | `files.synth` at most 1.5 x 52,000 logic cells | 77,386 logic cells | `signoff` E2 (`size`) |
 
 The engine is about three and a half times the planned 26,000 cells. The
