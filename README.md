@@ -20,11 +20,11 @@ on that layout: E1, and E2 with the pending list, which ended
 on their rows in `signoff/pending`). The top (run T6) has been taken to
 GDS on the E1 engine's final views, with no router marker, and through a
 whole `signoff` run (T6, 5,122 s, DRC the longest): 24 checks pass, DRC
-and LVS among them. That run ended `SIGNOFF FAIL` because the top's rows
-were written into `signoff/pending` from its results while it ran; a repeat
-of the four failing checks with the rows read them all as `OPEN`. Slack, clocks, electrical and ir fail
-there and stand in `signoff/pending`; the top's layout picture is in
-`runs/first_pass.rst`.
+and LVS among them. Slack, clocks, electrical and ir fail there. That run
+ended `SIGNOFF FAIL` because the top's rows were written into
+`signoff/pending` from its results while it ran; a repeat of those four
+checks with the rows read them all as `OPEN`. The top's layout picture is
+in `runs/first_pass.rst`.
 
 RTL freeze is declared: see the section below. The flow changes that the
 engine's misses call for (synthesis, SRAM stacking, power grid) are
