@@ -39,6 +39,7 @@ R1     engine       rtl (signoff)     --        --        --        --       -- 
 N1     engine       global route      -41.9     -355.0    -4.1      0        --    --           39038c5
 F1     top          function          --        --        --        --       --    --           26908e2
 T6     top          GDS, signoff      -68.8     -4840     -6.6      0        0     2,754        5f69a1d
+T6b    top          signoff (T6)      -68.8     -4840     -6.6      0        0     2,754        5f69a1d
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -68,5 +69,5 @@ Records
   E2, that run again on the same layout with the pending list; X4 and X5,
   ECO trials on the routed engine; R1, the rtl check on synthesis variants; N1,
   the engine's next flow to global routing; F1, the function checks at the
-  top; T6, the top on the engine's final views; T5, the top to global
+  top; T6 and T6b, the top on the engine's final views and its sign-off; T5, the top to global
   routing.

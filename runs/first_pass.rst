@@ -277,6 +277,12 @@ With those rows, ``signoff run signoff/slice_compounder.toml --only
 electrical,slack,clocks,ir -j 4 --out
 build/signoff/slice_compounder_pending_keys`` read all four as ``OPEN``.
 
+A second whole run, begun once the rows were in ``signoff/pending`` (T6b:
+``signoff run signoff/slice_compounder.toml -j 15 --record --out
+build/signoff/slice_compounder_full2``, same databases and views), ended
+``SIGNOFF OPEN``: 24 passed; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record.
+DRC took 4088 s of it at 15 jobs.
+
 The project's own checks on the top's final netlists:
 
 - ``make scan-sim-top``: all 40 chains pass (32 through the engines, 6 on

@@ -22,8 +22,8 @@ GDS on the E1 engine's final views, with no router marker, and through a
 whole `signoff` run (T6, 5,122 s, DRC the longest): 24 checks pass, DRC
 and LVS among them. Slack, clocks, electrical and ir fail there. That run
 ended `SIGNOFF FAIL` because the top's rows were written into
-`signoff/pending` from its results while it ran; a repeat of those four
-checks with the rows read them all as `OPEN`. The top's layout picture is
+`signoff/pending` from its results while it ran; a second whole run with
+the rows in place (T6b) ended `SIGNOFF OPEN`. The top's layout picture is
 in `runs/first_pass.rst`.
 
 RTL freeze is declared: see the section below. The flow changes that the
