@@ -280,8 +280,10 @@ build/signoff/slice_compounder_pending_keys`` read all four as ``OPEN``.
 A second whole run, begun once the rows were in ``signoff/pending`` (T6b:
 ``signoff run signoff/slice_compounder.toml -j 15 --record --out
 build/signoff/slice_compounder_full2``, same databases and views), ended
-``SIGNOFF OPEN``: 24 passed; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record.
-DRC took 4088 s of it at 15 jobs.
+``SIGNOFF OPEN``: 24 passed; open: ir, slack, clocks, electrical (the
+top's rows) and levels (the engine's own run is OPEN); not applicable:
+frozen, antenna, rebuilt, faults, record. It took 4,088 s at 15 jobs, DRC
+ending last.
 
 The project's own checks on the top's final netlists:
 
