@@ -13,11 +13,16 @@
 #  - the router stops with an error (DRT-1231, a pin without an access
 #    point, on a net that kept its wires: the make recipe routes again with
 #    that pin's net among the changed ones) or crashes;
-#  - a marker is left that reports/5_2_route_drc.rpt does not hold (same
-#    type and box), or a changed net with two pins or more has no wires: the
-#    database is then written as 5_3_eco_markers.odb, to be looked at.
-# Markers of 5_2_route that the route leaves are counted, not failed: the
-# stage adds none, and sign-off judges the routing.
+#  - a marker is left whose sources name a changed net or a cell on one, or
+#    a changed net with two pins or more has no wires: the database is then
+#    written as 5_3_eco_markers.odb, to be looked at.
+# Markers among kept nets and cells alone are counted, not failed. The first
+# pass checks every tile, and on a routed database read back the checker
+# marks kept wiring at its tile edges that its own route had left clean
+# (runs X6p and X6n2 in runs/eco_stage.rst); sign-off's routing check runs
+# the checker afresh and judges the routing. For the same reason the route
+# stops after the router's three incremental passes (0 to 2) by default: its
+# repair passes would take up kept nets at every such marker of the block.
 # Else 5_3_eco.odb is written, before any extraction.
 set start [clock seconds]
 source $::env(FLOW_DIR)/load.tcl
@@ -69,7 +74,7 @@ set kept_before [kept_wiring $block $dirty]
 
 set drc_file $reports/5_3_eco_drc.rpt
 file delete $drc_file
-set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne "" ? $::env(ECO_DROUTE_END_ITER) : 64}]
+set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne "" ? $::env(ECO_DROUTE_END_ITER) : 2}]
 set route_start [clock seconds]
 if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iter -verbose 1} message]} {
   fail "detailed_route stopped: $message"
@@ -77,29 +82,59 @@ if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iter -ver
 record detailed_route_s [expr {[clock seconds] - $route_start}]
 
 # the router's markers: its own count, and the entries of the report that
-# it wrote, each as its type and its box. Those that reports/5_2_route_drc.rpt
-# holds as well were there before the ECO.
+# it wrote, each as its type, its sources and its box
 proc drc_entries {file} {
   set entries {}
   if {[file exists $file]} {
     set text [read [set channel [open $file]]][close $channel]
     foreach entry [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
       set type [string trim [lindex [split $entry \n] 0] ": "]
-      lappend entries "$type [regexp -inline {bbox[^\n]*} $entry]"
+      set sources [string trim [lindex [regexp -inline {srcs:([^\n]*)} $entry] 1]]
+      lappend entries [list $type $sources [regexp -inline {bbox[^\n]*} $entry]]
     }
   }
   return $entries
 }
 set markers [drt::detailed_route_num_drvs]
 set entries [drc_entries $drc_file]
-set entries_before [drc_entries $reports/5_2_route_drc.rpt]
-set new_markers {}
-foreach entry $entries {
-  if {[lsearch -exact $entries_before $entry] < 0} {
-    lappend new_markers $entry
+set entries_before {}
+foreach entry [drc_entries $reports/5_2_route_drc.rpt] {
+  lappend entries_before [list [lindex $entry 0] [lindex $entry 2]]
+}
+
+# the cells on a changed net
+set dirty_cells {}
+foreach name $dirty {
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend dirty_cells [[$iterm getInst] getName]
   }
 }
-set old_markers [expr {[llength $entries] - [llength $new_markers]}]
+set dirty_cells [lsort -unique $dirty_cells]
+
+# a marker is the edit's when a changed net or a cell on one is among its
+# sources; the report escapes brackets as the database's names do
+set edit_markers {}
+set kept_markers 0
+set old_markers 0
+foreach entry $entries {
+  set own 0
+  foreach source [regexp -all -inline {\S+} [lindex $entry 1]] {
+    if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact -sorted $dirty $name] >= 0} {
+      set own 1
+    } elseif {[regexp {^inst:(.*)$} $source -> name] && [lsearch -exact -sorted $dirty_cells $name] >= 0} {
+      set own 1
+    }
+  }
+  if {$own} {
+    lappend edit_markers "[lindex $entry 0] ([lindex $entry 1]) [lindex $entry 2]"
+  } else {
+    incr kept_markers
+  }
+  if {[lsearch -exact $entries_before [list [lindex $entry 0] [lindex $entry 2]]] >= 0} {
+    incr old_markers
+  }
+}
+
 # every changed net with two pins or more is wired again
 set unrouted {}
 foreach name $dirty {
@@ -118,16 +153,16 @@ dict for {name signature} $kept_before {
 }
 record nets_rerouted "[llength $dirty] (reports/5_3_eco_nets.txt)"
 record nets_kept "[dict size $kept_before] ($touched of them with wires changed by the router)"
-record markers_left "$markers (router's count; [llength $entries] in [file tail $drc_file], $old_markers of them in 5_2_route_drc.rpt as well)"
+record markers_left "$markers (router's count; [llength $entries] in [file tail $drc_file]: [llength $edit_markers] on changed nets or their cells, $kept_markers among kept nets and cells alone; $old_markers of all in 5_2_route_drc.rpt as well)"
 record nets_unrouted [llength $unrouted]
-if {[llength $new_markers] || $markers > [llength $entries] || [llength $unrouted]} {
+if {[llength $edit_markers] || $markers > [llength $entries] || [llength $unrouted]} {
   write_db $::env(BUILD_DIR)/5_3_eco_markers.odb
-  fail "[llength $new_markers] markers that 5_2_route did not have ([lrange $new_markers 0 2]), [llength $unrouted] changed nets without wires ([lrange $unrouted 0 9]); the database is 5_3_eco_markers.odb"
+  fail "[llength $edit_markers] markers on changed nets or their cells ([lrange $edit_markers 0 2]), [llength $unrouted] changed nets without wires ([lrange $unrouted 0 9]); the database is 5_3_eco_markers.odb"
 }
 # the database before any extraction
 write_db $::env(BUILD_DIR)/5_3_eco.odb
 if {[llength $entries]} {
-  record result "routed, no new marker ([llength $entries] markers of 5_2_route left): 5_3_eco.odb"
+  record result "routed, no marker on a changed net or its cells ($kept_markers among kept nets and cells alone, left to sign-off's routing check): 5_3_eco.odb"
 } else {
   record result "routed clean: 5_3_eco.odb"
 }

@@ -224,7 +224,8 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 #                         endpoints, without repair_timing, and no setup repair
 #   ECO_EXTRA_NETS        nets (or pins, for their nets) whose wires go too
 #   ECO_CLOCK_SLEW        a flop clock pin above it at SS gets a buffer (65 ps)
-#   ECO_DROUTE_END_ITER   the router's last pass (64)
+#   ECO_DROUTE_END_ITER   the router's last pass, counted from 0 (2: its three
+#                         incremental passes)
 # When the router stops with DRT-1231 (a pin without access point on a net
 # that kept its wires), the edits and the route run once more with the nets
 # of those pins among the changed ones; the first attempt's log and report

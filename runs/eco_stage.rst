@@ -196,10 +196,13 @@ The stage as it stands
    ``5_route.odb`` as ``5_3_eco.odb`` (dated now, so that ``make`` takes
    it as made), says why in the report, and no later session runs.
 3. ``flow/eco_route.tcl``: ``detailed_route`` on ``5_3_eco_placed.odb``
-   with its own pin access. Every marker that ``5_2_route``'s report does
-   not hold (same type and box), and every changed net left without wires,
-   fails the stage (the database is then written as
-   ``5_3_eco_markers.odb``); else ``5_3_eco.odb``, before any extraction.
+   with its own pin access, up to the router's pass 2 (its three
+   incremental passes, ``ECO_DROUTE_END_ITER``). Every marker whose sources
+   in the router's report name a changed net or a cell on one, and every
+   changed net left without wires, fails the stage (the database is then
+   written as ``5_3_eco_markers.odb``); markers among kept nets and cells
+   alone are counted and left to sign-off's ``routing`` check (run X6p);
+   else ``5_3_eco.odb``, before any extraction.
    When the router stops with DRT-1231 (a pin without access point, on a
    net that kept its wires), the recipe runs sessions 2 and 3 once more
    with the pins that the log names added to ``ECO_EXTRA_NETS``, keeping
@@ -324,6 +327,67 @@ exists. The stage's proof with a real edit on the routed engine stays
 open, with the cause of the first pass's markers as the next thing to
 read (``check_drc`` on a window of ``5_3_eco_placed.odb`` and of the
 stopped route).
+
+X6p: the router's markers on the routed engine read back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X6n2's first pass left 884 markers after the route of 9 nets. To see
+whether the edits made them, ``detailed_route -droute_end_iter 1`` ran on
+an unchanged copy of A0's ``5_route.odb`` (no edit, no net without wires,
+every guide kept; OpenROAD 26Q2 at 4 threads, by a scratch script that
+reads the kit's LEFs and the database and sets the routing layers to M2
+to M6). Its first pass found markers where X6n's and X6n2's did:
+
+=========== ======== ======== ========= =========
+first pass  X6p      X6n      X6n2      memory X6p
+=========== ======== ======== ========= =========
+10%         0        0        0         --
+20%         0        0        0         --
+30%         331      337      344       23.9 GB
+=========== ======== ======== ========= =========
+
+X6p was stopped at 35% of its first pass (23.9 GB resident at 4 threads),
+because the top's detailed route was running beside it. So on a routed
+database read back the router's first pass, which checks every tile,
+marks kept wiring that its own route had ended clean, which is what
+``signoff help layout`` says of a bare ``drt::check_drc`` (markers at its
+tiles' edges), and what the 25 x 25 um window above found (36 markers on
+``5_route.odb``). On the installed flow's gcd the same probe (one pass,
+4 threads, 2 s) gave exactly the 7 markers that t2, t5 and t6 had after
+their route (metal spacing on M1 beside ``clknet_0_clk``, same types and
+boxes), on the database without any edit.
+
+Fix. The stage now judges a marker by its sources in the router's report:
+a marker whose sources name a changed net or a cell on a changed net fails
+the stage; a marker among kept nets and cells alone is counted and left to
+sign-off's ``routing`` check, which runs the checker afresh and leaves its
+tile-edge markers out. The route stops after the router's three
+incremental passes (``ECO_DROUTE_END_ITER=2``), which leave kept nets
+alone; its repair passes from pass 3 on would take up kept nets beside
+each of the block's read-back markers, as X6n2's numbers suggest. Cases on
+the gcd with the new rule (the scripts of this record's working tree,
+``make -f flow/flow.mk`` as in X6d, 4 threads):
+
+==== ================================================ ============================================== ======== ============ ========= ========
+case options                                          result                                         nets     kept nets    markers   route
+                                                                                                     routed   changed      by pass   (s)
+==== ================================================ ============================================== ======== ============ ========= ========
+u1   ``ECO_MAX_HOLD_BUFFERS=3``,                      routed: 0 markers on changed nets or their     6        2 of 414     7 7 7     43
+     ``ECO_HOLD_MARGIN=80``                           cells, 7 among kept nets alone (``make`` 0)
+u2   as u1, ``ECO_DROUTE_END_ITER=1``                 as u1 (``make`` 0)                             6        2 of 414     7 7       29
+u3   ``flow/eco_route.tcl`` alone on u2's placed      FAIL: 15 markers on changed nets or their      6        2 of 414     107 107   39
+     database with routing obstructions on M2 to M4   cells (``Short (net:ctrl.state.out[2]                                105
+     over one hold buffer (bad input)                 net:eco_hold_0_net576)`` on M2, ...), 90
+                                                      among kept nets; ``5_3_eco_markers.odb``,
+                                                      exit 1
+==== ================================================ ============================================== ======== ============ ========= ========
+
+``-droute_end_iter N`` runs passes 0 to N: with 3, u1's route ran a fourth
+pass (the first of the repair passes), which cleared the 7 markers by
+routing kept nets again, as t2 did. The rule by sources replaces the rule
+of t6 and t8 (a marker not in ``5_2_route_drc.rpt`` by type and box),
+which would fail every ECO on the engine. Not yet run: the stage with the
+new rule on the routed engine (X6n3).
 
 Against X4 and X5
 ~~~~~~~~~~~~~~~~~
