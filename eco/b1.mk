@@ -115,7 +115,9 @@ xor-bad:
 # and B1's is LEVEL_b1. The top reads the B1 engine's abstract, views and
 # GDS.
 .PHONY: b1-engine b1-top
-B1_ROUTE_ITERATIONS ?= 64
+# the router's last pass, counted from 0: 2 stops after its incremental
+# passes, which leave kept nets alone
+B1_ROUTE_ITERATIONS ?= 2
 # nets, or pins for their nets, whose wires the ECO removes besides the
 # touched ones
 B1_EXTRA_NETS ?=
@@ -169,7 +171,7 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
 	@extra="$(B1_EXTRA_NETS)"; \
 	for attempt in 1 2; do \
 	  echo "$*_b1: 5_3_b1_eco ($(b1_eco_log))"; start=$$(date +%s); \
-	  if $(call b1_env,$*) B1_A0_DB=$(BUILD_ROOT)/$*/6_final.odb B1_A0_REPORTS=$(BUILD_ROOT)/$*/reports B1_PLAN=$< \
+	  if $(call b1_env,$*) B1_A0_DB=$(BUILD_ROOT)/$*/6_final.odb B1_PLAN=$< \
 	    B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_EXTRA_NETS="$$extra" $(OPENROAD) $(FLOW_DIR)/b1_eco.tcl > $(b1_eco_log) 2>&1; then \
 	    echo "$*_b1: 5_3_b1_eco took $$(( $$(date +%s) - start )) s" | tee -a $(b1_eco_log); break; \
 	  fi; \

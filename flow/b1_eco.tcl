@@ -2,8 +2,7 @@
 # chose are wired into the changed cones, the nets whose pins changed lose
 # their wires and are routed again by an incremental detailed route, and no
 # cell moves. B1_A0_DB is A0's final database, B1_PLAN the mapper's plan,
-# BUILD_DIR the B1 level's folder, B1_A0_REPORTS A0's reports folder, whose
-# router reports hold A0's own markers. B1_EXTRA_NETS names nets, or pins
+# BUILD_DIR the B1 level's folder. B1_EXTRA_NETS names nets, or pins
 # standing for their nets, whose wires are removed as well (for a DRT-1231
 # stop on a net that the plan does not touch). With B1_ROUTE = 0 the edits
 # alone are made and written as 5_3_b1_edited.odb, which serves a placed or
@@ -26,7 +25,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
 set route [expr {![info exists ::env(B1_ROUTE)] || $::env(B1_ROUTE)}]
 set extra_nets [expr {[info exists ::env(B1_EXTRA_NETS)] ? $::env(B1_EXTRA_NETS) : ""}]
-set iterations [expr {[info exists ::env(B1_ROUTE_ITERATIONS)] && $::env(B1_ROUTE_ITERATIONS) ne "" ? $::env(B1_ROUTE_ITERATIONS) : 64}]
+set iterations [expr {[info exists ::env(B1_ROUTE_ITERATIONS)] && $::env(B1_ROUTE_ITERATIONS) ne "" ? $::env(B1_ROUTE_ITERATIONS) : 2}]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
@@ -214,8 +213,11 @@ if {!$route} {
 global_route -end_incremental -congestion_report_file $reports/5_3_b1_eco_congestion.rpt
 
 # an incremental detailed route: every other net keeps its wires, the
-# router's patches and its guides, and the router leaves a net that has
-# wires alone unless a marker lies beside it
+# router's patches and its guides. It stops after the router's three
+# incremental passes (0 to 2), which leave a net that has wires alone: on a
+# routed database read back, the first pass marks kept wiring at its tile
+# edges across the whole block, and the repair passes would take up kept
+# nets at each of those markers (flow/eco_route.tcl)
 set drc_file $reports/5_3_b1_eco_drc.rpt
 file delete $drc_file
 set route_start [clock seconds]
@@ -230,28 +232,50 @@ if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -v
 set route_time [expr {[clock seconds] - $route_start}]
 
 # markers: the router's count, and the entries of its report, each as its
-# type and box; A0's own are those that A0's last route reported as well
+# type, its sources and its box. A marker whose sources name a touched net
+# or a cell on one is B1's and fails; a marker among kept nets and cells
+# alone is counted and left to sign-off's routing check.
 proc drc_entries {file} {
   set entries {}
   if {[file exists $file]} {
     set text [read [set channel [open $file]]][close $channel]
     foreach entry [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
       set type [string trim [lindex [split $entry \n] 0] ": "]
-      lappend entries "$type [regexp -inline {bbox[^\n]*} $entry]"
+      set sources [string trim [lindex [regexp -inline {srcs:([^\n]*)} $entry] 1]]
+      lappend entries [list $type $sources [regexp -inline {bbox[^\n]*} $entry]]
     }
   }
   return $entries
 }
 set markers [drt::detailed_route_num_drvs]
 set entries [drc_entries $drc_file]
-set entries_a0 {}
-foreach name {5_2_route_drc.rpt 5_3_eco_drc.rpt} {
-  lappend entries_a0 {*}[drc_entries $::env(B1_A0_REPORTS)/$name]
+set touched_sorted [lsort -unique $touched]
+set touched_cells {}
+foreach name $touched_sorted {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lappend touched_cells [[$iterm getInst] getName]
+  }
 }
+set touched_cells [lsort -unique $touched_cells]
 set new_markers {}
+set kept_markers 0
 foreach entry $entries {
-  if {[lsearch -exact $entries_a0 $entry] < 0} {
-    lappend new_markers $entry
+  set own 0
+  foreach source [regexp -all -inline {\S+} [lindex $entry 1]] {
+    if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact -sorted $touched_sorted $name] >= 0} {
+      set own 1
+    } elseif {[regexp {^inst:(.*)$} $source -> name] && [lsearch -exact -sorted $touched_cells $name] >= 0} {
+      set own 1
+    }
+  }
+  if {$own} {
+    lappend new_markers "[lindex $entry 0] ([lindex $entry 1]) [lindex $entry 2]"
+  } else {
+    incr kept_markers
   }
 }
 
@@ -268,17 +292,17 @@ set moved [count_moved $block $cells_before]
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 
 record nets_rerouted "[expr {[llength $touched] - $single}] ($created new nets, $destroyed wires removed, $unwired without wires before; $single left with one pin and no wire)"
-record markers "$markers (router's count; [llength $entries] in [file tail $drc_file], [expr {[llength $entries] - [llength $new_markers]}] of them reported on A0 as well)"
+record markers "$markers (router's count; [llength $entries] in [file tail $drc_file]: [llength $new_markers] on touched nets or their cells, $kept_markers among kept nets and cells alone)"
 record nets_unrouted [llength $unrouted]
 record cells_moved_or_added "$moved moved or changed, $added added"
 record detailed_route_s $route_time
 
 if {[llength $new_markers] || $markers > [llength $entries] || [llength $unrouted] || $moved || $added} {
   write_db $::env(BUILD_DIR)/5_3_b1_eco_failed.odb
-  record result "FAIL: markers that A0 had not, unrouted nets or moved cells; the database is 5_3_b1_eco_failed.odb"
+  record result "FAIL: markers on touched nets or their cells, unrouted nets or moved cells; the database is 5_3_b1_eco_failed.odb"
   record time_s [expr {[clock seconds] - $start}]
   close $report
-  error "b1_eco: [llength $new_markers] markers that A0 had not ([lrange $new_markers 0 2]), [llength $unrouted] unrouted nets ([lrange $unrouted 0 9]), $moved cells moved, $added added"
+  error "b1_eco: [llength $new_markers] markers on touched nets or their cells ([lrange $new_markers 0 2]), [llength $unrouted] unrouted nets ([lrange $unrouted 0 9]), $moved cells moved, $added added"
 }
 write_db $::env(BUILD_DIR)/5_3_eco.odb
 write_touched $touched $touched

@@ -122,8 +122,11 @@ first pass and none after the second, 0 unrouted nets, 0 cells moved, 9:55
 in all, 2.7 GB peak. This shows the script's steps and checks, not the cost
 of the route on the routed engine, where every net has wires. The script
 now keeps every net's guides, as the routed-database ECO stage does
-(``flow/eco_route.tcl``: the router leaves a net that has wires alone), and
-judges markers against those of A0's own route reports.
+(``flow/eco_route.tcl``: the router leaves a net that has wires alone),
+stops after the router's three incremental passes, and judges a marker by
+its sources: one on a touched net or a cell on one fails, one among kept
+nets and cells alone is counted and left to sign-off's ``routing`` check
+(run X6p of ``runs/eco_stage.rst``).
 
 ``signoff ... --only equiv,frozen`` on that result passed ``equiv`` (62 s)
 and failed ``frozen`` on ``layer/M1`` alone::
