@@ -56,6 +56,8 @@ A0     engine       GDS, signoff      +1.7      0.0       +4.2      0        0  
 X6     engine       ECO (copy)        +1.7      0.0       +4.2      --       0     --           3619ba8
 X6n    engine       ECO, stopped      +1.7      0.0       +4.2      --       337   --           3619ba8
 X6n2   engine       ECO, stopped      +1.7      0.0       +4.2      --       858   --           3619ba8
+A0r    engine       final (A0 route)  +1.7      0.0       +4.2      --       --    --           e0e5a6f
+X6p    engine       router probe      --        --        --        --       331   --           e0e5a6f
 M6     top          mutants           --        --        --        --       --    --           b7490e7
 M7     engine       mutants           --        --        --        --       --    --           b7490e7
 M8     top          mutants           --        --        --        --       --    --           b7490e7
@@ -108,11 +110,13 @@ Records
 * ``engine_closure.rst``: A0, the engine to GDS and its sign-off
   (``SIGNOFF PASS``); A1, the engine's clock gates cloned beside their
   registers and its chains in tree order, from N1's placement to global
-  routing, and the routed run that followed.
+  routing, and the routed run that followed; A0r, A0's routed engine
+  through the ECO stage and the final stage of the flow as it now is.
 * ``eco_stage.rst``: X6, X6n and X6n2, the routed-database ECO stage on
   A0's engine (its slack columns are those read before the edits, its DRC
-  column the router's markers when it was stopped), and the cause of X4's
-  and X5's markers.
+  column the router's markers when it was stopped), the cause of X4's
+  and X5's markers, and X6p, the router's first pass on A0's routed engine
+  without an edit (stopped at 35%).
 * ``b1_phys.rst``: Q1 to Q5, revision B1's mapping and edits on copies of
   the placed and globally routed engine, and the mapping on A0's final
   engine.

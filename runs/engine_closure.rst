@@ -247,3 +247,20 @@ inside the window banks, ``entry_flat[1355]`` to ``entry_flat[1291]``,
 of setup slack at worst on the weight register paths (review row R10).
 The top has not been built on these views to GDS, so flat timing across the
 hierarchy has not run on A0.
+
+A0r: A0's routed engine through the ECO stage
+----------------------------------------------
+
+A0 was built before the routed-database ECO stage joined the flow, and its
+final stage then read ``5_route.odb`` with one ``read_spef`` for both
+corners. To check that A0's sign-off stands for the flow as it now is, the
+stages after detailed routing ran again on a copy of A0's ``5_route.odb``
+(flow of e0e5a6f, 2 threads, a build folder of its own): the ECO stage
+found nothing to repair (setup +1.7 ps at SS, hold +4.2 ps at FF on its
+extraction, no clock pin above 65 ps) and copied the database, then the
+final stage, the three timing views and the GDS ran. ``6_final.odb``, the
+DEF, the netlist, the abstract LEF and the SS, TT and FF views compared
+equal to A0's byte for byte; the SPEF differed only in its date line, and
+the GDS only in its header's date (klayout's ``LayoutDiff`` found the
+layouts equal). So A0's sign-off run stands for this flow, and the
+engine's stages were not run again in the main build.
