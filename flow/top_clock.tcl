@@ -244,12 +244,12 @@ proc top_clock::build {} {
     puts "top_clock: [llength $side_sinks] port registers on $name at ([format %.1f $cx], [format %.1f $cy]) um"
   }
 
-  # the trunk's nets at twice the width and spacing: with the default rule
-  # the routed estimate put the engine pins 14.8 ps apart at SS, the east
-  # branch's wires slower than the west's, and the pins at 283 ps on
-  # average (run T11); at double width they were 4.8 ps apart at 251 ps
-  # (run T12)
-  create_ndr -name top_trunk_ndr -spacing *2 -width *2
+  # the trunk's nets at twice the spacing. Twice the width as well put the
+  # engine pins 4.8 ps apart instead of 14.8 (runs T11, T12), but every
+  # routing layer of the kit is rect-only, so the wide wires' joins to
+  # default-width vias and pins left rect-only markers that the detailed
+  # router worked on one thread for hours (run T14)
+  create_ndr -name top_trunk_ndr -spacing *2
   foreach inst $::top_clock::trunk_cells {
     assign_ndr -ndr top_trunk_ndr -net [[[$inst findITerm Y] getNet] getName]
   }

@@ -418,3 +418,35 @@ T13
   routed in detail: the engine's ECO stage and sign-off run needed the
   machine's memory, and a top route (T6: 10,839 s on a faster machine)
   would not end in the time left.
+
+T14
+  T13's global-routed database (flow of b5f973e, A0's final engine views)
+  routed in detail in the main build folder at 8 threads, with the flow
+  of 7770f7f. Markers after each pass: 4,802, 731, 365, 52, 37, 37, 34,
+  34, 31 (six passes), 37, then 28 for nine passes. The first pass took
+  25:21 (15.4 GB peak), the second 28:43, the third 5:53; from the fourth
+  on each pass took 1 to 5 minutes, mostly on one thread. The last passes
+  all left the same 28 markers, 24 of them rect-only (6 on M4, 18 on M5)
+  and 4 metal spacing on M5. The run was stopped after 23 passes and
+  1:58 h with no progress over nine passes, so it wrote no database.
+
+  Cause. Every routing layer of the kit, M2 to M7, carries
+  ``LEF58_RECTONLY`` in its technology LEF, and the clock trunk's nets had
+  a non-default rule of twice the width and spacing (since T12). Where a
+  wide wire joins a default-width via or pin, the shape is no longer a
+  rectangle. On the installed flow's gcd (its ``5_1_grt.odb``, 4 threads,
+  at most 10 passes) a rule on every clock net gave:
+
+  ========================== ============================== ======== =======
+  rule on the clock nets     markers after each pass        passes   time
+  ========================== ============================== ======== =======
+  none                       46, 11, 19, 0                  4        1:13
+  width and spacing x2       194, 89, 76, 32, 20, 16, 8,    9        5:20
+                             8, 0
+  spacing x2                 91, 27, 25, 0                  4        1:40
+  ========================== ============================== ======== =======
+
+  With twice the width, most markers of every pass were rect-only (57 on
+  M2, 13 on M3, 6 on M4 and 9 on M5 after the first), as on T14's last
+  passes. Fix: the trunk keeps twice the spacing and the default width
+  (``flow/top_clock.tcl``), run T15.
