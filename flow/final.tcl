@@ -20,6 +20,19 @@ foreach net [$block getNets] {
   }
 }
 puts "final: renamed $renamed nets that shared an instance's name"
+
+# a net that bears a port's name without holding that port (a chain tail's
+# net keeps the name of the scan_out bit that it was cut from) would be
+# read as that port bit in Verilog, so it takes the suffix as well
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that bore the name of a port they do not hold"
 write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(BUILD_DIR)/6_final.v

@@ -264,3 +264,7 @@ equal to A0's byte for byte; the SPEF differed only in its date line, and
 the GDS only in its header's date (klayout's ``LayoutDiff`` found the
 layouts equal). So A0's sign-off run stands for this flow, and the
 engine's stages were not run again in the main build.
+The final stage, the views and the GDS ran once more on that copy with the
+port-name rename of 9d1e6bf's successor in ``flow/final.tcl`` (run T15 of
+``runs/top_closure.rst``): it renamed no engine net, and the database,
+DEF, netlist, LEF and views were again equal to A0's byte for byte.

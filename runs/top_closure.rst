@@ -450,3 +450,39 @@ T14
   M2, 13 on M3, 6 on M4 and 9 on M5 after the first), as on T14's last
   passes. Fix: the trunk keeps twice the spacing and the default width
   (``flow/top_clock.tcl``), run T15.
+
+T15
+  T13's placement (``3_place.odb``) with the flow of 9d1e6bf from the
+  clock tree on, the trunk at twice the spacing and the default width, at
+  8 threads in a build folder of its own, then copied into the main build
+  folder. Clock tree: 1,357 hold buffers, setup -2.9 ps and hold +9.0 ps
+  on placement estimates. Global route: no overflow (5.17% used), before
+  repair setup -25.0 ps and hold -5.9 ps, after it setup +4.1 ps and hold
+  +11.4 ps with 1,599 hold buffers (T13: +2.6 ps, +11.8 ps, 1,529). Clock
+  at SS on the global-route estimate: engine pins 286.6 to 290.3 ps
+  (T13: 246.5 to 250.8 ps), the top's flops 513.3 to 647.5 ps, mean
+  582.9 ps (T13: 470.0 to 611.0, 542.9). The narrower trunk adds about
+  40 ps of insertion and keeps the engine pins within 3.6 ps of each other.
+
+  Detailed route: 4,774, 581, 284, 9 and 0 markers after its five passes,
+  in 1:08:59 (passes of 26:05, 30:59, 7:13, 4:17 and 0:22), 16.3 GB peak.
+  The ECO stage found nothing to repair on its extraction (setup +14.8 ps
+  at SS, hold +1.4 ps at FF, no flop clock pin above 65 ps) and copied the
+  routed database; the final stage and the views followed.
+
+  The scan shift simulation (``make scan-sim-top``) then failed to trace
+  engine 0's eight chains: "net after flop 1078 (``u_engine0/...``)
+  reaches 2 scan inputs: ``u_port2.band_crd_release$_SDFF_PN0_/SI``,
+  ``scan_out[0]``". Where no buffer stood between an engine's
+  ``scan_out`` pin and the port, the chain tail's net is the port's old
+  net, cut from the port but still named ``scan_out[0]``, and the
+  netlist writer printed that name bare, so in ``6_final.v`` engine 0's
+  pins drove the port bits as well as the tail flops (which also drive
+  them, through ``assign``). Engines 1 to 3 had placement buffers on that
+  wire, and their nets other names. The database itself was right:
+  ``scripts/check_floorplan.py`` found every chain joined to its port
+  through its tail. Fix: the final stage renames a net that bears the name
+  of a port it does not hold, as it already did for a net named like an
+  instance (``flow/final.tcl``; 8 nets here, none in the engine, whose
+  final outputs came out equal to A0's again). The final stage, the GDS
+  and the views were run again on the same routed database.
