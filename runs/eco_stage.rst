@@ -389,6 +389,47 @@ of t6 and t8 (a marker not in ``5_2_route_drc.rpt`` by type and box),
 which would fail every ECO on the engine. Not yet run: the stage with the
 new rule on the routed engine (X6n3).
 
+X6n3: the stage with the rule by sources on the routed engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X6n's edits (``ECO_MAX_HOLD_BUFFERS=4 ECO_HOLD_MARGIN=10``) on the copy of
+A0's routed engine with the scripts of 9d1e6bf, at 8 threads beside the
+top's route. The first attempt stopped again with DRT-1231 on
+``u_pixel_out.fifo_word[468]$_DFF_P_/SE`` 30 minutes into the route
+session (27.6 GB), as in X6n2; the recipe's second attempt, with that
+pin's net ``net1429`` (the engine's scan enable) among the changed ones,
+was killed by the kernel's out-of-memory killer in its first pass while
+the top's final stage and sign-off started (the route session had been
+given the highest ``oom_score_adj``, so that the top's runs kept their
+memory).
+
+X6n3b ran the stage once more with ``ECO_EXTRA_NETS=net1429`` from the
+start, so that no DRT-1231 attempt came first, and with
+``ECO_DROUTE_END_ITER=0`` (one pass) to end within the session. The edit
+session took 181 s; the route session: pin access, a first pass over
+every tile of 32:33 at 27.5 GB peak, 2,807 s in all. The ``make`` process
+was stopped by a memory watch at 03:06 UTC; the route session went on and
+wrote its own report::
+
+  nets_rerouted 9 (reports/5_3_eco_nets.txt)
+  nets_kept 85431 (264 of them with wires changed by the router)
+  markers_left 884 (router's count; 884 in 5_3_eco_drc.rpt: 31 on changed nets or their cells, 853 among kept nets and cells alone; ...)
+  result FAIL: 31 markers on changed nets or their cells (...)
+
+The 853 markers among kept nets alone are metal spacing on M2 (527) and M1
+(325) and one on M3, the kinds of X6p's read-back markers. Of the 31 on
+changed nets, 20 are on ``net1429``, the scan enable, routed again across
+the block because of DRT-1231 (recheck, metal spacing, shorts and
+end-of-line keep-outs on M2 and M3, two cut shorts on V3), 9 on one hold
+buffer's net (``eco_hold_1_net15103``) and 2 on ``_010072_``. A single
+pass does not repair its own markers, so this run shows the stage's
+sessions, its report and its failure on markers of the changed nets on
+the routed engine, not a successful ECO. The stage wrote
+``5_3_eco_markers.odb`` and no ``5_3_eco.odb``; the second extraction
+did not run. Open: the default three incremental passes on the engine
+(about 85 minutes and 28 GB at 8 threads), and DRT-1231 on the scan
+enable's pin, which brings a 100-pin net into every ECO of the engine.
+
 Against X4 and X5
 ~~~~~~~~~~~~~~~~~
 
@@ -414,6 +455,8 @@ X6n    A0; 4 hold buffers,       8              698,853      first, 50%         
        guides kept                                                              337 at 30% to 50%            7:56; stopped
 X6n2   A0; as X6n, and the       9              every net's  second             884 after the first,         28.4 GB; pin access
        net of a DRT-1231 pin                                                    858 after the second         10:37; stopped
+X6n3b  A0; as X6n2, rule by      9              every net's  first (one pass)   884: 31 on changed nets,     27.5 GB, 2,807 s;
+       sources                                                                  853 kept alone               FAIL as it must
 ====== ========================= ============== ============ ================== ============================ =========================
 
 Not run and open

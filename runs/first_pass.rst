@@ -237,7 +237,7 @@ views of E1 (abstract LEF, a Liberty view for each corner, GDS).
   buffers), worst reach 28.5 um, SLVT 1.0% of the cells without taps, fill
   and decap, 32 engine chains and 8 own chains.
 
-.. image:: ../doc/images/slice_compounder_final.png
+.. image:: ../doc/images/slice_compounder_t6.png
    :alt: routed top: four engines in a row along the north edge, the top's
          logic and its six SRAMs in the band below
 

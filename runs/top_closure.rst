@@ -486,3 +486,20 @@ T15
   instance (``flow/final.tcl``; 8 nets here, none in the engine, whose
   final outputs came out equal to A0's again). The final stage, the GDS
   and the views were run again on the same routed database.
+
+  Flat timing (``make flat-timing``, on sign-off's netlist and SPEF of
+  T15's whole run): hold met in every session (+8.9 ps at SS, +1.6 ps at
+  FF, the worst at FF on a path through an engine pin), setup met in
+  ``shift`` at both corners and in ``func`` at FF (+125.1 ps), and missed
+  in ``func`` at SS: -21.9 ps, TNS -520.4 ps over 54 endpoints. The five
+  worst paths all run from the ``s_axis`` input ports into the input's port
+  registers (``s_axis_tlast`` to ``u_input.port_last_q``), and on the
+  flat netlist the port budgets count from a register inside engine 2
+  (``u_engine2/g_lane[1].u_weight.env_scaled[10]``), since the mean clock
+  arrival that the SDC's ``at_mean_arrival`` finds now takes in the
+  engines' flops. The top's own sign-off counts those budgets from
+  ``u_input.entry_data[189]`` and reads +14.6 ps on the same endpoint.
+  Paths through the engines' pins met setup by 71.3 ps at SS. The other
+  49 failing endpoints were not read. Open: the flat check is to count the
+  port budgets from the top level's own registers, as the delivered SDC
+  does, or the input paths are to carry that difference.
