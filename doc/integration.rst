@@ -23,19 +23,15 @@ signed-off layout, with two targets of the project's own still open in
 ``signoff/pending`` (utilization after routing 57.6% against 52% and 5
 points, spare share 1.84% against 2%).
 
-The top is not signed off. Its last routed layout is T6 (flow of 5f69a1d,
-built on the earlier E1 engine), whose whole ``signoff`` run T6b ended
-``SIGNOFF OPEN`` with these misses in ``signoff/pending``: setup -68.8 ps
-at SS in ``func`` (``m_axis_tready`` into the merge's skid register, since
-registered at the port in the RTL), hold -6.6 ps at FF on 28 scan shift
-paths, 26 clock pins over 60 ps at TT (worst 161.2 ps), 10 data pins over
-320 ps at SS, and a static drop of 5.08% (VSS) and 4.66% (VDD) against the
-top's 2.0% share. Flat timing across the hierarchy on E2 and T6 read
--94.2 ps of setup in ``func`` at SS and -6.6 ps of hold at FF. The top's
-flow has since been changed at each cause and taken to global routing on
-A0's engine views (runs T12 and T13, ``runs/top_closure.rst``), but not
-to GDS, so no top view of the flow as it stands exists yet. Revision B1's
-layout has not been built.
+The top was built to GDS on A0's engine views (run T15,
+``runs/top_closure.rst``), and its whole ``signoff`` run VERDICT_INT. Its
+views in ``build/slice_compounder/`` are those of that layout. Flat timing
+across the hierarchy on T15 meets hold (+1.6 ps at FF) and misses setup in
+``func`` at SS by 21.9 ps on the ``s_axis`` input paths, because in the
+flat netlist the SDC's port budgets count from a register inside an
+engine; the top's own sign-off counts them from a top register and meets
+them (``signoff/pending``, ``targets:flat_timing``). Revision B1's layout
+has not been built.
 
 Outline, pins and layers
 ------------------------
@@ -272,12 +268,11 @@ edited. ``make bumps`` reads the top's floorplan database
 (``build/slice_compounder/2_floorplan.odb``, which make builds if needed)
 with ``scripts/bump_sources.py``, finds each site's strap in the grid that the
 database holds, and replaces the file only when the output holds a
-``sources.VSS`` line. The committed file still holds the points of T6's
-grid, 360 a rail (72 bumps of 5 points). With the grid as it stands, every
-pad covers three M9 straps of its rail, and ``make bumps`` must write the
-file again from a floorplan of that grid before the top's next sign-off. G1
-was judged at the points that the same script found on its copy of T6's
-database.
+``sources.VSS`` line. The committed file holds the points of the grid as
+it stands, written from the floorplan database of runs T13 and T15 (360 a
+rail, 72 bumps of 5 points each). T15's whole sign-off run read the points
+of T6's grid, which the file held until then, and its ``ir`` was run again
+at these points with ``--only ir`` (``runs/top_closure.rst``, T15).
 
 Scan
 ----

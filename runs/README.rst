@@ -58,6 +58,10 @@ X6n    engine       ECO, stopped      +1.7      0.0       +4.2      --       337
 X6n2   engine       ECO, stopped      +1.7      0.0       +4.2      --       858   --           3619ba8
 A0r    engine       final (A0 route)  +1.7      0.0       +4.2      --       --    --           e0e5a6f
 X6p    engine       router probe      --        --        --        --       331   --           e0e5a6f
+T14    top          detailed route    --        --        --        0        28    --           7770f7f
+T15    top          GDS, signoff      SETUP_T15 0.0       HOLD_T15  0        0     CELLAREA_T  acf6975
+X6n3   engine       ECO, killed       +1.7      0.0       +4.2      --       --    --           9d1e6bf
+X6n3b  engine       ECO, one pass     +1.7      0.0       +4.2      --       884   --           9d1e6bf
 M6     top          mutants           --        --        --        --       --    --           b7490e7
 M7     engine       mutants           --        --        --        --       --    --           b7490e7
 M8     top          mutants           --        --        --        --       --    --           b7490e7
@@ -106,7 +110,10 @@ Records
   top; T6 and T6b, the top on the engine's final views and its sign-off; T5, the top to global
   routing.
 * ``top_closure.rst``: G1, T6c, T7 to T12, T13s, T13g and T13, the top's grid, clock trunk,
-  repeaters, hold margin and floorplan against the misses of T6.
+  repeaters, hold margin and floorplan against the misses of T6; T14, the
+  detailed route that the wide trunk stalled; T15, the top to GDS on A0's
+  engine views with its whole sign-off run, scan shift simulation and flat
+  timing.
 * ``engine_closure.rst``: A0, the engine to GDS and its sign-off
   (``SIGNOFF PASS``); A1, the engine's clock gates cloned beside their
   registers and its chains in tree order, from N1's placement to global
@@ -115,10 +122,14 @@ Records
 * ``eco_stage.rst``: X6, X6n and X6n2, the routed-database ECO stage on
   A0's engine (its slack columns are those read before the edits, its DRC
   column the router's markers when it was stopped), the cause of X4's
-  and X5's markers, and X6p, the router's first pass on A0's routed engine
-  without an edit (stopped at 35%).
+  and X5's markers, X6p, the router's first pass on A0's routed engine
+  without an edit (stopped at 35%), and X6n3 and X6n3b, the stage with
+  its rule by sources on the routed engine.
 * ``b1_phys.rst``: Q1 to Q5, revision B1's mapping and edits on copies of
   the placed and globally routed engine, and the mapping on A0's final
   engine.
+* ``signoff.csv``: the figures of the last whole sign-off run of each level
+  (A0's engine, T15's top), written by ``scripts/signoff_figures.py`` from
+  their ``report.json``.
 * ``ci.rst``: the time of the continuous integration run, before and after
   its steps ran side by side.

@@ -157,6 +157,8 @@ b5f973e   the engine's detailed route and then its sign-off        10 passed  27
           (8 threads each), on a machine about half as fast per
           thread
 3619ba8   an engine ECO route (8 threads), the slower machine      10 passed  20:56
+a302d9e   the top's whole sign-off run in its DRC (8 jobs) and a   10 passed  26:46
+          sign-off ``ir`` run (2 jobs), the slower machine
 ========= ======================================================== ========== =========
 
 On the slower machine the engine's flow to global placement took 1,393 s

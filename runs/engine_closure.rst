@@ -265,6 +265,6 @@ the GDS only in its header's date (klayout's ``LayoutDiff`` found the
 layouts equal). So A0's sign-off run stands for this flow, and the
 engine's stages were not run again in the main build.
 The final stage, the views and the GDS ran once more on that copy with the
-port-name rename of 9d1e6bf's successor in ``flow/final.tcl`` (run T15 of
+port-name rename of acf6975 in ``flow/final.tcl`` (run T15 of
 ``runs/top_closure.rst``): it renamed no engine net, and the database,
 DEF, netlist, LEF and views were again equal to A0's byte for byte.

@@ -9,21 +9,29 @@ weights every firing by its coherence factor, and merges the planes into one
 `doc/plan.rst` with `doc/interface.rst`, the review of the plan is
 `doc/design_review.rst`, and chip integration reads `doc/integration.rst`.
 
-![routed engine of revision A0: eight SRAMs in two stacked groups along the
-north edge, the logic in the south half](doc/images/slice_engine_final.png)
+![routed top of revision A0: the four engines side by side along the north
+edge, the band with its six SRAMs, the sample input and the merge along the
+south](doc/images/slice_compounder_final.png)
 
-The picture is revision A0's routed engine (run A0, `make engine`, written
-by `flow/final.tcl` and scaled down).
+The picture is revision A0's routed top (run T15, written by
+`flow/final.tcl` and scaled down). The engine's own picture is
+`doc/images/slice_engine_final.png`.
 
 Status. Revision A0's engine is signed off: `signoff run
 signoff/slice_engine.toml` ended `SIGNOFF PASS` on the layout of run A0
-(a whole run of 46 minutes at 8 threads, from the checkout of b5f973e, on the engine built by `make engine` at b220e7e). The top is **not signed off**. Its last routed layout
-with sign-off figures is T6, built on an earlier engine (E1) with a flow
-that has since changed (clock trunk, grid from the bumps, hold margin,
-chain tails); that flow has been taken to global routing on A0's engine
-views (runs T12, T13) but not yet to GDS on them, so every top figure
-below is T6's sign-off or T13's estimate. Revision B1 has its RTL, model
-and bench patches, gate count and layer XOR, and no layout yet.
+(a whole run of 46 minutes at 8 threads, from the checkout of b5f973e, on
+the engine built by `make engine` at b220e7e). The top was built to GDS on
+A0's engine views (run T15: the top's flow of 9d1e6bf, with the final stage
+of acf6975) and its whole run of `signoff run signoff/slice_compounder.toml`
+from the checkout of a302d9e VERDICT_TOP. The two levels were built and
+signed off in separate runs; one `make signoff` from a clean build has not
+been run. The project's own checks on these layouts: the scan shift
+simulation passes at both levels, the floorplan check passes at the top
+(38 of 38) and misses the engine's utilization (35 of 36), and flat timing
+across the hierarchy misses setup in `func` at SS by 21.9 ps on the input
+port paths, whose budgets count from an engine register in the flat
+netlist (open items). Revision B1 has its RTL, model and bench patches,
+gate count, layer XOR and layout scripts, and no layout yet.
 
 ## Targets and results
 
@@ -31,38 +39,38 @@ Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
 Engine figures are of revision A0's engine layout (run A0, flow of
-b220e7e); top figures are of T6 (flow of 5f69a1d, on the earlier E1
-engine), the top's last routed layout, or of T13's global route where the
-row says so. `runs/README.rst` gives each run's commit.
+b220e7e); top figures are of run T15 (A0's top on A0's engine views).
+`runs/README.rst` gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, every check of `signoff/slice_engine.toml` | `signoff` A0 |
+| top sign-off | `SIGNOFF PASS` | TOP_VERDICT_ROW | `signoff` T15 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +1.7 ps (func, SS) | `signoff` A0 (`slack`) |
 | engine hold | met at every corner | met in func and shift at every corner, worst +4.2 ps (FF) | `signoff` A0 (`slack`) |
 | engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` A0 (`clocks`) |
 | engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass | `signoff` A0 |
 | engine gate-level simulation | bench passes on the netlists | pass | `signoff` A0 (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.64% (4.45 mV) on the worse rail; top 4.66% (VDD) and 5.08% (VSS) at the 360 bump points (T6, old grid) | `signoff` A0 and T6 (`ir`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.64% (4.45 mV) on the worse rail; top TOP_IR | `signoff` A0 and T15 (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.2 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on A0 |
-| top setup at 943 ps | met at SS, TT, FF | T6: -68.8 ps at SS in func (`m_axis_tready`, since registered in the RTL); T13: +2.6 ps after global-route repair (estimate) | `signoff` T6, flow T13 |
-| top hold | met at every corner | T6: -6.6 ps at FF (28 endpoints, scan shift paths); T13: +11.8 ps after global-route repair (estimate) | `signoff` T6, flow T13 |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | T6: 26 clock pins over, worst 161.2 ps (spare `apb_clk` flops); 10 data pins over at SS, worst 404.9 ps | `signoff` T6 (`clocks`, `electrical`), pending |
-| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` T6 |
-| flat timing across the hierarchy | met | T6 on E2: func SS setup -94.2 ps, hold -6.6 ps at FF; not run on A0 | `make flat-timing` on E2 and T6 |
+| top setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst TOP_SETUP | `signoff` T15 (`slack`) |
+| top hold | met at every corner | met in func and shift at every corner, worst TOP_HOLD | `signoff` T15 (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin TOP_SLEW; no data pin over | `signoff` T15 (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | TOP_CLEAN | `signoff` T15 |
+| flat timing across the hierarchy | met | hold met (+1.6 ps at FF); setup met in shift and at FF, missed in func at SS: -21.9 ps on 54 endpoints, the worst the `s_axis` input paths, whose port budgets count from an engine register in the flat netlist | `make flat-timing` on T15 |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 147.0 x 205.74 um (1.40:1); 55.2% after placement, 57.6% after the tree, repair and routing (without fill), over the check's 5 points | `check_floorplan.py` on A0's 3_place and 6_final, pending |
-| top outline | 2:1, channels at most 12 um | 624 x 312 um (2:1), 10.0 um channels | `check_floorplan.py` on T6's 6_final |
+| top outline | 2:1, channels at most 12 um | 624 x 312 um (2:1), 10.0 um channels | `check_floorplan.py` on T15's 6_final |
 | engine cells | about 80,000 at 2 lanes (first estimate 26,000) | 86,903 standard cells (without taps, fill and decap) routed; 3,556 hold buffers for 8,630 flops | A0 |
 | SRAMs | 38 | 38 (8 per engine, 6 at the top) | RTL |
-| SLVT share | at most 25% | 2.4% of the engine's and 1.0% of the top's standard cells (without taps, fill and decap) | `check_floorplan.py` on A0 and T6 |
-| spare cells | about 2%, every cell within 30 um | engine 1,596 cells in 21 groups, 1.84% of its routed cells against the 2% asked, worst 25.72 um; top 410 cells in 41 groups, 2.06% of its routed cells, worst 28.5 um (T6) | `check_floorplan.py` on 6_final, pending for the engine |
-| scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes (1,207 cycles); top 40 chains (32 through the engines, 6 on `clk`, 2 on `apb_clk`) pass on T6 | `make scan-sim-engine` on A0, `scan-sim-top` on T6 |
+| SLVT share | at most 25% | 2.4% of the engine's and 1.1% of the top's standard cells (without taps, fill and decap) | `check_floorplan.py` on A0 and T15 |
+| spare cells | about 2%, every cell within 30 um | engine 1,596 cells in 21 groups, 1.84% of its routed cells against the 2% asked, worst 25.72 um; top 410 cells in 41 groups, 2.45% of its routed cells, worst 28.39 um | `check_floorplan.py` on A0's and T15's 6_final, pending for the engine |
+| scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes (1,207 cycles); top 40 chains (32 through the engines, 6 on `clk`, 2 on `apb_clk`), all 38,239 scan flops of the hierarchy on chains, shift simulation passes (1,208 cycles) | `make scan-sim-engine` on A0, `scan-sim-top` on T15 |
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` A0 (`coverage`), F4 |
-| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% (M10) | `signoff` A0, M10 |
-| power | (recorded) | engine 77.5 mW in the workload; top 352.1 mW with its four engines (T6) | `signoff` A0 and T6 (`power`) |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top TOP_MUT | `signoff` A0 and T15 |
+| power | (recorded) | engine 77.5 mW in the workload; top TOP_POWER with its four engines | `signoff` A0 and T15 (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
@@ -105,18 +113,18 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- The top is not signed off. Its pending rows are T6's, on the earlier
-  engine and the earlier top flow. The flow has since been changed at each
-  cause (clock trunk from the `clk` pin to the engines' pins and leaf taps
-  balanced to them, hold margin 14 ps, a grid sized from the bumps,
-  repeaters on long nets, short leaf wires to the spare `apb_clk` flops, the row
-  buffers 50 um from the east edge, and the engine chains ending on a top
-  flop beside their pins) and judged at global routing (T7 to T13,
-  `runs/top_closure.rst`). T13, on A0's final engine views, reached setup
-  +2.6 ps and hold +11.8 ps after global-route repair with no overflow. The
-  top has not been routed in detail or built to GDS on those views, so the
-  top's sign-off, flat timing across the hierarchy and the top's scan shift
-  simulation have no A0 figures.
+- Flat timing across the hierarchy (T15) misses setup in `func` at SS by
+  21.9 ps (TNS -520.4 ps, 54 endpoints). The worst paths run from the
+  `s_axis` inputs into their port registers, and in the flat netlist the
+  SDC's port budgets count from a register inside engine 2, because the
+  mean clock arrival then takes in the engines' flops. The top's own
+  sign-off counts them from a top register and passes the same endpoint by
+  14.6 ps. The other 49 endpoints were not read. The check is to count the
+  budgets from the top's own registers, as the delivered SDC does, or the
+  input paths are to carry that difference (`runs/top_closure.rst`, T15).
+- The two levels were signed off in separate runs on separate builds (A0,
+  T15); the whole `make signoff` from a clean build, which builds both and
+  runs both sign-offs and the project's checks in one go, has not run.
 - Engine utilization after routing is 57.6% against 52% and the check's 5
   points, and the spare share 1.84% against the 2% asked
   (`signoff/pending`). Placement alone is at 55.2%; the tree, 3,556 hold
@@ -127,13 +135,17 @@ of their own (`targets:...`).
 - The routed-database ECO stage (`5_3_eco`: `flow/extract.tcl`,
   `flow/eco.tcl`, `flow/eco_route.tcl`) is part of `make` between detailed
   routing and the final stage. By default it repairs only what sign-off
-  would fail, so on A0's engine it copies the routed database unchanged
-  (run X6, `runs/eco_stage.rst`); A0 was built and signed off before the
-  stage was added. Its proof with a real edit on the routed engine is open:
-  with four hold buffers (runs X6n, X6n2) the router's first pass worked
-  over the whole block (about 28 GB and 24 minutes at 8 threads) and left
-  884 markers, 858 after the second pass, where the run was stopped; their
-  cause has not been read.
+  would fail, so on A0's engine and on T15's top it copied the routed
+  database unchanged. Its route judges the router's markers by their
+  sources: the router's first pass marks about 850 places of kept wiring
+  on the routed engine read back without any edit (run X6p), which
+  sign-off's routing check leaves out, so only markers on the changed nets
+  or their cells fail the stage. A real edit on the routed engine (four
+  hold buffers, run X6n3b, one pass) routed its 9 nets and failed as it
+  must on 31 markers of those nets, 20 of them on the scan enable, which
+  DRT-1231 on one of its pins brings into the route. The default three
+  passes on the engine (about 85 minutes and 28 GB at 8 threads) have not
+  completed, so no ECO'd engine has been written (`runs/eco_stage.rst`).
 - Revision B1 has its RTL, model and bench patches (`eco/`), its gate count,
   the layer XOR script and its layout scripts (`flow/b1_map.py`,
   `flow/b1_eco.tcl`, targets `b1-engine` and `b1-top`). On A0's final
@@ -141,8 +153,8 @@ of their own (`targets:...`).
   against the limit of 30 an instance; B1's edits and route on the routed
   engine, its GDS and views, the top's B1 layout and B1's sign-off have not
   run (`runs/b1_phys.rst`).
-- Design review rows R11 (the top's drop, T6: fails) and R14 (B1's layout)
-  are open.
+- Design review row R14 (B1's layout) is open; R11 (the top's drop) is
+  judged on T15 (`ir`).
 - Mutant survivors are argued from the RTL in `runs/mutants_first.rst`;
   only engine draw 90 is proved (k-induction on a copy).
 
