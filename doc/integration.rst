@@ -24,7 +24,12 @@ signed-off layout, with two targets of the project's own still open in
 points, spare share 1.84% against 2%).
 
 The top was built to GDS on A0's engine views (run T15,
-``runs/top_closure.rst``), and its whole ``signoff`` run VERDICT_INT. Its
+``runs/top_closure.rst``), and its whole ``signoff`` run ended ``SIGNOFF FAIL``: 28 checks
+passed, ``ir`` could not run at the bump points of T6's grid, which the
+committed file still held, and ``record`` read T6's figures from
+``runs/signoff.csv``. At the points of the grid as it stands ``--only ir``
+passed with 1.59% (11.10 mV). Both files are now current, and no whole run
+has been made since, so the top is not signed off. Its
 views in ``build/slice_compounder/`` are those of that layout. Flat timing
 across the hierarchy on T15 meets hold (+1.6 ps at FF) and misses setup in
 ``func`` at SS by 21.9 ps on the ``s_axis`` input paths, because in the
@@ -248,6 +253,7 @@ engine  1.0%     0.64% (4.45 mV)             A0, M5 on 2.7 um                   
 top     2.0%     VSS 5.08%, VDD 4.66%        T6, its own grid                             T6b
 top     2.0%     VSS 1.60%, VDD 1.59%        a copy of T6's routed database with the      G1
                                              grid of the flow as it stands
+top     2.0%     1.59% (11.10 mV)            T15, the grid as it stands                   T15
 ======= ======== =========================== ============================================ =====
 
 Bump points

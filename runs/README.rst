@@ -59,7 +59,7 @@ X6n2   engine       ECO, stopped      +1.7      0.0       +4.2      --       858
 A0r    engine       final (A0 route)  +1.7      0.0       +4.2      --       --    --           e0e5a6f
 X6p    engine       router probe      --        --        --        --       331   --           e0e5a6f
 T14    top          detailed route    --        --        --        0        28    --           7770f7f
-T15    top          GDS, signoff      SETUP_T15 0.0       HOLD_T15  0        0     CELLAREA_T  acf6975
+T15    top          GDS, signoff      +14.6     0.0       +0.4      0        0     2,597        acf6975
 X6n3   engine       ECO, killed       +1.7      0.0       +4.2      --       --    --           9d1e6bf
 X6n3b  engine       ECO, one pass     +1.7      0.0       +4.2      --       884   --           9d1e6bf
 M6     top          mutants           --        --        --        --       --    --           b7490e7

@@ -503,3 +503,45 @@ T15
   49 failing endpoints were not read. Open: the flat check is to count the
   port budgets from the top level's own registers, as the delivered SDC
   does, or the input paths are to carry that difference.
+
+  Sign-off of T15: ``signoff run signoff/slice_compounder.toml -j 8
+  --out build/signoff/slice_compounder_full`` from the checkout of
+  a302d9e, 92 minutes beside other runs, ended ``SIGNOFF FAIL``: 28
+  checks passed and two failed::
+
+    ERROR ir           0 of 2 items passed, 1084 s
+            error drop/VSS: power.sources: ['M9', 56.08, 42.0] lies on no wire of VSS
+    FAIL  record       15 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.014582, recorded as -0.068831 (within 0.0189)
+    SIGNOFF FAIL slice_compounder (not signed off): 28 passed; failed: ir, record; ...
+
+  ``signoff/slice_compounder.bumps.toml`` still held the points of T6's
+  grid, which lie on no M9 strap of the grid as it stands, and
+  ``runs/signoff.csv`` still held T6's figures. ``make bumps`` on the
+  floorplan database of T13 and T15 wrote the points anew (360 a rail), and
+  ``signoff run ... --only ir -j 2 --out build/signoff/top_ir_t15`` then
+  passed: 1.59% (11.10 mV) on the worse rail against 2.0%.
+  ``runs/signoff.csv`` now holds this run's figures
+  (``scripts/signoff_figures.py``). No whole run has been made since.
+
+  ================================== ==========================================
+  figure                             T15
+  ================================== ==========================================
+  setup, worst (func, SS)            +14.6 ps (``s_axis_tlast`` to
+                                     ``u_input.port_last_q``)
+  hold, worst                        +0.4 ps
+  clock slew, worst                  47.1 ps against 60 at TT
+  static drop                        1.59% (11.10 mV), ``--only ir``
+  router markers, DRC                0, 0 (404 of 2,016 windows)
+  power in the workload              348.3 mW
+  standard cells (without taps,      16,717, 2,597 um2
+  fill and decap), cell area
+  coverage (lines, branches)         99.4%, 99.0%
+  mutants (all, control)             86.7%, 100%
+  ================================== ==========================================
+
+  Besides: equivalence, LVS (traced, the kit has no deck), crossings,
+  gate-level simulation, bench, routing and clocks passed in the same run.
+  The project's checks on T15: ``make scan-sim-top`` passed on all 40
+  chains (38,239 scan flops, 1,208 shift cycles, 2,117 s), the floorplan
+  check on ``6_final.odb`` passed 38 of 38, and flat timing is above.

@@ -11,34 +11,25 @@ import csv
 import json
 import sys
 
+# the main figures that sign-off's check 'record' compares with this file;
+# a level without delay limits or a slice-time bench has none of the last two
 FIGURES = [
     "bench_lanes",
     "bench_slice_ns",
-    "lines_percent",
-    "branches_percent",
-    "mutants_percent",
-    "control_mutants_percent",
-    "synth_cells",
-    "logic_cells",
-    "placed_cells",
     "cell_area_um2",
     "core_area_um2",
     "die_area_um2",
-    "period_ns",
-    "setup_slack_ns",
-    "hold_slack_ns",
-    "clock_latency_ns",
-    "clock_slew_ps",
-    "timed_endpoints",
-    "exceptions",
     "excepted_endpoints",
-    "wire_length_um",
-    "router_violations",
-    "drc_violations",
+    "exceptions",
+    "hold_slack_ns",
+    "period_ns",
     "power_mw",
-    "ir_drop_pct",
-    "ir_drop_mv",
+    "setup_slack_ns",
+    "synth_cells",
+    "timed_endpoints",
+    "wire_length_um",
 ]
+OPTIONAL = ["max_delays_ns", "slice_time_ns"]
 
 
 def main(paths):
@@ -52,7 +43,7 @@ def main(paths):
         missing = [name for name in FIGURES if name not in figures]
         if missing:
             sys.exit(f"{path}: no figure {', '.join(missing)} (verdict {report.get('verdict')})")
-        for name in FIGURES:
+        for name in FIGURES + [name for name in OPTIONAL if name in figures]:
             rows.append((report["name"], name, figures[name]))
     writer = csv.writer(sys.stdout, lineterminator="\n")
     writer.writerow(("name", "figure", "value"))

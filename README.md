@@ -23,9 +23,15 @@ signoff/slice_engine.toml` ended `SIGNOFF PASS` on the layout of run A0
 the engine built by `make engine` at b220e7e). The top was built to GDS on
 A0's engine views (run T15: the top's flow of 9d1e6bf, with the final stage
 of acf6975) and its whole run of `signoff run signoff/slice_compounder.toml`
-from the checkout of a302d9e VERDICT_TOP. The two levels were built and
-signed off in separate runs; one `make signoff` from a clean build has not
-been run. The project's own checks on these layouts: the scan shift
+from the checkout of a302d9e ended `SIGNOFF FAIL`: 28 checks passed, and
+`ir` and `record` failed. `ir` could not run, because the committed bump
+points were still those of T6's grid and lie on no M9 strap of the grid as
+it stands; at the points that `make bumps` then wrote, `--only ir` passed
+with 1.59% (11.10 mV) against the top's 2.0%. `record` failed because
+`runs/signoff.csv` still held T6's figures; it now holds this run's. So
+the top is **not signed off**: no whole run has been made since both
+fixes. The two levels were built and signed off in separate runs; one
+`make signoff` from a clean build has not been run. The project's own checks on these layouts: the scan shift
 simulation passes at both levels, the floorplan check passes at the top
 (38 of 38) and misses the engine's utilization (35 of 36), and flat timing
 across the hierarchy misses setup in `func` at SS by 21.9 ps on the input
@@ -45,18 +51,18 @@ b220e7e); top figures are of run T15 (A0's top on A0's engine views).
 | target | specification | measured | run |
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, every check of `signoff/slice_engine.toml` | `signoff` A0 |
-| top sign-off | `SIGNOFF PASS` | TOP_VERDICT_ROW | `signoff` T15 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on T15: 28 checks pass; `ir` could not run at T6's stale bump points and `record` read T6's figures, both since fixed; no whole run since | `signoff` T15 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +1.7 ps (func, SS) | `signoff` A0 (`slack`) |
 | engine hold | met at every corner | met in func and shift at every corner, worst +4.2 ps (FF) | `signoff` A0 (`slack`) |
 | engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` A0 (`clocks`) |
 | engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass | `signoff` A0 |
 | engine gate-level simulation | bench passes on the netlists | pass | `signoff` A0 (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.64% (4.45 mV) on the worse rail; top TOP_IR | `signoff` A0 and T15 (`ir`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.64% (4.45 mV) on the worse rail; top 1.59% (11.10 mV) on the worse rail at the 360 bump points of the grid as it stands |  `signoff` A0 and T15 (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.2 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on A0 |
-| top setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst TOP_SETUP | `signoff` T15 (`slack`) |
-| top hold | met at every corner | met in func and shift at every corner, worst TOP_HOLD | `signoff` T15 (`slack`) |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin TOP_SLEW; no data pin over | `signoff` T15 (`clocks`, `electrical`) |
-| top LVS, equivalence, crossings, routing, DRC | clean | TOP_CLEAN | `signoff` T15 |
+| top setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +14.6 ps (func, SS, `s_axis_tlast` into its port register) | `signoff` T15 (`slack`) |
+| top hold | met at every corner | met in func and shift at every corner, worst +0.4 ps | `signoff` T15 (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 47.1 ps; no data pin over | `signoff` T15 (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | pass (DRC on 404 of 2,016 windows, as sign-off draws them; 0 router markers) | `signoff` T15 |
 | flat timing across the hierarchy | met | hold met (+1.6 ps at FF); setup met in shift and at FF, missed in func at SS: -21.9 ps on 54 endpoints, the worst the `s_axis` input paths, whose port budgets count from an engine register in the flat netlist | `make flat-timing` on T15 |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
@@ -69,8 +75,8 @@ b220e7e); top figures are of run T15 (A0's top on A0's engine views).
 | scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes (1,207 cycles); top 40 chains (32 through the engines, 6 on `clk`, 2 on `apb_clk`), all 38,239 scan flops of the hierarchy on chains, shift simulation passes (1,208 cycles) | `make scan-sim-engine` on A0, `scan-sim-top` on T15 |
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` A0 (`coverage`), F4 |
-| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top TOP_MUT | `signoff` A0 and T15 |
-| power | (recorded) | engine 77.5 mW in the workload; top TOP_POWER with its four engines | `signoff` A0 and T15 (`power`) |
+| mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` A0 and T15 |
+| power | (recorded) | engine 77.5 mW in the workload; top 348.3 mW with its four engines | `signoff` A0 and T15 (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
@@ -113,6 +119,11 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
+- The top is not signed off. T15's whole run passed 28 checks and failed
+  `ir` (T6's bump points, on no strap of the current grid) and `record`
+  (T6's figures in `runs/signoff.csv`); both files are now current and
+  `--only ir` passes at 1.59%, but a whole run after the fixes has not been
+  made (`runs/top_closure.rst`, T15). Its worst hold is +0.4 ps.
 - Flat timing across the hierarchy (T15) misses setup in `func` at SS by
   21.9 ps (TNS -520.4 ps, 54 endpoints). The worst paths run from the
   `s_axis` inputs into their port registers, and in the flat netlist the
