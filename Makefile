@@ -68,7 +68,7 @@ scan-sim-bad:
 # those that sign-off writes from each level's final layout; with
 # FLAT_TIMING_SOURCE=flow they are the flow's own 6_final views. CORNER in a
 # parasitics path stands for the corner's name.
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-reference-bad
 FLAT_TIMING_SOURCE ?= signoff
 ifeq ($(FLAT_TIMING_SOURCE),flow)
 FLAT_TIMING_ENGINE_NETLIST ?= $(BUILD_ROOT)/$(ENGINE)/6_final.v
@@ -81,6 +81,9 @@ FLAT_TIMING_TOP_NETLIST ?= $(BUILD_ROOT)/signoff/$(TOP)_full/layout/final.v
 FLAT_TIMING_ENGINE_SPEF ?= $(BUILD_ROOT)/signoff/$(ENGINE)_full/parasitics/CORNER.spef
 FLAT_TIMING_TOP_SPEF ?= $(BUILD_ROOT)/signoff/$(TOP)_full/parasitics/CORNER.spef
 endif
+# the top's sign-off constraints of each mode and corner, whose reference
+# pins the port budgets count from (MODE and CORNER stand for the session's)
+FLAT_TIMING_REFERENCE_SDC ?= $(BUILD_ROOT)/signoff/$(TOP)_full/timing/MODE/CORNER/effective.sdc
 FLAT_TIMING_DIR ?= $(BUILD_ROOT)/flat_timing
 FLAT_TIMING_MODES ?= func shift
 FLAT_TIMING_CORNERS ?= SS FF
@@ -102,6 +105,7 @@ FLAT_TIMING_BAD_DERATE := 1.5
 flat_timing_env = FLAT_TIMING_OUT=$(FLAT_TIMING_DIR) FLAT_TIMING_PLATFORM=$(PLATFORM_DIR) \
   FLAT_TIMING_ENGINE_NETLIST=$(FLAT_TIMING_ENGINE_NETLIST) FLAT_TIMING_TOP_NETLIST=$(FLAT_TIMING_TOP_NETLIST) \
   FLAT_TIMING_ENGINE_SPEF=$(FLAT_TIMING_ENGINE_SPEF) FLAT_TIMING_TOP_SPEF=$(FLAT_TIMING_TOP_SPEF) \
+  FLAT_TIMING_REFERENCE_SDC=$(FLAT_TIMING_REFERENCE_SDC) \
   FLAT_TIMING_ENGINES="$(FLAT_TIMING_ENGINES)" FLAT_TIMING_PATHS=$(FLAT_TIMING_PATHS) \
   FLAT_TIMING_NO_SPEF=$(FLAT_TIMING_NO_SPEF) FLAT_TIMING_IDEAL_CLOCKS=$(FLAT_TIMING_IDEAL_CLOCKS) \
   FLAT_TIMING_LATE_DERATE=$(FLAT_TIMING_LATE_DERATE) FLAT_TIMING_SESSIONS="$(FLAT_TIMING_SESSIONS)"
@@ -140,6 +144,24 @@ flat-timing-bad:
 	other=$$(echo "$$output" | grep -E "^FAIL func SS" | grep -vE "^FAIL func SS (slack: |.*development switch)"); \
 	if [ -n "$$other" ]; then echo "flat timing failed for another reason too:"; echo "$$other"; exit 1; fi; \
 	echo "flat timing rejects the design under a late derate of $(FLAT_TIMING_BAD_DERATE)"
+
+# the reference pins must come from the top's sign-off, one a clock: a copy
+# of its func SS constraints that names a second reference pin for clk must
+# fail the session on that count
+FLAT_TIMING_BAD_REFERENCE_DIR := $(FLAT_TIMING_DIR)/bad_reference
+flat-timing-reference-bad:
+	@mkdir -p $(FLAT_TIMING_BAD_REFERENCE_DIR)
+	@source=$(subst MODE,func,$(subst CORNER,SS,$(FLAT_TIMING_REFERENCE_SDC))); \
+	  test -s $$source || { echo "flat-timing-reference-bad: $$source is missing"; exit 1; }; \
+	  { cat $$source; echo 'set_output_delay 0 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_engine0/clk_gate_probe/CLK}] [get_ports {s_axis_tready}]'; } \
+	  > $(FLAT_TIMING_BAD_REFERENCE_DIR)/reference.sdc
+	@output=$$($(MAKE) --no-print-directory flat-timing FLAT_TIMING_DIR=$(FLAT_TIMING_BAD_REFERENCE_DIR) \
+	  FLAT_TIMING_SESSIONS=func_SS FLAT_TIMING_REFERENCE_SDC=$(FLAT_TIMING_BAD_REFERENCE_DIR)/reference.sdc 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^(FAIL|FLAT TIMING)"; \
+	if [ $$status -eq 0 ]; then echo "flat-timing-reference-bad: passed with two reference pins for clk"; exit 1; fi; \
+	grep -q "clock clk has 2 reference pins" $(FLAT_TIMING_BAD_REFERENCE_DIR)/func_SS.log \
+	  || { echo "flat-timing-reference-bad: the session did not fail on the two reference pins"; exit 1; }; \
+	echo "flat-timing-reference-bad: two reference pins for clk fail the session, as they must"
 
 # slack of the engine's weight register paths (w1_q to w2_q) at SS against
 # the 400 ps that a clamp of revision B1 would cost (design review, row

@@ -24,6 +24,11 @@
 #   FLAT_TIMING_TOP_SPEF        the top's parasitics, likewise
 #   FLAT_TIMING_ENGINES         the engine instances, each read with its SPEF
 #   FLAT_TIMING_PLATFORM        the ASAP7 platform folder
+#   FLAT_TIMING_REFERENCE_SDC   the constraints that the top's own sign-off
+#                               timed in this mode and corner (its
+#                               effective.sdc); MODE and CORNER in the path
+#                               stand for the session's. The port budgets
+#                               count from the reference pins named there.
 #   FLAT_TIMING_PATHS           worst paths reported per path group
 #   FLAT_TIMING_LATE_DERATE     optional: a late cell derate set after the
 #                               SDC, which the bad-input target uses
@@ -33,6 +38,21 @@
 #                               clock tree (development only; fails likewise)
 # the summary:
 #   FLAT_TIMING_SESSIONS        MODE_CORNER names of the sessions to collect
+#
+# Port budgets. The SDC counts them from the register nearest the mean
+# clock arrival (at_mean_arrival of the sign-off's SDC helper). Sign-off
+# times the top with the engines and SRAMs as macros, so the mean is that of
+# the top's own registers; linked flat here, the engines' registers (most
+# of the design's) would move the mean into an engine and the budgets with
+# it. The session therefore reads the reference pins from the top's
+# sign-off constraints of the same mode and corner, one for each clock, and
+# reads a run-time copy of the top's SDC in which each [at_mean_arrival
+# CLOCK] is replaced by '-clock CLOCK -reference_pin PIN' with that pin.
+# Once the tree is built the helper's at_mean_arrival also propagates the
+# clocks, so the session propagates them. A missing file, a clock with no
+# reference pin or with more than one, an SDC without at_mean_arrival, a
+# call left in the copy, or a reference pin that the flat netlist lacks
+# each fail the session.
 #
 # A session writes OUT/MODE_CORNER.rpt (the full report) and
 # OUT/MODE_CORNER.result (figures and failures, one per line). The summary
@@ -176,6 +196,68 @@ proc read_parasitics {label path args} {
   }
 }
 
+# the reference pin of each clock's port budgets in a written SDC:
+# a dict clock -> pin; a clock with two pins is an error
+proc reference_pins {path} {
+  set stream [open $path]
+  set pins [dict create]
+  set lines 0
+  while {[gets $stream line] >= 0} {
+    if {![string match *-reference_pin* $line]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      close $stream
+      error "$path: unparsed reference pin line '$line'"
+    }
+    incr lines
+    dict lappend pins $clock $pin
+  }
+  close $stream
+  set found [dict create]
+  dict for {clock names} $pins {
+    set names [lsort -unique $names]
+    if {[llength $names] != 1} {
+      error "$path: clock $clock has [llength $names] reference pins ($names)"
+    }
+    dict set found $clock [lindex $names 0]
+  }
+  if {![dict size $found]} {
+    error "$path: no port delay with a reference pin"
+  }
+  return $found
+}
+
+# a copy of the SDC in which each [at_mean_arrival CLOCK] gives the
+# reference pin of that clock; returns the number of calls replaced
+proc reference_sdc_copy {source target references} {
+  set text [read [set stream [open $source]]][close $stream]
+  set replaced 0
+  set copy ""
+  set rest $text
+  while {[regexp -indices {\[at_mean_arrival\s+(\w+)\]} $rest whole name]} {
+    set clock [string range $rest {*}$name]
+    if {![dict exists $references $clock]} {
+      error "$source calls at_mean_arrival $clock, and the reference constraints name no pin for $clock"
+    }
+    append copy [string range $rest 0 [expr {[lindex $whole 0] - 1}]]
+    append copy "\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]"
+    set rest [string range $rest [expr {[lindex $whole 1] + 1}] end]
+    incr replaced
+  }
+  append copy $rest
+  if {$replaced == 0} {
+    error "$source has no call of at_mean_arrival to count the port budgets from"
+  }
+  if {[string match *at_mean_arrival* [regsub -all -line {#.*$} $copy ""]]} {
+    error "$source calls at_mean_arrival in a form that the copy does not replace"
+  }
+  set stream [open $target w]
+  puts -nonewline $stream $copy
+  close $stream
+  return $replaced
+}
+
 proc finite {value} {
   return [expr {abs($value) < 1e20}]
 }
@@ -247,7 +329,9 @@ proc run_session {} {
   report_text "sdc $sdc\nengine netlist $engine_netlist\ntop netlist $top_netlist"
 
   # every input file, before any is read
-  set inputs [list $sdc $engine_netlist $top_netlist]
+  set reference_sdc [string map [list MODE $mode CORNER $corner] [env_required FLAT_TIMING_REFERENCE_SDC]]
+  report_text "reference pins from $reference_sdc"
+  set inputs [list $sdc $reference_sdc $engine_netlist $top_netlist]
   if {$no_spef} {
     note "DEVELOPMENT RUN: no parasitics were read (FLAT_TIMING_NO_SPEF=1); wires count as zero and this is no timing result"
     fail "parasitics: skipped by the development switch"
@@ -344,14 +428,29 @@ proc run_session {} {
     phase parasitics
   }
 
-  # constraints, with the tree built: the SDC propagates the clocks and counts
-  # the port budgets from the registers' mean clock arrival
+  # constraints, with the tree built: a run-time copy of the SDC counts the
+  # port budgets from the reference pins of the top's sign-off
   set ::clock_tree_built [expr {$ideal ? 0 : 1}]
-  set text [captured [list read_sdc $sdc]]
-  report_text "read_sdc $sdc\n$text"
+  set references [reference_pins $reference_sdc]
+  dict for {clock pin} $references {
+    if {[llength [get_pins -quiet $pin]] != 1} {
+      error "reference pin $pin of $clock (from $reference_sdc) is not a pin of the flat netlist"
+    }
+    report_text "port budgets of $clock count from $pin (the top's sign-off)"
+    record reference_pin_$clock $pin
+  }
+  set sdc_copy [env_required FLAT_TIMING_OUT]/${mode}_$corner.sdc
+  set replaced [reference_sdc_copy $sdc $sdc_copy $references]
+  record at_mean_arrival_replaced $replaced
+  report_text "run-time copy $sdc_copy: $replaced calls of at_mean_arrival replaced by the reference pins"
+  set text [captured [list read_sdc $sdc_copy]]
+  report_text "read_sdc $sdc_copy\n$text"
   foreach {key pin} [array get ::clock_arrival::chosen] {
-    report_text "port budgets count from $key"
-    record reference_pin $key
+    fail "constraints: the SDC chose reference pin $key by the mean arrival of the flat netlist, not the one of the top's sign-off"
+  }
+  # what at_mean_arrival does once the tree is built
+  if {!$ideal} {
+    set_propagated_clock [all_clocks]
   }
   if {$late_derate ne ""} {
     set_timing_derate -late $late_derate -cell_delay
