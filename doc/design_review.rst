@@ -133,8 +133,9 @@ First review
        on VSS against its 2.0%, worst inside the engines' outlines, where
        the top reaches the engines' M6 pins only through M7 straps on
        10.8 um. On the grids as they stand, A0's engine reads 0.64%
-       (4.45 mV) and T15's top 1.59% (11.10 mV, ``--only ir`` at the bump
-       points of ``make bumps``), both within their shares
+       (4.45 mV) and T15's top 1.59% (11.10 mV at the bump points of
+       ``make bumps``, in its whole run from d79a7ea), both within their
+       shares
    * - R12
      - A 12-bit weight times a 20-bit envelope over four firings needs 34 bits,
        so the 28-bit add wrapped on bright coherent pixels.

@@ -24,18 +24,13 @@ signed-off layout, with two targets of the project's own still open in
 points, spare share 1.84% against 2%).
 
 The top was built to GDS on A0's engine views (run T15,
-``runs/top_closure.rst``), and its whole ``signoff`` run ended ``SIGNOFF FAIL``: 28 checks
-passed, ``ir`` could not run at the bump points of T6's grid, which the
-committed file still held, and ``record`` read T6's figures from
-``runs/signoff.csv``. At the points of the grid as it stands ``--only ir``
-passed with 1.59% (11.10 mV). Both files are now current, and no whole run
-has been made since, so the top is not signed off. Its
-views in ``build/slice_compounder/`` are those of that layout. Flat timing
-across the hierarchy on T15 meets hold (+1.6 ps at FF) and misses setup in
-``func`` at SS by 21.9 ps on the ``s_axis`` input paths, because in the
-flat netlist the SDC's port budgets count from a register inside an
-engine; the top's own sign-off counts them from a top register and meets
-them (``signoff/pending``, ``targets:flat_timing``). Revision B1's layout
+``runs/top_closure.rst``), and its whole ``signoff`` run from the checkout
+of d79a7ea ended ``SIGNOFF PASS`` (30 checks, static drop 1.59% at the 360
+bump points a rail of the grid as it stands). Its views in
+``build/slice_compounder/`` are those of that layout. Flat timing across
+the hierarchy on T15's sign-off netlists and SPEF passes in ``func`` and
+``shift`` at SS and FF: setup +1.7 ps (inside engine 1, the engine's own
+worst path), hold +0.4 ps at FF. Revision B1's layout
 has not been built.
 
 Outline, pins and layers
@@ -360,7 +355,11 @@ Sign-off at the top times the engines by these views as given, so the top's
 slack leaves out the paths inside an engine. ``make flat-timing`` links the
 engine's final netlist under the top's, reads the top's parasitics and
 each engine copy's own, and times ``func`` and ``shift`` at SS and FF in
-one OpenSTA session each. The engine repairs hold with a 10 ps margin for
+one OpenSTA session each. Its port budgets count from the registers that
+the top's sign-off counted them from (the reference pins of its
+constraints at the same mode and corner): linked flat, the mean clock
+arrival of the SDC helper would take in the engines' registers, whereas
+the top, with the engines as macros, counts its own. The engine repairs hold with a 10 ps margin for
 the 4 to 6 ps that a block loses in flat timing (``flow/flow.mk``).
 
 Revision B1

@@ -62,6 +62,8 @@ T14    top          detailed route    --        --        --        0        28 
 T15    top          GDS, signoff      +14.6     0.0       +0.4      0        0     2,597        acf6975
 X6n3   engine       ECO, killed       +1.7      0.0       +4.2      --       --    --           9d1e6bf
 X6n3b  engine       ECO, one pass     +1.7      0.0       +4.2      --       884   --           9d1e6bf
+T15s   top          signoff (T15)     +14.6     0.0       +0.4      0        0     2,597        d79a7ea
+FT1    both         flat timing       +1.7      0.0       +0.4      --       --    --           9aeda1f
 M6     top          mutants           --        --        --        --       --    --           b7490e7
 M7     engine       mutants           --        --        --        --       --    --           b7490e7
 M8     top          mutants           --        --        --        --       --    --           b7490e7
@@ -113,7 +115,9 @@ Records
   repeaters, hold margin and floorplan against the misses of T6; T14, the
   detailed route that the wide trunk stalled; T15, the top to GDS on A0's
   engine views with its whole sign-off run, scan shift simulation and flat
-  timing.
+  timing; T15s, the whole sign-off run after the bump-point and record
+  fixes (``SIGNOFF PASS``); FT1, flat timing with the port budgets from
+  the top's sign-off reference pins (T15's sign-off netlists and SPEF).
 * ``engine_closure.rst``: A0, the engine to GDS and its sign-off
   (``SIGNOFF PASS``); A1, the engine's clock gates cloned beside their
   registers and its chains in tree order, from N1's placement to global

@@ -545,3 +545,68 @@ T15
   The project's checks on T15: ``make scan-sim-top`` passed on all 40
   chains (38,239 scan flops, 1,208 shift cycles, 2,117 s), the floorplan
   check on ``6_final.odb`` passed 38 of 38, and flat timing is above.
+
+T15, whole sign-off run after the fixes
+  ``signoff run signoff/slice_compounder.toml -j 8 --out
+  build/signoff/slice_compounder_full`` from the clean checkout of d79a7ea
+  (the bump points of ``make bumps`` and ``runs/signoff.csv`` from T15's
+  first run), on T15's layout and A0's engine views, 92 minutes at 8
+  threads with flat timing sessions beside it. It ended::
+
+    PASS  ir           2 of 2 items passed, 1428 s
+    PASS  drc          3 of 3 items passed, 4519 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS slice_compounder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  Its figures equal those of the first run (setup +14.6 ps, hold +0.4 ps,
+  power 348.26 mW, 2,597.1 um2 of cells); ``scripts/signoff_figures.py``
+  on its ``report.json`` wrote ``runs/signoff.csv`` byte for byte as
+  committed. DRC ran on 404 of the die's 2,016 windows, as sign-off draws
+  them; the notes of ``mutants`` list four survivors at the top (86.7% of
+  the draw killed against 85%).
+
+Flat timing with the top's reference pins
+  Cause of the -21.9 ps above: the top's sign-off reads the layout from
+  its database, where the engines and SRAMs are macros, so the SDC
+  helper's mean clock arrival is that of the top's own registers; in the
+  flat OpenSTA session there is no database, every register of the four
+  engines counts, and the mean moves into an engine. Fix
+  (``scripts/flat_timing.tcl``): each session reads the reference pin of
+  each clock from the top's sign-off constraints of the same mode and
+  corner (``timing/MODE/CORNER/effective.sdc`` of the whole run), and
+  reads a run-time copy of the top's SDC in which each ``[at_mean_arrival
+  CLOCK]`` names that pin; it then propagates the clocks, as
+  ``at_mean_arrival`` does once the tree is built. The committed SDC is
+  unchanged, so the sign-off run above stands for it. The reference pins:
+  ``u_input.entry_data[189]`` (clk) and ``apb_prdata[9]`` (apb_clk) at SS,
+  ``u_geom.addr_mid_q[21]`` and ``u_regs.req_wdata[19]`` at FF.
+
+  A first attempt, which gave the pins to the SDC without propagating the
+  clocks, timed them ideal (``clock network delay (ideal)`` in every
+  path) and read hold -2.2 ps at FF on SRAM write data; the session now
+  propagates them. The committed SDC without a copy, read in the new
+  session, failed as it should: both reference pins chosen by the flat
+  mean arrival, setup -21.9 ps.
+
+  ======= ======= ========== ======== ======== ======== ======== ========
+  mode    corner  setup      hold     pulse    edge     edge     verdict
+                                      width    setup    hold
+  ======= ======= ========== ======== ======== ======== ======== ========
+  func    SS      +1.7 ps    +8.2 ps  361.6    107.7    39.7     pass
+  func    FF      +152.8     +0.4     409.2    226.6    1.6      pass
+  shift   SS      +4427.1    +8.2     4890.1   4636.7   39.7     pass
+  shift   FF      +4633.7    +0.4     4937.7   4755.6   1.6      pass
+  ======= ======= ========== ======== ======== ======== ======== ========
+
+  (ps; edge: the worst path through an engine's pins. Run of the
+  committed script on the inputs of the whole run above, two sessions at
+  a time, 416 to 575 s and 4.3 GB each; a development run that gave the
+  pins to the SDC through a variable read the same figures.) The worst
+  setup path is
+  inside engine 1 (``g_lane[1].u_interp.g_component[2].fr_1[5]`` to
+  ``delta[25]``), the engine's own worst at sign-off (+1.7 ps); the worst
+  hold, +0.4 ps at FF, is the top's own sign-off figure. ``make
+  flat-timing-bad`` (late derate 1.5) failed as it must on setup
+  -449.5 ps; ``make flat-timing-reference-bad`` gives a second reference
+  pin for ``clk`` and failed on it, as it must ("clock clk has 2
+  reference pins").

@@ -17,27 +17,22 @@ The picture is revision A0's routed top (run T15, written by
 `flow/final.tcl` and scaled down). The engine's own picture is
 `doc/images/slice_engine_final.png`.
 
-Status. Revision A0's engine is signed off: `signoff run
-signoff/slice_engine.toml` ended `SIGNOFF PASS` on the layout of run A0
-(a whole run of 46 minutes at 8 threads, from the checkout of b5f973e, on
-the engine built by `make engine` at b220e7e). The top was built to GDS on
-A0's engine views (run T15: the top's flow of 9d1e6bf, with the final stage
-of acf6975) and its whole run of `signoff run signoff/slice_compounder.toml`
-from the checkout of a302d9e ended `SIGNOFF FAIL`: 28 checks passed, and
-`ir` and `record` failed. `ir` could not run, because the committed bump
-points were still those of T6's grid and lie on no M9 strap of the grid as
-it stands; at the points that `make bumps` then wrote, `--only ir` passed
-with 1.59% (11.10 mV) against the top's 2.0%. `record` failed because
-`runs/signoff.csv` still held T6's figures; it now holds this run's. So
-the top is **not signed off**: no whole run has been made since both
-fixes. The two levels were built and signed off in separate runs; one
-`make signoff` from a clean build has not been run. The project's own checks on these layouts: the scan shift
-simulation passes at both levels, the floorplan check passes at the top
-(38 of 38) and misses the engine's utilization (35 of 36), and flat timing
-across the hierarchy misses setup in `func` at SS by 21.9 ps on the input
-port paths, whose budgets count from an engine register in the flat
-netlist (open items). Revision B1 has its RTL, model and bench patches,
-gate count, layer XOR and layout scripts, and no layout yet.
+Status. Revision A0 is signed off at both levels, each in a run of its
+own. The engine: `signoff run signoff/slice_engine.toml` ended `SIGNOFF
+PASS` on the layout of run A0 (a whole run of 46 minutes at 8 threads, from
+the checkout of b5f973e, on the engine built by `make engine` at b220e7e).
+The top, built to GDS on A0's engine views (run T15: the top's flow of
+9d1e6bf, with the final stage of acf6975): `signoff run
+signoff/slice_compounder.toml` ended `SIGNOFF PASS` (30 checks) in a whole
+run of 92 minutes at 8 threads from the checkout of d79a7ea. The two levels
+were built and signed off in separate runs; one `make signoff` from a clean
+build has not been run. The project's own checks on these layouts: the scan
+shift simulation passes at both levels, flat timing across the hierarchy
+passes in both modes at SS and FF (setup +1.7 ps, hold +0.4 ps), and the
+floorplan check passes at the top (38 of 38) and misses the engine's
+utilization (35 of 36). Open items are listed below. Revision B1 has its
+RTL, model and bench patches, gate count, layer XOR and layout scripts, and
+no layout yet.
 
 ## Targets and results
 
@@ -51,7 +46,7 @@ b220e7e); top figures are of run T15 (A0's top on A0's engine views).
 | target | specification | measured | run |
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, every check of `signoff/slice_engine.toml` | `signoff` A0 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on T15: 28 checks pass; `ir` could not run at T6's stale bump points and `record` read T6's figures, both since fixed; no whole run since | `signoff` T15 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, every check of `signoff/slice_compounder.toml` (30) | `signoff` T15 (whole run from d79a7ea) |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +1.7 ps (func, SS) | `signoff` A0 (`slack`) |
 | engine hold | met at every corner | met in func and shift at every corner, worst +4.2 ps (FF) | `signoff` A0 (`slack`) |
 | engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` A0 (`clocks`) |
@@ -63,7 +58,7 @@ b220e7e); top figures are of run T15 (A0's top on A0's engine views).
 | top hold | met at every corner | met in func and shift at every corner, worst +0.4 ps | `signoff` T15 (`slack`) |
 | top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 47.1 ps; no data pin over | `signoff` T15 (`clocks`, `electrical`) |
 | top LVS, equivalence, crossings, routing, DRC | clean | pass (DRC on 404 of 2,016 windows, as sign-off draws them; 0 router markers) | `signoff` T15 |
-| flat timing across the hierarchy | met | hold met (+1.6 ps at FF); setup met in shift and at FF, missed in func at SS: -21.9 ps on 54 endpoints, the worst the `s_axis` input paths, whose port budgets count from an engine register in the flat netlist | `make flat-timing` on T15 |
+| flat timing across the hierarchy | met | met in func and shift at SS and FF: setup +1.7 ps (func, SS, inside engine 1), hold +0.4 ps (FF); port budgets from the reference pins of the top's sign-off | `make flat-timing` on T15's sign-off netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 147.0 x 205.74 um (1.40:1); 55.2% after placement, 57.6% after the tree, repair and routing (without fill), over the check's 5 points | `check_floorplan.py` on A0's 3_place and 6_final, pending |
@@ -119,20 +114,6 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- The top is not signed off. T15's whole run passed 28 checks and failed
-  `ir` (T6's bump points, on no strap of the current grid) and `record`
-  (T6's figures in `runs/signoff.csv`); both files are now current and
-  `--only ir` passes at 1.59%, but a whole run after the fixes has not been
-  made (`runs/top_closure.rst`, T15). Its worst hold is +0.4 ps.
-- Flat timing across the hierarchy (T15) misses setup in `func` at SS by
-  21.9 ps (TNS -520.4 ps, 54 endpoints). The worst paths run from the
-  `s_axis` inputs into their port registers, and in the flat netlist the
-  SDC's port budgets count from a register inside engine 2, because the
-  mean clock arrival then takes in the engines' flops. The top's own
-  sign-off counts them from a top register and passes the same endpoint by
-  14.6 ps. The other 49 endpoints were not read. The check is to count the
-  budgets from the top's own registers, as the delivered SDC does, or the
-  input paths are to carry that difference (`runs/top_closure.rst`, T15).
 - The two levels were signed off in separate runs on separate builds (A0,
   T15); the whole `make signoff` from a clean build, which builds both and
   runs both sign-offs and the project's checks in one go, has not run.
@@ -195,7 +176,7 @@ and the machine's `signoff` command, which is the project's sign-off. Only
 | `make check-floorplan`, `check-floorplan-top` | a placed level against the floorplan, scan and spare-cell targets |
 | `make check-floorplan-bad` | the same check on two bad inputs, which it must reject |
 | `make scan-sim-engine`, `scan-sim-top`, `scan-sim-bad` | scan shift simulation of the final netlists through every chain, and its bad inputs |
-| `make flat-timing`, `flat-timing-bad` | flat timing across the hierarchy in OpenSTA, every mode at SS and FF, and its bad input |
+| `make flat-timing`, `flat-timing-bad`, `flat-timing-reference-bad` | flat timing across the hierarchy in OpenSTA, every mode at SS and FF, with the port budgets from the top's sign-off reference pins; its bad inputs (a late derate, a second reference pin) |
 | `make ready-rule-bad` | the bench on a copy of the RTL whose ready reaches the port four cycles late, which must fail on the ready rule alone |
 | `make b1-tree`, `b1-bench`, `b1-bench-bad`, `b1-gates`, `b1-gates-bad`, `xor`, `xor-self`, `xor-bad` | revision B1: the patched copy, its bench and bad inputs, the gates each change adds, and the layer XOR through M1 |
 | `make b1-engine`, `b1-top`, `b1-map-bad` | revision B1's layout of each level from A0's final database (the clamp and the flag mapped onto spare gates, the touched nets routed again), and the mapper's failure on a gate limit of 10 |
