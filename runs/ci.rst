@@ -159,6 +159,9 @@ b5f973e   the engine's detailed route and then its sign-off        10 passed  27
 3619ba8   an engine ECO route (8 threads), the slower machine      10 passed  20:56
 a302d9e   the top's whole sign-off run in its DRC (8 jobs) and a   10 passed  26:46
           sign-off ``ir`` run (2 jobs), the slower machine
+60d9597   the engine ECO route X6n4 (8 threads); the CI lanes      10 passed  24:26
+          lowered to 8 threads (``CI_TOP_FUNCTION_JOBS=3
+          CI_ENGINE_FUNCTION_JOBS=2``, the other three at 1)
 ========= ======================================================== ========== =========
 
 On the slower machine the engine's flow to global placement took 1,393 s
@@ -168,6 +171,7 @@ Not measured
 ------------
 
 The 15-thread set has not run as one job on an idle 15-core machine. CI's
-own figure at the next landing replaces the estimate of 1,334 s above. The
+own figure at the next landing replaces the estimate of 1,334 s above
+(the landing before 60d9597 reported 1,206 s). The
 aim of about 20 minutes is missed by about two minutes on the loaded machine,
 and the engine's flow to global placement is the part to shorten.
