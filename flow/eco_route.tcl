@@ -1,13 +1,15 @@
 # Detailed routing of the ECO's changed nets, in a session of its own after
 # flow/eco.tcl, which wrote 5_3_eco_placed.odb (edits legalized, the changed
 # nets' wires removed, fill, incremental global route) and
-# reports/5_3_eco_nets.txt (the nets to route). Every other net keeps its
-# wires, the router's patches and its guides: the router's first three
-# passes leave a net that has wires alone (its incremental mode), though
-# they visit every tile of the block and take up the wiring there, so that
-# the session needs about the memory of a whole route's first pass (run X6
-# in runs/eco_stage.rst). Its later passes repair markers and may route a
-# kept net beside one again, on its guides.
+# reports/5_3_eco_nets.txt (the nets to route). This is the stage's
+# incremental route (ECO_ROUTE=incremental); the default is the held route
+# of flow/eco_route_held.tcl. Every other net starts with its wires, the
+# router's patches and its guides, but the router visits every tile of the
+# block and takes up the wiring there, so that the session needs about the
+# memory of a whole route's first pass (run X6 in runs/eco_stage.rst), and
+# its passes do route kept nets again: 264 of them on A0's engine after
+# pass 0 (X6n3b) and after pass 2 (X6n4), where a kept net's pin also
+# lost its access point (DRT-1231).
 #
 # The route fails the stage, each time with reports/5_3_eco.rpt saying why:
 #  - the router stops with an error (DRT-1231, a pin without an access

@@ -211,8 +211,8 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 # session of its own (an extraction drops the router's patches, so no session
 # that extracts writes a database); flow/eco.tcl reads that SPEF at each
 # corner, makes the edits and writes 5_3_eco_placed.odb with the changed nets'
-# wires removed; flow/eco_route.tcl routes them and writes 5_3_eco.odb; a
-# second extract.tcl session times it. By default the stage repairs what
+# wires removed; the route (ECO_ROUTE, below) routes them and writes
+# 5_3_eco.odb; a second extract.tcl session times it. By default the stage repairs what
 # sign-off would fail on the extraction: setup or hold slack below 0 ps at SS
 # or FF, and flop clock pins above the slew limit. With nothing to repair,
 # flow/eco.tcl copies 5_route.odb as 5_3_eco.odb, says so in
@@ -224,11 +224,15 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 #                         endpoints, without repair_timing, and no setup repair
 #   ECO_EXTRA_NETS        nets (or pins, for their nets) whose wires go too
 #   ECO_CLOCK_SLEW        a flop clock pin above it at SS gets a buffer (65 ps)
-#   ECO_DROUTE_END_ITER   the router's last pass, counted from 0 (2: its three
+#   ECO_ROUTE             held (default) or incremental: how the changed nets
+#                         are routed (below)
+#   ECO_DROUTE_END_ITER   the router's last pass, counted from 0 (held: 64, as
+#                         the flow's route; incremental: 2, its three
 #                         incremental passes)
 # When the router stops with DRT-1231 (a pin without access point on a net
-# that kept its wires), the edits and the route run once more with the nets
-# of those pins among the changed ones; the first attempt's log and report
+# that kept its wires), or the held route leaves markers between a changed
+# net and a held signal net (reports/5_3_eco_marker_nets.txt), the edits
+# and the route run once more with those nets among the changed ones; the first attempt's log and report
 # stay as 5_3_eco_route_1.log and 5_3_eco_1.rpt. reports/5_3_eco.rpt holds
 # the slack before and after at each corner, the edits, the nets routed
 # again, the markers left and each session's time and peak memory.
@@ -237,10 +241,28 @@ ECO_MAX_HOLD_BUFFERS ?=
 ECO_EXTRA_NETS ?=
 ECO_CLOCK_SLEW ?=
 ECO_DROUTE_END_ITER ?=
+ECO_ROUTE ?= held
 ECO_TIME ?= /usr/bin/time -v
 eco_env = ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" ECO_MAX_HOLD_BUFFERS="$(ECO_MAX_HOLD_BUFFERS)" ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" \
   ECO_DROUTE_END_ITER="$(ECO_DROUTE_END_ITER)"
 eco_dir = $(BUILD_ROOT)/$*
+
+# the route of the changed nets as one shell command. held (the default):
+# flow/eco_hold.py writes a DEF of 5_3_eco_placed.odb in which every kept
+# net is special wiring, flow/eco_route_held.tcl routes the changed nets on
+# it, flow/eco_splice.py copies their wires into 5_3_eco_placed.odb as
+# 5_3_eco.odb. incremental: flow/eco_route.tcl, the router's incremental
+# passes on 5_3_eco_placed.odb itself (runs X6n to X6n4 in runs/eco_stage.rst).
+ifeq ($(ECO_ROUTE),incremental)
+eco_route = $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+else
+eco_python = PYTHONPATH=$(FLOW_DIR) $(ECO_TIME) openroad -python -no_init -exit -threads $(NUM_CORES)
+eco_route = $(call eco_session,5_3_eco_hold,$(eco_python) $(FLOW_DIR)/eco_hold.py $(eco_dir)/5_3_eco_placed.odb \
+    $(eco_dir)/reports/5_3_eco_nets.txt $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide) && \
+  $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route_held.tcl) && \
+  $(call eco_session,5_3_eco_splice,$(eco_python) $(FLOW_DIR)/eco_splice.py $(eco_dir)/5_3_eco_placed.odb \
+    $(eco_dir)/5_3_eco_held.odb $(eco_dir)/reports/5_3_eco_nets.txt $(eco_dir)/5_3_eco.odb)
+endif
 
 # one session of the stage as one shell command, whose status is the
 # session's: $(1) the log's name, $(2) the command
@@ -272,30 +294,35 @@ $(BUILD_ROOT)/%/5_3_eco_routed.spef: $(BUILD_ROOT)/%/5_route.odb $(FLOW_DIR)/ext
 	  EXTRACT_TAG=before $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl)
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl \
-  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
+  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py \
+  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
+	@case "$(ECO_ROUTE)" in held|incremental) ;; *) echo "ECO_ROUTE must be held or incremental, not '$(ECO_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(eco_dir)/logs $(eco_dir)/reports
 	@rm -f $(eco_dir)/logs/5_3_eco_route_1.log $(eco_dir)/reports/5_3_eco_1.rpt $(eco_dir)/logs/5_3_eco_route.log \
-	  $(eco_dir)/logs/5_3_eco_extract.log
+	  $(eco_dir)/logs/5_3_eco_extract.log $(eco_dir)/logs/5_3_eco_hold.log $(eco_dir)/logs/5_3_eco_splice.log \
+	  $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide $(eco_dir)/5_3_eco_held.odb \
+	  $(eco_dir)/reports/5_3_eco_marker_nets.txt
 	@extra="$(ECO_EXTRA_NETS)"; \
 	for attempt in 1 2; do \
 	  $(call eco_session,5_3_eco,ECO_EXTRA_NETS="$$extra" $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco.tcl) || exit 1; \
 	  [ -f $(eco_dir)/5_3_eco_placed.odb ] || break; \
-	  if $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl); then break; fi; \
+	  if $(eco_route); then break; fi; \
 	  grep -q "^result FAIL" $(eco_dir)/reports/5_3_eco.rpt || \
 	    echo "result FAIL: the route session ended without a result (logs/5_3_eco_route.log)" >> $(eco_dir)/reports/5_3_eco.rpt; \
-	  $(call eco_usage,5_3_eco 5_3_eco_route); \
+	  $(call eco_usage,5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice); \
 	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $(eco_dir)/logs/5_3_eco_route.log | sort -u | tr '\n' ' '); \
-	  if [ $$attempt = 2 ] || [ -z "$$pins" ]; then rm -f $@; exit 1; fi; \
-	  echo "$*: 5_3_eco: DRT-1231 at $$pins: their nets are routed again too"; \
+	  blocking=$$(cat $(eco_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
+	  if [ $$attempt = 2 ] || [ -z "$$pins$$blocking" ]; then rm -f $@; exit 1; fi; \
+	  echo "$*: 5_3_eco: DRT-1231 at '$$pins', held nets in markers of the changed nets '$$blocking': their nets are routed again too"; \
 	  cp $(eco_dir)/logs/5_3_eco_route.log $(eco_dir)/logs/5_3_eco_route_1.log; \
 	  cp $(eco_dir)/reports/5_3_eco.rpt $(eco_dir)/reports/5_3_eco_1.rpt; \
-	  extra="$$extra $$pins"; \
+	  extra="$$extra $$pins $$blocking"; \
 	done
 	@if [ -f $(eco_dir)/5_3_eco_placed.odb ]; then \
 	  $(call eco_session,5_3_eco_extract,EXTRACT_DB=5_3_eco.odb EXTRACT_SPEF=5_3_eco.spef EXTRACT_REPORT=5_3_eco.rpt \
 	    EXTRACT_TAG=after $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl) || { rm -f $@; exit 1; }; \
 	else echo "extraction after: none (5_3_eco.odb is a copy of 5_route.odb)" >> $(eco_dir)/reports/5_3_eco.rpt; fi
-	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_route 5_3_eco_extract)
+	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_extract)
 	@sed 's/^/$*: 5_3_eco: /' $(eco_dir)/reports/5_3_eco.rpt
 
 $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.def $(BUILD_ROOT)/%/6_final.v $(BUILD_ROOT)/%/6_final.spef $(BUILD_ROOT)/%/6_final.lef &: $(BUILD_ROOT)/%/5_3_eco.odb $(FLOW_DIR)/final.tcl

@@ -64,6 +64,8 @@ X6n3   engine       ECO, killed       +1.7      0.0       +4.2      --       -- 
 X6n3b  engine       ECO, one pass     +1.7      0.0       +4.2      --       884   --           9d1e6bf
 T15s   top          signoff (T15)     +14.6     0.0       +0.4      0        0     2,597        d79a7ea
 FT1    both         flat timing       +1.7      0.0       +0.4      --       --    --           9aeda1f
+X6n4   engine       ECO, 3 passes     +1.7      0.0       +4.2      --       855   --           60d9597
+X6h    engine       ECO, held route   +1.7      0.0       +4.2      --       1     --           (X6h)
 M6     top          mutants           --        --        --        --       --    --           b7490e7
 M7     engine       mutants           --        --        --        --       --    --           b7490e7
 M8     top          mutants           --        --        --        --       --    --           b7490e7
@@ -127,8 +129,9 @@ Records
   A0's engine (its slack columns are those read before the edits, its DRC
   column the router's markers when it was stopped), the cause of X4's
   and X5's markers, X6p, the router's first pass on A0's routed engine
-  without an edit (stopped at 35%), and X6n3 and X6n3b, the stage with
-  its rule by sources on the routed engine.
+  without an edit (stopped at 35%), X6n3, X6n3b and X6n4, the stage with
+  its rule by sources on the routed engine, and X6h, the held route (kept
+  nets as special wiring, changed nets' wires spliced back).
 * ``b1_phys.rst``: Q1 to Q5, revision B1's mapping and edits on copies of
   the placed and globally routed engine, and the mapping on A0's final
   engine.

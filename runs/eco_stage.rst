@@ -430,6 +430,112 @@ did not run. Open: the default three incremental passes on the engine
 (about 85 minutes and 28 GB at 8 threads), and DRT-1231 on the scan
 enable's pin, which brings a 100-pin net into every ECO of the engine.
 
+X6n4: the three incremental passes to their end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X6n's edits once more (``ECO_MAX_HOLD_BUFFERS=4 ECO_HOLD_MARGIN=10
+ECO_EXTRA_NETS=net1429``) on the copy of A0's routed engine with the
+scripts of 60d9597, at 8 threads with nothing else heavy on the machine,
+``ECO_DROUTE_END_ITER`` at its default (passes 0 to 2). The edit session
+took 155 s (the same slack before as X6, 96 endpoints below 10 ps, four
+hold buffers, no cell moved; 10 nets to route: 6 wires removed, 4 new
+nets). The first route session stopped 70% into pass 2, 78:21 in (peak
+28.9 GB), with DRT-1231 on ``u_divider.g_stage[0].shift_q[12]$_DFF_P_/SI``,
+a pin of a kept net that a repair pass had taken up: so the statement in
+``flow/eco_route.tcl`` that the first three passes leave a net with wires
+alone is not true of pass 1 and pass 2 (X6n3b had already shown 264 kept
+nets changed after pass 0). The recipe's second attempt, with that pin's
+net among the changed ones (``nets_named 2``), ran all three passes
+(session 4,636 s, 1:17:23, peak 29.0 GB at 711% CPU):
+
+======= ========= ============================================================
+pass    markers   elapsed
+======= ========= ============================================================
+0       884       29:37 (after pin access 8:22 and track assignment 0:31)
+1       858       25:26 (325 M1 and 527 M2 metal spacing, 2 on M3, 3 shorts,
+                  1 end-of-line keep-out)
+2       855       12:20 (325 M1, 527 M2 and 2 M3 metal spacing, 1 M2 short)
+======= ========= ============================================================
+
+Its report: ``nets_rerouted 10``, ``nets_kept 85430 (264 of them with wires
+changed by the router)``, 855 markers: 853 among kept nets alone (the
+read-back markers of X6p) and 2 on changed nets or their cells, a metal
+spacing of ``net1429`` (the scan enable, routed again because of
+DRT-1231) to ``VSS`` on M3 and a short on M2 between a kept clock leaf net
+(``clknet_2_0__leaf_u_window_banks.g_entry[2].entry_clk_part7``) and the
+net of the fourth hold buffer. So the stage failed as it must and wrote
+``5_3_eco_markers.odb``; no ``5_3_eco.odb``. The incremental route of the
+whole block costs about 78 minutes and 29 GB for 10 nets, takes up 264
+kept nets and, with the read-back markers, leaves the router's repair
+passes no way to finish without taking up kept nets at 853 places.
+
+X6h: the held route
+~~~~~~~~~~~~~~~~~~~
+
+The stage now routes the changed nets on a copy of the design in which
+every kept net is special wiring (``ECO_ROUTE=held``, the default; the
+router's incremental passes of X6n to X6n4 stay as ``ECO_ROUTE=incremental``).
+Three sessions replace the route session, each timed like the others:
+
+1. ``flow/eco_hold.py`` (OpenDB in Python) reads ``5_3_eco_placed.odb`` and
+   turns each kept net's wire into special wiring of the same shapes: each
+   path segment with its end extensions and each via as OpenDB's wire path
+   iterator gives them, and each patch (a ``RECT`` entry, which that
+   iterator skips) at the point that it follows, its deltas read from the
+   wire's raw entries. It writes ``5_3_eco_held.def`` and the changed
+   nets' guides from the database (``5_3_eco_held.guide``).
+2. ``flow/eco_route_held.tcl`` reads that DEF (not a database: the router
+   that read a routed database's access points crashed on writing in X6b),
+   the guides, and runs ``detailed_route`` (up to pass 64, as the flow's
+   route). Only the changed nets are regular, so its pin access and its
+   workers cover them alone. Markers are judged by their sources as before;
+   the held signal nets named in markers of the changed nets go to
+   ``reports/5_3_eco_marker_nets.txt``, and the recipe's second attempt
+   routes them with the changed nets, as it does the nets of DRT-1231 pins.
+3. ``flow/eco_splice.py`` copies the changed nets' wires, entry by entry,
+   from that routed design into ``5_3_eco_placed.odb`` and writes
+   ``5_3_eco.odb``. Every kept net keeps the wire that it had in
+   ``5_route.odb``, entry for entry, with its patches and guides.
+
+``tests/eco/held_check.py`` checks the two conversions (OpenROAD 26Q2,
+single-threaded):
+
+- ``splice``: every signal wire of a routed database copied by the
+  splice's own function into a copy without wires, and compared decoded
+  entry by entry: the installed flow's gcd, 417 wires, 0 differ; A0's
+  routed engine (``build/eco/slice_engine/5_route.odb``), 85,436 wires,
+  0 differ, in about 100 s. With ``--bad`` (the copy drops each patch, the
+  loss that OpenDB's path iterator would cause) it fails on the gcd: 284
+  of 417 wires differ.
+- ``roundtrip``: the held DEF read back, each kept net's special boxes
+  against its wire's shapes: gcd, 414 nets, 0 differ; the engine's held DEF
+  of X6h below, 85,432 nets, 0 differ. On a copy of the gcd's DEF with one
+  segment's end moved by 1 nm it fails (1 net differs).
+
+On the gcd (as u1: ``ECO_MAX_HOLD_BUFFERS=3 ECO_HOLD_MARGIN=80``, 4 threads,
+``make -f flow/flow.mk`` on the scratch folder): 6 nets routed in 3 s of
+``detailed_route`` with no marker at all (the incremental route of u1 left
+7 read-back markers among kept nets and changed 2 kept nets); sessions 22 s
+(edits), 3 s (hold), 28 s (route), 1 s (splice); hold at FF 41.7 to
+44.9 ps, as in t2. The router's one-pass probe of X6p on the spliced
+``5_3_eco.odb`` gave the same 7 markers that it gives on the gcd's
+``5_route.odb`` (all on the kept ``clknet_0_clk``), none on a changed net.
+
+X6h on A0's routed engine (scripts of this record's working tree, 8
+threads, ``ECO_MAX_HOLD_BUFFERS=4 ECO_HOLD_MARGIN=10``, no net named): the
+edit session 201 s (3.3 GB; 8 nets to route: 4 wires removed, 4 new nets);
+the hold session 43 s (0.5 GB): 85,432 kept nets held (581,514 segments,
+773,553 vias, 130,361 patches), a DEF of 98 MB; the route session 637 s,
+peak 6.9 GB against X6n4's 29.0 GB: 8 regular nets, pin access and track
+assignment in under a minute, pass 0 with 4 markers in about 30 s, then 1
+marker from pass 1 to pass 64 (603 s of routing): a short on M2 between the
+kept clock leaf net ``clknet_2_0__leaf_u_window_banks.g_entry[2].entry_clk_part7``
+and the fourth hold buffer's net ``eco_hold_3_net15105``, the short that
+X6n4 also left. The held wire lies where the new net has to reach its pin,
+and a held wire cannot move, so the stage failed as it must (``make``
+exit 2). The recipe did not then retry, since it retried only on
+DRT-1231; it now also retries with the held nets of such markers (X6h2).
+
 Against X4 and X5
 ~~~~~~~~~~~~~~~~~
 
@@ -457,6 +563,10 @@ X6n2   A0; as X6n, and the       9              every net's  second             
        net of a DRT-1231 pin                                                    858 after the second         10:37; stopped
 X6n3b  A0; as X6n2, rule by      9              every net's  first (one pass)   884: 31 on changed nets,     27.5 GB, 2,807 s;
        sources                                                                  853 kept alone               FAIL as it must
+X6n4   A0; as X6n3b, three       10             every net's  0 to 2             855: 2 on changed nets,      29.0 GB, 4,636 s;
+       passes                                                                   853 kept alone               FAIL as it must
+X6h    A0; held route, 4 hold    8              changed      0 to 64            1 on changed nets (M2        6.9 GB, 637 s;
+       buffers                                  nets'                           short to a held clock net)   FAIL as it must
 ====== ========================= ============== ============ ================== ============================ =========================
 
 Not run and open

@@ -1,0 +1,188 @@
+"""First session of the ECO's held route (flow/eco_route_held.tcl).
+
+Reads 5_3_eco_placed.odb into a database of its own and writes a DEF in
+which every net that keeps its wires is held as special wiring: the
+router reads special wiring as fixed shapes only, so it routes the changed
+nets alone, takes up no kept net and computes pin access for the changed
+nets' pins only. A kept net's special copy is made of the shapes of its
+wire: each path segment with its end extensions and each via, as the wire's
+path iterator gives them, and each patch (the wire's RECT entries, which
+that iterator skips) at the point it follows. The route runs from this DEF
+in a session of its own, since a router that reads a routed database's
+access points and redoes them for some pins only crashes on writing its
+result (run X6b in runs/eco_stage.rst). The changed nets' guides are
+written in the router's guide format from the database's guides.
+
+The database that the stage writes keeps its own wiring: flow/eco_splice.py
+copies only the changed nets' new wires into 5_3_eco_placed.odb.
+
+Usage: eco_hold.py DB NETS DEF GUIDES
+Prints 'eco: key value' lines for the stage's report; exits non-zero with
+a message on any inconsistency (a changed net that is missing or still has
+wires, a changed net without guides, a wire entry that it cannot read).
+"""
+import os
+import sys
+
+import odb
+
+
+def record(key, value):
+    """A line of the stage's report (BUILD_DIR/reports/5_3_eco.rpt), and
+    the same on standard output."""
+    print(f"eco: {key} {value}")
+    if os.environ.get("BUILD_DIR"):
+        with open(os.path.join(os.environ["BUILD_DIR"], "reports", "5_3_eco.rpt"), "a") as handle:
+            handle.write(f"{key} {value}\n")
+
+WOP_MASK = 0x1F
+WOP_RECT = 14
+WOP_OPERAND = 11
+
+
+def fail(message):
+    record("result", f"FAIL: held route export: {message}")
+    sys.exit(1)
+
+
+def patches(wire):
+    """The wire's RECT entries as (layer, box) in the block's coordinates.
+
+    The decoder names each entry's kind and the point it follows; the
+    deltas come from the wire's raw entries (a RECT opcode with the first
+    delta, then three operands), since the decoder's getRect returns them
+    through references that the Python binding does not give back.
+    """
+    raw = []
+    index = 0
+    length = wire.length()
+    while index < length:
+        if wire.getOpcode(index) & WOP_MASK == WOP_RECT:
+            if index + 3 >= length or any(
+                    wire.getOpcode(index + k) & WOP_MASK != WOP_OPERAND for k in (1, 2, 3)):
+                fail(f"net {wire.getNet().getName()}: a RECT entry at {index} without its three operands")
+            raw.append(tuple(wire.getData(index + k) for k in range(4)))
+            index += 4
+        else:
+            index += 1
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    found = []
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif op == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if op == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            layer = via.getTopLayer() if layer == via.getBottomLayer() else via.getBottomLayer()
+        elif op == odb.dbWireDecoder.RECT:
+            if point is None or layer is None:
+                fail(f"net {wire.getNet().getName()}: a RECT entry before any point")
+            found.append((layer, point))
+    if len(found) != len(raw):
+        fail(f"net {wire.getNet().getName()}: {len(found)} RECT entries decoded, {len(raw)} in the raw wire")
+    boxes = []
+    for (layer, (x, y)), (dx1, dy1, dx2, dy2) in zip(found, raw):
+        boxes.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+    return boxes
+
+
+def hold(net):
+    """Replaces the net's wire by special wiring of the same shapes."""
+    wire = net.getWire()
+    boxes = patches(wire)
+    segments = []
+    vias = []
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while itr.getNextPath(path):
+        while itr.getNextShape(shape):
+            s = shape.shape
+            if s.isVia():
+                x, y = shape.point.x(), shape.point.y()
+                via = s.getTechVia() if s.getTechVia() is not None else s.getVia()
+                if via is None:
+                    fail(f"net {net.getName()}: a via shape without a via")
+                vias.append((via, x, y))
+            else:
+                segments.append((s.getTechLayer(), s.xMin(), s.yMin(), s.xMax(), s.yMax()))
+    odb.dbWire.destroy(wire)
+    net.setSpecial()
+    swire = odb.dbSWire.create(net, "ROUTED")
+    for layer, x1, y1, x2, y2 in segments + boxes:
+        odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "NONE")
+    for via, x, y in vias:
+        odb.dbSBox.create(swire, via, x, y, "NONE")
+    return len(segments), len(vias), len(boxes)
+
+
+def main():
+    if len(sys.argv) != 5:
+        fail("usage: eco_hold.py DB NETS DEF GUIDES")
+    db_path, nets_path, def_path, guide_path = sys.argv[1:]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, db_path)
+    block = db.getChip().getBlock()
+    with open(nets_path) as handle:
+        dirty = sorted(set(handle.read().split()))
+    if not dirty:
+        fail(f"{nets_path} names no net")
+    dirty_nets = []
+    for name in dirty:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"changed net {name} not found")
+        if net.getWire() is not None:
+            fail(f"changed net {name} still has wires")
+        dirty_nets.append(net)
+    dirty_set = set(dirty)
+
+    held = 0
+    held_empty = 0
+    counts = [0, 0, 0]
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in dirty_set:
+            continue
+        if net.getWire() is None:
+            # a kept net without wires (one pin, or joined by abutment) is
+            # held too, so that the router routes the changed nets alone
+            net.setSpecial()
+            held_empty += 1
+            continue
+        for k, count in enumerate(hold(net)):
+            counts[k] += count
+        held += 1
+
+    with open(guide_path, "w") as handle:
+        for net in dirty_nets:
+            terms = len(net.getITerms()) + len(net.getBTerms())
+            guides = list(net.getGuides())
+            if terms > 1 and not guides:
+                fail(f"changed net {net.getName()} has {terms} pins and no guides")
+            if not guides:
+                continue
+            handle.write(f"{net.getName()}\n(\n")
+            for guide in guides:
+                box = guide.getBox()
+                handle.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} "
+                             f"{guide.getLayer().getName()}\n")
+            handle.write(")\n")
+    odb.write_def(block, def_path)
+    record("held_nets", f"{held} kept nets held as special wiring "
+           f"({counts[0]} segments, {counts[1]} vias, {counts[2]} patches; "
+           f"{held_empty} kept nets without wires held too)")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,145 @@
+# Second session of the ECO's held route: the router on the DEF that
+# flow/eco_hold.py wrote from 5_3_eco_placed.odb, in which every net that
+# keeps its wires is special wiring, with the changed nets' guides. The
+# router routes the changed nets alone and reads the held wiring as fixed
+# shapes; its pin access covers the changed nets' pins only. The design is
+# read from the DEF, not from a database: a router that reads a routed
+# database's access points and redoes them for some pins only crashed on
+# writing its result (run X6b in runs/eco_stage.rst).
+#
+# Every marker whose sources name a changed net or a cell on one, and every
+# changed net with two pins or more left without wires, fails the stage;
+# markers among held nets alone are counted (the router's checker marks
+# kept wiring at its tile edges that sign-off's routing check leaves out:
+# runs X6p and X6n2). The routed design is written as 5_3_eco_held.odb,
+# from which flow/eco_splice.py copies the changed nets' wires.
+set start [clock seconds]
+source $::env(FLOW_DIR)/load.tcl
+set reports $::env(BUILD_DIR)/reports
+set report [open $reports/5_3_eco.rpt a]
+proc record {key value} {
+  puts $::report "$key $value"
+  flush $::report
+  puts "eco: $key $value"
+}
+proc fail {message} {
+  record result "FAIL: $message"
+  record route_session_s [expr {[clock seconds] - $::start}]
+  close $::report
+  error "eco: $message"
+}
+foreach file {5_3_eco_held.def 5_3_eco_held.guide} {
+  if {![file exists $::env(BUILD_DIR)/$file] || [file size $::env(BUILD_DIR)/$file] == 0} {
+    fail "$file is missing or empty"
+  }
+}
+read_def $::env(BUILD_DIR)/5_3_eco_held.def
+set block [ord::get_db_block]
+
+set channel [open $reports/5_3_eco_nets.txt]
+set dirty [lsort -unique [regexp -all -inline {\S+} [read $channel]]]
+close $channel
+set regular 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr regular
+    if {[lsearch -exact -sorted $dirty [$net getName]] < 0} {
+      fail "net [$net getName] is neither held nor among the changed nets"
+    }
+  }
+}
+foreach name $dirty {
+  if {[$block findNet $name] eq "NULL"} {
+    fail "net $name of reports/5_3_eco_nets.txt not in 5_3_eco_held.def"
+  }
+}
+record held_route_regular_nets $regular
+
+read_guides $::env(BUILD_DIR)/5_3_eco_held.guide
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+
+set drc_file $reports/5_3_eco_drc.rpt
+file delete $drc_file
+set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne "" ? $::env(ECO_DROUTE_END_ITER) : 64}]
+set route_start [clock seconds]
+if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iter -verbose 1} message]} {
+  fail "detailed_route stopped: $message"
+}
+record detailed_route_s [expr {[clock seconds] - $route_start}]
+
+# the router's markers: its own count, and the entries of the report that
+# it wrote, each as its type, its sources and its box
+proc drc_entries {file} {
+  set entries {}
+  if {[file exists $file]} {
+    set text [read [set channel [open $file]]][close $channel]
+    foreach entry [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
+      set type [string trim [lindex [split $entry \n] 0] ": "]
+      set sources [string trim [lindex [regexp -inline {srcs:([^\n]*)} $entry] 1]]
+      lappend entries [list $type $sources [regexp -inline {bbox[^\n]*} $entry]]
+    }
+  }
+  return $entries
+}
+set markers [drt::detailed_route_num_drvs]
+set entries [drc_entries $drc_file]
+
+set dirty_cells {}
+foreach name $dirty {
+  foreach iterm [[$block findNet $name] getITerms] {
+    lappend dirty_cells [[$iterm getInst] getName]
+  }
+}
+set dirty_cells [lsort -unique $dirty_cells]
+set edit_markers {}
+set held_markers 0
+set blocking_nets {}
+foreach entry $entries {
+  set own 0
+  set held_sources {}
+  foreach source [regexp -all -inline {\S+} [lindex $entry 1]] {
+    if {[regexp {^net:(.*)$} $source -> name]} {
+      if {[lsearch -exact -sorted $dirty $name] >= 0} {
+        set own 1
+      } else {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+          lappend held_sources $name
+        }
+      }
+    } elseif {[regexp {^inst:(.*)$} $source -> name] && [lsearch -exact -sorted $dirty_cells $name] >= 0} {
+      set own 1
+    }
+  }
+  if {$own} {
+    lappend edit_markers "[lindex $entry 0] ([lindex $entry 1]) [lindex $entry 2]"
+    lappend blocking_nets {*}$held_sources
+  } else {
+    incr held_markers
+  }
+}
+# the held signal nets in markers of the changed nets: a held wire that a
+# changed net cannot pass (a short at a new cell's pin) stays where it is,
+# so the make recipe routes again with these nets among the changed ones
+set channel [open $reports/5_3_eco_marker_nets.txt w]
+puts $channel [join [lsort -unique $blocking_nets] \n]
+close $channel
+set unrouted {}
+foreach name $dirty {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+record nets_rerouted "[llength $dirty] (reports/5_3_eco_nets.txt)"
+record markers_left "$markers (router's count; [llength $entries] in [file tail $drc_file]: [llength $edit_markers] on changed nets or their cells, $held_markers among held nets alone)"
+record nets_unrouted [llength $unrouted]
+write_db $::env(BUILD_DIR)/5_3_eco_held.odb
+if {[llength $edit_markers] || $markers > [llength $entries] || [llength $unrouted]} {
+  fail "[llength $edit_markers] markers on changed nets or their cells ([lrange $edit_markers 0 2]), [llength $unrouted] changed nets without wires ([lrange $unrouted 0 9]); the routed design is 5_3_eco_held.odb"
+}
+record route_session_s [expr {[clock seconds] - $start}]
+close $report

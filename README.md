@@ -125,19 +125,20 @@ of their own (`targets:...`).
   setup at global route, so it is off until the skew between the
   interpolator gate's copies is removed.
 - The routed-database ECO stage (`5_3_eco`: `flow/extract.tcl`,
-  `flow/eco.tcl`, `flow/eco_route.tcl`) is part of `make` between detailed
-  routing and the final stage. By default it repairs only what sign-off
-  would fail, so on A0's engine and on T15's top it copied the routed
-  database unchanged. Its route judges the router's markers by their
-  sources: the router's first pass marks about 850 places of kept wiring
-  on the routed engine read back without any edit (run X6p), which
-  sign-off's routing check leaves out, so only markers on the changed nets
-  or their cells fail the stage. A real edit on the routed engine (four
-  hold buffers, run X6n3b, one pass) routed its 9 nets and failed as it
-  must on 31 markers of those nets, 20 of them on the scan enable, which
-  DRT-1231 on one of its pins brings into the route. The default three
-  passes on the engine (about 85 minutes and 28 GB at 8 threads) have not
-  completed, so no ECO'd engine has been written (`runs/eco_stage.rst`).
+  `flow/eco.tcl`, then the held route `flow/eco_hold.py`,
+  `flow/eco_route_held.tcl`, `flow/eco_splice.py`) is part of `make`
+  between detailed routing and the final stage. By default it repairs only
+  what sign-off would fail, so on A0's engine and on T15's top it copied
+  the routed database unchanged. The held route makes every kept net
+  special wiring in a DEF, routes only the changed nets on it and copies
+  their wires back, so every kept net keeps its wire entry for entry
+  (`tests/eco/held_check.py` checks both conversions on A0's engine). On
+  A0's routed engine with four hold buffers (run X6h) it routed 8 nets in
+  637 s at 6.9 GB, against 4,636 s and 29 GB for the router's incremental
+  passes (X6n4, which failed on 2 markers and took up 264 kept nets), and
+  failed as it must on one M2 short between a new net and a held clock
+  net; the recipe now routes such held nets again in its second attempt
+  (X6h2). No ECO'd engine has passed `signoff` yet (`runs/eco_stage.rst`).
 - Revision B1 has its RTL, model and bench patches (`eco/`), its gate count,
   the layer XOR script and its layout scripts (`flow/b1_map.py`,
   `flow/b1_eco.tcl`, targets `b1-engine` and `b1-top`). On A0's final
