@@ -65,7 +65,8 @@ X6n3b  engine       ECO, one pass     +1.7      0.0       +4.2      --       884
 T15s   top          signoff (T15)     +14.6     0.0       +0.4      0        0     2,597        d79a7ea
 FT1    both         flat timing       +1.7      0.0       +0.4      --       --    --           9aeda1f
 X6n4   engine       ECO, 3 passes     +1.7      0.0       +4.2      --       855   --           60d9597
-X6h    engine       ECO, held route   +1.7      0.0       +4.2      --       1     --           (X6h)
+X6h    engine       ECO, held route   +1.7      0.0       +4.2      --       1     --           138c16b
+X6h2   engine       ECO, held route   +1.7      0.0       +6.7      --       0     --           138c16b
 M6     top          mutants           --        --        --        --       --    --           b7490e7
 M7     engine       mutants           --        --        --        --       --    --           b7490e7
 M8     top          mutants           --        --        --        --       --    --           b7490e7
@@ -131,7 +132,9 @@ Records
   and X5's markers, X6p, the router's first pass on A0's routed engine
   without an edit (stopped at 35%), X6n3, X6n3b and X6n4, the stage with
   its rule by sources on the routed engine, and X6h, the held route (kept
-  nets as special wiring, changed nets' wires spliced back).
+  nets as special wiring, changed nets' wires spliced back), and X6h2, its
+  second attempt and the first ECO'd engine (its slack columns are those
+  after the ECO).
 * ``b1_phys.rst``: Q1 to Q5, revision B1's mapping and edits on copies of
   the placed and globally routed engine, and the mapping on A0's final
   engine.

@@ -536,6 +536,39 @@ and a held wire cannot move, so the stage failed as it must (``make``
 exit 2). The recipe did not then retry, since it retried only on
 DRT-1231; it now also retries with the held nets of such markers (X6h2).
 
+X6h2: the held route with its second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X6h again with the scripts of 138c16b (the recipe's second attempt also
+takes the held signal nets of markers on changed nets), same options and
+threads, started 18:08 UTC. The first attempt ended as X6h did (one M2
+short between ``clknet_2_0__leaf_u_window_banks.g_entry[2].entry_clk_part7``
+and ``eco_hold_3_net15105``); the recipe printed ``held nets in markers of
+the changed nets 'clknet_2_0__leaf_u_window_banks.g_entry\[2\].entry_clk_part7'``
+and ran the edits and the route once more with that clock leaf net among
+the changed ones (``nets_named 1``). The second attempt, from
+``reports/5_3_eco.rpt``:
+
+- edits: the same four hold buffers, no cell moved; 9 nets to route (5
+  wires removed, 4 new nets); edit session 126 s, 3.3 GB;
+- hold: 85,431 kept nets held (581,481 segments, 773,509 vias, 130,348
+  patches), 33 s, 0.5 GB;
+- route: 9 regular nets, 130 s of ``detailed_route``, no marker left
+  (``markers_left 0``), session 167 s, peak 5.3 GB;
+- splice: 9 nets' wires copied (612 entries, no generated via), 5 s;
+- ``nets_rerouted 9``; every other net keeps the wire of ``5_route.odb``;
+- slack on the extraction after (``flow/extract.tcl`` on ``5_3_eco.odb``,
+  131 s): setup +1.7 ps at SS and +206.1 ps at FF (unchanged), hold
+  +14.6 to +17.5 ps at SS and +4.2 to +6.7 ps at FF, no hold endpoint
+  below 0 ps, 83 below 10 ps (96 before).
+
+The whole target took about 19 minutes (18:08 to 18:27 UTC, first attempt
+included), against 2 h 41 min for X6n4's two attempts, which ended without
+a database. This is the stage's first ECO'd engine (``5_3_eco.odb``).
+The stage's reports of both attempts and the list of nets routed, as the
+stage wrote them, are kept in ``runs/eco_x6h2/`` (``5_3_eco_1.rpt``, the
+first attempt; ``5_3_eco.rpt``; ``5_3_eco_nets.txt``).
+
 Against X4 and X5
 ~~~~~~~~~~~~~~~~~
 
@@ -567,6 +600,9 @@ X6n4   A0; as X6n3b, three       10             every net's  0 to 2             
        passes                                                                   853 kept alone               FAIL as it must
 X6h    A0; held route, 4 hold    8              changed      0 to 64            1 on changed nets (M2        6.9 GB, 637 s;
        buffers                                  nets'                           short to a held clock net)   FAIL as it must
+X6h2   A0; as X6h, second        9              changed      0 to 64            0                            5.3 GB, 167 s;
+       attempt with the held                    nets'                                                        written
+       clock net
 ====== ========================= ============== ============ ================== ============================ =========================
 
 Not run and open

@@ -137,8 +137,12 @@ of their own (`targets:...`).
   637 s at 6.9 GB, against 4,636 s and 29 GB for the router's incremental
   passes (X6n4, which failed on 2 markers and took up 264 kept nets), and
   failed as it must on one M2 short between a new net and a held clock
-  net; the recipe now routes such held nets again in its second attempt
-  (X6h2). No ECO'd engine has passed `signoff` yet (`runs/eco_stage.rst`).
+  net. With that net routed again in the recipe's second attempt (X6h2)
+  it routed 9 nets with no marker (130 s of routing, 5.3 GB, the whole
+  target about 19 minutes) and wrote the first ECO'd engine: hold at FF
+  +4.2 to +6.7 ps, setup unchanged. `nets_rerouted` is in
+  `reports/5_3_eco.rpt`. No ECO'd engine has passed `signoff` yet
+  (`runs/eco_stage.rst`).
 - Revision B1 has its RTL, model and bench patches (`eco/`), its gate count,
   the layer XOR script and its layout scripts (`flow/b1_map.py`,
   `flow/b1_eco.tcl`, targets `b1-engine` and `b1-top`). On A0's final
