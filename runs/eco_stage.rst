@@ -569,6 +569,19 @@ The stage's reports of both attempts and the list of nets routed, as the
 stage wrote them, are kept in ``runs/eco_x6h2/`` (``5_3_eco_1.rpt``, the
 first attempt; ``5_3_eco.rpt``; ``5_3_eco_nets.txt``).
 
+The flow's final stage on ``5_3_eco.odb`` took 198 s. ``signoff run
+signoff/slice_engine.toml -D build=build/eco --only slack,routing -j 4``
+on it (signoff 1.6d): ``slack`` PASS, 36 of 36 items (setup +1.7 ps, hold
++6.3 ps, 625 s); ``routing`` FAIL, 5 of 6 items (1,385 s): one
+``Corner_Spacing`` marker on M2 between the clock leaf net that the second
+attempt routed again
+(``clknet_2_0__leaf_u_window_banks.g_entry[2].entry_clk_part7``) and the
+held net ``net1661`` at (67.889, 170.163) um, which the router did not
+mark. So the ECO'd engine is not signed off; ``drc`` and the other checks
+did not run. Next: read that corner against the router's rules, and have
+the stage give the clock net's neighbour near the new route to the router
+as well.
+
 Against X4 and X5
 ~~~~~~~~~~~~~~~~~
 

@@ -141,8 +141,10 @@ of their own (`targets:...`).
   it routed 9 nets with no marker (130 s of routing, 5.3 GB, the whole
   target about 19 minutes) and wrote the first ECO'd engine: hold at FF
   +4.2 to +6.7 ps, setup unchanged. `nets_rerouted` is in
-  `reports/5_3_eco.rpt`. No ECO'd engine has passed `signoff` yet
-  (`runs/eco_stage.rst`).
+  `reports/5_3_eco.rpt`. On it `signoff --only slack,routing` passes
+  `slack` (setup +1.7 ps, hold +6.3 ps) and fails `routing` on one M2
+  corner spacing between the rerouted clock net and a held net, so no
+  ECO'd engine is signed off (`runs/eco_stage.rst`).
 - Revision B1 has its RTL, model and bench patches (`eco/`), its gate count,
   the layer XOR script and its layout scripts (`flow/b1_map.py`,
   `flow/b1_eco.tcl`, targets `b1-engine` and `b1-top`). On A0's final
