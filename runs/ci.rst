@@ -175,3 +175,11 @@ own figure at the next landing replaces the estimate of 1,334 s above
 (the landing before 60d9597 reported 1,206 s). The
 aim of about 20 minutes is missed by about two minutes on the loaded machine,
 and the engine's flow to global placement is the part to shorten.
+
+CI on 0e0de32
+-------------
+
+A clean clone of 0e0de32 (the held ECO route), run with an empty HOME,
+``env -i`` and the same lowered thread counts, started while the ECO'd
+engine's final stage and sign-off were running on the same machine:
+``10 passed, 0 failed``, wall time 1,213 s (20:13).
