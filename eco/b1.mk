@@ -162,26 +162,77 @@ $(BUILD_ROOT)/%_b1/map/plan.txt: $(BUILD_ROOT)/%/6_final.odb $(B1_DIR)/rtl.stamp
 	  --out $(@D) --limit $(B1_GATE_LIMIT) > $(@D)/b1_map.log 2>&1 || { tail -n 20 $(@D)/b1_map.log; rm -f $@; exit 1; }
 	@grep -E "^(PASS|FAIL)|spare gates" $(@D)/b1_map.log
 
-# the edits and the route. A DRT-1231 stop (a pin without an access point,
-# on a net that kept its wires) routes once more with those pins' nets
-# among the touched ones, as the routed-database ECO stage does.
-b1_eco_log = $(BUILD_ROOT)/$*_b1/logs/5_3_b1_eco.log
-$(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/b1_eco.tcl $$($$*_B1_EXTRA_LEFS)
-	@mkdir -p $(BUILD_ROOT)/$*_b1/logs $(BUILD_ROOT)/$*_b1/reports
+# the edits and the route. B1_ROUTE held (the default): flow/b1_eco.tcl
+# makes the edits and writes 5_3_eco_placed.odb, and the touched nets are
+# routed by the routed-database ECO stage's held route: every kept net held
+# as special wiring (flow/eco_hold.py), the router on the touched nets alone
+# (flow/eco_route_held.tcl), their wires copied into the edited database
+# (flow/eco_splice.py) and the router's checker afresh on windows around
+# them, on B1's database and on A0's (flow/eco_check.tcl). A DRT-1231 stop
+# (a pin without an access point on a net that kept its wires), or a marker
+# between a touched net and a kept one, routes again with those nets among
+# the touched ones, up to three attempts. B1_ROUTE incremental: the edit
+# session's own incremental detailed route, again on DRT-1231.
+B1_ROUTE ?= held
+b1_dir = $(BUILD_ROOT)/$*_b1
+b1_eco_log = $(b1_dir)/logs/5_3_b1_eco.log
+b1_python = PYTHONPATH=$(FLOW_DIR) $(ECO_TIME) openroad -python -no_init -exit -threads $(NUM_CORES)
+
+# one session of B1's route as one shell command, whose status is the
+# session's: $(1) the log's name, $(2) the command
+define b1_session
+{ echo "$*_b1: $(1) ($(b1_dir)/logs/$(1).log)"; \
+  start=$$(date +%s); \
+  if $(call b1_env,$*) $(2) > $(b1_dir)/logs/$(1).log 2>&1; then \
+    echo "$*_b1: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(b1_dir)/logs/$(1).log; \
+  else \
+    tail -n 30 $(b1_dir)/logs/$(1).log; echo "$*_b1: $(1) failed"; false; \
+  fi; }
+endef
+
+b1_check_env = ECO_CHECK_NETS=$(b1_dir)/reports/5_3_eco_nets.txt ECO_CHECK_REPORT=5_3_eco.rpt
+b1_held_route = $(call b1_session,5_3_eco_hold,$(b1_python) $(FLOW_DIR)/eco_hold.py $(b1_dir)/5_3_eco_placed.odb \
+    $(b1_dir)/reports/5_3_eco_nets.txt $(b1_dir)/5_3_eco_held.def $(b1_dir)/5_3_eco_held.guide) && \
+  $(call b1_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route_held.tcl) && \
+  $(call b1_session,5_3_eco_splice,$(b1_python) $(FLOW_DIR)/eco_splice.py $(b1_dir)/5_3_eco_placed.odb \
+    $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_nets.txt $(b1_dir)/5_3_eco.odb) && \
+  $(call b1_session,5_3_eco_check_after,ECO_CHECK_MODE=after ECO_CHECK_DB=$(b1_dir)/5_3_eco.odb $(b1_check_env) \
+    $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl) && \
+  $(call b1_session,5_3_eco_check_before,ECO_CHECK_MODE=before ECO_CHECK_DB=$(BUILD_ROOT)/$*/6_final.odb $(b1_check_env) \
+    $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl)
+
+$(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/b1_eco.tcl \
+  $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py $(FLOW_DIR)/eco_check.tcl $$($$*_B1_EXTRA_LEFS)
+	@case "$(B1_ROUTE)" in held|incremental) ;; *) echo "B1_ROUTE must be held or incremental, not '$(B1_ROUTE)'"; exit 1;; esac
+	@mkdir -p $(b1_dir)/logs $(b1_dir)/reports
+	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[12].rpt \
+	  $(b1_dir)/logs/5_3_eco_route_[12].log $(b1_dir)/logs/5_3_b1_eco_[12].log
 	@extra="$(B1_EXTRA_NETS)"; \
-	for attempt in 1 2; do \
+	for attempt in 1 2 3; do \
+	  rm -f $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_marker_nets.txt $(b1_dir)/logs/5_3_eco_route.log; \
 	  echo "$*_b1: 5_3_b1_eco ($(b1_eco_log))"; start=$$(date +%s); \
-	  if $(call b1_env,$*) B1_A0_DB=$(BUILD_ROOT)/$*/6_final.odb B1_PLAN=$< \
+	  if $(call b1_env,$*) B1_A0_DB=$(BUILD_ROOT)/$*/6_final.odb B1_PLAN=$< B1_ROUTE=$(B1_ROUTE) \
 	    B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_EXTRA_NETS="$$extra" $(OPENROAD) $(FLOW_DIR)/b1_eco.tcl > $(b1_eco_log) 2>&1; then \
-	    echo "$*_b1: 5_3_b1_eco took $$(( $$(date +%s) - start )) s" | tee -a $(b1_eco_log); break; \
+	    echo "$*_b1: 5_3_b1_eco took $$(( $$(date +%s) - start )) s" | tee -a $(b1_eco_log); \
+	    [ "$(B1_ROUTE)" = held ] || break; \
+	    if $(b1_held_route); then break; fi; \
+	    route_log=$(b1_dir)/logs/5_3_eco_route.log; \
+	  elif [ "$(B1_ROUTE)" = held ]; then \
+	    tail -n 30 $(b1_eco_log); echo "$*_b1: 5_3_b1_eco failed"; exit 1; \
+	  else \
+	    route_log=$(b1_eco_log); \
 	  fi; \
-	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $(b1_eco_log) | sort -u | tr '\n' ' '); \
-	  if [ $$attempt = 2 ] || [ -z "$$pins" ]; then tail -n 30 $(b1_eco_log); echo "$*_b1: 5_3_b1_eco failed"; exit 1; fi; \
-	  echo "$*_b1: 5_3_b1_eco: DRT-1231 at $$pins: their nets are routed again too"; \
-	  cp $(b1_eco_log) $(BUILD_ROOT)/$*_b1/logs/5_3_b1_eco_1.log; \
-	  extra="$$extra $$pins"; \
+	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $$route_log 2>/dev/null | sort -u | tr '\n' ' '); \
+	  blocking=$$(cat $(b1_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
+	  if [ $$attempt = 3 ] || [ -z "$$pins$$blocking" ]; then tail -n 30 $$route_log; rm -f $@; echo "$*_b1: 5_3_b1_eco failed"; exit 1; fi; \
+	  echo "$*_b1: 5_3_b1_eco: DRT-1231 at '$$pins', kept nets in markers of the touched nets '$$blocking': their nets are routed again too"; \
+	  cp $(b1_eco_log) $(b1_dir)/logs/5_3_b1_eco_$$attempt.log; \
+	  [ ! -f $(b1_dir)/logs/5_3_eco_route.log ] || cp $(b1_dir)/logs/5_3_eco_route.log $(b1_dir)/logs/5_3_eco_route_$$attempt.log; \
+	  [ ! -f $(b1_dir)/reports/5_3_eco.rpt ] || cp $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_$$attempt.rpt; \
+	  extra="$$extra $$pins $$blocking"; \
 	done
-	@sed 's/^/$*_b1: /' $(BUILD_ROOT)/$*_b1/reports/5_3_b1_eco.rpt
+	@sed 's/^/$*_b1: /' $(b1_dir)/reports/5_3_b1_eco.rpt
+	@[ "$(B1_ROUTE)" != held ] || sed 's/^/$*_b1: /' $(b1_dir)/reports/5_3_eco.rpt
 
 $(BUILD_ROOT)/%_b1/6_final.odb $(BUILD_ROOT)/%_b1/6_final.def $(BUILD_ROOT)/%_b1/6_final.v $(BUILD_ROOT)/%_b1/6_final.spef $(BUILD_ROOT)/%_b1/6_final.lef &: $(BUILD_ROOT)/%_b1/5_3_eco.odb $(FLOW_DIR)/final.tcl
 	$(call b1_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)

@@ -1,12 +1,22 @@
 # Revision B1 on A0's routed database: the spare gates that flow/b1_map.py
 # chose are wired into the changed cones, the nets whose pins changed lose
-# their wires and are routed again by an incremental detailed route, and no
+# their wires and get new guides from an incremental global route, and no
 # cell moves. B1_A0_DB is A0's final database, B1_PLAN the mapper's plan,
 # BUILD_DIR the B1 level's folder. B1_EXTRA_NETS names nets, or pins
 # standing for their nets, whose wires are removed as well (for a DRT-1231
-# stop on a net that the plan does not touch). With B1_ROUTE = 0 the edits
-# alone are made and written as 5_3_b1_edited.odb, which serves a placed or
-# globally routed database too.
+# stop, or a marker against a net that the plan does not touch). B1_ROUTE
+# says what follows the edits:
+#   held (the default)  the edited database is written as
+#                       5_3_eco_placed.odb with the touched nets in
+#                       reports/5_3_eco_nets.txt, and the make recipe routes
+#                       them by the routed-database ECO stage's held route
+#                       (flow/eco_hold.py, flow/eco_route_held.tcl,
+#                       flow/eco_splice.py, flow/eco_check.tcl)
+#   incremental         an incremental detailed route in this session, which
+#                       on the engine costs the memory and time of a whole
+#                       route (runs X6n to X6n4 in runs/eco_stage.rst)
+#   0                   the edits alone, written as 5_3_b1_edited.odb, which
+#                       serves a placed or globally routed database too
 # The session loads no timing views and extracts nothing, because an
 # extraction drops the detailed router's patches from every wire it reads.
 set start [clock seconds]
@@ -23,7 +33,10 @@ foreach lef [split $::env(EXTRA_LEFS)] {
 read_db $::env(B1_A0_DB)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
-set route [expr {![info exists ::env(B1_ROUTE)] || $::env(B1_ROUTE)}]
+set route [expr {[info exists ::env(B1_ROUTE)] && $::env(B1_ROUTE) ne "" ? $::env(B1_ROUTE) : "held"}]
+if {$route ni {held incremental 0}} {
+  error "b1_eco: B1_ROUTE must be held, incremental or 0, not '$route'"
+}
 set extra_nets [expr {[info exists ::env(B1_EXTRA_NETS)] ? $::env(B1_EXTRA_NETS) : ""}]
 set iterations [expr {[info exists ::env(B1_ROUTE_ITERATIONS)] && $::env(B1_ROUTE_ITERATIONS) ne "" ? $::env(B1_ROUTE_ITERATIONS) : 2}]
 set reports $::env(BUILD_DIR)/reports
@@ -42,7 +55,7 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-if {$route} {
+if {$route ne "0"} {
   global_route -start_incremental
 }
 
@@ -194,7 +207,7 @@ proc write_touched {nets allowed} {
   close $channel
 }
 
-if {!$route} {
+if {$route eq "0"} {
   set moved [count_moved $block $cells_before]
   set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
   record nets_touched "[llength $touched] ($created new, $destroyed wires removed, $unwired without wires before, $single left with one pin, $emptied emptied and removed)"
@@ -211,6 +224,31 @@ if {!$route} {
 }
 
 global_route -end_incremental -congestion_report_file $reports/5_3_b1_eco_congestion.rpt
+
+# the held route's input: the edited database with the touched nets' new
+# guides, and the touched nets; the route, the copy of their wires and the
+# checker's windows run in sessions of their own (eco/b1.mk)
+if {$route eq "held"} {
+  set moved [count_moved $block $cells_before]
+  set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+  record nets_touched "[llength $touched] ($created new, $destroyed wires removed, $unwired without wires before, $single left with one pin, $emptied emptied and removed)"
+  record cells_moved_or_added "$moved moved or changed, $added added"
+  if {$moved || $added} {
+    record result "FAIL: $moved cells moved or changed, $added added"
+    close $report
+    error "b1_eco: $moved cells moved or changed, $added added"
+  }
+  file delete $::env(BUILD_DIR)/5_3_eco.odb
+  write_db $::env(BUILD_DIR)/5_3_eco_placed.odb
+  set channel [open $reports/5_3_eco_nets.txt w]
+  puts $channel [join $touched \n]
+  close $channel
+  write_touched $touched $touched
+  record result "edited: 5_3_eco_placed.odb, the touched nets to route in reports/5_3_eco_nets.txt"
+  record time_s [expr {[clock seconds] - $start}]
+  close $report
+  exit
+}
 
 # an incremental detailed route: every other net keeps its wires, the
 # router's patches and its guides. It stops after the router's three

@@ -229,11 +229,18 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 #   ECO_DROUTE_END_ITER   the router's last pass, counted from 0 (held: 64, as
 #                         the flow's route; incremental: 2, its three
 #                         incremental passes)
+# After the held route, the router's checker runs afresh on windows around
+# the changed nets, on 5_3_eco.odb and on 5_route.odb, and fails on any
+# marker that the ECO adds (flow/eco_check.tcl): the router judges a
+# changed net against held wiring as fixed shapes and left a corner spacing
+# to a held net unmarked (run X6h2 in runs/eco_stage.rst).
 # When the router stops with DRT-1231 (a pin without access point on a net
-# that kept its wires), or the held route leaves markers between a changed
-# net and a held signal net (reports/5_3_eco_marker_nets.txt), the edits
-# and the route run once more with those nets among the changed ones; the first attempt's log and report
-# stay as 5_3_eco_route_1.log and 5_3_eco_1.rpt. reports/5_3_eco.rpt holds
+# that kept its wires), or the held route or that check leaves markers
+# between a changed net and a held signal net
+# (reports/5_3_eco_marker_nets.txt), the edits and the route run once more
+# with those nets among the changed ones, up to three attempts; each failed
+# attempt's log and report stay as 5_3_eco_route_N.log and 5_3_eco_N.rpt.
+# reports/5_3_eco.rpt holds
 # the slack before and after at each corner, the edits, the nets routed
 # again, the markers left and each session's time and peak memory.
 ECO_HOLD_MARGIN ?=
@@ -261,8 +268,18 @@ eco_route = $(call eco_session,5_3_eco_hold,$(eco_python) $(FLOW_DIR)/eco_hold.p
     $(eco_dir)/reports/5_3_eco_nets.txt $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide) && \
   $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route_held.tcl) && \
   $(call eco_session,5_3_eco_splice,$(eco_python) $(FLOW_DIR)/eco_splice.py $(eco_dir)/5_3_eco_placed.odb \
-    $(eco_dir)/5_3_eco_held.odb $(eco_dir)/reports/5_3_eco_nets.txt $(eco_dir)/5_3_eco.odb)
+    $(eco_dir)/5_3_eco_held.odb $(eco_dir)/reports/5_3_eco_nets.txt $(eco_dir)/5_3_eco.odb) && \
+  { $(call eco_check,$(eco_dir)/5_3_eco.odb,$(eco_dir)/5_route.odb,5_3_eco.rpt) || { rm -f $(eco_dir)/5_3_eco.odb; false; }; }
 endif
+
+# the router's checker on windows around the changed nets, on the database
+# after ($(1)) and before ($(2)) in sessions of their own; markers that the
+# database after adds fail, and their other nets go to
+# reports/5_3_eco_marker_nets.txt (flow/eco_check.tcl). $(3): the report.
+eco_check = $(call eco_session,5_3_eco_check_after,ECO_CHECK_MODE=after ECO_CHECK_DB=$(1) \
+    ECO_CHECK_NETS=$(eco_dir)/reports/5_3_eco_nets.txt ECO_CHECK_REPORT=$(3) $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl) && \
+  $(call eco_session,5_3_eco_check_before,ECO_CHECK_MODE=before ECO_CHECK_DB=$(2) \
+    ECO_CHECK_NETS=$(eco_dir)/reports/5_3_eco_nets.txt ECO_CHECK_REPORT=$(3) $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl)
 
 # one session of the stage as one shell command, whose status is the
 # session's: $(1) the log's name, $(2) the command
@@ -295,34 +312,34 @@ $(BUILD_ROOT)/%/5_3_eco_routed.spef: $(BUILD_ROOT)/%/5_route.odb $(FLOW_DIR)/ext
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl \
   $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py \
-  $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
+  $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
 	@case "$(ECO_ROUTE)" in held|incremental) ;; *) echo "ECO_ROUTE must be held or incremental, not '$(ECO_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(eco_dir)/logs $(eco_dir)/reports
-	@rm -f $(eco_dir)/logs/5_3_eco_route_1.log $(eco_dir)/reports/5_3_eco_1.rpt $(eco_dir)/logs/5_3_eco_route.log \
+	@rm -f $(eco_dir)/logs/5_3_eco_route_[12].log $(eco_dir)/reports/5_3_eco_[12].rpt $(eco_dir)/logs/5_3_eco_route.log \
 	  $(eco_dir)/logs/5_3_eco_extract.log $(eco_dir)/logs/5_3_eco_hold.log $(eco_dir)/logs/5_3_eco_splice.log \
 	  $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide $(eco_dir)/5_3_eco_held.odb \
-	  $(eco_dir)/reports/5_3_eco_marker_nets.txt
+	  $(eco_dir)/reports/5_3_eco_marker_nets.txt $(eco_dir)/logs/5_3_eco_check_after.log $(eco_dir)/logs/5_3_eco_check_before.log
 	@extra="$(ECO_EXTRA_NETS)"; \
-	for attempt in 1 2; do \
+	for attempt in 1 2 3; do \
 	  $(call eco_session,5_3_eco,ECO_EXTRA_NETS="$$extra" $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco.tcl) || exit 1; \
 	  [ -f $(eco_dir)/5_3_eco_placed.odb ] || break; \
 	  if $(eco_route); then break; fi; \
 	  grep -q "^result FAIL" $(eco_dir)/reports/5_3_eco.rpt || \
 	    echo "result FAIL: the route session ended without a result (logs/5_3_eco_route.log)" >> $(eco_dir)/reports/5_3_eco.rpt; \
-	  $(call eco_usage,5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice); \
+	  $(call eco_usage,5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before); \
 	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $(eco_dir)/logs/5_3_eco_route.log | sort -u | tr '\n' ' '); \
 	  blocking=$$(cat $(eco_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
-	  if [ $$attempt = 2 ] || [ -z "$$pins$$blocking" ]; then rm -f $@; exit 1; fi; \
+	  if [ $$attempt = 3 ] || [ -z "$$pins$$blocking" ]; then rm -f $@; exit 1; fi; \
 	  echo "$*: 5_3_eco: DRT-1231 at '$$pins', held nets in markers of the changed nets '$$blocking': their nets are routed again too"; \
-	  cp $(eco_dir)/logs/5_3_eco_route.log $(eco_dir)/logs/5_3_eco_route_1.log; \
-	  cp $(eco_dir)/reports/5_3_eco.rpt $(eco_dir)/reports/5_3_eco_1.rpt; \
+	  cp $(eco_dir)/logs/5_3_eco_route.log $(eco_dir)/logs/5_3_eco_route_$$attempt.log; \
+	  cp $(eco_dir)/reports/5_3_eco.rpt $(eco_dir)/reports/5_3_eco_$$attempt.rpt; \
 	  extra="$$extra $$pins $$blocking"; \
 	done
 	@if [ -f $(eco_dir)/5_3_eco_placed.odb ]; then \
 	  $(call eco_session,5_3_eco_extract,EXTRACT_DB=5_3_eco.odb EXTRACT_SPEF=5_3_eco.spef EXTRACT_REPORT=5_3_eco.rpt \
 	    EXTRACT_TAG=after $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl) || { rm -f $@; exit 1; }; \
 	else echo "extraction after: none (5_3_eco.odb is a copy of 5_route.odb)" >> $(eco_dir)/reports/5_3_eco.rpt; fi
-	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_extract)
+	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before 5_3_eco_extract)
 	@sed 's/^/$*: 5_3_eco: /' $(eco_dir)/reports/5_3_eco.rpt
 
 $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.def $(BUILD_ROOT)/%/6_final.v $(BUILD_ROOT)/%/6_final.spef $(BUILD_ROOT)/%/6_final.lef &: $(BUILD_ROOT)/%/5_3_eco.odb $(FLOW_DIR)/final.tcl
@@ -426,3 +443,25 @@ bumps: $(BUILD_ROOT)/$(TOP)/2_floorplan.odb scripts/bump_sources.py
 	  | grep -v -E "^(OpenROAD|Features|This program|Components)" > signoff/$(TOP).bumps.toml.tmp
 	@grep -q "^sources.VSS" signoff/$(TOP).bumps.toml.tmp || { echo "bumps: no sources written"; exit 1; }
 	mv signoff/$(TOP).bumps.toml.tmp signoff/$(TOP).bumps.toml
+
+# the ECO's window check (flow/eco_check.tcl) must fail on a bad input: a
+# copy of a routed database with one new net whose M2 wire crosses the
+# routed wires in the middle of the core (tests/eco/check_bad.py), checked
+# against the database itself. It must report new markers on that net.
+.PHONY: eco-check-bad
+ECO_CHECK_BAD_DB ?= $(BUILD_ROOT)/$(ENGINE)/5_route.odb
+ECO_CHECK_BAD_DIR ?= $(BUILD_ROOT)/eco_check_bad
+eco-check-bad: $(ECO_CHECK_BAD_DB)
+	@rm -rf $(ECO_CHECK_BAD_DIR) && mkdir -p $(ECO_CHECK_BAD_DIR)/reports
+	@$(ODB_PYTHON) tests/eco/check_bad.py $< $(ECO_CHECK_BAD_DIR)/bad.odb $(ECO_CHECK_BAD_DIR)/reports/nets.txt \
+	  > $(ECO_CHECK_BAD_DIR)/bad.log 2>&1 || { tail -n 20 $(ECO_CHECK_BAD_DIR)/bad.log; exit 1; }
+	@grep "^check_bad:" $(ECO_CHECK_BAD_DIR)/bad.log
+	@cd $(ECO_CHECK_BAD_DIR) && export EXTRA_LEFS="" NUM_CORES=$(NUM_CORES) BUILD_DIR=$(abspath $(ECO_CHECK_BAD_DIR)) \
+	  ECO_CHECK_NETS=reports/nets.txt ECO_CHECK_REPORT=check.rpt; \
+	ECO_CHECK_MODE=after ECO_CHECK_DB=bad.odb $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > after.log 2>&1 \
+	  || { tail -n 20 after.log; echo "eco-check-bad: the session after did not run"; exit 1; }; \
+	if ECO_CHECK_MODE=before ECO_CHECK_DB=$(abspath $<) $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > before.log 2>&1; then \
+	  cat reports/check.rpt; echo "eco-check-bad: the check passed a wire across routed nets"; exit 1; fi; \
+	grep -q "net:eco_check_bad" reports/5_3_eco_check/new_markers.txt \
+	  || { tail -n 20 before.log; echo "eco-check-bad: failed, but not on the bad net's markers"; exit 1; }; \
+	grep "^check_markers" reports/check.rpt; echo "eco-check-bad: fails on the bad net, as it must"

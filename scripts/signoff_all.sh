@@ -1,64 +1,108 @@
 #!/bin/bash
-# make signoff: both levels built to GDS and views (make engine, make top),
-# the sign-off command's whole run on each level's configuration, and the
-# project's own checks on the same layouts: scan shift simulation through
-# every chain at both levels, flat timing across the hierarchy, the
-# floorplan, scan and spare check on each final database, and the
-# four-state reset check. One line a check; a check passes only on its own
-# pass (SIGNOFF PASS for the sign-off runs, exit 0 for the others). The
-# sign-off runs' other verdicts (OPEN, FAIL) are printed as they are. A
-# step that cannot run fails.
+# make signoff: both levels of revision A0 built to GDS and views (make
+# engine, make top), revision B1 made from them in metal (make b1-engine,
+# make b1-top), the sign-off command's whole run on each of the four
+# configurations, and the project's own checks on the same layouts: scan
+# shift simulation through every chain at both levels, flat timing across
+# the hierarchy, the floorplan, scan and spare check on each final
+# database, the four-state reset check, the layer XOR of A0 and B1 through
+# M1 at both levels and B1's gate count. One line a check; a check passes
+# only on its own pass (SIGNOFF PASS for the sign-off runs, exit 0 for the
+# others). The sign-off runs' other verdicts (OPEN, FAIL) are printed as
+# they are. A step that cannot run fails, and a step whose input failed
+# still runs and fails on its own.
+#
+# Work that does not depend on other work runs side by side, each with a
+# pinned thread count (15 cores): the engine's sign-off and B1's engine
+# beside the top's flow, the top's sign-off beside B1's top.
+#   ENGINE_CORES  the engine flow, alone on the machine (8)
+#   TOP_CORES     the top's flow and the top's sign-off (8)
+#   SIDE_CORES    the work beside them (6)
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_CORES:-8}
+engine_cores=${ENGINE_CORES:-8}
+top_cores=${TOP_CORES:-8}
+side_cores=${SIDE_CORES:-6}
+build=$(cd build 2>/dev/null && pwd -P || echo "$PWD/build")
 log_dir=build/signoff_all
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-lines=()
-failed=0
+lines=$log_dir/lines.txt
+: >"$lines"
 started=$SECONDS
 
+# one check: NAME, then the command; its line goes to the lines file
 run() {
   local name=$1
   shift
   local start=$SECONDS
   "$@" >"$log_dir/$name.log" 2>&1
   local status=$?
-  local verdict
-  if [ "$status" -eq 0 ]; then verdict=PASS; else verdict=FAIL; failed=$((failed + 1)); fi
-  lines+=("$(printf '%-5s %-28s %6d s  %s' "$verdict" "$name" $((SECONDS - start)) "$log_dir/$name.log")")
-  echo "${lines[-1]}"
+  local verdict=PASS
+  [ "$status" -eq 0 ] || verdict=FAIL
+  printf '%-5s %-28s %6d s  %s\n' "$verdict" "$name" $((SECONDS - start)) "$log_dir/$name.log" | tee -a "$lines"
   return "$status"
 }
 
-# a sign-off run passes only with SIGNOFF PASS as its last line
+# a sign-off run passes only with SIGNOFF PASS as its last verdict line:
+# NAME, the folder to run in, the configuration, the output folder, the
+# thread count, and any further options
 signoff_run() {
-  local name=$1 config=$2 out=$3
+  local name=$1 dir=$2 config=$3 out=$4 jobs=$5
+  shift 5
   local start=$SECONDS
-  signoff run "$config" -j "$jobs" --out "$out" >"$log_dir/$name.log" 2>&1
+  (cd "$dir" && signoff run "$config" -j "$jobs" --out "$out" "$@") >"$log_dir/$name.log" 2>&1
   local verdict
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log_dir/$name.log" | tail -n 1 | awk '{print $2}')
   [ -n "$verdict" ] || verdict=ERROR
-  [ "$verdict" = PASS ] || failed=$((failed + 1))
-  lines+=("$(printf '%-5s %-28s %6d s  %s' "$verdict" "$name" $((SECONDS - start)) "$out/report.json")")
-  echo "${lines[-1]}"
+  printf '%-5s %-28s %6d s  %s\n' "$verdict" "$name" $((SECONDS - start)) "$out/report.json" | tee -a "$lines"
+  [ "$verdict" = PASS ]
 }
 
-run build_engine make engine || true
-run build_top make top || true
+run build_engine make engine NUM_CORES="$engine_cores"
 
-signoff_run signoff_engine signoff/slice_engine.toml build/signoff/slice_engine_full
-signoff_run signoff_top signoff/slice_compounder.toml build/signoff/slice_compounder_full
+# beside the top's flow: the engine's sign-off, its scan shift simulation,
+# then B1's engine and its sign-off in B1's tree
+engine_side() {
+  signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores"
+  run scan_sim_engine make -s scan-sim-engine
+  run b1_tree make -s b1-tree
+  run build_engine_b1 make b1-engine NUM_CORES="$side_cores"
+  signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml "$build/signoff/slice_engine_b1_full" \
+    "$side_cores" -D build="$build"
+  run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
+    XOR_A0=build/slice_engine/6_final.gds
+}
+engine_side &
+engine_side_pid=$!
 
-run scan_sim_engine make -s scan-sim-engine
-run scan_sim_top make -s scan-sim-top
+run build_top make top NUM_CORES="$top_cores"
+
+# the top's sign-off beside B1's top, which waits for B1's engine
+signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$top_cores" &
+top_signoff_pid=$!
+wait "$engine_side_pid"
+run build_top_b1 make b1-top NUM_CORES="$side_cores"
+signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml "$build/signoff/slice_compounder_b1_full" \
+  "$side_cores" -D build="$build"
+run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
+  XOR_A0=build/slice_compounder/6_final.gds
+wait "$top_signoff_pid"
+
+run scan_sim_top make -s scan-sim-top &
+scan_top_pid=$!
 run flat_timing make -s flat-timing
 run floorplan_engine_final make -s check-floorplan-final
 run floorplan_top_final make -s check-floorplan-top-final
 run reset_four_state make -s xcheck
+run b1_gates make -s b1-gates
+wait "$scan_top_pid"
 
+total=$(wc -l <"$lines")
+passed=$(grep -c '^PASS' "$lines")
 echo
 echo "make signoff, $((SECONDS - started)) s, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown):"
-printf '%s\n' "${lines[@]}"
-echo "$(( ${#lines[@]} - failed )) passed, $failed not passed"
-[ "$failed" -eq 0 ]
+cat "$lines"
+echo "$passed passed, $((total - passed)) not passed"
+[ "$passed" -eq "$total" ]

@@ -1,0 +1,249 @@
+# The router's checker after a held route, on windows around the changed
+# nets, in fresh sessions. The router judges a changed net against held
+# wiring as fixed shapes, and it left one M2 corner spacing between a
+# rerouted clock net and a held net unmarked that the checker finds once
+# both are regular nets again (run X6h2 in runs/eco_stage.rst). A bare
+# check marks kept wiring at its tiles' edges too, so each window is
+# checked on the database before the ECO and on the one after, each in a
+# session of its own (the checker keeps the design that it read first),
+# and only the markers that the database after adds count.
+#
+#   ECO_CHECK_MODE     after: the windows are the changed nets' wire boxes,
+#                      (their guides and cells) widened by ECO_CHECK_MARGIN um and merged where they
+#                      overlap, written to reports/5_3_eco_check_windows.txt,
+#                      with the changed nets' cells; then the check.
+#                      before: the check on those windows, then the
+#                      comparison.
+#   ECO_CHECK_DB       the database (a path)
+#   ECO_CHECK_NETS     the changed nets, one a line (reports/5_3_eco_nets.txt)
+#   ECO_CHECK_REPORT   the stage's report under reports/, appended to
+#
+# The comparison: a marker (type, layer and box) of the database after that
+# the database before has not in the same window is new. Every new marker
+# fails the session; the signal nets in new markers that are not changed
+# nets go to reports/5_3_eco_marker_nets.txt, which the make recipe routes
+# again among the changed nets on its next attempt. A window that the
+# checker cannot check, or a missing file, is an error.
+set start [clock seconds]
+set platform /opt/orfs/flow/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+foreach lef [split $::env(EXTRA_LEFS)] {
+  read_lef $lef
+}
+set mode $::env(ECO_CHECK_MODE)
+if {$mode ni {before after}} {
+  error "eco_check: ECO_CHECK_MODE must be before or after, not '$mode'"
+}
+set database $::env(ECO_CHECK_DB)
+if {![file exists $database]} {
+  error "eco_check: $database is missing"
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BUILD_DIR)/reports
+set dir $reports/5_3_eco_check
+file mkdir $dir
+set report [open $reports/$::env(ECO_CHECK_REPORT) a]
+proc record {key value} {
+  puts $::report "$key $value"
+  flush $::report
+  puts "eco: $key $value"
+}
+
+set channel [open $::env(ECO_CHECK_NETS)]
+set dirty [lsort -unique [regexp -all -inline {\S+} [read $channel]]]
+close $channel
+
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+if {$mode eq "after"} {
+  set margin [expr {[info exists ::env(ECO_CHECK_MARGIN)] && $::env(ECO_CHECK_MARGIN) ne "" ? $::env(ECO_CHECK_MARGIN) : 1.0}]
+  set grow [expr {round($margin * $dbu)}]
+  set die [$block getDieArea]
+  set boxes {}
+  set cells {}
+  foreach name $dirty {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_check: changed net $name not in $database"
+    }
+    foreach iterm [$net getITerms] {
+      lappend cells [[$iterm getInst] getName]
+    }
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    # the wire's box, from its guides (the router keeps a net's wires in
+    # its guides' gcells) and its cells (Tcl gets no box from a wire)
+    set xs {}
+    set ys {}
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      lappend xs [$rect xMin] [$rect xMax]
+      lappend ys [$rect yMin] [$rect yMax]
+    }
+    foreach iterm [$net getITerms] {
+      set rect [[$iterm getInst] getBBox]
+      lappend xs [$rect xMin] [$rect xMax]
+      lappend ys [$rect yMin] [$rect yMax]
+    }
+    if {![llength [$net getGuides]]} {
+      error "eco_check: changed net $name has wires but no guides"
+    }
+    lappend boxes [list \
+      [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $grow)}] [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $grow)}] \
+      [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $grow)}] [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $grow)}]]
+  }
+  # merge overlapping boxes until none overlap
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        set other [lindex $out $i]
+        if {[overlap $box $other]} {
+          lassign $box x1 y1 x2 y2
+          lassign $other u1 v1 u2 v2
+          lset out $i [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  set channel [open $dir/windows.txt w]
+  puts $channel [join $boxes \n]
+  close $channel
+  set channel [open $dir/cells.txt w]
+  puts $channel [join [lsort -unique $cells] \n]
+  close $channel
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
+  }
+  record check_windows "[llength $boxes] around [llength $dirty] changed nets, [format %.0f $area] um2 (margin $margin um)"
+} else {
+  if {![file exists $dir/windows.txt]} {
+    error "eco_check: $dir/windows.txt is missing: the session on the database after runs first"
+  }
+  set channel [open $dir/windows.txt]
+  set boxes [split [string trim [read $channel]] \n]
+  close $channel
+}
+
+# the checker on each window; its box is in database units
+set index 0
+set total 0
+foreach box $boxes {
+  if {[llength $box] != 4} {
+    error "eco_check: a window that is not four numbers: '$box'"
+  }
+  set file $dir/${mode}_$index.rpt
+  file delete $file
+  lassign $box x1 y1 x2 y2
+  drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $file
+  if {![file exists $file]} {
+    error "eco_check: the checker wrote no report for window $index ($box)"
+  }
+  incr index
+}
+
+proc drc_entries {file} {
+  set text [read [set channel [open $file]]][close $channel]
+  set entries {}
+  foreach entry [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
+    set type [string trim [lindex [split $entry \n] 0] ": "]
+    set sources [string trim [lindex [regexp -inline {srcs:([^\n]*)} $entry] 1]]
+    set place [lindex [regexp -inline {bbox[^\n]*} $entry] 0]
+    if {$type eq "" || $place eq ""} {
+      error "eco_check: an entry of $file without its type or box: [string range $entry 0 200]"
+    }
+    lappend entries [list $type $sources $place]
+  }
+  return $entries
+}
+set count 0
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+  incr count [llength [drc_entries $dir/${mode}_$i.rpt]]
+}
+record check_markers_$mode "$count in [llength $boxes] windows ([expr {[clock seconds] - $start}] s)"
+
+if {$mode eq "before"} {
+  set channel [open $dir/cells.txt]
+  set cells [lsort -unique [regexp -all -inline {\S+} [read $channel]]]
+  close $channel
+  set new {}
+  set others {}
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    if {![file exists $dir/after_$i.rpt]} {
+      error "eco_check: $dir/after_$i.rpt is missing"
+    }
+    set seen {}
+    foreach entry [drc_entries $dir/before_$i.rpt] {
+      dict incr seen "[lindex $entry 0] [lindex $entry 2]"
+    }
+    foreach entry [drc_entries $dir/after_$i.rpt] {
+      set key "[lindex $entry 0] [lindex $entry 2]"
+      if {[dict exists $seen $key] && [dict get $seen $key] > 0} {
+        dict incr seen $key -1
+        continue
+      }
+      set own 0
+      set held {}
+      foreach source [regexp -all -inline {\S+} [lindex $entry 1]] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          set bare [string map {\\ {}} $name]
+          if {[lsearch -exact -sorted $dirty $name] >= 0 || [lsearch -exact -sorted $dirty $bare] >= 0} {
+            set own 1
+            continue
+          }
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet $bare]
+          }
+          if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            lappend held $name
+          }
+        } elseif {[regexp {^inst:(.*)$} $source -> name] && [lsearch -exact -sorted $cells $name] >= 0} {
+          set own 1
+        }
+      }
+      lappend new "[lindex $entry 0] ([lindex $entry 1]) [lindex $entry 2][expr {$own ? {} : { (no changed net)}}]"
+      lappend others {*}$held
+    }
+  }
+  set channel [open $reports/5_3_eco_marker_nets.txt w]
+  puts $channel [join [lsort -unique $others] \n]
+  close $channel
+  set channel [open $dir/new_markers.txt w]
+  puts $channel [join $new \n]
+  close $channel
+  record check_markers_new "[llength $new] ([lrange $new 0 2])"
+  if {[llength $new]} {
+    record result "FAIL: the checker finds [llength $new] markers that the ECO added (reports/5_3_eco_check/new_markers.txt)"
+  }
+  close $report
+  if {[llength $new]} {
+    error "eco_check: [llength $new] markers that the ECO added in the checker's windows ([lrange $new 0 2]); their other nets are in reports/5_3_eco_marker_nets.txt"
+  }
+} else {
+  close $report
+}
