@@ -16,22 +16,24 @@ in ``doc/plan.rst``.
 Status
 ------
 
-Revision A0's engine is signed off: the whole ``signoff`` run on the
-engine of run A0 (``make engine`` at b220e7e) ended ``SIGNOFF PASS``
-(run A0, ``runs/engine_closure.rst``). Its views in ``build/slice_engine/`` are those of a
-signed-off layout, with two targets of the project's own still open in
-``signoff/pending`` (utilization after routing 57.6% against 52% and 5
-points, spare share 1.84% against 2%).
+Revision A0 is signed off at both levels from one ``make signoff`` on an
+empty build folder (run W1 at bb63d16, ``runs/signoff_all.rst``): the
+engine's whole ``signoff`` run ended ``SIGNOFF PASS`` (29 checks) and the
+top's ``SIGNOFF PASS`` (30 checks, static drop 1.59% at the 360 bump
+points a rail of the grid as it stands), on the layouts that the same run
+built. The views in ``build/slice_engine/`` and ``build/slice_compounder/``
+are those of that run's layouts. Flat timing across the hierarchy on its
+sign-off netlists and SPEF passes in ``func`` and ``shift`` at SS and FF:
+setup +1.7 ps (the engine's own worst path), hold +2.9 ps at FF. Two
+targets of the project's own stay open in ``signoff/pending`` (the
+engine's utilization after routing, 57.6% against 52% and 5 points, and
+its spare share, 1.84% against 2%).
 
-The top was built to GDS on A0's engine views (run T15,
-``runs/top_closure.rst``), and its whole ``signoff`` run from the checkout
-of d79a7ea ended ``SIGNOFF PASS`` (30 checks, static drop 1.59% at the 360
-bump points a rail of the grid as it stands). Its views in
-``build/slice_compounder/`` are those of that layout. Flat timing across
-the hierarchy on T15's sign-off netlists and SPEF passes in ``func`` and
-``shift`` at SS and FF: setup +1.7 ps (inside engine 1, the engine's own
-worst path), hold +0.4 ps at FF. Revision B1's layout
-has not been built.
+Revision B1 is not signed off. Its engine was made in metal on W1's engine
+(``runs/b1_phys.rst``, Q6), and its sign-off fails on 10 corner spacings
+that the ECO's route left and on its ``frozen`` except list (Q6s); its
+layer XOR changes M1 at the rewired pins. B1's top has no layout (Q7), so
+``make handoff-b1`` hands off B1's engine alone and stops at the top.
 
 Outline, pins and layers
 ------------------------

@@ -168,7 +168,9 @@ $(BUILD_ROOT)/%_b1/map/plan.txt: $(BUILD_ROOT)/%/6_final.odb $(B1_DIR)/rtl.stamp
 # as special wiring (flow/eco_hold.py), the router on the touched nets alone
 # (flow/eco_route_held.tcl), their wires copied into the edited database
 # (flow/eco_splice.py) and the router's checker afresh on windows around
-# them, on B1's database and on A0's (flow/eco_check.tcl). A DRT-1231 stop
+# them, on B1's database and on A0's (flow/eco_check.tcl), with repair
+# rounds on the nets of any marker that it finds (flow/eco_held_route.sh,
+# up to B1_REPAIR_ROUNDS). A DRT-1231 stop
 # (a pin without an access point on a net that kept its wires), or a marker
 # between a touched net and a kept one, routes again with those nets among
 # the touched ones, up to three attempts. B1_ROUTE incremental: the edit
@@ -176,33 +178,17 @@ $(BUILD_ROOT)/%_b1/map/plan.txt: $(BUILD_ROOT)/%/6_final.odb $(B1_DIR)/rtl.stamp
 B1_ROUTE ?= held
 b1_dir = $(BUILD_ROOT)/$*_b1
 b1_eco_log = $(b1_dir)/logs/5_3_b1_eco.log
-b1_python = PYTHONPATH=$(FLOW_DIR) $(ECO_TIME) openroad -python -no_init -exit -threads $(NUM_CORES)
-
-# one session of B1's route as one shell command, whose status is the
-# session's: $(1) the log's name, $(2) the command
-define b1_session
-{ echo "$*_b1: $(1) ($(b1_dir)/logs/$(1).log)"; \
-  start=$$(date +%s); \
-  if $(call b1_env,$*) $(2) > $(b1_dir)/logs/$(1).log 2>&1; then \
-    echo "$*_b1: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(b1_dir)/logs/$(1).log; \
-  else \
-    tail -n 30 $(b1_dir)/logs/$(1).log; echo "$*_b1: $(1) failed"; false; \
-  fi; }
-endef
-
-b1_check_env = ECO_CHECK_NETS=$(b1_dir)/reports/5_3_eco_nets.txt ECO_CHECK_REPORT=5_3_eco.rpt
-b1_held_route = $(call b1_session,5_3_eco_hold,$(b1_python) $(FLOW_DIR)/eco_hold.py $(b1_dir)/5_3_eco_placed.odb \
-    $(b1_dir)/reports/5_3_eco_nets.txt $(b1_dir)/5_3_eco_held.def $(b1_dir)/5_3_eco_held.guide) && \
-  $(call b1_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route_held.tcl) && \
-  $(call b1_session,5_3_eco_splice,$(b1_python) $(FLOW_DIR)/eco_splice.py $(b1_dir)/5_3_eco_placed.odb \
-    $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_nets.txt $(b1_dir)/5_3_eco.odb) && \
-  $(call b1_session,5_3_eco_check_after,ECO_CHECK_MODE=after ECO_CHECK_DB=$(b1_dir)/5_3_eco.odb $(b1_check_env) \
-    $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl) && \
-  $(call b1_session,5_3_eco_check_before,ECO_CHECK_MODE=before ECO_CHECK_DB=$(BUILD_ROOT)/$*/6_final.odb $(b1_check_env) \
-    $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl)
+# B1_ACCEPT_MARKERS=1 keeps a route whose markers the repair rounds did not
+# remove (flow/eco_held_route.sh), for the views and sign-off to judge
+B1_REPAIR_ROUNDS ?= 4
+B1_ACCEPT_MARKERS ?= 0
+b1_held_route = $(call b1_env,$*) TAG=$*_b1 ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(B1_REPAIR_ROUNDS) \
+  ECO_ACCEPT_MARKERS=$(B1_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" \
+  $(FLOW_DIR)/eco_held_route.sh $(b1_dir) $(BUILD_ROOT)/$*/6_final.odb
 
 $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/b1_eco.tcl \
-  $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py $(FLOW_DIR)/eco_check.tcl $$($$*_B1_EXTRA_LEFS)
+  $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py $(FLOW_DIR)/eco_check.tcl \
+  $(FLOW_DIR)/eco_unroute.py $(FLOW_DIR)/eco_held_route.sh $$($$*_B1_EXTRA_LEFS)
 	@case "$(B1_ROUTE)" in held|incremental) ;; *) echo "B1_ROUTE must be held or incremental, not '$(B1_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(b1_dir)/logs $(b1_dir)/reports
 	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[12].rpt \

@@ -3,27 +3,36 @@
 # wiring as fixed shapes, and it left one M2 corner spacing between a
 # rerouted clock net and a held net unmarked that the checker finds once
 # both are regular nets again (run X6h2 in runs/eco_stage.rst). A bare
-# check marks kept wiring at its tiles' edges too, so each window is
-# checked on the database before the ECO and on the one after, each in a
-# session of its own (the checker keeps the design that it read first),
-# and only the markers that the database after adds count.
+# check marks shapes at its tiles' edges that are not faults, so each
+# window is checked on the database before the ECO and on the one after,
+# each in a session of its own (the checker keeps the design that it read
+# first), and each marker that the database after adds is checked again in
+# a box centred on it, in a third session.
 #
-#   ECO_CHECK_MODE     after: the windows are the changed nets' wire boxes,
-#                      (their guides and cells) widened by ECO_CHECK_MARGIN um and merged where they
-#                      overlap, written to reports/5_3_eco_check_windows.txt,
-#                      with the changed nets' cells; then the check.
+#   ECO_CHECK_MODE     after: the windows are the changed nets' wire boxes
+#                      (their guides and cells) widened by ECO_CHECK_MARGIN
+#                      um (1) and merged where they overlap, written to
+#                      reports/5_3_eco_check/windows.txt with the changed
+#                      nets' cells; then the check.
 #                      before: the check on those windows, then the
-#                      comparison.
+#                      comparison: a marker (type, layer and box) of the
+#                      database after that the database before has not in
+#                      the same window is a candidate
+#                      (reports/5_3_eco_check/candidates.txt).
+#                      confirm: on the database after, each candidate in a
+#                      box of 2 x ECO_CHECK_CONFIRM um (1) centred on it; a
+#                      candidate marked again there is a marker that the ECO
+#                      added.
 #   ECO_CHECK_DB       the database (a path)
 #   ECO_CHECK_NETS     the changed nets, one a line (reports/5_3_eco_nets.txt)
 #   ECO_CHECK_REPORT   the stage's report under reports/, appended to
 #
-# The comparison: a marker (type, layer and box) of the database after that
-# the database before has not in the same window is new. Every new marker
-# fails the session; the signal nets in new markers that are not changed
-# nets go to reports/5_3_eco_marker_nets.txt, which the make recipe routes
-# again among the changed nets on its next attempt. A window that the
-# checker cannot check, or a missing file, is an error.
+# Every marker that the ECO added fails the confirm session; its signal nets
+# that are not changed nets go to reports/5_3_eco_marker_nets.txt, and all
+# its signal nets to reports/5_3_eco_check/marker_all_nets.txt, for the
+# make recipe's next attempt and for a repair round
+# (flow/eco_held_route.sh). A window that the checker cannot check, or a
+# missing file, is an error.
 set start [clock seconds]
 set platform /opt/orfs/flow/platforms/asap7
 set_thread_count $::env(NUM_CORES)
@@ -36,8 +45,8 @@ foreach lef [split $::env(EXTRA_LEFS)] {
   read_lef $lef
 }
 set mode $::env(ECO_CHECK_MODE)
-if {$mode ni {before after}} {
-  error "eco_check: ECO_CHECK_MODE must be before or after, not '$mode'"
+if {$mode ni {before after confirm}} {
+  error "eco_check: ECO_CHECK_MODE must be after, before or confirm, not '$mode'"
 }
 set database $::env(ECO_CHECK_DB)
 if {![file exists $database]} {
@@ -140,13 +149,101 @@ if {$mode eq "after"} {
     set area [expr {$area + double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
   }
   record check_windows "[llength $boxes] around [llength $dirty] changed nets, [format %.0f $area] um2 (margin $margin um)"
-} else {
+} elseif {$mode eq "before"} {
   if {![file exists $dir/windows.txt]} {
     error "eco_check: $dir/windows.txt is missing: the session on the database after runs first"
   }
   set channel [open $dir/windows.txt]
   set boxes [split [string trim [read $channel]] \n]
   close $channel
+}
+
+proc drc_entries {file} {
+  set text [read [set channel [open $file]]][close $channel]
+  set entries {}
+  foreach entry [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
+    set type [string trim [lindex [split $entry \n] 0] ": "]
+    set sources [string trim [lindex [regexp -inline {srcs:([^\n]*)} $entry] 1]]
+    set place [lindex [regexp -inline {bbox[^\n]*} $entry] 0]
+    if {$type eq "" || $place eq ""} {
+      error "eco_check: an entry of $file without its type or box: [string range $entry 0 200]"
+    }
+    lappend entries [list $type $sources $place]
+  }
+  return $entries
+}
+
+# confirm: each candidate marker checked again in a box centred on it. The
+# bare checker marks shapes at its tiles' edges that are not faults (on the
+# installed flow's gcd, a corner spacing found in a box from 2 to 10 um is
+# not found in any box centred on it, run X7 in runs/eco_stage.rst); a box
+# centred on a marker puts it inside a tile, where a real fault is marked
+# again and such an artefact is not.
+if {$mode eq "confirm"} {
+  set margin [expr {[info exists ::env(ECO_CHECK_CONFIRM)] && $::env(ECO_CHECK_CONFIRM) ne "" ? $::env(ECO_CHECK_CONFIRM) : 1.0}]
+  if {![file exists $dir/candidates.txt]} {
+    error "eco_check: $dir/candidates.txt is missing: the sessions after and before run first"
+  }
+  set channel [open $dir/candidates.txt]
+  set candidates [split [string trim [read $channel]] \n]
+  close $channel
+  set new {}
+  set others {}
+  set all {}
+  set artefacts 0
+  set index 0
+  foreach candidate $candidates {
+    if {$candidate eq ""} {
+      continue
+    }
+    lassign $candidate type sources place own held nets
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $place -> x1 y1 x2 y2]} {
+      error "eco_check: a candidate without a box: $candidate"
+    }
+    set cx [expr {($x1 + $x2) / 2.0}]
+    set cy [expr {($y1 + $y2) / 2.0}]
+    set box [list [expr {round(($cx - $margin) * $dbu)}] [expr {round(($cy - $margin) * $dbu)}] \
+      [expr {round(($cx + $margin) * $dbu)}] [expr {round(($cy + $margin) * $dbu)}]]
+    set file $dir/confirm_$index.rpt
+    file delete $file
+    drt::check_drc -box $box -output_file $file
+    if {![file exists $file]} {
+      error "eco_check: the checker wrote no report for candidate $index ($box)"
+    }
+    incr index
+    set found 0
+    foreach entry [drc_entries $file] {
+      if {[lindex $entry 0] eq $type && [lindex $entry 2] eq $place} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      incr artefacts
+      continue
+    }
+    lappend new "$type ($sources) $place[expr {$own ? {} : { (no changed net)}}]"
+    lappend others {*}$held
+    lappend all {*}$nets
+  }
+  set channel [open $reports/5_3_eco_marker_nets.txt w]
+  puts $channel [join [lsort -unique $others] \n]
+  close $channel
+  # every signal net of the confirmed markers, changed or held, for a repair round
+  set channel [open $dir/marker_all_nets.txt w]
+  puts $channel [join [lsort -unique $all] \n]
+  close $channel
+  set channel [open $dir/new_markers.txt w]
+  puts $channel [join $new \n]
+  close $channel
+  record check_markers_new "[llength $new] confirmed in boxes of [expr {2 * $margin}] um centred on each, $artefacts of [llength $candidates] candidates not marked again there ([lrange $new 0 2])"
+  if {[llength $new]} {
+    record result "FAIL: the checker finds [llength $new] markers that the ECO added (reports/5_3_eco_check/new_markers.txt)"
+  }
+  close $report
+  if {[llength $new]} {
+    error "eco_check: [llength $new] markers that the ECO added ([lrange $new 0 2]); their other nets are in reports/5_3_eco_marker_nets.txt"
+  }
+  exit
 }
 
 # the checker on each window; its box is in database units
@@ -166,20 +263,6 @@ foreach box $boxes {
   incr index
 }
 
-proc drc_entries {file} {
-  set text [read [set channel [open $file]]][close $channel]
-  set entries {}
-  foreach entry [lrange [split [string map [list "violation type" \x01] $text] \x01] 1 end] {
-    set type [string trim [lindex [split $entry \n] 0] ": "]
-    set sources [string trim [lindex [regexp -inline {srcs:([^\n]*)} $entry] 1]]
-    set place [lindex [regexp -inline {bbox[^\n]*} $entry] 0]
-    if {$type eq "" || $place eq ""} {
-      error "eco_check: an entry of $file without its type or box: [string range $entry 0 200]"
-    }
-    lappend entries [list $type $sources $place]
-  }
-  return $entries
-}
 set count 0
 for {set i 0} {$i < [llength $boxes]} {incr i} {
   incr count [llength [drc_entries $dir/${mode}_$i.rpt]]
@@ -190,8 +273,7 @@ if {$mode eq "before"} {
   set channel [open $dir/cells.txt]
   set cells [lsort -unique [regexp -all -inline {\S+} [read $channel]]]
   close $channel
-  set new {}
-  set others {}
+  set candidates {}
   for {set i 0} {$i < [llength $boxes]} {incr i} {
     if {![file exists $dir/after_$i.rpt]} {
       error "eco_check: $dir/after_$i.rpt is missing"
@@ -226,24 +308,28 @@ if {$mode eq "before"} {
           set own 1
         }
       }
-      lappend new "[lindex $entry 0] ([lindex $entry 1]) [lindex $entry 2][expr {$own ? {} : { (no changed net)}}]"
-      lappend others {*}$held
+      set nets {}
+      foreach source [regexp -all -inline {\S+} [lindex $entry 1]] {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+          }
+          if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $name
+          }
+        }
+      }
+      lappend candidates [list [lindex $entry 0] [lindex $entry 1] [lindex $entry 2] $own $held $nets]
     }
   }
-  set channel [open $reports/5_3_eco_marker_nets.txt w]
-  puts $channel [join [lsort -unique $others] \n]
+  # the markers that the database after adds, each confirmed or not in a
+  # session of its own on that database (mode confirm)
+  set channel [open $dir/candidates.txt w]
+  puts $channel [join $candidates \n]
   close $channel
-  set channel [open $dir/new_markers.txt w]
-  puts $channel [join $new \n]
-  close $channel
-  record check_markers_new "[llength $new] ([lrange $new 0 2])"
-  if {[llength $new]} {
-    record result "FAIL: the checker finds [llength $new] markers that the ECO added (reports/5_3_eco_check/new_markers.txt)"
-  }
+  record check_markers_candidates "[llength $candidates] (reports/5_3_eco_check/candidates.txt)"
   close $report
-  if {[llength $new]} {
-    error "eco_check: [llength $new] markers that the ECO added in the checker's windows ([lrange $new 0 2]); their other nets are in reports/5_3_eco_marker_nets.txt"
-  }
 } else {
   close $report
 }

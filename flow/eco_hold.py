@@ -127,10 +127,41 @@ def hold(net):
     return len(segments), len(vias), len(boxes)
 
 
+def windows(nets, margin):
+    """Each changed net's guides' box, widened by MARGIN (database units)."""
+    boxes = []
+    for net in nets:
+        guides = list(net.getGuides())
+        if not guides:
+            continue
+        xs = [g.getBox().xMin() for g in guides] + [g.getBox().xMax() for g in guides]
+        ys = [g.getBox().yMin() for g in guides] + [g.getBox().yMax() for g in guides]
+        boxes.append((min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin))
+    return boxes
+
+
+def near_nets(block, dirty_set, boxes):
+    """Kept signal nets with wires whose guides meet one of BOXES."""
+    found = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in dirty_set or net.getWire() is None:
+            continue
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for guide in net.getGuides():
+            box = guide.getBox()
+            if any(box.xMin() <= x2 and x1 <= box.xMax() and box.yMin() <= y2 and y1 <= box.yMax()
+                   for x1, y1, x2, y2 in boxes):
+                found.append(net)
+                break
+    return found
+
+
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: eco_hold.py DB NETS DEF GUIDES")
-    db_path, nets_path, def_path, guide_path = sys.argv[1:]
+    if len(sys.argv) not in (5, 6):
+        fail("usage: eco_hold.py DB NETS DEF GUIDES [NEAR]")
+    db_path, nets_path, def_path, guide_path = sys.argv[1:5]
+    near_path = sys.argv[5] if len(sys.argv) == 6 else None
     db = odb.dbDatabase.create()
     odb.read_db(db, db_path)
     block = db.getChip().getBlock()
@@ -148,11 +179,28 @@ def main():
         dirty_nets.append(net)
     dirty_set = set(dirty)
 
+    # with NEAR and ECO_HOLD_NEAR above 0 (um), the kept nets whose guides
+    # meet a changed net's guides widened by ECO_HOLD_NEAR stay regular with
+    # their wires and guides, so that the router judges its new wires
+    # against them as regular wiring; they are listed in NEAR (empty
+    # otherwise) for the route and the copy back. Off by default: on B1's
+    # engine it moved the unmarked corner spacings to the edge of the near
+    # nets instead of removing them (run X9 in runs/eco_stage.rst).
+    near = []
+    near_um = float(os.environ.get("ECO_HOLD_NEAR") or "0")
+    if near_path:
+        if near_um > 0:
+            margin = int(near_um * block.getDbUnitsPerMicron())
+            near = near_nets(block, dirty_set, windows(dirty_nets, margin))
+        with open(near_path, "w") as handle:
+            handle.write("".join(f"{net.getName()}\n" for net in near))
+    near_set = {net.getName() for net in near}
+
     held = 0
     held_empty = 0
     counts = [0, 0, 0]
     for net in block.getNets():
-        if net.isSpecial() or net.getName() in dirty_set:
+        if net.isSpecial() or net.getName() in dirty_set or net.getName() in near_set:
             continue
         if net.getWire() is None:
             # a kept net without wires (one pin, or joined by abutment) is
@@ -165,7 +213,7 @@ def main():
         held += 1
 
     with open(guide_path, "w") as handle:
-        for net in dirty_nets:
+        for net in dirty_nets + near:
             terms = len(net.getITerms()) + len(net.getBTerms())
             guides = list(net.getGuides())
             if terms > 1 and not guides:
@@ -179,6 +227,9 @@ def main():
                              f"{guide.getLayer().getName()}\n")
             handle.write(")\n")
     odb.write_def(block, def_path)
+    if near_path:
+        record("near_nets", f"{len(near)} kept nets near the changed ones left regular with their wires "
+               f"(ECO_HOLD_NEAR {near_um} um)")
     record("held_nets", f"{held} kept nets held as special wiring "
            f"({counts[0]} segments, {counts[1]} vias, {counts[2]} patches; "
            f"{held_empty} kept nets without wires held too)")

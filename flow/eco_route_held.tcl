@@ -36,7 +36,10 @@ foreach file {5_3_eco_held.def 5_3_eco_held.guide} {
 read_def $::env(BUILD_DIR)/5_3_eco_held.def
 set block [ord::get_db_block]
 
-set channel [open $reports/5_3_eco_nets.txt]
+# the nets to route: the changed nets, or in a repair round the nets of the
+# checker's markers (ECO_ROUTE_NETS)
+set nets_file [expr {[info exists ::env(ECO_ROUTE_NETS)] && $::env(ECO_ROUTE_NETS) ne "" ? $::env(ECO_ROUTE_NETS) : "$reports/5_3_eco_nets.txt"}]
+set channel [open $nets_file]
 set dirty [lsort -unique [regexp -all -inline {\S+} [read $channel]]]
 close $channel
 set regular 0
@@ -44,13 +47,13 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} {
     incr regular
     if {[lsearch -exact -sorted $dirty [$net getName]] < 0} {
-      fail "net [$net getName] is neither held nor among the changed nets"
+      fail "net [$net getName] is neither held nor among the nets to route ([file tail $nets_file])"
     }
   }
 }
 foreach name $dirty {
   if {[$block findNet $name] eq "NULL"} {
-    fail "net $name of reports/5_3_eco_nets.txt not in 5_3_eco_held.def"
+    fail "net $name of [file tail $nets_file] not in 5_3_eco_held.def"
   }
 }
 record held_route_regular_nets $regular
@@ -134,7 +137,7 @@ foreach name $dirty {
     lappend unrouted $name
   }
 }
-record nets_rerouted "[llength $dirty] (reports/5_3_eco_nets.txt)"
+record nets_rerouted "[llength $dirty] ([file tail $nets_file])"
 record markers_left "$markers (router's count; [llength $entries] in [file tail $drc_file]: [llength $edit_markers] on changed nets or their cells, $held_markers among held nets alone)"
 record nets_unrouted [llength $unrouted]
 write_db $::env(BUILD_DIR)/5_3_eco_held.odb

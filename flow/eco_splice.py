@@ -97,6 +97,36 @@ class Mapper:
         return found
 
 
+def wire_entries(wire):
+    """A wire's decoded entries and its patches, to compare two wires."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    D = odb.dbWireDecoder
+    out = []
+    while True:
+        op = decoder.next()
+        if op == D.END_DECODE:
+            return out + [tuple(raw_rects(wire))]
+        if op in (D.PATH, D.SHORT, D.VWIRE):
+            out.append((op, decoder.getLayer().getName(), decoder.getWireType()))
+        elif op == D.JUNCTION:
+            out.append((op, decoder.getJunctionValue(), decoder.getWireType()))
+        elif op == D.POINT:
+            out.append((op, tuple(decoder.getPoint())))
+        elif op == D.POINT_EXT:
+            out.append((op, tuple(decoder.getPoint_ext())))
+        elif op == D.VIA:
+            out.append((op, decoder.getVia().getName()))
+        elif op == D.TECH_VIA:
+            out.append((op, decoder.getTechVia().getName()))
+        elif op == D.ITERM:
+            out.append((op, decoder.getITerm().getInst().getName(), decoder.getITerm().getMTerm().getName()))
+        elif op == D.BTERM:
+            out.append((op, decoder.getBTerm().getName()))
+        else:
+            out.append((op,))
+
+
 def copy_wire(source_net, target_net, mapper):
     source = source_net.getWire()
     rects = raw_rects(source)
@@ -188,9 +218,10 @@ def copy_wire(source_net, target_net, mapper):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: eco_splice.py PLACED_DB HELD_DB NETS OUT_DB")
-    placed_path, held_path, nets_path, out_path = sys.argv[1:]
+    if len(sys.argv) not in (5, 7):
+        fail("usage: eco_splice.py PLACED_DB HELD_DB NETS OUT_DB [NEAR ALTERED]")
+    placed_path, held_path, nets_path, out_path = sys.argv[1:5]
+    near_path, altered_path = sys.argv[5:7] if len(sys.argv) == 7 else (None, None)
     target_db = odb.dbDatabase.create()
     odb.read_db(target_db, placed_path)
     target = target_db.getChip().getBlock()
@@ -213,6 +244,27 @@ def main():
             continue
         entries += copy_wire(source_net, target_net, mapper)
         copied += 1
+    # the kept nets that the route read as regular wiring (NEAR): a net
+    # whose wire the router changed takes the new wire, and is listed in
+    # ALTERED; the others keep theirs
+    altered = []
+    if near_path:
+        with open(near_path) as handle:
+            near = sorted(set(handle.read().split()))
+        for name in near:
+            source_net = source.findNet(name)
+            target_net = target.findNet(name)
+            if source_net is None or target_net is None or source_net.getWire() is None:
+                fail(f"near net {name} missing or without wires in the routed design")
+            if target_net.getWire() is not None and wire_entries(source_net.getWire()) == wire_entries(target_net.getWire()):
+                continue
+            if target_net.getWire() is not None:
+                odb.dbWire.destroy(target_net.getWire())
+            entries += copy_wire(source_net, target_net, mapper)
+            altered.append(name)
+        with open(altered_path, "w") as handle:
+            handle.write("".join(f"{name}\n" for name in altered))
+        record("near_altered", f"{len(altered)} of {len(near)} near nets with wires changed by the route, copied")
     odb.write_db(target_db, out_path)
     record("splice", f"{copied} changed nets' wires copied ({entries} entries, "
            f"{mapper.vias_copied} generated vias copied); every other net as in 5_3_eco_placed.odb")

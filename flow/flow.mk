@@ -226,14 +226,21 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 #   ECO_CLOCK_SLEW        a flop clock pin above it at SS gets a buffer (65 ps)
 #   ECO_ROUTE             held (default) or incremental: how the changed nets
 #                         are routed (below)
+#   ECO_REPAIR_ROUNDS     repair rounds after the held route's check (4)
+#   ECO_ACCEPT_MARKERS    1: keep a held route whose check leaves markers,
+#                         for sign-off to judge (0: the stage fails)
+#   ECO_HOLD_NEAR         um: kept nets this near the changed ones stay
+#                         regular in the held route (empty: none; run X9)
 #   ECO_DROUTE_END_ITER   the router's last pass, counted from 0 (held: 64, as
 #                         the flow's route; incremental: 2, its three
 #                         incremental passes)
 # After the held route, the router's checker runs afresh on windows around
-# the changed nets, on 5_3_eco.odb and on 5_route.odb, and fails on any
-# marker that the ECO adds (flow/eco_check.tcl): the router judges a
-# changed net against held wiring as fixed shapes and left a corner spacing
-# to a held net unmarked (run X6h2 in runs/eco_stage.rst).
+# the changed nets, on 5_3_eco.odb and on 5_route.odb (flow/eco_check.tcl):
+# the router left corner spacings unmarked that the checker finds (run
+# X6h2, and B1's engine in run W1, runs/eco_stage.rst). While it finds
+# markers that the ECO added, a repair round routes the nets of those
+# markers again alone, up to ECO_REPAIR_ROUNDS (4) rounds
+# (flow/eco_held_route.sh).
 # When the router stops with DRT-1231 (a pin without access point on a net
 # that kept its wires), or the held route or that check leaves markers
 # between a changed net and a held signal net
@@ -249,6 +256,9 @@ ECO_EXTRA_NETS ?=
 ECO_CLOCK_SLEW ?=
 ECO_DROUTE_END_ITER ?=
 ECO_ROUTE ?= held
+ECO_REPAIR_ROUNDS ?= 4
+ECO_ACCEPT_MARKERS ?= 0
+ECO_HOLD_NEAR ?=
 ECO_TIME ?= /usr/bin/time -v
 eco_env = ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" ECO_MAX_HOLD_BUFFERS="$(ECO_MAX_HOLD_BUFFERS)" ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" \
   ECO_DROUTE_END_ITER="$(ECO_DROUTE_END_ITER)"
@@ -263,23 +273,11 @@ eco_dir = $(BUILD_ROOT)/$*
 ifeq ($(ECO_ROUTE),incremental)
 eco_route = $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
 else
-eco_python = PYTHONPATH=$(FLOW_DIR) $(ECO_TIME) openroad -python -no_init -exit -threads $(NUM_CORES)
-eco_route = $(call eco_session,5_3_eco_hold,$(eco_python) $(FLOW_DIR)/eco_hold.py $(eco_dir)/5_3_eco_placed.odb \
-    $(eco_dir)/reports/5_3_eco_nets.txt $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide) && \
-  $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route_held.tcl) && \
-  $(call eco_session,5_3_eco_splice,$(eco_python) $(FLOW_DIR)/eco_splice.py $(eco_dir)/5_3_eco_placed.odb \
-    $(eco_dir)/5_3_eco_held.odb $(eco_dir)/reports/5_3_eco_nets.txt $(eco_dir)/5_3_eco.odb) && \
-  { $(call eco_check,$(eco_dir)/5_3_eco.odb,$(eco_dir)/5_route.odb,5_3_eco.rpt) || { rm -f $(eco_dir)/5_3_eco.odb; false; }; }
+eco_route = $(call level_env,$*) $(eco_env) TAG=$* ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
+  ECO_ACCEPT_MARKERS=$(ECO_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" \
+  $(FLOW_DIR)/eco_held_route.sh $(eco_dir) $(eco_dir)/5_route.odb
 endif
 
-# the router's checker on windows around the changed nets, on the database
-# after ($(1)) and before ($(2)) in sessions of their own; markers that the
-# database after adds fail, and their other nets go to
-# reports/5_3_eco_marker_nets.txt (flow/eco_check.tcl). $(3): the report.
-eco_check = $(call eco_session,5_3_eco_check_after,ECO_CHECK_MODE=after ECO_CHECK_DB=$(1) \
-    ECO_CHECK_NETS=$(eco_dir)/reports/5_3_eco_nets.txt ECO_CHECK_REPORT=$(3) $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl) && \
-  $(call eco_session,5_3_eco_check_before,ECO_CHECK_MODE=before ECO_CHECK_DB=$(2) \
-    ECO_CHECK_NETS=$(eco_dir)/reports/5_3_eco_nets.txt ECO_CHECK_REPORT=$(3) $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_check.tcl)
 
 # one session of the stage as one shell command, whose status is the
 # session's: $(1) the log's name, $(2) the command
@@ -312,13 +310,13 @@ $(BUILD_ROOT)/%/5_3_eco_routed.spef: $(BUILD_ROOT)/%/5_route.odb $(FLOW_DIR)/ext
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl \
   $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py \
-  $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
+  $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/eco_unroute.py $(FLOW_DIR)/eco_held_route.sh $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
 	@case "$(ECO_ROUTE)" in held|incremental) ;; *) echo "ECO_ROUTE must be held or incremental, not '$(ECO_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(eco_dir)/logs $(eco_dir)/reports
 	@rm -f $(eco_dir)/logs/5_3_eco_route_[12].log $(eco_dir)/reports/5_3_eco_[12].rpt $(eco_dir)/logs/5_3_eco_route.log \
 	  $(eco_dir)/logs/5_3_eco_extract.log $(eco_dir)/logs/5_3_eco_hold.log $(eco_dir)/logs/5_3_eco_splice.log \
 	  $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide $(eco_dir)/5_3_eco_held.odb \
-	  $(eco_dir)/reports/5_3_eco_marker_nets.txt $(eco_dir)/logs/5_3_eco_check_after.log $(eco_dir)/logs/5_3_eco_check_before.log
+	  $(eco_dir)/reports/5_3_eco_marker_nets.txt $(eco_dir)/logs/5_3_eco_check_*.log $(eco_dir)/logs/5_3_eco_*_r[0-9]*.log
 	@extra="$(ECO_EXTRA_NETS)"; \
 	for attempt in 1 2 3; do \
 	  $(call eco_session,5_3_eco,ECO_EXTRA_NETS="$$extra" $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco.tcl) || exit 1; \
@@ -460,8 +458,10 @@ eco-check-bad: $(ECO_CHECK_BAD_DB)
 	  ECO_CHECK_NETS=reports/nets.txt ECO_CHECK_REPORT=check.rpt; \
 	ECO_CHECK_MODE=after ECO_CHECK_DB=bad.odb $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > after.log 2>&1 \
 	  || { tail -n 20 after.log; echo "eco-check-bad: the session after did not run"; exit 1; }; \
-	if ECO_CHECK_MODE=before ECO_CHECK_DB=$(abspath $<) $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > before.log 2>&1; then \
+	ECO_CHECK_MODE=before ECO_CHECK_DB=$(abspath $<) $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > before.log 2>&1 \
+	  || { tail -n 20 before.log; echo "eco-check-bad: the session before did not run"; exit 1; }; \
+	if ECO_CHECK_MODE=confirm ECO_CHECK_DB=bad.odb $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > confirm.log 2>&1; then \
 	  cat reports/check.rpt; echo "eco-check-bad: the check passed a wire across routed nets"; exit 1; fi; \
 	grep -q "net:eco_check_bad" reports/5_3_eco_check/new_markers.txt \
-	  || { tail -n 20 before.log; echo "eco-check-bad: failed, but not on the bad net's markers"; exit 1; }; \
+	  || { tail -n 20 confirm.log; echo "eco-check-bad: failed, but not on the bad net's markers"; exit 1; }; \
 	grep "^check_markers" reports/check.rpt; echo "eco-check-bad: fails on the bad net, as it must"

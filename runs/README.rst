@@ -76,6 +76,14 @@ M11    engine       mutants           --        --        --        --       -- 
 F2     top          coverage          --        --        --        --       --    --           b7490e7
 F3     engine       coverage          --        --        --        --       --    --           b7490e7
 F4     top          coverage          --        --        --        --       --    --           b7490e7
+W1     engine       GDS, signoff      +1.7      0.0       +4.3      0        0     11,272       bb63d16
+W1     top          GDS, signoff      +12.0     0.0       +6.6      0        0     2,604        bb63d16
+X7     gcd          ECO window check  --        --        --        --       7     --           bb63d16
+Q6     engine B1    GDS, metal ECO    +1.8      0.0       +4.3      --       10    --           after bb63d16
+Q6s    engine B1    signoff (Q6)      +1.8      --        +4.3      --       10    --           after bb63d16
+Q7     top B1       mapping, failed   --        --        --        --       --    --           after bb63d16
+X8     engine B1    ECO check, repair --        --        --        --       10    --           after bb63d16
+X9     engine B1    ECO near nets     --        --        --        --       9     --           after bb63d16
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" marks a run on files that were committed later in changed
@@ -139,7 +147,18 @@ Records
   the placed and globally routed engine, and the mapping on A0's final
   engine.
 * ``signoff.csv``: the figures of the last whole sign-off run of each level
-  (A0's engine, T15's top), written by ``scripts/signoff_figures.py`` from
+  (W1's engine and top), written by ``scripts/signoff_figures.py`` from
   their ``report.json``.
 * ``ci.rst``: the time of the continuous integration run, before and after
   its steps ran side by side.
+* ``signoff_all.rst``: W1, one ``make signoff`` from an empty build folder:
+  both levels of A0 built and signed off (``SIGNOFF PASS`` at both), the
+  project's checks on them, and B1's lines, which failed.
+* In ``eco_stage.rst``, X7 (the window check with the router's checker,
+  its bad input on gcd), X8 (the check on B1's engine, the confirm session
+  against tile-edge markers, repair rounds) and X9 (kept nets near the
+  change left regular); their DRC column counts the markers that the check
+  confirmed. In ``b1_phys.rst``, Q6 (B1's engine on W1's engine, its layer
+  XOR), Q6s (its sign-off, ``SIGNOFF FAIL``) and Q7 (B1's top, stopped in
+  the mapper). "after bb63d16" is the working tree that the commit after
+  bb63d16 holds.

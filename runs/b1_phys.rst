@@ -154,10 +154,96 @@ reused and 9 register inputs rewired in each::
 
   PASS weight clamp: 28 spare gates in one slice_engine (2 instances of weight: 14 + 14), limit 30
 
+Q6: B1's engine on the routed A0 engine of run W1
+-------------------------------------------------
+
+On the engine that run W1 built and signed off (``runs/signoff_all.rst``),
+with the scripts of the working tree over bb63d16 that the commit after
+it holds: ``make b1-engine NUM_CORES=6 B1_REPAIR_ROUNDS=0
+B1_ACCEPT_MARKERS=1`` at 00:09 UTC on 2026-12-23, 6 threads.
+
+- B1's engine synthesized in 67 s; the mapper found Q5's cone and spares
+  again (14 gates a lane, 28 in the engine, ``PASS weight clamp: 28 spare
+  gates in one slice_engine``).
+- The edits (``flow/b1_eco.tcl``, ``B1_ROUTE=held``): 28 spare gates used,
+  18 input pins of A0 cells moved onto them, 90 nets touched (28 new, 62
+  wires removed, 18 left with one pin), 0 cells moved or added, 10 s.
+- The held route (``flow/eco_held_route.sh``): 85,374 kept nets held, 90
+  nets routed in 162 s, no marker of the router's own; the window check
+  found 10 markers added (corner spacings on M2 and M3 beside
+  ``spare_g16`` and ``spare_g17``), all 10 confirmed in boxes centred on
+  them (X8 of ``runs/eco_stage.rst``). With ``B1_ACCEPT_MARKERS=1`` the
+  database was kept with them, and the report says so. The whole target
+  took about 11 minutes.
+- Flow's figures after the final stage: setup +1.8 ps at SS, hold +4.3 ps
+  (A0 of W1: +1.7 ps, +4.3 ps).
+
+Layer XOR through M1 (``make xor XOR_LEVEL=slice_engine
+XOR_B1=build/slice_engine_b1/6_final.gds``, 33 s): every layer through V0
+equal, M1 not::
+
+  M1 drawing                 19/0           99         0.0184
+  LAYER XOR FAIL: 1 layer(s) through M1 differ
+
+The 99 shapes (0.0184 um2 in all) lie at the pins that B1 connects or
+disconnects: a V1 via's M1 enclosure is part of the wire, so a rewired pin
+changes M1 wherever the enclosure reaches beyond the cell's own pin shape.
+The specification's acceptance (no difference through M1) is not met by
+B1's engine; ``signoff/pending`` holds the row.
+
+Q6s: ``signoff run signoff/slice_engine_b1.toml -j 6 --out
+build/signoff/slice_engine_b1_full -D build=BUILD`` in B1's tree (``make
+b1-tree`` of W1), on Q6's layout, 1,620 s (signoff 1.6d)::
+
+  SIGNOFF FAIL slice_engine_b1 (not signed off): 26 passed; failed: frozen, routing, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+- ``equiv`` (B1's netlist against B1's resynthesized RTL), ``lvs``,
+  ``slack`` (36 items), ``bench``, ``gatesim``, ``rtl``, ``coverage``,
+  ``mutants``, ``drc``, ``ir``, ``power`` and the rest passed.
+- ``routing`` failed on the 10 corner spacings of the held route, 3 on M2
+  and 7 on M3, the same that the stage's check reported::
+
+    fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: _000765_ and g_lane_0_u_weight_b1_n1 at 121.885 56.907 um, _001041_ and spare_g16_tie_lo_56_net at 113.569 31.185 um, _071148_ and spare_g16_tie_lo_0_net at 110.046 31.491 um
+
+- ``frozen`` passed 9 of its 10 items (placement, clock tree, base layers,
+  ports, pins, pin order, outline, M1 within the except list, V0) and
+  failed on the list itself::
+
+    fail listed: 3 frozen.except names that match no change: _000780_, _001040_, spare_g17_tie_lo_64_net
+    note: layer/M1: frozen.except allows 87 changes
+
+  ``flow/b1_eco.tcl`` lists every touched net; three of them kept their M1
+  shapes. The list is to be taken from the layouts instead.
+- ``record``: ``runs/signoff.csv`` has no row for ``slice_engine_b1``; it
+  gets one from a run that signs off.
+
+Each miss stands in ``signoff/pending``.
+
+Q7: B1's top: the flag is not mapped
+------------------------------------
+
+``make b1-top NUM_CORES=2`` on W1's top stopped in the mapper::
+
+  b1_map: build/slice_compounder/6_final.odb: 287 free spare gates (41 AO22, 41 BUF, 41 INV, 41 NAND2, 41 NOR2, 41 OA22, 41 XOR2)
+  b1_map: underrun flag: 75 cells in the synthesized cone of 2 registers, 49 after the area mapping (proved equal)
+  b1_map: no instance of reg_file found in build/slice_compounder/6_final.odb
+
+``flow/b1_map.py`` finds a changed module's instances by the names of the
+registers that its cone reads, and maps a cone of combinational gates whose
+inputs are registers; it was written for the engine's clamp and had not run
+on the top before. It found no instance of ``reg_file`` in the top's
+database. Beyond that, the flag needs a new flop (``make b1-gates``: 12
+gates and one flop), which the mapper does not place, and the cone that it
+cut holds the register read path (49 cells after the area mapping), which
+would have to be mapped as a change to A0's multiplexer, reusing its gates,
+to stay within 30. So B1's top has
+no layout, and its sign-off, the top's XOR and the hand-off views of B1's
+top have not run.
+
 Not run and open
 ----------------
 
-B1's edits and route on A0's routed engine have not run. An incremental
+(Written before Q6.) B1's edits and route on A0's routed engine had not run. An incremental
 detailed route of the routed engine builds a worker for every tile in its
 first pass, so it costs the time and memory of a whole first pass (about
 26 GB at 8 threads, run X6n of ``runs/eco_stage.rst``), and the machine's

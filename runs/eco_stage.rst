@@ -582,6 +582,143 @@ did not run. Next: read that corner against the router's rules, and have
 the stage give the clock net's neighbour near the new route to the router
 as well.
 
+X7: the router's checker on windows after the held route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause of X6h2's corner spacing: in the route session the held net
+``net1661`` was special wiring, which the router reads as fixed shapes, and
+its own check passed the new clock route beside it; sign-off's routing
+check, which runs the router's checker afresh on the final database where
+both are regular nets, marked the corner. So the route session's own
+markers cannot stand for the stage's result. ``flow/eco_check.tcl`` (commit
+bb63d16) now runs after the copy of the wires: it takes a window around
+each changed net (its guides and its cells, 1 um wider, overlapping windows
+merged), runs ``drt::check_drc`` on each window of ``5_3_eco.odb`` in one
+fresh session and on the same windows of ``5_route.odb`` in another (the
+checker keeps the design that it read first), and fails on every marker
+(type, layer and box) that the database after adds. The other signal nets
+of such markers go to ``reports/5_3_eco_marker_nets.txt``, and the
+recipe's next attempt routes them among the changed nets, up to three
+attempts. The window's box is in database units: on the installed flow's
+ASAP7 example ``gcd``, routed by that flow in a scratch folder (4 threads),
+a box of 2 to 10 um given as ``2000 2000 10000 10000`` marked 1 of the 5
+markers of the whole block.
+
+The bare checker marks kept wiring at its tiles' edges, which is why each
+window is compared with itself before the ECO. On that ``gcd``, with the
+nets of those tile-edge markers given as changed nets and the same
+database before and after, both sessions found the same 4 markers in one
+window of 48 um2 and the check passed (0 new). ``make eco-check-bad`` draws
+a new net's 4 um M2 wire across the middle of the core of a routed
+database (``tests/eco/check_bad.py``) and checks it against the database
+itself: on ``gcd`` it found 7 new markers (shorts with the cells' pins and
+the clock nets), 0 before, and failed, as it must::
+
+  check_markers_after 7 in 1 windows (2 s)
+  check_markers_before 0 in 1 windows (1 s)
+  check_markers_new 7 ({Short (inst:dpath.b_reg.out\[3\]$_DFFE_PP_ net:eco_check_bad) bbox = (2.3350, 4.1580) - (2.4710, 4.1760) on Layer M2} ...)
+  eco-check-bad: fails on the bad net, as it must
+
+X8: the check on B1's engine, tile-edge markers and repair rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO that the check judged was revision B1's engine in run W1
+(``runs/signoff_all.rst``), on the engine that W1 built: 90 nets routed by
+the held route in 149 s, no marker of the router's own, and 10 markers
+that the check found added (35 in the window after, 30 before), every one
+a ``Corner Spacing`` on M2 or M3 beside the spare groups ``spare_g16`` and
+``spare_g17``, each between a net that the route had just routed and a
+kept net held as special wiring, for example (``_071148_`` kept,
+``spare_g16_tie_lo_0_net`` routed)::
+
+  Corner Spacing (net:_071148_ net:spare_g16_tie_lo_0_net) bbox = (110.0440, 31.4820) - (110.0470, 31.5000) on Layer M2
+
+The box is 3 nm by 18 nm: two line ends on neighbouring tracks, 3 nm apart
+along the track, so that their corners stand about 18 nm apart against the
+rule's 20 nm (``CORNERSPACING CONVEXCORNER WIDTH 0.0 SPACING 0.02`` on M2
+and M3 in the kit's technology LEF). The make recipe's next attempts,
+which routed the held nets of those markers among the changed ones, left 3
+and then 2 (W1's ``build_engine_b1``).
+
+Tile-edge markers. The bare checker marks shapes at its tiles' edges that
+are not faults, and a new wire can make new ones. On the installed flow's
+``gcd`` (routed with no marker left), the corner spacing that a box from 2
+to 10 um marks at (5.93, 3.99) um is marked in no box centred on it (2, 1
+and 0.2 um wide). ``flow/eco_check.tcl`` therefore has a third session
+(``confirm``) that checks each added marker again in a box of 2 um centred
+on it, on the database after, and counts only those marked again there.
+On ``gcd`` the tile-edge corner spacing given as a candidate is not marked
+again (0 confirmed of 1), and ``make eco-check-bad`` still fails on all 7
+shorts of its bad wire (7 confirmed of 7). On B1's engine all 10 markers
+were confirmed (0 of 10 not marked again): they are faults, which the
+router's own passes leave unmarked.
+
+Repair rounds. ``flow/eco_held_route.sh`` now runs the held route and the
+check as one command for the ECO stage and for B1, and while the check
+finds markers it takes the wires of every signal net in them off the
+routed database (``flow/eco_unroute.py``), routes those nets alone on
+everything else held, copies them back and checks again, up to
+``ECO_REPAIR_ROUNDS`` (4). On B1's engine the rounds did not converge: the
+first round routed 17 nets (among them the clock net
+``clknet_4_15_0_g_lane[1].u_weight.data_clk``) and left 8 markers, the
+second 7 nets and left 9, by the check without its confirm session; with
+it, the first round found the same 10 confirmed markers. Each round puts
+new line ends beside the spare groups' pins, and the router marks none of
+its own corner spacings there. Why the router's passes leave these corners
+unmarked, when its full route of the same block leaves none (W1, A0), is
+not known; the router's corner-spacing check skips a corner whose shapes
+are both fixed, and the held route's pin access covers the changed nets'
+pins alone, which are candidates that have not been read through.
+
+The router's own output (``5_3_eco_held.odb``, the changed nets regular
+and every kept net special) shows none of them to the same checker in the
+same window (0 markers), and a route in the router's single-step mode with
+three passes that take up every net in their tiles (``step_dr`` with the
+first three passes of the router's own schedule, offsets 0, -2 and -5)
+ended with 0 markers of its own (34, 4, 0) and left the same 10 after the
+copy back. So the router does not judge corner spacing between its wires
+and special wiring, in either mode; the markers are found once the kept
+net is regular wiring again. Sign-off's routing check on B1's engine
+(Q6s of ``runs/b1_phys.rst``) found the same 10 corner spacings, 3 on M2
+and 7 on M3, at the same places.
+
+So that B1's layout can still be carried to its views and sign-off, which
+judge it, ``ECO_ACCEPT_MARKERS=1`` (``B1_ACCEPT_MARKERS=1`` in
+``eco/b1.mk``) keeps the routed database with the markers that remain and
+records them in ``reports/5_3_eco.rpt``; the default fails. B1's engine was
+then made with ``make b1-engine B1_REPAIR_ROUNDS=0 B1_ACCEPT_MARKERS=1``
+(below), so its routing carries those 10 corner spacings into sign-off.
+That target ran once more with the scripts as committed after bb63d16 and
+wrote B1's DEF and netlist equal byte for byte to the first. Its reports,
+as the stage wrote them, are kept in ``runs/eco_b1_q6/``
+(``5_3_b1_eco.rpt``, the edits; ``5_3_eco.rpt``, the route and the check;
+``5_3_eco_new_markers.txt``, the 10 markers).
+
+X9: kept nets near the change left regular
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the router misses corner spacing only against special wiring, the kept
+nets beside the change can be left regular with their wires and guides,
+so that the router judges its new wires against them, and only the nets
+farther away be held. ``flow/eco_hold.py`` does so with ``ECO_HOLD_NEAR``
+(um): every kept signal net whose guides meet a changed net's guides
+widened by that much stays regular, and ``flow/eco_splice.py`` copies back
+those whose wires the router changed. On B1's engine (Q6's edited
+database, scratch folder, 6 threads, ``ECO_HOLD_NEAR=1``): 2,081 near nets
+left regular, 2,171 regular nets in the route, markers after each pass
+290, 234, 234, 5, 3, 3, 0 (751 s, against 162 s held), 65 near nets
+rerouted. The check's window grew to 10,630 um2 with them, and it
+confirmed 9 corner spacings (14 candidates, 5 not marked again), now
+between the rerouted near nets and held nets away from the spare groups,
+for example at (71.98, 14.71) um on M3 between ``_057617_`` and
+``net10996``. The missed corners moved to the new edge between regular and
+special wiring instead of going away, so the option is off by default and
+the run was stopped in its first repair round (its report and markers
+as ``x9_5_3_eco.rpt`` and ``x9_new_markers.txt`` in ``runs/eco_b1_q6/``). What would remove them is
+not found: the held route needs special wiring for the memory and time it
+saves (X6b), and the router's passes do not judge corner spacing against
+it.
+
 Against X4 and X5
 ~~~~~~~~~~~~~~~~~
 

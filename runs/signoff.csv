@@ -1,20 +1,20 @@
 name,figure,value
 slice_compounder,bench_lanes,2.0
 slice_compounder,bench_slice_ns,123247.0
-slice_compounder,cell_area_um2,2597.14998
+slice_compounder,cell_area_um2,2603.7693
 slice_compounder,core_area_um2,192568.3389
 slice_compounder,die_area_um2,194688.0
 slice_compounder,excepted_endpoints,780
 slice_compounder,exceptions,20
-slice_compounder,hold_slack_ns,0.000353
+slice_compounder,hold_slack_ns,0.006582
 slice_compounder,max_delays_ns,10.943
 slice_compounder,period_ns,0.943
-slice_compounder,power_mw,348.260890934356
-slice_compounder,setup_slack_ns,0.014582
+slice_compounder,power_mw,348.31423215616473
+slice_compounder,setup_slack_ns,0.011954
 slice_compounder,slice_time_ns,123247.0
 slice_compounder,synth_cells,11118
 slice_compounder,timed_endpoints,17317
-slice_compounder,wire_length_um,304004.48
+slice_compounder,wire_length_um,304415.205
 slice_engine,bench_lanes,2.0
 slice_engine,bench_slice_ns,123247.0
 slice_engine,cell_area_um2,11272.33746
@@ -22,10 +22,10 @@ slice_engine,core_area_um2,29484.08424
 slice_engine,die_area_um2,30243.78
 slice_engine,excepted_endpoints,0
 slice_engine,exceptions,2
-slice_engine,hold_slack_ns,0.004202
+slice_engine,hold_slack_ns,0.004251
 slice_engine,period_ns,0.943
-slice_engine,power_mw,77.45451005947218
-slice_engine,setup_slack_ns,0.001727
+slice_engine,power_mw,77.45372984566117
+slice_engine,setup_slack_ns,0.001735
 slice_engine,synth_cells,79142
 slice_engine,timed_endpoints,36088
-slice_engine,wire_length_um,394812.668
+slice_engine,wire_length_um,394785.365

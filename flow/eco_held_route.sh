@@ -1,0 +1,129 @@
+#!/bin/bash
+# The ECO's held route, as one command for the routed-database ECO stage
+# (flow/flow.mk) and revision B1's layout (eco/b1.mk):
+#   1. flow/eco_hold.py writes a DEF of DIR/5_3_eco_placed.odb in which every
+#      kept net is special wiring, with the changed nets' guides; with
+#      ECO_HOLD_NEAR above 0 (um, off by default), the kept nets whose guides
+#      lie that near the changed nets' stay regular with their wires;
+#   2. flow/eco_route_held.tcl routes the changed nets
+#      (DIR/reports/5_3_eco_nets.txt), and any near ones, on it;
+#   3. flow/eco_splice.py copies the changed nets' wires, and those of any
+#      near nets that the router changed, into the placed database as
+#      DIR/5_3_eco.odb;
+#   4. flow/eco_check.tcl runs the router's checker afresh on windows around
+#      the changed nets, on DIR/5_3_eco.odb and on BEFORE_DB, and checks
+#      each marker that the ECO adds again in a box centred on it.
+# The router judges a changed net against held wiring as fixed shapes, and
+# its own passes left corner spacings unmarked that the checker finds
+# afresh, between a changed net and a held one (run X6h2) and between two
+# changed nets (B1's engine, run W1 in runs/eco_stage.rst). So while the
+# check finds markers that the ECO added, a repair round takes the wires
+# of every signal net in those markers off DIR/5_3_eco.odb
+# (flow/eco_unroute.py), routes those nets alone on everything else held,
+# copies them back and checks again, with the windows of every net routed
+# so far; up to ECO_REPAIR_ROUNDS rounds (4). The command fails when the
+# route fails or markers remain, and then leaves DIR/5_3_eco.odb removed;
+# with ECO_ACCEPT_MARKERS=1 it writes DIR/5_3_eco.odb with the markers that
+# remain, records them and passes, so that the layout can be carried on to
+# its views and sign-off, whose routing check then fails on them.
+# Its environment is the level's (NUM_CORES, FLOW_DIR, BUILD_DIR, EXTRA_LEFS,
+# MAX_ROUTING_LAYER, ...); TAG names the level in its lines.
+#
+# Usage: eco_held_route.sh DIR BEFORE_DB
+set -u
+dir=$1
+before=$2
+rounds=${ECO_REPAIR_ROUNDS:-4}
+tag=${TAG:-eco}
+timer=${ECO_TIME:-}
+reports=$dir/reports
+python=(openroad -python -no_init -exit -threads "$NUM_CORES")
+openroad=(openroad -no_init -exit -threads "$NUM_CORES")
+export PYTHONPATH=$FLOW_DIR
+
+session() {
+  local name=$1
+  shift
+  local log=$dir/logs/$name.log
+  echo "$tag: $name ($log)"
+  local start
+  start=$(date +%s)
+  # shellcheck disable=SC2086
+  if $timer "$@" >"$log" 2>&1; then
+    echo "$tag: $name took $(($(date +%s) - start)) s" | tee -a "$log"
+  else
+    tail -n 30 "$log"
+    echo "$tag: $name failed"
+    return 1
+  fi
+}
+
+check() {
+  local checked=$1 round=$2
+  session "5_3_eco_check_after$round" env ECO_CHECK_MODE=after ECO_CHECK_DB="$dir/5_3_eco.odb" \
+      ECO_CHECK_NETS="$checked" ECO_CHECK_REPORT=5_3_eco.rpt "${openroad[@]}" "$FLOW_DIR/eco_check.tcl" &&
+    session "5_3_eco_check_before$round" env ECO_CHECK_MODE=before ECO_CHECK_DB="$before" \
+      ECO_CHECK_NETS="$checked" ECO_CHECK_REPORT=5_3_eco.rpt "${openroad[@]}" "$FLOW_DIR/eco_check.tcl" &&
+    session "5_3_eco_check_confirm$round" env ECO_CHECK_MODE=confirm ECO_CHECK_DB="$dir/5_3_eco.odb" \
+      ECO_CHECK_NETS="$checked" ECO_CHECK_REPORT=5_3_eco.rpt "${openroad[@]}" "$FLOW_DIR/eco_check.tcl"
+}
+
+mkdir -p "$dir/logs" "$reports"
+rm -f "$dir/5_3_eco.odb" "$dir/5_3_eco_repair.odb" "$reports"/5_3_eco_repair_nets_*.txt "$reports/5_3_eco_checked_nets.txt" \
+  "$reports"/5_3_eco_near_*.txt "$reports"/5_3_eco_route_nets*.txt
+# one route: $1 the database whose listed nets have no wires, $2 those
+# nets, $3 the round's suffix. The kept nets near them stay regular
+# (eco_hold.py NEAR), the router routes both lists, and the copy back takes
+# the listed nets and the near nets whose wires the router changed.
+route() {
+  local placed=$1 nets=$2 suffix=$3
+  local near=$reports/5_3_eco_near_nets$suffix.txt
+  session "5_3_eco_hold$suffix" "${python[@]}" "$FLOW_DIR/eco_hold.py" "$placed" "$nets" \
+      "$dir/5_3_eco_held.def" "$dir/5_3_eco_held.guide" "$near" &&
+    sort -u "$nets" "$near" -o "$reports/5_3_eco_route_nets$suffix.txt" &&
+    session "5_3_eco_route$suffix" env ECO_ROUTE_NETS="$reports/5_3_eco_route_nets$suffix.txt" \
+      "${openroad[@]}" "$FLOW_DIR/eco_route_held.tcl" &&
+    session "5_3_eco_splice$suffix" "${python[@]}" "$FLOW_DIR/eco_splice.py" "$placed" "$dir/5_3_eco_held.odb" \
+      "$nets" "$dir/5_3_eco.odb" "$near" "$reports/5_3_eco_near_altered$suffix.txt"
+}
+
+route "$dir/5_3_eco_placed.odb" "$reports/5_3_eco_nets.txt" "" || { rm -f "$dir/5_3_eco.odb"; exit 1; }
+
+sort -u "$reports/5_3_eco_nets.txt" "$reports/5_3_eco_near_altered.txt" -o "$reports/5_3_eco_checked_nets.txt"
+round=0
+while true; do
+  suffix=$([ "$round" = 0 ] && echo "" || echo "_r$round")
+  if check "$reports/5_3_eco_checked_nets.txt" "$suffix"; then
+    echo "repair_rounds $round" >>"$reports/5_3_eco.rpt"
+    echo "$tag: 5_3_eco: the checker finds no marker that the ECO added after $round repair rounds"
+    exit 0
+  fi
+  nets=$reports/5_3_eco_check/marker_all_nets.txt
+  if [ ! -s "$nets" ]; then
+    echo "$tag: 5_3_eco: the check failed without markers' nets to repair"
+    rm -f "$dir/5_3_eco.odb"
+    exit 1
+  fi
+  if [ "$round" -ge "$rounds" ]; then
+    left=$(grep -c . "$reports/5_3_eco_check/new_markers.txt")
+    if [ "${ECO_ACCEPT_MARKERS:-0}" = 1 ]; then
+      echo "repair_rounds $round, $left markers left and kept (ECO_ACCEPT_MARKERS 1): 5_3_eco.odb is written with them, for sign-off's routing check to judge" >>"$reports/5_3_eco.rpt"
+      echo "$tag: 5_3_eco: $left markers left after $round repair rounds, kept in 5_3_eco.odb by ECO_ACCEPT_MARKERS=1"
+      exit 0
+    fi
+    echo "repair_rounds $round, $left markers left (ECO_REPAIR_ROUNDS $rounds)" >>"$reports/5_3_eco.rpt"
+    echo "$tag: 5_3_eco: markers left after $round repair rounds"
+    rm -f "$dir/5_3_eco.odb"
+    exit 1
+  fi
+  round=$((round + 1))
+  cp "$nets" "$reports/5_3_eco_repair_nets_$round.txt"
+  echo "$tag: 5_3_eco: repair round $round on $(wc -l <"$nets") nets: $(tr '\n' ' ' <"$nets")"
+  echo "repair_round $round nets $(tr '\n' ' ' <"$nets")" >>"$reports/5_3_eco.rpt"
+  session "5_3_eco_unroute_r$round" "${python[@]}" "$FLOW_DIR/eco_unroute.py" "$dir/5_3_eco.odb" "$nets" \
+      "$dir/5_3_eco_repair.odb" &&
+    route "$dir/5_3_eco_repair.odb" "$reports/5_3_eco_repair_nets_$round.txt" "_r$round" ||
+    { rm -f "$dir/5_3_eco.odb"; exit 1; }
+  sort -u "$reports/5_3_eco_checked_nets.txt" "$nets" "$reports/5_3_eco_near_altered_r$round.txt" \
+    -o "$reports/5_3_eco_checked_nets.txt"
+done

@@ -1,0 +1,136 @@
+Whole sign-off from an empty build folder
+=========================================
+
+W1: ``make signoff`` at bb63d16
+-------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh`` of bb63d16) from an empty
+build folder (``build`` a link to an empty folder under ``/var/cache``) on
+a new machine of 15 cores and 47 GB, started 21:08 UTC. The engine's flow
+ran alone at 8 threads; beside the top's flow (8 threads) ran the
+engine's sign-off (6 threads), its scan shift simulation and B1's engine;
+beside the top's sign-off (8 threads), B1's top. Every stage of both
+levels ran in this folder from synthesis on; nothing was copied in.
+
+The run ended after 12,529 s (3:28:49) with ``11 passed, 7 not passed``;
+its lines, as it printed them::
+
+  PASS  build_engine                   6369 s
+  PASS  signoff_engine                 1519 s
+  PASS  scan_sim_engine                 151 s
+  PASS  b1_tree                          11 s
+  FAIL  build_engine_b1                 832 s
+  ERROR signoff_engine_b1               325 s
+  FAIL  xor_engine                        2 s
+  PASS  build_top                      2904 s
+  FAIL  build_top_b1                    185 s
+  ERROR: signoff_top_b1                   1 s
+  FAIL  xor_top                           4 s
+  PASS  signoff_top                    2383 s
+  PASS  flat_timing                     431 s
+  FAIL  floorplan_engine_final            8 s
+  PASS  floorplan_top_final               7 s
+  PASS  reset_four_state                  5 s
+  PASS  b1_gates                         22 s
+  PASS  scan_sim_top                    873 s
+
+Of the seven that did not pass, six are B1's (below) and one is the
+engine's floorplan check, which fails on utilization (57.6%, 35 of 36
+items; ``signoff/pending``). ``signoff_engine_b1`` was stopped by hand
+after 325 s, since B1's engine had no database, and ``build_top_b1`` was
+stopped by hand after 185 s (below). ``ERROR:`` with its colon is the
+line's verdict word as the script read it from a run that printed no
+verdict; the script takes any verdict but ``PASS`` as not passed.
+
+The engine (revision A0)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage times at 8 threads: synthesis 54 s, floorplan and grid 72 s, global
+placement 319 s, detailed placement 67 s, clock tree 229 s, global route
+and repair 816 s, detailed route 4,455 s (28.7 GB peak), the ECO stage's
+extraction 87 s and edit session 61 s, final 97 s, each timing view 31 to
+33 s. Every stage through global routing gave run A0's figures (1,906 hold
+buffers after the tree, 3,556 after global routing). The detailed route
+differed from A0's, as the router's result does between runs at one
+thread count: markers after each pass 17,915, 3,052, 2,455, 93, 12, 12, 0
+(A0: 13,230, 2,788, 2,324, 104, 5, 0). The ECO stage found nothing to
+repair (setup +1.7 ps at SS, hold +4.3 ps at FF on its extraction, no
+flop clock pin above 65 ps) and copied the routed database.
+
+``signoff run signoff/slice_engine.toml -j 6``: ``SIGNOFF PASS``, 29
+checks passed, frozen, antenna, rebuilt, levels and faults not applicable,
+in 1,519 s. Its figures (``build/signoff/slice_engine_full/report.json``):
+
+================================== ==========================================
+figure                             W1 (A0 in brackets)
+================================== ==========================================
+setup slack, func at SS            +1.7 ps (+1.7)
+hold slack                         +4.3 ps at FF (+4.2)
+clock slew, worst                  46.2 ps (46.2)
+clock latency at SS, skew          323.8 ps, 91.8 ps (323.9, 91.8)
+static drop                        0.64%, 4.45 mV (0.64%, 4.45 mV)
+router markers, DRC                0, 0 (0, 0)
+power in the workload              77.45 mW (77.5)
+placed cells, utilization          86,903, 57.6% (86,903, 57.6%)
+coverage (lines, branches)         99.7%, 99.2% (99.7%, 99.2%)
+mutants (all, control)             90%, 95% (90%, 95%)
+================================== ==========================================
+
+``record`` passed against ``runs/signoff.csv`` (A0's figures), 16 of 16
+within 2%. ``make scan-sim-engine`` passed on all eight chains (151 s).
+
+The top (revision A0)
+~~~~~~~~~~~~~~~~~~~~~
+
+On the engine views of this run, at 8 threads: synthesis 5 s, floorplan
+and grid 190 s, global placement 98 s, detailed placement 31 s, clock tree
+75 s, global route and repair 125 s, detailed route 2,205 s (markers after
+each pass 4,973, 619, 412, 7, 0; 15.9 GB peak), final 49 s. The ECO stage
+found nothing to repair (setup +18.7 ps at SS, hold +5.8 ps at FF on its
+extraction).
+
+``signoff run signoff/slice_compounder.toml -j 8``: ``SIGNOFF PASS``, 30
+checks passed, frozen, antenna, rebuilt and faults not applicable, in
+2,383 s, with ``record`` 18 of 18 within 2% of T15's figures. Its figures:
+setup +12.0 ps (func, SS, ``s_axis_tdata[11]`` into
+``u_input.port_data_q[11]``; T15 +14.6 ps), hold +6.6 ps (T15 +0.4 ps),
+worst clock pin slew 34.2 ps at TT (T15 47.1 ps), static drop 1.59%
+(11.10 mV), 0 router markers and 0 DRC, 348.3 mW in the workload, 2,603.8
+um2 of standard cells (16,792 placed cells), coverage 99.4% of lines and
+99.0% of branches, mutants 86.7% (100% in control).
+
+The project's checks on these layouts: flat timing across the hierarchy
+passed in all four sessions (func at SS: setup +1.7 ps, the engine's own
+path; hold +2.9 ps at FF; shift at SS and FF met by over 4 ns), the
+top's scan shift simulation passed on all 40 chains (873 s), the top's
+floorplan check passed, the four-state reset check passed, and B1's gate
+count passed (clamp 22 kit gates an instance, flag 12 gates and one flop,
+each against 30).
+
+Revision B1 in this run, and after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b1-engine`` failed. The mapper put the clamp on the same 28 spare
+gates as before (14 a lane, run Q5 of ``runs/b1_phys.rst``); the edits
+touched 103 nets (28 new, 75 wires removed, 18 left with one pin) and moved
+no cell. The held route then routed 90 nets in 149 s with no marker of the
+router's own, and the window check of bb63d16 (``flow/eco_check.tcl``)
+found 10 markers that the route added: corner spacings on M2 and M3 beside
+the spare groups ``spare_g16`` and ``spare_g17``. The recipe's second and
+third attempts, which routed the markers' held nets too, left 3 and 2.
+The details of the check and of what followed are in X7 and X8 of
+``runs/eco_stage.rst``. B1's sign-off in this run had no database to read
+(it was stopped by hand after 325 s), and the two XOR lines had no B1 GDS.
+
+When the top's flow had ended, the script's ``make b1-top`` began to run
+the engine's ECO stage and final stage again, because the recipe of
+``5_3_eco.odb`` had new prerequisites (the scripts of X8). It was stopped
+by hand after the final stage had written the engine's database, DEF,
+netlist, SPEF and LEF again, before any timing view, so the top was not
+built again. The final stage on a copy of ``5_3_eco.odb`` in a scratch
+folder wrote the netlist, DEF and LEF equal byte for byte to those of the
+main folder, and the ECO stage had found nothing to repair, so the files
+written again hold what they held before. The files' dates were then set
+in order with ``make -t engine`` and ``make -t top``, so that no later
+target builds A0 again. ``make b1-engine`` later ran the engine's ECO and
+final stage once more for the same reason, with the same result.
