@@ -183,3 +183,15 @@ A clean clone of 0e0de32 (the held ECO route), run with an empty HOME,
 ``env -i`` and the same lowered thread counts, started while the ECO'd
 engine's final stage and sign-off were running on the same machine:
 ``10 passed, 0 failed``, wall time 1,213 s (20:13).
+
+CI on 100465d
+-------------
+
+A clean clone of 100465d (W1's records, the ECO check's confirm session and
+repair rounds), run with an empty HOME and ``env -i`` (``PATH``, ``HOME``
+and ``TERM=dumb`` only) on the new machine of 15 cores, with no other
+work but a ``make eco-check-bad`` of 33 s at 2 threads: ``10 passed, 0
+failed``, wall time 569 s (9:29). The longest lanes: the top's function
+checks 552 s, the engine to global placement 457 s and the engine's
+function checks 394 s. This is the first CI time on an otherwise idle
+machine; it meets the aim of about 20 minutes.
