@@ -110,16 +110,21 @@ First review
        between the two registers, with a spare group beside each lane's weight
        registers.
      - A0 layout run record (slack on ``w1_q`` to ``w2_q``) and B1 sign-off
-       timing. The engine's final A0 layout (run A0, read by
+       timing. The engine's final A0 layout (run W1, read by
        ``make weight-paths`` on sign-off's netlist and SS parasitics of its
        whole run) has a spare group at the centroid of each lane's weight
-       registers, and its weight register paths have 790.2 ps of setup
+       registers, and its weight register paths have 790.0 ps of setup
        slack at worst (lane 1; 800.5 ps in lane 0) against the clamp's 180
-       to 400 ps (E2, on the first layout: 761.6 ps). B1's RTL
-       (``eco/b1_rtl.patch``) puts the clamp between ``w1_q`` and ``w2_q``,
-       where ``make b1-gates`` counts 11 gates a lane (22 an engine) in the
-       flow's mapping, and ``b1_clamp`` of B1's bench (``make b1-bench``)
-       checks its function. B1's layout and sign-off timing have not run
+       to 400 ps (run A0: 790.2 ps; E2, on the first layout: 761.6 ps).
+       B1's RTL (``eco/b1_rtl.patch``) puts the clamp between ``w1_q`` and
+       ``w2_q``, where ``make b1-gates`` counts 11 gates a lane (22 an
+       engine) in the flow's mapping, and ``b1_clamp`` of B1's bench
+       (``make b1-bench``) checks its function. On B1's engine layout (run
+       Q6, the clamp on 14 spare gates a lane) the same readout on B1's
+       sign-off netlist and SS parasitics gives 639.4 ps at worst (lane 0;
+       648.4 ps in lane 1): the clamp as placed costs about 160 ps of the
+       reserve, and B1's sign-off passes ``slack``. B1's engine is not
+       signed off, for routing and ``frozen`` (``runs/b1_phys.rst``, Q6s)
    * - R11
      - With one feed point a bump, the top's drop reached 2.2 to 3.3% against
        its 2.0% share.

@@ -219,6 +219,12 @@ b1-tree`` of W1), on Q6's layout, 1,620 s (signoff 1.6d)::
 
 Each miss stands in ``signoff/pending``.
 
+``make weight-paths`` on Q6s's netlist and SS parasitics (review row R10,
+``WEIGHT_NETLIST`` and ``WEIGHT_SPEF`` set to B1's sign-off files): the
+weight register paths through the clamp have 639.4 ps of setup slack at
+worst (lane 0; lane 1 648.4 ps), against 790.0 ps on A0 of W1 and the
+400 ps that the review allowed the clamp.
+
 Q7: B1's top: the flag is not mapped
 ------------------------------------
 

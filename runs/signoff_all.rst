@@ -77,7 +77,10 @@ mutants (all, control)             90%, 95% (90%, 95%)
 ================================== ==========================================
 
 ``record`` passed against ``runs/signoff.csv`` (A0's figures), 16 of 16
-within 2%. ``make scan-sim-engine`` passed on all eight chains (151 s).
+within 2%. ``make weight-paths`` on this run's sign-off netlist and SS
+parasitics (review row R10, after the run, 40 s): the weight register
+paths have 790.0 ps of setup slack at worst (lane 1; lane 0 800.5 ps),
+against the B1 clamp's 400 ps (A0: 790.2 ps). ``make scan-sim-engine`` passed on all eight chains (151 s).
 
 The top (revision A0)
 ~~~~~~~~~~~~~~~~~~~~~

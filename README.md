@@ -59,7 +59,7 @@ run's commit.
 | engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass | `signoff` W1 |
 | engine gate-level simulation | bench passes on the netlists | pass | `signoff` W1 (`gatesim`) |
 | static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.64% (4.45 mV) on the worse rail; top 1.59% (11.10 mV) on the worse rail at the 360 bump points of the grid as it stands |  `signoff` W1 (`ir`) |
-| weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.2 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on A0 |
+| weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
 | top setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +12.0 ps (func, SS, `s_axis_tdata[11]` into its port register) | `signoff` W1 (`slack`) |
 | top hold | met at every corner | met in func and shift at every corner, worst +6.6 ps | `signoff` W1 (`slack`) |
 | top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 34.2 ps; no data pin over | `signoff` W1 (`clocks`, `electrical`) |
@@ -165,7 +165,8 @@ of their own (`targets:...`).
   place the flag's new flop (`runs/b1_phys.rst`, Q6 and Q7). The hand-off
   views of B1 exist for the engine only.
 - Design review row R14 (B1's layout) is open; R11 (the top's drop) is
-  judged on T15 (`ir`).
+  judged on W1 (`ir`, 1.59%); R10 (the clamp's room) is read on W1 and on
+  B1's engine (790.0 ps on A0, 639.4 ps with the clamp placed).
 - Mutant survivors are argued from the RTL in `runs/mutants_first.rst`;
   only engine draw 90 is proved (k-induction on a copy).
 
