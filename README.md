@@ -32,9 +32,11 @@ when the ECO stage has something to repair, which it had not at either
 level of W1, so A0's results stand for the final commit's flow, but no
 `make signoff` has run on the final commit itself. Revision B1 is not
 signed off: its engine was made in metal on W1's engine (28 spare gates),
-and its sign-off fails on 10 corner spacings that the router left and on
-M1 changes at the rewired pins; its top has no layout, because the mapper
-cannot map the underrun flag (`runs/b1_phys.rst`, Q6 and Q7).
+and its sign-off fails on 10 corner spacings that the router left, on its
+`frozen` except list and on `record` (no B1 row yet); the layer XOR finds
+M1 changed at the rewired pins, against the specification's zero; its top
+has no layout, because the mapper cannot map the underrun flag
+(`runs/b1_phys.rst`, Q6, Q6s and Q7).
 
 ## Targets and results
 
