@@ -195,3 +195,10 @@ failed``, wall time 569 s (9:29). The longest lanes: the top's function
 checks 552 s, the engine to global placement 457 s and the engine's
 function checks 394 s. This is the first CI time on an otherwise idle
 machine; it meets the aim of about 20 minutes.
+
+CI on e6fea7e
+-------------
+
+The same on a clean clone of e6fea7e (records and README over 100465d, no
+change to code), on an idle machine: ``10 passed, 0 failed``, wall time
+561 s (9:21).
