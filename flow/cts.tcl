@@ -32,8 +32,8 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFS) \
 # the constraints again, now with propagated clocks and port budgets from
 # the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-free_scan_controls
+estimate_parasitics -placement
+retime_ports {estimate_parasitics -placement}
 
 # scan chains in the tree's order, before hold repair sees their paths
 source $::env(FLOW_DIR)/scan_reorder.tcl
@@ -52,8 +52,7 @@ if {[info exists ::env(SRAM_CLOCK)] && $::env(SRAM_CLOCK) eq "1"} {
 
 # the engine only: the port budgets again, from the balanced registers' mean
 if {$::env(DESIGN) ne "slice_compounder"} {
-  read_sdc $::env(SDC_FUNC)
-  free_scan_controls
+  retime_ports {estimate_parasitics -placement}
 }
 estimate_parasitics -placement
 
@@ -127,6 +126,8 @@ report_clock_skew -digits 1
 if {$::env(DESIGN) eq "slice_compounder"} {
   source $::env(FLOW_DIR)/top_trunk.tcl
 }
+# the port budgets from the tree as it now stands, before repair
+retime_ports {estimate_parasitics -placement}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -139,6 +140,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+retime_ports {estimate_parasitics -placement}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

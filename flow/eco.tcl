@@ -112,6 +112,7 @@ proc read_extraction {spef} {
   }
 }
 read_extraction $routed_spef
+retime_ports [list read_spef_corners $routed_spef]
 set setup_wns_before {}
 set hold_wns_before {}
 foreach corner $::corners {

@@ -72,6 +72,7 @@ if {![file exists $spef] || [file size $spef] == 0} {
   error "extract: $spef was not written"
 }
 read_extraction $spef
+retime_ports [list read_spef_corners $spef]
 
 # the slack on the extraction, corner by corner, in ps
 set report [open $::env(BUILD_DIR)/reports/$::env(EXTRACT_REPORT) a]

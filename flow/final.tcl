@@ -44,6 +44,7 @@ write_spef $::env(BUILD_DIR)/6_final.spef
 foreach corner $::corners {
   read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
 }
+retime_ports [list read_spef_corners $::env(BUILD_DIR)/6_final.spef]
 
 report_worst_slack -max -digits 1 > $reports/6_final.rpt
 report_worst_slack -min -digits 1 >> $reports/6_final.rpt

@@ -143,6 +143,14 @@ slice_compounder_EXTRA_LEFS := $(BUILD_ROOT)/$(ENGINE)/6_final.lef
 slice_compounder_EXTRA_LIBS := $(BUILD_ROOT)/$(ENGINE)/6_final_CORNER.lib
 slice_compounder_EXTRA_LIB_FILES := $(foreach corner,SS TT FF,$(BUILD_ROOT)/$(ENGINE)/6_final_$(corner).lib)
 slice_compounder_EXTRA_GDS := $(BUILD_ROOT)/$(ENGINE)/6_final.gds
+# the stages take the engine's views by their content, not their dates
+# (6_views.sum and 6_layout.sum, below): the top starts again from its
+# floorplan when the engine's abstract or timing views change, and streams
+# its GDS again when the engine's layout changes
+slice_engine_VIEW_SUMS :=
+slice_engine_GDS_SUMS :=
+slice_compounder_VIEW_SUMS := $(BUILD_ROOT)/$(ENGINE)/6_views.sum
+slice_compounder_GDS_SUMS := $(BUILD_ROOT)/$(ENGINE)/6_layout.sum
 
 level_env = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) \
   DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) RTL_FILES="$($(1)_RTL)" \
@@ -190,7 +198,20 @@ $(BUILD_ROOT)/%/1_synth.stamp: $$($$*_RTL) $(FLOW_DIR)/synth.tcl
 $(BUILD_ROOT)/%/1_synth.v: $(BUILD_ROOT)/%/1_synth.stamp
 	@true
 
-$(BUILD_ROOT)/%/2_1_init.odb: $(BUILD_ROOT)/%/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC) $$($$*_EXTRA_LEFS) $$($$*_EXTRA_LIB_FILES)
+# a level's views as the level above takes them: a list of their SHA-256
+# sums, which keeps its date while the content is the same, so that a view
+# written again unchanged (a stage redone, a checkout laid anew) redoes
+# nothing above it. 6_views.sum covers the abstract and the timing views,
+# 6_layout.sum the layout (its DEF, since the GDS stream stamps its date).
+$(BUILD_ROOT)/%/6_views.sum: $(BUILD_ROOT)/%/6_final.lef $(BUILD_ROOT)/%/6_final_SS.lib $(BUILD_ROOT)/%/6_final_TT.lib $(BUILD_ROOT)/%/6_final_FF.lib
+	@cd $(@D) && sha256sum $(notdir $^) > $(@F).new
+	@if cmp -s $@.new $@; then rm $@.new; echo "$*: views unchanged, 6_views.sum keeps its date"; else mv $@.new $@; echo "$*: views changed"; fi
+
+$(BUILD_ROOT)/%/6_layout.sum: $(BUILD_ROOT)/%/6_final.gds $(BUILD_ROOT)/%/6_final.def
+	@cd $(@D) && sha256sum 6_final.def > $(@F).new
+	@if cmp -s $@.new $@; then rm $@.new; echo "$*: layout unchanged, 6_layout.sum keeps its date"; else mv $@.new $@; echo "$*: layout changed"; fi
+
+$(BUILD_ROOT)/%/2_1_init.odb: $(BUILD_ROOT)/%/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC) $$($$*_VIEW_SUMS)
 	$(call stage,2_1_init,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 
 $(BUILD_ROOT)/%/2_2_macros.odb: $(BUILD_ROOT)/%/2_1_init.odb $$($$*_FLOORPLAN) $(FLOW_DIR)/floorplan_common.py
@@ -235,8 +256,13 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 #                         endpoints, without repair_timing, and no setup repair
 #   ECO_EXTRA_NETS        nets (or pins, for their nets) whose wires go too
 #   ECO_CLOCK_SLEW        a flop clock pin above it at SS gets a buffer (65 ps)
-#   ECO_ROUTE             held (default) or incremental: how the changed nets
-#                         are routed (below)
+#   ECO_ROUTE             incremental (default) or held: how the changed
+#                         nets are routed (below). Revision A0 freezes no
+#                         metal, so its route is the router's own incremental
+#                         one, which judges every rule of the kit against all
+#                         wiring; the held route holds kept nets as special
+#                         wiring, against which the router judges no corner
+#                         spacing (O2e2s), and serves only to show B1's way
 #   ECO_REPAIR_ROUNDS     repair rounds after the held route's check (4)
 #   ECO_ACCEPT_MARKERS    1: keep a held route whose check leaves markers,
 #                         for sign-off to judge (0: the stage fails)
@@ -263,17 +289,16 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 # again, the markers left and each session's time and peak memory.
 ECO_HOLD_MARGIN ?=
 ECO_MAX_HOLD_BUFFERS ?=
-# sign-off reads the engine's input-port hold paths about 9.5 ps below the
-# stage's own extraction (run O2: scan_in[2] +3.4 ps here, -6.1 ps at SS in
-# sign-off; smp_data[35] +2.9 ps here, -2.0 ps at FF), because its port
-# budgets follow its own reference pin's arrival. The engine's stage
-# therefore gives each of its four worst hold endpoints below 10 ps a buffer.
-slice_engine_ECO_HOLD_MARGIN := 10
-slice_engine_ECO_MAX_HOLD_BUFFERS := 4
+# Sign-off's margin, 0 ps, at both levels. Run O2's stage had read the
+# engine's input-port hold paths about 7 ps kinder than sign-off, since its
+# port budgets counted from a reference register picked before any
+# parasitics; every timing stage now picks it again on its own parasitics
+# (retime_ports in flow/load.tcl, runs/port_timing.rst), so the repairs
+# before detailed routing see the ports as sign-off does.
 ECO_EXTRA_NETS ?=
 ECO_CLOCK_SLEW ?=
 ECO_DROUTE_END_ITER ?=
-ECO_ROUTE ?= held
+ECO_ROUTE ?= incremental
 ECO_REPAIR_ROUNDS ?= 4
 ECO_ACCEPT_MARKERS ?= 0
 ECO_HOLD_NEAR ?=
@@ -282,11 +307,11 @@ eco_env = ECO_HOLD_MARGIN="$(or $(ECO_HOLD_MARGIN),$($*_ECO_HOLD_MARGIN))" ECO_M
   ECO_DROUTE_END_ITER="$(ECO_DROUTE_END_ITER)"
 eco_dir = $(BUILD_ROOT)/$*
 
-# the route of the changed nets as one shell command. held (the default):
+# the route of the changed nets as one shell command. held:
 # flow/eco_hold.py writes a DEF of 5_3_eco_placed.odb in which every kept
 # net is special wiring, flow/eco_route_held.tcl routes the changed nets on
 # it, flow/eco_splice.py copies their wires into 5_3_eco_placed.odb as
-# 5_3_eco.odb. incremental: flow/eco_route.tcl, the router's incremental
+# 5_3_eco.odb. incremental (the default): flow/eco_route.tcl, the router's incremental
 # passes on 5_3_eco_placed.odb itself (runs X6n to X6n4 in runs/eco_stage.rst).
 ifeq ($(ECO_ROUTE),incremental)
 eco_route = $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
@@ -380,7 +405,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
-$(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.def $$($$*_EXTRA_GDS)
+$(BUILD_ROOT)/%/6_final.gds: $(BUILD_ROOT)/%/6_final.def $$($$*_GDS_SUMS)
 	@mkdir -p $(BUILD_ROOT)/$*/logs $(BUILD_ROOT)/$*/gds
 	@# KLayout reads every LEF beside the DEF, so the DEF is streamed from a
 	@# folder of its own, away from the level's abstracts

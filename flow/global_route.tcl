@@ -12,6 +12,7 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+retime_ports {estimate_parasitics -global_routing}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -26,6 +27,7 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
+retime_ports {estimate_parasitics -global_routing}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -41,6 +41,8 @@ foreach corner $corners {
 proc load_design {database sdc {tree_built 0}} {
   read_db $::env(BUILD_DIR)/$database
   set ::clock_tree_built $tree_built
+  set ::current_sdc $sdc
+  set ::scan_controls_free 0
   read_sdc $sdc
   foreach pattern $::env(DONT_USE_CELLS) {
     set_dont_use [get_lib_cells */$pattern]
@@ -52,9 +54,45 @@ proc load_design {database sdc {tree_built 0}} {
 # the flow leaves the scan controls free, so that repair buffers their nets;
 # the sign-off modes hold them by case analysis
 proc free_scan_controls {} {
+  set ::scan_controls_free 1
   foreach port {scan_en scan_mode} {
     if {[llength [get_ports -quiet $port]]} {
       unset_case_analysis [get_ports $port]
     }
+  }
+}
+
+# The port budgets count from a reference register, the one nearest the
+# registers' mean clock arrival, which the SDC's at_mean_arrival picks when
+# the SDC is read. Read before any parasitics stand (as load_design reads
+# it), that pick rests on clock nets without wires: on O2's routed engine it
+# was a register that the extraction clocks later than the mean, and the
+# budgets then read hold at the input ports about 7 ps kinder than
+# sign-off, which reads the SDC on its own extraction (runs/port_timing.rst).
+# So each stage that times, once its parasitics stand (an estimate or a SPEF
+# read at each corner), reads the SDC again with this, the scan controls
+# freed again where the stage had freed them, and then has its parasitics
+# set again with RELOAD (a script: the SDC's set_load, read after a SPEF, is
+# timed wrongly until the SPEF is read again). Before the tree the budgets
+# have no reference pin, and nothing is read.
+proc retime_ports {reload} {
+  if {!$::clock_tree_built} {
+    return
+  }
+  array unset ::clock_arrival::chosen
+  read_sdc $::current_sdc
+  if {$::scan_controls_free} {
+    free_scan_controls
+  }
+  uplevel #0 $reload
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "ports: budgets of [lindex [split $key ,] 0] count from [get_full_name $pin]"
+  }
+}
+
+# the SPEF of a routed database read at each corner
+proc read_spef_corners {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
   }
 }

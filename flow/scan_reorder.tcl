@@ -126,6 +126,45 @@ proc shared_leaf_share {chains} {
   return [expr {$pairs ? 100.0 * $shared / $pairs : 0}]
 }
 
+# A chain's first register (after scan_in) and its last (before scan_out)
+# sit on port paths, and sign-off holds every register on a port path within
+# 5% of the period of those registers' mean clock arrival. A spare flop
+# hangs on whichever leaf lies nearest and is balanced to nothing: first on
+# chain 37 of the top, spare_g12_flop_clk was clocked 52.5 ps before the
+# port registers' mean at SS (T16s in runs/engine_outline.rst). So the
+# first register of a chain that is not a spare flop moves to its head, and
+# the last that is neither a spare flop nor a synchronizer's first stage
+# (which a chain may not end on) moves to its end.
+proc spare_flop {inst} {
+  return [string match spare_* [$inst getName]]
+}
+proc sync_first_stage {inst} {
+  set name [$inst getName]
+  return [expr {[string match *sync* $name] && [string match *meta* $name]}]
+}
+proc chain_ends {members} {
+  set count [llength $members]
+  for {set i 0} {$i < $count && [spare_flop [lindex $members $i]]} {incr i} {}
+  if {$i == $count} {
+    error "scan order: a chain of spare flops alone"
+  }
+  if {$i > 0} {
+    set members [linsert [lreplace $members $i $i] 0 [lindex $members $i]]
+  }
+  set last [expr {$count - 1}]
+  for {set i $last} {$i > 0} {incr i -1} {
+    set inst [lindex $members $i]
+    if {![spare_flop $inst] && ![sync_first_stage $inst]} break
+  }
+  if {$i == 0} {
+    error "scan order: no register that may end a chain of [llength $members]"
+  }
+  if {$i != $last} {
+    set members [concat [lrange $members 0 [expr {$i - 1}]] [lrange $members [expr {$i + 1}] end] [list [lindex $members $i]]]
+  }
+  return $members
+}
+
 set domains [scan_domains $block]
 foreach entry [split $::env(SCAN_CHAINS)] {
   lassign [split $entry :] clock first count
@@ -188,15 +227,7 @@ foreach entry [split $::env(SCAN_CHAINS)] {
     if {abs($x1 - $px) + abs($y1 - $py) < abs($x0 - $px) + abs($y0 - $py)} {
       set members [lreverse $members]
     }
-    # keep a synchronizer's first stage off the end of the chain
-    set last [expr {[llength $members] - 1}]
-    for {set i $last} {$i > 0} {incr i -1} {
-      set name [[lindex $members $i] getName]
-      if {!([string match *sync* $name] && [string match *meta* $name])} break
-    }
-    if {$i != $last} {
-      set members [concat [lrange $members 0 [expr {$i - 1}]] [lrange $members [expr {$i + 1}] end] [list [lindex $members $i]]]
-    }
+    set members [chain_ends $members]
     lappend new_chains $members
   }
 
@@ -258,6 +289,6 @@ foreach entry [split $::env(SCAN_CHAINS)] {
   puts [format "scan order: %s, %d flops in %d chains; neighbours on one leaf %.1f%% before, %.1f%% after; %d buffers and %d nets left idle removed" \
     $clock $total $count [shared_leaf_share $old_chains] [shared_leaf_share $new_chains] $removed_buffers $removed_nets]
   for {set chain 0} {$chain < $count} {incr chain} {
-    puts "scan order: chain [expr {$first + $chain}] on $clock, [llength [lindex $new_chains $chain]] flops, ends at [[lindex $new_chains $chain end] getName]"
+    puts "scan order: chain [expr {$first + $chain}] on $clock, [llength [lindex $new_chains $chain]] flops, starts at [[lindex $new_chains $chain 0] getName], ends at [[lindex $new_chains $chain end] getName]"
   }
 }

@@ -15,5 +15,6 @@ close $handle
 
 load_design 6_final.odb $view_sdc 1
 read_spef $::env(BUILD_DIR)/6_final.spef
+retime_ports [list read_spef $::env(BUILD_DIR)/6_final.spef]
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNERS) -cell_name $::env(DESIGN) \
   $::env(BUILD_DIR)/6_final_$::env(CORNERS).lib

@@ -103,15 +103,18 @@ O2e2s  engine       signoff (O2e2)    +19.7     0.0       +3.2      0        1  
 T16    top          GDS, ECO          +29.3     0.0       +0.3      0        0     --           after 2df928f
 T16s   top          signoff (T16)     --        --        -2.1      --       --    --           1c9abfb
 Q11    engine B1    ECO, stopped      --        --        --        --       9     --           1c9abfb
-L1     engine B1    held route, FAIL  --        --        --        --       6     --           working tree
-L5     engine B1    held route        --        --        --        --       0     --           working tree
-L9     engine B1    GDS, metal ECO    --        --        --        --       14    --           working tree
-L10    engine B1    GDS, metal ECO    +1.8      0.0       +4.3      --       14    --           working tree
-V1     engine B1    held route, FAIL  --        --        --        --       169   --           working tree
+L1     engine B1    held route, FAIL  --        --        --        --       6     --           not reproducible
+L5     engine B1    held route        --        --        --        --       0     --           not reproducible
+L9     engine B1    GDS, metal ECO    --        --        --        --       14    --           not reproducible
+L10    engine B1    GDS, metal ECO    +1.8      0.0       +4.3      --       14    --           91f2321
+V1     engine B1    held route, FAIL  --        --        --        --       169   --           91f2321
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
-"working tree" marks a run on files that were committed later in changed
-form; its record says what changed. P4 and T3 ran the flow of acdb0a7 on the
+"working tree" and "not reproducible" mark a run on files that were
+committed later in changed form; its record says what changed. L10 and V1
+ran on the scripts that 91f2321 committed (its message gives L10's figures
+and V1's 169 markers, V1 then called K1); L1, L5 and L9 ran on earlier
+forms of the pin landings that no commit holds, and can't be made again. P4 and T3 ran the flow of acdb0a7 on the
 RTL as it stood while the clock gates of 09b63f9 were being shared, before
 that commit's last edits. Their overflow is from a global route run for the
 report after placement.
