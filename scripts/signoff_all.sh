@@ -45,6 +45,10 @@ run() {
   return "$status"
 }
 
+# Each sign-off run writes its figures to runs/signoff.csv (--record), the
+# rows that a later run's record check compares with; B1's runs write to
+# B1's tree's copy, from which its rows are taken. A run that does not sign
+# off writes its rows too, and they are not to be committed.
 # a sign-off run passes only with SIGNOFF PASS as its last verdict line:
 # NAME, the folder to run in, the configuration, the output folder, the
 # thread count, and any further options
@@ -65,12 +69,12 @@ run build_engine make engine NUM_CORES="$engine_cores"
 # beside the top's flow: the engine's sign-off, its scan shift simulation,
 # then B1's engine and its sign-off in B1's tree
 engine_side() {
-  signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores"
+  signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores" --record
   run scan_sim_engine make -s scan-sim-engine
   run b1_tree make -s b1-tree
   run build_engine_b1 make b1-engine NUM_CORES="$side_cores"
   signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml "$build/signoff/slice_engine_b1_full" \
-    "$side_cores" -D build="$build"
+    "$side_cores" -D build="$build" --record
   run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
     XOR_A0=build/slice_engine/6_final.gds
 }
@@ -80,12 +84,12 @@ engine_side_pid=$!
 run build_top make top NUM_CORES="$top_cores"
 
 # the top's sign-off beside B1's top, which waits for B1's engine
-signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$top_cores" &
+signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$top_cores" --record &
 top_signoff_pid=$!
 wait "$engine_side_pid"
 run build_top_b1 make b1-top NUM_CORES="$side_cores"
 signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml "$build/signoff/slice_compounder_b1_full" \
-  "$side_cores" -D build="$build"
+  "$side_cores" -D build="$build" --record
 run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
   XOR_A0=build/slice_compounder/6_final.gds
 wait "$top_signoff_pid"
