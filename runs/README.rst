@@ -108,6 +108,7 @@ L5     engine B1    held route        --        --        --        --       0  
 L9     engine B1    GDS, metal ECO    --        --        --        --       14    --           not reproducible
 L10    engine B1    GDS, metal ECO    +1.8      0.0       +4.3      --       14    --           91f2321
 V1     engine B1    held route, FAIL  --        --        --        --       169   --           91f2321
+PT1    engine       port timing (O2)  --        --        -6.1      --       --    --           bb97082
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" and "not reproducible" mark a run on files that were
@@ -193,6 +194,10 @@ Records
   (O2e2s), U1, a trial of the top's derived outline through global routing
   on an abstract of O1's routed engine, and T16 with its sign-off (T16s),
   the top on the new engine.
+* ``port_timing.rst``: PT1, the port budgets of O2's routed engine read
+  before and after the SDC is read again on the extraction, beside
+  sign-off's (the hold column is PT1's at SS with the SDC read again, equal
+  to O2s).
 * In ``eco_stage.rst``, X7 (the window check with the router's checker,
   its bad input on gcd), X8 (the check on B1's engine, the confirm session
   against tile-edge markers, repair rounds) and X9 (kept nets near the
