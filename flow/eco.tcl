@@ -260,6 +260,96 @@ if {![llength $reasons]} {
 record repair [join $reasons "; "]
 set marked [lsort -unique [concat $marker_nets $named]]
 
+# Hold by threshold swaps first: a cell on a failing hold path takes its
+# slower twin of the same footprint (SLVT to LVT, LVT to RVT, pins and
+# outline alike) while its endpoint misses and setup through it keeps its
+# margin. No wire changes, where a new buffer sends the router over the
+# whole block, which on R1's engine stopped three times at pins of nets that
+# the edit never touched (DRT-1231). The swaps aim 1 ps above the margin,
+# since with both corners loaded the stage reads ports within 0.5 ps of
+# sign-off (runs/port_timing.rst).
+proc slower_twin {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
+      }
+      return ""
+    }
+  }
+  return ""
+}
+proc endpoint_hold_slack {pin} {
+  set objects [get_pins -quiet $pin]
+  if {![llength $objects]} {
+    set objects [get_ports $pin]
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -to $objects -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc hold_path_cells {pin} {
+  set objects [get_pins -quiet $pin]
+  if {![llength $objects]} {
+    set objects [get_ports $pin]
+  }
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -to $objects -group_path_count 1 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set term [sta::sta_to_db_pin [get_property $point pin]]
+      if {$term eq "NULL" || ![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      lappend cells [list $inst [$term getMTerm]]
+    }
+  }
+  return $cells
+}
+set swap_target [expr {$hold_margin + 1.0}]
+set swaps {}
+if {![llength $slow_sinks] && !$repair_setup && ![llength $named] && [llength $hold_pins]} {
+  foreach pin $hold_pins {
+    set changed 1
+    while {[endpoint_hold_slack $pin] < $swap_target && $changed} {
+      set changed 0
+      foreach item [hold_path_cells $pin] {
+        lassign $item inst mterm
+        set from [[$inst getMaster] getName]
+        set to [slower_twin $from]
+        if {$to eq ""} continue
+        set before [endpoint_hold_slack $pin]
+        replace_cell [$inst getName] $to
+        set setup [get_property [get_pins [$inst getName]/[$mterm getName]] slack_max]
+        if {$setup < $::env(SETUP_MARGIN) || [endpoint_hold_slack $pin] <= $before} {
+          replace_cell [$inst getName] $from
+          continue
+        }
+        lappend swaps "[$inst getName] $from $to"
+        set changed 1
+        break
+      }
+    }
+    puts [format "eco: %s hold %.1f ps after threshold swaps" $pin [endpoint_hold_slack $pin]]
+  }
+  foreach swap $swaps {
+    puts "eco: swapped $swap"
+  }
+  set left [hold_endpoints $hold_margin]
+  if {![llength $left]} {
+    write_db $::env(BUILD_DIR)/5_3_eco.odb
+    record result "hold repaired by [llength $swaps] threshold swaps, no wire changed: 5_3_eco.odb is 5_route.odb with those cells"
+    record edits "[llength $swaps] (0 cells added; [llength $swaps] cells swapped to a slower threshold: [join $swaps {, }])"
+    record nets_to_route 0
+    record edit_session_s [expr {[clock seconds] - $::start}]
+    close $::report
+    exit
+  }
+  record threshold_swaps "[llength $swaps], leaving [llength $left] hold endpoints below $hold_margin ps for the edits below"
+}
+
 # the cells as they stand, and each net's pins, to find what the edits change
 proc net_pins {block} {
   set pins [dict create]

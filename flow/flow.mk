@@ -379,7 +379,7 @@ $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco
 	@if [ -f $(eco_dir)/5_3_eco_placed.odb ]; then \
 	  $(call eco_session,5_3_eco_extract,EXTRACT_DB=5_3_eco.odb EXTRACT_SPEF=5_3_eco.spef EXTRACT_REPORT=5_3_eco.rpt \
 	    EXTRACT_TAG=after $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl) || { rm -f $@; exit 1; }; \
-	else echo "extraction after: none (5_3_eco.odb is a copy of 5_route.odb)" >> $(eco_dir)/reports/5_3_eco.rpt; fi
+	else echo "extraction after: none (no wire changed since 5_route.odb)" >> $(eco_dir)/reports/5_3_eco.rpt; fi
 	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before 5_3_eco_extract)
 	@sed 's/^/$*: 5_3_eco: /' $(eco_dir)/reports/5_3_eco.rpt
 
