@@ -137,3 +137,56 @@ written again hold what they held before. The files' dates were then set
 in order with ``make -t engine`` and ``make -t top``, so that no later
 target builds A0 again. ``make b1-engine`` later ran the engine's ECO and
 final stage once more for the same reason, with the same result.
+
+W2: ``make signoff`` at 130e300
+-------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh`` of 130e300, every sign-off run
+with ``--record``) from an empty build folder in a clean clone, started
+08:07 UTC, with the port budgets picked on each stage's own parasitics
+(``runs/port_timing.rst``). The engine's flow ran to detailed routing as
+planned: the tree stage in 518 s, global route in 416 s (setup -3.7 ps,
+hold +0.2 ps on the estimate after repair, 1,927 hold buffers), detailed
+routing in 3,678 s at 0 markers. On the extraction the ECO stage found two
+hold endpoints below 0 ps:
+
+::
+
+  hold_wns_before_SS_ps -6.4     scan_in[2] to u_coord_gen.a_range_step[16]$_DFF_P_/SI
+  hold_wns_before_FF_ps -0.4     u_window_banks.entry_flat[454] to entry_flat[390]/D
+
+The port path was the one that O2's sign-off had failed, 6.4 ps worse on
+the extraction than on global route's estimate. Hold repair placed two
+buffers, and the router's incremental route over the whole block then
+stopped three times, each time at a pin of a net that the edit never
+touched, after about 20 minutes:
+
+::
+
+  [ERROR DRT-1231] Pin u_coord_gen.entry_low\[10\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin g_lane\[0\].u_weight.env_scaled\[10\]$_DFF_P_/SI does not have access point
+  slice_engine: 5_3_eco_route failed
+
+So ``build_engine`` failed after 10,633 s, and with it every line after it
+(the top's flow had no engine views). The run was stopped once its B1 line
+had begun, which had no A0 to work on.
+
+W2e, the ECO stage with threshold swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage now tries threshold swaps before any new cell: a cell on a
+failing hold path takes its slower twin of the same footprint (the LEF
+views of the LVT and RVT cells differ only in their threshold layers). On
+W2's routed engine, at 7888d0d in the same folder (``make engine`` from the
+ECO stage on), two swaps repaired both endpoints and no wire changed, so no
+route ran:
+
+::
+
+  eco: u_coord_gen.a_range_step[16]$_DFF_P_/SI hold 4.8 ps after threshold swaps
+  eco: u_window_banks.entry_flat[390]$_DFF_P_/D hold 2.1 ps after threshold swaps
+  eco: swapped input11246 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  eco: swapped hold12389 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+
+The final stage's own extraction then read setup +9.9 ps and hold +1.1 ps
+at the worse of SS and FF. The stage took 83 s, the final stage 110 s.
