@@ -115,6 +115,10 @@ HOLD_BUFFER_PERCENT := 60
 # SRAM_CLOCK on the command line sets both levels
 slice_engine_SRAM_CLOCK := 1
 slice_compounder_SRAM_CLOCK := 0
+# the top's clock nets route without non-default rules from global
+# routing on (flow/global_route.tcl)
+slice_engine_CLOCK_NDR := 1
+slice_compounder_CLOCK_NDR := 0
 SRAM_CLOCK ?=
 
 # placement and routing layers. The top's band holds 3% of cells, and its
@@ -165,7 +169,7 @@ level_env = TMPDIR=/tmp QT_QPA_PLATFORM=offscreen NUM_CORES=$(NUM_CORES) FLOW_DI
   SCAN_CHAINS="$($(1)_SCAN_CHAINS)" SCAN_TAILS="$($(1)_SCAN_TAILS)" SPARE_CLOCKS="$($(1)_SPARE_CLOCKS)" SPARE_NEAR="$($(1)_SPARE_NEAR)" \
   SPARE_REACH=$($(1)_SPARE_REACH) SPARE_SHARE=$(SPARE_SHARE) SPARE_GROWTH=$($(1)_SPARE_GROWTH) \
   CTS_ROOT_BUF=$(CTS_ROOT_BUF) CTS_BUFS="$(CTS_BUFS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($(1)_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
-  SRAM_CLOCK=$(or $(SRAM_CLOCK),$($(1)_SRAM_CLOCK))
+  SRAM_CLOCK=$(or $(SRAM_CLOCK),$($(1)_SRAM_CLOCK)) CLOCK_NDR=$($(1)_CLOCK_NDR)
 
 # run one stage of a level with its log under build/LEVEL/logs
 define stage

@@ -7,6 +7,22 @@ load_design 4_cts.odb $::env(SDC_FUNC) 1
 free_scan_controls
 set reports $::env(BUILD_DIR)/reports
 
+# With CLOCK_NDR = 0 the clock nets lose their non-default rules (the
+# trunk's double spacing, the tree's roots) before global routing: with
+# them, the incremental route under setup repair underflowed an edge's
+# usage and stopped the top (GRT-0228, W2 in runs/signoff_all.rst), the
+# counterpart of the GRT-0183 that the same rules cause on a clock net.
+if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) eq "0"} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "global route: non-default rules taken off $cleared nets"
+}
+
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose

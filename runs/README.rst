@@ -109,6 +109,9 @@ L9     engine B1    GDS, metal ECO    --        --        --        --       14 
 L10    engine B1    GDS, metal ECO    +1.8      0.0       +4.3      --       14    --           91f2321
 V1     engine B1    held route, FAIL  --        --        --        --       169   --           91f2321
 PT1    engine       port timing (O2)  --        --        -6.1      --       --    --           bb97082
+W2     engine       make signoff,     -3.7      -7.4      +0.2      0        0     --           130e300
+                    ECO route stopped
+W2e    engine       GDS, ECO swaps    +9.9      0.0       +1.1      --       0     --           7888d0d
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" and "not reproducible" mark a run on files that were
@@ -181,7 +184,11 @@ Records
   its steps ran side by side.
 * ``signoff_all.rst``: W1, one ``make signoff`` from an empty build folder:
   both levels of A0 built and signed off (``SIGNOFF PASS`` at both), the
-  project's checks on them, and B1's lines, which failed.
+  project's checks on them, and B1's lines, which failed; W2, the same on
+  the derived outlines, stopped by the engine's ECO route (its slack
+  columns are global route's estimate after repair), and W2e, that
+  engine's ECO stage again with threshold swaps (the final stage's
+  extraction, worse of SS and FF).
 * ``clock_balance.rst``: K1 to K4, the engine's clock branches brought to
   the free registers' mean with the SRAM clocks on, and the interpolator's
   operand nets split by their loads, through global routing on W1's
