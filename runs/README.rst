@@ -112,6 +112,9 @@ PT1    engine       port timing (O2)  --        --        -6.1      --       -- 
 W2     engine       make signoff,     -3.7      -7.4      +0.2      0        0     --           130e300
                     ECO route stopped
 W2e    engine       GDS, ECO swaps    +9.9      0.0       +1.1      --       0     --           7888d0d
+W2es   engine       signoff (W2e)     +9.9      0.0       +1.1      --       0     11,287       1e6b9f0
+W2t    top          global route,     -89.8     -3780.8   -2.7      --       --    --           130e300
+                    stopped
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 "working tree" and "not reproducible" mark a run on files that were

@@ -15,17 +15,17 @@ slice_compounder,slice_time_ns,123247.0
 slice_compounder,synth_cells,11118
 slice_compounder,timed_endpoints,17317
 slice_compounder,wire_length_um,304415.205
-slice_engine,bench_lanes,2.0
-slice_engine,bench_slice_ns,123247.0
-slice_engine,cell_area_um2,11272.33746
-slice_engine,core_area_um2,29484.08424
-slice_engine,die_area_um2,30243.78
+slice_engine,bench_lanes,2
+slice_engine,bench_slice_ns,123247
+slice_engine,cell_area_um2,11287.3
+slice_engine,core_area_um2,31301.1
+slice_engine,die_area_um2,32081.2
 slice_engine,excepted_endpoints,0
 slice_engine,exceptions,2
-slice_engine,hold_slack_ns,0.004251
+slice_engine,hold_slack_ns,0.001132
 slice_engine,period_ns,0.943
-slice_engine,power_mw,77.45372984566117
-slice_engine,setup_slack_ns,0.001735
+slice_engine,power_mw,78.1235
+slice_engine,setup_slack_ns,0.009927
 slice_engine,synth_cells,79142
-slice_engine,timed_endpoints,36088
-slice_engine,wire_length_um,394785.365
+slice_engine,timed_endpoints,36100
+slice_engine,wire_length_um,396889

@@ -190,3 +190,46 @@ route ran:
 
 The final stage's own extraction then read setup +9.9 ps and hold +1.1 ps
 at the worse of SS and FF. The stage took 83 s, the final stage 110 s.
+
+W2es, the engine's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/slice_engine.toml -j 6 --record`` on W2e's engine at
+1e6b9f0 (the pending list without the engine's routing row), 1,471 s:
+
+::
+
+  PASS  slack        36 of 36 items passed, 180 s
+  PASS  routing      6 of 6 items passed, 802 s
+  PASS  drc          3 of 3 items passed, 1353 s
+  SIGNOFF PASS slice_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is met by 9.9 ps (func, SS), hold by 1.1 ps (FF, a shift path
+between two write-buffer registers) and 2.3 ps at the input ports (SS,
+``scan_in[3]``). The drop is 0.53% on VSS, the workload's power 78.1 mW,
+the routing check finds no violation. Its figures are the engine's rows of
+``runs/signoff.csv``. A first run at 7888d0d failed only on the pending
+row of the engine's routing, which nothing failed any longer, and was
+stopped once that was seen.
+
+W2t, the top on W2e's engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow on W2e's views stopped in its global-route repair, in the
+router's incremental mode:
+
+::
+
+  0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -89.766 | -5026.4 | -3780.8 | 159 | u_merge.head_q$_SDFF_PN0_/D
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1050, 70) usage=65535 limit=3300
+
+The worst path on the routed estimate was the core reset's synchronous
+fan-out from ``u_core_reset/sync`` across the die to ``u_merge.head_q``
+(850 ps of buffers). A usage of 65,535 is an edge whose count fell below
+zero as nets were ripped up. The top's 127 clock nets with non-default
+rules (the trunk's double spacing and the tree's roots) were the suspects,
+since such rules cause GRT-0183 on a clock net. With the rules taken off
+before global routing, the same stage on the same tree completed at setup
++1.8 ps and hold +6.9 ps (1,742 hold buffers), and e5398e3 makes that the
+top's setting (``CLOCK_NDR``). The top was then run again from its global
+route in the same folder.

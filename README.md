@@ -17,53 +17,49 @@ The picture is revision A0's routed top of run T16, on the outlines
 derived from the netlist, written by `flow/final.tcl` and scaled down. The
 engine's own picture (run O2e2) is `doc/images/slice_engine_final.png`.
 
-Status. The engine's outline is now derived from its netlist at 52% and
-1.4:1 (151.362 x 211.95 um) and the top's from the engine's width
-(641.628 x 320.76 um, 2:1). On these outlines, with the engine's clock tree
-balanced branch by branch, neither level of A0 is signed off yet. The
-engine's `signoff` run (O2e2s, `runs/engine_outline.rst`) passed 27 checks,
-slack among them (setup +19.7 ps, hold +3.2 ps), and failed `routing` on
-one M2 corner spacing beside a hold buffer that the ECO stage added. The
-top's run (T16s) failed `slack` on one input-port hold path (-2.1 ps at FF)
-and `clocks` on one spare flop's port skew, and its `drc` finds the engine's corner
-spacing inside `u_engine3`. Each miss stands in
-`signoff/pending`. The engine's floorplan check passes on its final
-database (54.3% utilization, spares 2.07% of the instances). The last
-signed-off A0 is run W1 on the outlines of RTL freeze (commit bb63d16,
-`runs/signoff_all.rst`), which both `signoff` runs passed. No `make signoff`
-from an empty build folder has run on the derived outlines. Revision B1 is
-not signed off. Its engine's pin landings now leave every layer through M1
-unchanged on W1's engine, and `frozen` passes there, but the held route
-leaves corner spacings against kept wiring (`runs/b1_m1.rst`, L10). Its top
-was made on W1's top with the underrun flag on 13 spare gates and a spare
-flop (Q8), and its sign-off fails on `levels` and `record` with `drc` not
-run (`runs/b1_phys.rst`, Q8s). B1 has not been made again on the new A0.
+Status. The engine's outline is derived from its netlist at 52% and 1.4:1
+(151.362 x 211.95 um) and the top's from the engine's width
+(641.628 x 320.76 um, 2:1). On these outlines the engine of revision A0 is
+signed off: run W2es at 1e6b9f0 gave `SIGNOFF PASS` (setup +9.9 ps, hold
++1.1 ps), on the engine that `make signoff` at 130e300 built from an empty
+build folder (run W2) with its ECO stage run again at 7888d0d (W2e), since
+W2's stage had stopped in the router's incremental route
+(`runs/signoff_all.rst`). The flow now times the ports as sign-off does
+(`runs/port_timing.rst`), and the ECO stage repaired the engine's two hold
+misses by threshold swaps, without a new wire. The top is not yet signed
+off on that engine. Its flow stopped once in global route (GRT-0228, W2t)
+and runs again with the clock nets' non-default rules taken off; the
+misses of its last sign-off (T16s) stand in `signoff/pending`. No single
+`make signoff` has yet run from an empty build folder to the end on the
+derived outlines. The last A0 signed off at both levels is W1, on the
+outlines of RTL freeze (bb63d16). Revision B1 is not signed off.
 
 ## Targets and results
 
 Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
-Figures are of revision A0's layouts on the derived outlines, the engine's
-run O2e2 and the top's run T16 with their sign-off runs O2e2s and T16s,
-where the run column names them. Rows that name W1 are of the outlines of
-RTL freeze (commit bb63d16) and were not measured again on the new ones. `runs/README.rst` gives each
+Figures are of revision A0's layouts on the derived outlines: the engine's
+rows of run W2e and its sign-off W2es, the top's of run T16 and its
+sign-off T16s, where the run column names them. Rows that name W1 are of
+the outlines of RTL freeze (commit bb63d16) and were not measured again on
+the new ones. `runs/README.rst` gives each
 run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass, `routing` fails on one M2 corner spacing beside an ECO hold buffer (pending); W1 passed all 29 on the outline of RTL freeze | `signoff` O2e2s |
+| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (W1 passed on the outline of RTL freeze) | `signoff` W2es |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass; `slack` (one input-port hold path, -2.1 ps at FF), `clocks` (a spare flop's port skew), `drc` (the engine's corner spacing, inside `u_engine3`) and `levels` (the engine has no passing run) fail, each pending; W1 passed all 30 on the outline of RTL freeze | `signoff` T16s |
 | B1 sign-off, engine | `SIGNOFF PASS` | not signed off: with the pin landings, routing fails on 14 markers (12 corner spacings that the held route left, 2 minimum areas at landings) and drc on the same corners; frozen passes with the except list taken from the layouts | `signoff --only routing,frozen,lvs,drc,equiv` L10 on W1's engine (`runs/b1_m1.rst`) |
 | B1 sign-off, top | `SIGNOFF PASS` | not signed off: 27 checks pass (equiv, frozen, crossings, routing, lvs, slack with setup +9.8 ps and hold +6.6 ps among them); levels fails on B1's engine and record has no row; drc not run | `signoff` Q8s |
 | B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal with the pin landings (L10; Q6 had changed 99 M1 shapes); top: M1 differs in 437 shapes (Q8, before the landings), 396 of them in Q6's engines and 41 (0.0076 um2) at the top's rewired pins | `make xor` on L10, Q8 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` Q6, Q8 |
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +19.7 ps (func, SS) | `signoff` O2e2s (`slack`) |
-| engine hold | met at every corner | met in func and shift at every corner, worst +3.2 ps | `signoff` O2e2s (`slack`) |
-| engine clock slew | 60 ps at TT | met, worst 44.9 ps | `signoff` O2e2s (`clocks`) |
-| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass, bar `routing` (one corner spacing; `drc` passes) | `signoff` O2e2s |
-| engine gate-level simulation | bench passes on the netlists | pass | `signoff` O2e2s (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.67 mV) on the worse rail (O2e2s); top 1.07% (7.48 mV) at the 750 bump points of the new outline (T16s), an underestimate, since that run counted 38.4 mW against W1's 348.3 mW, as if the engines drew nothing, which was not looked into (W1: 1.59%) | `signoff` O2e2s, T16s (`ir`) |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.9 ps (func, SS) | `signoff` W2es (`slack`) |
+| engine hold | met at every corner | met in func and shift at every corner, worst +1.1 ps (FF); input ports +2.3 ps (SS) | `signoff` W2es (`slack`) |
+| engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` W2es (`clocks`) |
+| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` W2es |
+| engine gate-level simulation | bench passes on the netlists | pass | `signoff` W2es (`gatesim`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS) (W2es); top 1.07% at the 750 bump points of the new outline (T16s), which counted no engine power, because the top's run counts an engine's power only from a passing run of the engine's own, and O2e2s had failed (W1: 1.59%) | `signoff` W2es, T16s (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
 | top setup at 943 ps | met at SS, TT, FF | met, worst +38.3 ps | `signoff` T16s (`slack`) |
 | top hold | met at every corner | missed by 2.1 ps at FF on `s_axis_tdata[22]` into its port register, 1 of 8,506 endpoints (pending) | `signoff` T16s (`slack`) |
@@ -125,16 +121,15 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- A0 on the derived outlines is not signed off (`signoff/pending`): the
-  engine fails `routing` on one M2 corner spacing beside a hold buffer of
-  its ECO stage (O2e2s), and the top fails `slack` on one input-port hold
-  path (-2.1 ps at FF) and `clocks` on a spare flop's port skew (T16s).
-  The engine's ECO stage now buffers its four worst hold endpoints below
-  10 ps, since sign-off reads the input ports' hold about 9.5 ps below the
-  stage's extraction (O2s). The top was placed and routed against the
-  engine's views from before that ECO, and its ECO and final stages read
-  the views after it (`runs/engine_outline.rst`, T16). No `make signoff`
-  from an empty build folder has run on the derived outlines.
+- A0's top on the derived outlines is not signed off (`signoff/pending`):
+  its last sign-off, T16s, ran on an engine without a passing run of its
+  own, missed hold by 2.1 ps at an input port and the port skew at a spare
+  flop. The causes are fixed in the flow (port budgets picked on each
+  stage's parasitics, no spare flop at a chain's ends), and the top is
+  being built again on W2e's engine (W2t). No `make signoff` from an empty
+  build folder has yet run to the end on the derived outlines: W2 stopped
+  in the engine's incremental ECO route (DRT-1231), which the ECO stage
+  now avoids for hold by threshold swaps.
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
   launching registers, and the interpolator's wide operand nets are split
