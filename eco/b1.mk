@@ -188,13 +188,18 @@ B1_LANDINGS ?= 1
 B1_NDR_SPACING ?=
 # repair rounds keep each confirmed marker's box free of new wires (flow/eco_held_route.sh)
 B1_REPAIR_KEEPOUT ?= 0
+# nets that only lose pins keep A0's wire without the branches to them (flow/eco_trim.py)
+B1_TRIM ?= 0
+# the routed nets' line ends at the check's corner spacings are moved once (flow/eco_corner_repair.py)
+B1_CORNER_REPAIR ?= 0
 b1_held_route = $(call b1_env,$*) TAG=$*_b1 ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(B1_REPAIR_ROUNDS) ECO_LANDINGS=$(B1_LANDINGS) \
-  ECO_ACCEPT_MARKERS=$(B1_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" ECO_NDR_SPACING="$(B1_NDR_SPACING)" ECO_REPAIR_KEEPOUT=$(B1_REPAIR_KEEPOUT) \
+  ECO_ACCEPT_MARKERS=$(B1_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" ECO_NDR_SPACING="$(B1_NDR_SPACING)" ECO_REPAIR_KEEPOUT=$(B1_REPAIR_KEEPOUT) ECO_TRIM=$(B1_TRIM) ECO_CORNER_REPAIR=$(B1_CORNER_REPAIR) \
   $(FLOW_DIR)/eco_held_route.sh $(b1_dir) $(BUILD_ROOT)/$*/6_final.odb
 
 $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/b1_eco.tcl \
   $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py $(FLOW_DIR)/eco_check.tcl \
-  $(FLOW_DIR)/eco_unroute.py $(FLOW_DIR)/eco_held_route.sh $(FLOW_DIR)/eco_landing.py $$($$*_B1_EXTRA_LEFS)
+  $(FLOW_DIR)/eco_unroute.py $(FLOW_DIR)/eco_held_route.sh $(FLOW_DIR)/eco_landing.py $(FLOW_DIR)/eco_wire.py \
+  $(FLOW_DIR)/eco_trim.py $(FLOW_DIR)/eco_corner_repair.py $$($$*_B1_EXTRA_LEFS)
 	@case "$(B1_ROUTE)" in held|incremental) ;; *) echo "B1_ROUTE must be held or incremental, not '$(B1_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(b1_dir)/logs $(b1_dir)/reports
 	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[12].rpt \

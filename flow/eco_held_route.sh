@@ -75,7 +75,10 @@ mkdir -p "$dir/logs" "$reports"
 keepout=$reports/5_3_eco_keepout.txt
 rm -f "$keepout"
 rm -f "$dir/5_3_eco.odb" "$dir/5_3_eco_repair.odb" "$reports"/5_3_eco_repair_nets_*.txt "$reports/5_3_eco_checked_nets.txt" \
-  "$reports"/5_3_eco_near_*.txt "$reports"/5_3_eco_route_nets*.txt "$reports"/5_3_eco_landings*.txt
+  "$reports"/5_3_eco_near_*.txt "$reports"/5_3_eco_route_nets*.txt "$reports"/5_3_eco_landings*.txt \
+  "$dir/5_3_eco_trimmed.odb" "$reports/5_3_eco_routed_nets.txt" "$reports/5_3_eco_trimmed_nets.txt" \
+  "$reports/5_3_eco_landing_blockers.txt" "$reports/5_3_eco_untrimmed_nets.txt" "$dir/5_3_eco_corner.odb" \
+  "$reports/5_3_eco_movable_nets.txt" "$reports/5_3_eco_corner_markers.txt" "$reports/5_3_eco_corner_repair.rpt"
 # one route: $1 the database whose listed nets have no wires, $2 those
 # nets, $3 the round's suffix. The kept nets near them stay regular
 # (eco_hold.py NEAR), the router routes both lists, and the copy back takes
@@ -97,10 +100,39 @@ route() {
       "$nets" "$dir/5_3_eco.odb" "$near" "$reports/5_3_eco_near_altered$suffix.txt" "${landings[@]:1}"
 }
 
-route "$dir/5_3_eco_placed.odb" "$reports/5_3_eco_nets.txt" "" || { rm -f "$dir/5_3_eco.odb"; exit 1; }
+# with ECO_TRIM=1, a net that only loses pins keeps A0's wire without the
+# branches to them (flow/eco_trim.py), and only the other nets are routed.
+# A trimmed net whose wire leaves a new landing no room is routed in full
+# in the next attempt.
+placed=$dir/5_3_eco_placed.odb
+nets=$reports/5_3_eco_nets.txt
+: >"$reports/5_3_eco_trimmed_nets.txt"
+if [ "${ECO_TRIM:-0}" = 1 ]; then
+  untrimmed=$reports/5_3_eco_untrimmed_nets.txt
+  : >"$untrimmed"
+  for attempt in 1 2 3; do
+    session 5_3_eco_trim "${python[@]}" "$FLOW_DIR/eco_trim.py" "$before" "$dir/5_3_eco_placed.odb" "$nets" \
+      "$dir/5_3_eco_trimmed.odb" "$reports/5_3_eco_routed_nets.txt" "$reports/5_3_eco_trimmed_nets.txt" "$untrimmed" ||
+      { rm -f "$dir/5_3_eco.odb"; exit 1; }
+    route "$dir/5_3_eco_trimmed.odb" "$reports/5_3_eco_routed_nets.txt" "" && break
+    blockers=$(grep -Fxf "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_landing_blockers.txt" 2>/dev/null)
+    if [ -z "$blockers" ] || [ "$attempt" = 3 ]; then
+      rm -f "$dir/5_3_eco.odb"
+      exit 1
+    fi
+    echo "$tag: 5_3_eco: trimmed nets in the way of new landings, routed in full next: $(echo $blockers)"
+    echo "$blockers" >>"$untrimmed"
+  done
+  placed=$dir/5_3_eco_trimmed.odb
+  nets=$reports/5_3_eco_routed_nets.txt
+else
+  route "$placed" "$nets" "" || { rm -f "$dir/5_3_eco.odb"; exit 1; }
+fi
 
-sort -u "$reports/5_3_eco_nets.txt" "$reports/5_3_eco_near_altered.txt" -o "$reports/5_3_eco_checked_nets.txt"
+sort -u "$nets" "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_near_altered.txt" -o "$reports/5_3_eco_checked_nets.txt"
+sort -u "$nets" "$reports/5_3_eco_near_altered.txt" -o "$reports/5_3_eco_movable_nets.txt"
 round=0
+corner=0
 while true; do
   suffix=$([ "$round" = 0 ] && echo "" || echo "_r$round")
   if check "$reports/5_3_eco_checked_nets.txt" "$suffix"; then
@@ -113,6 +145,29 @@ while true; do
     echo "$tag: 5_3_eco: the check failed without markers' nets to repair"
     rm -f "$dir/5_3_eco.odb"
     exit 1
+  fi
+  # with ECO_CORNER_REPAIR=1, the routed nets' line ends at the confirmed
+  # markers are moved once (flow/eco_corner_repair.py), and the check runs
+  # again on the same windows
+  if [ "${ECO_CORNER_REPAIR:-0}" = 1 ] && [ "$corner" = 0 ]; then
+    corner=1
+    cp "$reports/5_3_eco_check/new_markers.txt" "$reports/5_3_eco_corner_markers.txt"
+    session "5_3_eco_corner_repair$suffix" "${python[@]}" "$FLOW_DIR/eco_corner_repair.py" "$dir/5_3_eco.odb" \
+      "$reports/5_3_eco_corner_markers.txt" "$reports/5_3_eco_movable_nets.txt" "$dir/5_3_eco_corner.odb" \
+      "$reports/5_3_eco_corner_repair.rpt" && mv "$dir/5_3_eco_corner.odb" "$dir/5_3_eco.odb" ||
+      { rm -f "$dir/5_3_eco.odb"; exit 1; }
+    if check "$reports/5_3_eco_checked_nets.txt" "${suffix}_corner"; then
+      echo "corner_repair_check 0 markers left; repair_rounds $round" >>"$reports/5_3_eco.rpt"
+      echo "$tag: 5_3_eco: the checker finds no marker that the ECO added after the corner repair"
+      exit 0
+    fi
+    left=$(grep -c . "$reports/5_3_eco_check/new_markers.txt")
+    echo "corner_repair_check FAIL: $left markers left after the corner repair" >>"$reports/5_3_eco.rpt"
+    echo "$tag: 5_3_eco: $left markers left after the corner repair"
+    if [ ! -s "$nets" ]; then
+      rm -f "$dir/5_3_eco.odb"
+      exit 1
+    fi
   fi
   if [ "$round" -ge "$rounds" ]; then
     left=$(grep -c . "$reports/5_3_eco_check/new_markers.txt")

@@ -249,13 +249,18 @@ def main():
     if a0_path:
         a0_db = odb.dbDatabase.create()
         odb.read_db(a0_db, a0_path)
-        landings, faults, guarded = eco_landing.plan(block, a0_db.getChip().getBlock(), dirty_nets, hold_kept, patches)
-        for inst, cell, pin, points in faults:
+        landings, faults, guarded, crowded = eco_landing.plan(block, a0_db.getChip().getBlock(), dirty_nets, hold_kept,
+                                                              patches)
+        for inst, cell, pin, points, blockers in faults:
             record("landing_fault", f"{inst}/{pin} ({cell}): {points} points with the M1 enclosure inside the pin, "
-                   f"none clear of the M2 and V1 shapes around it")
+                   f"none clear of the M2 and V1 shapes around it (of {', '.join(blockers[:8])})")
+        # the shapes' owners, for a held route that trims nets
+        # (flow/eco_held_route.sh) to route those again in full
+        with open(os.path.join(os.path.dirname(landings_path), "5_3_eco_landing_blockers.txt"), "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted({b for fault in faults for b in fault[4]})))
         if faults:
             fail(f"{len(faults)} pins of changed nets without a landing: "
-                 f"{', '.join(f'{i}/{p} ({c})' for i, c, p, _ in faults[:5])}")
+                 f"{', '.join(f'{i}/{p} ({c})' for i, c, p, _, _ in faults[:5])}")
         eco_landing.to_ports(block, landings, guarded, os.path.splitext(landings_path)[0] + ".lef")
         for landing in landings:
             landing_points.setdefault(landing.net, []).append((landing.x, landing.y))
@@ -264,7 +269,8 @@ def main():
         stacked = sum(1 for landing in landings if len(landing.vias) > 1)
         record("landings", f"{len(landings)} M1 pins of changed nets landed on V1 vias: {kinds['kept']} kept from A0 "
                f"({stacked} with A0's stack of vias above), {kinds['new']} new inside their pins; "
-               f"{len(guarded)} M1 shapes of pins reached above M1 closed to vias")
+               f"{len(guarded)} M1 shapes of pins reached above M1 closed to vias; {crowded} pad fills "
+               f"taken with other nets' shapes in the way")
     else:
         hold_kept()
 

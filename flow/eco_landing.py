@@ -293,49 +293,47 @@ class Obstacles:
                     self.shapes[layer].append((box, owner))
                     return
 
-    def box_clear(self, layer, box, net, horizontal):
-        """True when BOX on LAYER keeps the M2 clearances (the same rules
-        on M3, turned with its direction) to every shape of another net."""
+    def conflicts(self, layer, box, net, horizontal):
+        """How many shapes of other nets BOX on LAYER comes nearer than the
+        M2 clearances (the same rules on M3, turned with its direction)."""
+        count = 0
         for other, owner in self.shapes[layer]:
             if owner == net:
                 continue
             dx, dy = gaps(box, other)
             along, across = (dx, dy) if horizontal else (dy, dx)
-            if along == 0 and across == 0:
-                return False
-            if across == 0 and along < M2_END:
-                return False
-            if along == 0 and across < M2_SPACING:
-                return False
-            if along > 0 and across > 0 and along * along + across * across < M2_CORNER * M2_CORNER:
-                return False
-        return True
+            if (along == 0 and across == 0 or across == 0 and along < M2_END or along == 0 and across < M2_SPACING
+                    or along > 0 and across > 0 and along * along + across * across < M2_CORNER * M2_CORNER):
+                count += 1
+        return count
 
-    def clear(self, x, y, net):
+    def clear(self, x, y, net, blockers=None):
         """The smallest clearance of a via at (x, y) on NET, with its pad
-        lengthened to the minimum area, or None."""
+        lengthened to the minimum area, or None; the owners of the shapes
+        in the way go to BLOCKERS."""
         pad = shift(M2_STUB, x, y)
         cut = shift(CUT, x, y)
         worst = 10 ** 9
+        found = set()
         for box, owner in self.shapes["M2"]:
             if owner == net:
                 continue
             dx, dy = gaps(pad, box)
-            if dx == 0 and dy == 0:
-                return None
-            if dy == 0 and dx < M2_END:
-                return None
-            if dx == 0 and dy < M2_SPACING:
-                return None
-            if dx > 0 and dy > 0 and dx * dx + dy * dy < M2_CORNER * M2_CORNER:
-                return None
+            if (dx == 0 and dy == 0 or dy == 0 and dx < M2_END or dx == 0 and dy < M2_SPACING
+                    or dx > 0 and dy > 0 and dx * dx + dy * dy < M2_CORNER * M2_CORNER):
+                found.add(owner)
+                continue
             worst = min(worst, max(dx, dy))
         for box, owner in self.shapes["V1"]:
             if owner == net:
                 continue
             dx, dy = gaps(cut, box)
             if dx * dx + dy * dy < V1_SPACING * V1_SPACING:
-                return None
+                found.add(owner)
+        if found:
+            if blockers is not None:
+                blockers.update(found)
+            return None
         return worst
 
 
@@ -346,8 +344,9 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
     the obstacles; it is called once, after the pins that need a new
     landing are known. PATCHES(wire) gives a wire's patches as (layer, x1,
     y1, x2, y2). Returns the landings, the pins that offer no point, as
-    (instance, cell, pin, points) for the report, and the M1 shapes of the
-    pins that are reached above M1, which no via may take."""
+    (instance, cell, pin, points, owners in the way) for the report, the M1
+    shapes of the pins that are reached above M1, which no via may take,
+    and how many fills were taken with shapes in the way."""
     tech = block.getDataBase().getTech()
     via12 = tech.findVia("VIA12")
     tracks = list(block.findTrackGrid(tech.findLayer("M2")).getGridY())
@@ -390,13 +389,14 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
     for net, iterm, rects in needed:
         points = candidates(rects, tracks)
         best = None
+        blockers = set()
         for x, y in points:
-            clearance = obstacles.clear(x, y, net.getName())
+            clearance = obstacles.clear(x, y, net.getName(), blockers)
             if clearance is not None and (best is None or clearance > best[0]):
                 best = (clearance, x, y)
         if best is None:
             faults.append((iterm.getInst().getName(), iterm.getInst().getMaster().getName(),
-                           iterm.getMTerm().getName(), len(points)))
+                           iterm.getMTerm().getName(), len(points), sorted(blockers)))
             continue
         stub = [("M2", shift(M2_STUB, best[1], best[2]))]
         single = len(net.getITerms()) + len(net.getBTerms()) < 2
@@ -405,15 +405,18 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
         landings.append(landing)
         for layer, box in landing.boxes(tech):
             obstacles.add(layer, box, landing.net)
-    choose_fills(tech, landings, obstacles)
-    return landings, faults, guarded
+    crowded = choose_fills(tech, landings, obstacles)
+    return landings, faults, guarded, crowded
 
 
 def choose_fills(tech, landings, obstacles):
     """Each landing's fill: A0's stub if it keeps clear of every other
     net's shapes and of the other landings with their fills, else the top
-    pad lengthened the other way or both ways; none when none keeps clear,
-    which the window check then judges."""
+    pad lengthened the other way or both ways. Where none keeps clear, the
+    one with the fewest shapes in the way is taken all the same, because a
+    pad without it fails the minimum area and V1's enclosure; the window
+    check then judges it. Returns how many were taken so."""
+    crowded = 0
     for landing in landings:
         if not landing.fill:
             continue
@@ -430,13 +433,14 @@ def choose_fills(tech, landings, obstacles):
                        [(layer, (pad[0], pad[1] - reach, pad[2], pad[3]))],
                        [(layer, (pad[0], pad[1], pad[2], pad[3] + reach))],
                        [(layer, (pad[0], pad[1] - reach // 2 - 1, pad[2], pad[3] + reach // 2 + 1))]]
-        landing.fill = []
-        for option in options:
-            if all(obstacles.box_clear(name, box, landing.net, horizontal) for name, box in option if name in obstacles.shapes):
-                landing.fill = option
-                break
+        counts = [sum(obstacles.conflicts(name, box, landing.net, horizontal)
+                      for name, box in option if name in obstacles.shapes) for option in options]
+        best = counts.index(min(counts))
+        landing.fill = options[best]
+        crowded += counts[best] > 0
         for name, box in landing.fill:
             obstacles.add(name, box, landing.net)
+    return crowded
 
 
 def instance_shapes(block, obstacles):

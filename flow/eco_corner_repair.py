@@ -1,0 +1,202 @@
+"""Corner repair after the held route: each corner spacing that the window
+check confirmed (flow/eco_check.tcl) is mended by moving the routed net's
+line end along its track, so that the two corners stand the rule's
+distance apart. Kept nets are never touched.
+
+The router leaves these corners because it does not judge corner spacing
+against held wiring. They are two line ends on neighbouring tracks, a few
+nm apart along the track, so the routed net's end is pulled back along the
+track until the corners stand 20 nm apart. Only metal beyond the end's
+last connection is taken: a segment's end extension or a patch. Where the
+corner is a via's pad, which cannot shrink, the end is extended instead by
+a patch over the pad, until the two ends overlap along the track and the
+corner rule no longer applies. The window check then runs again on the
+same windows and judges every move.
+
+Usage: eco_corner_repair.py DB MARKERS NETS OUT_DB REPORT
+MARKERS is the check's new_markers.txt, NETS the routed nets, the only
+ones that may move. Each marker goes to REPORT with what moved and by how
+much, or why it was not repaired. Prints 'eco: key value' lines for the
+stage's report.
+"""
+import math
+import os
+import re
+import sys
+
+import odb
+
+import eco_wire
+
+CORNER = {"M2": 20, "M3": 20}
+MARKER = re.compile(r"^(.*?) \((.*)\) bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)")
+
+
+def record(key, value):
+    print(f"eco: {key} {value}")
+    if os.environ.get("BUILD_DIR"):
+        with open(os.path.join(os.environ["BUILD_DIR"], "reports", "5_3_eco.rpt"), "a") as handle:
+            handle.write(f"{key} {value}\n")
+
+
+def find(block, name):
+    for form in (name, name.replace("\\", "")):
+        net = block.findNet(form)
+        if net is not None:
+            return net
+    return None
+
+
+def corners(box):
+    return {(box[0], box[1]), (box[0], box[3]), (box[2], box[1]), (box[2], box[3])}
+
+
+def line_end(found, layer, marker):
+    """The routed net's box on LAYER with a corner on one of the marker's
+    corners, and that corner; None when there is none."""
+    for index, piece in enumerate(found):
+        for name, box in piece.routing_boxes():
+            if name == layer:
+                common = corners(box) & corners(marker)
+                if common:
+                    return index, box, common.pop()
+    return None
+
+
+def repair(found, layer, horizontal, marker):
+    """Moves the line end of FOUND at MARKER; returns a description of the
+    move, or raises ValueError with the reason why none is possible."""
+    hit = line_end(found, layer, marker)
+    if hit is None:
+        raise ValueError("no shape of the routed net has a corner on the marker")
+    index, box, corner = hit
+    along = 0 if horizontal else 1
+    gap_along = marker[2 + along] - marker[along]
+    gap_across = marker[3 - along] - marker[1 - along]
+    spacing = CORNER[layer]
+    need = math.ceil(math.sqrt(max(0, spacing * spacing - gap_across * gap_across)))
+    # the end faces the marker: +1 when the box lies before it along the track
+    direction = 1 if box[2 + along] == marker[along] else -1
+    end = box[2 + along] if direction == 1 else box[along]
+    across = (box[1 - along], box[3 - along])
+
+    # pull back: every piece of the net on the layer that reaches into the
+    # strip between the new end and the old one, on the end's own track
+    pull = need - gap_along
+    low, high = (end - pull, end) if direction == 1 else (end, end + pull)
+    changes = []
+    blocked = None
+    for i, piece in enumerate(found):
+        for name, shape in piece.routing_boxes():
+            if name != layer or shape[3 - along] <= across[0] or shape[1 - along] >= across[1]:
+                continue
+            if shape[2 + along] <= low or shape[along] >= high:
+                continue
+            if piece.kind == "via":
+                blocked = f"{piece.via.getName()} pad at ({piece.points[0][0]}, {piece.points[0][1]})"
+            elif piece.kind == "patch":
+                changes.append((i, shape))
+            elif piece.points[0][along] == piece.points[1][along]:
+                blocked = f"segment across the track at ({piece.points[0][0]}, {piece.points[0][1]})"
+            else:
+                changes.append((i, shape))
+    if blocked is None:
+        for i, shape in changes:
+            piece = found[i]
+            if piece.kind == "patch":
+                x, y = piece.points[0]
+                rect = list(piece.rect)
+                origin = (x, y)[along]
+                if direction == 1:
+                    rect[2 + along] = min(rect[2 + along], low - origin)
+                else:
+                    rect[along] = max(rect[along], high - origin)
+                if rect[2 + along] <= rect[along]:
+                    raise ValueError("a patch would vanish")
+                piece.rect = tuple(rect)
+                continue
+            points = piece.points
+            k = max(range(2), key=lambda j: direction * points[j][along])
+            ext = piece.exts[k] if piece.exts[k] is not None else piece.width() // 2
+            cut = shape[2 + along] - low if direction == 1 else high - shape[along]
+            if ext < cut:
+                raise ValueError(f"the segment's end point at {points[k]} lies within {pull} nm of its end")
+            piece.exts[k] = ext - cut
+        return f"pulled back {pull} nm ({gap_along} to {need} nm along the track) at ({corner[0]}, {corner[1]})"
+
+    # extend: a patch over the pad, reaching past the other line's end
+    piece = found[index]
+    reach = gap_along + 1
+    x, y = piece.points[0]
+    rect = [box[0] - x, box[1] - y, box[2] - x, box[3] - y]
+    if direction == 1:
+        rect[2 + along] += reach
+    else:
+        rect[along] -= reach
+    layer_object = piece.layer if piece.kind != "via" else (
+        piece.via.getTopLayer() if piece.via.getTopLayer().getName() == layer else piece.via.getBottomLayer())
+    found.append(eco_wire.Piece("patch", layer_object, [(x, y)], "ROUTED", rect=tuple(rect)))
+    return (f"extended {reach} nm past the other end by a patch, since the {blocked} holds the corner, "
+            f"at ({corner[0]}, {corner[1]})")
+
+
+def main():
+    if len(sys.argv) != 6:
+        sys.exit(__doc__)
+    db_path, markers_path, nets_path, out_path, report_path = sys.argv[1:]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, db_path)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    tech = db.getTech()
+    with open(nets_path) as handle:
+        movable = {name.replace("\\", "") for name in handle.read().split()}
+    with open(markers_path) as handle:
+        markers = [line.strip() for line in handle if line.strip()]
+
+    lines = []
+    changed = {}
+    repaired = 0
+    for text in markers:
+        match = MARKER.match(text)
+        if match is None:
+            raise SystemExit(f"eco_corner_repair: a marker that it cannot read: {text}")
+        kind, sources, layer = match.group(1), match.group(2), match.group(7)
+        box = tuple(int(round(float(match.group(k)) * dbu)) for k in range(3, 7))
+        nets = [source[4:] for source in sources.split() if source.startswith("net:")]
+        routed = [name for name in nets if name.replace("\\", "") in movable]
+        if kind != "Corner Spacing" or layer not in CORNER:
+            lines.append(f"{text}\n  not repaired: only corner spacings on {', '.join(CORNER)} are mended here")
+            continue
+        if not routed:
+            lines.append(f"{text}\n  not repaired: neither net was routed by the ECO")
+            continue
+        reasons = []
+        for name in routed:
+            net = find(block, name)
+            found = changed.get(name) or eco_wire.pieces(net.getWire())
+            horizontal = tech.findLayer(layer).getDirection() == "HORIZONTAL"
+            try:
+                move = repair(found, layer, horizontal, box)
+            except ValueError as error:
+                reasons.append(f"{name}: {error}")
+                continue
+            changed[name] = found
+            lines.append(f"{text}\n  {name}: {move}")
+            repaired += 1
+            break
+        else:
+            lines.append(f"{text}\n  not repaired: {'; '.join(reasons)}")
+
+    for name, found in changed.items():
+        eco_wire.write(find(block, name), found)
+    odb.write_db(db, out_path)
+    with open(report_path, "w") as handle:
+        handle.write(f"# written by flow/eco_corner_repair.py: each marker of the window check and its repair\n")
+        handle.write("".join(line + "\n" for line in lines))
+    record("corner_repair", f"{repaired} of {len(markers)} markers mended on {len(changed)} routed nets "
+           f"({os.path.basename(report_path)})")
+
+
+if __name__ == "__main__":
+    main()
