@@ -6,20 +6,22 @@ distance apart. Kept nets are never touched.
 The router leaves these corners because it does not judge corner spacing
 against held wiring. They are two line ends on neighbouring tracks, a few
 nm apart along the track, so the routed net's end is pulled back along the
-track until the corners stand 20 nm apart. Only metal beyond the end's
-last connection is taken: a segment's end extension or a patch. Where the
-corner is a via's pad, which cannot shrink, the end is extended instead by
-a patch over the pad, until the two ends overlap along the track and the
-corner rule no longer applies. The window check then runs again on the
-same windows and judges every move.
+track. Only metal beyond the end's
+last connection is taken: a segment's end extension or a patch. The
+router's checker measures a corner by the larger of its two distances, so
+across neighbouring tracks (18 nm) the ends must stand the full 20 nm
+apart along the track. Where that would cut into a via's pad or a
+segment's own end point, the end is extended instead by a patch until the
+two ends overlap by 1 nm along the track, where the corner rule no longer
+applies. The window check then runs again on the same windows and judges
+every move.
 
 Usage: eco_corner_repair.py DB MARKERS NETS OUT_DB REPORT
-MARKERS is the check's new_markers.txt, NETS the routed nets, the only
-ones that may move. Each marker goes to REPORT with what moved and by how
+MARKERS is the check's new_markers.txt, NETS the nets that the ECO routed
+or trimmed, the only ones that may move. Each marker goes to REPORT with what moved and by how
 much, or why it was not repaired. Prints 'eco: key value' lines for the
 stage's report.
 """
-import math
 import os
 import re
 import sys
@@ -63,29 +65,14 @@ def line_end(found, layer, marker):
     return None
 
 
-def repair(found, layer, horizontal, marker):
-    """Moves the line end of FOUND at MARKER; returns a description of the
-    move, or raises ValueError with the reason why none is possible."""
-    hit = line_end(found, layer, marker)
-    if hit is None:
-        raise ValueError("no shape of the routed net has a corner on the marker")
-    index, box, corner = hit
-    along = 0 if horizontal else 1
-    gap_along = marker[2 + along] - marker[along]
-    gap_across = marker[3 - along] - marker[1 - along]
-    spacing = CORNER[layer]
-    need = math.ceil(math.sqrt(max(0, spacing * spacing - gap_across * gap_across)))
-    # the end faces the marker: +1 when the box lies before it along the track
-    direction = 1 if box[2 + along] == marker[along] else -1
+def pull_back(found, layer, along, box, direction, pull):
+    """Takes PULL from the line end of BOX on LAYER: every piece of the net
+    there that reaches into the strip loses that part, if it is a segment's
+    end extension or a patch. Returns None, or why it cannot."""
     end = box[2 + along] if direction == 1 else box[along]
-    across = (box[1 - along], box[3 - along])
-
-    # pull back: every piece of the net on the layer that reaches into the
-    # strip between the new end and the old one, on the end's own track
-    pull = need - gap_along
     low, high = (end - pull, end) if direction == 1 else (end, end + pull)
-    changes = []
-    blocked = None
+    across = (box[1 - along], box[3 - along])
+    edits = []
     for i, piece in enumerate(found):
         for name, shape in piece.routing_boxes():
             if name != layer or shape[3 - along] <= across[0] or shape[1 - along] >= across[1]:
@@ -93,38 +80,58 @@ def repair(found, layer, horizontal, marker):
             if shape[2 + along] <= low or shape[along] >= high:
                 continue
             if piece.kind == "via":
-                blocked = f"{piece.via.getName()} pad at ({piece.points[0][0]}, {piece.points[0][1]})"
-            elif piece.kind == "patch":
-                changes.append((i, shape))
-            elif piece.points[0][along] == piece.points[1][along]:
-                blocked = f"segment across the track at ({piece.points[0][0]}, {piece.points[0][1]})"
+                return f"the {piece.via.getName()} pad at ({piece.points[0][0]}, {piece.points[0][1]}) reaches the end"
+            if piece.kind == "segment" and piece.points[0][along] == piece.points[1][along]:
+                return f"a segment across the track at ({piece.points[0][0]}, {piece.points[0][1]}) reaches the end"
+            edits.append((i, shape))
+    for i, shape in edits:
+        piece = found[i]
+        if piece.kind == "patch":
+            origin = piece.points[0][along]
+            rect = list(piece.rect)
+            if direction == 1:
+                rect[2 + along] = min(rect[2 + along], low - origin)
             else:
-                changes.append((i, shape))
-    if blocked is None:
-        for i, shape in changes:
-            piece = found[i]
-            if piece.kind == "patch":
-                x, y = piece.points[0]
-                rect = list(piece.rect)
-                origin = (x, y)[along]
-                if direction == 1:
-                    rect[2 + along] = min(rect[2 + along], low - origin)
-                else:
-                    rect[along] = max(rect[along], high - origin)
-                if rect[2 + along] <= rect[along]:
-                    raise ValueError("a patch would vanish")
-                piece.rect = tuple(rect)
-                continue
-            points = piece.points
-            k = max(range(2), key=lambda j: direction * points[j][along])
-            ext = piece.exts[k] if piece.exts[k] is not None else piece.width() // 2
-            cut = shape[2 + along] - low if direction == 1 else high - shape[along]
-            if ext < cut:
-                raise ValueError(f"the segment's end point at {points[k]} lies within {pull} nm of its end")
-            piece.exts[k] = ext - cut
-        return f"pulled back {pull} nm ({gap_along} to {need} nm along the track) at ({corner[0]}, {corner[1]})"
+                rect[along] = max(rect[along], high - origin)
+            piece.rect = tuple(rect) if rect[2 + along] > rect[along] else None
+            continue
+        k = max(range(2), key=lambda j: direction * piece.points[j][along])
+        ext = piece.exts[k] if piece.exts[k] is not None else piece.width() // 2
+        cut = shape[2 + along] - low if direction == 1 else high - shape[along]
+        if ext < cut:
+            return f"the segment's end point at {piece.points[k]} lies within {pull} nm of the end"
+        piece.exts[k] = ext - cut
+    found[:] = [piece for piece in found if piece.kind != "patch" or piece.rect is not None]
+    return None
 
-    # extend: a patch over the pad, reaching past the other line's end
+
+def repair(found, layer, horizontal, marker):
+    """Moves the line end of FOUND at MARKER; returns a description of the
+    move, or raises ValueError with the reason why none is possible."""
+    hit = line_end(found, layer, marker)
+    if hit is None:
+        raise ValueError("no shape of the net has a corner on the marker")
+    index, box, corner = hit
+    along = 0 if horizontal else 1
+    gap_along = marker[2 + along] - marker[along]
+    gap_across = marker[3 - along] - marker[1 - along]
+    spacing = CORNER[layer]
+    if gap_across >= spacing:
+        raise ValueError(f"the corners stand {gap_across} nm apart across the track")
+    # the end faces the marker: +1 when the box lies before it along the track
+    direction = 1 if box[2 + along] == marker[along] else -1
+
+    # the checker measures a corner by the larger of its two distances, so
+    # a pulled-back end must stand the whole spacing off along the track
+    pull = spacing - gap_along
+    trial = [eco_wire.Piece(p.kind, p.layer, p.points, p.wire_type, p.rule, p.exts, p.via, p.rect) for p in found]
+    reason = pull_back(trial, layer, along, box, direction, pull)
+    if reason is None:
+        found[:] = trial
+        return f"pulled back {pull} nm ({gap_along} to {spacing} nm along the track) at ({corner[0]}, {corner[1]})"
+
+    # else the end is extended by a patch until the two ends overlap by
+    # 1 nm along the track, where the corner rule no longer applies
     piece = found[index]
     reach = gap_along + 1
     x, y = piece.points[0]
@@ -136,8 +143,7 @@ def repair(found, layer, horizontal, marker):
     layer_object = piece.layer if piece.kind != "via" else (
         piece.via.getTopLayer() if piece.via.getTopLayer().getName() == layer else piece.via.getBottomLayer())
     found.append(eco_wire.Piece("patch", layer_object, [(x, y)], "ROUTED", rect=tuple(rect)))
-    return (f"extended {reach} nm past the other end by a patch, since the {blocked} holds the corner, "
-            f"at ({corner[0]}, {corner[1]})")
+    return f"extended {reach} nm by a patch, since {reason}, at ({corner[0]}, {corner[1]})"
 
 
 def main():

@@ -130,7 +130,7 @@ else
 fi
 
 sort -u "$nets" "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_near_altered.txt" -o "$reports/5_3_eco_checked_nets.txt"
-sort -u "$nets" "$reports/5_3_eco_near_altered.txt" -o "$reports/5_3_eco_movable_nets.txt"
+sort -u "$nets" "$reports/5_3_eco_near_altered.txt" "$reports/5_3_eco_trimmed_nets.txt" -o "$reports/5_3_eco_movable_nets.txt"
 round=0
 corner=0
 while true; do

@@ -294,16 +294,18 @@ class Obstacles:
                     return
 
     def conflicts(self, layer, box, net, horizontal):
-        """How many shapes of other nets BOX on LAYER comes nearer than the
-        M2 clearances (the same rules on M3, turned with its direction)."""
+        """How many shapes BOX on LAYER comes nearer than the M2 clearances
+        (the same rules on M3, turned with its direction): other nets'
+        shapes, and the net's own other landings facing it end to end."""
         count = 0
         for other, owner in self.shapes[layer]:
-            if owner == net:
-                continue
             dx, dy = gaps(box, other)
             along, across = (dx, dy) if horizontal else (dy, dx)
+            if owner == net:
+                count += across == 0 and 0 < along < M2_END
+                continue
             if (along == 0 and across == 0 or across == 0 and along < M2_END or along == 0 and across < M2_SPACING
-                    or along > 0 and across > 0 and along * along + across * across < M2_CORNER * M2_CORNER):
+                    or along > 0 and across > 0 and max(along, across) < M2_CORNER):
                 count += 1
         return count
 
@@ -320,7 +322,7 @@ class Obstacles:
                 continue
             dx, dy = gaps(pad, box)
             if (dx == 0 and dy == 0 or dy == 0 and dx < M2_END or dx == 0 and dy < M2_SPACING
-                    or dx > 0 and dy > 0 and dx * dx + dy * dy < M2_CORNER * M2_CORNER):
+                    or dx > 0 and dy > 0 and max(dx, dy) < M2_CORNER):
                 found.add(owner)
                 continue
             worst = min(worst, max(dx, dy))

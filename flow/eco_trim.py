@@ -127,10 +127,17 @@ def trim(a0_net, b1_net):
             gone.discard(i)
     kept = [piece for i, piece in enumerate(found) if i not in gone]
 
-    # the departed pins' vias go to their new nets, so nothing kept may
-    # come near them
-    taken = [shape for i in sorted(gone) if found[i].kind == "via" and on(found[i], departed_shapes)
-             for shape in found[i].routing_boxes()]
+    # the departed pins' vias go to their new nets with A0's stack above
+    # them and a pad fill (flow/eco_landing.py), so nothing kept may come
+    # near those
+    taken = []
+    for piece in found:
+        if piece.kind == "via" and piece.via.getBottomLayer().getName() == "M1" and on(piece, departed_shapes):
+            x, y = piece.points[0]
+            stack, shapes = eco_landing.stack_from(a0_net, x, y, eco_hold.patches)
+            taken += [(layer, box) for via in stack for layer, box in eco_landing.via_boxes(via, x, y)
+                      if not layer.startswith("V")]
+            taken += shapes + eco_landing.top_stub(a0_net, stack[-1], x, y, eco_hold.patches)
     for piece in kept:
         for layer, box in piece.routing_boxes():
             for other_layer, other in taken:

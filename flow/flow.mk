@@ -508,3 +508,35 @@ eco-check-bad: $(ECO_CHECK_BAD_DB)
 	grep -q "net:eco_check_bad" reports/5_3_eco_check/new_markers.txt \
 	  || { tail -n 20 confirm.log; echo "eco-check-bad: failed, but not on the bad net's markers"; exit 1; }; \
 	grep "^check_markers" reports/check.rpt; echo "eco-check-bad: fails on the bad net, as it must"
+
+# the corner repair after the held route (flow/eco_corner_repair.py) must
+# fail the stage on a marker that it cannot mend: the window check's bad
+# input (a wire across routed nets) is checked, repaired and checked again
+# on the same windows, as flow/eco_held_route.sh does, and the second check
+# must still find the bad net's markers
+.PHONY: eco-repair-bad
+ECO_REPAIR_BAD_DB ?= $(ECO_CHECK_BAD_DB)
+ECO_REPAIR_BAD_DIR ?= $(BUILD_ROOT)/eco_repair_bad
+eco_repair_check = ECO_CHECK_MODE=after ECO_CHECK_DB=$(1) $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > after$(2).log 2>&1 \
+	  || { tail -n 20 after$(2).log; echo "eco-repair-bad: the session after did not run"; exit 1; }; \
+	ECO_CHECK_MODE=before ECO_CHECK_DB=$(abspath $<) $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > before$(2).log 2>&1 \
+	  || { tail -n 20 before$(2).log; echo "eco-repair-bad: the session before did not run"; exit 1; }; \
+	if ECO_CHECK_MODE=confirm ECO_CHECK_DB=$(1) $(OPENROAD) $(abspath $(FLOW_DIR))/eco_check.tcl > confirm$(2).log 2>&1; then \
+	  cat reports/check.rpt; echo "eco-repair-bad: the check passed a wire across routed nets"; exit 1; fi; \
+	grep -q "net:eco_check_bad" reports/5_3_eco_check/new_markers.txt \
+	  || { tail -n 20 confirm$(2).log; echo "eco-repair-bad: the check failed, but not on the bad net's markers"; exit 1; }
+eco-repair-bad: $(ECO_REPAIR_BAD_DB)
+	@rm -rf $(ECO_REPAIR_BAD_DIR) && mkdir -p $(ECO_REPAIR_BAD_DIR)/reports
+	@$(ODB_PYTHON) tests/eco/check_bad.py $< $(ECO_REPAIR_BAD_DIR)/bad.odb $(ECO_REPAIR_BAD_DIR)/reports/nets.txt 1.0 \
+	  > $(ECO_REPAIR_BAD_DIR)/bad.log 2>&1 || { tail -n 20 $(ECO_REPAIR_BAD_DIR)/bad.log; exit 1; }
+	@grep "^check_bad:" $(ECO_REPAIR_BAD_DIR)/bad.log
+	@cd $(ECO_REPAIR_BAD_DIR) && export EXTRA_LEFS="" NUM_CORES=$(NUM_CORES) BUILD_DIR=$(abspath $(ECO_REPAIR_BAD_DIR)) \
+	  ECO_CHECK_NETS=reports/nets.txt ECO_CHECK_REPORT=check.rpt PYTHONPATH=$(abspath $(FLOW_DIR)); \
+	$(call eco_repair_check,bad.odb,); \
+	openroad -python -no_init -exit -threads $(NUM_CORES) $(abspath $(FLOW_DIR))/eco_corner_repair.py bad.odb \
+	  reports/5_3_eco_check/new_markers.txt reports/nets.txt repaired.odb reports/corner_repair.rpt > repair.log 2>&1 \
+	  || { tail -n 20 repair.log; echo "eco-repair-bad: the repair did not run"; exit 1; }; \
+	grep "^eco: corner_repair" repair.log; \
+	$(call eco_repair_check,repaired.odb,_repaired); \
+	grep "^check_markers_new" reports/check.rpt | tail -n 1; \
+	echo "eco-repair-bad: the markers that the repair cannot mend fail the check after it, as they must"
