@@ -189,11 +189,17 @@ B1_NDR_SPACING ?=
 # repair rounds keep each confirmed marker's box free of new wires (flow/eco_held_route.sh)
 B1_REPAIR_KEEPOUT ?= 0
 # nets that only lose pins keep A0's wire without the branches to them (flow/eco_trim.py)
-B1_TRIM ?= 0
+B1_TRIM ?= 1
 # the routed nets' line ends at the check's corner spacings are moved once (flow/eco_corner_repair.py)
-B1_CORNER_REPAIR ?= 0
+B1_CORNER_REPAIR ?= 1
+# the held route's last pass, counted from 0. A marker against held wiring
+# that the router cannot clear stays from about its sixth pass on (run CR3
+# in runs/b1_corner.rst), and the recipe's next attempt routes that held
+# net too, so later passes only cost time.
+B1_DROUTE_END_ITER ?= 10
 b1_held_route = $(call b1_env,$*) TAG=$*_b1 ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(B1_REPAIR_ROUNDS) ECO_LANDINGS=$(B1_LANDINGS) \
   ECO_ACCEPT_MARKERS=$(B1_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" ECO_NDR_SPACING="$(B1_NDR_SPACING)" ECO_REPAIR_KEEPOUT=$(B1_REPAIR_KEEPOUT) ECO_TRIM=$(B1_TRIM) ECO_CORNER_REPAIR=$(B1_CORNER_REPAIR) \
+  ECO_DROUTE_END_ITER=$(B1_DROUTE_END_ITER) \
   $(FLOW_DIR)/eco_held_route.sh $(b1_dir) $(BUILD_ROOT)/$*/6_final.odb
 
 $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/b1_eco.tcl \
