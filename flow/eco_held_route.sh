@@ -16,6 +16,10 @@
 #   4. flow/eco_check.tcl runs the router's checker afresh on windows around
 #      the changed nets, on DIR/5_3_eco.odb and on BEFORE_DB, and checks
 #      each marker that the ECO adds again in a box centred on it.
+# With ECO_TRIM=1 the nets that only lose pins keep their trimmed wire
+# (flow/eco_trim.py) and only the others are routed; with
+# ECO_CORNER_REPAIR=1 the line ends at the confirmed markers are moved once
+# (flow/eco_corner_repair.py) and checked again, before any repair round.
 # The router judges a changed net against held wiring as fixed shapes, and
 # its own passes left corner spacings unmarked that the checker finds
 # afresh, between a changed net and a held one (run X6h2) and between two

@@ -10,8 +10,9 @@ on a remaining pin always stays, so that M1 is as it was, and where the
 trim leaves such a via's M2 pad alone, A0's own M2 at the via, clipped to
 the minimum area, stays with it. A net is routed again as before when its
 remaining pins are not joined in A0's wire without the departed pins, or
-when what is left of it comes within the M2 spacing of A0's vias on a
-departed pin, which the new owner of the pin takes over (flow/eco_landing.py).
+when what is left of it comes within the M2 spacing of a departed pin's
+landing (A0's stack of vias there and its pad fill), which the pin's new
+net takes over (flow/eco_landing.py).
 
 Usage: eco_trim.py A0_DB DB NETS OUT_DB ROUTED TRIMMED [FULL]
 NETS lists the ECO's changed nets; the trimmed nets go to TRIMMED and the
@@ -142,7 +143,7 @@ def trim(a0_net, b1_net):
         for layer, box in piece.routing_boxes():
             for other_layer, other in taken:
                 if layer == other_layer and gap(box, other) < SPACING:
-                    return None, f"a kept {layer} shape at ({box[0]}, {box[1]}) comes within {SPACING} of a departed pin's via"
+                    return None, f"a kept {layer} shape at ({box[0]}, {box[1]}) comes within {SPACING} of a departed pin's landing"
 
     # a kept V1 via whose M2 pad lost its wire keeps A0's M2 around it
     fills = 0
