@@ -108,7 +108,16 @@ L5     engine B1    held route        --        --        --        --       0  
 L9     engine B1    GDS, metal ECO    --        --        --        --       14    --           not reproducible
 L10    engine B1    GDS, metal ECO    +1.8      0.0       +4.3      --       14    --           91f2321
 V1     engine B1    held route, FAIL  --        --        --        --       169   --           91f2321
+CR1    engine B1    ECO, stopped      --        --        --        --       3     --           not reproducible
+CR2    engine B1    ECO, markers kept --        --        --        --       12    --           e719a20
+CR3    engine B1    GDS, metal ECO    +19.7     0.0       +3.8      --       0     --           f5bdc32
+CR3s   engine B1    signoff (CR3)     --        --        --        --       1     --           f5bdc32
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
+
+CR1's DRC column counts the router's markers where it stopped, CR2's and
+CR3's the window check's after the corner repair, and CR3s's the routing
+check's (A0's own corner spacing). CR3's slack is the final stage's
+estimate.
 
 "working tree" and "not reproducible" mark a run on files that were
 committed later in changed form; its record says what changed. L10 and V1
@@ -205,6 +214,9 @@ Records
   on the top, stopped on a spare output without a landing) and Q11 (B1's engine on the new A0, stopped
   with 9 router markers). "after bb63d16" is the working
   tree that the commit after bb63d16 holds.
+* ``b1_corner.rst``: CR1 to CR3, B1's engine on the new A0 with the nets
+  that only lose pins trimmed and the corner repair after the window check,
+  and CR3s, the routing, drc and frozen checks of CR3.
 * ``b1_m1.rst``: L1 to L10, B1's engine with every M1 pin reached through a
   kept or new V1 via (L9's and L10's layer XOR through M1 pass; the DRC
   column counts the check's added markers, or the router's where it

@@ -32,12 +32,16 @@ database (54.3% utilization, spares 2.07% of the instances). The last
 signed-off A0 is run W1 on the outlines of RTL freeze (commit bb63d16,
 `runs/signoff_all.rst`), which both `signoff` runs passed. No `make signoff`
 from an empty build folder has run on the derived outlines. Revision B1 is
-not signed off. Its engine's pin landings now leave every layer through M1
-unchanged on W1's engine, and `frozen` passes there, but the held route
-leaves corner spacings against kept wiring (`runs/b1_m1.rst`, L10). Its top
-was made on W1's top with the underrun flag on 13 spare gates and a spare
-flop (Q8), and its sign-off fails on `levels` and `record` with `drc` not
-run (`runs/b1_phys.rst`, Q8s). B1 has not been made again on the new A0.
+not signed off. Its engine was made on the new A0 (CR3,
+`runs/b1_corner.rst`): the nets that only lose pins keep A0's wire without
+the departed branches, and a corner repair after the window check mends
+the corner spacings that the held route leaves against held wiring. The
+check then finds no marker of B1's, every layer through M1 is equal and
+`frozen` passes, and sign-off's routing check finds only A0's own corner
+spacing. Its top was made on W1's top with the underrun flag on 13 spare
+gates and a spare flop (Q8), and its sign-off fails on `levels` and
+`record` with `drc` not run (`runs/b1_phys.rst`, Q8s). B1's top has not
+been made on the new A0.
 
 ## Targets and results
 
@@ -54,9 +58,9 @@ run's commit.
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass, `routing` fails on one M2 corner spacing beside an ECO hold buffer (pending); W1 passed all 29 on the outline of RTL freeze | `signoff` O2e2s |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass; `slack` (one input-port hold path, -2.1 ps at FF), `clocks` (a spare flop's port skew), `drc` (the engine's corner spacing, inside `u_engine3`) and `levels` (the engine has no passing run) fail, each pending; W1 passed all 30 on the outline of RTL freeze | `signoff` T16s |
-| B1 sign-off, engine | `SIGNOFF PASS` | not signed off: with the pin landings, routing fails on 14 markers (12 corner spacings that the held route left, 2 minimum areas at landings) and drc on the same corners; frozen passes with the except list taken from the layouts | `signoff --only routing,frozen,lvs,drc,equiv` L10 on W1's engine (`runs/b1_m1.rst`) |
+| B1 sign-off, engine | `SIGNOFF PASS` | not signed off: on the new A0, frozen passes (28 new vias, all inside spare outputs), routing fails only on A0's own corner spacing (pending), and drc finds no class beyond a stock block's in its sampled windows; the other checks have not run on CR3 | `signoff --only routing,drc,frozen` CR3s (`runs/b1_corner.rst`) |
 | B1 sign-off, top | `SIGNOFF PASS` | not signed off: 27 checks pass (equiv, frozen, crossings, routing, lvs, slack with setup +9.8 ps and hold +6.6 ps among them); levels fails on B1's engine and record has no row; drc not run | `signoff` Q8s |
-| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal with the pin landings (L10; Q6 had changed 99 M1 shapes); top: M1 differs in 437 shapes (Q8, before the landings), 396 of them in Q6's engines and 41 (0.0076 um2) at the top's rewired pins | `make xor` on L10, Q8 |
+| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal on the new A0 (CR3) and on W1 (L10; Q6 had changed 99 M1 shapes); top: M1 differs in 437 shapes (Q8, before the landings), 396 of them in Q6's engines and 41 (0.0076 um2) at the top's rewired pins | `make xor` on CR3, L10, Q8 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` Q6, Q8 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +19.7 ps (func, SS) | `signoff` O2e2s (`slack`) |
 | engine hold | met at every corner | met in func and shift at every corner, worst +3.2 ps | `signoff` O2e2s (`slack`) |
@@ -164,14 +168,19 @@ of their own (`targets:...`).
   With `ECO_ACCEPT_MARKERS=1` a route is kept with its markers for sign-off
   to judge; the default fails. No ECO'd engine is signed off.
 - Revision B1 (`eco/`, `flow/b1_map.py`, `flow/b1_eco.tcl`, targets
-  `b1-engine` and `b1-top`) has not been made again on the new A0. On W1's
-  engine, every M1 pin of a changed net is reached through A0's own V1 via
-  or a new one inside the pin (`flow/eco_landing.py`), so the layer XOR
-  through M1 finds every layer equal and `frozen` passes with an except
-  list taken from the layouts (`flow/eco_frozen.py`); the held route still
-  leaves 12 corner spacings against kept wiring, and a spacing rule (V1)
-  and keep-out repair rounds (V2) did not remove them (`runs/b1_m1.rst`,
-  L10). B1's top was made on W1's top (13 spare gates and a spare flop on
+  `b1-engine` and `b1-top`). Every M1 pin of a changed net is reached
+  through A0's own V1 via or a new one inside the pin
+  (`flow/eco_landing.py`), so the layer XOR through M1 finds every layer
+  equal and `frozen` passes with an except list taken from the layouts
+  (`flow/eco_frozen.py`). On W1's engine the held route left 12 corner
+  spacings against kept wiring, which a spacing rule (V1) and keep-out
+  repair rounds (V2) did not remove (`runs/b1_m1.rst`, L10). On the new
+  A0, a net that only loses pins keeps A0's wire without the branches to
+  them (`flow/eco_trim.py`), so the held route routes 63 of the 90 touched
+  nets instead of 72 (and 3 held nets that router markers named), and the corner repair (`flow/eco_corner_repair.py`) moved the
+  routed line ends at the 6 corner spacings that the window check
+  confirmed; the check after it found none (CR3, `runs/b1_corner.rst`).
+  Only CR3's routing, drc and frozen checks have run. B1's top was made on W1's top (13 spare gates and a spare flop on
   a `clk` leaf, Q8), found by query on the top's netlist; its sign-off
   fails on levels and record and has not run drc, and its M1 differs at
   the pins that the flag connects, since it ran before the landings
@@ -212,7 +221,8 @@ and the machine's `signoff` command, which is the project's sign-off. Only
 | `make flat-timing`, `flat-timing-bad`, `flat-timing-reference-bad` | flat timing across the hierarchy in OpenSTA, every mode at SS and FF, with the port budgets from the top's sign-off reference pins; its bad inputs (a late derate, a second reference pin) |
 | `make ready-rule-bad` | the bench on a copy of the RTL whose ready reaches the port four cycles late, which must fail on the ready rule alone |
 | `make b1-tree`, `b1-bench`, `b1-bench-bad`, `b1-gates`, `b1-gates-bad`, `xor`, `xor-self`, `xor-bad` | revision B1: the patched copy, its bench and bad inputs, the gates each change adds, and the layer XOR through M1 |
-| `make b1-engine`, `b1-top`, `b1-map-bad` | revision B1's layout of each level from A0's final database (the clamp and the flag mapped onto spare gates, the touched nets routed again by the held route; `B1_REPAIR_ROUNDS`, `B1_ACCEPT_MARKERS` in `eco/b1.mk`), and the mapper's failure on a gate limit of 10 |
+| `make b1-engine`, `b1-top`, `b1-map-bad` | revision B1's layout of each level from A0's final database (the clamp and the flag mapped onto spare gates, the touched nets routed again by the held route; `B1_TRIM`, `B1_CORNER_REPAIR`, `B1_DROUTE_END_ITER`, `B1_REPAIR_ROUNDS`, `B1_ACCEPT_MARKERS` in `eco/b1.mk`), and the mapper's failure on a gate limit of 10 |
+| `make eco-repair-bad` | the corner repair after the held route on the window check's bad wire, which it cannot mend, so the check after it must fail |
 | `make weight-paths`, `weight-paths-bad` | setup slack of the engine's weight register paths against a B1 clamp's 400 ps (review row R10), and its bad input |
 | `make handoff`, `handoff-b1`, `handoff-bad` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, a MANIFEST of sha256 sums) for A0 and B1 in `build/handoff/`, and the copy's failure on a missing view; `doc/integration.rst` tells chip integration how to use them |
 | `make bumps` | the top's supply feed points for sign-off's drop analysis (`signoff/slice_compounder.bumps.toml`) |
