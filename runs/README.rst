@@ -112,6 +112,8 @@ CR1    engine B1    ECO, stopped      --        --        --        --       3  
 CR2    engine B1    ECO, markers kept --        --        --        --       12    --           e719a20
 CR3    engine B1    GDS, metal ECO    +19.7     0.0       +3.8      --       0     --           f5bdc32
 CR3s   engine B1    signoff (CR3)     --        --        --        --       1     --           f5bdc32
+CR4    engine B1    GDS, metal ECO    --        --        --        --       0     --           68eecf1
+CR4s   engine B1    signoff (CR4)     --        --        --        --       0     --           68eecf1
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's and
@@ -216,7 +218,8 @@ Records
   tree that the commit after bb63d16 holds.
 * ``b1_corner.rst``: CR1 to CR3, B1's engine on the new A0 with the nets
   that only lose pins trimmed and the corner repair after the window check,
-  and CR3s, the routing, drc and frozen checks of CR3.
+  CR3s, the routing, drc and frozen checks of CR3, and CR4, CR3 with A0's
+  own corner spacing routed again.
 * ``b1_m1.rst``: L1 to L10, B1's engine with every M1 pin reached through a
   kept or new V1 via (L9's and L10's layer XOR through M1 pass; the DRC
   column counts the check's added markers, or the router's where it

@@ -192,6 +192,36 @@ GDS trace to every pin, so no trimmed net lost a pin or joined another::
   PASS  equiv        6 of 6 items passed, 51 s
   PASS  lvs          7 of 7 items passed, 100 s
 
+CR4: A0's corner spacing routed again in B1
+-------------------------------------------
+
+CR4 is CR3 with ``B1_EXTRA_NETS=eco_hold_1_net14107``, the net of A0's hold
+buffer on the scan input of ``u_coord_gen.a_range_step[16]`` that holds
+A0's own corner spacing, run on commit 68eecf1 with ``eco/b1.mk``'s
+defaults. A metal-only respin may route that net again above M1, and its
+two pins keep A0's vias as landings. The recipe again took three attempts
+and routed 67 nets. The window check now has a second window at the hold
+buffer, where A0's database holds the corner and CR4's does not::
+
+  check_windows 2 around 94 changed nets, 243 um2 (margin 1.0 um)
+  check_markers_after 16 in 2 windows (14 s)
+  check_markers_before 17 in 2 windows (14 s)
+
+The other 6 markers were the same as CR3's, and the repair mended them
+again, so the check after it found none.
+
+CR4s: ``signoff run signoff/slice_engine_b1.toml --only routing -j 4`` on
+CR4's layout passed every rule item and failed only on the pending row,
+which the check asks to remove::
+
+  FAIL  routing      6 of 7 items passed, 363 s
+          fail pending/*: nothing fails under the pending row slice_engine_b1:routing: remove the row
+
+The row stays, because ``eco/b1.mk`` leaves ``B1_EXTRA_NETS`` empty: the
+net's name is the name that A0's ECO stage gave it, and a rebuilt A0 may
+name it otherwise. ``make b1-engine B1_EXTRA_NETS=eco_hold_1_net14107``
+makes CR4's layout on this A0.
+
 The repair's bad input
 ----------------------
 
@@ -211,11 +241,14 @@ Not run and open
 ----------------
 
 The router's incremental route of the touched nets was not run, since no
-marker of B1's own remained. Timing, the bench and the other checks of
+marker of B1's own remained. CR4's layout has had only its routing check
+and its except list (28 new vias, none removed), not its layer XOR, drc,
+lvs or frozen check. Timing, the bench and the other checks of
 B1's sign-off have not run on CR3, nor B1's top on CR3's engine. The
 final stage reads hold at +3.8 ps on CR3 against +5.2 ps on A0, an
 estimate that sign-off has not judged. A0's own corner spacing stays open under
-``slice_engine:routing``. The same repair could serve A0's ECO stage
+``slice_engine:routing``, though CR4 routes it away in B1. The same
+repair could serve A0's ECO stage
 (``ECO_CORNER_REPAIR=1`` for ``flow/eco_held_route.sh``), but there the
 window check had not confirmed that corner (O2e2), so the repair would not
 see it, and A0 was not rebuilt here.
