@@ -241,9 +241,9 @@ Not run and open
 ----------------
 
 The router's incremental route of the touched nets was not run, since no
-marker of B1's own remained. CR4's layout has had only its routing check
-and its except list (28 new vias, none removed), not its layer XOR, drc,
-lvs or frozen check. Timing, the bench and the other checks of
+marker of B1's own remained. CR4's layout has had its routing check, its
+except list (28 new vias, none removed) and its layer XOR through M1
+(every layer equal), not its drc, lvs or frozen check. Timing, the bench and the other checks of
 B1's sign-off have not run on CR3, nor B1's top on CR3's engine. The
 final stage reads hold at +3.8 ps on CR3 against +5.2 ps on A0, an
 estimate that sign-off has not judged. A0's own corner spacing stays open under
