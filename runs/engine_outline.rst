@@ -215,7 +215,12 @@ their mean. The DRC marker lies in ``u_engine3`` (placed at 487.15,
 engine's corner spacing; the engine's own ``drc`` sampled windows that
 missed it. ``levels`` fails because the engine's GDS has no passing run
 of its own. Setup is met (+38.3 ps). The run reported 38.4 mW of power
-against W1's 348.3 mW, as if the engines drew nothing, and its static drop
-of 1.07% (W1: 1.59%) is low by the same cause; that was not looked into. The figures
+against W1's 348.3 mW, and its static drop of 1.07% (W1: 1.59%) is low by
+the same cause. Its ``power/instances.tsv`` gives each of ``u_engine0`` to
+``u_engine3`` 0.0 W, and the 32.9 mW of macro power is the top's own six
+SRAMs: a top counts each hardened block with the power of that block's own
+run, and only of a run that says PASS on the same GDS (``signoff help
+levels``), which O2e2s did not. The engines' power returns with an engine
+that signs off (W2es in ``runs/signoff_all.rst``). The figures
 that ``--record`` wrote were not kept. Neither level of the new outline is
 signed off.
