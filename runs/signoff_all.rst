@@ -233,3 +233,29 @@ before global routing, the same stage on the same tree completed at setup
 +1.8 ps and hold +6.9 ps (1,742 hold buffers), and e5398e3 makes that the
 top's setting (``CLOCK_NDR``). The top was then run again from its global
 route in the same folder.
+
+The top's flow on W2e's engine, at e5398e3, ran again from its global
+route in the same folder (the tree stage of W2 kept): global route in
+150 s (setup +1.8 ps, hold +6.9 ps after repair, 1,742 hold buffers),
+detailed routing in 1,387 s at 0 violations. Its ECO stage found one hold
+endpoint at -0.4 ps (FF) and repaired it by one threshold swap
+(``wire5961``, ``BUFx6f_ASAP7_75t_L`` to ``_R``), so no wire changed; the
+final extraction read setup +24.6 ps and hold +2.0 ps. The tree stage had
+put no spare flop at either end of a chain (chain 37 now starts at
+``geo_data[238]``).
+
+The project's own checks on W2e's engine and W2t's top, run from the same
+folder:
+
+======================== =============================================================
+check                    result
+======================== =============================================================
+scan shift, engine       ``SCAN SIM PASS: slice_engine, 8 chains``
+scan shift, top          ``SCAN SIM PASS: slice_compounder, 40 chains`` (1,208 cycles)
+floorplan, engine final  36 passed, 0 failed
+floorplan, top final     37 passed, 0 failed
+four-state reset         ``XCHECK PASS``
+======================== =============================================================
+
+Flat timing needs the top's sign-off netlist and parasitics and was not
+run before the session's end.
