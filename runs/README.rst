@@ -121,6 +121,7 @@ CR3    engine B1    GDS, metal ECO    +19.7     0.0       +3.8      --       0  
 CR3s   engine B1    signoff (CR3)     --        --        --        --       1     --           f5bdc32
 CR4    engine B1    GDS, metal ECO    --        --        --        --       0     --           68eecf1
 CR4s   engine B1    signoff (CR4)     --        --        --        --       0     --           68eecf1
+CR5    engine B1    ECO, failed       --        --        --        --       2     --           fafeb97
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's and

@@ -252,3 +252,23 @@ repair could serve A0's ECO stage
 (``ECO_CORNER_REPAIR=1`` for ``flow/eco_held_route.sh``), but there the
 window check had not confirmed that corner (O2e2), so the repair would not
 see it, and A0 was not rebuilt here.
+
+CR5: B1's engine on W2e's engine
+--------------------------------
+
+``make b1-engine`` at fafeb97 (4 threads) on a copy of W2e's final engine,
+with the trim and the corner repair on. The held route itself left
+markers between changed nets and held ones in each of the recipe's three
+attempts, so the window check and the corner repair never ran:
+
+::
+
+  eco: markers_left 3 ... Short (net:_003262_ net:_000779_) on Layer M3,
+       Lef58EolKeepOut (net:g_lane\[0\].u_weight.w1_q\[6\] net:_000783_) on Layer M2 (two)
+  eco: markers_left 4 ... (second attempt, with _003262_ and w1_q[6] routed too)
+  eco: markers_left 2 ... (third attempt), the same two end-of-line keep-outs
+  slice_engine_b1: 5_3_b1_eco failed
+
+These are end-of-line keep-outs and a short, which the router does judge
+against held wiring, beside ``g_lane[0].u_weight``, not the corner
+spacings that the repair mends. Not yet looked into further.
