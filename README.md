@@ -40,8 +40,9 @@ check then finds no marker of B1's, every layer through M1 is equal and
 `frozen` passes, and sign-off's routing check finds only A0's own corner
 spacing. Its top was made on W1's top with the underrun flag on 13 spare
 gates and a spare flop (Q8), and its sign-off fails on `levels` and
-`record` with `drc` not run (`runs/b1_phys.rst`, Q8s). Neither level of B1 has
-been made on W2e's engine yet.
+`record` with `drc` not run (`runs/b1_phys.rst`, Q8s). On W2e's engine, B1's engine
+fails in its held route on two end-of-line keep-outs (CR5), and B1's top
+has not been made.
 
 ## Targets and results
 
