@@ -115,6 +115,8 @@ W2e    engine       GDS, ECO swaps    +9.9      0.0       +1.1      --       0  
 W2es   engine       signoff (W2e)     +9.9      0.0       +1.1      --       0     11,287       1e6b9f0
 W2t    top          global route,     -89.8     -3780.8   -2.7      --       --    --           130e300
                     stopped
+W2t2   top          GDS, ECO swaps    +24.6     0.0       +2.0      --       0     --           e5398e3
+W2ts   top          signoff (W2t2)    +24.6     0.0       +2.0      --       0     --           e5398e3
 CR1    engine B1    ECO, stopped      --        --        --        --       3     --           not reproducible
 CR2    engine B1    ECO, markers kept --        --        --        --       12    --           e719a20
 CR3    engine B1    GDS, metal ECO    +19.7     0.0       +3.8      --       0     --           f5bdc32

@@ -259,3 +259,40 @@ four-state reset         ``XCHECK PASS``
 
 Flat timing needs the top's sign-off netlist and parasitics and was not
 run before the session's end.
+
+W2ts, the top's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/slice_compounder.toml -j 10 --record`` on W2t's top
+at e5398e3 (the pending list without the top's A0 rows):
+
+::
+
+  PASS  slack        42 of 42 items passed, 39 s
+  PASS  clocks       16 of 16 items passed, 88 s
+  PASS  ir           2 of 2 items passed, 735 s
+  PASS  drc          3 of 3 items passed, 1908 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS slice_compounder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met by 24.6 ps (``s_axis_tdata[28]`` at SS), hold by 2.0 ps (FF),
+the port skew is 37.2 ps against 47.15 ps, and the drop 1.59% on VDD
+inside ``u_engine2``. With the engine's own run passing, the power is
+351.0 mW, 345.4 mW of it in the macros (the four engines and the top's
+SRAMs), against T16s's 38.4 mW. Its figures are the top's rows of
+``runs/signoff.csv``.
+
+Flat timing (``make flat-timing``) on the two runs' netlists and SPEF then
+failed in all four sessions on hold at the engine's boundary in
+``u_engine0`` alone, while setup was met (+9.9 ps at SS):
+
+::
+
+  func FF: hold_wns -7.6, 3 endpoints (u_port0.geo_ack to u_engine0/in_geo_ack -7.6,
+           scan_in[3] to u_engine0/u_coord_gen.a_range_pos[239] -4.8,
+           scan_in[2] to u_engine0/u_coord_gen.a_range_step[16] -3.8)
+  func SS: hold_wns -2.5, 1 endpoint
+
+The engine's input-port hold margin at its own sign-off (+2.3 ps) is less
+than these boundary paths need, which the closing notes of the kit put at
+4 to 6 ps. This stands in ``signoff/pending`` and was not repaired.

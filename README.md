@@ -19,20 +19,21 @@ engine's own picture (run O2e2) is `doc/images/slice_engine_final.png`.
 
 Status. The engine's outline is derived from its netlist at 52% and 1.4:1
 (151.362 x 211.95 um) and the top's from the engine's width
-(641.628 x 320.76 um, 2:1). On these outlines the engine of revision A0 is
-signed off: run W2es at 1e6b9f0 gave `SIGNOFF PASS` (setup +9.9 ps, hold
-+1.1 ps), on the engine that `make signoff` at 130e300 built from an empty
-build folder (run W2) with its ECO stage run again at 7888d0d (W2e), since
-W2's stage had stopped in the router's incremental route
-(`runs/signoff_all.rst`). The flow now times the ports as sign-off does
-(`runs/port_timing.rst`), and the ECO stage repaired the engine's two hold
-misses by threshold swaps, without a new wire. The top is not yet signed
-off on that engine. Its flow stopped once in global route (GRT-0228, W2t)
-and runs again with the clock nets' non-default rules taken off; the
-misses of its last sign-off (T16s) stand in `signoff/pending`. No single
-`make signoff` has yet run from an empty build folder to the end on the
-derived outlines. The last A0 signed off at both levels is W1, on the
-outlines of RTL freeze (bb63d16). Revision B1 is not signed off. Its engine was made on O2e2's engine, the A0 before W2 (CR3,
+(641.628 x 320.76 um, 2:1). On these outlines both levels of revision A0
+are signed off: the engine's run W2es at 1e6b9f0 (setup +9.9 ps, hold
++1.1 ps) and the top's run W2ts at e5398e3 (setup +24.6 ps, hold +2.0 ps,
+port skew 37.2 ps against 47.15, drop 1.59%, 351.0 mW with its four
+engines) gave `SIGNOFF PASS`. The layouts are those of `make signoff` at
+130e300 from an empty build folder (W2, `runs/signoff_all.rst`), whose
+engine ECO stage stopped in the router's incremental route and was run
+again with threshold swaps at 7888d0d (W2e), and whose top was run again
+from its global route at e5398e3 (W2t) after a GRT-0228 stop. So no single
+`make signoff` has yet run to the end on the derived outlines. The flow
+now times the ports as sign-off does (`runs/port_timing.rst`). Scan shift
+at both levels, both final floorplan checks and the four-state reset check
+pass on these layouts, but flat timing across the hierarchy misses hold at
+three boundary paths of `u_engine0` by up to 7.6 ps (`signoff/pending`).
+Revision B1 is not signed off. Its engine was made on O2e2's engine, the A0 before W2 (CR3,
 `runs/b1_corner.rst`): the nets that only lose pins keep A0's wire without
 the departed branches, and a corner repair after the window check mends
 the corner spacings that the held route leaves against held wiring. The
@@ -50,8 +51,8 @@ Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
 Figures are of revision A0's layouts on the derived outlines: the engine's
-rows of run W2e and its sign-off W2es, the top's of run T16 and its
-sign-off T16s, where the run column names them. Rows that name W1 are of
+rows of run W2e and its sign-off W2es, the top's of run W2t and its
+sign-off W2ts, where the run column names them. Rows that name W1 are of
 the outlines of RTL freeze (commit bb63d16) and were not measured again on
 the new ones. `runs/README.rst` gives each
 run's commit.
@@ -59,7 +60,7 @@ run's commit.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (W1 passed on the outline of RTL freeze) | `signoff` W2es |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 25 checks pass; `slack` (one input-port hold path, -2.1 ps at FF), `clocks` (a spare flop's port skew), `drc` (the engine's corner spacing, inside `u_engine3`) and `levels` (the engine has no passing run) fail, each pending; W1 passed all 30 on the outline of RTL freeze | `signoff` T16s |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` W2ts |
 | B1 sign-off, engine | `SIGNOFF PASS` | not signed off: on the new A0, frozen passes (28 new vias, all inside spare outputs), routing fails only on A0's own corner spacing (pending), and drc finds no class beyond a stock block's in its sampled windows; the other checks have not run on CR3 | `signoff --only routing,drc,frozen` CR3s (`runs/b1_corner.rst`) |
 | B1 sign-off, top | `SIGNOFF PASS` | not signed off: 27 checks pass (equiv, frozen, crossings, routing, lvs, slack with setup +9.8 ps and hold +6.6 ps among them); levels fails on B1's engine and record has no row; drc not run | `signoff` Q8s |
 | B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal on the new A0 (CR3) and on W1 (L10; Q6 had changed 99 M1 shapes); top: M1 differs in 437 shapes (Q8, before the landings), 396 of them in Q6's engines and 41 (0.0076 um2) at the top's rewired pins | `make xor` on CR3, L10, Q8 |
@@ -69,13 +70,13 @@ run's commit.
 | engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` W2es (`clocks`) |
 | engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` W2es |
 | engine gate-level simulation | bench passes on the netlists | pass | `signoff` W2es (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS) (W2es); top 1.07% at the 750 bump points of the new outline (T16s), which counted no engine power, because the top's run counts an engine's power only from a passing run of the engine's own, and O2e2s had failed (W1: 1.59%) | `signoff` W2es, T16s (`ir`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD, inside `u_engine2`) with the engines' power counted | `signoff` W2es, W2ts (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | met, worst +38.3 ps | `signoff` T16s (`slack`) |
-| top hold | met at every corner | missed by 2.1 ps at FF on `s_axis_tdata[22]` into its port register, 1 of 8,506 endpoints (pending) | `signoff` T16s (`slack`) |
+| top setup at 943 ps | met at SS, TT, FF | met, worst +24.6 ps (func, SS) | `signoff` W2ts (`slack`) |
+| top hold | met at every corner | met, worst +2.0 ps (FF) | `signoff` W2ts (`slack`) |
 | top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 34.2 ps; no data pin over | `signoff` W1 (`clocks`, `electrical`) |
 | top LVS, equivalence, crossings, routing, DRC | clean | pass (0 router markers) | `signoff` W1 |
-| flat timing across the hierarchy | met | met in func and shift at SS and FF: setup +1.7 ps (func, SS), hold +2.9 ps (FF); port budgets from the reference pins of the top's sign-off | `make flat-timing` on W1's sign-off netlists and SPEF |
+| flat timing across the hierarchy | met | setup met (+9.9 ps, func, SS); hold missed at three boundary paths into `u_engine0`, worst -7.6 ps at FF (pending) | `make flat-timing` on W2's sign-off netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 151.362 x 211.95 um (1.40:1), derived from the netlist; 52.1% once placed, 54.3% after the tree, repair and routing (without fill), against 52% within a point and at most 57% | `check_floorplan.py` on O1's 3_place and O2e2's 6_final |
@@ -131,15 +132,11 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- A0's top on the derived outlines is not signed off (`signoff/pending`):
-  its last sign-off, T16s, ran on an engine without a passing run of its
-  own, missed hold by 2.1 ps at an input port and the port skew at a spare
-  flop. The causes are fixed in the flow (port budgets picked on each
-  stage's parasitics, no spare flop at a chain's ends), and the top is
-  being built again on W2e's engine (W2t). No `make signoff` from an empty
-  build folder has yet run to the end on the derived outlines: W2 stopped
-  in the engine's incremental ECO route (DRT-1231), which the ECO stage
-  now avoids for hold by threshold swaps.
+- A0 is signed off at both levels on the derived outlines (W2es, W2ts),
+  but from stages run again after W2's `make signoff` stopped, so one
+  `make signoff` from an empty build folder to the end is still to run.
+  Flat timing misses hold at three boundary paths of `u_engine0`
+  (`signoff/pending`, `flat_timing`).
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
   launching registers, and the interpolator's wide operand nets are split
