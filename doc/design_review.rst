@@ -140,7 +140,9 @@ First review
        10.8 um. On the grids as they stand, A0's engine reads 0.64%
        (4.45 mV) and T15's top 1.59% (11.10 mV at the bump points of
        ``make bumps``, in its whole run from d79a7ea), both within their
-       shares
+       shares. On the derived outlines, W2es's engine reads 0.53% and
+       W2ts's top 1.59% (11.1 mV on VDD, inside ``u_engine2``, at the 750
+       points of the regenerated bumps, with the engines' power counted)
    * - R12
      - A 12-bit weight times a 20-bit envelope over four firings needs 34 bits,
        so the 28-bit add wrapped on bright coherent pixels.
