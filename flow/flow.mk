@@ -398,6 +398,19 @@ $(BUILD_ROOT)/%/6_final_TT.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tc
 $(BUILD_ROOT)/%/6_final_FF.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tcl
 	$(call stage,6_view_FF,CORNERS=FF $(OPENROAD) $(FLOW_DIR)/views.tcl)
 
+# the views' derate step must refuse a written view that its own nominal
+# timing does not reproduce: the engine's SS view stands in for the FF one
+.PHONY: views-bad
+VIEWS_BAD_DIR ?= $(BUILD_ROOT)/views_bad
+views-bad: $(BUILD_ROOT)/$(ENGINE)/6_final.odb $(BUILD_ROOT)/$(ENGINE)/6_final_SS.lib
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@if $(call level_env,$(ENGINE)) CORNERS=FF VIEW_WRITTEN=$(BUILD_ROOT)/$(ENGINE)/6_final_SS.lib VIEW_OUT=$(VIEWS_BAD_DIR)/6_final_FF.lib \
+	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(VIEWS_BAD_DIR)/views_bad.log 2>&1; then \
+	  echo "views-bad: the SS view passed as the FF one"; exit 1; fi
+	@grep -m1 "views: .* in the written view and .* as timed here" $(VIEWS_BAD_DIR)/views_bad.log \
+	  || { tail -n 5 $(VIEWS_BAD_DIR)/views_bad.log; echo "views-bad: the step failed, but not on the written view"; exit 1; }
+	@echo "views-bad: the SS view is refused as the FF one, as it must be"
+
 # GDS: the DEF streamed by the installed flow's KLayout scripts, where they
 # lie, with the cells' layouts (the SRAMs have none in the kit) and, at the
 # top, the engine's

@@ -12,15 +12,23 @@ set reports $::env(BUILD_DIR)/reports
 # them, the incremental route under setup repair underflowed an edge's
 # usage and stopped the top (GRT-0228, W2 in runs/signoff_all.rst), the
 # counterpart of the GRT-0183 that the same rules cause on a clock net.
-if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) eq "0"} {
+# With CLOCK_NDR = trunk only the top's trunk keeps its rule.
+if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) in {0 trunk}} {
   set cleared 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr cleared
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
     }
+    if {$::env(CLOCK_NDR) eq "trunk" && [$rule getName] eq "top_trunk_ndr"} {
+      incr kept
+      continue
+    }
+    $net setNonDefaultRule NULL
+    incr cleared
   }
-  puts "global route: non-default rules taken off $cleared nets"
+  puts "global route: non-default rules taken off $cleared nets, kept on $kept"
 }
 
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25

@@ -293,6 +293,8 @@ failed in all four sessions on hold at the engine's boundary in
            scan_in[2] to u_engine0/u_coord_gen.a_range_step[16] -3.8)
   func SS: hold_wns -2.5, 1 endpoint
 
-The engine's input-port hold margin at its own sign-off (+2.3 ps) is less
-than these boundary paths need, which the closing notes of the kit put at
-4 to 6 ps. This stands in ``signoff/pending`` and was not repaired.
+The cause was read afterwards (FH1 in ``runs/flat_hold.rst``): the
+engine's timing views carried its clock insertion and input paths into
+the top's hold checks without their OCV derates, so every copy read about
+10 ps (FF) and 20 ps (SS) less hold slack flat than in the top's own
+timing, and ``u_engine0`` had the least margin there.
