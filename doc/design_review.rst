@@ -277,8 +277,8 @@ cycle by cycle.
        the same beats in the same cycles as before the change, so
        ``doc/interface.rst`` states no change of latency. No fault was found.
        The new path from the ready flop through the select to the output
-       pins is timed in the next layout of the top.
+       pins is timed by the top's sign-off, last in run W2ts.
      - every bench run; ``zoom_resets`` (``m_axis_tready`` high in 60% of
        cycles) and ``stall_resets`` (held low until the engines stall, then
        toggling in every cycle); ``make xcheck``; sign-off timing of the
-       top's next layout, not run yet
+       top, run W2ts (``slack`` passed: setup +24.6 ps, hold +2.0 ps)

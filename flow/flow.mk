@@ -115,10 +115,12 @@ HOLD_BUFFER_PERCENT := 60
 # SRAM_CLOCK on the command line sets both levels
 slice_engine_SRAM_CLOCK := 1
 slice_compounder_SRAM_CLOCK := 0
-# the top's clock nets route without non-default rules from global
-# routing on (flow/global_route.tcl)
+# the top's clock nets keep only the trunk's double spacing from global
+# routing on (flow/global_route.tcl): with the tree's root rules as well,
+# global routing stopped on GRT-0228 (run W2t), with the trunk's alone it
+# did not (run NT1 in runs/top_closure.rst)
 slice_engine_CLOCK_NDR := 1
-slice_compounder_CLOCK_NDR := 0
+slice_compounder_CLOCK_NDR := trunk
 SRAM_CLOCK ?=
 
 # placement and routing layers. The top's band holds 3% of cells, and its

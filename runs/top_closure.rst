@@ -610,3 +610,27 @@ Flat timing with the top's reference pins
   -449.5 ps; ``make flat-timing-reference-bad`` gives a second reference
   pin for ``clk`` and failed on it, as it must ("clock clk has 2
   reference pins").
+
+NT1: the trunk's rule alone
+---------------------------
+
+Since W2t the top's clock nets routed without any non-default rule,
+because with the tree's root rules global routing stopped on GRT-0228.
+NT1 took W2t's tree stage (``4_cts.odb``, with W2e's engine views of that
+time) and ran the global-route stage of df417bd with ``CLOCK_NDR=trunk``,
+which takes the rules off the tree's nets and leaves ``top_trunk_ndr``
+(double spacing) on the trunk, at 2 threads in a scratch folder:
+
+::
+
+  global route: non-default rules taken off 117 nets, kept on 10
+  Total         10827657        540999            5.00%             0 /  0 /  0
+  worst slack max 2.5
+  worst slack min 6.9
+  hold buffers after global route: 1756 (shift 37, functional 1704, both 1) for 3731 flops, 47.1%
+
+The stage ended without GRT-0228 and with no overflow, at setup +2.5 ps
+and hold +6.9 ps (W2t with no rule at all: +1.8 ps, +6.9 ps, 1,742 hold
+buffers). The top's default is now ``trunk``. The tree's root rules stay
+off; only the detailed route and sign-off of the next top show whether
+the trunk's rule costs anything there.
