@@ -98,6 +98,18 @@ count from the registers' mean clock arrival and not from the ``clk`` pin,
 the chip's timing of the block's ports must take this insertion into
 account.
 
+The trunk's nets are routed at twice the default spacing, and every other
+clock net of the top at the default rules. With the tree's root nets on
+a double-spacing rule as well, global routing stopped in its incremental
+repair on GRT-0228, an edge whose usage fell below zero (run W2t); with
+the trunk's rule alone it completed (run NT1).
+
+The engine's timing views carry the engine's own on-chip variation in
+their setup and hold checks at the input pins (``flow/views.tcl``), since
+the timer derates the top's cells and wires but not a view's check arcs.
+A chip that reads the views with derates of its own should not apply them
+to the engine's check arcs again.
+
 Resets
 ------
 
