@@ -51,12 +51,16 @@ set slew_limit [knob ECO_CLOCK_SLEW 65]
 set max_hold_buffers [knob ECO_MAX_HOLD_BUFFERS ""]
 set hold_margin [knob ECO_HOLD_MARGIN 0]
 set extra_nets [knob ECO_EXTRA_NETS ""]
+set threshold_swaps [knob ECO_THRESHOLD_SWAPS 1]
 set routed_spef $::env(BUILD_DIR)/5_3_eco_routed.spef
 set clock_buffer [lindex $::env(CTS_BUFS) 0]
 set hold_cell BUFx2_ASAP7_75t_L
 set reports $::env(BUILD_DIR)/reports
 if {$max_hold_buffers ne "" && (![string is integer -strict $max_hold_buffers] || $max_hold_buffers < 0)} {
   error "eco: ECO_MAX_HOLD_BUFFERS is '$max_hold_buffers', not a count"
+}
+if {$threshold_swaps ni {0 1}} {
+  error "eco: ECO_THRESHOLD_SWAPS is '$threshold_swaps', not 0 or 1"
 }
 foreach {name value} [list ECO_HOLD_MARGIN $hold_margin ECO_CLOCK_SLEW $slew_limit] {
   if {![string is double -strict $value]} {
@@ -310,7 +314,7 @@ proc hold_path_cells {pin} {
 }
 set swap_target [expr {$hold_margin + 1.0}]
 set swaps {}
-if {![llength $slow_sinks] && !$repair_setup && ![llength $named] && [llength $hold_pins]} {
+if {$threshold_swaps && ![llength $slow_sinks] && !$repair_setup && ![llength $named] && [llength $hold_pins]} {
   foreach pin $hold_pins {
     set changed 1
     while {[endpoint_hold_slack $pin] < $swap_target && $changed} {

@@ -301,6 +301,7 @@ ECO_MAX_HOLD_BUFFERS ?=
 # before detailed routing see the ports as sign-off does.
 ECO_EXTRA_NETS ?=
 ECO_CLOCK_SLEW ?=
+ECO_THRESHOLD_SWAPS ?= 1
 ECO_DROUTE_END_ITER ?=
 ECO_ROUTE ?= incremental
 ECO_REPAIR_ROUNDS ?= 4
@@ -308,7 +309,7 @@ ECO_ACCEPT_MARKERS ?= 0
 ECO_HOLD_NEAR ?=
 ECO_TIME ?= /usr/bin/time -v
 eco_env = ECO_HOLD_MARGIN="$(or $(ECO_HOLD_MARGIN),$($*_ECO_HOLD_MARGIN))" ECO_MAX_HOLD_BUFFERS="$(or $(ECO_MAX_HOLD_BUFFERS),$($*_ECO_MAX_HOLD_BUFFERS))" ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" \
-  ECO_DROUTE_END_ITER="$(ECO_DROUTE_END_ITER)"
+  ECO_DROUTE_END_ITER="$(ECO_DROUTE_END_ITER)" ECO_THRESHOLD_SWAPS="$(ECO_THRESHOLD_SWAPS)"
 eco_dir = $(BUILD_ROOT)/$*
 
 # the route of the changed nets as one shell command. held:
@@ -318,7 +319,9 @@ eco_dir = $(BUILD_ROOT)/$*
 # 5_3_eco.odb. incremental (the default): flow/eco_route.tcl, the router's incremental
 # passes on 5_3_eco_placed.odb itself (runs X6n to X6n4 in runs/eco_stage.rst).
 ifeq ($(ECO_ROUTE),incremental)
-eco_route = $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+eco_route = $(call eco_session,5_3_eco_access,$(ECO_TIME) env PYTHONPATH=$(FLOW_DIR) openroad -python -no_init -exit \
+    -threads $(NUM_CORES) $(FLOW_DIR)/eco_access.py $(eco_dir)/5_3_eco_placed.odb $(eco_dir)/reports/5_3_eco_nets.txt) && \
+  $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
 else
 eco_route = $(call level_env,$*) $(eco_env) TAG=$* ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
   ECO_ACCEPT_MARKERS=$(ECO_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" \
@@ -356,12 +359,12 @@ $(BUILD_ROOT)/%/5_3_eco_routed.spef: $(BUILD_ROOT)/%/5_route.odb $(FLOW_DIR)/ext
 	  EXTRACT_TAG=before $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl)
 
 $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco_routed.spef $(FLOW_DIR)/eco.tcl \
-  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py \
+  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_access.py $(FLOW_DIR)/eco_wire.py $(FLOW_DIR)/eco_hold.py $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py \
   $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/eco_unroute.py $(FLOW_DIR)/eco_held_route.sh $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
 	@case "$(ECO_ROUTE)" in held|incremental) ;; *) echo "ECO_ROUTE must be held or incremental, not '$(ECO_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(eco_dir)/logs $(eco_dir)/reports
 	@rm -f $(eco_dir)/logs/5_3_eco_route_[12].log $(eco_dir)/reports/5_3_eco_[12].rpt $(eco_dir)/logs/5_3_eco_route.log \
-	  $(eco_dir)/logs/5_3_eco_extract.log $(eco_dir)/logs/5_3_eco_hold.log $(eco_dir)/logs/5_3_eco_splice.log \
+	  $(eco_dir)/logs/5_3_eco_extract.log $(eco_dir)/logs/5_3_eco_access.log $(eco_dir)/logs/5_3_eco_hold.log $(eco_dir)/logs/5_3_eco_splice.log \
 	  $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide $(eco_dir)/5_3_eco_held.odb \
 	  $(eco_dir)/reports/5_3_eco_marker_nets.txt $(eco_dir)/logs/5_3_eco_check_*.log $(eco_dir)/logs/5_3_eco_*_r[0-9]*.log
 	@extra="$(ECO_EXTRA_NETS)"; \
@@ -371,7 +374,7 @@ $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco
 	  if $(eco_route); then break; fi; \
 	  grep -q "^result FAIL" $(eco_dir)/reports/5_3_eco.rpt || \
 	    echo "result FAIL: the route session ended without a result (logs/5_3_eco_route.log)" >> $(eco_dir)/reports/5_3_eco.rpt; \
-	  $(call eco_usage,5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before); \
+	  $(call eco_usage,5_3_eco 5_3_eco_access 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before); \
 	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $(eco_dir)/logs/5_3_eco_route.log | sort -u | tr '\n' ' '); \
 	  blocking=$$(cat $(eco_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
 	  if [ $$attempt = 3 ] || [ -z "$$pins$$blocking" ]; then rm -f $@; exit 1; fi; \
@@ -384,7 +387,7 @@ $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco
 	  $(call eco_session,5_3_eco_extract,EXTRACT_DB=5_3_eco.odb EXTRACT_SPEF=5_3_eco.spef EXTRACT_REPORT=5_3_eco.rpt \
 	    EXTRACT_TAG=after $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl) || { rm -f $@; exit 1; }; \
 	else echo "extraction after: none (no wire changed since 5_route.odb)" >> $(eco_dir)/reports/5_3_eco.rpt; fi
-	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before 5_3_eco_extract)
+	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_access 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before 5_3_eco_extract)
 	@sed 's/^/$*: 5_3_eco: /' $(eco_dir)/reports/5_3_eco.rpt
 
 $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.def $(BUILD_ROOT)/%/6_final.v $(BUILD_ROOT)/%/6_final.spef $(BUILD_ROOT)/%/6_final.lef &: $(BUILD_ROOT)/%/5_3_eco.odb $(FLOW_DIR)/final.tcl
