@@ -1,20 +1,23 @@
 # Detailed routing of the ECO's changed nets, in a session of its own after
 # flow/eco.tcl, which wrote 5_3_eco_placed.odb (edits legalized, the changed
 # nets' wires removed, fill, incremental global route) and
-# reports/5_3_eco_nets.txt (the nets to route). This is the stage's
-# incremental route (ECO_ROUTE=incremental); the default is the held route
-# of flow/eco_route_held.tcl. Every other net starts with its wires, the
-# router's patches and its guides, but the router visits every tile of the
-# block and takes up the wiring there, so that the session needs about the
-# memory of a whole route's first pass (run X6 in runs/eco_stage.rst), and
-# its passes do route kept nets again: 264 of them on A0's engine after
-# pass 0 (X6n3b) and after pass 2 (X6n4), where a kept net's pin also
-# lost its access point (DRT-1231).
+# reports/5_3_eco_nets.txt (the nets to route), and flow/eco_access.py,
+# which left no kept wire ending truncated on a pin away from the pin's
+# access points. This is the stage's incremental route (ECO_ROUTE=incremental,
+# the default). Every other net starts with its wires, the router's patches
+# and its guides, but the router visits every tile of the block and takes up
+# the wiring there, so that the session needs about the memory of a whole
+# route's first pass (run X6 in runs/eco_stage.rst), and its passes do route
+# kept nets again: 264 of them on A0's engine after pass 0 (X6n3b) and after
+# pass 2 (X6n4).
 #
 # The route fails the stage, each time with reports/5_3_eco.rpt saying why:
-#  - the router stops with an error (DRT-1231, a pin without an access
-#    point, on a net that kept its wires: the make recipe routes again with
-#    that pin's net among the changed ones) or crashes;
+#  - the router stops with an error or crashes. DRT-1231 (a pin without an
+#    access point) came from kept wires that end truncated on a pin, on the
+#    edge of a worker, with all the pin's access points in the next worker
+#    (run X6r); flow/eco_access.py removes those ends before the route, and
+#    should the stop come all the same, the make recipe routes again with
+#    that pin's net among the changed ones;
 #  - a marker is left whose sources name a changed net or a cell on one, or
 #    a changed net with two pins or more has no wires: the database is then
 #    written as 5_3_eco_markers.odb, to be looked at.
