@@ -260,6 +260,8 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 #                         endpoints, without repair_timing, and no setup repair
 #   ECO_EXTRA_NETS        nets (or pins, for their nets) whose wires go too
 #   ECO_CLOCK_SLEW        a flop clock pin above it at SS gets a buffer (65 ps)
+#   ECO_THRESHOLD_SWAPS   0: no threshold swaps before new hold buffers (1),
+#                         to make an ECO that routes
 #   ECO_ROUTE             incremental (default) or held: how the changed
 #                         nets are routed (below). Revision A0 freezes no
 #                         metal, so its route is the router's own incremental
@@ -282,8 +284,13 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 # markers that the ECO added, a repair round routes the nets of those
 # markers again alone, up to ECO_REPAIR_ROUNDS (4) rounds
 # (flow/eco_held_route.sh).
-# When the router stops with DRT-1231 (a pin without access point on a net
-# that kept its wires), or the held route or that check leaves markers
+# Before the incremental route, flow/eco_access.py gives every kept wire that
+# ends truncated on a pin away from the pin's access points its default
+# extension over its own metal, or routes the net again where the metal
+# would change: the router's workers take the pin from such an end and
+# stopped with DRT-1231 where the pin's access points all lay in the next
+# worker (run X6r, runs/eco_stage.rst).
+# When the router stops with DRT-1231 all the same, or the held route or that check leaves markers
 # between a changed net and a held signal net
 # (reports/5_3_eco_marker_nets.txt), the edits and the route run once more
 # with those nets among the changed ones, up to three attempts; each failed
