@@ -268,10 +268,10 @@ set marked [lsort -unique [concat $marker_nets $named]]
 # slower twin of the same footprint (SLVT to LVT, LVT to RVT, pins and
 # outline alike) while its endpoint misses and setup through it keeps its
 # margin. No wire changes, where a new buffer sends the router over the
-# whole block, which on R1's engine stopped three times at pins of nets that
-# the edit never touched (DRT-1231). The swaps aim 1 ps above the margin,
-# since with both corners loaded the stage reads ports within 0.5 ps of
-# sign-off (runs/port_timing.rst).
+# whole block, which on the engine takes about 28 GB (run X6r in
+# runs/eco_stage.rst). ECO_THRESHOLD_SWAPS=0 skips them. The swaps aim 1 ps
+# above the margin, since with both corners loaded the stage reads ports
+# within 0.5 ps of sign-off (runs/port_timing.rst).
 proc slower_twin {master} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match *$from $master]} {

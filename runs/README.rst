@@ -67,6 +67,8 @@ FT1    both         flat timing       +1.7      0.0       +0.4      --       -- 
 X6n4   engine       ECO, 3 passes     +1.7      0.0       +4.2      --       855   --           60d9597
 X6h    engine       ECO, held route   +1.7      0.0       +4.2      --       1     --           138c16b
 X6h2   engine       ECO, held route   +1.7      0.0       +6.7      --       0     --           138c16b
+X6r1   engine       ECO, stopped      +9.9      0.0       -6.4      --       858   --           527787d
+X6r3   engine       ECO, killed       +9.9      0.0       -6.4      --       --    --           527787d
 M6     top          mutants           --        --        --        --       --    --           b7490e7
 M7     engine       mutants           --        --        --        --       --    --           b7490e7
 M8     top          mutants           --        --        --        --       --    --           b7490e7
@@ -190,7 +192,10 @@ Records
   its rule by sources on the routed engine, and X6h, the held route (kept
   nets as special wiring, changed nets' wires spliced back), and X6h2, its
   second attempt and the first ECO'd engine (its slack columns are those
-  after the ECO).
+  after the ECO), and X6r1 and X6r3, the incremental route on W2's routed
+  engine with the check of kept wires ending off their pins' access points
+  (slack before the edits; X6r1's DRC column counts the router's markers
+  after pass 0, where it passed the pin that stopped W2).
 * ``b1_phys.rst``: Q1 to Q5, revision B1's mapping and edits on copies of
   the placed and globally routed engine, and the mapping on A0's final
   engine.
