@@ -4,8 +4,9 @@
 # cell moves. B1_A0_DB is A0's final database, B1_PLAN the mapper's plan,
 # BUILD_DIR the B1 level's folder. B1_EXTRA_NETS names nets, or pins
 # standing for their nets, whose wires are removed as well (for a DRT-1231
-# stop, or a marker against a net that the plan does not touch). B1_ROUTE
-# says what follows the edits:
+# stop, or a marker against a net that the plan does not touch). A clock
+# net among them is an error, since B1 keeps A0's clock tree with its wires.
+# B1_ROUTE says what follows the edits:
 #   held (the default)  the edited database is written as
 #                       5_3_eco_placed.odb with the touched nets in
 #                       reports/5_3_eco_nets.txt, and the make recipe routes
@@ -156,7 +157,11 @@ proc find_net {block name} {
   error "b1_eco: no net or pin named $name in B1_EXTRA_NETS"
 }
 foreach name [regexp -all -inline {\S+} $extra_nets] {
-  lappend touched [[find_net $block $name] getName]
+  set net [find_net $block $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "b1_eco: [$net getName] in B1_EXTRA_NETS is a clock net, whose wires B1 keeps"
+  }
+  lappend touched [$net getName]
 }
 set touched [lsort -unique $touched]
 

@@ -31,8 +31,9 @@
 # that are not changed nets go to reports/5_3_eco_marker_nets.txt, and all
 # its signal nets to reports/5_3_eco_check/marker_all_nets.txt, for the
 # make recipe's next attempt and for a repair round
-# (flow/eco_held_route.sh). A window that the checker cannot check, or a
-# missing file, is an error.
+# (flow/eco_held_route.sh). With ECO_KEEP_CLOCKS=1 (B1) clock nets go to
+# neither list, so that no repair round routes a clock net again. A window
+# that the checker cannot check, or a missing file, is an error.
 set start [clock seconds]
 set platform /opt/orfs/flow/platforms/asap7
 set_thread_count $::env(NUM_CORES)
@@ -272,6 +273,10 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
 record check_markers_$mode "$count in [llength $boxes] windows ([expr {[clock seconds] - $start}] s)"
 
 if {$mode eq "before"} {
+  set kept_types {POWER GROUND}
+  if {[info exists ::env(ECO_KEEP_CLOCKS)] && $::env(ECO_KEEP_CLOCKS) eq "1"} {
+    lappend kept_types CLOCK
+  }
   set channel [open $dir/cells.txt]
   set cells [lsort -unique [regexp -all -inline {\S+} [read $channel]]]
   close $channel
@@ -303,7 +308,7 @@ if {$mode eq "before"} {
           if {$net eq "NULL"} {
             set net [$block findNet $bare]
           }
-          if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+          if {$net eq "NULL" || [$net getSigType] ni $kept_types} {
             lappend held $name
           }
         } elseif {[regexp {^inst:(.*)$} $source -> name] && [lsearch -exact -sorted $cells $name] >= 0} {
@@ -317,7 +322,7 @@ if {$mode eq "before"} {
           if {$net eq "NULL"} {
             set net [$block findNet [string map {\\ {}} $name]]
           }
-          if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+          if {$net eq "NULL" || [$net getSigType] ni $kept_types} {
             lappend nets $name
           }
         }

@@ -106,26 +106,33 @@ route() {
 
 # with ECO_TRIM=1, a net that only loses pins keeps A0's wire without the
 # branches to them (flow/eco_trim.py), and only the other nets are routed.
-# A trimmed net whose wire leaves a new landing no room is routed in full
-# in the next attempt.
+# A trimmed net is held like a kept one, so the router cannot move it. One
+# whose wire leaves a new landing no room, or that a router's marker on
+# the routed nets names, is routed in full in the next attempt, as are the
+# nets named in ECO_FULL_NETS from the start (the make recipe's earlier
+# attempts).
 placed=$dir/5_3_eco_placed.odb
 nets=$reports/5_3_eco_nets.txt
 : >"$reports/5_3_eco_trimmed_nets.txt"
 if [ "${ECO_TRIM:-0}" = 1 ]; then
   untrimmed=$reports/5_3_eco_untrimmed_nets.txt
-  : >"$untrimmed"
+  tr -s ' ' '\n' <<<"${ECO_FULL_NETS:-}" | sed '/^$/d' >"$untrimmed"
   for attempt in 1 2 3; do
+    rm -f "$reports/5_3_eco_marker_nets.txt"
     session 5_3_eco_trim "${python[@]}" "$FLOW_DIR/eco_trim.py" "$before" "$dir/5_3_eco_placed.odb" "$nets" \
       "$dir/5_3_eco_trimmed.odb" "$reports/5_3_eco_routed_nets.txt" "$reports/5_3_eco_trimmed_nets.txt" "$untrimmed" ||
       { rm -f "$dir/5_3_eco.odb"; exit 1; }
     route "$dir/5_3_eco_trimmed.odb" "$reports/5_3_eco_routed_nets.txt" "" && break
-    blockers=$(grep -Fxf "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_landing_blockers.txt" 2>/dev/null)
-    if [ -z "$blockers" ] || [ "$attempt" = 3 ]; then
+    landing=$(grep -Fxf "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_landing_blockers.txt" 2>/dev/null)
+    marked=$(grep -Fxf "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_marker_nets.txt" 2>/dev/null)
+    if [ -z "$landing$marked" ] || [ "$attempt" = 3 ]; then
       rm -f "$dir/5_3_eco.odb"
       exit 1
     fi
-    echo "$tag: 5_3_eco: trimmed nets in the way of new landings, routed in full next: $(echo $blockers)"
-    echo "$blockers" >>"$untrimmed"
+    [ -z "$landing" ] || echo "$tag: 5_3_eco: trimmed nets in the way of new landings, routed in full next: $(tr '\n' ' ' <<<"$landing")"
+    [ -z "$marked" ] || echo "$tag: 5_3_eco: trimmed nets in the router's markers, routed in full next: $(tr '\n' ' ' <<<"$marked")"
+    printf '%s\n%s\n' "$landing" "$marked" | sed '/^$/d' >>"$untrimmed"
+    echo "untrimmed_next $(sort -u "$untrimmed" | tr '\n' ' ')" >>"$reports/5_3_eco.rpt"
   done
   placed=$dir/5_3_eco_trimmed.odb
   nets=$reports/5_3_eco_routed_nets.txt

@@ -17,9 +17,10 @@ net takes over (flow/eco_landing.py).
 Usage: eco_trim.py A0_DB DB NETS OUT_DB ROUTED TRIMMED [FULL]
 NETS lists the ECO's changed nets; the trimmed nets go to TRIMMED and the
 others, which the held route routes, to ROUTED. The nets named in FULL
-are routed in full (flow/eco_held_route.sh names those whose wire is in
-the way of a new landing). Prints 'eco: key value' lines for the stage's
-report.
+are routed in full: flow/eco_held_route.sh names those whose wire is in
+the way of a new landing, or that a router's marker on the routed nets
+names, since a trimmed net is held and the router cannot move it. Prints
+'eco: key value' lines for the stage's report.
 """
 import os
 import sys
@@ -167,7 +168,7 @@ def main():
     full = set()
     if len(sys.argv) == 8:
         with open(sys.argv[7]) as handle:
-            full = set(handle.read().split())
+            full = {name.replace("\\", "") for name in handle.read().split()}
     a0_db = odb.dbDatabase.create()
     odb.read_db(a0_db, a0_path)
     a0_block = a0_db.getChip().getBlock()
@@ -191,7 +192,9 @@ def main():
         if a0_net is None or a0_net.getWire() is None:
             routed.append(name)
             continue
-        result, reason = trim(a0_net, net) if name not in full else (None, "its wire is in the way of a new landing")
+        result, reason = trim(a0_net, net)
+        if result is not None and name.replace("\\", "") in full:
+            result, reason = None, "it is in the way of a new landing or in a router's marker"
         if result is None:
             routed.append(name)
             if reason != "gains a pin":
