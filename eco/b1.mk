@@ -174,7 +174,8 @@ $(BUILD_ROOT)/%_b1/map/plan.txt: $(BUILD_ROOT)/%/6_final.odb $(B1_DIR)/rtl.stamp
 # (a pin without an access point on a net that kept its wires), or a marker
 # between a touched net and a kept one, routes again with those nets among
 # the touched ones, up to three attempts. A trimmed net that such a marker
-# names is routed in full from then on (ECO_FULL_NETS), since the held
+# names is routed in full from then on, in this attempt's next route and
+# in the later attempts (reports/5_3_b1_full_nets.txt), since the held
 # route holds a trimmed wire as it holds a kept one (run CR6 in
 # runs/b1_corner.rst). No clock net is routed again: the check leaves them
 # out of its repair rounds (ECO_KEEP_CLOCKS) and flow/b1_eco.tcl refuses
@@ -204,7 +205,7 @@ B1_CORNER_REPAIR ?= 1
 B1_DROUTE_END_ITER ?= 10
 b1_held_route = $(call b1_env,$*) TAG=$*_b1 ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(B1_REPAIR_ROUNDS) ECO_LANDINGS=$(B1_LANDINGS) \
   ECO_ACCEPT_MARKERS=$(B1_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" ECO_NDR_SPACING="$(B1_NDR_SPACING)" ECO_REPAIR_KEEPOUT=$(B1_REPAIR_KEEPOUT) ECO_TRIM=$(B1_TRIM) ECO_CORNER_REPAIR=$(B1_CORNER_REPAIR) \
-  ECO_DROUTE_END_ITER=$(B1_DROUTE_END_ITER) ECO_FULL_NETS="$$extra" ECO_KEEP_CLOCKS=1 \
+  ECO_DROUTE_END_ITER=$(B1_DROUTE_END_ITER) ECO_FULL_NETS=$(b1_dir)/reports/5_3_b1_full_nets.txt ECO_KEEP_CLOCKS=1 \
   $(FLOW_DIR)/eco_held_route.sh $(b1_dir) $(BUILD_ROOT)/$*/6_final.odb
 
 $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/b1_eco.tcl \
@@ -213,7 +214,7 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
   $(FLOW_DIR)/eco_trim.py $(FLOW_DIR)/eco_corner_repair.py $$($$*_B1_EXTRA_LEFS)
 	@case "$(B1_ROUTE)" in held|incremental) ;; *) echo "B1_ROUTE must be held or incremental, not '$(B1_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(b1_dir)/logs $(b1_dir)/reports
-	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[12].rpt \
+	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[12].rpt $(b1_dir)/reports/5_3_b1_full_nets.txt \
 	  $(b1_dir)/logs/5_3_eco_route_[12].log $(b1_dir)/logs/5_3_b1_eco_[12].log
 	@extra="$(B1_EXTRA_NETS)"; \
 	for attempt in 1 2 3; do \

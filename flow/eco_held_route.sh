@@ -108,15 +108,17 @@ route() {
 # branches to them (flow/eco_trim.py), and only the other nets are routed.
 # A trimmed net is held like a kept one, so the router cannot move it. One
 # whose wire leaves a new landing no room, or that a router's marker on
-# the routed nets names, is routed in full in the next attempt, as are the
-# nets named in ECO_FULL_NETS from the start (the make recipe's earlier
-# attempts).
+# the routed nets names, is routed in full in the next attempt. With
+# ECO_FULL_NETS naming a file, the list of such nets is kept there and read
+# at the start, so that the make recipe's later attempts route them in full
+# too (its caller empties it); otherwise the list starts empty.
 placed=$dir/5_3_eco_placed.odb
 nets=$reports/5_3_eco_nets.txt
 : >"$reports/5_3_eco_trimmed_nets.txt"
 if [ "${ECO_TRIM:-0}" = 1 ]; then
-  untrimmed=$reports/5_3_eco_untrimmed_nets.txt
-  tr -s ' ' '\n' <<<"${ECO_FULL_NETS:-}" | sed '/^$/d' >"$untrimmed"
+  untrimmed=${ECO_FULL_NETS:-$reports/5_3_eco_untrimmed_nets.txt}
+  [ -n "${ECO_FULL_NETS:-}" ] || : >"$untrimmed"
+  touch "$untrimmed"
   for attempt in 1 2 3; do
     rm -f "$reports/5_3_eco_marker_nets.txt"
     session 5_3_eco_trim "${python[@]}" "$FLOW_DIR/eco_trim.py" "$before" "$dir/5_3_eco_placed.odb" "$nets" \
