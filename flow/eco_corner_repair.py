@@ -16,6 +16,13 @@ two ends overlap by 1 nm along the track, where the corner rule no longer
 applies. The window check then runs again on the same windows and judges
 every move.
 
+A minimum area that the check confirms on a routed net is mended too. The
+router leaves one at a kept stack of vias that it joins from above, where
+A0's wire on the inner layer ran on and the landing keeps only A0's
+patches there (W2e's engine, run CR6). The net's shape there is lengthened
+by a patch to 24 nm each way of the marker's centre along the track, as
+the landing's top pad would be (flow/eco_landing.py).
+
 Usage: eco_corner_repair.py DB MARKERS NETS OUT_DB REPORT
 MARKERS is the check's new_markers.txt, NETS the nets that the ECO routed
 or trimmed, the only ones that may move. Each marker goes to REPORT with what moved and by how
@@ -31,6 +38,7 @@ import odb
 import eco_wire
 
 CORNER = {"M2": 20, "M3": 20}
+AREA_REACH = 24
 MARKER = re.compile(r"^(.*?) \((.*)\) bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)")
 
 
@@ -146,6 +154,29 @@ def repair(found, layer, horizontal, marker):
     return f"extended {reach} nm by a patch, since {reason}, at ({corner[0]}, {corner[1]})"
 
 
+def lengthen(found, layer, horizontal, marker):
+    """Lengthens the net's shape at a minimum-area MARKER on LAYER by a
+    patch; returns a description, or raises ValueError."""
+    along = 0 if horizontal else 1
+    touching = [(piece, box) for piece in found for name, box in piece.routing_boxes()
+                if name == layer.getName() and box[along] <= marker[2 + along] and marker[along] <= box[2 + along]
+                and box[1 - along] < marker[3 - along] and marker[1 - along] < box[3 - along]]
+    if not touching:
+        raise ValueError("no shape of the net lies at the marker")
+    low = min(box[along] for piece, box in touching)
+    high = max(box[2 + along] for piece, box in touching)
+    centre = (marker[along] + marker[2 + along]) // 2
+    start, end = min(low, centre - AREA_REACH), max(high, centre + AREA_REACH)
+    if (start, end) == (low, high):
+        raise ValueError(f"the shape is {high - low} nm long along the track already")
+    x, y = touching[0][0].points[0]
+    rect = [marker[0] - x, marker[1] - y, marker[2] - x, marker[3] - y]
+    rect[along] = start - (x, y)[along]
+    rect[2 + along] = end - (x, y)[along]
+    found.append(eco_wire.Piece("patch", layer, [(x, y)], "ROUTED", rect=tuple(rect)))
+    return f"lengthened from {high - low} to {end - start} nm along the track by a patch at ({centre if along == 0 else x}, {centre if along == 1 else y})"
+
+
 def main():
     if len(sys.argv) != 6:
         sys.exit(__doc__)
@@ -171,8 +202,9 @@ def main():
         box = tuple(int(round(float(match.group(k)) * dbu)) for k in range(3, 7))
         nets = [source[4:] for source in sources.split() if source.startswith("net:")]
         routed = [name for name in nets if name.replace("\\", "") in movable]
-        if kind != "Corner Spacing" or layer not in CORNER:
-            lines.append(f"{text}\n  not repaired: only corner spacings on {', '.join(CORNER)} are mended here")
+        if kind not in ("Corner Spacing", "Min Area") or layer not in CORNER:
+            lines.append(f"{text}\n  not repaired: only corner spacings and minimum areas on {', '.join(CORNER)} "
+                         f"are mended here")
             continue
         if not routed:
             lines.append(f"{text}\n  not repaired: neither net was routed by the ECO")
@@ -183,7 +215,10 @@ def main():
             found = changed.get(name) or eco_wire.pieces(net.getWire())
             horizontal = tech.findLayer(layer).getDirection() == "HORIZONTAL"
             try:
-                move = repair(found, layer, horizontal, box)
+                if kind == "Min Area":
+                    move = lengthen(found, tech.findLayer(layer), horizontal, box)
+                else:
+                    move = repair(found, layer, horizontal, box)
             except ValueError as error:
                 reasons.append(f"{name}: {error}")
                 continue
