@@ -173,15 +173,18 @@ $(BUILD_ROOT)/%_b1/map/plan.txt: $(BUILD_ROOT)/%/6_final.odb $(B1_DIR)/rtl.stamp
 # up to B1_REPAIR_ROUNDS). A DRT-1231 stop
 # (a pin without an access point on a net that kept its wires), or a marker
 # between a touched net and a kept one, routes again with those nets among
-# the touched ones, up to three attempts. A trimmed net that such a marker
-# names is routed in full from then on, in this attempt's next route and
-# in the later attempts (reports/5_3_b1_full_nets.txt), since the held
-# route holds a trimmed wire as it holds a kept one (run CR6 in
-# runs/b1_corner.rst). No clock net is routed again: the check leaves them
+# the touched ones, up to B1_ROUTE_ATTEMPTS attempts. A trimmed net that
+# such a marker names is routed in full from then on, in this attempt's
+# next route and in the later attempts (reports/5_3_b1_full_nets.txt),
+# since the held route holds a trimmed wire as it holds a kept one (run CR6
+# in runs/b1_corner.rst). No clock net is routed again: the check leaves them
 # out of its repair rounds (ECO_KEEP_CLOCKS) and flow/b1_eco.tcl refuses
 # one among the nets to route. B1_ROUTE incremental: the edit session's
 # own incremental detailed route, again on DRT-1231.
 B1_ROUTE ?= held
+# W2e's engine took all three attempts that were the limit before (run
+# CR6), each naming one more held net
+B1_ROUTE_ATTEMPTS ?= 5
 b1_dir = $(BUILD_ROOT)/$*_b1
 b1_eco_log = $(b1_dir)/logs/5_3_b1_eco.log
 # B1_ACCEPT_MARKERS=1 keeps a route whose markers the repair rounds did not
@@ -214,10 +217,10 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
   $(FLOW_DIR)/eco_trim.py $(FLOW_DIR)/eco_corner_repair.py $$($$*_B1_EXTRA_LEFS)
 	@case "$(B1_ROUTE)" in held|incremental) ;; *) echo "B1_ROUTE must be held or incremental, not '$(B1_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(b1_dir)/logs $(b1_dir)/reports
-	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[12].rpt $(b1_dir)/reports/5_3_b1_full_nets.txt \
-	  $(b1_dir)/logs/5_3_eco_route_[12].log $(b1_dir)/logs/5_3_b1_eco_[12].log
+	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[1-9].rpt $(b1_dir)/reports/5_3_b1_full_nets.txt \
+	  $(b1_dir)/logs/5_3_eco_route_[1-9].log $(b1_dir)/logs/5_3_b1_eco_[1-9].log
 	@extra="$(B1_EXTRA_NETS)"; \
-	for attempt in 1 2 3; do \
+	for attempt in $$(seq $(B1_ROUTE_ATTEMPTS)); do \
 	  rm -f $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_marker_nets.txt $(b1_dir)/logs/5_3_eco_route.log; \
 	  echo "$*_b1: 5_3_b1_eco ($(b1_eco_log))"; start=$$(date +%s); \
 	  if $(call b1_env,$*) B1_A0_DB=$(BUILD_ROOT)/$*/6_final.odb B1_PLAN=$< B1_ROUTE=$(B1_ROUTE) \
@@ -233,7 +236,7 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
 	  fi; \
 	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $$route_log 2>/dev/null | sort -u | tr '\n' ' '); \
 	  blocking=$$(cat $(b1_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
-	  if [ $$attempt = 3 ] || [ -z "$$pins$$blocking" ]; then tail -n 30 $$route_log; rm -f $@; echo "$*_b1: 5_3_b1_eco failed"; exit 1; fi; \
+	  if [ $$attempt = $(B1_ROUTE_ATTEMPTS) ] || [ -z "$$pins$$blocking" ]; then tail -n 30 $$route_log; rm -f $@; echo "$*_b1: 5_3_b1_eco failed"; exit 1; fi; \
 	  echo "$*_b1: 5_3_b1_eco: DRT-1231 at '$$pins', kept nets in markers of the touched nets '$$blocking': their nets are routed again too"; \
 	  cp $(b1_eco_log) $(b1_dir)/logs/5_3_b1_eco_$$attempt.log; \
 	  [ ! -f $(b1_dir)/logs/5_3_eco_route.log ] || cp $(b1_dir)/logs/5_3_eco_route.log $(b1_dir)/logs/5_3_eco_route_$$attempt.log; \
