@@ -199,7 +199,7 @@ B1_NDR_SPACING ?=
 B1_REPAIR_KEEPOUT ?= 0
 # nets that only lose pins keep A0's wire without the branches to them (flow/eco_trim.py)
 B1_TRIM ?= 1
-# the routed nets' line ends at the check's corner spacings are moved once (flow/eco_corner_repair.py)
+# the routed nets' corner spacings and minimum areas at the check's markers are mended once (flow/eco_corner_repair.py)
 B1_CORNER_REPAIR ?= 1
 # the held route's last pass, counted from 0. A marker against held wiring
 # that the router cannot clear stays from about its sixth pass on (run CR3

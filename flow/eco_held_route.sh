@@ -18,8 +18,9 @@
 #      each marker that the ECO adds again in a box centred on it.
 # With ECO_TRIM=1 the nets that only lose pins keep their trimmed wire
 # (flow/eco_trim.py) and only the others are routed; with
-# ECO_CORNER_REPAIR=1 the line ends at the confirmed markers are moved once
-# (flow/eco_corner_repair.py) and checked again, before any repair round.
+# ECO_CORNER_REPAIR=1 the corner spacings and minimum areas of the routed
+# nets at the confirmed markers are mended once (flow/eco_corner_repair.py)
+# and checked again, before any repair round.
 # The router judges a changed net against held wiring as fixed shapes, and
 # its own passes left corner spacings unmarked that the checker finds
 # afresh, between a changed net and a held one (run X6h2) and between two
@@ -159,9 +160,10 @@ while true; do
     rm -f "$dir/5_3_eco.odb"
     exit 1
   fi
-  # with ECO_CORNER_REPAIR=1, the routed nets' line ends at the confirmed
-  # markers are moved once (flow/eco_corner_repair.py), and the check runs
-  # again on the same windows
+  # with ECO_CORNER_REPAIR=1, the routed nets' corner spacings and minimum
+  # areas at the confirmed markers are mended once
+  # (flow/eco_corner_repair.py), and the check runs again on the same
+  # windows
   if [ "${ECO_CORNER_REPAIR:-0}" = 1 ] && [ "$corner" = 0 ]; then
     corner=1
     cp "$reports/5_3_eco_check/new_markers.txt" "$reports/5_3_eco_corner_markers.txt"
