@@ -124,12 +124,17 @@ CR3s   engine B1    signoff (CR3)     --        --        --        --       1  
 CR4    engine B1    GDS, metal ECO    --        --        --        --       0     --           68eecf1
 CR4s   engine B1    signoff (CR4)     --        --        --        --       0     --           68eecf1
 CR5    engine B1    ECO, failed       --        --        --        --       2     --           fafeb97
+CR6    engine B1    GDS, metal ECO    +9.9      0.0       +1.1      --       0     --           943fad6
+CR6s   engine B1    signoff (CR6)     --        --        --        --       0     --           943fad6
+CR7    engine B1    GDS, metal ECO    +19.7     0.0       +3.8      --       0     --           41a9ed3
+CR7s   engine B1    signoff (CR7)     --        --        --        --       1     --           41a9ed3
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
-CR1's DRC column counts the router's markers where it stopped, CR2's and
-CR3's the window check's after the corner repair, and CR3s's the routing
-check's (A0's own corner spacing). CR3's slack is the final stage's
-estimate.
+CR1's DRC column counts the router's markers where it stopped, CR2's,
+CR3's, CR6's and CR7's the window check's after the corner repair, and
+CR3s's, CR6s's and CR7s's the routing check's (CR3s and CR7s: A0's own
+corner spacing on O2e2's engine). CR3's, CR6's and CR7's slack is the
+final stage's estimate.
 
 "working tree" and "not reproducible" mark a run on files that were
 committed later in changed form; its record says what changed. L10 and V1
@@ -236,8 +241,12 @@ Records
   tree that the commit after bb63d16 holds.
 * ``b1_corner.rst``: CR1 to CR3, B1's engine on the new A0 with the nets
   that only lose pins trimmed and the corner repair after the window check,
-  CR3s, the routing, drc and frozen checks of CR3, and CR4, CR3 with A0's
-  own corner spacing routed again.
+  CR3s, the routing, drc and frozen checks of CR3, CR4, CR3 with A0's
+  own corner spacing routed again, CR5, B1's engine on W2e's engine
+  stopped in its held route, and CR6 and CR7, B1's engine from make on
+  W2e's and O2e2's engines with trimmed nets in the router's markers
+  routed in full and minimum areas mended, with their sign-off checks
+  (CR6s, CR7s).
 * ``b1_m1.rst``: L1 to L10, B1's engine with every M1 pin reached through a
   kept or new V1 via (L9's and L10's layer XOR through M1 pass; the DRC
   column counts the check's added markers, or the router's where it

@@ -271,4 +271,213 @@ attempts, so the window check and the corner repair never ran:
 
 These are end-of-line keep-outs and a short, which the router does judge
 against held wiring, beside ``g_lane[0].u_weight``, not the corner
-spacings that the repair mends. Not yet looked into further.
+spacings that the repair mends.
+
+The markers of CR5
+------------------
+
+The router's report of CR5's third attempt
+(``reports/5_3_eco_drc.rpt``)::
+
+  violation type: Lef58EolKeepOut
+          srcs: net:g_lane\[0\].u_weight.w1_q\[6\] net:_000783_
+          bbox = (118.2110, 42.6060) - (118.2370, 42.6060) on Layer M2
+  violation type: Lef58EolKeepOut
+          srcs: net:g_lane\[0\].u_weight.w1_q\[6\] net:_000783_
+          bbox = (118.2110, 42.6240) - (118.2370, 42.6240) on Layer M2
+
+The two markers are the two corners of one pair of M2 line ends that face
+each other on the track at y = 42.606 to 42.624 um, on either side of the
+A0 cell ``_073622_``. The routed net is ``_000783_``. Its pin
+``_073622_/A`` takes A0's stack of VIA12 and VIA23 at (118.197, 42.615) um
+as its landing, whose M2 ends at x = 118.211 um. The held one is the old
+net ``w1_q[6]`` of lane 0's weight register, whose register input moved
+to a spare. It only loses pins, so the trim had kept of it the V1 via on
+its driver's output ``_073622_/Y`` at (118.269, 42.615) um with A0's M2
+clipped to the minimum area, 118.246 to 118.283 um. The clip reaches back
+towards the input's landing, where A0's wire had run the other way. Both
+ends are fixed shapes in the held route (the landing is a pin, and the
+trimmed wire is held as special wiring like every kept net), so no pass of
+the router can move either. Its counts over its seven passes were 77, 18,
+7 and then 2 in each of the last four.
+
+The recipe did name ``w1_q[6]`` after each attempt, as a held net in a
+marker, and the nets named so are routed again. But ``w1_q[6]`` is a
+changed net already, so the name added nothing, and the trim kept it
+trimmed, and held, in every attempt.
+
+The short of the first attempt was of the same kind, a held A0 wire
+against a fixed landing: ``_000779_``'s new landing on
+``spare_g16_NOR2x1_50/A`` at (115.317, 39.069) um is reached from M3,
+where the held M3 wire of ``_003262_`` passes (115.344 to 115.362 um by
+39.055 to 39.149 um). That net is not a changed one, so the recipe's
+second attempt routed it too and the short went. Routing ``_003262_``
+then left an end-of-line keep-out against the held ``net10781`` at the
+two input pins of ``_103679_``, which the third attempt's route of
+``net10781`` removed.
+
+Fixes of CR6
+------------
+
+Trimmed nets in the router's markers (``flow/eco_held_route.sh``,
+``flow/eco_trim.py``). When the held route fails, every trimmed net that
+a router's marker on the routed nets names is routed in full in the next
+route, as a trimmed net in the way of a new landing already was. The
+list is kept in ``reports/5_3_b1_full_nets.txt`` for the recipe's later
+attempts too (``ECO_FULL_NETS``), so that an attempt that ends on another
+net's marker does not trim the net again. A net routed in full with one
+pin left, such as ``w1_q[6]``, keeps only its landing: A0's V1 via with
+a pad fill that the landing code places clear of the other landings.
+The recipe now has up to five attempts (``B1_ROUTE_ATTEMPTS``), since
+W2e's engine used all three of the old limit.
+
+Minimum areas (``flow/eco_corner_repair.py``). With the route clean, the
+window check confirmed a minimum area on M2 at the kept VIA12 and VIA23
+landing of ``g_lane_1_u_weight_b1_n1`` on ``spare_g17_NOR2x1_57/B``,
+joined by the route from M3. The landing keeps A0's patches on its inner
+M2 but not A0's wire there, and the checker marked the pad. Four repair
+rounds routed the net again to the same result. The repair now lengthens
+a routed net's shape at a confirmed minimum area on M2 or M3 by a patch to
+24 nm each way of the marker's centre along the track, as a landing's top
+pad is filled. On a copy of the first database, a check of a 2 um box
+around it found the marker before the patch and nothing after it.
+
+Clock nets. No clock net is routed again in B1. ``flow/b1_eco.tcl`` stops
+with an error when a net to be routed again is a clock net, and with
+``ECO_KEEP_CLOCKS=1``, which ``eco/b1.mk`` sets, the window check leaves
+clock nets out of the nets of its repair rounds. In CR6 one confirmed
+corner spacing was between the clock net
+``clknet_4_9_0_g_lane[1].u_weight.data_clk`` and the tie net
+``spare_g17_tie_lo_8_net``, and the repair moved the tie net's end.
+
+CR6: B1's engine on W2e's engine
+--------------------------------
+
+``make BUILD_ROOT=build/w2e NUM_CORES=4 b1-engine`` at 943fad6 on a copy
+of W2e's engine (``release_build/slice_engine``) with every A0 file given
+to make as old (``-o``), ``eco/b1.mk``'s defaults, no net named by hand.
+The mapper's plan was CR5's (28 spare gates, 92 touched nets). The recipe
+took three attempts and four routes::
+
+  attempt 1, route 1  61 nets, 3 markers (CR5's short and two keep-outs)
+    eco_held_route: trimmed nets in the router's markers, routed in full next: g_lane\[0\].u_weight.w1_q\[6\]
+  attempt 1, route 2  62 nets, 1 marker (the short against the held _003262_)
+  attempt 2           63 nets, 2 markers (keep-outs of _003262_ against the held net10781)
+  attempt 3           64 nets, 0 markers
+
+The last route and the checks after it::
+
+  trim 28 of 92 changed nets trimmed to their remaining pins (854 of A0's pieces kept, 257 cut, 12 fills at bare V1 pads); 64 nets left to route
+  markers_left 0 (router's count; 0 in 5_3_eco_drc.rpt: 0 on changed nets or their cells, 0 among held nets alone)
+  check_markers_new 15 confirmed in boxes of 2.0 um centred on each, 3 of 18 candidates not marked again there
+  corner_repair 15 of 15 markers mended on 12 routed nets (5_3_eco_corner_repair.rpt)
+  check_markers_new 0 confirmed in boxes of 2.0 um centred on each, 3 of 3 candidates not marked again there ()
+  corner_repair_check 0 markers left; repair_rounds 0
+
+The 15 were 14 corner spacings on M2 and M3 (eight ends extended by a
+patch at a via pad, six pulled back) and the minimum area::
+
+  Min Area (net:g_lane_1_u_weight_b1_n1) bbox = (118.5430, 45.4680) - (118.5710, 45.4860) on Layer M2
+    g_lane_1_u_weight_b1_n1: lengthened from 37 to 48 nm along the track by a patch at (118557, 45477)
+
+The final stage, the views and the GDS followed in the same make run::
+
+  eco_frozen: 28 nets whose M1 shapes changed (28 new vias, 0 removed; 54 vias kept in place on another net)
+
+``make xor XOR_LEVEL=slice_engine XOR_A0=build/w2e/slice_engine/6_final.gds
+XOR_B1=build/w2e/slice_engine_b1/6_final.gds`` (37 s)::
+
+  V0 drawing                 18/0            0         0.0000
+  M1 drawing                 19/0            0         0.0000
+  LAYER XOR PASS: every layer through M1 is the same
+
+CR6s: sign-off of CR6
+---------------------
+
+In B1's tree (``make b1-tree``), ``signoff run signoff/slice_engine_b1.toml
+-D build=<CR6's build folder>`` with ``--only routing -j 4`` and, as a
+second run, ``--only frozen,drc,lvs,equiv -j 2``, each with its own
+``--out``. The routing check found no marker on any rule, and failed only
+on the pending row that CR5 had left::
+
+  FAIL  routing      6 of 7 items passed, 422 s
+          fail pending/*: nothing fails under the pending row slice_engine_b1:routing: remove the row
+
+With the row removed, in a tree made again, it passed::
+
+  PASS  routing      6 of 6 items passed, 448 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The other four::
+
+  PASS  equiv        6 of 6 items passed, 89 s
+  PASS  frozen       10 of 10 items passed, 132 s
+          note: layer/M1: frozen.except allows 28 changes
+  PASS  lvs          7 of 7 items passed, 196 s
+  PASS  drc          3 of 3 items passed, 1436 s
+          note: the deck ran on 71 of the die's 352 windows; --seed draws others
+
+The drc windows are those of CR3s, so one of them (103.5 to 114.1 um by
+37.9 to 48.8 um) covers the west part of the two spare groups and one
+more (112.9 to 123.5 um by 47.6 to 58.4 um) their north edge; the
+changed nets reach from 112 to 121.3 um by 27.5 to 48 um.
+
+CR7: the same on O2e2's engine
+------------------------------
+
+``make BUILD_ROOT=build/o2e2 NUM_CORES=2 b1-engine`` at 41a9ed3 (the
+same scripts as 943fad6 with up to five attempts) on a copy of O2e2's
+engine (``build/slice_engine``), again with every A0 file old. It took
+CR3's path: the router's markers named the held ``_071215_`` and lane 1's
+``w1_q[9]`` after the first attempt and ``_010472_`` after the second,
+none of them a trimmed net, and the third routed 66 nets (in 196 s) with
+none left::
+
+  trim 27 of 93 changed nets trimmed to their remaining pins (746 of A0's pieces kept, 205 cut, 14 fills at bare V1 pads); 66 nets left to route
+  markers_left 0 (router's count; 0 in 5_3_eco_drc.rpt: 0 on changed nets or their cells, 0 among held nets alone)
+  check_markers_new 6 confirmed in boxes of 2.0 um centred on each, 0 of 6 candidates not marked again there
+  corner_repair 6 of 6 markers mended on 5 routed nets (5_3_eco_corner_repair.rpt)
+  check_markers_new 0 confirmed in boxes of 2.0 um centred on each, 0 of 0 candidates not marked again there ()
+  eco_frozen: 28 nets whose M1 shapes changed (28 new vias, 0 removed; 54 vias kept in place on another net)
+
+The six repairs are CR3's. ``make xor`` on its GDS against O2e2's::
+
+  V0 drawing                 18/0            0         0.0000
+  M1 drawing                 19/0            0         0.0000
+  LAYER XOR PASS: every layer through M1 is the same
+
+CR7s, the routing check in B1's tree without the pending row, found the
+one marker of CR3s, A0's own::
+
+  FAIL  routing      5 of 6 items passed, 772 s
+          fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _068529_ and eco_hold_1_net14107 at 41.429 34.623 um
+
+It lies beside the hold buffer of O2e2's ECO stage, far from B1's change
+(112 to 121 um), and O2e2's own sign-off had it (O2e2s). B1 inherits it
+with A0's database, and no net is named by hand to route it away. The
+fault is A0's. W2e's engine, the A0 that B1 is now built on, has no such
+marker, so no pending row covers it, and on O2e2's engine B1's routing
+check fails on it.
+
+Before and after
+----------------
+
+====== ====== ========== ======== ======= ======== ======== =========== ==========
+run    A0     attempts   nets     router  check    after    sign-off    M1 (layer
+              (routes)   routed   markers markers  repair   routing     XOR)
+====== ====== ========== ======== ======= ======== ======== =========== ==========
+CR5    W2e    3 (3)      63 of 92 2       --       --       --          --
+CR6    W2e    3 (4)      64 of 92 0       15       0        0           equal
+CR3    O2e2   3 (3)      66 of 93 0       6        0        1 (A0's)    equal
+CR7    O2e2   3 (3)      66 of 93 0       6        0        1 (A0's)    equal
+====== ====== ========== ======== ======= ======== ======== =========== ==========
+
+The final stage reads setup at +9.9 ps and hold at +1.1 ps on CR6, as on
+W2e's engine, and +19.7 ps and +3.8 ps on CR7, as on CR3; these are the
+flow's estimates, not sign-off's.
+
+An earlier form of the fix (37b914e, without the kept list and the
+minimum-area repair) had routed ``w1_q[6]`` in full and then trimmed it
+again in the recipe's next attempt, and stopped in its fourth repair round
+on the minimum area; it is not counted as a run.
+
