@@ -420,7 +420,13 @@ The other four::
 The drc windows are those of CR3s, so one of them (103.5 to 114.1 um by
 37.9 to 48.8 um) covers the west part of the two spare groups and one
 more (112.9 to 123.5 um by 47.6 to 58.4 um) their north edge; the
-changed nets reach from 112 to 121.3 um by 27.5 to 48 um.
+changed nets reach from 112 to 121.3 um by 27.5 to 48 um. A second draw
+(``--only drc --seed 2 -j 2``) judged five windows that together cover
+103.5 to 133.0 um by 28.3 to 58.4 um, every changed net but the southern
+end of ``_003262_`` (pins down to 27.5 um), and passed::
+
+  PASS  drc          3 of 3 items passed, 1346 s
+          note: the deck ran on 71 of the die's 352 windows; --seed draws others
 
 CR7: the same on O2e2's engine
 ------------------------------
@@ -452,7 +458,15 @@ one marker of CR3s, A0's own::
   FAIL  routing      5 of 6 items passed, 772 s
           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _068529_ and eco_hold_1_net14107 at 41.429 34.623 um
 
-It lies beside the hold buffer of O2e2's ECO stage, far from B1's change
+``--only frozen,drc,lvs,equiv -j 2`` on CR7 passed all four (drc on
+CR3s's windows)::
+
+  PASS  equiv        6 of 6 items passed, 93 s
+  PASS  frozen       10 of 10 items passed, 135 s
+  PASS  lvs          7 of 7 items passed, 198 s
+  PASS  drc          3 of 3 items passed, 1440 s
+
+The corner spacing lies beside the hold buffer of O2e2's ECO stage, far from B1's change
 (112 to 121 um), and O2e2's own sign-off had it (O2e2s). B1 inherits it
 with A0's database, and no net is named by hand to route it away. The
 fault is A0's. W2e's engine, the A0 that B1 is now built on, has no such
@@ -478,6 +492,35 @@ flow's estimates, not sign-off's.
 
 An earlier form of the fix (37b914e, without the kept list and the
 minimum-area repair) had routed ``w1_q[6]`` in full and then trimmed it
-again in the recipe's next attempt, and stopped in its fourth repair round
-on the minimum area; it is not counted as a run.
+again in the recipe's next attempt. Its third attempt routed clean, and
+its first repair round routed ``g_lane_1_u_weight_b1_n1`` again to the
+same minimum area, so it was stopped in the second; it is not counted as
+a run.
 
+The clock guard's bad input: ``flow/b1_eco.tcl`` on CR6's plan with
+``B1_EXTRA_NETS`` naming ``clknet_4_9_0_g_lane[1].u_weight.data_clk``
+stopped, as it must::
+
+  Error: b1_eco.tcl, 165 b1_eco: clknet_4_9_0_g_lane\[1\].u_weight.data_clk in B1_EXTRA_NETS is a clock net, whose wires B1 keeps
+
+``make eco-repair-bad`` on W2e's routed engine with the repair of
+943fad6, which now mends minimum areas too, still mended none of the bad
+wire's 4 markers, and the check after it failed, as it must::
+
+  eco: corner_repair 0 of 4 markers mended on 0 routed nets (corner_repair.rpt)
+  eco-repair-bad: the markers that the repair cannot mend fail the check after it, as they must
+
+Not run and open after CR7
+--------------------------
+
+B1's engine on W2e's engine is not signed off: only routing, drc, frozen,
+lvs and equiv have run on CR6, and timing, the bench, the gate-level
+simulation and the other checks have not, nor has the record check.
+B1's top has not been made on CR6's engine. CR6's drc judged the change
+in two draws of 71 windows, not the whole die, and missed the southern
+end of ``_003262_``. The window check's leaving clock nets out of repair
+rounds (``ECO_KEEP_CLOCKS``) has not been seen to act, since neither run
+needed a repair round. A0's held route (``ECO_ROUTE=held`` in
+``flow/flow.mk``) does not set ``ECO_TRIM`` or ``ECO_FULL_NETS``, so its
+behaviour is unchanged, and it was not run here. The minimum-area repair
+has been judged on CR6's one marker alone.
