@@ -18,8 +18,9 @@
 #      each marker that the ECO adds again in a box centred on it.
 # With ECO_TRIM=1 the nets that only lose pins keep their trimmed wire
 # (flow/eco_trim.py) and only the others are routed; with
-# ECO_CORNER_REPAIR=1 the line ends at the confirmed markers are moved once
-# (flow/eco_corner_repair.py) and checked again, before any repair round.
+# ECO_CORNER_REPAIR=1 the corner spacings and minimum areas of the routed
+# nets at the confirmed markers are mended once (flow/eco_corner_repair.py)
+# and checked again, before any repair round.
 # The router judges a changed net against held wiring as fixed shapes, and
 # its own passes left corner spacings unmarked that the checker finds
 # afresh, between a changed net and a held one (run X6h2) and between two
@@ -106,26 +107,35 @@ route() {
 
 # with ECO_TRIM=1, a net that only loses pins keeps A0's wire without the
 # branches to them (flow/eco_trim.py), and only the other nets are routed.
-# A trimmed net whose wire leaves a new landing no room is routed in full
-# in the next attempt.
+# A trimmed net is held like a kept one, so the router cannot move it. One
+# whose wire leaves a new landing no room, or that a router's marker on
+# the routed nets names, is routed in full in the next attempt. With
+# ECO_FULL_NETS naming a file, the list of such nets is kept there and read
+# at the start, so that the make recipe's later attempts route them in full
+# too (its caller empties it); otherwise the list starts empty.
 placed=$dir/5_3_eco_placed.odb
 nets=$reports/5_3_eco_nets.txt
 : >"$reports/5_3_eco_trimmed_nets.txt"
 if [ "${ECO_TRIM:-0}" = 1 ]; then
-  untrimmed=$reports/5_3_eco_untrimmed_nets.txt
-  : >"$untrimmed"
+  untrimmed=${ECO_FULL_NETS:-$reports/5_3_eco_untrimmed_nets.txt}
+  [ -n "${ECO_FULL_NETS:-}" ] || : >"$untrimmed"
+  touch "$untrimmed"
   for attempt in 1 2 3; do
+    rm -f "$reports/5_3_eco_marker_nets.txt"
     session 5_3_eco_trim "${python[@]}" "$FLOW_DIR/eco_trim.py" "$before" "$dir/5_3_eco_placed.odb" "$nets" \
       "$dir/5_3_eco_trimmed.odb" "$reports/5_3_eco_routed_nets.txt" "$reports/5_3_eco_trimmed_nets.txt" "$untrimmed" ||
       { rm -f "$dir/5_3_eco.odb"; exit 1; }
     route "$dir/5_3_eco_trimmed.odb" "$reports/5_3_eco_routed_nets.txt" "" && break
-    blockers=$(grep -Fxf "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_landing_blockers.txt" 2>/dev/null)
-    if [ -z "$blockers" ] || [ "$attempt" = 3 ]; then
+    landing=$(grep -Fxf "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_landing_blockers.txt" 2>/dev/null)
+    marked=$(grep -Fxf "$reports/5_3_eco_trimmed_nets.txt" "$reports/5_3_eco_marker_nets.txt" 2>/dev/null)
+    if [ -z "$landing$marked" ] || [ "$attempt" = 3 ]; then
       rm -f "$dir/5_3_eco.odb"
       exit 1
     fi
-    echo "$tag: 5_3_eco: trimmed nets in the way of new landings, routed in full next: $(echo $blockers)"
-    echo "$blockers" >>"$untrimmed"
+    [ -z "$landing" ] || echo "$tag: 5_3_eco: trimmed nets in the way of new landings, routed in full next: $(tr '\n' ' ' <<<"$landing")"
+    [ -z "$marked" ] || echo "$tag: 5_3_eco: trimmed nets in the router's markers, routed in full next: $(tr '\n' ' ' <<<"$marked")"
+    printf '%s\n%s\n' "$landing" "$marked" | sed '/^$/d' >>"$untrimmed"
+    echo "untrimmed_next $(sort -u "$untrimmed" | tr '\n' ' ')" >>"$reports/5_3_eco.rpt"
   done
   placed=$dir/5_3_eco_trimmed.odb
   nets=$reports/5_3_eco_routed_nets.txt
@@ -150,9 +160,10 @@ while true; do
     rm -f "$dir/5_3_eco.odb"
     exit 1
   fi
-  # with ECO_CORNER_REPAIR=1, the routed nets' line ends at the confirmed
-  # markers are moved once (flow/eco_corner_repair.py), and the check runs
-  # again on the same windows
+  # with ECO_CORNER_REPAIR=1, the routed nets' corner spacings and minimum
+  # areas at the confirmed markers are mended once
+  # (flow/eco_corner_repair.py), and the check runs again on the same
+  # windows
   if [ "${ECO_CORNER_REPAIR:-0}" = 1 ] && [ "$corner" = 0 ]; then
     corner=1
     cp "$reports/5_3_eco_check/new_markers.txt" "$reports/5_3_eco_corner_markers.txt"
