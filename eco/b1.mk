@@ -250,11 +250,11 @@ $(BUILD_ROOT)/%_b1/6_final.odb $(BUILD_ROOT)/%_b1/6_final.def $(BUILD_ROOT)/%_b1
 	$(call b1_stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 
 $(BUILD_ROOT)/%_b1/6_final_SS.lib: $(BUILD_ROOT)/%_b1/6_final.odb $(FLOW_DIR)/views.tcl
-	$(call b1_stage,6_view_SS,CORNERS=SS $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call b1_stage,6_view_SS,CORNERS=SS VIEW_DERATES=$($*_VIEW_DERATES) $(OPENROAD) $(FLOW_DIR)/views.tcl)
 $(BUILD_ROOT)/%_b1/6_final_TT.lib: $(BUILD_ROOT)/%_b1/6_final.odb $(FLOW_DIR)/views.tcl
-	$(call b1_stage,6_view_TT,CORNERS=TT $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call b1_stage,6_view_TT,CORNERS=TT VIEW_DERATES=$($*_VIEW_DERATES) $(OPENROAD) $(FLOW_DIR)/views.tcl)
 $(BUILD_ROOT)/%_b1/6_final_FF.lib: $(BUILD_ROOT)/%_b1/6_final.odb $(FLOW_DIR)/views.tcl
-	$(call b1_stage,6_view_FF,CORNERS=FF $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call b1_stage,6_view_FF,CORNERS=FF VIEW_DERATES=$($*_VIEW_DERATES) $(OPENROAD) $(FLOW_DIR)/views.tcl)
 
 # the GDS as A0's (flow/flow.mk), with the level's own name as its top cell
 $(BUILD_ROOT)/%_b1/6_final.gds: $(BUILD_ROOT)/%_b1/6_final.def $$($$*_B1_EXTRA_GDS)

@@ -403,12 +403,18 @@ $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/6_final.def $(BUILD_ROOT)/%/6_final.
 	$(call stage,6_final,$(OPENROAD) $(FLOW_DIR)/final.tcl)
 
 # timing views, one corner a session
+# The engine's views carry its derates in their input checks, since the top
+# reads them (flow/views.tcl). The top's own views, which only the chip
+# reads, are written as write_timing_model gives them: their inputs are
+# timed on two clocks, and the correction times one.
+slice_engine_VIEW_DERATES := 1
+slice_compounder_VIEW_DERATES := 0
 $(BUILD_ROOT)/%/6_final_SS.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tcl
-	$(call stage,6_view_SS,CORNERS=SS $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call stage,6_view_SS,CORNERS=SS VIEW_DERATES=$($*_VIEW_DERATES) $(OPENROAD) $(FLOW_DIR)/views.tcl)
 $(BUILD_ROOT)/%/6_final_TT.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tcl
-	$(call stage,6_view_TT,CORNERS=TT $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call stage,6_view_TT,CORNERS=TT VIEW_DERATES=$($*_VIEW_DERATES) $(OPENROAD) $(FLOW_DIR)/views.tcl)
 $(BUILD_ROOT)/%/6_final_FF.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tcl
-	$(call stage,6_view_FF,CORNERS=FF $(OPENROAD) $(FLOW_DIR)/views.tcl)
+	$(call stage,6_view_FF,CORNERS=FF VIEW_DERATES=$($*_VIEW_DERATES) $(OPENROAD) $(FLOW_DIR)/views.tcl)
 
 # the views' derate step must refuse a written view that its own nominal
 # timing does not reproduce: the engine's SS view stands in for the FF one
@@ -416,7 +422,7 @@ $(BUILD_ROOT)/%/6_final_FF.lib: $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/views.tc
 VIEWS_BAD_DIR ?= $(BUILD_ROOT)/views_bad
 views-bad: $(BUILD_ROOT)/$(ENGINE)/6_final.odb $(BUILD_ROOT)/$(ENGINE)/6_final_SS.lib
 	@mkdir -p $(VIEWS_BAD_DIR)
-	@if $(call level_env,$(ENGINE)) CORNERS=FF VIEW_WRITTEN=$(BUILD_ROOT)/$(ENGINE)/6_final_SS.lib VIEW_OUT=$(VIEWS_BAD_DIR)/6_final_FF.lib \
+	@if $(call level_env,$(ENGINE)) CORNERS=FF VIEW_DERATES=1 VIEW_WRITTEN=$(BUILD_ROOT)/$(ENGINE)/6_final_SS.lib VIEW_OUT=$(VIEWS_BAD_DIR)/6_final_FF.lib \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(VIEWS_BAD_DIR)/views_bad.log 2>&1; then \
 	  echo "views-bad: the SS view passed as the FF one"; exit 1; fi
 	@grep -m1 "views: .* in the written view and .* as timed here" $(VIEWS_BAD_DIR)/views_bad.log \

@@ -28,6 +28,12 @@ if {[info exists ::env(VIEW_WRITTEN)] && $::env(VIEW_WRITTEN) ne ""} {
   set view $::env(VIEW_OUT)
 }
 
+if {![info exists ::env(VIEW_DERATES)] || $::env(VIEW_DERATES) ne "1"} {
+  file rename -force $model $view
+  puts "views: written as write_timing_model gives them"
+  exit
+}
+
 # Setup and hold checks at the input pins carry the block's own OCV.
 # write_timing_model leaves the derates out of its check arcs, and the level
 # above derates only its own cells and wires, so its hold check against
