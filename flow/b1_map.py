@@ -663,6 +663,9 @@ def map_flag(layout, logic, options, folder, dont_use, plan, report):
     common = set.intersection(*({net.getName() for net in logic.cone_nets(d)} for d in status_d.values()))
     shared = set.intersection(*(set(support) for support in supports.values()))
     shared = {name for name in shared if not any(name.startswith(base + "[") for base in [data_base])}
+    # the strobe is the shared net, true in one state alone, that reads the
+    # most registers: the reset's gating (scan_mode and the synchronizer)
+    # is such a net too, nearer the STATUS bits in some netlists
     strobe_net = None
     resets = []
     for net in logic.cone_nets(status_d[0]):
@@ -671,8 +674,9 @@ def map_flag(layout, logic, options, folder, dont_use, plan, report):
             continue
         if len(support) <= 4:
             resets.append(net)
-        if len(support) > 1 and net.getName() in common and strobe_net is None and single_state(logic, net, support):
-            strobe_net = net
+        if len(support) > 1 and net.getName() in common and single_state(logic, net, support):
+            if strobe_net is None or len(support) > len(logic.support(strobe_net)):
+                strobe_net = net
     if strobe_net is None:
         raise SystemExit("b1_map: the STATUS bits share no write strobe")
     write_state = single_state(logic, strobe_net, logic.support(strobe_net))
