@@ -309,6 +309,9 @@ ECO_MAX_HOLD_BUFFERS ?=
 # (retime_ports in flow/load.tcl, runs/port_timing.rst), so the repairs
 # before detailed routing see the ports as sign-off does.
 ECO_EXTRA_NETS ?=
+# the top's stage repairs hold to 5 ps: sign-off read u_engine2/scan_in[3]
+# 2.7 ps below the stage's own extraction (FH1t in runs/flat_hold.rst)
+slice_compounder_ECO_HOLD_MARGIN := 5
 ECO_CLOCK_SLEW ?=
 ECO_THRESHOLD_SWAPS ?= 1
 ECO_DROUTE_END_ITER ?=
