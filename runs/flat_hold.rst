@@ -100,3 +100,37 @@ The engine's budgets are left as they were: the top meets them, and with
 the corrected view the top's own hold repair and sign-off see each
 boundary path as the flat netlist does, with whatever delay the top adds
 timed against the view. The tree's targets are unchanged.
+
+FH1t: the top on the corrected views
+------------------------------------
+
+The top's flow ran again from its floorplan on W2e's engine with the
+corrected views, at 8 threads, with ``CLOCK_NDR=trunk`` (NT1 in
+``runs/top_closure.rst``): tree stage 129 s, global route 209 s (setup
++5.1 ps, hold +12.5 ps on the estimate after repair, 1,710 hold buffers),
+detailed route 1,908 s ending at 0 violations. The ECO stage's extraction
+now showed the boundary paths that the flat netlist had failed, in the
+top's own timing:
+
+::
+
+  eco: hold_wns_before_FF_ps -11.1
+  eco: u_engine0/scan_in[2] hold -4.8 ps after threshold swaps
+  eco: u_engine0/scan_in[3] hold -1.8 ps after threshold swaps
+  eco: u_engine2/scan_in[3] hold 1.8 ps after threshold swaps
+
+Six threshold swaps and two hold buffers by ``repair_timing`` (the
+router's incremental route, 29 markers among kept nets alone) repaired
+them on the stage's extraction. The top's sign-off on that layout
+(``signoff run signoff/slice_compounder.toml -j 8``) passed every check
+that it reached (equiv, electrical, clocks, lvs, ir, routing, mutants and
+the rest) except ``slack``:
+
+::
+
+  fail hold/func/FF: -0.000895 ns (at least 0), scan_in[19] to u_engine2/scan_in[3]; 2 of 8507 endpoints miss, by 0.001125 ns in all
+
+That endpoint read +1.8 ps on the stage's extraction, 2.7 ps kinder than
+sign-off. The top's ECO stage now repairs hold to 5 ps
+(``slice_compounder_ECO_HOLD_MARGIN``), and the sign-off run was stopped
+in ``drc``, since the layout was to change.
