@@ -434,3 +434,43 @@ the 90 changed nets went from 106 router markers after its first pass to
 43, 18, 13 and then 9, where it stayed for more than 30 passes, and it was
 stopped about 50 minutes in at 5.5 GB. B1 has no layout on the new A0, and
 its sign-off, layer XOR and top have not run on it.
+
+QT1: B1's top on the derived outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b1-top NUM_CORES=4`` on A0's top of FH1t with its second ECO
+(``runs/flat_hold.rst``) and B1's engine of CR6 (``runs/b1_corner.rst``),
+whose views carry the engine's derates. On this top the mapper first
+stopped:
+
+::
+
+  b1_map: STATUS write strobe net2884, true in one of 4 states: scan_mode 0, u_core_reset/sync$_DFF_PN0_ 0 (index 0)
+  b1_map: no net shared by the STATUS bits clears them
+
+The first shared net with one true state in the STATUS bits' cone was the
+reset's gating, not the write strobe. The mapper now takes the candidate
+that reads the most registers, and found the strobe (``u_regs.req_index``
+at 2 with ``req_write``), the reset ``net2884``, the read strobe and a
+spare flop on a ``clk`` leaf 9.7 um from STATUS:
+
+::
+
+  PASS underrun flag: 13 spare gates and one spare flop in one slice_compounder, limit 30
+
+The recipe's first route left two end-of-line keep-outs on M2 between the
+routed ``_00049_`` and the held reset net ``net2884``; its second attempt,
+with ``net2884`` routed too, routed 27 nets with no router marker. The
+window check then confirmed 4 corner spacings on M3 between routed and
+held wires, which the corner repair mended, and the check after it found
+none:
+
+::
+
+  landings 125 M1 pins of changed nets landed on V1 vias: 112 kept from A0 (19 with A0's stack of vias above), 13 new inside their pins
+  corner_repair 4 of 4 markers mended on 3 routed nets (5_3_eco_corner_repair.rpt)
+  corner_repair_check 0 markers left; repair_rounds 0
+
+A dry run of the same target on FH1t's first top had been killed by the
+kernel's out-of-memory killer in its window check, beside the top's ECO
+route and two sign-off runs; the target needs about 20 GB there.
