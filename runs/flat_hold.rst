@@ -134,3 +134,39 @@ That endpoint read +1.8 ps on the stage's extraction, 2.7 ps kinder than
 sign-off. The top's ECO stage now repairs hold to 5 ps
 (``slice_compounder_ECO_HOLD_MARGIN``), and the sign-off run was stopped
 in ``drc``, since the layout was to change.
+
+FT1f: flat timing on the corrected layouts
+------------------------------------------
+
+The top's ECO stage at 5 ps ran again on FH1t's routed top (16 threshold
+swaps and 4 hold buffers, routed by the incremental route with the access
+check, 1,628 s and 14.9 GB at 8 threads; hold after it +5.1 ps at FF on
+its extraction), and the top's sign-off on it (FT1s) passed ``slack``
+42 of 42. ``make flat-timing`` on FT1s's netlist and parasitics with
+W2es's engine then passed in all four sessions:
+
+::
+
+  mode   corner     setup   setup TNS      hold    hold TNS     pulse   edge su   edge ho unannot   time      MB  verdict
+  func   SS           9.9         0.0       9.3         0.0     360.4      65.1      18.0       0  254.4    4304  pass
+  func   FF         153.7         0.0       1.1         0.0     406.0     226.3       6.0       0  246.6    4307  pass
+  shift  SS        4377.5         0.0       9.3         0.0    4888.9    4630.2      18.0       0  254.8    4304  pass
+  shift  FF        4612.3         0.0       1.1         0.0    4934.5    4755.3       6.0       0  249.6    4306  pass
+  FLAT TIMING PASS: 4 sessions
+
+========================== =================== ====================
+worst hold through an      W2 (before)         FT1f (after)
+engine's pins, func
+========================== =================== ====================
+``u_engine0``, FF          -7.6 ps             +6.0 ps
+``u_engine1``, FF          +3.5 ps             +7.0 ps
+``u_engine2``, FF          +15.3 ps            +9.0 ps
+``u_engine3``, FF          +4.7 ps             +7.4 ps
+``u_engine0``, SS          -2.5 ps             +33.6 ps
+worst hold, flat, FF       -7.6 ps             +1.1 ps (inside an engine)
+========================== =================== ====================
+
+The worst flat hold, +1.1 ps at FF, is the engine's own worst path (a
+shift path between two write-buffer registers), as in its sign-off
+W2es. ``make flat-timing-bad`` and ``make flat-timing-reference-bad``
+were not run again on these inputs.
