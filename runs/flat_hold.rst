@@ -166,7 +166,7 @@ engine's pins, func
 worst hold, flat, FF       -7.6 ps             +1.1 ps (inside an engine)
 ========================== =================== ====================
 
-The worst flat hold, +1.1 ps at FF, is the engine's own worst path (a
-shift path between two write-buffer registers), as in its sign-off
-W2es. ``make flat-timing-bad`` and ``make flat-timing-reference-bad``
+The worst flat hold, +1.1 ps at FF, lies inside ``u_engine0``
+(``u_window_banks.entry_flat[903]`` to ``entry_flat[839]``), the engine's
+own worst hold in its sign-off W2es. ``make flat-timing-bad`` and ``make flat-timing-reference-bad``
 were not run again on these inputs.
