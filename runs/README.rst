@@ -130,6 +130,17 @@ CR6    engine B1    GDS, metal ECO    +9.9      0.0       +1.1      --       0  
 CR6s   engine B1    signoff (CR6)     --        --        --        --       0     --           943fad6
 CR7    engine B1    GDS, metal ECO    +19.7     0.0       +3.8      --       0     --           41a9ed3
 CR7s   engine B1    signoff (CR7)     --        --        --        --       1     --           41a9ed3
+FH1    top, engine  flat timing read  +9.9      0.0       -7.6      --       --    --           c9771dd
+NT1    top          global route      +2.5      0.0       +6.9      0        --    --           df417bd
+FH1t   top          GDS, ECO buffers  +24.1     0.0       -11.1     --       0     --           c9e9f58
+FH1ts  top          signoff, stopped  --        --        -0.9      --       0     --           ad1d208
+EW1    engine       ECO stage (W2)    +9.9      0.0       -6.4      --       --    --           e64175a
+FT1    top          GDS, ECO buffers  +24.1     0.0       +5.1      --       0     --           d9965a3
+FT1s   top          signoff (FT1)     @FT1S@
+FT1f   top, engine  flat timing       +9.9      0.0       +1.1      --       --    --           2f77fa9
+CR6f   engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       d9965a3
+QT1    top B1       GDS, metal ECO    --        --        --        --       0     --           d9965a3
+QT1s   top B1       signoff (QT1)     @QT1S@
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's,
@@ -137,6 +148,9 @@ CR3's, CR6's and CR7's the window check's after the corner repair, and
 CR3s's, CR6s's and CR7s's the routing check's (CR3s and CR7s: A0's own
 corner spacing on O2e2's engine). CR3's, CR6's and CR7's slack is the
 final stage's estimate.
+
+FH1's figures are flat timing's on W2's sign-off files; EW1's and FH1t's
+hold is the ECO stage's extraction before its repair, FT1's after it.
 
 "working tree" and "not reproducible" mark a run on files that were
 committed later in changed form; its record says what changed. L10 and V1

@@ -524,3 +524,28 @@ needed a repair round. A0's held route (``ECO_ROUTE=held`` in
 ``flow/flow.mk``) does not set ``ECO_TRIM`` or ``ECO_FULL_NETS``, so its
 behaviour is unchanged, and it was not run here. The minimum-area repair
 has been judged on CR6's one marker alone.
+
+CR6f: B1's engine signed off
+----------------------------
+
+The whole sign-off of CR6's engine, from B1's patched tree as ``make
+signoff`` runs it (``make b1-tree``, then in ``build/b1/tree``
+``signoff run signoff/slice_engine_b1.toml -j 5 -D build=BUILD --record``),
+at d9965a3 with the pending list without B1's rows, 2,025 s:
+
+::
+
+  PASS  frozen       10 of 10 items passed, 176 s
+  PASS  equiv        6 of 6 items passed, 234 s
+  PASS  slack        36 of 36 items passed, 366 s
+  PASS  routing      6 of 6 items passed, 1513 s
+  PASS  drc          3 of 3 items passed, 1891 s
+  SIGNOFF PASS slice_engine_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +9.9 ps (func, SS), hold +1.1 ps (FF), drop 0.53% (3.72 mV), 78.3
+mW in B1's workload, port skew 21.4 ps. ``record`` had no B1 row to
+compare with; the run's rows are now B1's engine rows of
+``runs/signoff.csv``. ``make xor`` on CR6 against W2e: ``LAYER XOR PASS:
+every layer through M1 is the same``. A first start of this run, with
+the pending rows for B1's record and levels still listed, was stopped
+after 26 minutes, since a row under which nothing fails fails the run.

@@ -29,3 +29,17 @@ slice_compounder,slice_time_ns,123247
 slice_compounder,synth_cells,11118
 slice_compounder,timed_endpoints,17321
 slice_compounder,wire_length_um,310747
+slice_engine_b1,bench_lanes,2
+slice_engine_b1,bench_slice_ns,123247
+slice_engine_b1,cell_area_um2,11287.3
+slice_engine_b1,core_area_um2,31301.1
+slice_engine_b1,die_area_um2,32081.2
+slice_engine_b1,excepted_endpoints,0
+slice_engine_b1,exceptions,2
+slice_engine_b1,hold_slack_ns,0.001132
+slice_engine_b1,period_ns,0.943
+slice_engine_b1,power_mw,78.3136
+slice_engine_b1,setup_slack_ns,0.009927
+slice_engine_b1,synth_cells,79242
+slice_engine_b1,timed_endpoints,36100
+slice_engine_b1,wire_length_um,397051

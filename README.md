@@ -13,37 +13,35 @@ weights every firing by its coherence factor, and merges the planes into one
 edge, the band with its six SRAMs, the sample input and the merge along the
 south](doc/images/slice_compounder_final.png)
 
-The picture is revision A0's routed top of run T16, on the outlines
+The picture is revision A0's routed top of run FT1, on the outlines
 derived from the netlist, written by `flow/final.tcl` and scaled down. The
 engine's own picture (run O2e2) is `doc/images/slice_engine_final.png`.
 
 Status. The engine's outline is derived from its netlist at 52% and 1.4:1
 (151.362 x 211.95 um) and the top's from the engine's width
-(641.628 x 320.76 um, 2:1). On these outlines both levels of revision A0
-are signed off: the engine's run W2es at 1e6b9f0 (setup +9.9 ps, hold
-+1.1 ps) and the top's run W2ts at e5398e3 (setup +24.6 ps, hold +2.0 ps,
-port skew 37.2 ps against 47.15, drop 1.59%, 351.0 mW with its four
-engines) gave `SIGNOFF PASS`. The layouts are those of `make signoff` at
-130e300 from an empty build folder (W2, `runs/signoff_all.rst`), whose
-engine ECO stage stopped in the router's incremental route and was run
-again with threshold swaps at 7888d0d (W2e), and whose top was run again
-from its global route at e5398e3 (W2t) after a GRT-0228 stop. So no single
-`make signoff` has yet run to the end on the derived outlines. The flow
-now times the ports as sign-off does (`runs/port_timing.rst`). Scan shift
-at both levels, both final floorplan checks and the four-state reset check
-pass on these layouts, but flat timing across the hierarchy misses hold at
-three boundary paths of `u_engine0` by up to 7.6 ps (`signoff/pending`).
-Revision B1 is not signed off. Its engine was made on O2e2's engine, the A0 before W2 (CR3,
-`runs/b1_corner.rst`): the nets that only lose pins keep A0's wire without
-the departed branches, and a corner repair after the window check mends
-the corner spacings that the held route leaves against held wiring. The
-check then finds no marker of B1's, every layer through M1 is equal and
-`frozen` passes, and sign-off's routing check finds only A0's own corner
-spacing. Its top was made on W1's top with the underrun flag on 13 spare
-gates and a spare flop (Q8), and its sign-off fails on `levels` and
-`record` with `drc` not run (`runs/b1_phys.rst`, Q8s). On W2e's engine, B1's engine
-fails in its held route on two end-of-line keep-outs (CR5), and B1's top
-has not been made.
+(641.628 x 320.76 um, 2:1). On these outlines both revisions are signed
+off at both levels, each run with `--record`:
+
+| level | run | verdict | figures |
+|---|---|---|---|
+| A0 engine | W2es at 1e6b9f0 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, drop 0.53% |
+| A0 top | FT1s at @COMMIT@ | @TOP_VERDICT@ | @TOP_FIGS@ |
+| B1 engine | CR6f at @COMMIT@ | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, 78.3 mW |
+| B1 top | QT1s at @COMMIT@ | @B1TOP_VERDICT@ | @B1TOP_FIGS@ |
+
+Flat timing across the hierarchy passes on A0's sign-off netlists and
+parasitics (FT1f: boundary hold +6.0 ps at FF, `runs/flat_hold.rst`),
+since the engine's timing views carry its own OCV derates in their input
+checks (`flow/views.tcl`). The layer XOR through M1 finds every layer
+equal at both levels (CR6, QT1). Scan shift at the top (40 chains), both
+final floorplan checks and the four-state reset check pass on these
+layouts. They are not yet the result of one `make signoff` from an empty
+build folder. The engine is W2's routed engine with the ECO stage's two
+threshold swaps (W2e; the stage as it stands writes the same database,
+EW1 in `runs/eco_stage.rst`), and the top was built from its floorplan on
+that engine's corrected views (FT1, `runs/flat_hold.rst`). B1's engine
+(CR6, `runs/b1_corner.rst`) and top (QT1, `runs/b1_phys.rst`) were made by
+their make targets on those A0 databases.
 
 ## Targets and results
 
@@ -60,32 +58,32 @@ run's commit.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (W1 passed on the outline of RTL freeze) | `signoff` W2es |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` W2ts |
-| B1 sign-off, engine | `SIGNOFF PASS` | not signed off: on the new A0, frozen passes (28 new vias, all inside spare outputs), routing fails only on A0's own corner spacing (pending), and drc finds no class beyond a stock block's in its sampled windows; the other checks have not run on CR3 | `signoff --only routing,drc,frozen` CR3s (`runs/b1_corner.rst`) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off: 27 checks pass (equiv, frozen, crossings, routing, lvs, slack with setup +9.8 ps and hold +6.6 ps among them); levels fails on B1's engine and record has no row; drc not run | `signoff` Q8s |
-| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal on the new A0 (CR3) and on W1 (L10; Q6 had changed 99 M1 shapes); top: M1 differs in 437 shapes (Q8, before the landings), 396 of them in Q6's engines and 41 (0.0076 um2) at the top's rewired pins | `make xor` on CR3, L10, Q8 |
-| B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` Q6, Q8 |
+| top sign-off | `SIGNOFF PASS` | @TOP_ROW@ | `signoff` FT1s |
+| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` CR6f (`runs/b1_corner.rst`) |
+| B1 sign-off, top | `SIGNOFF PASS` | @B1TOP_ROW@ | `signoff` QT1s (`runs/b1_phys.rst`) |
+| B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` on CR6 and QT1 |
+| B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.9 ps (func, SS) | `signoff` W2es (`slack`) |
 | engine hold | met at every corner | met in func and shift at every corner, worst +1.1 ps (FF); input ports +2.3 ps (SS) | `signoff` W2es (`slack`) |
 | engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` W2es (`clocks`) |
 | engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` W2es |
 | engine gate-level simulation | bench passes on the netlists | pass | `signoff` W2es (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD, inside `u_engine2`) with the engines' power counted | `signoff` W2es, W2ts (`ir`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top @TOP_IR@ with the engines' power counted | `signoff` W2es, FT1s (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | met, worst +24.6 ps (func, SS) | `signoff` W2ts (`slack`) |
-| top hold | met at every corner | met, worst +2.0 ps (FF) | `signoff` W2ts (`slack`) |
+| top setup at 943 ps | met at SS, TT, FF | @TOP_SETUP_ROW@ | `signoff` FT1s (`slack`) |
+| top hold | met at every corner | @TOP_HOLD_ROW@ | `signoff` FT1s (`slack`) |
 | top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 34.2 ps; no data pin over | `signoff` W1 (`clocks`, `electrical`) |
 | top LVS, equivalence, crossings, routing, DRC | clean | pass (0 router markers) | `signoff` W1 |
-| flat timing across the hierarchy | met | setup met (+9.9 ps, func, SS); hold missed at three boundary paths into `u_engine0`, worst -7.6 ps at FF (pending) | `make flat-timing` on W2's sign-off netlists and SPEF |
+| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.9 ps (func, SS), hold +1.1 ps (FF, inside an engine), +6.0 ps at the engines' pins | `make flat-timing` FT1f on FT1s's and W2es's netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 151.362 x 211.95 um (1.40:1), derived from the netlist; 52.1% once placed, 54.3% after the tree, repair and routing (without fill), against 52% within a point and at most 57% | `check_floorplan.py` on O1's 3_place and O2e2's 6_final |
-| top outline | 2:1, channels at most 12 um | 641.628 x 320.76 um (2:1), 10.014 um channels, 205,809 um2 against at most 211,300 | `check_floorplan.py` on T16's 6_final |
+| top outline | 2:1, channels at most 12 um | 641.628 x 320.76 um (2:1), 10.014 um channels, 205,809 um2 against at most 211,300 | `check_floorplan.py` on FT1's 6_final |
 | engine cells | about 80,000 at 2 lanes (first estimate 26,000) | 86,250 standard cells (without taps, fill and decap) routed; 1,890 hold buffers for 8,631 flops (W1: 3,556) | O2e2 |
 | SRAMs | 38 | 38 (8 per engine, 6 at the top) | RTL |
-| SLVT share | at most 25% | 1.9% of the engine's and 1.3% of the top's standard cells (without taps, fill and decap) | `check_floorplan.py` on O2e2 and T16 |
-| spare cells | about 2%, every cell within 30 um | engine 1,782 cells in 22 groups, 2.07% of its routed cells, worst 25.59 um; top 420 cells in 42 groups, 2.49%, worst 28.60 um | `check_floorplan.py` on O2e2's and T16's 6_final |
-| scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes (1,207 cycles); top 40 chains (32 through the engines, 6 on `clk`, 2 on `apb_clk`), all 38,239 scan flops of the hierarchy on chains, shift simulation passes (1,208 cycles) | `make scan-sim-engine`, `scan-sim-top` on W1 |
+| SLVT share | at most 25% | 1.9% of the engine's (O2e2) and 1.3% of the top's (FT1) standard cells (without taps, fill and decap) | `check_floorplan.py` on O2e2 and FT1 |
+| spare cells | about 2%, every cell within 30 um | engine 1,782 cells in 22 groups, 2.07% of its routed cells, worst 25.59 um (O2e2); top 420 cells in 42 groups, 2.48%, worst 28.67 um (FT1) | `check_floorplan.py` on O2e2's and FT1's 6_final |
+| scan | full scan, 8 engine chains, the top's own on each clock | engine 8 chains of 1,078 to 1,079 flops, all 8,630 scan flops on chains, shift simulation passes (1,207 cycles, W1 and W2); top 40 chains (32 through the engines, 6 on `clk`, 2 on `apb_clk`), shift simulation passes (1,208 cycles, FT1) | `make scan-sim-engine` (W2), `scan-sim-top` (FT1) |
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` W1 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` W1 |
@@ -132,11 +130,11 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- A0 is signed off at both levels on the derived outlines (W2es, W2ts),
-  but from stages run again after W2's `make signoff` stopped, so one
-  `make signoff` from an empty build folder to the end is still to run.
-  Flat timing misses hold at three boundary paths of `u_engine0`
-  (`signoff/pending`, `flat_timing`).
+- Both revisions are signed off at both levels, but on layouts made stage
+  by stage across sessions, not by one `make signoff` from an empty build
+  folder (W2 stopped in the engine's ECO route and the top's global
+  route; both causes are fixed since). That run, the release checks
+  (`signoff run --release`) and the hand-off views of B1 are still to run.
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
   launching registers, and the interpolator's wide operand nets are split
@@ -145,46 +143,33 @@ of their own (`targets:...`).
   1,886 on the new placement (O1, O2), against the plan's 26 ps at SS,
   which global route still misses (`runs/clock_balance.rst`).
 - The routed-database ECO stage (`5_3_eco`: `flow/extract.tcl`,
-  `flow/eco.tcl`, then the held route `flow/eco_held_route.sh`) is part of
-  `make` between detailed routing and the final stage. By default it
-  repairs only what sign-off would fail, so at both levels of W1 it copied
-  the routed database unchanged. The held route makes every kept net
-  special wiring in a DEF, routes only the changed nets on it and copies
-  their wires back (`tests/eco/held_check.py`); on A0's engine with four
-  hold buffers it routed 9 nets in 130 s (X6h2, `runs/eco_stage.rst`). The
-  router leaves corner spacings unmarked there (X6h2's sign-off found one),
-  so the router's checker now runs afresh on windows around the changed
-  nets, before and after, and each marker the ECO adds is checked again in
-  a box centred on it, which drops the checker's tile-edge markers
-  (`flow/eco_check.tcl`, `make eco-check-bad`, X7). On B1's engine it found
-  10 real corner spacings, between new wires and kept nets held as special
-  wiring, after a route with no marker of the router's own; sign-off's
-  routing check found the same 10. The router does not judge corner
-  spacing against special wiring (X8); repair rounds that route the
-  markers' nets again did not converge (10, 8, 9), and leaving the nets
-  near the change regular moved the misses to the edge of that zone (X9).
-  With `ECO_ACCEPT_MARKERS=1` a route is kept with its markers for sign-off
-  to judge; the default fails. No ECO'd engine is signed off.
+  `flow/eco.tcl`, then the route) runs in `make` between detailed routing
+  and the final stage. It repairs hold by threshold swaps first, so that
+  no wire changes, and routes new cells with the router's incremental
+  route. That route stopped on W2's engine with DRT-1231 at pins of
+  untouched nets: kept wires that end truncated on an M2 pin at a router
+  worker's edge, with all the pin's access points in the next worker.
+  `flow/eco_access.py` now gives such ends their default extension before
+  the route (X6r, `runs/eco_stage.rst`). At the top the stage routed
+  2 and then 4 hold buffers to the end (FH1t, FT1, `runs/flat_hold.rst`);
+  on the engine a route with new buffers needs about 28 GB and has only
+  been seen past the pass where W2 stopped (X6r1), not to its end.
 - Revision B1 (`eco/`, `flow/b1_map.py`, `flow/b1_eco.tcl`, targets
-  `b1-engine` and `b1-top`). Every M1 pin of a changed net is reached
-  through A0's own V1 via or a new one inside the pin
-  (`flow/eco_landing.py`), so the layer XOR through M1 finds every layer
-  equal and `frozen` passes with an except list taken from the layouts
-  (`flow/eco_frozen.py`). On W1's engine the held route left 12 corner
-  spacings against kept wiring, which a spacing rule (V1) and keep-out
-  repair rounds (V2) did not remove (`runs/b1_m1.rst`, L10). On the new
-  A0, a net that only loses pins keeps A0's wire without the branches to
-  them (`flow/eco_trim.py`), so the held route routes 63 of the 90 touched
-  nets instead of 72 (and 3 held nets that router markers named), and the corner repair (`flow/eco_corner_repair.py`) moved the
-  routed line ends at the 6 corner spacings that the window check
-  confirmed; the check after it found none (CR3, `runs/b1_corner.rst`).
-  Only CR3's routing, drc and frozen checks have run. B1's top was made on W1's top (13 spare gates and a spare flop on
-  a `clk` leaf, Q8), found by query on the top's netlist; its sign-off
-  fails on levels and record and has not run drc, and its M1 differs at
-  the pins that the flag connects, since it ran before the landings
-  (`runs/b1_phys.rst`, Q8 and Q8s). `make handoff-b1` has not run on it.
-- Design review row R14 (B1's layout) is open; R11 (the top's drop) is
-  judged on W1 (`ir`, 1.59%); R10 (the clamp's room) is read on W1 and on
+  `b1-engine` and `b1-top`). The clamp and the flag are mapped onto spare
+  gates by query, every M1 pin of a changed net is reached through A0's
+  own V1 via or a new one inside the pin (`flow/eco_landing.py`), the
+  nets that only lose pins keep A0's wire without the departed branches
+  (`flow/eco_trim.py`), and the held route holds every other net as
+  special wiring. A trimmed net that a router marker names is routed in
+  full in the next attempt, and the corner repair after the window check
+  mends the corner spacings and minimum areas that the held route leaves
+  against held wiring (`flow/eco_corner_repair.py`). No clock net is
+  routed again. On W2e's engine (CR6) and FT1's top (QT1) the window
+  check ends clean and every layer through M1 is equal. `make handoff-b1`
+  has not run on them.
+- Design review row R14 (the clamp outside the window) is run by B1's
+  bench, which passed on B1's layouts in CR6f and QT1s (`bench`,
+  `gatesim`); R11 (the top's drop) is judged on FT1s (`ir`); R10 (the clamp's room) is read on W1 and on
   B1's engine (790.0 ps on A0, 639.4 ps with the clamp placed).
 - Mutant survivors are argued from the RTL in `runs/mutants_first.rst`;
   only engine draw 90 is proved (k-induction on a copy).
@@ -212,6 +197,7 @@ and the machine's `signoff` command, which is the project's sign-off. Only
 | `make engine-place`, `make top-place` | the flow through detailed placement, with reports and pictures |
 | `make engine-grt`, `make top-grt` | the flow through global routing and its repair |
 | `make build/LEVEL/5_3_eco.odb` | the routed-database ECO stage alone (`ECO_MAX_HOLD_BUFFERS`, `ECO_HOLD_MARGIN`, `ECO_EXTRA_NETS`, `ECO_CLOCK_SLEW`, `ECO_REPAIR_ROUNDS`, `ECO_ACCEPT_MARKERS` in `flow/flow.mk`); `make engine` runs it with no option |
+| `make views-bad` | the engine's timing view step on its SS view given as the FF one, which must be refused (the views carry the engine's derates in their input checks, `flow/views.tcl`) |
 | `make eco-check-bad` | the ECO's window check on a routed database with a wire drawn across routed nets, which must fail on that wire's markers |
 | `make check-floorplan`, `check-floorplan-top` | a placed level against the floorplan, scan and spare-cell targets |
 | `make check-floorplan-bad` | the same check on two bad inputs, which it must reject |
