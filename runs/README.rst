@@ -135,11 +135,11 @@ NT1    top          global route      +2.5      0.0       +6.9      0        -- 
 FH1t   top          GDS, ECO buffers  +24.1     0.0       -11.1     --       0     --           c9e9f58
 FH1ts  top          signoff, stopped  --        --        -0.9      --       0     --           ad1d208
 EW1    engine       ECO stage (W2)    +9.9      0.0       -6.4      --       --    --           e64175a
-FT1    top          GDS, ECO buffers  +24.1     0.0       +5.1      --       0     --           d9965a3
-FT1s   top          signoff (FT1)     @FT1S@
+FT1    top          GDS, ECO buffers  +24.1     0.0       +5.1      --       0     --           95b17d1
+FT1s   top          signoff (FT1)     +21.2     0.0       +5.1      --       0     2,613.6      95b17d1
 FT1f   top, engine  flat timing       +9.9      0.0       +1.1      --       --    --           2f77fa9
-CR6f   engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       d9965a3
-QT1    top B1       GDS, metal ECO    --        --        --        --       0     --           d9965a3
+CR6f   engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       95b17d1
+QT1    top B1       GDS, metal ECO    --        --        --        --       0     --           95b17d1
 QT1s   top B1       signoff (QT1)     @QT1S@
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 

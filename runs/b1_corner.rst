@@ -531,7 +531,7 @@ CR6f: B1's engine signed off
 The whole sign-off of CR6's engine, from B1's patched tree as ``make
 signoff`` runs it (``make b1-tree``, then in ``build/b1/tree``
 ``signoff run signoff/slice_engine_b1.toml -j 5 -D build=BUILD --record``),
-at d9965a3 with the pending list without B1's rows, 2,025 s:
+at 95b17d1 with the pending list without B1's rows, 2,025 s:
 
 ::
 

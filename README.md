@@ -25,8 +25,8 @@ off at both levels, each run with `--record`:
 | level | run | verdict | figures |
 |---|---|---|---|
 | A0 engine | W2es at 1e6b9f0 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, drop 0.53% |
-| A0 top | FT1s at @COMMIT@ | @TOP_VERDICT@ | @TOP_FIGS@ |
-| B1 engine | CR6f at @COMMIT@ | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, 78.3 mW |
+| A0 top | FT1s at 95b17d1 | `SIGNOFF PASS` | setup +21.2 ps, hold +5.1 ps, port skew 44.1 ps against 47.15, drop 1.59%, 350.9 mW with the engines |
+| B1 engine | CR6f at 95b17d1 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, 78.3 mW |
 | B1 top | QT1s at @COMMIT@ | @B1TOP_VERDICT@ | @B1TOP_FIGS@ |
 
 Flat timing across the hierarchy passes on A0's sign-off netlists and
@@ -58,7 +58,7 @@ run's commit.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (W1 passed on the outline of RTL freeze) | `signoff` W2es |
-| top sign-off | `SIGNOFF PASS` | @TOP_ROW@ | `signoff` FT1s |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` FT1s |
 | B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` CR6f (`runs/b1_corner.rst`) |
 | B1 sign-off, top | `SIGNOFF PASS` | @B1TOP_ROW@ | `signoff` QT1s (`runs/b1_phys.rst`) |
 | B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` on CR6 and QT1 |
@@ -68,12 +68,12 @@ run's commit.
 | engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` W2es (`clocks`) |
 | engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` W2es |
 | engine gate-level simulation | bench passes on the netlists | pass | `signoff` W2es (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top @TOP_IR@ with the engines' power counted | `signoff` W2es, FT1s (`ir`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.13 mV) with the engines' power counted | `signoff` W2es, FT1s (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | @TOP_SETUP_ROW@ | `signoff` FT1s (`slack`) |
-| top hold | met at every corner | @TOP_HOLD_ROW@ | `signoff` FT1s (`slack`) |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 34.2 ps; no data pin over | `signoff` W1 (`clocks`, `electrical`) |
-| top LVS, equivalence, crossings, routing, DRC | clean | pass (0 router markers) | `signoff` W1 |
+| top setup at 943 ps | met at SS, TT, FF | met, worst +21.2 ps (func, SS) | `signoff` FT1s (`slack`) |
+| top hold | met at every corner | met, worst +5.1 ps (FF) | `signoff` FT1s (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 52.2 ps; no data pin over | `signoff` FT1s (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` FT1s |
 | flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.9 ps (func, SS), hold +1.1 ps (FF, inside an engine), +6.0 ps at the engines' pins | `make flat-timing` FT1f on FT1s's and W2es's netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
@@ -87,7 +87,7 @@ run's commit.
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` W1 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` W1 |
-| power | (recorded) | engine 77.5 mW in the workload; top 348.3 mW with its four engines | `signoff` W1 (`power`) |
+| power | (recorded) | engine 78.1 mW in the workload (W2es); top 350.9 mW with its four engines (FT1s) | `signoff` (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
