@@ -212,3 +212,13 @@ at 8 threads beside it: ``10 passed, 0 failed``, wall time 678 s (11:18).
 The engine to global placement took 562 s and the top's function checks
 658 s, both slowed by the sign-off run beside them. The later commits
 change only records, documents and ``signoff/pending``.
+
+CI on 0b41634
+-------------
+
+``bash .ci/run`` with ``CI=true`` and an empty HOME on a clean clone of
+0b41634 (the derated engine views, the top's trunk rule, the ECO access
+check, B1's route attempts and corner repair), while B1's top sign-off ran
+its drc at 6 threads beside it: ``10 passed, 0 failed``, wall time 629 s.
+No ``../shared`` lay beside that clone, so its ``lock`` item had nothing to
+compare.
