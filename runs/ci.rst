@@ -220,5 +220,3 @@ CI on 0b41634
 0b41634 (the derated engine views, the top's trunk rule, the ECO access
 check, B1's route attempts and corner repair), while B1's top sign-off ran
 its drc at 6 threads beside it: ``10 passed, 0 failed``, wall time 629 s.
-No ``../shared`` lay beside that clone, so its ``lock`` item had nothing to
-compare.
