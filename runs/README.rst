@@ -140,7 +140,7 @@ FT1s   top          signoff (FT1)     +21.2     0.0       +5.1      --       0  
 FT1f   top, engine  flat timing       +9.9      0.0       +1.1      --       --    --           2f77fa9
 CR6f   engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       95b17d1
 QT1    top B1       GDS, metal ECO    --        --        --        --       0     --           95b17d1
-QT1s   top B1       signoff (QT1)     @QT1S@
+QT1s   top B1       signoff, FAIL     --        --        --        --       0     --           95b17d1
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's,

@@ -474,3 +474,24 @@ none:
 A dry run of the same target on FH1t's first top had been killed by the
 kernel's out-of-memory killer in its window check, beside the top's ECO
 route and two sign-off runs; the target needs about 20 GB there.
+
+QT1s: B1's top sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/slice_compounder_b1.toml -j 6 -D build=BUILD
+--record`` from B1's tree at 95b17d1, 3,486 s: 26 checks passed, equiv
+against B1's RTL, frozen, lvs, routing, slack, bench, gatesim, mutants
+and drc among them, and three could not run:
+
+::
+
+  ERROR power        0 of 1 items passed, 618 s
+          error run: macro.report: there is no file build/signoff/slice_engine_b1/report.json
+  ERROR levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL slice_compounder_b1 (not signed off): 26 passed; failed: power, ir, levels
+
+The configuration looked for B1's engine run in the tree's own default
+folder, while ``make signoff`` (``scripts/signoff_all.sh``) writes it to
+``BUILD/signoff/slice_engine_b1_full``, where CR6f had run. The
+configuration now names that folder, and the whole run was started
+again (QT1s2).

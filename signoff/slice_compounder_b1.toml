@@ -21,9 +21,9 @@ name = "slice_engine"
 lef = "$build/slice_engine_b1/6_final.lef"
 gds = "$build/slice_engine_b1/6_final.gds"
 lib = { slow = "$build/slice_engine_b1/6_final_SS.lib", typical = "$build/slice_engine_b1/6_final_TT.lib", fast = "$build/slice_engine_b1/6_final_FF.lib" }
-# the B1 engine's whole run, from the same tree in its default folder: A0's
+# the B1 engine's whole run, in the folder that make signoff gives it: A0's
 # run of the engine is on another GDS and RTL
-report = "build/signoff/slice_engine_b1/report.json"
+report = "$build/signoff/slice_engine_b1_full/report.json"
 
 # B1's RTL synthesized with the flow's settings, against which equivalence
 # proves the ECO's netlist
