@@ -20,8 +20,11 @@ define b1_copy
 	cd $(1) && python3 -m model.test_model
 endef
 
+# the copy's build is a link to the checkout's, so that B1's sign-off reads
+# the layouts inside its project and records their hashes
 b1-tree:
 	$(call b1_copy,$(B1_TREE),$(B1_RTL_PATCH) $(B1_TEST_PATCHES))
+	ln -sfn $(abspath $(BUILD_ROOT)) $(B1_TREE)/build
 
 # every run of B1's bench on B1's RTL
 b1-bench: b1-tree

@@ -73,8 +73,8 @@ engine_side() {
   run scan_sim_engine make -s scan-sim-engine
   run b1_tree make -s b1-tree
   run build_engine_b1 make b1-engine NUM_CORES="$side_cores"
-  signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml "$build/signoff/slice_engine_b1_full" \
-    "$side_cores" -D build="$build" --record
+  signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_full \
+    "$side_cores" --record
   run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
     XOR_A0=build/slice_engine/6_final.gds
 }
@@ -88,8 +88,8 @@ signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_co
 top_signoff_pid=$!
 wait "$engine_side_pid"
 run build_top_b1 make b1-top NUM_CORES="$side_cores"
-signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml "$build/signoff/slice_compounder_b1_full" \
-  "$side_cores" -D build="$build" --record
+signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_full \
+  "$side_cores" --record
 run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
   XOR_A0=build/slice_compounder/6_final.gds
 wait "$top_signoff_pid"

@@ -5,10 +5,10 @@ design = "design.json"
 # revision B1 of the top: a metal-only ECO on A0's final database
 # (eco/b1.mk, flow/b1_map.py, flow/b1_eco.tcl) that reads the B1 engine's
 # views. It runs from a copy of the checkout with eco/b1_rtl.patch applied
-# (make b1-tree), so that the RTL is B1's; build is the checkout's build
-# folder, which -D build=FOLDER sets.
+# (make b1-tree), so that the RTL is B1's. build is the copy's link to the
+# checkout's build folder.
 [vars]
-build = "../.."
+build = "build"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -4,9 +4,11 @@ design = "designs/slice_engine.json"
 # revision B1 of the engine: a metal-only ECO on A0's final database
 # (eco/b1.mk, flow/b1_map.py, flow/b1_eco.tcl). It runs from a copy of the
 # checkout with eco/b1_rtl.patch applied (make b1-tree), so that the RTL is
-# B1's; build is the checkout's build folder, which -D build=FOLDER sets.
+# B1's. build is the copy's link to the checkout's build folder, so that
+# the layouts lie inside the project and the run records their hashes,
+# which the top's levels check compares.
 [vars]
-build = "../.."
+build = "build"
 
 [[macro]]
 name = "fakeram_256x64"
