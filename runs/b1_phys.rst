@@ -495,3 +495,30 @@ folder, while ``make signoff`` (``scripts/signoff_all.sh``) writes it to
 ``BUILD/signoff/slice_engine_b1_full``, where CR6f had run. The
 configuration now names that folder, and the whole run was started
 again (QT1s2).
+
+QT1s2: the whole run again
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same run at 2f77fa9's configuration fix (``-j 8``), 2,854 s in drc:
+power (B1's engine counted from CR6f), ir, drc, lvs, equiv, frozen,
+routing, slack and the rest passed, 28 checks, and ``levels`` failed:
+
+::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail slice_engine: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL slice_compounder_b1 (not signed off): 28 passed; failed: levels
+
+CR6f ran with ``-D build=`` an absolute folder outside B1's tree, and its
+report lists the hashes of the project's own inputs only, so it holds no
+hash of the engine GDS that it judged; A0's engine run, with its layouts
+under the project's ``build``, lists its GDS. B1's tree now has a
+``build`` link to the checkout's build folder (``make b1-tree``), both B1
+configurations default to it, and ``scripts/signoff_all.sh`` runs them
+so. A check of the link (``--only placement`` from the tree) recorded
+``build/slice_engine_b1/6_final.odb`` among its inputs. Its figures: setup
++24.5 ps, hold +3.2 ps, and a power of 38.6 mW with a drop of 1.07%,
+which leave out the four engines, since a top counts a block's power only
+from a run of its own that judged the same GDS (as in T16s). B1's engine
+sign-off was started again on that form (CR6f2); B1's top sign-off has
+not been run again on it.

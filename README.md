@@ -27,7 +27,7 @@ run with `--record`, while B1's top is not yet:
 | A0 engine | W2es at 1e6b9f0 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, drop 0.53% |
 | A0 top | FT1s at 95b17d1 | `SIGNOFF PASS` | setup +21.2 ps, hold +5.1 ps, port skew 44.1 ps against 47.15, drop 1.59%, 350.9 mW with the engines |
 | B1 engine | CR6f at 95b17d1 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, 78.3 mW |
-| B1 top | QT1s at 95b17d1 | `SIGNOFF FAIL` | 26 checks pass (equiv, frozen, lvs, routing, slack, drc among them); power, ir and levels could not read B1's engine run, whose folder the configuration named wrongly; run again as QT1s2 with the folder corrected |
+| B1 top | QT1s2 at 2f77fa9 | `SIGNOFF FAIL` | 28 checks pass (equiv, frozen, lvs, routing, slack, power, ir, drc among them); `levels` fails because B1's engine run recorded no hash of the GDS it judged (run from outside B1's tree); the runs' folder is fixed and the two runs are to be made again |
 
 Flat timing across the hierarchy passes on A0's sign-off netlists and
 parasitics (FT1f: boundary hold +6.0 ps at FF, `runs/flat_hold.rst`),
@@ -60,7 +60,7 @@ run's commit.
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (W1 passed on the outline of RTL freeze) | `signoff` W2es |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` FT1s |
 | B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` CR6f (`runs/b1_corner.rst`) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off yet: QT1s passed 26 checks and failed on the B1 engine run's folder (power, ir, levels); QT1s2 runs again | `signoff` QT1s (`runs/b1_phys.rst`) |
+| B1 sign-off, top | `SIGNOFF PASS` | not signed off: QT1s2 passes 28 checks and fails `levels` alone (B1's engine run holds no hash of its GDS) | `signoff` QT1s2 (`runs/b1_phys.rst`) |
 | B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` on CR6 and QT1 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.9 ps (func, SS) | `signoff` W2es (`slack`) |
