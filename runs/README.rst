@@ -141,6 +141,7 @@ FT1f   top, engine  flat timing       +9.9      0.0       +1.1      --       -- 
 CR6f   engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       95b17d1
 QT1    top B1       GDS, metal ECO    --        --        --        --       0     --           95b17d1
 QT1s   top B1       signoff, FAIL     --        --        --        --       0     --           95b17d1
+CR6f2  engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       113368c
 QT1s2  top B1       signoff, FAIL     +24.5     0.0       +3.2      --       0     --           2f77fa9
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 

@@ -549,3 +549,19 @@ compare with; the run's rows are now B1's engine rows of
 every layer through M1 is the same``. A first start of this run, with
 the pending rows for B1's record and levels still listed, was stopped
 after 26 minutes, since a row under which nothing fails fails the run.
+
+CR6f2: the same, from B1's tree with its build link
+---------------------------------------------------
+
+The whole sign-off of CR6's engine again, at 113368c, which gives B1's
+tree a ``build`` link (``signoff run signoff/slice_engine_b1.toml -j 12
+--out build/signoff/slice_engine_b1_full --record`` in ``build/b1/tree``):
+
+::
+
+  SIGNOFF PASS slice_engine_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The same figures as CR6f (setup +9.9 ps, hold +1.1 ps, 78.3 mW), and its
+report now lists ``build/slice_engine_b1/6_final.gds`` among its inputs,
+which B1's top's ``levels`` check needs. B1's top was not signed off again
+after it.

@@ -27,7 +27,7 @@ run with `--record`, while B1's top is not yet:
 | A0 engine | W2es at 1e6b9f0 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, drop 0.53% |
 | A0 top | FT1s at 95b17d1 | `SIGNOFF PASS` | setup +21.2 ps, hold +5.1 ps, port skew 44.1 ps against 47.15, drop 1.59%, 350.9 mW with the engines |
 | B1 engine | CR6f at 95b17d1 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, 78.3 mW |
-| B1 top | QT1s2 at 2f77fa9 | `SIGNOFF FAIL` | 28 checks pass (equiv, frozen, lvs, routing, slack, power, ir, drc among them); `levels` fails because B1's engine run recorded no hash of the GDS it judged (run from outside B1's tree); the runs' folder is fixed and the two runs are to be made again |
+| B1 top | QT1s2 at 2f77fa9 | `SIGNOFF FAIL` | 28 checks pass (equiv, frozen, lvs, routing, slack, power, ir, drc among them); `levels` fails because B1's engine run recorded no hash of the GDS it judged (run from outside B1's tree); B1's engine passed again from B1's tree (CR6f2, with its GDS recorded); the top's run is to be made again |
 
 Flat timing across the hierarchy passes on A0's sign-off netlists and
 parasitics (FT1f: boundary hold +6.0 ps at FF, `runs/flat_hold.rst`),
