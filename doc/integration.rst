@@ -372,8 +372,10 @@ one OpenSTA session each. Its port budgets count from the registers that
 the top's sign-off counted them from (the reference pins of its
 constraints at the same mode and corner): linked flat, the mean clock
 arrival of the SDC helper would take in the engines' registers, whereas
-the top, with the engines as macros, counts its own. The engine repairs hold with a 10 ps margin for
-the 4 to 6 ps that a block loses in flat timing (``flow/flow.mk``).
+the top, with the engines as macros, counts its own. The engine repairs hold with a 10 ps margin for the
+gap between the flow's estimate and the extraction (``flow/flow.mk``); on
+FT1f, flat timing read the same worst hold inside an engine as the engine's
+own sign-off, +1.1 ps at FF (``runs/flat_hold.rst``).
 
 Revision B1
 -----------

@@ -92,8 +92,11 @@ CTS_ROOT_BUF := BUFx12_ASAP7_75t_L
 CTS_BUFS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # repair margins in ps: setup for the gap between the flow's estimate and
-# sign-off's extraction, hold in the engine for the 4 to 6 ps that a block
-# loses in flat timing
+# sign-off's extraction, hold in the engine for the same gap (W2: a port
+# path at +0.2 ps on global route's estimate read -6.4 ps on the ECO
+# stage's extraction, runs/signoff_all.rst). Inside an engine, flat timing
+# read the engine's own worst hold (FT1f: +1.1 ps at FF at both,
+# runs/flat_hold.rst)
 SETUP_MARGIN := 10
 slice_engine_HOLD_MARGIN := 10
 # at the top the margin is the gap between the flow's hold slack on the
