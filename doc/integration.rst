@@ -438,6 +438,43 @@ file                      source in the level's folder     written by
                                                            port drivers, from which the views were written
 ========================= ================================ ===================================================
 
+What each revision hands off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================== ===================================================
+item                                        where
+=========================================== ===================================================
+A0's views of both levels                   ``build/handoff/a0/slice_compounder/`` and
+                                            ``build/handoff/a0/slice_engine/`` (``make handoff``),
+                                            the eleven files of the table above for each level
+B1's views of both levels                   ``build/handoff/b1/slice_compounder/`` and
+                                            ``build/handoff/b1/slice_engine/``
+                                            (``make handoff-b1``), the same eleven files
+constraints by mode (both revisions)        ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` in each
+                                            level's folder, copied from ``constraints/``; the
+                                            budgets they hold are described under Port timing
+                                            budgets
+B1's RTL patch                              ``eco/b1_rtl.patch``, applied with ``patch -p1`` to
+                                            the checkout's ``rtl/`` (``make b1-tree`` applies it
+                                            to a copy under ``build/b1/tree``); the model's and
+                                            the bench's changes are ``eco/b1_model.patch`` and
+                                            ``eco/b1_bench.patch``
+B1's script                                 ``make b1-engine`` and then ``make b1-top``
+                                            (``eco/b1.mk``) on A0's final databases: B1's RTL
+                                            synthesised, the changed cones mapped onto spare
+                                            gates (``flow/b1_map.py``), the edits and the held
+                                            route (``flow/b1_eco.tcl``,
+                                            ``flow/eco_held_route.sh`` and the ``flow/eco_*``
+                                            scripts it calls), then the final stage, the views
+                                            and the GDS as for A0; ``make xor`` compares every
+                                            layer through M1 with A0's
+clock notes                                 Clocks, above
+reset notes                                 Resets, above
+bump points                                 Bump points, above, and
+                                            ``signoff/slice_compounder.bumps.toml``
+scan ports and chains                       Scan, above
+=========================================== ===================================================
+
 The kit has one set of extraction rules, so one SPEF serves every corner.
 The kit's SRAMs have no layout, so each GDS holds the SRAM cells without
 geometry. A missing or empty file fails its level, names every such file

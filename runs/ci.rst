@@ -220,3 +220,14 @@ CI on 0b41634
 0b41634 (the derated engine views, the top's trunk rule, the ECO access
 check, B1's route attempts and corner repair), while B1's top sign-off ran
 its drc at 6 threads beside it: ``10 passed, 0 failed``, wall time 629 s.
+
+CI on 2952c64
+-------------
+
+``bash .ci/run`` under ``nice -n 19`` with ``CI=true`` and an empty HOME on
+a clean clone of 2952c64 (``make signoff`` with the release bars and the
+hand-off views; nothing that CI runs changed since 0b41634), on a new
+machine while the release run's engine flow ran at 8 threads beside it:
+``10 passed, 0 failed``, wall time 539 s (8:59). The longest lanes: the
+top's function checks 538 s, the engine to global placement 398 s and the
+engine's function checks 371 s.
