@@ -7,12 +7,15 @@
 # the hierarchy, the floorplan, scan and spare check on each final
 # database, the four-state reset check, the layer XOR of A0 and B1 through
 # M1 at both levels, B1's gate count, and the hand-off views of both
-# revisions (make handoff, make handoff-b1). The sign-off runs apply the
-# release bars (--release: an item on a pending list fails). One line a
-# check; a check passes only on its own pass (SIGNOFF PASS for the
-# sign-off runs, exit 0 for the others). The sign-off runs' other verdicts
-# (OPEN, FAIL) are printed as they are. A step that cannot run fails, and a step whose input failed
-# still runs and fails on its own.
+# revisions (make handoff, make handoff-b1). Each configuration's sign-off
+# runs twice: first with --record, which writes its figures to
+# runs/signoff.csv, then with --release (the release bars: an item on a
+# pending list fails, and the figures are compared with the record), which
+# the command refuses to combine with --record. One line a check; a check
+# passes only on its own pass (SIGNOFF PASS for the sign-off runs, exit 0
+# for the others). The sign-off runs' other verdicts (OPEN, FAIL) are
+# printed as they are. A step that cannot run fails, and a step whose
+# input failed still runs and fails on its own.
 #
 # Work that does not depend on other work runs side by side, each with a
 # pinned thread count (15 cores): the engine's sign-off and B1's engine
@@ -20,6 +23,7 @@
 #   ENGINE_CORES  the engine flow, alone on the machine (8)
 #   TOP_CORES     the top's flow and the top's sign-off (8)
 #   SIDE_CORES    the work beside them (6)
+#   RELEASE_CORES each engine release run, two side by side (5)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -71,13 +75,12 @@ run build_engine make engine NUM_CORES="$engine_cores"
 # beside the top's flow: the engine's sign-off, its scan shift simulation,
 # then B1's engine and its sign-off in B1's tree
 engine_side() {
-  signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores" \
-    --release --record
+  signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores" --record
   run scan_sim_engine make -s scan-sim-engine
   run b1_tree make -s b1-tree
   run build_engine_b1 make b1-engine NUM_CORES="$side_cores"
   signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_full \
-    "$side_cores" --release --record
+    "$side_cores" --record
   run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
     XOR_A0=build/slice_engine/6_final.gds
 }
@@ -87,17 +90,25 @@ engine_side_pid=$!
 run build_top make top NUM_CORES="$top_cores"
 
 # the top's sign-off beside B1's top, which waits for B1's engine
-signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$top_cores" \
-  --release --record &
+signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$top_cores" --record &
 top_signoff_pid=$!
 wait "$engine_side_pid"
 run build_top_b1 make b1-top NUM_CORES="$side_cores"
 signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_full \
-  "$side_cores" --release --record
+  "$side_cores" --record
 run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
   XOR_A0=build/slice_compounder/6_final.gds
 wait "$top_signoff_pid"
 
+# the release runs read the rows that the record runs wrote: the engines'
+# beside the short checks, then the tops'
+release_cores=${RELEASE_CORES:-5}
+signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$release_cores" \
+  --release &
+release_engine_pid=$!
+signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
+  "$release_cores" --release &
+release_engine_b1_pid=$!
 run scan_sim_top make -s scan-sim-top &
 scan_top_pid=$!
 run flat_timing make -s flat-timing
@@ -105,7 +116,13 @@ run floorplan_engine_final make -s check-floorplan-final
 run floorplan_top_final make -s check-floorplan-top-final
 run reset_four_state make -s xcheck
 run b1_gates make -s b1-gates
-wait "$scan_top_pid"
+wait "$scan_top_pid" "$release_engine_pid" "$release_engine_b1_pid"
+signoff_run release_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_release" "$top_cores" \
+  --release &
+release_top_pid=$!
+signoff_run release_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_release \
+  "$side_cores" --release
+wait "$release_top_pid"
 run handoff make -s handoff
 run handoff_b1 make -s handoff-b1
 
