@@ -138,6 +138,8 @@ EW1    engine       ECO stage (W2)    +9.9      0.0       -6.4      --       -- 
 FT1    top          GDS, ECO buffers  +24.1     0.0       +5.1      --       0     --           95b17d1
 FT1s   top          signoff (FT1)     +21.2     0.0       +5.1      --       0     2,613.6      95b17d1
 FT1f   top, engine  flat timing       +9.9      0.0       +1.1      --       --    --           2f77fa9
+RL1    engine       make signoff,     +10.0     0.0       +0.7      --       0     --           2952c64
+                    sign-off refused
 CR6f   engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       95b17d1
 QT1    top B1       GDS, metal ECO    --        --        --        --       0     --           95b17d1
 QT1s   top B1       signoff, FAIL     --        --        --        --       0     --           95b17d1
@@ -231,7 +233,9 @@ Records
   the derived outlines, stopped by the engine's ECO route (its slack
   columns are global route's estimate after repair), and W2e, that
   engine's ECO stage again with threshold swaps (the final stage's
-  extraction, worse of SS and FF).
+  extraction, worse of SS and FF); RL1, the release run that stopped at
+  its first sign-off line (``--release`` with ``--record``), and RL2, the
+  release run.
 * ``clock_balance.rst``: K1 to K4, the engine's clock branches brought to
   the free registers' mean with the SRAM clocks on, and the interpolator's
   operand nets split by their loads, through global routing on W1's

@@ -298,3 +298,42 @@ engine's timing views carried its clock insertion and input paths into
 the top's hold checks without their OCV derates, so every copy read about
 10 ps (FF) and 20 ps (SS) less hold slack flat than in the top's own
 timing, and ``u_engine0`` had the least margin there.
+
+RL1: ``make signoff`` at 2952c64, stopped at its first sign-off line
+-------------------------------------------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh`` of 2952c64, every sign-off
+run with ``--release --record``, and ``make handoff`` and ``make
+handoff-b1`` at its end) from an empty build folder in a clean clone, on a
+new machine of 15 cores and 47 GB, started 02:54 UTC. The engine's flow ran
+alone at 8 threads and passed in 6,001 s:
+
+::
+
+  1_synth 46 s, 2_1_init 13 s, 2_2_macros 1 s, 2_3_power 65 s,
+  3_1_global_place 249 s, 3_2_detail_place 59 s, 4_cts 518 s,
+  5_1_grt 427 s (setup -3.7 ps, hold +0.2 ps after repair, as W2),
+  5_2_route 3,817 s (peak 28.8 GB), 5_3_extract 154 s, 5_3_eco 131 s,
+  6_final 162 s, views 119 s, 118 s and 106 s
+
+The ECO stage read hold -6.1 ps at SS and -0.6 ps at FF on two endpoints
+and repaired both by the same two threshold swaps as W2e (``input11246``
+and ``hold12389``, BUFx2 from LVT to RVT), so no wire changed and no route
+ran. The final stage's extraction read setup +10.0 ps and hold +0.7 ps at
+the worse of SS and FF (W2e: +9.9 ps and +1.1 ps, and hold -6.4 ps before
+the ECO at SS; whether the databases differ was not read, since W2e's
+folder was on the earlier machine). The first sign-off line then ended at
+once:
+
+::
+
+  PASS  build_engine                   6001 s
+  ERROR: signoff_engine                    1 s
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The sign-off command refuses ``--release`` together with ``--record``. Every
+later sign-off line would have ended so, and flat timing reads the
+sign-off runs' netlists, so the run was stopped by hand at 04:31 during the
+top's flow. ``scripts/signoff_all.sh`` now records each configuration in one
+run and judges it with ``--release`` against that record in a second
+(58e6f68); run RL2 starts again from an empty folder.
