@@ -223,3 +223,14 @@ check-floorplan-top-final: $(BUILD_ROOT)/$(TOP)/6_final.odb
 # (scripts/signoff_all.sh)
 signoff:
 	scripts/signoff_all.sh
+
+# the README's layout pictures: each level's final-stage picture
+# (flow/final.tcl writes build/LEVEL/6_final.png) scaled down with
+# ImageMagick into doc/images, A0's engine and top and B1's top
+.PHONY: pictures
+PICTURE_SIZE_slice_engine := 450x620
+PICTURE_SIZE_slice_compounder := 1000x523
+PICTURE_SIZE_slice_compounder_b1 := 1000x523
+pictures: $(foreach level,slice_engine slice_compounder slice_compounder_b1,doc/images/$(level)_final.png)
+doc/images/%_final.png: $(BUILD_ROOT)/%/6_final.png
+	convert $< -resize $(PICTURE_SIZE_$*) PNG8:$@
