@@ -16,23 +16,21 @@ in ``doc/plan.rst``.
 Status
 ------
 
-Revision A0 on these outlines is not signed off. The engine's ``signoff``
-run (O2e2s, ``runs/engine_outline.rst``) passed 27 checks, slack among them
-(setup +19.7 ps, hold +3.2 ps), and failed ``routing`` on one M2 corner
-spacing beside a hold buffer of its ECO stage. The top's run (T16s) failed
-``slack`` on one input-port hold path (-2.1 ps at FF, ``s_axis_tdata[22]``)
-and ``clocks`` on a spare flop's port skew. The views in
-``build/slice_engine/`` and ``build/slice_compounder/`` are those of O2e2
-and T16. The last signed-off A0 is run W1 on the outlines of RTL freeze
-(147.0 x 205.74 um and 624.0 x 312.0 um, ``runs/signoff_all.rst``). Flat
-timing and the scan shift simulations have not run on the new layouts.
-
-Revision B1 is not signed off and has not been made on the new A0. On W1's
-engine its pin landings leave every layer through M1 unchanged and
-``frozen`` passes, while the held route leaves corner spacings against kept
-wiring (``runs/b1_m1.rst``, L10). B1's top was made in metal on W1's top
-(Q8), and its sign-off fails on ``levels`` and ``record`` with ``drc`` not
-run (Q8s). ``make handoff-b1`` has not run on it.
+The block is not signed off. The last whole run from an empty build
+folder, RL2 (``make signoff`` at 58e6f68, ``runs/signoff_all.rst``), gave
+``SIGNOFF PASS`` for A0's engine (setup +10.0 ps, hold +0.7 ps) and for
+B1's engine (every layer through M1 equal to A0's), and flat timing across
+the hierarchy passed at SS and FF in both modes. A0's top failed
+``clocks`` alone: one port register, ``u_merge.read_pointer_q[0]``, is
+clocked 53.3 ps ahead of the mean of the 254 port registers on ``clk``,
+against a limit of 47.15 ps; sign-off's slack, which times each port
+path with its own register's clock arrival, passed (setup +20.4 ps, hold
++3.9 ps). B1's top has no layout from that run: its
+held route left a short against a held clock wire. Both items stand in
+``signoff/pending``. The views in ``build/slice_engine/`` and
+``build/slice_compounder/`` are those of the last ``make engine`` and
+``make top``; ``make handoff`` copies them with their sums, and
+``make handoff-b1`` needs a complete B1.
 
 Outline, pins and layers
 ------------------------

@@ -140,6 +140,15 @@ FT1s   top          signoff (FT1)     +21.2     0.0       +5.1      --       0  
 FT1f   top, engine  flat timing       +9.9      0.0       +1.1      --       --    --           2f77fa9
 RL1    engine       make signoff,     +10.0     0.0       +0.7      --       0     --           2952c64
                     sign-off refused
+RL2    engine       GDS (make         +10.0     0.0       +0.7      --       0     --           58e6f68
+                    signoff)
+RL2s   engine       signoff (RL2)     +10.0     0.0       +0.7      --       0     11,287       58e6f68
+RL2    engine B1    GDS, metal ECO    +10.0     0.0       +0.7      --       0     --           58e6f68
+RL2s   engine B1    signoff (RL2)     +10.0     0.0       +0.7      --       0     --           58e6f68
+RL2    top          GDS, ECO buffers  +21.2     0.0       +5.5      --       0     --           58e6f68
+RL2s   top          signoff (RL2),    +20.4     0.0       +3.9      --       0     2,617.9      58e6f68
+                    clocks failed
+RL2    top B1       held route, FAIL  --        --        --        --       1     --           58e6f68
 CR6f   engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       95b17d1
 QT1    top B1       GDS, metal ECO    --        --        --        --       0     --           95b17d1
 QT1s   top B1       signoff, FAIL     --        --        --        --       0     --           95b17d1

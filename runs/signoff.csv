@@ -22,13 +22,13 @@ slice_engine,core_area_um2,31301.1
 slice_engine,die_area_um2,32081.2
 slice_engine,excepted_endpoints,0
 slice_engine,exceptions,2
-slice_engine,hold_slack_ns,0.001132
+slice_engine,hold_slack_ns,0.000726
 slice_engine,period_ns,0.943
-slice_engine,power_mw,78.1235
-slice_engine,setup_slack_ns,0.009927
+slice_engine,power_mw,78.1285
+slice_engine,setup_slack_ns,0.009956
 slice_engine,synth_cells,79142
 slice_engine,timed_endpoints,36100
-slice_engine,wire_length_um,396889
+slice_engine,wire_length_um,396939
 slice_engine_b1,bench_lanes,2
 slice_engine_b1,bench_slice_ns,123247
 slice_engine_b1,cell_area_um2,11287.3
@@ -36,10 +36,10 @@ slice_engine_b1,core_area_um2,31301.1
 slice_engine_b1,die_area_um2,32081.2
 slice_engine_b1,excepted_endpoints,0
 slice_engine_b1,exceptions,2
-slice_engine_b1,hold_slack_ns,0.001132
+slice_engine_b1,hold_slack_ns,0.000726
 slice_engine_b1,period_ns,0.943
-slice_engine_b1,power_mw,78.3136
-slice_engine_b1,setup_slack_ns,0.009927
+slice_engine_b1,power_mw,78.3187
+slice_engine_b1,setup_slack_ns,0.009956
 slice_engine_b1,synth_cells,79242
 slice_engine_b1,timed_endpoints,36100
-slice_engine_b1,wire_length_um,397051
+slice_engine_b1,wire_length_um,397101

@@ -337,3 +337,132 @@ sign-off runs' netlists, so the run was stopped by hand at 04:31 during the
 top's flow. ``scripts/signoff_all.sh`` now records each configuration in one
 run and judges it with ``--release`` against that record in a second
 (58e6f68); run RL2 starts again from an empty folder.
+
+RL2: ``make signoff`` at 58e6f68
+--------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh`` of 58e6f68: each sign-off run
+first with ``--record``, then again with ``--release`` against that record,
+and the hand-off views at the end) from an empty build folder in a clean
+clone, started 04:36 UTC on the machine of RL1. Thread counts as in W1 and
+W2: the engine's flow alone at 8, the top's flow and sign-off at 8, the
+work beside them at 6, the engines' release runs at 5 each. Its lines, as
+it printed them until this record was written (08:32 UTC; the engines'
+release runs and the top's scan shift simulation were running, and the
+tops' release runs and the hand-off were still to come):
+
+::
+
+  PASS  build_engine                   6880 s
+  PASS  signoff_engine                 1678 s
+  PASS  scan_sim_engine                 181 s
+  PASS  b1_tree                          11 s
+  PASS  build_engine_b1                1049 s
+  PASS  build_top                      4283 s
+  PASS  signoff_engine_b1              1676 s
+  PASS  xor_engine                       36 s
+  FAIL  build_top_b1                    287 s
+  ERROR: signoff_top_b1                   1 s
+  FAIL  xor_top                           3 s
+  FAIL  signoff_top                    2331 s
+  PASS  flat_timing                     444 s
+  PASS  floorplan_engine_final            8 s
+  PASS  floorplan_top_final               8 s
+  PASS  reset_four_state                  5 s
+  PASS  b1_gates                         20 s
+
+A0's engine. Every stage as in RL1 (5_2_route 4,534 s on this busier
+machine), and its ``6_final.def`` equals RL1's byte for byte: the ECO stage
+read hold -6.1 ps at SS and repaired both endpoints by the same two
+threshold swaps, so no route ran. Sign-off (``--record``, 6 threads):
+``SIGNOFF PASS``, 28 checks; setup +10.0 ps (func, SS), hold +0.7 ps (FF,
+``u_window_banks.entry_flat[1414]`` to ``entry_flat[1350]``), port skew
+21.3 ps against 47.15 ps, clock slew 46.1 ps at TT, drop 0.53% (VSS),
+78.1 mW in the workload, routing 0 violations, equivalence of all 8,624
+registers. Scan shift through its 8 chains passes (1,079 flops a chain).
+
+B1's engine. ``make b1-engine`` on this A0 mapped the clamp onto 28 spare
+gates (14 a lane) and went the way of CR6: the first held route left two
+M2 end-of-line keep-outs between ``g_lane[0].u_weight.w1_q[6]`` and
+``_000783_``, the trimmed net ``w1_q[6]`` was routed in full in the second
+attempt, the window check then confirmed 9 added corner spacings, and the
+corner repair removed them, with no clock net routed again. Sign-off
+(``--record``): ``SIGNOFF PASS``, 28 checks, ``frozen``, ``equiv``
+against B1's RTL, ``lvs``, ``routing`` and ``drc`` among them, setup
++10.0 ps, hold +0.7 ps, 78.3 mW. The layer XOR against A0's engine finds
+every layer through M1 the same.
+
+A0's top. The flow from synthesis on RL2's engine views: clock tree
+119 s, global route 192 s, detailed route 1,789 s, 0 violations. The ECO
+stage's extraction read hold -13.2 ps at FF (FH1t: -11.1 ps) on 13
+endpoints below its 5 ps margin, mostly the engines' scan and sample
+inputs; threshold swaps and 7 hold buffers by ``repair_timing`` repaired
+them, and the incremental route with the access check routed the
+buffers to the end (1,511 s, 14.9 GB, no marker on a changed net, 22
+among kept nets alone, left to sign-off's routing check). The final
+stage read setup +21.2 ps and hold +5.5 ps.
+
+A0's top's sign-off (``--record``, 8 threads) passed 28 checks and failed
+``clocks`` on one item:
+
+::
+
+  fail port_skew/func/SS/clk: 0.053306 ns (at most 0.04715), u_merge.read_pointer_q[0]$_SDFF_PN0_/CLK at 0.4728, mean 0.5261; 1 of 254 port registers over
+  SIGNOFF FAIL slice_compounder (not signed off): 28 passed; failed: clocks
+
+Setup +20.4 ps (``s_axis_tdata[53]`` at SS), hold +3.9 ps (FF,
+``scan_in[10]`` into ``u_engine1/scan_in[2]``), clock slew 38.9 ps, drop
+1.59% (VDD, inside ``u_engine2``), 351.1 mW, routing, drc, lvs and equiv
+pass. FT1s had passed the same item at 44.1 ps. Sign-off counts 254 port
+registers on ``clk``; the flow's top tree hangs 83 of them on its own port
+trees (69 west, 14 east: ``logs/4_cts.log``), and ``read_pointer_q[0]``,
+the merge's read pointer, is clocked 53.3 ps ahead of the mean. Whether
+it is among the 83, and why it moved from FT1, was not read. Its rows
+in ``runs/signoff.csv`` were not kept, since the run did not sign off.
+
+Flat timing on the sign-off runs' netlists and SPEF (RL2's top with RL2's
+engine in all four places) passes in all four sessions:
+
+::
+
+  mode   corner     setup   setup TNS      hold    hold TNS     pulse   edge su   edge ho unannot   time      MB  verdict
+  func   SS          10.0         0.0       9.3         0.0     365.5      90.1      23.0       0  228.9    4301  pass
+  func   FF         152.7         0.0       0.7         0.0     409.2     222.5       6.6       0  227.8    4307  pass
+  shift  SS        4363.7         0.0       9.3         0.0    4894.0    4619.1      23.0       0  214.1    4303  pass
+  shift  FF        4604.5         0.0       0.7         0.0    4937.7    4751.5       6.6       0  214.3    4309  pass
+  FLAT TIMING PASS: 4 sessions
+
+The worst flat hold, +0.7 ps at FF, is the engine's own worst hold inside
+it (its sign-off read the same), and the engines' pins have +6.6 ps
+(FT1f: +6.0 ps). The final floorplan, scan and spare checks of both
+levels, the four-state reset check and B1's gate count pass.
+
+B1's top failed. ``make b1-top`` mapped the flag onto 13 spare gates and a
+spare flop, as QT1, and the held route left one marker:
+
+::
+
+  Short (net:clknet_leaf_8_clk_leaf0_regs net:u_regs_u_file_b1_n0)
+    bbox = (90.2880, 60.7150) - (90.3060, 60.8090) on Layer M3
+
+``u_regs_u_file_b1_n0`` is the flag's net from ``spare_g14_NAND2x1_0/Y``,
+whose pin reaches M2 through a new V1 via at (90.261, 60.795) um (its M2
+pad 90.242 to 90.280 um); the marker is the clock wire's M3 track 8 nm
+east of that pad. The recipe routes the kept net of such a marker again in
+the next attempt, but this one is a clock net, which B1 keeps, so
+``flow/b1_eco.tcl`` refused it and the target stopped. On FT1's top the
+same target, with the same spare groups (farthest 57.9 um from its pins'
+mean place, against 62.9 um here), routed clean (QT1); what differs between the two tops beside
+that spare gate was not read. The held database (``5_3_eco_held.odb``, read with
+``flow/eco_wire.py``'s decoder) shows how: the clock net is held as special
+wiring with an M3 wire at x 90.288 to 90.306 um from y 60.516 to
+61.254 um, and the flag net leaves its landing pad by an M2 stub east to
+90.306 um, a V2 at x 90.297 um and an M3 wire from y 60.723 to 60.804 um on
+that same track, then V3 to M4. So the router took its access point to
+the landing pin (``eco_landing_111``, whose box spans x 90.197 to
+90.325 um) on the M3 track that the held clock wire fills; why it found
+no access on the free track 36 nm west (x 90.261 um) was not read. A fix
+at the cause would keep a landing's access points off tracks that held
+wires fill, or move the landing; neither was written in this session.
+B1's top sign-off, its layer XOR and its hand-off views have no layout to
+judge.

@@ -13,68 +13,67 @@ weights every firing by its coherence factor, and merges the planes into one
 edge, the band with its six SRAMs, the sample input and the merge along the
 south](doc/images/slice_compounder_final.png)
 
-The picture is revision A0's routed top of run FT1, on the outlines
-derived from the netlist, written by `flow/final.tcl` and scaled down. The
-engine's own picture (run O2e2) is `doc/images/slice_engine_final.png`.
+The picture is revision A0's routed top of run RL2 (one `make signoff`
+from an empty build folder at 58e6f68), on the outlines derived from the
+netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
+The engine's own picture from the same run is
+`doc/images/slice_engine_final.png`.
 
-Status. The engine's outline is derived from its netlist at 52% and 1.4:1
-(151.362 x 211.95 um) and the top's from the engine's width
-(641.628 x 320.76 um, 2:1). On these outlines A0 is signed off at both levels and B1's engine is, each
-run with `--record`, while B1's top is not yet:
+Status. The block is not signed off. The release run RL2 (`make signoff`
+at 58e6f68, from an empty build folder in a clean clone,
+`runs/signoff_all.rst`) built both levels of A0 from synthesis and B1's
+engine from them, and its sign-off runs (`--record`) gave:
 
 | level | run | verdict | figures |
 |---|---|---|---|
-| A0 engine | W2es at 1e6b9f0 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, drop 0.53% |
-| A0 top | FT1s at 95b17d1 | `SIGNOFF PASS` | setup +21.2 ps, hold +5.1 ps, port skew 44.1 ps against 47.15, drop 1.59%, 350.9 mW with the engines |
-| B1 engine | CR6f at 95b17d1 | `SIGNOFF PASS` | setup +9.9 ps, hold +1.1 ps, 78.3 mW |
-| B1 top | QT1s2 at 2f77fa9 | `SIGNOFF FAIL` | 28 checks pass (equiv, frozen, lvs, routing, slack, power, ir, drc among them); `levels` fails because B1's engine run recorded no hash of the GDS it judged (run from outside B1's tree); B1's engine passed again from B1's tree (CR6f2, with its GDS recorded); the top's run is to be made again |
+| A0 engine | RL2, sign-off at 58e6f68 | `SIGNOFF PASS`, 28 checks | setup +10.0 ps, hold +0.7 ps, port skew 21.3 ps, drop 0.53%, 78.1 mW |
+| A0 top | RL2, sign-off at 58e6f68 | `SIGNOFF FAIL`: 28 checks pass, `clocks` fails on one item | port skew 53.3 ps against 47.15 ps at `u_merge.read_pointer_q[0]`; setup +20.4 ps, hold +3.9 ps, drop 1.59%, 351.1 mW |
+| B1 engine | RL2, sign-off at 58e6f68 | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +10.0 ps, hold +0.7 ps, 78.3 mW; layer XOR through M1 equal |
+| B1 top | RL2 | no layout | the held route left one M3 short between the flag's net and a held clock wire beside a new V1 landing, and B1 never routes a clock net again |
 
-Flat timing across the hierarchy passes on A0's sign-off netlists and
-parasitics (FT1f: boundary hold +6.0 ps at FF, `runs/flat_hold.rst`),
-since the engine's timing views carry its own OCV derates in their input
-checks (`flow/views.tcl`). The layer XOR through M1 finds every layer
-equal at both levels (CR6, QT1). Scan shift at the top (40 chains), both
-final floorplan checks and the four-state reset check pass on these
-layouts. They are not yet the result of one `make signoff` from an empty
-build folder. The engine is W2's routed engine with the ECO stage's two
-threshold swaps (W2e; the stage as it stands writes the same database,
-EW1 in `runs/eco_stage.rst`), and the top was built from its floorplan on
-that engine's corrected views (FT1, `runs/flat_hold.rst`). B1's engine
-(CR6, `runs/b1_corner.rst`) and top (QT1, `runs/b1_phys.rst`) were made by
-their make targets on those A0 databases.
+On RL2's layouts flat timing across the hierarchy passes in both modes
+at SS and FF (hold +0.7 ps inside an engine, +6.6 ps at the engines'
+pins), as do the engine's scan shift through its 8 chains, both final
+floorplan checks, the four-state reset check and B1's gate count. The
+engines' release runs (`--release`), the top's scan shift and the
+hand-off views were still running when this status was written. Earlier layouts, since lost with the machine that held
+them, had passed both A0 levels and B1's engine (W2es, FT1s, CR6f2) and
+flat timing (FT1f, `runs/flat_hold.rst`), and B1's top had passed every
+check but `levels` (QT1s2); none of those was one run from an empty
+folder. Both misses stand in `signoff/pending` with their best figures.
 
 ## Targets and results
 
 Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
-Figures are of revision A0's layouts on the derived outlines: the engine's
-rows of run W2e and its sign-off W2es, the top's of run W2t and its
-sign-off W2ts, where the run column names them. Rows that name W1 are of
-the outlines of RTL freeze (commit bb63d16) and were not measured again on
-the new ones. `runs/README.rst` gives each
-run's commit.
+Figures are of revision A0's layouts on the derived outlines: rows that
+name RL2 are of the release run's layouts and their sign-off runs, and the
+rest name the earlier run that measured them (W2, FT1, O2e2 and others,
+whose layouts were lost with the machine that held them). Rows that name
+W1 are of the outlines of RTL freeze (commit bb63d16) and were not measured
+again on the new ones. `runs/README.rst` gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (W1 passed on the outline of RTL freeze) | `signoff` W2es |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` FT1s |
-| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` CR6f (`runs/b1_corner.rst`) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off: QT1s2 passes 28 checks and fails `levels` alone (B1's engine run holds no hash of its GDS) | `signoff` QT1s2 (`runs/b1_phys.rst`) |
-| B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` on CR6 and QT1 |
+| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL2 (W2es passed before) |
+| top sign-off | `SIGNOFF PASS` | not signed off: `SIGNOFF FAIL`, 28 checks pass, `clocks` fails on the port skew of one register (53.3 ps against 47.15 ps); FT1s passed on an earlier layout | `signoff` RL2 |
+| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL2 (CR6f and CR6f2 before) |
+| B1 sign-off, top | `SIGNOFF PASS` | not signed off: RL2 made no layout (held route short against a held clock wire); QT1s2 on an earlier top passed 28 checks and failed `levels` | `make b1-top` RL2, `signoff` QT1s2 (`runs/b1_phys.rst`) |
+| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL2); top: equal on QT1, no B1 top in RL2 | `make xor` on RL2 and QT1 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.9 ps (func, SS) | `signoff` W2es (`slack`) |
-| engine hold | met at every corner | met in func and shift at every corner, worst +1.1 ps (FF); input ports +2.3 ps (SS) | `signoff` W2es (`slack`) |
-| engine clock slew | 60 ps at TT | met, worst 46.2 ps | `signoff` W2es (`clocks`) |
-| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` W2es |
-| engine gate-level simulation | bench passes on the netlists | pass | `signoff` W2es (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.13 mV) with the engines' power counted | `signoff` W2es, FT1s (`ir`) |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +10.0 ps (func, SS) | `signoff` RL2 (`slack`) |
+| engine hold | met at every corner | met in func and shift at every corner, worst +0.7 ps (FF); input ports +6.0 ps (SS, `scan_in[3]`) | `signoff` RL2 (`slack`) |
+| engine clock slew | 60 ps at TT | met, worst 46.1 ps | `signoff` RL2 (`clocks`) |
+| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL2 |
+| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL2 (`gatesim`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL2 (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | met, worst +21.2 ps (func, SS) | `signoff` FT1s (`slack`) |
-| top hold | met at every corner | met, worst +5.1 ps (FF) | `signoff` FT1s (`slack`) |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data | met, worst clock pin 52.2 ps; no data pin over | `signoff` FT1s (`clocks`, `electrical`) |
-| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` FT1s |
-| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.9 ps (func, SS), hold +1.1 ps (FF, inside an engine), +6.0 ps at the engines' pins | `make flat-timing` FT1f on FT1s's and W2es's netlists and SPEF |
+| top setup at 943 ps | met at SS, TT, FF | met, worst +20.4 ps (func, SS) | `signoff` RL2 (`slack`) |
+| top hold | met at every corner | met, worst +3.9 ps (FF) | `signoff` RL2 (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 38.9 ps; no data pin over; port skew on `clk` missed, 53.3 ps against 47.15 ps at one of 254 port registers | `signoff` RL2 (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL2 |
+| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +10.0 ps (func, SS), hold +0.7 ps (FF, inside an engine), +6.6 ps at the engines' pins | `make flat-timing` RL2 on RL2's sign-off netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 151.362 x 211.95 um (1.40:1), derived from the netlist; 52.1% once placed, 54.3% after the tree, repair and routing (without fill), against 52% within a point and at most 57% | `check_floorplan.py` on O1's 3_place and O2e2's 6_final |
@@ -87,7 +86,7 @@ run's commit.
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` W1 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` W1 |
-| power | (recorded) | engine 78.1 mW in the workload (W2es); top 350.9 mW with its four engines (FT1s) | `signoff` (`power`) |
+| power | (recorded) | engine 78.1 mW in the workload; top 351.1 mW with its four engines | `signoff` RL2 (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
@@ -130,11 +129,13 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- Both revisions are signed off at both levels, but on layouts made stage
-  by stage across sessions, not by one `make signoff` from an empty build
-  folder (W2 stopped in the engine's ECO route and the top's global
-  route; both causes are fixed since). That run, the release checks
-  (`signoff run --release`) and the hand-off views of B1 are still to run.
+- The release run RL2 (`runs/signoff_all.rst`) signed off A0's engine and
+  B1's engine and missed two items: A0's top fails `clocks` on the port
+  skew of `u_merge.read_pointer_q[0]` (53.3 ps against 47.15 ps), and B1's
+  top stopped in its held route on an M3 short against a held clock wire
+  beside a new V1 landing. Each stands in `signoff/pending`. The release
+  checks (`signoff run --release`) have not passed on all four
+  configurations, and `make handoff-b1` has no B1 top to hand off.
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
   launching registers, and the interpolator's wide operand nets are split
@@ -153,7 +154,9 @@ of their own (`targets:...`).
   the route (X6r, `runs/eco_stage.rst`). At the top the stage routed
   2 and then 4 hold buffers to the end (FH1t, FT1, `runs/flat_hold.rst`);
   on the engine a route with new buffers needs about 28 GB and has only
-  been seen past the pass where W2 stopped (X6r1), not to its end.
+  been seen past the pass where W2 stopped (X6r1), not to its end. RL2's
+  top routed seven new hold buffers by that route to the end; RL2's engine
+  needed none (two threshold swaps).
 - Revision B1 (`eco/`, `flow/b1_map.py`, `flow/b1_eco.tcl`, targets
   `b1-engine` and `b1-top`). The clamp and the flag are mapped onto spare
   gates by query, every M1 pin of a changed net is reached through A0's
@@ -164,9 +167,11 @@ of their own (`targets:...`).
   full in the next attempt, and the corner repair after the window check
   mends the corner spacings and minimum areas that the held route leaves
   against held wiring (`flow/eco_corner_repair.py`). No clock net is
-  routed again. On W2e's engine (CR6) and FT1's top (QT1) the window
-  check ends clean and every layer through M1 is equal. `make handoff-b1`
-  has not run on them.
+  routed again. On W2e's engine (CR6), FT1's top (QT1) and RL2's engine
+  the window check ends clean and every layer through M1 is equal; on
+  RL2's top the held route left a short against a held clock wire, which
+  the recipe cannot route again (`runs/signoff_all.rst`, RL2).
+  `make handoff-b1` has not run on a complete B1.
 - Design review row R14 (the clamp outside the window) is run by B1's
   bench, which passed on B1's layouts in CR6f and QT1s (`bench`,
   `gatesim`); R11 (the top's drop) is judged on FT1s (`ir`); R10 (the clamp's room) is read on W1 and on
