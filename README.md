@@ -184,7 +184,8 @@ of their own (`targets:...`).
 The project needs the installed OpenROAD, OpenSTA, Yosys (with `read_slang`),
 Verilator, Icarus Verilog, Python 3, the ASAP7 platform of
 OpenROAD-flow-scripts read where it lies (`/opt/orfs/flow/platforms/asap7`),
-and the machine's `signoff` command, which is the project's sign-off. Only
+and the machine's `signoff` command, which is the project's sign-off.
+ImageMagick's `convert` serves `make pictures` alone. Only
 `SIGNOFF PASS` is signed off.
 
 ## Use
@@ -214,6 +215,7 @@ and the machine's `signoff` command, which is the project's sign-off. Only
 | `make eco-repair-bad` | the corner repair after the held route on the window check's bad wire, which it cannot mend, so the check after it must fail |
 | `make weight-paths`, `weight-paths-bad` | setup slack of the engine's weight register paths against a B1 clamp's 400 ps (review row R10), and its bad input |
 | `make handoff`, `handoff-b1`, `handoff-bad` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, a MANIFEST of sha256 sums) for A0 and B1 in `build/handoff/`, and the copy's failure on a missing view; `doc/integration.rst` tells chip integration how to use them |
+| `make pictures` | the README's layout pictures, scaled with ImageMagick's `convert` from each level's final-stage picture (`build/LEVEL/6_final.png`) into `doc/images/` |
 | `make bumps` | the top's supply feed points for sign-off's drop analysis (`signoff/slice_compounder.bumps.toml`) |
 
 The views of a level are in `build/LEVEL/`: `6_final.gds`, `6_final.lef`,
