@@ -347,9 +347,9 @@ and the hand-off views at the end) from an empty build folder in a clean
 clone, started 04:36 UTC on the machine of RL1. Thread counts as in W1 and
 W2: the engine's flow alone at 8, the top's flow and sign-off at 8, the
 work beside them at 6, the engines' release runs at 5 each. Its lines, as
-it printed them until this record was written (08:32 UTC; the engines'
-release runs and the top's scan shift simulation were running, and the
-tops' release runs and the hand-off were still to come):
+it printed them until this record was written (08:56 UTC; A0's top's
+release run was running, and the hand-off lines were still to come;
+the session ended before them):
 
 ::
 
@@ -370,6 +370,10 @@ tops' release runs and the hand-off were still to come):
   PASS  floorplan_top_final               8 s
   PASS  reset_four_state                  5 s
   PASS  b1_gates                         20 s
+  PASS  scan_sim_top                    992 s
+  PASS  release_engine_b1              1711 s
+  PASS  release_engine                 1766 s
+  ERROR: release_top_b1                   0 s
 
 A0's engine. Every stage as in RL1 (5_2_route 4,534 s on this busier
 machine), and its ``6_final.def`` equals RL1's byte for byte: the ECO stage
@@ -436,6 +440,15 @@ The worst flat hold, +0.7 ps at FF, is the engine's own worst hold inside
 it (its sign-off read the same), and the engines' pins have +6.6 ps
 (FT1f: +6.0 ps). The final floorplan, scan and spare checks of both
 levels, the four-state reset check and B1's gate count pass.
+Scan shift at the top passes through all 40 chains (992 s).
+
+The release runs (``--release``, 5 threads each) judged the engines
+against the rows that their record runs had written: ``SIGNOFF PASS
+slice_engine: 29 passed`` and ``SIGNOFF PASS slice_engine_b1: 29
+passed``, ``record`` 16 of 16 items within 2%. B1's top's release run
+stopped at once (``SIGNOFF ERROR``: no ``6_final_frozen.toml``, as B1's
+top has no layout). A0's top's release run was not waited for: its layout
+fails ``clocks`` as above, so it cannot pass.
 
 B1's top failed. ``make b1-top`` mapped the flag onto 13 spare gates and a
 spare flop, as QT1, and the held route left one marker:

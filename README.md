@@ -33,10 +33,12 @@ engine from them, and its sign-off runs (`--record`) gave:
 
 On RL2's layouts flat timing across the hierarchy passes in both modes
 at SS and FF (hold +0.7 ps inside an engine, +6.6 ps at the engines'
-pins), as do the engine's scan shift through its 8 chains, both final
-floorplan checks, the four-state reset check and B1's gate count. The
-engines' release runs (`--release`), the top's scan shift and the
-hand-off views were still running when this status was written. Earlier layouts, since lost with the machine that held
+pins), as do scan shift through the engine's 8 chains and the top's 40,
+both final floorplan checks, the four-state reset check and B1's gate
+count. The release runs (`signoff run --release`, judged against the
+record runs' rows) pass for both engines (`SIGNOFF PASS`, 29 checks); B1's
+top's stopped at once for want of a layout, and A0's top's, which cannot
+pass on its `clocks` miss, and the hand-off lines were not waited for. Earlier layouts, since lost with the machine that held
 them, had passed both A0 levels and B1's engine (W2es, FT1s, CR6f2) and
 flat timing (FT1f, `runs/flat_hold.rst`), and B1's top had passed every
 check but `levels` (QT1s2); none of those was one run from an empty
