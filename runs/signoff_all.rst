@@ -349,7 +349,7 @@ W2: the engine's flow alone at 8, the top's flow and sign-off at 8, the
 work beside them at 6, the engines' release runs at 5 each. Its lines, as
 it printed them until this record was written (08:56 UTC; A0's top's
 release run was running, and the hand-off lines were still to come;
-the session ended before them):
+they are not recorded here):
 
 ::
 
