@@ -125,6 +125,9 @@ report_clock_skew -digits 1
 # flow/top_trunk.tcl
 if {$::env(DESIGN) eq "slice_compounder"} {
   source $::env(FLOW_DIR)/top_trunk.tcl
+  # and every register that sign-off holds to the port-skew limit brought
+  # near the mean arrival (flow/top_clock.tcl)
+  top_clock::trim_port_registers
 }
 # the port budgets from the tree as it now stands, before repair
 retime_ports {estimate_parasitics -placement}

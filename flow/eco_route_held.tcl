@@ -102,6 +102,50 @@ proc drc_entries {file} {
 set markers [drt::detailed_route_num_drvs]
 set entries [drc_entries $drc_file]
 
+# With ECO_KEEP_CLOCKS=1 (B1) no clock net is routed again, so a marker
+# between a changed net and a held clock names, in place of the clock, the
+# held signal nets whose shapes on the routing layers come within
+# crowd_margin um of the marker: with the clock's track taken, the changed
+# net needs room that only they can give. On RL2's top, the flag net's new
+# landing sat under a held M3 wire of another net, and the router took the
+# held clock's M3 track next to it (reports/5_3_eco_drc.rpt of B1's top).
+set keep_clocks [expr {[info exists ::env(ECO_KEEP_CLOCKS)] && $::env(ECO_KEEP_CLOCKS) eq "1"}]
+set crowd_margin 0.15
+proc held_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+proc crowding_nets {block bbox margin} {
+  if {![regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $bbox -> x1 y1 x2 y2]} {
+    fail "a marker's box that cannot be read: '$bbox'"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set wx1 [expr {round(($x1 - $margin) * $dbu)}]
+  set wy1 [expr {round(($y1 - $margin) * $dbu)}]
+  set wx2 [expr {round(($x2 + $margin) * $dbu)}]
+  set wy2 [expr {round(($y2 + $margin) * $dbu)}]
+  set found {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] > $wx1 && [$box xMin] < $wx2 && [$box yMax] > $wy1 && [$box yMin] < $wy2} {
+          lappend found [$net getName]
+          break
+        }
+      }
+      if {[lindex $found end] eq [$net getName]} break
+    }
+  }
+  if {![llength $found]} {
+    fail "no held signal net within $margin um of the clock marker at $bbox to route again"
+  }
+  return [lsort -unique $found]
+}
+
 set dirty_cells {}
 foreach name $dirty {
   foreach iterm [[$block findNet $name] getITerms] {
@@ -134,7 +178,18 @@ foreach entry $entries {
   }
   if {$own} {
     lappend edit_markers "[lindex $entry 0] ([lindex $entry 1]) [lindex $entry 2]"
-    lappend blocking_nets {*}$held_sources
+    foreach name $held_sources {
+      set net [held_net $block $name]
+      if {$keep_clocks && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        # a held clock is never routed again: the held signal nets
+        # around the marker give way instead
+        set crowding [crowding_nets $block [lindex $entry 2] $crowd_margin]
+        record clock_marker "[lindex $entry 0] against held clock $name: the held signal nets within $crowd_margin um of it are routed again next ([join $crowding { }])"
+        lappend blocking_nets {*}$crowding
+      } else {
+        lappend blocking_nets $name
+      }
+    }
   } else {
     incr held_markers
   }

@@ -450,3 +450,158 @@ proc top_clock::balance {} {
     puts "top_clock: region $index: $engine/clk at [format %.1f [pin_arrival $engine/clk SS]] ps, registers' mean [format %.1f $first] ps, target [format %.1f $target] ps; $count delay buffers, mean now [format %.1f $mean] ps (SS)"
   }
 }
+
+# The registers that sign-off holds to the port-skew limit on clk: the
+# first registers behind every input and the last ones ahead of every
+# output, scan chain heads and tails included, but not those reached only
+# from the clocks, through asynchronous resets or from the scan controls,
+# which the functional mode holds by case analysis. Returns their clock
+# pins. On RL2's tree this gave the 254 registers that sign-off judged.
+proc top_clock::signoff_port_registers {} {
+  set held [list clk apb_clk scan_en scan_mode]
+  set cells {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[lsearch -exact $held $name] >= 0} continue
+    # the supply ports (the timer crashes tracing from them)
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} continue
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      # data endpoints only: a reset synchroniser's asynchronous pins
+      # have recovery and removal checks, not a port budget
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] ni {SETN RESETN}} {
+          lappend cells [$pin instance]
+        }
+      }
+    } elseif {$direction eq "output"} {
+      lappend cells {*}[get_fanin -to $port -startpoints_only -flat -only_cells]
+    }
+  }
+  set names [dict create]
+  foreach cell $cells {
+    dict set names [get_full_name $cell] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {[dict exists $names [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Sign-off holds each of those registers within 5% of the period of the
+# mean clock arrival over all registers (signoff help timing: clocks). The
+# port leaves carry only the registers of PORT_REGISTER_PORTS; the others
+# stand in their region's tree or behind a clock gate, whose own spread can
+# leave one far from the mean: in make signoff RL2, u_merge.read_pointer_q[0]
+# (the head of scan chain 37) stood 53.3 ps before the mean at SS against
+# 47.15 ps, and this stage's estimate had it 44.4 ps early. So each such
+# register more than 30 ps before the mean at SS (this stage's
+# estimate reads about 1.2 times sign-off's extraction on these trees, RL2)
+# gets a delay buffer ahead of its clock pin, one for the early registers of
+# each clock net, and each one more than 30 ps after it moves one
+# level up its tree, until none is that far off. A late register behind a
+# clock gate cannot move, and is listed.
+namespace eval top_clock {
+  variable port_trim 30.0
+}
+proc top_clock::trim_port_registers {} {
+  variable port_trim
+  set block [ord::get_db_block]
+  set added 0
+  set lifted 0
+  for {set round 0} {$round < 4} {incr round} {
+    # found again each round: a removed buffer leaves the timer's pins stale
+    set pins [signoff_port_registers]
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk SS]
+    set early [dict create]
+    set late {}
+    set worst_early 0.0
+    set worst_late 0.0
+    set late_name ""
+    set early_name ""
+    foreach pin $pins {
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $arrivals clk SS]} continue
+      set offset [expr {[sta::time_sta_ui [dict get $arrivals clk SS]] - $mean}]
+      if {$offset < $worst_early} {
+        set worst_early $offset
+        set early_name [get_full_name $pin]
+      }
+      if {$offset > $worst_late} {
+        set worst_late $offset
+        set late_name [get_full_name $pin]
+      }
+      if {$offset < -$port_trim} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      } elseif {$offset > $port_trim} {
+        lappend late $pin
+      }
+    }
+    puts "top_clock: [llength $pins] port registers on clk, mean arrival [format %.1f $mean] ps at SS; earliest $early_name [format %+.1f $worst_early] ps, latest $late_name [format %+.1f $worst_late] ps"
+    # a late register moves up one level of its tree, onto the net ahead
+    # of the buffer that drives it, unless a clock gate or a trunk buffer
+    # drives it; a buffer whose loads are all late is removed
+    set moved 0
+    set by_buffer [dict create]
+    foreach pin $late {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+        puts "top_clock: [get_full_name $pin] is late behind [$buffer getName] ([[$buffer getMaster] getName]), which it cannot pass"
+        continue
+      }
+      dict lappend by_buffer [$buffer getName] $pin
+    }
+    dict for {name pins} $by_buffer {
+      set buffer [$block findInst $name]
+      set lower [get_nets -of_objects [get_pins $name/Y]]
+      set upper [get_nets -of_objects [get_pins $name/A]]
+      set loads [llength [get_pins -quiet -of_objects $lower -filter "direction == input"]]
+      if {$loads == [llength $pins]} {
+        # one name, never an empty list: remove_buffers with none strips
+        # every buffer
+        if {$name eq "" || $buffer eq "NULL"} {
+          error "top_clock: no buffer to remove"
+        }
+        # the estimate made whole first: after a pin edit, remove_buffers
+        # stops on EST-0104 (inconsistent parasitics state)
+        estimate_parasitics -placement
+        remove_buffers [list $name]
+        puts "top_clock: $name removed, so that its [llength $pins] late port registers hang on [get_full_name $upper]"
+      } else {
+        # through the timer's own edits, so that the parasitics follow
+        foreach pin $pins {
+          disconnect_pin $lower $pin
+          connect_pin $upper $pin
+          puts "top_clock: [get_full_name $pin] moved from [get_full_name $lower] onto [get_full_name $upper]"
+        }
+      }
+      incr moved [llength $pins]
+      incr lifted [llength $pins]
+    }
+    if {![dict size $early] && !$moved} break
+    dict for {net loads} $early {
+      lassign [xy [sta::sta_to_db_pin [lindex $loads 0]]] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins $loads \
+        -location [list $x [expr {$y + 1.0}]] -buffer_name clk_port_trim_$added -net_name clk_port_trim_$added
+      puts "top_clock: [llength $loads] port registers on $net delayed by clk_port_trim_$added"
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  if {$worst_early < -$port_trim} {
+    puts "top_clock: warning: a port register still [format %.1f $worst_early] ps early after $added delay buffers"
+  }
+  if {$worst_late > $port_trim} {
+    puts "top_clock: warning: port register $late_name [format %+.1f $worst_late] ps late at SS after $lifted moves"
+  }
+  return [list $added $lifted]
+}
