@@ -151,6 +151,103 @@ def extend(piece, end):
     return eco_wire.Piece("segment", piece.layer, piece.points, piece.wire_type, piece.rule, exts), added
 
 
+def m2_free_over(pin, track, taken):
+    """Whether the M2 track at TRACK leaves room over the M1 pin box PIN for
+    a via's landing, against TAKEN, the (x1, x2, net) stretches of other
+    nets' M2 on that track, each widened by a width and a spacing."""
+    low, high = pin[0], pin[2]
+    for x1, x2, _ in sorted(taken):
+        if x1 > low:
+            return True
+        low = max(low, x2)
+        if low >= high:
+            return False
+    return low < high
+
+
+def taken_over_pins(block, changed):
+    """Kept nets whose M2 wiring covers every M2 track over an M1 pin of a
+    changed net, which the router must reach again from M2.
+
+    The edit's cells (new buffers, moved or resized cells) are placed
+    beneath wiring that the route laid for the cells before them. Where
+    kept M2 wires fill every track over such a pin, the router's three
+    incremental passes dropped the pin's via onto them and left shorts
+    (hold7834 of A0's top beneath nine kept M2 wires, run PT1 in
+    runs/eco_stage.rst). Those kept nets lose their wires here and are
+    routed along with the changed ones. Clock nets and special nets keep
+    theirs: a pin that only they cover is printed, for the route to meet.
+    Returns the names of the nets whose wires went."""
+    tech = block.getDataBase().getTech()
+    m2 = tech.findLayer("M2")
+    grid = block.findTrackGrid(m2)
+    if grid is None:
+        fail("the block has no M2 track grid")
+    tracks = sorted(set(grid.getGridY()))
+    half = m2.getWidth() // 2
+    reach = m2.getWidth() + m2.getSpacing()
+
+    pins = []
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net is None:
+            fail(f"net {name} of the nets to route is not in the block")
+        for box, iterm, _ in pin_shapes(net).get("M1", ()):
+            over = [y for y in tracks if box[1] <= y - half and y + half <= box[3]]
+            if over:
+                pins.append((f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", box, over))
+    if not pins:
+        return []
+    wanted = {y for _, _, over in pins for y in over}
+    low = min(box[0] for _, box, _ in pins) - reach
+    high = max(box[2] for _, box, _ in pins) + reach
+
+    # every other net's M2 on those tracks, wires and special wires
+    taken = collections.defaultdict(list)
+    def add(box, net):
+        if box[2] < low or box[0] > high:
+            return
+        for y in wanted:
+            if box[1] < y + half and y - half < box[3]:
+                taken[y].append((box[0] - reach, box[2] + reach, net))
+    for net in block.getNets():
+        if net.isSpecial():
+            for swire in net.getSWires():
+                for sbox in swire.getWires():
+                    if sbox.isVia():
+                        continue
+                    layer = sbox.getTechLayer()
+                    if layer is not None and layer.getName() == "M2":
+                        add((sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()), net)
+            continue
+        if net.getWire() is None:
+            continue
+        for piece in eco_wire.pieces(net.getWire()):
+            for layer, box in piece.boxes():
+                if layer == "M2":
+                    add(box, net)
+
+    names = set()
+    for pin, box, over in pins:
+        blocked = [y for y in over if not m2_free_over(box, y, taken[y])]
+        if len(blocked) < len(over):
+            continue
+        movable = set()
+        for y in over:
+            for x1, x2, net in taken[y]:
+                if x1 < box[2] and box[0] < x2 and not net.isSpecial() and net.getSigType() != "CLOCK" \
+                        and net.getName() not in changed:
+                    movable.add(net.getName())
+        print(f"eco:   pin {pin}: all {len(over)} M2 tracks over it taken; kept nets routed again: "
+              f"{' '.join(sorted(movable)) or 'none (power or clock wiring alone)'}")
+        names |= movable
+    for name in sorted(names):
+        odb.dbWire.destroy(block.findNet(name).getWire())
+    record("kept_nets_over_pins", f"{len(names)} kept nets lose their wires, which covered every M2 track over "
+           f"a pin of a changed net ({' '.join(sorted(names)[:8])})")
+    return sorted(names)
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: eco_access.py DB NETS")
@@ -163,6 +260,9 @@ def main():
     access = AccessPoints(block)
     if not access.known:
         fail(f"{os.path.basename(db_path)} holds no access points (the router stores them with its route)")
+
+    taken = taken_over_pins(block, changed)
+    changed.update(taken)
 
     kept = 0
     edited = []
@@ -217,11 +317,11 @@ def main():
     record("kept_ends_off_access", f"{len(sites)} on {len(edited) + len(rerouted)} of {kept} kept nets: "
            f"{len(edited)} given the default extension over their own metal ({' '.join(edited[:6])}), "
            f"{len(rerouted)} routed again ({' '.join(rerouted[:6])})")
-    if edited or rerouted:
+    if taken or edited or rerouted:
         odb.write_db(db, db_path)
-    if rerouted:
+    if taken or rerouted:
         with open(nets_path, "a") as handle:
-            handle.write("\n".join(rerouted) + "\n")
+            handle.write("\n".join(taken + rerouted) + "\n")
 
 
 if __name__ == "__main__":

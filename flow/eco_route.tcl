@@ -20,7 +20,9 @@
 #    that pin's net among the changed ones;
 #  - a marker is left whose sources name a changed net or a cell on one, or
 #    a changed net with two pins or more has no wires: the database is then
-#    written as 5_3_eco_markers.odb, to be looked at.
+#    written as 5_3_eco_markers.odb, to be looked at, and the kept signal
+#    nets in those markers go to reports/5_3_eco_marker_nets.txt, which the
+#    make recipe routes again with the changed nets in its next attempt.
 # Markers among kept nets and cells alone are counted, not failed. The first
 # pass checks every tile, and on a routed database read back the checker
 # marks kept wiring at its tile edges that its own route had left clean
@@ -78,7 +80,7 @@ proc kept_wiring {block dirty} {
 set kept_before [kept_wiring $block $dirty]
 
 set drc_file $reports/5_3_eco_drc.rpt
-file delete $drc_file
+file delete $drc_file $reports/5_3_eco_marker_nets.txt
 set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne "" ? $::env(ECO_DROUTE_END_ITER) : 2}]
 set route_start [clock seconds]
 if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iter -verbose 1} message]} {
@@ -162,6 +164,25 @@ record markers_left "$markers (router's count; [llength $entries] in [file tail 
 record nets_unrouted [llength $unrouted]
 if {[llength $edit_markers] || $markers > [llength $entries] || [llength $unrouted]} {
   write_db $::env(BUILD_DIR)/5_3_eco_markers.odb
+  # the kept signal nets in the edit's markers, for the stage's next
+  # attempt to route along with the changed ones (the make recipe reads
+  # them); clock and special nets keep their wires in every attempt
+  set blocking {}
+  foreach entry $edit_markers {
+    foreach {- name} [regexp -all -inline {net:([^\s)]+)} $entry] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [lsearch -exact -sorted $dirty $name] < 0} {
+        lappend blocking $name
+      }
+    }
+  }
+  set blocking [lsort -unique $blocking]
+  if {[llength $blocking]} {
+    set channel [open $reports/5_3_eco_marker_nets.txt w]
+    puts $channel [join $blocking \n]
+    close $channel
+  }
+  record marker_nets "[llength $blocking] kept signal nets in the edit's markers, for the next attempt ([join $blocking { }])"
   fail "[llength $edit_markers] markers on changed nets or their cells ([lrange $edit_markers 0 2]), [llength $unrouted] changed nets without wires ([lrange $unrouted 0 9]); the database is 5_3_eco_markers.odb"
 }
 # the database before any extraction
