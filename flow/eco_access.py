@@ -173,7 +173,7 @@ def taken_over_pins(block, changed):
     beneath wiring that the route laid for the cells before them. Where
     kept M2 wires fill every track over such a pin, the router's three
     incremental passes dropped the pin's via onto them and left shorts
-    (hold7834 of A0's top beneath nine kept M2 wires, run PT1 in
+    (hold7834 of A0's top beneath nine kept M2 wires, run SK1 in
     runs/eco_stage.rst). Those kept nets lose their wires here and are
     routed along with the changed ones. Clock nets and special nets keep
     theirs: a pin that only they cover is printed, for the route to meet.

@@ -154,6 +154,15 @@ QT1    top B1       GDS, metal ECO    --        --        --        --       0  
 QT1s   top B1       signoff, FAIL     --        --        --        --       0     --           95b17d1
 CR6f2  engine B1    signoff (CR6)     +9.9      0.0       +1.1      --       0     11,287       113368c
 QT1s2  top B1       signoff, FAIL     +24.5     0.0       +3.2      --       0     --           2f77fa9
+SK1    top          GDS, ECO buffers  --        --        +5.2      --       0     --           1f5ac5d, then
+                    from RL2 place                                                              805c773 ECO
+SK1s   top          signoff, clocks   +20.5     0.0       +2.6      --       --    --           1f5ac5d
+                    and timing only
+CM1    top B1       held route on     --        --        --        --       0     --           1f5ac5d
+                    RL2's A0 top
+SK1b   top B1       GDS, metal ECO    --        --        --        --       0     --           1f5ac5d
+SK1bs  top B1       signoff, no       +22.8     0.0       +1.3      --       0     --           3a8089c
+                    record row
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's,
@@ -243,8 +252,10 @@ Records
   columns are global route's estimate after repair), and W2e, that
   engine's ECO stage again with threshold swaps (the final stage's
   extraction, worse of SS and FF); RL1, the release run that stopped at
-  its first sign-off line (``--release`` with ``--record``), and RL2, the
-  release run.
+  its first sign-off line (``--release`` with ``--record``), RL2, the
+  release run; SK1, CM1 and SK1b, RL2's two misses remade at their causes
+  on copies of RL2's build (A0's top from its placement, B1's top), named
+  PT1 and PT2 in the messages of 805c773 and 3a8089c.
 * ``clock_balance.rst``: K1 to K4, the engine's clock branches brought to
   the free registers' mean with the SRAM clocks on, and the interpolator's
   operand nets split by their loads, through global routing on W1's

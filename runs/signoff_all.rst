@@ -300,7 +300,7 @@ the top's hold checks without their OCV derates, so every copy read about
 timing, and ``u_engine0`` had the least margin there.
 
 RL1: ``make signoff`` at 2952c64, stopped at its first sign-off line
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 ``make signoff`` (``scripts/signoff_all.sh`` of 2952c64, every sign-off
 run with ``--release --record``, and ``make handoff`` and ``make
@@ -479,3 +479,79 @@ at the cause would keep a landing's access points off tracks that held
 wires fill, or move the landing; neither was written in this session.
 B1's top sign-off, its layer XOR and its hand-off views have no layout to
 judge.
+
+SK1, CM1 and SK1b: RL2's two misses at their causes, on copies of RL2's build
+-----------------------------------------------------------------------------
+
+The runs are clones of the repository with build folders copied from
+RL2's, so that each remade only the stages that its change touched. Their
+sign-off runs were without ``--record`` and do not count as a release run.
+
+The port register's clock (SK1, 1f5ac5d). RL2's ``u_merge.read_pointer_q[0]``
+heads scan chain 37 (``scan_in[37]`` into its SI) and hangs on region 3's
+ungated tree (``clk_leaf3_regs``), not on the two port trees that the top's
+tree stage balanced; sign-off's mean is over all 254 port registers.
+``top_clock::trim_port_registers`` (``flow/top_clock.tcl``, called after
+the trunk in ``flow/cts.tcl``) now takes sign-off's set of port registers
+(the registers behind each input and ahead of each output, chain heads and
+tails included, resets and the held scan controls left out; on RL2's tree
+the same 254) and brings each within 30 ps of their mean arrival at SS in
+the stage's estimate: an early one gets a delay buffer at its clock pin, a
+late one moves one level up its tree. SK1 remade A0's top from RL2's
+``3_place.odb`` at 8 threads:
+
+::
+
+  top_clock: 254 port registers on clk, mean arrival 625.2 ps at SS; earliest u_merge.read_pointer_q[0]$_SDFF_PN0_/CLK -47.5 ps, latest u_input.frame_sync_q$_SDFF_PN0_/CLK +43.3 ps
+  top_clock: u_geom.req_mid_q[2]$_SDFF_PN0_/CLK moved from clk_split_594673 onto clknet_4_10__leaf_clk_leaf1_regs
+  top_clock: clk_split_604708 removed, so that its 3 late port registers hang on clknet_3_2__leaf_clk_port_west
+  top_clock: clk_split_624710 removed, so that its 2 late port registers hang on clknet_3_2__leaf_clk_port_west
+  top_clock: clk_split_614709 removed, so that its 2 late port registers hang on clknet_3_2__leaf_clk_port_west
+  top_clock: 1 port registers on clk_split_674681 delayed by clk_port_trim_0
+  top_clock: 254 port registers on clk, mean arrival 625.1 ps at SS; earliest u_merge.read_pointer_q[0]$_SDFF_PN0_/CLK -22.3 ps, latest reply_data[62]$_DFF_P_/CLK +28.5 ps
+
+Against RL2's ``4_cts.odb`` the clock buffers differ by the three split
+buffers removed and the one delay buffer added (read with OpenDB). Its ECO
+stage then stopped on two shorts at a new hold buffer placed beneath a full
+M2 stack, fixed in ``flow/eco_access.py`` (SK1 in ``runs/eco_stage.rst``),
+after which the stage routed with no marker on a changed net. Sign-off of
+SK1's A0 top (SK1s) (``--only clocks,timing``, 6 threads, at 1f5ac5d's
+``signoff/pending``):
+
+::
+
+  pass port_skew/func/SS/clk: 0.028553 ns (at most 0.04715), u_merge.read_pointer_q[0]$_SDFF_PN0_/CLK at 0.496, mean 0.5245; 0 of 254 port registers over
+  fail pending/port_skew/func/SS/clk: nothing fails under the pending row slice_compounder:clocks:port_skew/func/SS/clk: remove the row
+  figures: period_ns=0.943 setup_slack_ns=0.020535 hold_slack_ns=0.002562 ...
+
+So the register is 28.6 ps early against RL2's 53.3 ps, with setup
++20.5 ps and hold +2.6 ps, and the row left ``signoff/pending`` (3a8089c).
+
+B1's top (CM1 and SK1b, 1f5ac5d and 3a8089c). RL2's held route had left an
+M3 short between the flag's net and the held clock net
+``clknet_leaf_8_clk_leaf0_regs``, and the recipe's next attempt could not
+route a clock again. ``flow/eco_route_held.tcl`` now names, for a marker
+against a held clock, the held signal nets within 0.15 um of it, and the
+next attempt routes those. CM1 ran ``make b1-top``'s routed stage on RL2's
+own A0 top at 6 threads:
+
+::
+
+  clock_marker Short against held clock clknet_leaf_8_clk_leaf0_regs: the held signal nets within 0.15 um of it are routed again next (_02599_ _03787_ _06241_ _06242_ plane_exp\[11\] plane_exp\[12\] plane_exp\[14\] plane_exp\[16\] plane_exp\[31\] plane_exp\[9\])
+  (attempt 2) markers_left 0 ...; result routed by the held route: 5_3_eco.odb
+  (window check, corner repair and two repair rounds) check_markers_new 0 confirmed ...
+
+SK1b then made B1's top on SK1's A0 top (``make b1-top``, 6 threads, RL2's
+B1 engine): the flag on 13 spare gates and a spare flop as before, the
+held route clean in its first attempt (26 nets, 181 s), 6 corner spacings
+confirmed by the window check and mended by the corner repair, and
+``make xor`` on the two tops: ``LAYER XOR PASS: every layer through M1 is
+the same``. Its sign-off (SK1bs) in B1's tree at 3a8089c (6 threads, no
+``--record``): 26 checks passed, among them ``frozen``, ``equiv``,
+``lvs``, ``routing``, ``drc`` and ``clocks``, setup +22.8 ps, hold +1.3 ps;
+``power``, ``ir`` and ``levels`` stopped on the missing report of B1's
+engine's sign-off in the copied folder, and ``record`` on the missing row,
+which only a ``--record`` run writes. With RL2's B1 engine report copied
+in, ``--only power,ir,levels`` passed all three (351.9 mW). SK1's top and
+SK1b's B1 top are what the release run RL3 is expected to make again, since
+both start from the same netlists and thread counts; RL3 judges them.
