@@ -256,8 +256,24 @@ def main():
                    f"none clear of the M2 and V1 shapes around it (of {', '.join(blockers[:8])})")
         # the shapes' owners, for a held route that trims nets
         # (flow/eco_held_route.sh) to route those again in full
+        blockers = sorted({b for fault in faults for b in fault[4]})
         with open(os.path.join(os.path.dirname(landings_path), "5_3_eco_landing_blockers.txt"), "w") as handle:
-            handle.write("".join(f"{name}\n" for name in sorted({b for fault in faults for b in fault[4]})))
+            handle.write("".join(f"{name}\n" for name in blockers))
+        # the held signal nets in the way of a landing, for the make
+        # recipe's next attempt to route again with the changed nets (it
+        # reads 5_3_eco_marker_nets.txt); clock nets stay held in every
+        # attempt (run RL3's B1 top in runs/signoff_all.rst)
+        movable = []
+        for name in blockers:
+            net = block.findNet(name)
+            if net is not None and net.getSigType() not in ("CLOCK", "POWER", "GROUND") and name not in dirty_set:
+                movable.append(name)
+        if faults:
+            record("landing_blockers_next", f"{len(movable)} held signal nets in the way, routed again in the next "
+                   f"attempt ({' '.join(movable)})")
+            if movable:
+                with open(os.path.join(os.path.dirname(landings_path), "5_3_eco_marker_nets.txt"), "a") as handle:
+                    handle.write("".join(f"{name}\n" for name in movable))
         if faults:
             fail(f"{len(faults)} pins of changed nets without a landing: "
                  f"{', '.join(f'{i}/{p} ({c})' for i, c, p, _, _ in faults[:5])}")
