@@ -17,18 +17,16 @@ Status
 ------
 
 The block is not signed off. The last whole run from an empty build
-folder, RL2 (``make signoff`` at 58e6f68, ``runs/signoff_all.rst``), gave
-``SIGNOFF PASS`` for A0's engine (setup +10.0 ps, hold +0.7 ps) and for
+folder, RL3 (``make signoff`` at 3a8089c, ``runs/signoff_all.rst``), gave
+``SIGNOFF PASS`` for A0's engine (setup +10.0 ps, hold +0.7 ps), A0's top
+(setup +20.7 ps, hold +5.3 ps, port skew 31.3 ps against 47.15 ps) and
 B1's engine (every layer through M1 equal to A0's), and flat timing across
-the hierarchy passed at SS and FF in both modes. A0's top failed
-``clocks`` alone: one port register, ``u_merge.read_pointer_q[0]``, is
-clocked 53.3 ps ahead of the mean of the 254 port registers on ``clk``,
-against a limit of 47.15 ps; sign-off's slack, which times each port
-path with its own register's clock arrival, passed (setup +20.4 ps, hold
-+3.9 ps). B1's top has no layout from that run: its
-held route left a short against a held clock wire. Both items stand in
-``signoff/pending``. The views in ``build/slice_engine/`` and
-``build/slice_compounder/`` are those of the last ``make engine`` and
+the hierarchy passed at SS and FF in both modes. B1's top has no layout
+from that run: no landing on one pin of the flag's spare NAND was clear of
+held wiring. The fix (30b3fde) made B1's top on a copy of RL3's build
+(LB1, every layer through M1 equal), which is no release run, and the
+item stands in ``signoff/pending``. The views in ``build/slice_engine/``
+and ``build/slice_compounder/`` are those of the last ``make engine`` and
 ``make top``; ``make handoff`` copies them with their sums, and
 ``make handoff-b1`` needs a complete B1.
 

@@ -163,6 +163,16 @@ CM1    top B1       held route on     --        --        --        --       0  
 SK1b   top B1       GDS, metal ECO    --        --        --        --       0     --           1f5ac5d
 SK1bs  top B1       signoff, no       +22.8     0.0       +1.3      --       0     --           3a8089c
                     record row
+RL3    engine       GDS (make         +10.0     0.0       +0.7      --       0     --           3a8089c
+                    signoff)
+RL3s   engine       signoff (RL3)     +10.0     0.0       +0.7      --       0     11,287       3a8089c
+RL3    engine B1    GDS, metal ECO    +10.0     0.0       +0.7      --       0     --           3a8089c
+RL3s   engine B1    signoff (RL3)     +10.0     0.0       +0.7      --       0     --           3a8089c
+RL3    top          GDS, ECO buffers  +17.8     0.0       +5.3      --       0     --           3a8089c
+RL3s   top          signoff (RL3)     +20.7     0.0       +5.3      --       0     2,616.5      3a8089c
+RL3    top B1       no landing, FAIL  --        --        --        --       --    --           3a8089c
+LB1    top B1       GDS, metal ECO    --        --        --        --       0     --           30b3fde
+                    (RL3 copy)
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's,
@@ -255,7 +265,9 @@ Records
   its first sign-off line (``--release`` with ``--record``), RL2, the
   release run; SK1, CM1 and SK1b, RL2's two misses remade at their causes
   on copies of RL2's build (A0's top from its placement, B1's top), named
-  PT1 and PT2 in the messages of 805c773 and 3a8089c.
+  PT1 and PT2 in the messages of 805c773 and 3a8089c; RL3, the release
+  run at 3a8089c; and LB1, B1's top with the landing fix on a copy of
+  RL3's build.
 * ``clock_balance.rst``: K1 to K4, the engine's clock branches brought to
   the free registers' mean with the SRAM clocks on, and the interpolator's
   operand nets split by their loads, through global routing on W1's

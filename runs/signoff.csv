@@ -1,20 +1,20 @@
 name,figure,value
 slice_compounder,bench_lanes,2
 slice_compounder,bench_slice_ns,123247
-slice_compounder,cell_area_um2,2613.6
+slice_compounder,cell_area_um2,2616.54
 slice_compounder,core_area_um2,203735
 slice_compounder,die_area_um2,205809
 slice_compounder,excepted_endpoints,780
 slice_compounder,exceptions,20
-slice_compounder,hold_slack_ns,0.005139
+slice_compounder,hold_slack_ns,0.005264
 slice_compounder,max_delays_ns,10.943
 slice_compounder,period_ns,0.943
-slice_compounder,power_mw,350.937
-slice_compounder,setup_slack_ns,0.021205
+slice_compounder,power_mw,351.054
+slice_compounder,setup_slack_ns,0.020663
 slice_compounder,slice_time_ns,123247
 slice_compounder,synth_cells,11118
-slice_compounder,timed_endpoints,17325
-slice_compounder,wire_length_um,311622
+slice_compounder,timed_endpoints,17323
+slice_compounder,wire_length_um,311695
 slice_engine,bench_lanes,2
 slice_engine,bench_slice_ns,123247
 slice_engine,cell_area_um2,11287.3

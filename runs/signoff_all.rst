@@ -555,3 +555,136 @@ which only a ``--record`` run writes. With RL2's B1 engine report copied
 in, ``--only power,ir,levels`` passed all three (351.9 mW). SK1's top and
 SK1b's B1 top are what the release run RL3 is expected to make again, since
 both start from the same netlists and thread counts; RL3 judges them.
+
+RL3: ``make signoff`` at 3a8089c
+--------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh`` of 3a8089c, with SK1's fixes
+and an empty ``signoff/pending``) from an empty build folder in a clean
+clone, started 15:19 UTC, thread counts as in RL2. A first start at 805c773
+was stopped after 10 minutes, before its engine's tree, when SK1s showed
+that the port-skew row had to leave ``signoff/pending``. Its lines:
+
+::
+
+  PASS  build_engine                   6815 s
+  PASS  signoff_engine                 1905 s
+  PASS  scan_sim_engine                 239 s
+  PASS  b1_tree                          16 s
+  PASS  build_engine_b1                1216 s
+  PASS  build_top                      4740 s
+  PASS  signoff_engine_b1              1750 s
+  PASS  xor_engine                       41 s
+  FAIL  build_top_b1                    100 s
+  ERROR: signoff_top_b1                   1 s
+  FAIL  xor_top                           4 s
+  PASS  signoff_top                    2750 s
+  ERROR release_engine_b1               208 s
+  PASS  flat_timing                     514 s
+  PASS  floorplan_engine_final            9 s
+  PASS  floorplan_top_final               7 s
+  PASS  reset_four_state                  5 s
+  PASS  b1_gates                         21 s
+  PASS  scan_sim_top                   1086 s
+  PASS  release_engine                 2000 s
+  ERROR: release_top_b1                   1 s
+
+(A0's top's release run and the hand-off lines were still running when
+this record was written; A0's top's release run had started at about 19:51 UTC.)
+
+A0's engine. As in RL2: its ``6_final.def`` equals RL2's byte for byte
+(``cmp``), the ECO stage repaired hold -6.1 ps at SS by the same two
+threshold swaps, and its detailed route took 4,241 s. Sign-off
+(``--record``): ``SIGNOFF PASS slice_engine: 28 passed``, setup +10.0 ps,
+hold +0.7 ps, port skew 21.3 ps, clock slew 46.1 ps at TT, drop 0.53%
+(VSS), 78.1 mW. Scan shift through its 8 chains passes.
+
+B1's engine: ``SIGNOFF PASS slice_engine_b1: 28 passed`` (``--record``),
+setup +10.0 ps, hold +0.7 ps, 78.3 mW, and every layer through M1 equal
+to A0's engine.
+
+A0's top. Its tree stage printed the same ``top_clock`` lines as SK1's
+(254 port registers from -47.5/+43.3 ps to -22.3/+28.5 ps in the stage's
+estimate). Its detailed route (1,990 s) did not give SK1's wires: the ECO
+stage read hold -10.1 ps at SS and -16.8 ps at FF (SK1: -4.8 and
+-11.6 ps), made 17 threshold swaps and 6 hold buffers, took up 6 kept
+nets over a buffer's pins (``kept_nets_over_pins``), and routed with no
+marker on a changed net (23 among kept nets alone, all at the clock
+trunk), hold after it +19.3 ps at SS and +5.3 ps at FF. Why the route
+differs from SK1's at the same thread count and the same tree was not
+read. Sign-off (``--record``): ``SIGNOFF PASS slice_compounder: 29
+passed``, setup +20.7 ps (SS), hold +5.3 ps (FF), port skew on ``clk``
+31.3 ps against 47.15 ps (``u_merge.read_pointer_q[0]``, mean 529.7 ps
+at SS), clock slew 38.9 ps, drop 1.59% (VDD, inside ``u_engine2``),
+351.1 mW, routing, drc, lvs and equiv passing. This is the first sign-off
+pass of A0's top in a run from an empty folder on the derived outlines.
+
+Flat timing on the sign-off netlists and SPEF passes in all four
+sessions:
+
+::
+
+  mode   corner     setup   setup TNS      hold    hold TNS     pulse   edge su   edge ho unannot   time      MB  verdict
+  func   SS          10.0         0.0       9.3         0.0     365.5      85.4      24.8       0  251.9    4299  pass
+  func   FF         152.8         0.0       0.7         0.0     408.9     219.2       6.8       0  261.2    4305  pass
+  shift  SS        4366.7         0.0       9.3         0.0    4894.0    4614.4      24.8       0  242.5    4305  pass
+  shift  FF        4606.3         0.0       0.7         0.0    4937.4    4748.2       6.8       0  251.6    4311  pass
+  FLAT TIMING PASS: 4 sessions
+
+The final floorplan, scan and spare checks at both levels, the four-state
+reset check, B1's gate count and scan shift at the top through its 40
+chains pass.
+
+B1's top failed before its route: on RL3's A0 top no landing point of
+``spare_g14_NAND2x1_0/Y`` (the flag's NAND, 5 points on M2 tracks inside
+the pin) was clear of the held wiring of ``_06241_`` and the clock net
+``clknet_leaf_8_clk_leaf0_regs``:
+
+::
+
+  landing_fault spare_g14_NAND2x1_0/Y (NAND2x1_ASAP7_75t_L): 5 points with the M1 enclosure inside the pin, none clear of the M2 and V1 shapes around it (of _06215_, _06241_, clknet_leaf_8_clk_leaf0_regs)
+
+The held route's retry only routed trimmed nets among a landing's
+blockers in full, and ``_06241_`` is a held net, so the recipe stopped.
+B1's top's sign-off, its layer XOR and its release run had no layout to
+judge. 30b3fde makes ``flow/eco_hold.py`` name the held signal blockers
+of such a pin for the recipe's next attempt; on a copy of RL3's build
+(run LB1, below) that attempt found every landing and routed.
+
+``release_engine_b1`` was stopped by the kernel's out-of-memory killer
+at 19:21 UTC, 208 s after its start (``Out of memory: Killed process
+23000 (python3)``). The kernel's task list at that moment holds the two
+engine release runs (python3, 12.1 and 9.8 GB), the flat timing sessions
+(two ``sta`` of 4.5 GB), the top's scan shift simulation (``verilator``
+and ``vvp``, about 7 GB together) and OpenROAD sessions of 8.2, 5.2 GB and
+less; one of the smaller ones was most likely a probe of RL3's A0 top that
+was run by hand for this record at that time. LB1's stages started later
+(19:30). The script's own work beside the engines' release runs came to
+about 40 GB of the machine's 47 GB; whether the probe is what tipped it
+was not established. The line is a miss of the run's scheduling, not a
+verdict on the layout, and the engine's release run was not run again
+within RL3. A run that is to count needs nothing else on the machine, or
+the engines' release runs after flat timing rather than beside it.
+
+LB1: B1's top with the landing fix, on a copy of RL3's build
+-------------------------------------------------------------
+
+A clone at 30b3fde's parent with 30b3fde's ``flow/eco_hold.py``, its build
+folder a copy of RL3's A0 top, engines, B1 engine and B1 tree; ``make
+b1-top`` at 6 threads for the routed stage and 4 for the rest, with ``-o``
+on A0's databases so that nothing of A0 was remade. The first attempt
+failed as RL3 did and named the held net in the way; the second routed:
+
+::
+
+  landing_blockers_next 1 held signal nets in the way, routed again in the next attempt (_06241_)
+  (attempt 2) landings 146 M1 pins of changed nets landed on V1 vias: 133 kept from A0 (29 with A0's stack of vias above), 13 new inside their pins; ...
+  detailed_route_s 179
+  markers_left 0 (router's count; ...)
+  check_markers_new 9 confirmed ... (corner spacings on M3)
+  corner_repair 9 of 9 markers mended on 6 routed nets
+  check_markers_new 0 confirmed ...
+  corner_repair_check 0 markers left; repair_rounds 0
+
+``make xor`` of LB1's B1 top against RL3's A0 top: ``LAYER XOR PASS:
+every layer through M1 is the same``. Its sign-off had not been run when this record was written.

@@ -13,36 +13,40 @@ weights every firing by its coherence factor, and merges the planes into one
 edge, the band with its six SRAMs, the sample input and the merge along the
 south](doc/images/slice_compounder_final.png)
 
-The picture is revision A0's routed top of run RL2 (one `make signoff`
-from an empty build folder at 58e6f68), on the outlines derived from the
+The picture is revision A0's routed top of run RL3 (one `make signoff`
+from an empty build folder at 3a8089c), on the outlines derived from the
 netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
 The engine's own picture from the same run is
-`doc/images/slice_engine_final.png`.
+`doc/images/slice_engine_final.png`, and B1's top, made by LB1 with the
+flow of 30b3fde on a copy of RL3's build (no release run), is
+`doc/images/slice_compounder_b1_final.png`.
 
-Status. The block is not signed off. The release run RL2 (`make signoff`
-at 58e6f68, from an empty build folder in a clean clone,
+Status. The block is not signed off: revision B1's top has no layout from
+a run from an empty folder. The release run RL3 (`make signoff` at
+3a8089c, from an empty build folder in a clean clone,
 `runs/signoff_all.rst`) built both levels of A0 from synthesis and B1's
 engine from them, and its sign-off runs (`--record`) gave:
 
 | level | run | verdict | figures |
 |---|---|---|---|
-| A0 engine | RL2, sign-off at 58e6f68 | `SIGNOFF PASS`, 28 checks | setup +10.0 ps, hold +0.7 ps, port skew 21.3 ps, drop 0.53%, 78.1 mW |
-| A0 top | RL2, sign-off at 58e6f68 | `SIGNOFF FAIL`: 28 checks pass, `clocks` fails on one item | port skew 53.3 ps against 47.15 ps at `u_merge.read_pointer_q[0]`; setup +20.4 ps, hold +3.9 ps, drop 1.59%, 351.1 mW |
-| B1 engine | RL2, sign-off at 58e6f68 | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +10.0 ps, hold +0.7 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL2 | no layout | the held route left one M3 short between the flag's net and a held clock wire beside a new V1 landing, and B1 never routes a clock net again |
+| A0 engine | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 28 checks | setup +10.0 ps, hold +0.7 ps, port skew 21.3 ps, drop 0.53%, 78.1 mW |
+| A0 top | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 29 checks | setup +20.7 ps, hold +5.3 ps, port skew 31.3 ps against 47.15 ps, drop 1.59%, 351.1 mW |
+| B1 engine | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +10.0 ps, hold +0.7 ps, 78.3 mW; layer XOR through M1 equal |
+| B1 top | RL3 | no layout | no landing on the flag NAND's output pin was clear of a held signal net and a held clock; the fix (30b3fde) made B1's top on a copy of RL3's build (LB1, below), which is no release run |
 
-On RL2's layouts flat timing across the hierarchy passes in both modes
-at SS and FF (hold +0.7 ps inside an engine, +6.6 ps at the engines'
-pins), as do scan shift through the engine's 8 chains and the top's 40,
-both final floorplan checks, the four-state reset check and B1's gate
-count. The release runs (`signoff run --release`, judged against the
-record runs' rows) pass for both engines (`SIGNOFF PASS`, 29 checks); B1's
-top's stopped at once for want of a layout, and A0's top's, which cannot
-pass on its `clocks` miss, and the hand-off lines were not waited for. Earlier layouts, since lost with the machine that held
-them, had passed both A0 levels and B1's engine (W2es, FT1s, CR6f2) and
-flat timing (FT1f, `runs/flat_hold.rst`), and B1's top had passed every
-check but `levels` (QT1s2); none of those was one run from an empty
-folder. Both misses stand in `signoff/pending` with their best figures.
+On RL3's layouts flat timing across the hierarchy passes in both modes at
+SS and FF (hold +0.7 ps inside an engine, +6.8 ps at the engines' pins), as
+do scan shift through the engine's 8 chains and the top's 40, both final
+floorplan checks, the four-state reset check and B1's gate count. The
+release runs (`signoff run --release`, judged against the record runs'
+rows): A0's engine passes; B1's engine's run was stopped by the kernel's
+out-of-memory killer and not run again within RL3; B1's top's stopped for
+want of a layout; A0's top's was still running when this was written, as were the hand-off
+lines.
+The two items that RL2 missed (the port skew of one register at the top,
+and B1's top's short against a held clock) were fixed at their causes (SK1
+and CM1 in `runs/signoff_all.rst`), and `signoff/pending` holds one row,
+B1's top's layout.
 
 ## Targets and results
 
@@ -50,7 +54,7 @@ Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
 Figures are of revision A0's layouts on the derived outlines: rows that
-name RL2 are of the release run's layouts and their sign-off runs, and the
+name RL3 are of the release run's layouts and their sign-off runs, and the
 rest name the earlier run that measured them (W2, FT1, O2e2 and others,
 whose layouts were lost with the machine that held them). Rows that name
 W1 are of the outlines of RTL freeze (commit bb63d16) and were not measured
@@ -58,24 +62,24 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL2 (W2es passed before) |
-| top sign-off | `SIGNOFF PASS` | not signed off: `SIGNOFF FAIL`, 28 checks pass, `clocks` fails on the port skew of one register (53.3 ps against 47.15 ps); FT1s passed on an earlier layout | `signoff` RL2 |
-| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL2 (CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off: RL2 made no layout (held route short against a held clock wire); QT1s2 on an earlier top passed 28 checks and failed `levels` | `make b1-top` RL2, `signoff` QT1s2 (`runs/b1_phys.rst`) |
-| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL2); top: equal on QT1, no B1 top in RL2 | `make xor` on RL2 and QT1 |
+| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL3 (RL2 and W2es passed before) |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` RL3 (RL2 failed `clocks` on one register's port skew, fixed in SK1) |
+| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL3 (RL2, CR6f and CR6f2 before) |
+| B1 sign-off, top | `SIGNOFF PASS` | not signed off in a release run: RL3 made no layout (no landing clear of held wiring on one pin); LB1, B1's top made with the fix on a copy of RL3's build: window check clean, its sign-off not yet run | `make b1-top` RL3 and LB1 (`runs/signoff_all.rst`) |
+| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL3); top: every layer through M1 equal (LB1, and SK1b before) | `make xor` on RL3, LB1 and SK1b |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +10.0 ps (func, SS) | `signoff` RL2 (`slack`) |
-| engine hold | met at every corner | met in func and shift at every corner, worst +0.7 ps (FF); input ports +6.0 ps (SS, `scan_in[3]`) | `signoff` RL2 (`slack`) |
-| engine clock slew | 60 ps at TT | met, worst 46.1 ps | `signoff` RL2 (`clocks`) |
-| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL2 |
-| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL2 (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL2 (`ir`) |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +10.0 ps (func, SS) | `signoff` RL3 (`slack`) |
+| engine hold | met at every corner | met in func and shift at every corner, worst +0.7 ps (FF); input ports +6.0 ps (SS, `scan_in[3]`) | `signoff` RL3 (`slack`) |
+| engine clock slew | 60 ps at TT | met, worst 46.1 ps | `signoff` RL3 (`clocks`) |
+| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL3 |
+| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL3 (`gatesim`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL3 (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | met, worst +20.4 ps (func, SS) | `signoff` RL2 (`slack`) |
-| top hold | met at every corner | met, worst +3.9 ps (FF) | `signoff` RL2 (`slack`) |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 38.9 ps; no data pin over; port skew on `clk` missed, 53.3 ps against 47.15 ps at one of 254 port registers | `signoff` RL2 (`clocks`, `electrical`) |
-| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL2 |
-| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +10.0 ps (func, SS), hold +0.7 ps (FF, inside an engine), +6.6 ps at the engines' pins | `make flat-timing` RL2 on RL2's sign-off netlists and SPEF |
+| top setup at 943 ps | met at SS, TT, FF | met, worst +20.7 ps (func, SS) | `signoff` RL3 (`slack`) |
+| top hold | met at every corner | met, worst +5.3 ps (FF) | `signoff` RL3 (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 38.9 ps; no data pin over; port skew on `clk` 31.3 ps against 47.15 ps over 254 port registers (RL2: 53.3 ps) | `signoff` RL3 (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL3 |
+| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +10.0 ps (func, SS), hold +0.7 ps (FF, inside an engine), +6.8 ps at the engines' pins | `make flat-timing` RL3 on RL3's sign-off netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 151.362 x 211.95 um (1.40:1), derived from the netlist; 52.1% once placed, 54.3% after the tree, repair and routing (without fill), against 52% within a point and at most 57% | `check_floorplan.py` on O1's 3_place and O2e2's 6_final |
@@ -88,7 +92,7 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` W1 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` W1 |
-| power | (recorded) | engine 78.1 mW in the workload; top 351.1 mW with its four engines | `signoff` RL2 (`power`) |
+| power | (recorded) | engine 78.1 mW in the workload; top 351.1 mW with its four engines | `signoff` RL3 (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
@@ -131,13 +135,17 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- The release run RL2 (`runs/signoff_all.rst`) signed off A0's engine and
-  B1's engine and missed two items: A0's top fails `clocks` on the port
-  skew of `u_merge.read_pointer_q[0]` (53.3 ps against 47.15 ps), and B1's
-  top stopped in its held route on an M3 short against a held clock wire
-  beside a new V1 landing. Each stands in `signoff/pending`. The release
-  checks (`signoff run --release`) have not passed on all four
-  configurations, and `make handoff-b1` has no B1 top to hand off.
+- The release run RL3 (`runs/signoff_all.rst`) signed off both levels of
+  A0 and B1's engine, and B1's top stopped before its route: no landing
+  point on the flag NAND's output pin (`spare_g14_NAND2x1_0/Y`) was clear
+  of the held wiring of `_06241_` and a held clock net, and the recipe's
+  retry only routed trimmed nets again. 30b3fde names such held signal nets
+  for the next attempt; LB1 made B1's top with it on a copy of RL3's
+  build. The row `targets:b1_top_layout` in `signoff/pending` stands until
+  a release run makes B1's top. The release checks (`signoff run
+  --release`) have not passed on all four configurations in one run: B1's
+  engine's was stopped by the out-of-memory killer beside the run's other
+  work, and B1's top's had no layout.
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
   launching registers, and the interpolator's wide operand nets are split
