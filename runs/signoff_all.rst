@@ -588,9 +588,19 @@ that the port-skew row had to leave ``signoff/pending``. Its lines:
   PASS  scan_sim_top                   1086 s
   PASS  release_engine                 2000 s
   ERROR: release_top_b1                   1 s
+  PASS  release_top                    2796 s
+  PASS  handoff                           1 s
+  FAIL  handoff_b1                       95 s
+  18 passed, 6 not passed
 
-(A0's top's release run and the hand-off lines were still running when
-this record was written; A0's top's release run had started at about 19:51 UTC.)
+  make signoff, 19197 s, commit 3a8089c
+
+The release runs (``--release``) of A0's engine and A0's top passed
+against the rows of their record runs: ``SIGNOFF PASS slice_engine: 29
+passed`` (``record`` 16 of 16 items) and ``SIGNOFF PASS slice_compounder:
+30 passed`` (``record`` 18 of 18 items). ``make handoff`` wrote A0's views
+of both levels (10 files and a ``MANIFEST`` each); ``make handoff-b1``
+failed, as it must without B1's top, after trying to make it again.
 
 A0's engine. As in RL2: its ``6_final.def`` equals RL2's byte for byte
 (``cmp``), the ECO stage repaired hold -6.1 ps at SS by the same two

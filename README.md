@@ -41,8 +41,9 @@ floorplan checks, the four-state reset check and B1's gate count. The
 release runs (`signoff run --release`, judged against the record runs'
 rows): A0's engine passes; B1's engine's run was stopped by the kernel's
 out-of-memory killer and not run again within RL3; B1's top's stopped for
-want of a layout; A0's top's was still running when this was written, as were the hand-off
-lines.
+want of a layout; A0's top's passes (`SIGNOFF PASS`, 30 checks, its 18
+recorded figures within their bars). `make handoff` wrote A0's views of
+both levels; `make handoff-b1` failed for want of B1's top.
 The two items that RL2 missed (the port skew of one register at the top,
 and B1's top's short against a held clock) were fixed at their causes (SK1
 and CM1 in `runs/signoff_all.rst`), and `signoff/pending` holds one row,
