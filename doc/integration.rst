@@ -24,7 +24,8 @@ B1's engine (every layer through M1 equal to A0's), and flat timing across
 the hierarchy passed at SS and FF in both modes. B1's top has no layout
 from that run: no landing on one pin of the flag's spare NAND was clear of
 held wiring. The fix (30b3fde) made B1's top on a copy of RL3's build
-(LB1, every layer through M1 equal), which is no release run, and the
+(LB1, every layer through M1 equal, ``SIGNOFF PASS`` in LB1s), which is
+no release run, and the
 item stands in ``signoff/pending``. The views in ``build/slice_engine/``
 and ``build/slice_compounder/`` are those of the last ``make engine`` and
 ``make top``; ``make handoff`` copies them with their sums, and

@@ -173,6 +173,7 @@ RL3s   top          signoff (RL3)     +20.7     0.0       +5.3      --       0  
 RL3    top B1       no landing, FAIL  --        --        --        --       --    --           3a8089c
 LB1    top B1       GDS, metal ECO    --        --        --        --       0     --           30b3fde
                     (RL3 copy)
+LB1s   top B1       signoff (LB1)     +18.3     0.0       +5.3      --       0     2,616.5      30b3fde
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's,

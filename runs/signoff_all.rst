@@ -697,4 +697,17 @@ failed as RL3 did and named the held net in the way; the second routed:
   corner_repair_check 0 markers left; repair_rounds 0
 
 ``make xor`` of LB1's B1 top against RL3's A0 top: ``LAYER XOR PASS:
-every layer through M1 is the same``. Its sign-off had not been run when this record was written.
+every layer through M1 is the same``. Its sign-off (LB1s) in B1's tree with ``--record``, 6 threads, with RL3's
+B1 engine report copied into the build folder, began after RL3's last
+sign-off run had passed its routing check:
+
+::
+
+  SIGNOFF PASS slice_compounder_b1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``frozen`` (10 items), ``equiv`` against B1's RTL, ``lvs``, ``routing``,
+``drc`` (3,734 s) and ``levels`` among them; setup +18.3 ps, hold +5.3 ps,
+port skew 31.3 ps, drop 1.59% (VDD), 351.9 mW. Its 16 rows are in
+``runs/signoff.csv``. It is a run on stages remade by hand on a copy of
+RL3's build with the flow of 30b3fde, so it does not count as a release
+run; its ``--release`` run was not made.

@@ -32,7 +32,7 @@ engine from them, and its sign-off runs (`--record`) gave:
 | A0 engine | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 28 checks | setup +10.0 ps, hold +0.7 ps, port skew 21.3 ps, drop 0.53%, 78.1 mW |
 | A0 top | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 29 checks | setup +20.7 ps, hold +5.3 ps, port skew 31.3 ps against 47.15 ps, drop 1.59%, 351.1 mW |
 | B1 engine | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +10.0 ps, hold +0.7 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL3 | no layout | no landing on the flag NAND's output pin was clear of a held signal net and a held clock; the fix (30b3fde) made B1's top on a copy of RL3's build (LB1, below), which is no release run |
+| B1 top | RL3; LB1s, sign-off at 30b3fde's flow on a copy of RL3's build | RL3: no layout; LB1s: `SIGNOFF PASS`, 29 checks | RL3: no landing on the flag NAND's output pin was clear of a held signal net and a held clock; with the fix (30b3fde) LB1 made B1's top: frozen, equiv, lvs, routing, drc pass, setup +18.3 ps, hold +5.3 ps, 351.9 mW; layer XOR through M1 equal; no release run |
 
 On RL3's layouts flat timing across the hierarchy passes in both modes at
 SS and FF (hold +0.7 ps inside an engine, +6.8 ps at the engines' pins), as
@@ -66,7 +66,7 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL3 (RL2 and W2es passed before) |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` RL3 (RL2 failed `clocks` on one register's port skew, fixed in SK1) |
 | B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL3 (RL2, CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off in a release run: RL3 made no layout (no landing clear of held wiring on one pin); LB1, B1's top made with the fix on a copy of RL3's build: window check clean, its sign-off not yet run | `make b1-top` RL3 and LB1 (`runs/signoff_all.rst`) |
+| B1 sign-off, top | `SIGNOFF PASS` | not signed off in a release run: RL3 made no layout (no landing clear of held wiring on one pin); LB1, B1's top made with the fix on a copy of RL3's build, `SIGNOFF PASS`, 29 checks, with `--record` (LB1s; not a release run) | `make b1-top` RL3 and LB1, `signoff` LB1s (`runs/signoff_all.rst`) |
 | B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL3); top: every layer through M1 equal (LB1, and SK1b before) | `make xor` on RL3, LB1 and SK1b |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +10.0 ps (func, SS) | `signoff` RL3 (`slack`) |
