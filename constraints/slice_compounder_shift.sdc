@@ -10,9 +10,9 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
-# scan shift: every scan flop takes its scan input, every clock gate is open
-# and the reset synchronizers hold their resets inactive
-set_case_analysis 1 [get_ports scan_en]
+# scan shift: scan_mode holds the reset synchronizers' resets inactive. While
+# scan_en is high every scan flop takes its scan input and every clock gate
+# is open; scan_en is timed from its port below, not held
 set_case_analysis 1 [get_ports scan_mode]
 
 # on-chip variation
@@ -70,6 +70,13 @@ set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[38] scan_in[39]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[38] scan_in[39]}]
 set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[38] scan_out[39]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[38] scan_out[39]}]
+
+# scan enable, south edge, to the scan flops and clock gates of both clocks,
+# with half the shift period outside
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 
 # resets: rst_n and apb_rst_n assert asynchronously. Each must reach its
 # synchronizer and the gates after s_axis_tready, m_axis_tvalid and

@@ -5,8 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan shift: while scan_en is high every scan flop takes its scan input and
+# every clock gate is open; scan_en is timed from its pin below, not held
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -51,3 +51,7 @@ set_input_delay {*}$outside -max $half_period [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max $half_period [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# scan enable, to every scan flop and clock gate
+set_input_delay {*}$outside -max $half_period [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -51,13 +51,25 @@ proc load_design {database sdc {tree_built 0}} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
 }
 
-# the flow leaves the scan controls free, so that repair buffers their nets;
-# the sign-off modes hold them by case analysis
+# the flow leaves the scan controls free, so that repair buffers their nets.
+# The shift mode times scan_en from an input delay of 0 to half the shift
+# period, and the flow's constraints have only the functional period, so
+# scan_en gets its earliest arrival alone here, on each clock: its tree then
+# gets hold repair, and its setup, against ten times the functional period
+# in shift, is left to sign-off. The functional mode holds scan_en, and
+# both modes scan_mode, by case analysis.
 proc free_scan_controls {} {
   set ::scan_controls_free 1
   foreach port {scan_en scan_mode} {
     if {[llength [get_ports -quiet $port]]} {
       unset_case_analysis [get_ports $port]
+    }
+  }
+  if {[llength [get_ports -quiet scan_en]]} {
+    foreach clock {clk apb_clk} {
+      if {[llength [get_clocks -quiet $clock]]} {
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+      }
     }
   }
 }

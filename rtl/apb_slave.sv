@@ -60,8 +60,38 @@ module apb_slave (
   logic        pslverr_q;
   logic [31:0] prdata_q;
 
+  // The master is not reset by apb_rst_n and holds an access until it takes
+  // the answer. held_q marks that the access it holds has raised its
+  // request: it is set with the request, cleared when the master takes the
+  // answer or drops apb_psel, and kept through apb_rst_n. While it is set and
+  // apb_psel is high, apb_rst_n holds the transfer where it stands (the
+  // request and the acknowledge under way keep their handshake, apb_pready
+  // stays low), and the access is answered once the reset is released,
+  // without a second request. Otherwise apb_rst_n returns the slave to IDLE.
+  logic held_q;
+  logic hold_transfer;
+  logic raise_req;
+
+  // the cases of the state machine below that raise the request
+  assign raise_req = core_alive & ~ack_sync &
+                     (((state_q == IDLE) & select & core_register) | (state_q == START));
+
+  assign hold_transfer = held_q & apb_psel;
+
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
+    if (~apb_psel) begin
+      held_q <= 1'b0;
+    end else if (apb_rst_n & (state_q == DONE)) begin
+      held_q <= 1'b0;
+    end else if (apb_rst_n & raise_req) begin
+      held_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n & hold_transfer) begin
+      // a held access whose request is under way: nothing moves
+    end else if (!apb_rst_n) begin
       state_q   <= IDLE;
       req_q     <= 1'b0;
       pready_q  <= 1'b0;

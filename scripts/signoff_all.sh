@@ -100,15 +100,11 @@ run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder
   XOR_A0=build/slice_compounder/6_final.gds
 wait "$top_signoff_pid"
 
-# the release runs read the rows that the record runs wrote: the engines'
-# beside the short checks, then the tops'
-release_cores=${RELEASE_CORES:-5}
-signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$release_cores" \
-  --release &
-release_engine_pid=$!
-signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
-  "$release_cores" --release &
-release_engine_b1_pid=$!
+# the short checks beside the top's scan shift simulation, then the release
+# runs, which read the rows that the record runs wrote: the engines', then
+# the tops'. The engines' release runs (about 12 and 10 GB) wait for flat
+# timing and the floorplan checks, because with all of them side by side the
+# machine ran out of memory
 run scan_sim_top make -s scan-sim-top &
 scan_top_pid=$!
 run flat_timing make -s flat-timing
@@ -116,6 +112,14 @@ run floorplan_engine_final make -s check-floorplan-final
 run floorplan_top_final make -s check-floorplan-top-final
 run reset_four_state make -s xcheck
 run b1_gates make -s b1-gates
+
+release_cores=${RELEASE_CORES:-5}
+signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$release_cores" \
+  --release &
+release_engine_pid=$!
+signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
+  "$release_cores" --release &
+release_engine_b1_pid=$!
 wait "$scan_top_pid" "$release_engine_pid" "$release_engine_b1_pid"
 signoff_run release_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_release" "$top_cores" \
   --release &
