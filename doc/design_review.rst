@@ -55,8 +55,8 @@ First review
        occur and ``STARVE_CNT`` was a constant.
      - serious
      - A row starts once its first pixel can be rendered, and each pixel waits
-       for its highest block. A stall after the first pixel of a row drives
-       ``sts_starve``.
+       for its highest block. A stall outside the first ``LANES`` columns of a
+       row, which issue together, drives ``sts_starve``.
      - ``zoom_resets`` (``s_axis_tvalid`` held low in mid-row, ``STARVE_CNT``
        nonzero); ``workload`` (``STARVE_CNT`` zero); ``stall_resets``
        (``STARVE_CNT`` cleared by a one-cycle core reset in mid-row starvation)

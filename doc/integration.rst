@@ -9,9 +9,8 @@ north edge, with 10.014 um channels between them, and its own logic and six
 SRAMs in the band below. The chip sees only the top's ports, supply pins and
 views. The engine's views are handed off as well, because the top's netlist
 and parasitics name the engine as a macro and flat timing or simulation of
-the top needs them. The ports and registers are specified in
-``doc/interface.rst`` and the floorplan, clocking and power grid are derived
-in ``doc/plan.rst``.
+the top needs them. The ports and registers are specified in *Interface*, and
+the floorplan, clocking and power grid are derived in *Implementation plan*.
 
 Status
 ------
@@ -74,18 +73,19 @@ of the block. Neither is divided or generated inside it. On-chip variation
 is 5% early and late on cells and nets, and 10% on the SRAMs, whose kit
 model is a typical view only.
 
-``func`` holds ``scan_en`` and ``scan_mode`` at 0, and ``shift`` holds both
-at 1 with both clocks at 100 MHz. Every path between ``clk`` and
-``apb_clk`` is a four-phase request and acknowledge handshake through
-two-flop synchronizers. The SDC bounds each such path to one core period
-(943 ps in ``func``, 10,000 ps in ``shift``) without clock latency and
+``func`` holds ``scan_en`` and ``scan_mode`` at 0 by case analysis. ``shift``
+runs both clocks at 100 MHz, holds ``scan_mode`` at 1 by case analysis and
+times ``scan_en`` from its port (Port timing budgets). Every path between
+``clk`` and ``apb_clk`` is a four-phase request and acknowledge handshake
+through two-flop synchronizers. The SDC bounds each such path to one core
+period (943 ps in ``func``, 10,000 ps in ``shift``) without clock latency and
 drops its hold check, and ``signoff`` judges the crossings as listed in
 ``signoff/slice_compounder.toml``.
 
 The top's own ``clk`` registers are far from the pin in time. At sign-off
 of T6 (run T6b) their mean clock arrival was 654 ps at SS, in a tree about
 860 ps deep. The flow as it stands builds a trunk of its own to the engines' clock
-pins (``doc/plan.rst``, Top clock trunk), which on T11's global-route
+pins (*Implementation plan*, Top clock trunk), which on T11's global-route
 estimate put the top's flops at 561.5 to 732.2 ps at SS (mean 622.7 ps)
 and 342.9 to 455.8 ps at FF, and the engines' clock pins at 275.5 to
 290.3 ps at SS. The engine adds its own insertion delay behind its pin:
@@ -142,24 +142,28 @@ register stage, and every other flop has a synchronous reset. In
 ``scan_mode`` every synchronizer output is held inactive, so neither reset
 pin acts on the logic during scan test.
 
-A reset of one domain alone has the following effect (``doc/interface.rst``,
-Clocks and resets).
+A reset of one domain alone has the following effect (*Interface*, Clocks and
+resets).
 
 * Core reset. Every core register, and with it every register of the map
   except ``ID``, returns to its reset value. The geometry tables keep their
   contents, and the active table returns to table 0. ``s_axis_tready`` and
   ``m_axis_tvalid`` fall with ``rst_n``, and a row partly sent on
-  ``m_axis`` is not completed. ``s_axis_tready`` stays low for the first two
-  ``clk`` cycles after ``rst_n`` rises, and ``frame_sync`` is ignored in
-  them. From the fourth cycle on, the input discards beats, with
-  ``s_axis_tready`` high, until the first frame mark. An APB access to any
-  register other than ``ID`` during the core reset, or until its release
-  has passed the APB domain's synchronizer, completes with ``apb_pslverr``
-  high, read data 0 and no effect.
+  ``m_axis`` is not completed. ``s_axis_tready`` is low at the first three
+  rising edges of ``clk`` after ``rst_n`` rises. ``frame_sync`` is ignored
+  at the first two and counts from the third. From the fourth on, the input
+  discards beats, with ``s_axis_tready`` high, until the first frame mark.
+  An APB access to any register other than ``ID`` during the core reset, or
+  until its release has passed the APB domain's synchronizer, completes with
+  ``apb_pslverr`` high, read data 0 and no effect.
 * APB reset. Only the APB slave is reset, and ``apb_pready`` is low while
   it lasts. The core keeps rendering with its configuration, because every
-  register except ``ID`` is held in the core domain. A register write in
-  flight when the reset asserts takes effect completely or not at all.
+  register except ``ID`` is held in the core domain. The slave expects the
+  APB master not to be reset by ``apb_rst_n`` and to hold its access until
+  ``apb_pready`` is high. An access that the master keeps driving through
+  the reset is carried out once and answered after the release. If the
+  master drops ``apb_psel`` during the reset, the transfer is dropped, and a
+  write whose request had been raised still takes effect in the core.
 
 Port timing budgets
 -------------------
@@ -191,33 +195,39 @@ south     ``apb_prdata[31:0]``, ``apb_pready``,              ``apb_clk``        
           ``apb_pslverr``
 south     ``scan_in[37:0]``, ``scan_out[37:0]``              ``clk``     472 / 0        472 / 0        5,000 / 0
 south     ``scan_in[39:38]``, ``scan_out[39:38]``            ``apb_clk`` 5,000 / 0      5,000 / 0      5,000 / 0
+south     ``scan_en``                                        ``clk``,    held at 0                     5,000 / 0 on
+                                                             ``apb_clk``                               each clock
+south     ``scan_mode``                                      none        held at 0                     held at 1
 ========= ================================================== =========== ============== ============== ==============
 
 The sample input, pixel output, APB and frame sync budgets are the
-specification's (statement of work, Targets). The scan ports take half
-their clock's period outside. The SDCs drive every input, the clocks
-included, with a ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. At
-the sample input about 270 ps of the 943 ps period remain inside the block
-once the uncertainty and the derate are taken, and the pixel output leaves
-490 ps inside (``doc/plan.rst``, Timing budgets), so ``s_axis_*``,
+specification's (statement of work, Targets). The scan ports take half their
+clock's period outside, and ``scan_en`` takes half the shift period on each
+clock in ``shift``. A held value is set by case analysis. The SDCs drive every
+input, the clocks included, with a ``BUFx4_ASAP7_75t_R`` and load every output
+with 5 fF. At the sample input about 270 ps of the 943 ps period remain inside
+the block once the uncertainty and the derate are taken, and the pixel output
+leaves 490 ps inside (*Implementation plan*, Timing budgets), so ``s_axis_*``,
 ``m_axis_*`` and ``frame_sync`` are registered beside their pins. The APB
-slave does not read ``apb_penable``. It starts a transfer at ``apb_psel``
-in its idle state (``signoff/slice_compounder.toml``).
+slave does not read ``apb_penable``. It starts a transfer at ``apb_psel`` in
+its idle state (``signoff/slice_compounder.toml``).
 
 Inside the block every engine pin is registered on both sides, and each
 side of a path across an engine's edge takes half the period: 472 ps in
 ``func`` and 5,000 ps in ``shift`` on every engine input and output
-(``constraints/slice_engine_*.sdc``). The engine's ``rst_n`` is a
-synchronous input and is budgeted as data.
+(``constraints/slice_engine_*.sdc``). The exception is the engine's
+``scan_en``, which ``func`` holds at 0 by case analysis and ``shift`` times
+from 0 to 5,000 ps at its pin. The engine's ``rst_n`` is a synchronous input
+and is budgeted as data.
 
 Supply grid
 -----------
 
 Each level has the two supply nets ``VDD`` and ``VSS``. The top's grid
 (``flow/pdn_top.tcl``) is sized from the bumps down to the engines' M6 pin
-straps (``doc/plan.rst``, Power), and the engine's (``flow/pdn_engine.tcl``)
-ends in its M6 straps, which are its supply pins. Widths and pitches are in
-um, the pitch being that of one rail.
+straps (*Implementation plan*, Power), and the engine's
+(``flow/pdn_engine.tcl``) ends in its M6 straps, which are its supply pins.
+Widths and pitches are in um, the pitch being that of one rail.
 
 =========== ============ ========== ========= ==================================================
 level       layer        width      pitch     role
@@ -381,7 +391,7 @@ Revision B1 is a metal-only respin of A0 (statement of work, Late change).
 Every port, the ``ID`` value and every register field but one are the same
 in both revisions, so software cannot tell them apart by ``ID``. Bit 4 of
 ``STATUS``, reserved and read as 0 in A0, is ``UNDERRUN`` in B1
-(``doc/interface.rst``, Revision B1):
+(*Interface*, Revision B1):
 
 ====== ================ ====== =====================================================
 bits   field            access set and clear

@@ -29,20 +29,35 @@ A reset of one domain alone has the following effect.
   table returns to table 0. ``s_axis_tready`` and ``m_axis_tvalid`` are low
   from the moment ``rst_n`` falls, so no beat is taken or offered in the cycle
   in which the reset asserts. A row that was partly sent on ``m_axis`` is not
-  completed. ``s_axis_tready`` stays low for the first two ``clk`` cycles
-  after ``rst_n`` rises, and ``frame_sync`` is ignored in them. From the fourth
-  cycle on, the input discards beats, with ``s_axis_tready`` high, until the
-  first frame mark.
+  completed. ``s_axis_tready`` is low at the first three rising edges of
+  ``clk`` after ``rst_n`` rises. ``frame_sync`` is ignored at the first two
+  and counts from the third. From the fourth on, the input discards beats,
+  with ``s_axis_tready`` high, until the first frame mark.
 * APB reset (``apb_rst_n`` low). Only the APB slave is reset. The core keeps
   rendering with its configuration, because every register except ``ID`` is
   held in the core domain. ``apb_pready`` is low while the APB domain is in
-  reset. A register write that was in flight when the reset asserted either
-  takes effect completely or not at all.
+  reset. The APB master is not reset by ``apb_rst_n`` and holds an access
+  until ``apb_pready`` is high. If the master keeps the access driven through
+  the reset and the access had already raised its request to the core
+  domain, the slave holds the transfer and answers it after the release,
+  from the acknowledge under way and without a second request. A write then
+  takes effect exactly once and completes with ``apb_pslverr`` low (a
+  ``GEOM_DATA_HI`` write stores one entry and steps ``GEOM_ADDR`` by one),
+  and a read returns the value that the core sampled. If the request had not
+  yet been raised, because the setup phase was sampled during the reset or
+  the slave was still waiting for the previous acknowledge to fall, the
+  access starts after the release and is carried out once. An access to
+  ``ID`` or an unmapped offset is answered after the release. If the master
+  drops ``apb_psel`` during the reset, the transfer is dropped, but a write
+  whose request was raised still takes effect completely in the core.
 
 An APB access to any register other than ``ID`` while the core domain is in
 reset, or from its release until the release has passed the APB domain's
 synchronizer, completes with ``apb_pslverr`` high, read data 0 and no effect.
-An access in flight when the core reset asserts completes the same way.
+An access in flight when the core reset asserts completes the same way. An
+access whose ``apb_pready`` is already high when ``rst_n`` falls completes
+normally. A ``GEOM_DATA_HI`` store that reached the table before the reset
+stays in it, although the write ends with ``apb_pslverr``.
 
 Ports
 -----
@@ -111,9 +126,10 @@ Frame mark
 
 A ``frame_sync`` high in a cycle starts a new volume at the first beat that is
 taken in a later cycle. That beat is the volume's position 0 and carries the
-frame mark. A second ``frame_sync`` before the mark has reached a beat is
-merged with the first. A beat taken in the same cycle as ``frame_sync`` still
-belongs to the old volume.
+frame mark. ``frame_sync`` acts at its rising edge, so a pulse of several
+cycles starts one volume. A second ``frame_sync`` before the mark has reached
+a beat is merged with the first. A beat taken in the same cycle as
+``frame_sync`` still belongs to the old volume.
 
 The marked beat waits in the input until every slice engine has finished the
 old volume. While it waits, ``s_axis_tready`` is low. When the old volume ended
@@ -130,7 +146,9 @@ set ``STATUS.ROW_WINDOW``. When the marked beat leaves the input:
 Beats that are taken while no volume is active (after a core reset, or after
 a mark taken with ``CTRL.ENABLE`` clear) are discarded with
 ``s_axis_tready`` high. Beats beyond the 64th block of a volume are discarded
-with ``s_axis_tready`` high and set ``STATUS.FRAME_OVERRUN``.
+with ``s_axis_tready`` high and set ``STATUS.FRAME_OVERRUN``. A volume
+discarded for ``CTRL.ENABLE`` clear still sets ``BLOCK_LEN`` and
+``FRAME_OVERRUN``.
 
 Back-pressure and the ready rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,19 +157,19 @@ Each engine holds four block slots. An engine receives every block in order
 and releases them in order, so the block with number ``n`` can be stored once
 the engine has released block ``n-4``. ``s_axis_tready`` falls when the next
 beat in stream order belongs to an engine that has no free slot for its block,
-or is a marked beat that must wait. The rule that the fabric relies on:
-``s_axis_tready`` is low no later than 4 ``clk`` cycles after the last beat
-that has a slot is taken, until the engine releases a slot. Counting the
-rising edge of ``clk`` at which that beat is taken as edge 0,
-``s_axis_tready`` is low at edge 4, so at most three more beats are taken, at
-edges 1 to 3. This holds at every stall of every volume. Since a slot holds
-one engine's part of a whole block, the first beat without a slot is always
-the first of an engine's 256 beats of a block (a position that is a multiple
-of 256), or the beat after a marked beat, which is taken and waits in the
-input. At the start of a volume every engine has four free slots and no
-engine releases a slot before its first row starts, so the beat at position
-4095 is the first beat that fills a window. ``s_axis_tready`` may also toggle
-while ``s_axis_tvalid`` is low.
+or follows a marked beat that must wait (the marked beat is taken and waits in
+the input). The rule that the fabric relies on: ``s_axis_tready`` is low no
+later than 4 ``clk`` cycles after the last beat that has a slot is taken,
+until the engine releases a slot. Counting the rising edge of ``clk`` at which
+that beat is taken as edge 0, ``s_axis_tready`` is low at edge 4, so at most
+three more beats are taken, at edges 1 to 3. This holds at every stall of
+every volume. Since a slot holds one engine's part of a whole block, the first
+beat without a slot is always the first of an engine's 256 beats of a block (a
+position that is a multiple of 256), or the beat after a marked beat. At the
+start of a volume every engine has four free slots and no engine releases a
+slot before its first row starts, so the beat at position 4095 is the first
+beat that fills a window. ``s_axis_tready`` may also toggle while
+``s_axis_tvalid`` is low.
 
 Pixel stream
 ------------
@@ -171,11 +189,14 @@ fill.
 
 ``m_axis_tready`` is captured by one flop at the east edge, and a two-entry
 buffer behind the port offers the next beat in the cycle after a transfer.
-This is not visible at the port and adds no latency. While beats are waiting,
-one is offered in every cycle, so a beat can be taken in every cycle in which
-``m_axis_tready`` is high. An offered beat, with its ``m_axis_tdata``,
-``m_axis_tlast``, ``m_axis_tuser`` and ``m_axis_tdest``, is held until it is
-taken.
+This is not visible at the port and adds no latency. ``m_axis_tvalid`` can
+fall between the beats of a row. A row buffer write has priority over the
+merge's read of that buffer, so a row pauses in each cycle in which its engine
+writes a word. That is one cycle in eight while the engine renders at
+``LANES = 2``, plus one cycle for each word of the engine's eight-word output
+FIFO when the engine resumes after its row buffer was full. An offered beat,
+with its ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser`` and
+``m_axis_tdest``, is held until it is taken.
 
 Register map
 ------------
@@ -271,8 +292,9 @@ and 512 data writes. While ``CTRL.COMMIT`` is set the store is dropped and
 ``STATUS.GEOM_PENDING`` is set; ``GEOM_ADDR`` still increments. The data
 registers read back what was last written. The table contents cannot be read.
 
-The entry address is ``{plane[1:0], firing[1:0], anchor[3:0]}``. The entry
-holds the geometry of one plane and firing at row ``16 * anchor``:
+The entry address is ``{plane[1:0], firing[1:0], anchor[3:0]}``.
+``GEOM_ADDR`` holds the entry address in bits 7:0, and bits 31:8 read 0. The
+entry holds the geometry of one plane and firing at row ``16 * anchor``:
 
 ====== ============== ================================================
 bits   field          format
@@ -283,15 +305,15 @@ bits   field          format
 63:48  RANGE_STEP     signed, range samples per column, 14 fraction bits
 ====== ============== ================================================
 
-``doc/plan.rst`` gives the arithmetic that turns the entries into each
-pixel's beam and range address and its value.
+*Implementation plan* (Numbers and arithmetic) gives the arithmetic that
+turns the entries into each pixel's beam and range address and its value.
 
 STARVE_CNTn
 ~~~~~~~~~~~
 
 A 32-bit count, wrapping, of the ``clk`` cycles in which engine ``n`` was
-stalled for samples with a row under way (not at the first pixel of a row).
-It is cleared only by a core reset.
+stalled for samples with a row under way (not in the first ``LANES`` columns
+of a row, which issue together). It is cleared only by a core reset.
 
 Register access timing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -305,24 +327,30 @@ effect in the core domain in the order in which they complete on APB.
 Outcomes where requests meet
 ----------------------------
 
-================================================= ==============================================
-case                                              outcome
-================================================= ==============================================
-``GEOM_DATA_HI`` write while ``COMMIT`` is set    store dropped, ``GEOM_PENDING`` set, address increments
-``STATUS`` clear and a new event, same cycle      the bit stays set
-``frame_sync`` while a mark is waiting            merged with the waiting mark
-``frame_sync`` right after a volume's last beat   engines finish every row of the old volume first
-``frame_sync`` before the 64th block              missing blocks' pixels are 0, ``ROW_WINDOW`` set
-more than 64 blocks before a mark                 extra beats discarded, ``FRAME_OVERRUN`` set
-``CTRL.ENABLE`` cleared during a volume           the volume completes; the next one is discarded
-``COMMIT`` set during a volume                    tables swap at the next mark
-APB access to the core domain in core reset       ``apb_pslverr``, read data 0, no effect
-APB reset during a core-domain write              the write takes effect completely or not at all
-beat in the first cycle after the core reset ends not taken (``s_axis_tready`` low)
-``frame_sync`` in that cycle                      ignored
-APB access in the first cycle after APB reset     completes normally
-rows of several planes complete together          served round robin, whole rows
-================================================= ==============================================
+=========================================================== ===========================================================
+case                                                        outcome
+=========================================================== ===========================================================
+``GEOM_DATA_HI`` write while ``COMMIT`` is set              store dropped, ``GEOM_PENDING`` set, address increments
+``STATUS`` clear and a new event, same cycle                the bit stays set
+``frame_sync`` while a mark is waiting                      merged with the waiting mark
+``frame_sync`` in the cycle in which a marked beat is taken merged with that mark
+``frame_sync`` right after a volume's last beat             engines finish every row of the old volume first
+``frame_sync`` before the 64th block                        missing blocks' pixels are 0, ``ROW_WINDOW`` set
+more than 64 blocks before a mark                           extra beats discarded, ``FRAME_OVERRUN`` set
+``CTRL.ENABLE`` cleared during a volume                     the volume completes and the next one is discarded
+``COMMIT`` set during a volume                              tables swap at the next mark
+APB access to the core domain in core reset                 ``apb_pslverr``, read data 0, no effect. A ``GEOM_DATA_HI``
+                                                            store that reached the table before the reset stays in it,
+                                                            although the write ends with ``apb_pslverr``.
+APB reset, core-domain access held by the master            carried out once and answered after the release (Clocks and
+                                                            resets)
+APB reset, ``apb_psel`` dropped during it                   transfer dropped, a write whose request was raised still
+                                                            takes effect
+beat in the first cycle after the core reset ends           not taken (``s_axis_tready`` low)
+``frame_sync`` in that cycle                                ignored
+APB access in the first cycle after APB reset               completes normally
+rows of several planes complete together                    served round robin, whole rows
+=========================================================== ===========================================================
 
 Revision B1
 -----------
@@ -377,11 +405,13 @@ sticky and is cleared by a write of 1 to bit 4 of ``STATUS``. A write of 0
 leaves it. Like the other ``STATUS`` bits it reads 0 after reset, and a read
 returns its value in the core cycle in which the read is sampled.
 
-``UNDERRUN`` is set only when the samples come late. Row 0 of a volume starts
-only when four blocks are resident, all 64 have arrived or the volume has
-ended. With the samples offered in every cycle in which ``s_axis_tready`` is
-high and geometry that keeps row ``r`` of every plane within the same three
-blocks, no engine stalls in mid-row and ``UNDERRUN`` stays 0.
+``UNDERRUN`` is set whenever an engine stalls in mid-row. That happens when
+the samples come late, or when the geometry needs blocks faster than the input
+brings them, which is more than one block every two rows at ``LANES = 2``.
+With the samples offered in every cycle in which ``s_axis_tready`` is high,
+and geometry that keeps row ``r`` of every plane within the same three blocks,
+none above block ``3 + r/2`` (rounded down), no engine stalls in mid-row and
+``UNDERRUN`` stays 0.
 
 The flag, its set and its clear are all in the core domain, like the other
 ``STATUS`` bits. A write reaches ``STATUS`` as one strobe in the core domain
@@ -400,6 +430,7 @@ first access after the core reset ends                      ``apb_pslverr`` and 
                                                             passed the APB synchronizer, then ``UNDERRUN`` 0
 APB reset alone (``apb_rst_n`` low)                         ``UNDERRUN`` keeps its value, and a stall during the
                                                             reset sets it
-a ``STATUS`` write in flight when the APB reset asserts     takes effect completely or not at all
+a ``STATUS`` write held through an APB reset                takes effect once, like any held access (Clocks and
+                                                            resets)
 first access after the APB reset ends                       completes normally and reads the flag
 =========================================================== ====================================================

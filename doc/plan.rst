@@ -9,7 +9,7 @@ its coherence factor and write a 16-bit pixel. The top receives the sample
 stream, routes it to the engines, holds the geometry tables and the register
 file, and merges the four planes into one pixel stream. The design is in ASAP7
 at 1.06 GHz (0.943 ns), with 38 single-port 256x64 SRAMs. The ports and
-registers are specified in ``doc/interface.rst``.
+registers are specified in *Interface*.
 
 Levels
 ------
@@ -193,12 +193,13 @@ or when the volume has ended (``smp_eov``), so the first rows do not stall
 while the window fills. A release can then come no earlier than the start of
 row 1. Each pixel compares ``hi_pix``, the largest ``(s + 1) >> 2`` among its
 firings in the window, with ``recv``. While ``hi_pix >= recv`` the lanes stall
-at that pixel. A stall at any pixel but the first of a row is a mid-row
-starvation and is reported on ``sts_starve`` in every stalled cycle. Once the
-top has signalled the end of the volume (``smp_eov``), a pixel with
-``hi_pix >= recv`` does not stall: it is rendered blank and sets
-``STATUS.ROW_WINDOW``. ``smp_eov`` takes effect only after the write buffer
-has drained, so that groups that arrived before it count in ``recv``.
+at that pixel. A stall at a pixel that is not in the first ``LANES`` columns
+of a row, which issue together, is a mid-row starvation and is reported on
+``sts_starve`` in every stalled cycle. Once the top has signalled the end of
+the volume (``smp_eov``), a pixel with ``hi_pix >= recv`` does not stall: it
+is rendered blank and sets ``STATUS.ROW_WINDOW``. ``smp_eov`` takes effect
+only after the write buffer has drained, so that groups that arrived before it
+count in ``recv``.
 
 After row 255 has been issued and every output word has left, the engine
 sends ``crd_done``, drops every further group and waits for ``smp_start``.
@@ -358,9 +359,16 @@ stage. At the top, each engine chain ends on the top's ``clk`` flop nearest
 its ``scan_out`` port, because the engine's arc from its clock pin to its
 ``scan_out`` pin (its insertion delay and a flop, about 613 ps at SS) and
 the wire to the south edge exceed the port's budget counted from the top's
-registers. The path from the engine's pin to that flop has a whole cycle. The flow leaves ``scan_en`` and ``scan_mode`` free, so that repair
-times and mends the shift paths too; the ``func`` and ``shift`` modes of
-sign-off hold them by case analysis.
+registers. The path from the engine's pin to that flop has a whole cycle.
+
+The flow leaves ``scan_en`` and ``scan_mode`` free so that repair buffers
+their nets. It gives ``scan_en`` its earliest arrival on each clock, and the
+scan enable tree then gets hold repair, while its setup against the shift
+period is left to sign-off. In sign-off, ``func`` holds both controls at 0
+by case analysis. ``shift`` holds ``scan_mode`` at 1 by case analysis and
+times ``scan_en`` from an input delay of 0 to half the shift period (5 ns),
+at the engine's pin on ``clk`` and at the top's port on both ``clk`` and
+``apb_clk``.
 
 Spare cells
 -----------
@@ -773,7 +781,8 @@ slice, which is the case that the sharing removes.
 
 The input supplies a block for all four engines in 1024 cycles while an engine
 uses one in 2048, so after the window has filled a row waits for samples only
-when the replay falls behind.
+when the replay falls behind, for geometry that needs at most one block every
+two rows.
 
 RTL freeze
 ----------
