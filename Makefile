@@ -208,6 +208,36 @@ ready-rule-bad:
 	[ "$$failed" -ge 2 ] || { echo "ready-rule-bad: the rule failed at $$failed stalls, expected more than one"; exit 1; }; \
 	echo "ready-rule-bad: the bench rejects ready four cycles late at $$failed stalls"
 
+# the held reset run must fail on the apb slave before its held transfer,
+# which apb_rst_n returns to idle so that it requests the held access again
+# after the release (tb/held_reset_bad.patch on a copy of rtl/). Every held
+# GEOM_DATA_HI write and STATUS clear must fail, tilt_a must differ in the
+# rows that read an entry stored twice, and nothing else may fail.
+.PHONY: held-reset-bad
+HELD_RESET_DIR ?= $(BUILD_ROOT)/held_reset_bad
+
+held-reset-bad:
+	@rm -f $(HELD_RESET_DIR)/test_held_resets.log
+	@BENCH_BUILD=$(HELD_RESET_DIR) BENCH_PATCH=tb/held_reset_bad.patch tb/run_bench.sh design.json "test=held_resets" || true
+	@log=$(HELD_RESET_DIR)/test_held_resets.log; \
+	[ -f $$log ] || { echo "held-reset-bad: the bad input did not run"; exit 1; }; \
+	summary=$$(grep -E "^held accesses: " $$log); \
+	[ -n "$$summary" ] || { echo "held-reset-bad: no summary of the held accesses"; exit 1; }; \
+	echo "$$summary"; \
+	writes=$$(echo "$$summary" | sed -nE 's/.* ([0-9]+) GEOM_DATA_HI writes, ([0-9]+) failed.*/\1 \2/p'); \
+	clears=$$(echo "$$summary" | sed -nE 's/.* ([0-9]+) STATUS clears, ([0-9]+) failed.*/\1 \2/p'); \
+	mismatches=$$(sed -nE 's/^held_resets: [0-9]+ rows compared, ([0-9]+) mismatches.*/\1/p' $$log); \
+	set -- $$writes $$clears; \
+	[ "$$#" -eq 4 ] && [ -n "$$mismatches" ] || { echo "held-reset-bad: the summary lines are incomplete"; exit 1; }; \
+	[ "$$1" -gt 0 ] && [ "$$2" -eq "$$1" ] || { echo "held-reset-bad: $$2 of $$1 held GEOM_DATA_HI writes failed, expected all"; exit 1; }; \
+	[ "$$3" -gt 0 ] && [ "$$4" -eq "$$3" ] || { echo "held-reset-bad: $$4 of $$3 held STATUS clears failed, expected all"; exit 1; }; \
+	[ "$$mismatches" -gt 0 ] || { echo "held-reset-bad: tilt_a rendered as expected after the entries were stored twice"; exit 1; }; \
+	other=$$(grep -E "^ERROR|^%Error|Assertion failed" $$log | \
+	  grep -vE "^ERROR at [0-9.]* us: (GEOM_ADDR after a GEOM_DATA_HI write to entry|after a STATUS clear held|volume 0 \(tilt_a\) plane)"); \
+	if [ -n "$$other" ]; then echo "held-reset-bad: the bad input failed for another reason too:"; echo "$$other"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $$log || { echo "held-reset-bad: the bench passed the slave that serves a held access twice"; exit 1; }; \
+	echo "held-reset-bad: the bench rejects a held access served twice in all $$1 writes and $$3 clears, and $$mismatches rows of tilt_a"
+
 # the floorplan, scan and spare check on each level's final database
 .PHONY: check-floorplan-final check-floorplan-top-final signoff
 check-floorplan-final: $(BUILD_ROOT)/$(ENGINE)/6_final.odb

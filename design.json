@@ -70,7 +70,8 @@
       "+test=workload",
       "+test=registers",
       "+test=zoom_resets +seed=1",
-      "+test=stall_resets"
+      "+test=stall_resets",
+      "+test=held_resets"
     ]
   },
   "spec": "doc/interface.rst",

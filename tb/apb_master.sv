@@ -17,6 +17,7 @@ module apb_master (
   int      accesses = 0;
   int      wait_cycles = 0;
   bit      aborted = 1'b0;
+  bit      hold_in_reset = 1'b0;
   realtime idle_from = -1.0;
 
   initial begin
@@ -49,7 +50,7 @@ module apb_master (
     aborted = 1'b0;
     forever begin
       @(negedge apb_clk);
-      if (!apb_rst_n) begin
+      if (!apb_rst_n && !hold_in_reset) begin
         aborted = 1'b1;
         break;
       end
@@ -67,7 +68,9 @@ module apb_master (
     read_data = apb_prdata;
     error = apb_pslverr;
 
-    // an access cut by the apb reset is dropped by the master
+    // an access cut by the apb reset is dropped by the master. With
+    // hold_in_reset set it is kept driven until apb_pready instead, as by a
+    // master outside the apb reset.
     if (aborted) begin
       #1;
       apb_psel    = 1'b0;

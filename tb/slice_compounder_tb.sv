@@ -1253,6 +1253,206 @@ module slice_compounder_tb;
     check_status(0, 0, "in the volume after the one-cycle core reset");
   endtask
 
+  function automatic string held_text(input real start, input int cycles);
+    return $sformatf("held across apb_rst_n from %0.1f cycles for %0d cycles", start, cycles);
+  endfunction
+
+  // An access that the master holds while apb_rst_n falls `start` apb_clk
+  // cycles after the edge that samples its setup phase and stays low for
+  // `cycles` cycles. The slave must answer it after the release, once.
+  task automatic held_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                             input real start, input int cycles, output logic [31:0] read_data,
+                             output logic error);
+
+    // two idle cycles first: the acknowledge of the access before must have
+    // fallen, or the request rises only cycles after the setup edge
+    repeat (2) @(posedge apb_clk);
+    apb.hold_in_reset = 1'b1;
+    fork
+      apb.access(write, address, data, read_data, error);
+      begin
+        wait (apb_psel && !apb_penable);
+        @(posedge apb_clk);
+        #(start * 10.0);
+        apb_rst_n = 1'b0;
+        #(cycles * 10.0);
+        apb_rst_n = 1'b1;
+      end
+      begin
+        wait (!apb_rst_n);
+        while (!apb_rst_n) begin
+          @(negedge apb_clk);
+          if (!apb_rst_n && apb_pready) begin
+            report($sformatf("access to 0x%03x %s: apb_pready high in the reset", address,
+                             held_text(start, cycles)));
+          end
+        end
+      end
+    join
+    apb.hold_in_reset = 1'b0;
+  endtask
+
+  // GEOM_DATA_HI writes, core register reads and STATUS clears that the
+  // master holds across an apb reset at each start point and length. The
+  // held writes store the entries of geo_tilt again, and tilt_a from that
+  // table then shows whether the entry after each one was stored a second
+  // time. The clears meet a BLOCK_LEN event one apb_clk cycle after their
+  // setup edge, which a second clear after the release would lose. A core
+  // reset ends the run.
+  real held_starts [6] = '{0.3, 0.7, 1.2, 1.8, 2.4, 3.0};
+  int  held_lengths [5] = '{2, 3, 4, 5, 6};
+
+  task automatic test_held_resets();
+    logic [31:0] data;
+    logic        error;
+    string       held;
+    int          address;
+    int          last_address;
+    int          anchor_row;
+    int          rows;
+    int          errors_before;
+    int          writes;
+    int          writes_failed;
+    int          reads;
+    int          reads_failed;
+    int          clears;
+    int          clears_failed;
+    int          flip;
+    int          count;
+    realtime     setup_edge;
+    realtime     flipped;
+
+    writes = 0;
+    writes_failed = 0;
+    reads = 0;
+    reads_failed = 0;
+    clears = 0;
+    clears_failed = 0;
+    rows = 0;
+    load_geometry(GEO_TILT);
+
+    // entry 149 first, then anchors 5 and 3 of the other planes and
+    // firings, so that no entry after a held one is written again
+    foreach (held_starts[i]) begin
+      foreach (held_lengths[j]) begin
+        address = 16 * ((9 + writes) % 16) + (writes < 16 ? 5 : 3);
+        held = held_text(held_starts[i], held_lengths[j]);
+        if (geometry[256 * GEO_TILT + address] == geometry[256 * GEO_TILT + address + 1]) begin
+          report($sformatf("geo_tilt entries %0d and %0d are equal, so a second store is not seen", address,
+                           address + 1));
+        end
+        errors_before = all_errors();
+        reg_write(GEOM_ADDR, 32'(address));
+        reg_write(GEOM_DATA_LO, geometry[256 * GEO_TILT + address][31:0]);
+        held_access(1'b1, GEOM_DATA_HI, geometry[256 * GEO_TILT + address][63:32], held_starts[i],
+                    held_lengths[j], data, error);
+        if (error) begin
+          report($sformatf("GEOM_DATA_HI write to entry %0d %s: apb_pslverr", address, held));
+        end
+        reg_expect(GEOM_ADDR, 32'(address + 1), $sformatf("GEOM_ADDR after a GEOM_DATA_HI write to entry %0d %s",
+                                                         address, held));
+        writes++;
+        writes_failed += int'(all_errors() != errors_before);
+        anchor_row = 16 * ((address + 1) % 16);
+        rows = anchor_row + 1 > rows ? anchor_row + 1 : rows;
+        last_address = address;
+      end
+    end
+
+    // a held read returns the value that the core sampled
+    foreach (held_starts[i]) begin
+      held = held_text(held_starts[i], held_lengths[i % 5]);
+      errors_before = all_errors();
+      held_access(1'b0, GEOM_DATA_LO, 32'h0, held_starts[i], held_lengths[i % 5], data, error);
+      if (error || data != geometry[256 * GEO_TILT + last_address][31:0]) begin
+        report($sformatf("GEOM_DATA_LO read %s: apb_pslverr %0d, data 0x%08x, expected 0x%08x", held, error, data,
+                         geometry[256 * GEO_TILT + last_address][31:0]));
+      end
+      reads++;
+      reads_failed += int'(all_errors() != errors_before);
+    end
+
+    // a volume with ENABLE clear is discarded with s_axis_tready high, so a
+    // beat is taken in every cycle and a flipped s_axis_tlast sets BLOCK_LEN
+    // at a known time
+    source.flip_volume = 0;
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_position(0, 1000);
+    foreach (held_starts[i]) begin
+      foreach (held_lengths[j]) begin
+        held = held_text(held_starts[i], held_lengths[j]);
+        errors_before = all_errors();
+        fork
+          held_access(1'b1, STATUS, BLOCK_LEN, held_starts[i], held_lengths[j], data, error);
+          begin
+            wait (apb_psel && !apb_penable);
+            @(posedge apb_clk);
+            setup_edge = $realtime;
+            flip = source.position + 8;
+            source.flip_position[0] = flip;
+            wait (source.position > flip);
+            flipped = $realtime;
+          end
+        join
+        source.flip_position[0] = -1;
+
+        // the clear reaches STATUS about four clk cycles after the setup
+        // edge, and a second one would follow the release
+        if (flipped < setup_edge + 6.0 || flipped > setup_edge + 10.0 * (held_starts[i] + held_lengths[j])) begin
+          report($sformatf("STATUS clear %s: the beat with s_axis_tlast flipped was taken %0.1f ns after the setup edge",
+                           held, flipped - setup_edge));
+        end
+        if (error) begin
+          report($sformatf("STATUS clear %s: apb_pslverr", held));
+        end
+        check_status(BLOCK_LEN, 0, $sformatf("after a STATUS clear %s, with BLOCK_LEN set in the reset", held));
+        reg_write(STATUS, BLOCK_LEN);
+        clears++;
+        clears_failed += int'(all_errors() != errors_before);
+      end
+    end
+    source.stop_request = 1'b1;
+    source.flip_volume = -1;
+    check_status(0, 0, "after the held STATUS clears");
+    $display("held accesses: %0d GEOM_DATA_HI writes, %0d failed; %0d reads, %0d failed; %0d STATUS clears, %0d failed",
+             writes, writes_failed, reads, reads_failed, clears, clears_failed);
+
+    // tilt_a up to the anchor row of the highest entry after a held write
+    set_exponents();
+    reg_write(CTRL, ENABLE | COMMIT);
+    pixels.expect_volume(TILT_A, rows);
+    source.queue(VOL_A, VOLUME_BEATS);
+    wait_rows(0, rows);
+    reg_expect(CTRL, ENABLE | TABLE, "CTRL in tilt_a after the held writes");
+    check_status(0, render_status(TILT_A), $sformatf("after %0d rows of tilt_a", rows));
+
+    // A read right behind another one waits for the acknowledge of the
+    // first to fall before it raises its request. A core reset in that wait
+    // must fail it like any access in flight.
+    count = apb.accesses;
+    fork
+      begin
+        reg_read(PLANE_EXP, data);
+        apb.access(1'b0, CTRL, 32'h0, data, error);
+        if (!error || data != 0) begin
+          report($sformatf("CTRL read right behind another one as rst_n falls: apb_pslverr %0d, data 0x%08x", error,
+                           data));
+        end
+      end
+      begin
+        wait (apb.accesses == count + 1);
+        @(posedge apb_clk);
+        #3;
+        pixels.restart(1);
+        rst_n = 1'b0;
+      end
+    join
+    repeat (4) @(posedge apb_clk);
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+  endtask
+
   // ready rule at every stall. A slot holds a whole block of one engine, so
   // the first beat without a slot starts one engine's 256 beats of a block
   // (a position that is a multiple of 256), or follows a marked beat, which
@@ -1417,6 +1617,10 @@ module slice_compounder_tb;
       "stall_resets": begin
         limit_us = 250.0;
         test_stall_resets();
+      end
+      "held_resets": begin
+        limit_us = 250.0;
+        test_held_resets();
       end
       default: report($sformatf("unknown test %s", test));
     endcase

@@ -221,6 +221,7 @@ ImageMagick's `convert` serves `make pictures` alone. Only
 | `make scan-sim-engine`, `scan-sim-top`, `scan-sim-bad` | scan shift simulation of the final netlists through every chain, and its bad inputs |
 | `make flat-timing`, `flat-timing-bad`, `flat-timing-reference-bad` | flat timing across the hierarchy in OpenSTA, every mode at SS and FF, with the port budgets from the top's sign-off reference pins; its bad inputs (a late derate, a second reference pin) |
 | `make ready-rule-bad` | the bench on a copy of the RTL whose ready reaches the port four cycles late, which must fail on the ready rule alone |
+| `make held-reset-bad` | the bench on a copy of the RTL whose APB slave requests an access held across `apb_rst_n` again after the release, which must fail on every held `GEOM_DATA_HI` write and `STATUS` clear and on the rows of tilt_a that read an entry stored twice |
 | `make b1-tree`, `b1-bench`, `b1-bench-bad`, `b1-gates`, `b1-gates-bad`, `xor`, `xor-self`, `xor-bad` | revision B1: the patched copy, its bench and bad inputs, the gates each change adds, and the layer XOR through M1 |
 | `make b1-engine`, `b1-top`, `b1-map-bad` | revision B1's layout of each level from A0's final database (the clamp and the flag mapped onto spare gates, the touched nets routed again by the held route; `B1_TRIM`, `B1_CORNER_REPAIR`, `B1_DROUTE_END_ITER`, `B1_REPAIR_ROUNDS`, `B1_ACCEPT_MARKERS` in `eco/b1.mk`), and the mapper's failure on a gate limit of 10 |
 | `make eco-repair-bad` | the corner repair after the held route on the window check's bad wire, which it cannot mend, so the check after it must fail |
