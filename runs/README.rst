@@ -174,6 +174,19 @@ RL3    top B1       no landing, FAIL  --        --        --        --       -- 
 LB1    top B1       GDS, metal ECO    --        --        --        --       0     --           30b3fde
                     (RL3 copy)
 LB1s   top B1       signoff (LB1)     +18.3     0.0       +5.3      --       0     2,616.5      30b3fde
+RL4    engine       GDS (make         +9.0      0.0       +1.3      --       0     --           75f7c02
+                    signoff)
+RL4s   engine       signoff (RL4)     +9.0      0.0       +1.3      --       0     11,287.6     75f7c02, bench
+                                                                                                7e36752
+RL4    engine B1    GDS, metal ECO    +9.0      0.0       +1.3      --       0     --           75f7c02
+RL4s   engine B1    signoff (RL4)     +9.0      0.0       +1.3      --       0     --           75f7c02, bench
+                                                                                                7e36752
+RL4    top          GDS, ECO buffers  +18.1     0.0       +2.7      --       0     --           75f7c02
+                    (third attempt)
+RL4s   top          signoff (RL4)     +18.5     0.0       +2.8      --       0     2,623.4      75f7c02, bench
+                                                                                                7e36752
+RL4    top B1       held route, FAIL  --        --        --        --       2     --           75f7c02
+                    (EOL keep-out)
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's,

@@ -711,3 +711,94 @@ port skew 31.3 ps, drop 1.59% (VDD), 351.9 mW. Its 16 rows are in
 ``runs/signoff.csv``. It is a run on stages remade by hand on a copy of
 RL3's build with the flow of 30b3fde, so it does not count as a release
 run; its ``--release`` run was not made.
+
+RL4: ``make signoff`` at 75f7c02
+--------------------------------
+
+``make signoff`` from an empty build folder in a clean clone of 75f7c02 (the
+held APB access answered once, ``scan_en`` timed in ``shift`` at both
+levels, the flow's earliest ``scan_en`` arrival for hold repair, and the
+engines' release runs after flat timing), started 05:04 UTC with nothing
+else on the machine but the bench and document work at low thread counts.
+At 06:15, during the engine's detailed route, the clone was moved on to
+7e36752 (``git pull``): the bench's ``held_resets`` run, its bad input and
+CI step, B1's bench patch context and the documents. No input of the flow
+changed (RTL, constraints, ``flow/``), so every layout below is 75f7c02's;
+the sign-off runs read 7e36752's bench. Its lines:
+
+::
+
+  PASS  build_engine                   6189 s
+  PASS  signoff_engine                 1553 s
+  PASS  scan_sim_engine                 204 s
+  PASS  b1_tree                          13 s
+  PASS  build_engine_b1                1169 s
+  PASS  signoff_engine_b1              1528 s
+  PASS  xor_engine                       33 s
+  PASS  build_top                      6877 s
+  FAIL  build_top_b1                   1472 s
+  ERROR: signoff_top_b1                   1 s
+  FAIL  xor_top                           5 s
+  PASS  signoff_top                    2779 s
+
+A0's engine. The tree stage put 1,400 hold buffers on 8,631 flops (12 of
+them on shift paths alone, where the flow now gives ``scan_en`` its
+earliest arrival). The ECO stage read hold -4.3 ps at SS and -1.2 ps at FF
+on two endpoints and repaired both by threshold swaps (``input11246`` and
+``hold12392``), so no wire changed. Sign-off (``--record``): ``SIGNOFF
+PASS slice_engine: 28 passed``, setup +9.0 ps (func, SS), hold +1.3 ps
+(FF), port skew 22.4 ps, clock slew 47.1 ps at TT, drop 0.53% (VSS),
+78.1 mW. Timed endpoints rose from RL3's 36,100 to 44,863, the scan
+enable's pins among them. The worst shift path now starts at ``scan_en``:
+5 ns outside, then a chain of about 40 buffers that ``repair_design``
+laid to the 8,631 SE pins (1.9 ns), slack +2.93 ns at SS. Shift hold is
+the functional paths' +1.3 ps. Scan shift through the 8 chains passes.
+
+B1's engine: ``SIGNOFF PASS slice_engine_b1: 28 passed`` (``--record``),
+setup +9.0 ps, hold +1.3 ps, 78.3 mW, and every layer through M1 equal to
+A0's engine.
+
+A0's top. Its ECO stage read hold -1.2 ps at SS and -9.7 ps at FF with 14
+endpoints under the stage's 5 ps margin, made 21 threshold swaps, and
+added hold buffers by ``repair_timing`` at the five endpoints left (the
+cone of ``u_engine0/cfg_exp[*]`` and ``u_engine0/scan_in[2:3]``). The
+route's retry after a marker on a changed net ran for the first time:
+
+::
+
+  attempt 1: 5 edits, markers 29 (1 on changed nets): Short (reply_data[30], net7749) on M2
+  attempt 2: 17 edits, markers 30 (2 on changed nets): Short (net2931, net7763), Short (reply_data[29], net7753) on M2
+  attempt 3: 17 edits, markers 28 (0 on changed nets), routed, 1,399 s
+
+Each attempt routed the kept nets of the last one's markers again, and the
+next short fell on a neighbouring wire: the new buffers (``hold7786``,
+``hold7796``) stand beneath the dense M2 of the ``reply_data`` bus and its
+neighbours, which covered three of the four tracks over each one's input
+pin. After the
+third attempt hold read +20.2 ps at SS and +2.7 ps at FF, setup +18.1 ps.
+Sign-off (``--record``): ``SIGNOFF PASS slice_compounder: 29 passed``,
+setup +18.5 ps (func, SS), hold +2.8 ps (FF, ``apb_pwdata[25]`` to
+``u_regs.req_wdata[25]``), port skew on ``clk`` 28.2 ps against 47.15 ps
+(253 port registers, func, SS), clock slew 43.4 ps at TT, drop 1.59%
+(VDD), 351.0 mW, routing, drc, lvs and equiv passing. In ``shift`` the
+worst setup path starts at ``scan_en`` (timed on ``apb_clk`` into a
+``clk`` register under the crossing bound): slack +1.56 ns. Shift hold is
++20.2 ps at SS and the functional +2.8 ps at FF.
+
+B1's top failed in its held route, in all five attempts of the recipe,
+on the same two markers between two routed nets:
+
+::
+
+  Lef58EolKeepOut (net:net2788 net:spare_g41_tie_lo_0_net) (2.2550, 71.1900) - (2.2810, 71.1900) on M2
+  Lef58EolKeepOut (net:net2788 net:spare_g41_tie_lo_0_net) (2.2550, 71.2080) - (2.2810, 71.2080) on M2
+
+The flag's map moves ``spare_g41_NOR2x1_1/A`` from the spare group's tie
+net to ``net2788``, and ``net2788`` lands on A0's V1 via of the tie net
+there, with its M2 patch on the track at y = 71.19 um. The tie net then
+cannot keep A0's wire without the departed branch (``trim_skipped
+spare_g41_tie_lo_0_net``: its M2 comes within 18 nm of that landing) and
+is routed again, with a stub on the same track ending 30 nm short of the
+landing's patch. Both nets are routed ones, so the recipe's retry had no
+held net to add and each attempt repeated the route. B1's top's sign-off,
+its layer XOR and its release run had no layout to judge.

@@ -13,41 +13,35 @@ weights every firing by its coherence factor, and merges the planes into one
 edge, the band with its six SRAMs, the sample input and the merge along the
 south](doc/images/slice_compounder_final.png)
 
-The picture is revision A0's routed top of run RL3 (one `make signoff`
-from an empty build folder at 3a8089c), on the outlines derived from the
+The picture is revision A0's routed top of run RL4 (one `make signoff`
+from an empty build folder at 75f7c02), on the outlines derived from the
 netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
 The engine's own picture from the same run is
-`doc/images/slice_engine_final.png`, and B1's top, made by LB1 with the
-flow of 30b3fde on a copy of RL3's build (no release run), is
-`doc/images/slice_compounder_b1_final.png`.
+`doc/images/slice_engine_final.png`. `doc/images/slice_compounder_b1_final.png`
+is B1's top as LB1 made it on RL3's A0 top, before the held-access fix;
+RL4 made no B1 top.
 
 Status. The block is not signed off: revision B1's top has no layout from
-a run from an empty folder. The release run RL3 (`make signoff` at
-3a8089c, from an empty build folder in a clean clone,
+the release run. The release run RL4 (`make signoff` at 75f7c02, from an
+empty build folder in a clean clone, with the bench of 7e36752,
 `runs/signoff_all.rst`) built both levels of A0 from synthesis and B1's
 engine from them, and its sign-off runs (`--record`) gave:
 
 | level | run | verdict | figures |
 |---|---|---|---|
-| A0 engine | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 28 checks | setup +10.0 ps, hold +0.7 ps, port skew 21.3 ps, drop 0.53%, 78.1 mW |
-| A0 top | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 29 checks | setup +20.7 ps, hold +5.3 ps, port skew 31.3 ps against 47.15 ps, drop 1.59%, 351.1 mW |
-| B1 engine | RL3, sign-off at 3a8089c | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +10.0 ps, hold +0.7 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL3; LB1s, sign-off at 30b3fde's flow on a copy of RL3's build | RL3: no layout; LB1s: `SIGNOFF PASS`, 29 checks | RL3: no landing on the flag NAND's output pin was clear of a held signal net and a held clock; with the fix (30b3fde) LB1 made B1's top: frozen, equiv, lvs, routing, drc pass, setup +18.3 ps, hold +5.3 ps, 351.9 mW; layer XOR through M1 equal; no release run |
+| A0 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
+| A0 top | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 29 checks | setup +18.5 ps, hold +2.8 ps, port skew 28.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.56 ns |
+| B1 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
+| B1 top | RL4 | no layout | the held route left an end-of-line keep-out on M2 between two routed nets, `net2788` on A0's via at `spare_g41_NOR2x1_1/A` and the spare group's tie net routed again beside it, in all five attempts |
 
-On RL3's layouts flat timing across the hierarchy passes in both modes at
-SS and FF (hold +0.7 ps inside an engine, +6.8 ps at the engines' pins), as
-do scan shift through the engine's 8 chains and the top's 40, both final
-floorplan checks, the four-state reset check and B1's gate count. The
-release runs (`signoff run --release`, judged against the record runs'
-rows): A0's engine passes; B1's engine's run was stopped by the kernel's
-out-of-memory killer and not run again within RL3; B1's top's stopped for
-want of a layout; A0's top's passes (`SIGNOFF PASS`, 30 checks, its 18
-recorded figures within their bars). `make handoff` wrote A0's views of
-both levels; `make handoff-b1` failed for want of B1's top.
-The two items that RL2 missed (the port skew of one register at the top,
-and B1's top's short against a held clock) were fixed at their causes (SK1
-and CM1 in `runs/signoff_all.rst`), and `signoff/pending` holds one row,
-B1's top's layout.
+On RL4's layouts flat timing across the hierarchy passes in both modes at
+SS and FF (hold +1.3 ps inside an engine, +6.3 ps at the engines' pins;
+shift setup +588 ps at SS, on the path from `scan_en` through the top's
+and an engine's buffer chains), as do scan shift through the engine's 8
+chains, both final floorplan checks, the four-state reset check and B1's
+gate count. The release runs (`signoff run --release`) and the hand-off
+views follow in `runs/signoff_all.rst`.
+`signoff/pending` holds one row, B1's top's layout.
 
 ## Targets and results
 
@@ -55,7 +49,7 @@ Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
 Figures are of revision A0's layouts on the derived outlines: rows that
-name RL3 are of the release run's layouts and their sign-off runs, and the
+name RL4 are of the release run's layouts and their sign-off runs, and the
 rest name the earlier run that measured them (W2, FT1, O2e2 and others,
 whose layouts were lost with the machine that held them). Rows that name
 W1 are of the outlines of RTL freeze (commit bb63d16) and were not measured
@@ -63,24 +57,24 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL3 (RL2 and W2es passed before) |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` RL3 (RL2 failed `clocks` on one register's port skew, fixed in SK1) |
-| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL3 (RL2, CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off in a release run: RL3 made no layout (no landing clear of held wiring on one pin); LB1, B1's top made with the fix on a copy of RL3's build, `SIGNOFF PASS`, 29 checks, with `--record` (LB1s; not a release run) | `make b1-top` RL3 and LB1, `signoff` LB1s (`runs/signoff_all.rst`) |
-| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL3); top: every layer through M1 equal (LB1, and SK1b before) | `make xor` on RL3, LB1 and SK1b |
+| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL4 (RL3, RL2 and W2es passed before) |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` RL4 (RL3 passed before; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
+| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL4 (RL3, RL2, CR6f and CR6f2 before) |
+| B1 sign-off, top | `SIGNOFF PASS` | not signed off: RL4 made no layout (the held route left an end-of-line keep-out between two routed nets at a spare NOR's landing in all five attempts); on RL3's earlier A0 top, LB1's B1 top passed (`SIGNOFF PASS`, 29 checks, LB1s) | `make b1-top` RL4, `signoff` LB1s (`runs/signoff_all.rst`) |
+| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL4); top: not run in RL4 (no B1 top); equal on LB1 and SK1b, both on earlier A0 tops | `make xor` on RL4, LB1 and SK1b |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +10.0 ps (func, SS) | `signoff` RL3 (`slack`) |
-| engine hold | met at every corner | met in func and shift at every corner, worst +0.7 ps (FF); input ports +6.0 ps (SS, `scan_in[3]`) | `signoff` RL3 (`slack`) |
-| engine clock slew | 60 ps at TT | met, worst 46.1 ps | `signoff` RL3 (`clocks`) |
-| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL3 |
-| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL3 (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL3 (`ir`) |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.0 ps (func, SS); in shift `scan_en` is timed from half the shift period outside, +2.93 ns at SS | `signoff` RL4 (`slack`) |
+| engine hold | met at every corner | met in func and shift at every corner, worst +1.3 ps (FF); input ports +6.2 ps (SS, `scan_in[3]`) | `signoff` RL4 (`slack`) |
+| engine clock slew | 60 ps at TT | met, worst 47.1 ps | `signoff` RL4 (`clocks`) |
+| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL4 |
+| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL4 (`gatesim`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL4 (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | met, worst +20.7 ps (func, SS) | `signoff` RL3 (`slack`) |
-| top hold | met at every corner | met, worst +5.3 ps (FF) | `signoff` RL3 (`slack`) |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 38.9 ps; no data pin over; port skew on `clk` 31.3 ps against 47.15 ps over 254 port registers (RL2: 53.3 ps) | `signoff` RL3 (`clocks`, `electrical`) |
-| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL3 |
-| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +10.0 ps (func, SS), hold +0.7 ps (FF, inside an engine), +6.8 ps at the engines' pins | `make flat-timing` RL3 on RL3's sign-off netlists and SPEF |
+| top setup at 943 ps | met at SS, TT, FF | met, worst +18.5 ps (func, SS); in shift `scan_en` +1.56 ns at SS | `signoff` RL4 (`slack`) |
+| top hold | met at every corner | met, worst +2.8 ps (FF, `apb_pwdata[25]`) | `signoff` RL4 (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 43.4 ps; no data pin over; port skew on `clk` 28.2 ps against 47.15 ps over 253 port registers (RL2: 53.3 ps) | `signoff` RL4 (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL4 |
+| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.0 ps (func, SS), hold +1.3 ps (FF, inside an engine), +6.3 ps at the engines' pins; shift setup +588 ps (SS, from `scan_en`) | `make flat-timing` RL4 on RL4's sign-off netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 151.362 x 211.95 um (1.40:1), derived from the netlist; 52.1% once placed, 54.3% after the tree, repair and routing (without fill), against 52% within a point and at most 57% | `check_floorplan.py` on O1's 3_place and O2e2's 6_final |
@@ -93,7 +87,7 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` W1 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` W1 |
-| power | (recorded) | engine 78.1 mW in the workload; top 351.1 mW with its four engines | `signoff` RL3 (`power`) |
+| power | (recorded) | engine 78.1 mW in the workload; top 351.0 mW with its four engines | `signoff` RL4 (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
@@ -129,6 +123,7 @@ The RTL changes after freeze, each with its reason:
 | file | change | reason |
 |---|---|---|
 | `rtl/output_merge.sv` | `m_axis_tready` drives one flop, and the output and skid registers become a two-entry buffer whose head entry drives the port (review row C1). Nothing changes at the port. | run T6's setup report: -68.8 ps at SS from `m_axis_tready` into the merge's skid register, 149 endpoints |
+| `rtl/apb_slave.sv` | A flag kept through `apb_rst_n` marks that the access the master holds has raised its request. While the master holds it, the transfer waits through the reset and is answered once after the release. | the bench's `held_resets` run on the slave before the change: a `GEOM_DATA_HI` write held across `apb_rst_n` stored its entry twice (`GEOM_ADDR` stepped by two), and a held `STATUS` clear ran twice and lost an event (`make held-reset-bad`) |
 
 ## Open items
 
@@ -136,17 +131,22 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- The release run RL3 (`runs/signoff_all.rst`) signed off both levels of
-  A0 and B1's engine, and B1's top stopped before its route: no landing
-  point on the flag NAND's output pin (`spare_g14_NAND2x1_0/Y`) was clear
-  of the held wiring of `_06241_` and a held clock net, and the recipe's
-  retry only routed trimmed nets again. 30b3fde names such held signal nets
-  for the next attempt; LB1 made B1's top with it on a copy of RL3's
-  build. The row `targets:b1_top_layout` in `signoff/pending` stands until
-  a release run makes B1's top. The release checks (`signoff run
-  --release`) have not passed on all four configurations in one run: B1's
-  engine's was stopped by the out-of-memory killer beside the run's other
-  work, and B1's top's had no layout.
+- The release run RL4 (`runs/signoff_all.rst`) signed off both levels of
+  A0 and B1's engine, and B1's top stopped in its held route. The flag's
+  map moves `spare_g41_NOR2x1_1/A` from the spare group's tie net to
+  `net2788`, which lands on A0's via of the tie net. The tie net then
+  cannot keep A0's wire without the departed branch and is routed again,
+  and the router leaves its M2 stub 30 nm from the landing's patch (an
+  end-of-line keep-out). Both nets are routed ones, so the recipe's retry,
+  which routes held nets again, had nothing to add, and all five attempts
+  repeated the route. The row `targets:b1_top_layout` in `signoff/pending`
+  stands until a release run makes B1's top. On RL3's earlier A0 top, LB1
+  made B1's top and LB1s signed it off.
+- In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
+  chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
+  top's own chain adds more: flat timing leaves +588 ps of the 10 ns shift
+  period at SS (RL4). The budget is met; a balanced scan enable tree was
+  not built.
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
   launching registers, and the interpolator's wide operand nets are split
