@@ -16,17 +16,15 @@ Status
 ------
 
 The block is not signed off. The last whole run from an empty build
-folder, RL3 (``make signoff`` at 3a8089c, ``runs/signoff_all.rst``), gave
-``SIGNOFF PASS`` for A0's engine (setup +10.0 ps, hold +0.7 ps), A0's top
-(setup +20.7 ps, hold +5.3 ps, port skew 31.3 ps against 47.15 ps) and
+folder, RL4 (``make signoff`` at 75f7c02, ``runs/signoff_all.rst``), gave
+``SIGNOFF PASS`` for A0's engine (setup +9.0 ps, hold +1.3 ps), A0's top
+(setup +18.5 ps, hold +2.8 ps, port skew 28.2 ps against 47.15 ps) and
 B1's engine (every layer through M1 equal to A0's), and flat timing across
-the hierarchy passed at SS and FF in both modes. B1's top has no layout
-from that run: no landing on one pin of the flag's spare NAND was clear of
-held wiring. The fix (30b3fde) made B1's top on a copy of RL3's build
-(LB1, every layer through M1 equal, ``SIGNOFF PASS`` in LB1s), which is
-no release run, and the
-item stands in ``signoff/pending``. The views in ``build/slice_engine/``
-and ``build/slice_compounder/`` are those of the last ``make engine`` and
+the hierarchy passed at SS and FF in both modes, ``scan_en`` included.
+B1's top has no layout from that run: its held route left an end-of-line
+keep-out between two routed nets at one spare NOR's landing, and the item
+stands in ``signoff/pending``. The views in ``build/slice_engine/`` and
+``build/slice_compounder/`` are those of the last ``make engine`` and
 ``make top``; ``make handoff`` copies them with their sums, and
 ``make handoff-b1`` needs a complete B1.
 
