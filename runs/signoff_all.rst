@@ -802,3 +802,20 @@ is routed again, with a stub on the same track ending 30 nm short of the
 landing's patch. Both nets are routed ones, so the recipe's retry had no
 held net to add and each attempt repeated the route. B1's top's sign-off,
 its layer XOR and its release run had no layout to judge.
+
+Flat timing on the sign-off netlists and SPEF passes in all four
+sessions; in ``shift`` the worst setup now starts at ``scan_en``, through
+the top's and an engine's buffer chains:
+
+::
+
+  mode   corner     setup   setup TNS      hold    hold TNS     pulse   edge su   edge ho unannot   time      MB  verdict
+  func   SS           9.0         0.0      10.0         0.0     363.5      42.1      28.2       0  239.8    4303  pass
+  func   FF         152.9         0.0       1.3         0.0     408.5     214.7       6.3       0  244.0    4306  pass
+  shift  SS         588.2         0.0      10.0         0.0    4892.0     588.2      28.2       0  247.0    4315  pass
+  shift  FF        1944.1         0.0       1.3         0.0    4937.0    1944.1       6.3       0  245.6    4318  pass
+  FLAT TIMING PASS: 4 sessions
+
+Both final floorplan, scan and spare checks (37 items at the top), the
+four-state reset check and B1's gate count (the flag 12 kit gates an
+instance, limit 30) pass.
