@@ -180,10 +180,13 @@ $(BUILD_ROOT)/%_b1/map/plan.txt: $(BUILD_ROOT)/%/6_final.odb $(B1_DIR)/rtl.stamp
 # such a marker names is routed in full from then on, in this attempt's
 # next route and in the later attempts (reports/5_3_b1_full_nets.txt),
 # since the held route holds a trimmed wire as it holds a kept one (run CR6
-# in runs/b1_corner.rst). No clock net is routed again: the check leaves them
-# out of its repair rounds (ECO_KEEP_CLOCKS) and flow/b1_eco.tcl refuses
-# one among the nets to route. B1_ROUTE incremental: the edit session's
-# own incremental detailed route, again on DRT-1231.
+# in runs/b1_corner.rst). A pin whose kept landing a marker on its own
+# net touches takes a new via in the later attempts
+# (reports/5_3_b1_new_landings.txt, flow/eco_landing.py). No clock net is
+# routed again: the check leaves them out of its repair rounds
+# (ECO_KEEP_CLOCKS) and flow/b1_eco.tcl refuses one among the nets to
+# route. B1_ROUTE incremental: the edit session's own incremental detailed
+# route, again on DRT-1231.
 B1_ROUTE ?= held
 # W2e's engine took all three attempts that were the limit before (run
 # CR6), each naming one more held net
@@ -209,9 +212,10 @@ B1_CORNER_REPAIR ?= 1
 # in runs/b1_corner.rst), and the recipe's next attempt routes that held
 # net too, so later passes only cost time.
 B1_DROUTE_END_ITER ?= 10
+b1_new_landings = $(b1_dir)/reports/5_3_b1_new_landings.txt
 b1_held_route = $(call b1_env,$*) TAG=$*_b1 ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(B1_REPAIR_ROUNDS) ECO_LANDINGS=$(B1_LANDINGS) \
   ECO_ACCEPT_MARKERS=$(B1_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" ECO_NDR_SPACING="$(B1_NDR_SPACING)" ECO_REPAIR_KEEPOUT=$(B1_REPAIR_KEEPOUT) ECO_TRIM=$(B1_TRIM) ECO_CORNER_REPAIR=$(B1_CORNER_REPAIR) \
-  ECO_DROUTE_END_ITER=$(B1_DROUTE_END_ITER) ECO_FULL_NETS=$(b1_dir)/reports/5_3_b1_full_nets.txt ECO_KEEP_CLOCKS=1 \
+  ECO_DROUTE_END_ITER=$(B1_DROUTE_END_ITER) ECO_FULL_NETS=$(b1_dir)/reports/5_3_b1_full_nets.txt ECO_NEW_LANDINGS=$(b1_new_landings) ECO_KEEP_CLOCKS=1 \
   $(FLOW_DIR)/eco_held_route.sh $(b1_dir) $(BUILD_ROOT)/$*/6_final.odb
 
 $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/6_final.odb $(FLOW_DIR)/b1_eco.tcl \
@@ -221,10 +225,11 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
 	@case "$(B1_ROUTE)" in held|incremental) ;; *) echo "B1_ROUTE must be held or incremental, not '$(B1_ROUTE)'"; exit 1;; esac
 	@mkdir -p $(b1_dir)/logs $(b1_dir)/reports
 	@rm -f $@ $(b1_dir)/5_3_eco_placed.odb $(b1_dir)/5_3_eco_held.odb $(b1_dir)/reports/5_3_eco_[1-9].rpt $(b1_dir)/reports/5_3_b1_full_nets.txt \
-	  $(b1_dir)/logs/5_3_eco_route_[1-9].log $(b1_dir)/logs/5_3_b1_eco_[1-9].log
+	  $(b1_new_landings) $(b1_dir)/logs/5_3_eco_route_[1-9].log $(b1_dir)/logs/5_3_b1_eco_[1-9].log
 	@extra="$(B1_EXTRA_NETS)"; \
 	for attempt in $$(seq $(B1_ROUTE_ATTEMPTS)); do \
-	  rm -f $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_marker_nets.txt $(b1_dir)/logs/5_3_eco_route.log; \
+	  rm -f $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_marker_nets.txt $(b1_dir)/logs/5_3_eco_route.log \
+	    $(b1_dir)/reports/5_3_eco_drc.rpt $(b1_dir)/reports/5_3_eco_check/new_markers.txt; \
 	  echo "$*_b1: 5_3_b1_eco ($(b1_eco_log))"; start=$$(date +%s); \
 	  if $(call b1_env,$*) B1_A0_DB=$(BUILD_ROOT)/$*/6_final.odb B1_PLAN=$< B1_ROUTE=$(B1_ROUTE) \
 	    B1_ROUTE_ITERATIONS=$(B1_ROUTE_ITERATIONS) B1_EXTRA_NETS="$$extra" $(OPENROAD) $(FLOW_DIR)/b1_eco.tcl > $(b1_eco_log) 2>&1; then \
@@ -238,9 +243,17 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
 	    route_log=$(b1_eco_log); \
 	  fi; \
 	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $$route_log 2>/dev/null | sort -u | tr '\n' ' '); \
-	  blocking=$$(cat $(b1_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
-	  if [ $$attempt = $(B1_ROUTE_ATTEMPTS) ] || [ -z "$$pins$$blocking" ]; then tail -n 30 $$route_log; rm -f $@; echo "$*_b1: 5_3_b1_eco failed"; exit 1; fi; \
+	  blocking=$$(sed '/^$$/d' $(b1_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
+	  landed=$$(cat $(b1_new_landings) 2>/dev/null | wc -l); \
+	  [ "$(B1_ROUTE)" != held ] || [ "$(B1_LANDINGS)" != 1 ] || [ -z "$$(ls $(b1_dir)/reports/5_3_eco_landings*.txt 2>/dev/null)" ] || \
+	    $(ODB_PYTHON) $(FLOW_DIR)/eco_landing.py marked $(b1_dir)/5_3_eco_placed.odb $(b1_new_landings) \
+	      $(b1_dir)/reports/5_3_eco_landings*.txt -- $(b1_dir)/reports/5_3_eco_drc.rpt \
+	      $(b1_dir)/reports/5_3_eco_check/new_markers.txt > $(b1_dir)/logs/5_3_b1_new_landings.log 2>&1 || \
+	    { tail -n 20 $(b1_dir)/logs/5_3_b1_new_landings.log; rm -f $@; exit 1; }; \
+	  moved=$$(tail -n +$$((landed + 1)) $(b1_new_landings) 2>/dev/null | paste -sd ';' -); \
+	  if [ $$attempt = $(B1_ROUTE_ATTEMPTS) ] || [ -z "$$pins$$blocking$$moved" ]; then tail -n 30 $$route_log; rm -f $@; echo "$*_b1: 5_3_b1_eco failed"; exit 1; fi; \
 	  echo "$*_b1: 5_3_b1_eco: DRT-1231 at '$$pins', kept nets in markers of the touched nets '$$blocking': their nets are routed again too"; \
+	  [ -z "$$moved" ] || echo "$*_b1: 5_3_b1_eco: kept landings in markers of their own nets '$$moved': their pins take new vias next"; \
 	  cp $(b1_eco_log) $(b1_dir)/logs/5_3_b1_eco_$$attempt.log; \
 	  [ ! -f $(b1_dir)/logs/5_3_eco_route.log ] || cp $(b1_dir)/logs/5_3_eco_route.log $(b1_dir)/logs/5_3_eco_route_$$attempt.log; \
 	  [ ! -f $(b1_dir)/reports/5_3_eco.rpt ] || cp $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_$$attempt.rpt; \

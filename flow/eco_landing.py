@@ -14,6 +14,14 @@ net is given a landing, a V1 via that the route keeps:
   where its whole M1 enclosure lies inside the pin's own M1 shapes, on an
   M2 track, clear of the M2 and V1 shapes around it.
 
+A pin that changes net gives up A0's via for a new one when its pad comes
+too near another net's landing pad (two pins that shared an M2 track in
+A0 and now sit on different nets), or when a router's marker on its net
+touched that landing in an earlier attempt (ECO_NEW_LANDINGS; where none
+of the pins of such a marker changed net, each of them moves). The new
+via goes on another track of the pin; where none is clear, A0's via
+stays.
+
 Where A0's wire left its via upwards through a stack of vias, the landing
 keeps the stack and A0's patches on its inner layers. In the routing
 design the pin is cut from its net and the landing's metal above M1 becomes
@@ -26,6 +34,10 @@ holds a pin's; a changed net left with one pin keeps only its V1 via with
 such a stub.
 """
 import collections
+import itertools
+import os
+import re
+import sys
 
 import odb
 
@@ -43,6 +55,13 @@ M2_STUB = (-M2_MIN_LENGTH // 2, -9, M2_MIN_LENGTH // 2, 9)
 WINDOW = 200
 BLOCK_MARGIN = 50
 BUCKET = 2000
+
+
+def record(key, value):
+    print(f"eco: {key} {value}")
+    if os.environ.get("BUILD_DIR"):
+        with open(os.path.join(os.environ["BUILD_DIR"], "reports", "5_3_eco.rpt"), "a") as handle:
+            handle.write(f"{key} {value}\n")
 
 
 def shift(box, x, y):
@@ -339,6 +358,68 @@ class Obstacles:
         return worst
 
 
+def too_near(a, b, horizontal):
+    """True when two shapes of different nets on one routing layer break
+    the M2 clearances (the same rules on M3, turned with its direction)."""
+    dx, dy = gaps(a, b)
+    along, across = (dx, dy) if horizontal else (dy, dx)
+    return (along == 0 and across == 0 or across == 0 and along < M2_END or along == 0 and across < M2_SPACING
+            or along > 0 and across > 0 and max(along, across) < M2_CORNER)
+
+
+def clash(tech, first, second):
+    """True when two landings of different nets come too near each other
+    on a routing layer above M1, fills left out."""
+    if first.net == second.net or abs(first.x - second.x) > WINDOW or abs(first.y - second.y) > WINDOW:
+        return False
+    for layer, a in first.boxes(tech):
+        if layer == "M1" or tech.findLayer(layer).getType() != "ROUTING":
+            continue
+        horizontal = tech.findLayer(layer).getDirection() == "HORIZONTAL"
+        if any(other == layer and too_near(a, b, horizontal) for other, b in second.boxes(tech)):
+            return True
+    return False
+
+
+def listed_groups():
+    """The groups of pins named by ECO_NEW_LANDINGS, one line a marker."""
+    path = os.environ.get("ECO_NEW_LANDINGS")
+    if not path or not os.path.exists(path):
+        return []
+    groups = []
+    with open(path) as handle:
+        for line in handle:
+            pins = {tuple(item.replace("\\", "").rsplit("/", 1)) for item in line.split() if "/" in item}
+            if pins:
+                groups.append(pins)
+    return groups
+
+
+def to_move(tech, landings, owners, groups):
+    """Indexes of the kept landings that take a new via: in each listed
+    group the pins that changed net, or all of them where none did, then
+    for each pair of landings that clash, the one whose pin changed net.
+    OWNERS gives each landing's pin key and whether it may move (an M1 pin
+    that changed net, with one via of A0 on it)."""
+    move = set()
+    by_pin = collections.defaultdict(list)
+    for index, landing in enumerate(landings):
+        inst, pin = owners[index][0]
+        by_pin[(inst.replace("\\", ""), pin)].append(index)
+    for group in groups:
+        found = [index for key in sorted(group) for index in by_pin.get(key, ()) if owners[index][2]]
+        changed = [index for index in found if owners[index][1]]
+        move.update(changed or found)
+    for i, j in itertools.combinations(range(len(landings)), 2):
+        if i in move or j in move or not clash(tech, landings[i], landings[j]):
+            continue
+        for index in (i, j):
+            if owners[index][1] and owners[index][2]:
+                move.add(index)
+                break
+    return move
+
+
 def plan(block, a0_block, dirty_nets, kept_shapes, patches):
     """Landings of every M1 pin of the changed nets.
 
@@ -353,6 +434,7 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
     via12 = tech.findVia("VIA12")
     tracks = list(block.findTrackGrid(tech.findLayer("M2")).getGridY())
     landings = []
+    owners = []
     needed = []
     guarded = []
     for net in dirty_nets:
@@ -369,6 +451,9 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
                 landing = Landing(net.getName(), iterm.getInst().getName(), iterm.getMTerm().getName(),
                                   x, y, "kept", [v.getName() for v in stack], shapes, fill)
                 landings.append(landing)
+                changed = a0_net is not None and a0_net.getName() != net.getName()
+                owners.append(((landing.inst, landing.pin), changed,
+                               m1_only and len(vias) == 1 and len(stack) == 1, (net, iterm, rects)))
             # a pin with a shape above M1 and no via in A0 (a register's D
             # pin on M2) is reached there, as in A0: its M1 shapes are
             # closed to vias in the routing design
@@ -377,8 +462,13 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
             elif not vias:
                 guarded.extend(rects)
 
+    # kept landings that give way
+    move = to_move(tech, landings, owners, listed_groups())
+    moved = [(owners[index][3], landings[index]) for index in sorted(move)]
+    landings = [landing for index, landing in enumerate(landings) if index not in move]
+
     windows = [(landing.x - WINDOW, landing.y - WINDOW, landing.x + WINDOW, landing.y + WINDOW) for landing in landings]
-    for net, iterm, rects in needed:
+    for net, iterm, rects in needed + [owner for owner, _ in moved]:
         box = (min(r[0] for r in rects) - WINDOW, min(r[1] for r in rects) - WINDOW,
                max(r[2] for r in rects) + WINDOW, max(r[3] for r in rects) + WINDOW)
         windows.append(box)
@@ -387,6 +477,31 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
     for landing in landings:
         for layer, box in landing.boxes(tech):
             obstacles.add(layer, box, landing.net)
+    # a moved pin's new via keeps off A0's track, and with no point clear
+    # there, A0's via stays
+    for (net, iterm, rects), kept in moved:
+        best = None
+        for x, y in candidates(rects, tracks):
+            if y == kept.y:
+                continue
+            clearance = obstacles.clear(x, y, net.getName())
+            if clearance is not None and (best is None or clearance > best[0]):
+                best = (clearance, x, y)
+        if best is None:
+            landing = kept
+            record("landing_kept", f"{kept.inst}/{kept.pin} on {kept.net}: no point clear off A0's track, "
+                   f"A0's via at ({kept.x}, {kept.y}) stays")
+        else:
+            stub = [("M2", shift(M2_STUB, best[1], best[2]))]
+            single = len(net.getITerms()) + len(net.getBTerms()) < 2
+            landing = Landing(net.getName(), kept.inst, kept.pin, best[1], best[2], "new", [via12.getName()],
+                              stub if single else [], [] if single else stub)
+            record("landing_moved", f"{kept.inst}/{kept.pin} on {kept.net}: a new via at ({best[1]}, {best[2]}) "
+                   f"for A0's at ({kept.x}, {kept.y})")
+        landings.append(landing)
+        for layer, box in landing.boxes(tech):
+            obstacles.add(layer, box, landing.net)
+
     faults = []
     for net, iterm, rects in needed:
         points = candidates(rects, tracks)
@@ -580,3 +695,63 @@ def read(path):
                 return found
             landings.append(Landing(net, inst, pin, int(x), int(y), kind, vias.split(","), parse(shapes), parse(fill)))
     return landings
+
+
+MARKER = re.compile(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\w+)")
+
+
+def marked(tech, landings_paths, list_path, marker_paths):
+    """Appends to LIST_PATH, one line a marker, the kept landings that a
+    marker on their own net touches or comes within the end-to-end spacing
+    of, on the marker's layer, and returns the lines that are new there."""
+    dbu = tech.getDbUnitsPerMicron()
+    landings = {}
+    for path in landings_paths:
+        for landing in read(path):
+            if landing.kind == "kept":
+                landings[(landing.inst, landing.pin)] = landing
+    lines = []
+    for path in marker_paths:
+        if not os.path.exists(path):
+            continue
+        with open(path) as handle:
+            text = handle.read().replace("\n\t", " ")
+        for line in text.splitlines():
+            match = MARKER.search(line)
+            if not match:
+                continue
+            nets = {name.replace("\\", "") for name in re.findall(r"net:([^\s)]+)", line)}
+            box = tuple(round(float(value) * dbu) for value in match.groups()[:4])
+            layer = match.group(5)
+            touched = []
+            for key, landing in sorted(landings.items()):
+                if landing.net.replace("\\", "") not in nets:
+                    continue
+                shapes = [b for name, b in landing.boxes(tech) + landing.fill if name == layer]
+                if any(max(gaps(box, b)) < M2_END and min(gaps(box, b)) == 0 for b in shapes):
+                    touched.append(f"{key[0]}/{key[1]}")
+            if touched:
+                lines.append(" ".join(touched))
+    known = set()
+    if os.path.exists(list_path):
+        with open(list_path) as handle:
+            known = {line.strip() for line in handle if line.strip()}
+    added = sorted(set(lines) - known)
+    with open(list_path, "a") as handle:
+        handle.write("".join(f"{line}\n" for line in added))
+    return added
+
+
+def main():
+    if len(sys.argv) < 5 or sys.argv[1] != "marked":
+        sys.exit("usage: eco_landing.py marked DB LIST LANDINGS... -- MARKERS...")
+    arguments = sys.argv[4:]
+    split = arguments.index("--") if "--" in arguments else len(arguments)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, sys.argv[2])
+    for line in marked(db.getTech(), arguments[:split], sys.argv[3], arguments[split + 1:]):
+        print(line)
+
+
+if __name__ == "__main__":
+    main()
