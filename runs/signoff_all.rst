@@ -819,3 +819,59 @@ the top's and an engine's buffer chains:
 Both final floorplan, scan and spare checks (37 items at the top), the
 four-state reset check and B1's gate count (the flag 12 kit gates an
 instance, limit 30) pass.
+
+LR1: B1's top with the landing clash rule, on a copy of RL4's build
+--------------------------------------------------------------------
+
+In A0 the spare group's tie net joined ``spare_g41_tie_lo_0/L`` and
+``spare_g41_NOR2x1_1/A`` by one M2 wire on the track at y = 71.199 um,
+through V1 vias 54 nm apart. In B1 the NOR's input moves to ``net2788`` and
+kept A0's via, so the two bare VIA12 pads stood 26 nm apart end to end,
+against M2's 31 nm. No fill or route can clear that, and since the marker
+named no held net, RL4's recipe repeated the same route five times. With
+d9828f5, of two kept landings of different nets that clash, the pin that
+changed net takes a new VIA12 on another track of its own pin, and a
+failed attempt gives a new via, in the later attempts, to any kept landing
+that a marker on its own net touches.
+
+A clone at 7e36752 with d9828f5's ``flow/eco_landing.py`` and
+``eco/b1.mk`` (the flow of d9828f5), its build folder a copy (``cp -a``) of
+RL4's engines, A0 top, B1 tree and B1 engine sign-off report; ``make
+b1-top`` at 6 threads with ``-o`` on A0's databases and B1's engine views,
+so that nothing of A0 or B1's engine was remade. The first attempt routed:
+
+::
+
+  landing_moved spare_g41_NOR2x1_1/A on net2788: a new via at (2295, 71091) for A0's at (2295, 71199)
+  landings 136 M1 pins ...: 122 kept from A0 (21 with A0's stack of vias above), 14 new inside their pins
+  detailed_route_s 168
+  markers_left 0
+  check_markers_new 9 confirmed (corner spacings, M2 and M3); corner_repair 9 of 9 markers mended on 4 routed nets
+  corner_repair_check 0 markers left; repair_rounds 0
+
+``make xor`` of LR1's B1 top against RL4's A0 top: ``LAYER XOR PASS:
+every layer through M1 is the same``. The retry half of the rule did not
+run here, since the first attempt routed; it was run by hand on RL4's
+failed attempt's files, where it named ``spare_g41_NOR2x1_1/A
+spare_g41_tie_lo_0/L`` and, given the same markers again, stopped instead
+of repeating.
+
+==================================== ============== ==============
+item                                 RL4            LR1
+==================================== ============== ==============
+held route attempts                  5, all failed  1
+route markers on changed nets        2 (M2 EOL)     0
+landings kept / new                  123 / 13       122 / 14
+window check after corner repair     not reached    0 markers
+layer XOR through M1                 not reached    pass
+==================================== ============== ==============
+
+A first sign-off of LR1's top without ``--record`` (6 threads, beside
+RL4's release runs) passed 29 checks and failed ``record`` on three counts
+that follow the constraints, not the layout (timed endpoints 21,093
+against LB1's 17,325 in ``runs/signoff.csv``, excepted endpoints and
+exceptions); RL4's A0 top moved the same way. An earlier start of it was
+stopped by the kernel's out-of-memory killer while RL4's two engine
+release runs and the top's scan simulation ran (about 30 GB in use); it
+was started again with the highest ``oom_score_adj``, and nothing of RL4
+was killed.
