@@ -740,6 +740,27 @@ the sign-off runs read 7e36752's bench. Its lines:
   ERROR: signoff_top_b1                   1 s
   FAIL  xor_top                           5 s
   PASS  signoff_top                    2779 s
+  PASS  flat_timing                     491 s
+  PASS  floorplan_engine_final           10 s
+  PASS  floorplan_top_final               8 s
+  PASS  reset_four_state                 10 s
+  PASS  b1_gates                         23 s
+  PASS  scan_sim_top                   1423 s
+  PASS  release_engine                 2765 s
+  PASS  release_engine_b1              2813 s
+  ERROR: release_top_b1                   2 s
+  PASS  release_top                    3314 s
+  PASS  handoff                           1 s
+
+The engines' release runs, started after flat timing and the floorplan
+checks, both passed against their record rows (``SIGNOFF PASS
+slice_engine: 29 passed``, ``SIGNOFF PASS slice_engine_b1: 29 passed``,
+``record`` 16 of 16 items each); the machine held about 30 GB at most
+beside them. A0's top's release run passed (``SIGNOFF PASS
+slice_compounder: 30 passed``, ``record`` 18 of 18 items). ``make
+handoff`` wrote A0's views of both levels (10 files and a ``MANIFEST``
+each). ``make handoff-b1`` came last, and without B1's top it could only
+try the failing route again; its line is not waited for here.
 
 A0's engine. The tree stage put 1,400 hold buffers on 8,631 flops (12 of
 them on shift paths alone, where the flow now gives ``scan_en`` its
