@@ -39,8 +39,13 @@ SS and FF (hold +1.3 ps inside an engine, +6.3 ps at the engines' pins;
 shift setup +588 ps at SS, on the path from `scan_en` through the top's
 and an engine's buffer chains), as do scan shift through the engine's 8
 chains, both final floorplan checks, the four-state reset check and B1's
-gate count. The release runs (`signoff run --release`) and the hand-off
-views follow in `runs/signoff_all.rst`.
+gate count. The release runs (`signoff run --release`, judged against the
+record runs' rows) of both engines and of A0's top pass (29, 29 and 30
+checks), and `make handoff` wrote A0's views of both levels. The cause of
+B1's top's failure is fixed in d9828f5, and LR1 made B1's top with it on a
+copy of RL4's build (one attempt, every layer through M1 equal to RL4's A0
+top); that layout is no release run's, and its sign-off is recorded in
+`runs/signoff_all.rst`.
 `signoff/pending` holds one row, B1's top's layout.
 
 ## Targets and results
