@@ -751,6 +751,10 @@ the sign-off runs read 7e36752's bench. Its lines:
   ERROR: release_top_b1                   2 s
   PASS  release_top                    3314 s
   PASS  handoff                           1 s
+  FAIL  handoff_b1                     1922 s
+  19 passed, 5 not passed
+
+  make signoff, 24437 s, commit 7e36752
 
 The engines' release runs, started after flat timing and the floorplan
 checks, both passed against their record rows (``SIGNOFF PASS
@@ -759,8 +763,8 @@ slice_engine: 29 passed``, ``SIGNOFF PASS slice_engine_b1: 29 passed``,
 beside them. A0's top's release run passed (``SIGNOFF PASS
 slice_compounder: 30 passed``, ``record`` 18 of 18 items). ``make
 handoff`` wrote A0's views of both levels (10 files and a ``MANIFEST``
-each). ``make handoff-b1`` came last, and without B1's top it could only
-try the failing route again; its line is not waited for here.
+each). ``make handoff-b1`` came last, and without B1's top it tried the
+failing route again, five attempts, and failed.
 
 A0's engine. The tree stage put 1,400 hold buffers on 8,631 flops (12 of
 them on shift paths alone, where the flow now gives ``scan_en`` its
