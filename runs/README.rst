@@ -187,6 +187,9 @@ RL4s   top          signoff (RL4)     +18.5     0.0       +2.8      --       0  
                                                                                                 7e36752
 RL4    top B1       held route, FAIL  --        --        --        --       2     --           75f7c02
                     (EOL keep-out)
+LR1    top B1       GDS, metal ECO    --        --        --        --       0     --           d9828f5
+                    (RL4 copy)
+LR1s   top B1       signoff (LR1)     +18.6     0.0       +2.8      --       0     2,623.4      d9828f5
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 CR1's DRC column counts the router's markers where it stopped, CR2's,

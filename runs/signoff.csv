@@ -17,20 +17,20 @@ slice_compounder,timed_endpoints,21091
 slice_compounder,wire_length_um,311656
 slice_compounder_b1,bench_lanes,2
 slice_compounder_b1,bench_slice_ns,123247
-slice_compounder_b1,cell_area_um2,2616.54
+slice_compounder_b1,cell_area_um2,2623.41
 slice_compounder_b1,core_area_um2,203735
 slice_compounder_b1,die_area_um2,205809
-slice_compounder_b1,excepted_endpoints,784
-slice_compounder_b1,exceptions,20
-slice_compounder_b1,hold_slack_ns,0.005327
+slice_compounder_b1,excepted_endpoints,8316
+slice_compounder_b1,exceptions,19
+slice_compounder_b1,hold_slack_ns,0.002843
 slice_compounder_b1,max_delays_ns,10.943
 slice_compounder_b1,period_ns,0.943
-slice_compounder_b1,power_mw,351.946
-slice_compounder_b1,setup_slack_ns,0.018279
+slice_compounder_b1,power_mw,351.899
+slice_compounder_b1,setup_slack_ns,0.018615
 slice_compounder_b1,slice_time_ns,123247
-slice_compounder_b1,synth_cells,11127
-slice_compounder_b1,timed_endpoints,17325
-slice_compounder_b1,wire_length_um,312770
+slice_compounder_b1,synth_cells,11078
+slice_compounder_b1,timed_endpoints,21093
+slice_compounder_b1,wire_length_um,312682
 slice_engine,bench_lanes,2
 slice_engine,bench_slice_ns,123247
 slice_engine,cell_area_um2,11287.6

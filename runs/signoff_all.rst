@@ -900,3 +900,19 @@ stopped by the kernel's out-of-memory killer while RL4's two engine
 release runs and the top's scan simulation ran (about 30 GB in use); it
 was started again with the highest ``oom_score_adj``, and nothing of RL4
 was killed.
+
+LR1s, its sign-off in B1's tree with ``--record`` (6 threads, beside
+RL4's top release run and its last line):
+
+::
+
+  SIGNOFF PASS slice_compounder_b1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``frozen`` (10 items), ``equiv`` against B1's RTL, ``lvs``, ``routing``,
+``drc`` (3,991 s), ``levels`` and ``mutants`` among them; setup +18.6 ps,
+hold +2.8 ps, port skew on ``clk`` 28.3 ps against 47.15 ps, drop 1.59%,
+351.9 mW. Its 16 rows replace LB1's in ``runs/signoff.csv``. ``make
+handoff-b1`` in the same folder, with ``-o`` on every view, wrote B1's
+views of both levels (10 files and a ``MANIFEST`` each). LR1 is a layout
+remade by hand on a copy of RL4's build, so it is no release run, and
+B1's top's ``--release`` run was not made.

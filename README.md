@@ -18,8 +18,8 @@ from an empty build folder at 75f7c02), on the outlines derived from the
 netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
 The engine's own picture from the same run is
 `doc/images/slice_engine_final.png`. `doc/images/slice_compounder_b1_final.png`
-is B1's top as LB1 made it on RL3's A0 top, before the held-access fix;
-RL4 made no B1 top.
+is B1's top as LR1 made it on a copy of RL4's build with the flow of
+d9828f5 (no release run).
 
 Status. The block is not signed off: revision B1's top has no layout from
 the release run. The release run RL4 (`make signoff` at 75f7c02, from an
@@ -32,7 +32,7 @@ engine from them, and its sign-off runs (`--record`) gave:
 | A0 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
 | A0 top | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 29 checks | setup +18.5 ps, hold +2.8 ps, port skew 28.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.56 ns |
 | B1 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL4 | no layout | the held route left an end-of-line keep-out on M2 between two routed nets, `net2788` on A0's via at `spare_g41_NOR2x1_1/A` and the spare group's tie net routed again beside it, in all five attempts |
+| B1 top | RL4; LR1s, sign-off at d9828f5's flow on a copy of RL4's build | RL4: no layout; LR1s: `SIGNOFF PASS`, 29 checks | RL4: the held route left an end-of-line keep-out on M2 between `net2788` on A0's via at `spare_g41_NOR2x1_1/A` and the spare group's tie net, in all five attempts; with the fix (d9828f5) LR1 made B1's top in one attempt: frozen, equiv, lvs, routing, drc pass, setup +18.6 ps, hold +2.8 ps, 351.9 mW; layer XOR through M1 equal; no release run |
 
 On RL4's layouts flat timing across the hierarchy passes in both modes at
 SS and FF (hold +1.3 ps inside an engine, +6.3 ps at the engines' pins;
@@ -44,8 +44,8 @@ record runs' rows) of both engines and of A0's top pass (29, 29 and 30
 checks), and `make handoff` wrote A0's views of both levels. The cause of
 B1's top's failure is fixed in d9828f5, and LR1 made B1's top with it on a
 copy of RL4's build (one attempt, every layer through M1 equal to RL4's A0
-top); that layout is no release run's, and its sign-off is recorded in
-`runs/signoff_all.rst`.
+top); its sign-off LR1s passes 29 checks with `--record`, and `make
+handoff-b1` wrote B1's views from it. That layout is no release run's.
 `signoff/pending` holds one row, B1's top's layout.
 
 ## Targets and results
@@ -65,8 +65,8 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL4 (RL3, RL2 and W2es passed before) |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` RL4 (RL3 passed before; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
 | B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL4 (RL3, RL2, CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off: RL4 made no layout (the held route left an end-of-line keep-out between two routed nets at a spare NOR's landing in all five attempts); on RL3's earlier A0 top, LB1's B1 top passed (`SIGNOFF PASS`, 29 checks, LB1s) | `make b1-top` RL4, `signoff` LB1s (`runs/signoff_all.rst`) |
-| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL4); top: not run in RL4 (no B1 top); equal on LB1 and SK1b, both on earlier A0 tops | `make xor` on RL4, LB1 and SK1b |
+| B1 sign-off, top | `SIGNOFF PASS` | not signed off in a release run: RL4 made no layout (an end-of-line keep-out between two routed nets at a spare NOR's landing, all five attempts); LR1, B1's top made with the fix on a copy of RL4's build, `SIGNOFF PASS`, 29 checks, with `--record` (LR1s; not a release run) | `make b1-top` RL4 and LR1, `signoff` LR1s (`runs/signoff_all.rst`) |
+| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL4); top: every layer through M1 equal (LR1 on RL4's A0 top) | `make xor` on RL4 and LR1 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.0 ps (func, SS); in shift `scan_en` is timed from half the shift period outside, +2.93 ns at SS | `signoff` RL4 (`slack`) |
 | engine hold | met at every corner | met in func and shift at every corner, worst +1.3 ps (FF); input ports +6.2 ps (SS, `scan_in[3]`) | `signoff` RL4 (`slack`) |
@@ -144,9 +144,10 @@ of their own (`targets:...`).
   and the router leaves its M2 stub 30 nm from the landing's patch (an
   end-of-line keep-out). Both nets are routed ones, so the recipe's retry,
   which routes held nets again, had nothing to add, and all five attempts
-  repeated the route. The row `targets:b1_top_layout` in `signoff/pending`
-  stands until a release run makes B1's top. On RL3's earlier A0 top, LB1
-  made B1's top and LB1s signed it off.
+  repeated the route. d9828f5 gives such a landing a new via on its own
+  pin, and LR1 made B1's top with it on a copy of RL4's build (LR1s:
+  `SIGNOFF PASS`). The row `targets:b1_top_layout` in `signoff/pending`
+  stands until a release run makes B1's top.
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
   chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
   top's own chain adds more: flat timing leaves +588 ps of the 10 ns shift
