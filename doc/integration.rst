@@ -22,8 +22,10 @@ folder, RL4 (``make signoff`` at 75f7c02, ``runs/signoff_all.rst``), gave
 B1's engine (every layer through M1 equal to A0's), and flat timing across
 the hierarchy passed at SS and FF in both modes, ``scan_en`` included.
 B1's top has no layout from that run: its held route left an end-of-line
-keep-out between two routed nets at one spare NOR's landing, and the item
-stands in ``signoff/pending``. The views in ``build/slice_engine/`` and
+keep-out between two routed nets at one spare NOR's landing. With the fix
+(d9828f5) B1's top was made on a copy of RL4's build and passed sign-off
+(LR1s), which is no release run, and the item stands in
+``signoff/pending``. The views in ``build/slice_engine/`` and
 ``build/slice_compounder/`` are those of the last ``make engine`` and
 ``make top``; ``make handoff`` copies them with their sums, and
 ``make handoff-b1`` needs a complete B1.
