@@ -254,6 +254,12 @@ check-floorplan-top-final: $(BUILD_ROOT)/$(TOP)/6_final.odb
 signoff:
 	scripts/signoff_all.sh
 
+# B1's part of make signoff alone, on the A0 layouts that the build folder
+# holds (scripts/signoff_all.sh b1)
+.PHONY: signoff-b1
+signoff-b1:
+	scripts/signoff_all.sh b1
+
 # the README's layout pictures: each level's final-stage picture
 # (flow/final.tcl writes build/LEVEL/6_final.png) scaled down with
 # ImageMagick into doc/images, A0's engine and top and B1's top

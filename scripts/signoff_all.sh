@@ -24,8 +24,25 @@
 #   TOP_CORES     the top's flow and the top's sign-off (8)
 #   SIDE_CORES    the work beside them (6)
 #   RELEASE_CORES each engine release run, two side by side (5)
+#
+# 'scripts/signoff_all.sh b1' (make signoff-b1) runs only B1's part on the
+# A0 layouts that the build folder already holds, as a metal respin is made
+# on the database of the revision before it: B1's tree, both B1 levels,
+# their sign-off runs with --record and --release, the layer XOR of both
+# levels, B1's gate count and make handoff-b1. make is told (-o) not to
+# remake A0's final databases, and a missing A0 database, GDS or hand-off
+# fails the run's first line. The A0 layouts and their checks are those of
+# the run that made them, which the README names.
 set -u
 cd "$(dirname "$0")/.."
+part=${1:-all}
+case "$part" in
+  all | b1) ;;
+  *)
+    echo "usage: $0 [b1]" >&2
+    exit 2
+    ;;
+esac
 
 engine_cores=${ENGINE_CORES:-8}
 top_cores=${TOP_CORES:-8}
@@ -69,6 +86,55 @@ signoff_run() {
   printf '%-5s %-28s %6d s  %s\n' "$verdict" "$name" $((SECONDS - start)) "$out/report.json" | tee -a "$lines"
   [ "$verdict" = PASS ]
 }
+
+# B1's part alone, on the A0 layouts in the build folder
+if [ "$part" = b1 ]; then
+  keep_a0="-o build/slice_engine/6_final.odb -o build/slice_compounder/6_final.odb"
+  a0_files="build/slice_engine/6_final.odb build/slice_engine/6_final.gds build/slice_compounder/6_final.odb
+    build/slice_compounder/6_final.gds build/handoff/a0/slice_engine/MANIFEST build/handoff/a0/slice_compounder/MANIFEST"
+  a0_present() {
+    local missing=0 file
+    for file in $a0_files; do
+      if [ -s "$file" ]; then echo "A0: $file"; else echo "A0: missing or empty: $file"; missing=1; fi
+    done
+    return $missing
+  }
+  run a0_layouts a0_present
+  run b1_tree make -s b1-tree
+  # B1's engine alone, then its sign-off beside B1's top
+  run build_engine_b1 make $keep_a0 b1-engine NUM_CORES="$top_cores"
+  signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_full \
+    "$side_cores" --record &
+  engine_signoff_pid=$!
+  run build_top_b1 make $keep_a0 b1-top NUM_CORES="$top_cores"
+  wait "$engine_signoff_pid"
+  # the top's sign-off, which reads the engine's, beside the short checks and
+  # the engine's release run
+  signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_full \
+    "$top_cores" --record &
+  top_signoff_pid=$!
+  run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
+    XOR_A0=build/slice_engine/6_final.gds
+  run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
+    XOR_A0=build/slice_compounder/6_final.gds
+  run b1_gates make -s b1-gates
+  signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
+    "$side_cores" --release
+  wait "$top_signoff_pid"
+  signoff_run release_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_release \
+    "$top_cores" --release &
+  release_top_pid=$!
+  run handoff_b1 make -s $keep_a0 handoff-b1
+  wait "$release_top_pid"
+  total=$(wc -l <"$lines")
+  passed=$(grep -c '^PASS' "$lines")
+  echo
+  echo "make signoff-b1, $((SECONDS - started)) s, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown):"
+  cat "$lines"
+  echo "$passed passed, $((total - passed)) not passed"
+  [ "$passed" -eq "$total" ]
+  exit
+fi
 
 run build_engine make engine NUM_CORES="$engine_cores"
 
