@@ -256,9 +256,27 @@ signoff:
 
 # B1's part of make signoff alone, on the A0 layouts that the build folder
 # holds (scripts/signoff_all.sh b1)
-.PHONY: signoff-b1
+.PHONY: signoff-b1 signoff-b1-bad
 signoff-b1:
 	scripts/signoff_all.sh b1
+
+# signoff-b1 must refuse a build folder without A0's layouts: in a copy of
+# the checkout with an empty build folder it must fail on its first line,
+# name the missing A0 database, and make nothing
+SIGNOFF_B1_BAD_DIR ?= $(BUILD_ROOT)/signoff_b1_bad
+signoff-b1-bad:
+	@rm -rf $(SIGNOFF_B1_BAD_DIR)
+	@mkdir -p $(SIGNOFF_B1_BAD_DIR)/tree/build
+	@rsync -a --exclude /build --exclude /.git ./ $(SIGNOFF_B1_BAD_DIR)/tree/
+	@if (cd $(SIGNOFF_B1_BAD_DIR)/tree && scripts/signoff_all.sh b1) > $(SIGNOFF_B1_BAD_DIR)/run.log 2>&1; then \
+	  cat $(SIGNOFF_B1_BAD_DIR)/run.log; echo "signoff-b1-bad: a build folder without A0's layouts passed"; exit 1; fi
+	@grep -q "^FAIL  a0_layouts" $(SIGNOFF_B1_BAD_DIR)/run.log || \
+	  { cat $(SIGNOFF_B1_BAD_DIR)/run.log; echo "signoff-b1-bad: no failing a0_layouts line"; exit 1; }
+	@grep -q "missing or empty: build/slice_engine/6_final.odb" $(SIGNOFF_B1_BAD_DIR)/tree/build/signoff_all/a0_layouts.log || \
+	  { cat $(SIGNOFF_B1_BAD_DIR)/tree/build/signoff_all/a0_layouts.log; echo "signoff-b1-bad: the missing database is not named"; exit 1; }
+	@made=$$(ls $(SIGNOFF_B1_BAD_DIR)/tree/build | grep -v '^signoff_all$$'); \
+	  if [ -n "$$made" ]; then echo "signoff-b1-bad: it made $$made"; exit 1; fi
+	@echo "signoff-b1-bad: without A0's layouts make signoff-b1 fails on a0_layouts and makes nothing, as it must"
 
 # the README's layout pictures: each level's final-stage picture
 # (flow/final.tcl writes build/LEVEL/6_final.png) scaled down with

@@ -31,7 +31,7 @@
 # their sign-off runs with --record and --release, the layer XOR of both
 # levels, B1's gate count and make handoff-b1. make is told (-o) not to
 # remake A0's final databases, and a missing A0 database, GDS or hand-off
-# fails the run's first line. The A0 layouts and their checks are those of
+# fails the run's first line and ends it. The A0 layouts and their checks are those of
 # the run that made them, which the README names.
 set -u
 cd "$(dirname "$0")/.."
@@ -99,7 +99,13 @@ if [ "$part" = b1 ]; then
     done
     return $missing
   }
-  run a0_layouts a0_present
+  # without A0's layouts B1 has nothing to be made on: the run ends there
+  if ! run a0_layouts a0_present; then
+    echo
+    echo "make signoff-b1, $((SECONDS - started)) s: A0's layouts are missing (build/signoff_all/a0_layouts.log)"
+    echo "0 passed, 1 not passed"
+    exit 1
+  fi
   run b1_tree make -s b1-tree
   # B1's engine alone, then its sign-off beside B1's top
   run build_engine_b1 make $keep_a0 b1-engine NUM_CORES="$top_cores"

@@ -215,6 +215,8 @@ ImageMagick's `convert` serves `make pictures` alone. Only
 | `make function` | `signoff` function checks at the top |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make signoff` | both levels of A0 to GDS, B1 made from them, the sign-off command's whole run on all four configurations, and the project's own checks on the same layouts (scan shift, flat timing, floorplan on the final databases, four-state reset, layer XOR, B1's gate count), one line a check, independent work side by side (`scripts/signoff_all.sh`) |
+| `make signoff-b1` | B1's part of `make signoff` alone, on the A0 layouts that the build folder holds, as a metal respin is made on the database of the revision before it: B1's tree, both B1 levels, their sign-off runs with `--record` and `--release`, the layer XOR of both levels, B1's gate count and `make handoff-b1`; without A0's final databases, GDS and hand-off it fails on its first line and makes nothing |
+| `make signoff-b1-bad` | `make signoff-b1` in a copy of the checkout with an empty build folder, which must fail on that first line, name the missing database and make nothing |
 | `make check-floorplan-final`, `check-floorplan-top-final` | the floorplan, scan and spare check on each level's final database |
 | `make engine`, `make top` | the flow to GDS and the hand-off views at each level (engine first) |
 | `make engine-place`, `make top-place` | the flow through detailed placement, with reports and pictures |
@@ -243,7 +245,8 @@ The views of a level are in `build/LEVEL/`: `6_final.gds`, `6_final.lef`,
 `make test` is the test command. It runs the model's self-check, the vector
 check, `signoff --only lock,design,bench,coverage,mutants` at both levels, the
 engine through global placement with its landing checks, `signoff --early` at
-both levels, and the floorplan check with its bad-input case. Steps that do
+both levels, the floorplan check with its bad-input case, `make
+held-reset-bad` and `make signoff-b1-bad`. Steps that do
 not depend on each other run side by side with fixed thread counts that add
 up to 15 cores (`runs/ci.rst`). Each step keeps its log in `build/ci/`, and
 the run ends with a line `N passed, M failed`.
