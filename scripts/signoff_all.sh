@@ -18,12 +18,17 @@
 # input failed still runs and fails on its own.
 #
 # Work that does not depend on other work runs side by side, each with a
-# pinned thread count (15 cores): the engine's sign-off and B1's engine
-# beside the top's flow, the top's sign-off beside B1's top.
-#   ENGINE_CORES  the engine flow, alone on the machine (8)
-#   TOP_CORES     the top's flow and the top's sign-off (8)
-#   SIDE_CORES    the work beside them (6)
-#   RELEASE_CORES each engine release run, two side by side (5)
+# pinned thread count (15 cores). The engine's flow runs alone. Beside the
+# top's flow, one lane signs off the engine, makes B1's engine, signs it
+# off and then makes both engines' release runs. Once the top is built, A0's
+# top is signed off and released in one lane, the top's scan simulation and
+# the checks that read its sign-off run in another, and B1's top is made,
+# checked, signed off and released in a third.
+#   ENGINE_CORES  the engine's flow (8)
+#   TOP_CORES     the top's flow (8)
+#   B1_CORES      B1's flow at both levels (8)
+#   SIDE_CORES    every sign-off run but the engines' release runs (6)
+#   RELEASE_CORES the engines' release runs (5)
 #
 # 'scripts/signoff_all.sh b1' (make signoff-b1) runs only B1's part on the
 # A0 layouts that the build folder already holds, as a metal respin is made
@@ -47,6 +52,8 @@ esac
 engine_cores=${ENGINE_CORES:-8}
 top_cores=${TOP_CORES:-8}
 side_cores=${SIDE_CORES:-6}
+b1_cores=${B1_CORES:-8}
+release_cores=${RELEASE_CORES:-5}
 build=$(cd build 2>/dev/null && pwd -P || echo "$PWD/build")
 log_dir=build/signoff_all
 rm -rf "$log_dir"
@@ -108,11 +115,11 @@ if [ "$part" = b1 ]; then
   fi
   run b1_tree make -s b1-tree
   # B1's engine alone, then its sign-off beside B1's top
-  run build_engine_b1 make $keep_a0 b1-engine NUM_CORES="$top_cores"
+  run build_engine_b1 make $keep_a0 b1-engine NUM_CORES="$b1_cores"
   signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_full \
     "$side_cores" --record &
   engine_signoff_pid=$!
-  run build_top_b1 make $keep_a0 b1-top NUM_CORES="$top_cores"
+  run build_top_b1 make $keep_a0 b1-top NUM_CORES="$b1_cores"
   wait "$engine_signoff_pid"
   # the top's sign-off, which reads the engine's, beside the short checks and
   # the engine's release run
@@ -144,61 +151,73 @@ fi
 
 run build_engine make engine NUM_CORES="$engine_cores"
 
+# marks that a lane leaves for another: B1's engine built and signed off,
+# A0's top signed off. A lane that ended without its mark ends the wait too.
+mark_dir=$log_dir/marks
+mkdir -p "$mark_dir"
+wait_mark() {
+  while [ ! -e "$mark_dir/$1" ] && kill -0 "$2" 2>/dev/null; do sleep 20; done
+}
+
 # beside the top's flow: the engine's sign-off, its scan shift simulation,
-# then B1's engine and its sign-off in B1's tree
+# B1's engine and its sign-off in B1's tree, then both engines' release runs
 engine_side() {
   signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores" --record
   run scan_sim_engine make -s scan-sim-engine
   run b1_tree make -s b1-tree
-  run build_engine_b1 make b1-engine NUM_CORES="$side_cores"
+  run build_engine_b1 make b1-engine NUM_CORES="$b1_cores"
+  touch "$mark_dir/engine_b1_built"
   signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_full \
     "$side_cores" --record
+  touch "$mark_dir/engine_b1_signed"
   run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
     XOR_A0=build/slice_engine/6_final.gds
+  signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$release_cores" \
+    --release
+  signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
+    "$release_cores" --release
 }
 engine_side &
 engine_side_pid=$!
 
 run build_top make top NUM_CORES="$top_cores"
 
-# the top's sign-off beside B1's top, which waits for B1's engine
-signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$top_cores" --record &
-top_signoff_pid=$!
-wait "$engine_side_pid"
-run build_top_b1 make b1-top NUM_CORES="$side_cores"
-signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_full \
-  "$side_cores" --record
+# A0's top: its sign-off, then its release run
+top_side() {
+  signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$side_cores" \
+    --record
+  touch "$mark_dir/top_signed"
+  signoff_run release_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_release" "$side_cores" \
+    --release
+}
+top_side &
+top_side_pid=$!
+
+# the top's scan shift simulation, then the checks that read the top's
+# sign-off netlist and parasitics
+checks_side() {
+  run scan_sim_top make -s scan-sim-top
+  wait_mark top_signed "$top_side_pid"
+  run flat_timing make -s flat-timing
+  run floorplan_engine_final make -s check-floorplan-final
+  run floorplan_top_final make -s check-floorplan-top-final
+  run reset_four_state make -s xcheck
+}
+checks_side &
+checks_side_pid=$!
+
+# B1's top, once B1's engine is built; its sign-off reads the engine's
+wait_mark engine_b1_built "$engine_side_pid"
+run build_top_b1 make b1-top NUM_CORES="$b1_cores"
 run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
   XOR_A0=build/slice_compounder/6_final.gds
-wait "$top_signoff_pid"
-
-# the short checks beside the top's scan shift simulation, then the release
-# runs, which read the rows that the record runs wrote: the engines', then
-# the tops'. The engines' release runs (about 12 and 10 GB) wait for flat
-# timing and the floorplan checks, because with all of them side by side the
-# machine ran out of memory
-run scan_sim_top make -s scan-sim-top &
-scan_top_pid=$!
-run flat_timing make -s flat-timing
-run floorplan_engine_final make -s check-floorplan-final
-run floorplan_top_final make -s check-floorplan-top-final
-run reset_four_state make -s xcheck
 run b1_gates make -s b1-gates
-
-release_cores=${RELEASE_CORES:-5}
-signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$release_cores" \
-  --release &
-release_engine_pid=$!
-signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
-  "$release_cores" --release &
-release_engine_b1_pid=$!
-wait "$scan_top_pid" "$release_engine_pid" "$release_engine_b1_pid"
-signoff_run release_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_release" "$top_cores" \
-  --release &
-release_top_pid=$!
+wait_mark engine_b1_signed "$engine_side_pid"
+signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_full \
+  "$side_cores" --record
 signoff_run release_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_release \
   "$side_cores" --release
-wait "$release_top_pid"
+wait "$engine_side_pid" "$top_side_pid" "$checks_side_pid"
 run handoff make -s handoff
 run handoff_b1 make -s handoff-b1
 
