@@ -166,7 +166,7 @@ def m2_free_over(pin, track, taken):
 
 
 def taken_over_pins(block, changed):
-    """Kept nets whose M2 wiring covers every M2 track over an M1 pin of a
+    """Kept nets whose M2 wiring covers an M2 track over an M1 pin of a
     changed net, which the router must reach again from M2.
 
     The edit's cells (new buffers, moved or resized cells) are placed
@@ -174,7 +174,11 @@ def taken_over_pins(block, changed):
     kept M2 wires fill every track over such a pin, the router's three
     incremental passes dropped the pin's via onto them and left shorts
     (hold7834 of A0's top beneath nine kept M2 wires, run SK1 in
-    runs/eco_stage.rst). Those kept nets lose their wires here and are
+    runs/eco_stage.rst). They did the same where a track over the pin was
+    still free, and with only the net in the short routed again the next
+    attempt shorted to its neighbour on the next track (hold7786 and
+    hold7796 beneath the reply_data bus, run RL4 in runs/signoff_all.rst).
+    So every kept net on a track over such a pin loses its wire here and is
     routed along with the changed ones. Clock nets and special nets keep
     theirs: a pin that only they cover is printed, for the route to meet.
     Returns the names of the nets whose wires went."""
@@ -230,20 +234,20 @@ def taken_over_pins(block, changed):
     names = set()
     for pin, box, over in pins:
         blocked = [y for y in over if not m2_free_over(box, y, taken[y])]
-        if len(blocked) < len(over):
-            continue
         movable = set()
         for y in over:
             for x1, x2, net in taken[y]:
                 if x1 < box[2] and box[0] < x2 and not net.isSpecial() and net.getSigType() != "CLOCK" \
                         and net.getName() not in changed:
                     movable.add(net.getName())
-        print(f"eco:   pin {pin}: all {len(over)} M2 tracks over it taken; kept nets routed again: "
+        if not blocked and not movable:
+            continue
+        print(f"eco:   pin {pin}: {len(blocked)} of {len(over)} M2 tracks over it taken; kept nets routed again: "
               f"{' '.join(sorted(movable)) or 'none (power or clock wiring alone)'}")
         names |= movable
     for name in sorted(names):
         odb.dbWire.destroy(block.findNet(name).getWire())
-    record("kept_nets_over_pins", f"{len(names)} kept nets lose their wires, which covered every M2 track over "
+    record("kept_nets_over_pins", f"{len(names)} kept nets lose their wires, which ran on an M2 track over "
            f"a pin of a changed net ({' '.join(sorted(names)[:8])})")
     return sorted(names)
 
