@@ -34,8 +34,8 @@
 # A0 layouts that the build folder already holds, as a metal respin is made
 # on the database of the revision before it: B1's tree, both B1 levels,
 # their sign-off runs with --record and --release, the layer XOR of both
-# levels, B1's gate count and make handoff-b1. make is told (-o) not to
-# remake A0's final databases, and a missing A0 database, GDS or hand-off
+# levels, B1's gate count and make handoff-b1. make is told (-o) to remake
+# no file of A0's level folders, and a missing A0 database, GDS or hand-off
 # fails the run's first line and ends it. The A0 layouts and their checks are those of
 # the run that made them, which the README names.
 set -u
@@ -96,7 +96,10 @@ signoff_run() {
 
 # B1's part alone, on the A0 layouts in the build folder
 if [ "$part" = b1 ]; then
-  keep_a0="-o build/slice_engine/6_final.odb -o build/slice_compounder/6_final.odb"
+  # make still considers the prerequisites of a file given with -o, and
+  # remade A0's engine from its placement for B1's top when only the final
+  # databases were named: every file of A0's folders is named
+  keep_a0=$(find build/slice_engine/ build/slice_compounder/ -maxdepth 1 -type f -printf '-o %p ' 2>/dev/null)
   a0_files="build/slice_engine/6_final.odb build/slice_engine/6_final.gds build/slice_compounder/6_final.odb
     build/slice_compounder/6_final.gds build/handoff/a0/slice_engine/MANIFEST build/handoff/a0/slice_compounder/MANIFEST"
   a0_present() {
