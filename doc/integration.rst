@@ -15,20 +15,18 @@ the floorplan, clocking and power grid are derived in *Implementation plan*.
 Status
 ------
 
-The block is not signed off. The last whole run from an empty build
-folder, RL4 (``make signoff`` at 75f7c02, ``runs/signoff_all.rst``), gave
-``SIGNOFF PASS`` for A0's engine (setup +9.0 ps, hold +1.3 ps), A0's top
-(setup +18.5 ps, hold +2.8 ps, port skew 28.2 ps against 47.15 ps) and
-B1's engine (every layer through M1 equal to A0's), and flat timing across
-the hierarchy passed at SS and FF in both modes, ``scan_en`` included.
-B1's top has no layout from that run: its held route left an end-of-line
-keep-out between two routed nets at one spare NOR's landing. With the fix
-(d9828f5) B1's top was made on a copy of RL4's build and passed sign-off
-(LR1s), which is no release run, and the item stands in
-``signoff/pending``. The views in ``build/slice_engine/`` and
-``build/slice_compounder/`` are those of the last ``make engine`` and
-``make top``; ``make handoff`` copies them with their sums, and
-``make handoff-b1`` needs a complete B1.
+Both levels of both revisions pass sign-off in their record and release
+runs. A0's layouts are those of RL4 (``make signoff`` at 75f7c02 from an
+empty build folder, ``runs/signoff_all.rst``): A0's engine (setup +9.0 ps,
+hold +1.3 ps) and A0's top (setup +18.5 ps, hold +2.8 ps, port skew
+28.2 ps against 47.15 ps), with flat timing across the hierarchy passing
+at SS and FF in both modes, ``scan_en`` included. B1's layouts are those
+of RL5 (``make signoff-b1`` at fd802b0), made on RL4's A0 databases: B1's
+engine (setup +9.0 ps, hold +1.3 ps) and B1's top (setup +18.6 ps, hold
++2.8 ps), every layer through M1 equal to A0's at both levels. No single
+``make signoff`` at one commit has yet passed every line, and the item
+stands in ``signoff/pending``. ``make handoff`` and ``make handoff-b1``
+copy the views of ``build/LEVEL/`` and ``build/LEVEL_b1/`` with their sums.
 
 Outline, pins and layers
 ------------------------

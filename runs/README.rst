@@ -190,9 +190,19 @@ RL4    top B1       held route, FAIL  --        --        --        --       2  
 LR1    top B1       GDS, metal ECO    --        --        --        --       0     --           d9828f5
                     (RL4 copy)
 LR1s   top B1       signoff (LR1)     +18.6     0.0       +2.8      --       0     2,623.4      d9828f5
+EA1    top          ECO stage (RL4    +17.5     0.0       +5.0      --       28    --           c1b8ae5
+                    copy), 1 attempt
+RL5    engine B1    GDS, metal ECO    --        --        --        --       0     --           fd802b0, A0
+                    (on RL4's A0)                                                               RL4
+RL5s   engine B1    signoff (RL5)     +9.0      0.0       +1.3      --       0     11,287.6     fd802b0
+RL5    top B1       GDS, metal ECO    --        --        --        --       0     --           fd802b0, A0
+                    (on RL4's A0)                                                               RL4
+RL5s   top B1       signoff (RL5)     +18.6     0.0       +2.8      --       0     2,623.4      fd802b0
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
-CR1's DRC column counts the router's markers where it stopped, CR2's,
+EA1's DRC column counts the router's markers among kept nets alone after
+the stage's route (RL4's third attempt left 28 as well). CR1's DRC column
+counts the router's markers where it stopped, CR2's,
 CR3's, CR6's and CR7's the window check's after the corner repair, and
 CR3s's, CR6s's and CR7s's the routing check's (CR3s and CR7s: A0's own
 corner spacing on O2e2's engine). CR3's, CR6's and CR7's slack is the

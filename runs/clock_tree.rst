@@ -36,7 +36,7 @@ C4 (the committed flow)
   setup +8.5 ps, hold -7.5 ps at SS/FF on placement estimates.
 
 Top (trials on engine views written from the engine's C1 database)
------------------------------------------------------------------
+------------------------------------------------------------------
 
 X1
   Default tree. The tree builder balances the top's registers to the

@@ -84,13 +84,13 @@ On W2e's engine (the layout unchanged) each corner's view ran in about
 220 s at one thread; all 656 checks of the 164 timed inputs matched the
 written values (the largest difference 0.003 ps) and moved by:
 
-====== ============================= ==================================
-corner hold checks (min, median, max) setup checks (min, median, max)
-====== ============================= ==================================
-FF     +12.1, +12.9, +16.0 ps          +11.8, +12.6, +15.7 ps
+====== ==================================== ==================================
+corner hold checks (min, median, max)        setup checks (min, median, max)
+====== ==================================== ==================================
+FF     +12.1, +12.9, +16.0 ps               +11.8, +12.6, +15.7 ps
 TT     largest change 19.9 ps
 SS     largest change 26.3 ps
-====== ============================= ==================================
+====== ==================================== ==================================
 
 ``geo_ack`` at FF now reads 160.0 ps (rising data) and 168.6 ps (falling)
 where the view had 146.5 and 155.0, the flat session's figure to 0.1 ps.

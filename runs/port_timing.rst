@@ -20,12 +20,12 @@ as the flow loads them and once with each corner alone as sign-off does.
 "Before" is the SDC as ``load_design`` read it, "after" the SDC read again on
 the extraction (``retime_ports``). Hold slack in ps:
 
-============== ====== ============ =========== ============ ==================
-port           corner alone, before alone, after SS FF, after sign-off (O2s)
-============== ====== ============ =========== ============ ==================
-scan_in[2]     SS     +1.89        -6.11       -6.59        -6.106
-smp_data[35]   FF     +1.77        -2.04       -1.55        -2.036
-============== ====== ============ =========== ============ ==================
+============== ====== ============= ============ ============= ==================
+port           corner alone, before alone, after SS FF, after  sign-off (O2s)
+============== ====== ============= ============ ============= ==================
+scan_in[2]     SS     +1.89         -6.11        -6.59         -6.106
+smp_data[35]   FF     +1.77         -2.04        -1.55         -2.036
+============== ====== ============= ============ ============= ==================
 
 Read again on the extraction with one corner loaded, the budgets give
 sign-off's slack to the hundredth of a picosecond. With both corners

@@ -36,8 +36,8 @@
 # their sign-off runs with --record and --release, the layer XOR of both
 # levels, B1's gate count and make handoff-b1. make is told (-o) to remake
 # no file of A0's level folders, and a missing A0 database, GDS or hand-off
-# fails the run's first line and ends it. The A0 layouts and their checks are those of
-# the run that made them, which the README names.
+# fails the run's first line and ends it. The A0 layouts and their checks
+# are those of the run that made them, which the README names.
 set -u
 cd "$(dirname "$0")/.."
 part=${1:-all}

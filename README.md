@@ -18,35 +18,40 @@ from an empty build folder at 75f7c02), on the outlines derived from the
 netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
 The engine's own picture from the same run is
 `doc/images/slice_engine_final.png`. `doc/images/slice_compounder_b1_final.png`
-is B1's top as LR1 made it on a copy of RL4's build with the flow of
-d9828f5 (no release run).
+is B1's top of run RL5 (`make signoff-b1` at fd802b0 on RL4's A0 layouts).
 
-Status. The block is not signed off: revision B1's top has no layout from
-the release run. The release run RL4 (`make signoff` at 75f7c02, from an
-empty build folder in a clean clone, with the bench of 7e36752,
-`runs/signoff_all.rst`) built both levels of A0 from synthesis and B1's
-engine from them, and its sign-off runs (`--record`) gave:
+Status. Both levels of both revisions pass sign-off (`SIGNOFF PASS`) in
+their record runs (`--record`) and their release runs (`--release`), on
+the layouts of two runs. RL4 (`make signoff` at 75f7c02, from an empty
+build folder in a clean clone, with the bench of 7e36752) built both
+levels of A0 from synthesis. Its B1 top failed in the held route, and
+RL5 (`make signoff-b1` at fd802b0, `runs/signoff_all.rst`) made both B1
+levels again on copies of RL4's A0 layouts, as a metal respin is made on
+the database of the revision before it. The statement of work signs the
+design off when one `make signoff` from a clean checkout passes every
+line, and no run at one commit has done that yet. The top's ECO route
+has also changed since RL4 (c1b8ae5, run EA1), so `make signoff` at the
+current commit has not run. `signoff/pending` lists this as
+`targets:one_release_run`.
 
 | level | run | verdict | figures |
 |---|---|---|---|
-| A0 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
-| A0 top | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 29 checks | setup +18.5 ps, hold +2.8 ps, port skew 28.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.56 ns |
-| B1 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL4; LR1s, sign-off at d9828f5's flow on a copy of RL4's build | RL4: no layout; LR1s: `SIGNOFF PASS`, 29 checks | RL4: the held route left an end-of-line keep-out on M2 between `net2788` on A0's via at `spare_g41_NOR2x1_1/A` and the spare group's tie net, in all five attempts; with the fix (d9828f5) LR1 made B1's top in one attempt: frozen, equiv, lvs, routing, drc pass, setup +18.6 ps, hold +2.8 ps, 351.9 mW; layer XOR through M1 equal; no release run |
+| A0 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks; release run 29 | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
+| A0 top | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 29 checks; release run 30 | setup +18.5 ps, hold +2.8 ps, port skew 28.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.56 ns |
+| B1 engine | RL5, sign-off at fd802b0 on RL4's A0 | `SIGNOFF PASS`, 28 checks; release run 29 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
+| B1 top | RL5, sign-off at fd802b0 on RL4's A0 | `SIGNOFF PASS`, 29 checks; release run 30 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +18.6 ps, hold +2.8 ps, port skew 28.3 ps, drop 1.59%, 351.9 mW; layer XOR through M1 equal |
 
 On RL4's layouts flat timing across the hierarchy passes in both modes at
 SS and FF (hold +1.3 ps inside an engine, +6.3 ps at the engines' pins;
 shift setup +588 ps at SS, on the path from `scan_en` through the top's
 and an engine's buffer chains), as do scan shift through the engine's 8
-chains, both final floorplan checks, the four-state reset check and B1's
-gate count. The release runs (`signoff run --release`, judged against the
-record runs' rows) of both engines and of A0's top pass (29, 29 and 30
-checks), and `make handoff` wrote A0's views of both levels. The cause of
-B1's top's failure is fixed in d9828f5, and LR1 made B1's top with it on a
-copy of RL4's build (one attempt, every layer through M1 equal to RL4's A0
-top); its sign-off LR1s passes 29 checks with `--record`, and `make
-handoff-b1` wrote B1's views from it. That layout is no release run's.
-`signoff/pending` holds one row, B1's top's layout.
+chains and the top's 40, both final floorplan checks and the four-state
+reset check. `make handoff` (RL4) and `make handoff-b1` (RL5) wrote the
+views of both levels of each revision. On RL5's layouts both layer XORs
+through M1 and B1's gate count pass. The DEFs of RL5's B1 layouts are byte
+for byte those of RL4's B1 engine and of LR1's B1 top (B1's top made with the fix
+of d9828f5 on a copy of RL4's build), and their sign-off figures equal
+those rows of `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -54,8 +59,9 @@ Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
 Figures are of revision A0's layouts on the derived outlines: rows that
-name RL4 are of the release run's layouts and their sign-off runs, and the
-rest name the earlier run that measured them (W2, FT1, O2e2 and others,
+name RL4 are of that run's layouts and their sign-off runs, rows that
+name RL5 are of B1's layouts made on them, and the rest name the earlier
+run that measured them (W2, FT1, O2e2 and others,
 whose layouts were lost with the machine that held them). Rows that name
 W1 are of the outlines of RTL freeze (commit bb63d16) and were not measured
 again on the new ones. `runs/README.rst` gives each run's commit.
@@ -64,10 +70,11 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 |---|---|---|---|
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL4 (RL3, RL2 and W2es passed before) |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` RL4 (RL3 passed before; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
-| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them) | `signoff` RL4 (RL3, RL2, CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | not signed off in a release run: RL4 made no layout (an end-of-line keep-out between two routed nets at a spare NOR's landing, all five attempts); LR1, B1's top made with the fix on a copy of RL4's build, `SIGNOFF PASS`, 29 checks, with `--record` (LR1s; not a release run) | `make b1-top` RL4 and LR1, `signoff` LR1s (`runs/signoff_all.rst`) |
-| B1 layer XOR through M1 | no difference at either level | engine: every layer through M1 equal (RL4); top: every layer through M1 equal (LR1 on RL4's A0 top) | `make xor` on RL4 and LR1 |
+| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 29 | `signoff` RL5 (RL4, RL3, RL2, CR6f and CR6f2 before) |
+| B1 sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 30 (RL4 made no layout: an end-of-line keep-out at a spare NOR's landing, fixed in d9828f5) | `signoff` RL5 (LR1s and LB1s on copies of RL4's and RL3's builds before) |
+| B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` RL5 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
+| B1 hand-off | views of both levels | 10 files and a `MANIFEST` a level | `make handoff-b1` RL5 |
 | engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.0 ps (func, SS); in shift `scan_en` is timed from half the shift period outside, +2.93 ns at SS | `signoff` RL4 (`slack`) |
 | engine hold | met at every corner | met in func and shift at every corner, worst +1.3 ps (FF); input ports +6.2 ps (SS, `scan_in[3]`) | `signoff` RL4 (`slack`) |
 | engine clock slew | 60 ps at TT | met, worst 47.1 ps | `signoff` RL4 (`clocks`) |
@@ -136,18 +143,20 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- The release run RL4 (`runs/signoff_all.rst`) signed off both levels of
-  A0 and B1's engine, and B1's top stopped in its held route. The flag's
-  map moves `spare_g41_NOR2x1_1/A` from the spare group's tie net to
-  `net2788`, which lands on A0's via of the tie net. The tie net then
-  cannot keep A0's wire without the departed branch and is routed again,
-  and the router leaves its M2 stub 30 nm from the landing's patch (an
-  end-of-line keep-out). Both nets are routed ones, so the recipe's retry,
-  which routes held nets again, had nothing to add, and all five attempts
-  repeated the route. d9828f5 gives such a landing a new via on its own
-  pin, and LR1 made B1's top with it on a copy of RL4's build (LR1s:
-  `SIGNOFF PASS`). The row `targets:b1_top_layout` in `signoff/pending`
-  stands until a release run makes B1's top.
+- No single `make signoff` has passed every line. RL4 signed off both
+  levels of A0 and B1's engine, and its B1 top stopped in the held route
+  (an end-of-line keep-out between two routed nets at a spare NOR's
+  landing, fixed in d9828f5). RL5 made and signed off both B1 levels on
+  RL4's A0 (`make signoff-b1`). Since RL4 the top's ECO route reroutes
+  every kept net on a track over a changed pin (c1b8ae5): on a copy of
+  RL4's top it routed at the first attempt where RL4 needed three (EA1,
+  `runs/eco_stage.rst`), and that top has not been through a release run.
+  `make signoff` now starts each release run once its record run has
+  ended. With each step taking its time in RL4 (EA1's for the top's ECO
+  stage), that schedule would end after about 17,900 s against RL4's
+  24,437 s, before any slowing from the lanes that run side by side; it
+  has not run for real. The row `targets:one_release_run` in `signoff/pending` stands
+  until one `make signoff` passes every line.
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
   chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
   top's own chain adds more: flat timing leaves +588 ps of the 10 ns shift
@@ -187,8 +196,8 @@ of their own (`targets:...`).
   routed again. On W2e's engine (CR6), FT1's top (QT1) and RL2's engine
   the window check ends clean and every layer through M1 is equal; on
   RL2's top the held route left a short against a held clock wire, which
-  the recipe cannot route again (`runs/signoff_all.rst`, RL2).
-  `make handoff-b1` has not run on a complete B1.
+  the recipe cannot route again (`runs/signoff_all.rst`, RL2). RL5 made
+  both B1 levels on RL4's A0 and `make handoff-b1` wrote their views.
 - Design review row R14 (the clamp outside the window) is run by B1's
   bench, which passed on B1's layouts in CR6f and QT1s (`bench`,
   `gatesim`); R11 (the top's drop) is judged on FT1s (`ir`); R10 (the clamp's room) is read on W1 and on
