@@ -18,17 +18,19 @@
 # input failed still runs and fails on its own.
 #
 # Work that does not depend on other work runs side by side, each with a
-# pinned thread count (15 cores). The engine's flow runs alone. Beside the
-# top's flow, one lane signs off the engine, makes B1's engine, signs it
-# off and then makes both engines' release runs. Once the top is built, A0's
-# top is signed off and released in one lane, the top's scan simulation and
-# the checks that read its sign-off run in another, and B1's top is made,
-# checked, signed off and released in a third.
+# pinned thread count (15 cores) and within a memory budget (below). The
+# engine's flow runs alone. Beside the top's flow, one lane signs off and
+# releases A0's engine, and another makes, signs off and releases B1's
+# engine. Once the top is built, B1's top is made first, since it needs
+# the most memory and its chain is the longest, and then A0's top is
+# signed off and released in one lane, the top's scan simulation and the
+# checks that read its sign-off run in another, and B1's top is checked,
+# signed off and released in a third.
 #   ENGINE_CORES  the engine's flow (8)
-#   TOP_CORES     the top's flow (8)
+#   TOP_CORES     the top's flow, and B1's top's sign-off in B1's part (8)
 #   B1_CORES      B1's flow at both levels (8)
-#   SIDE_CORES    every sign-off run but the engines' release runs (6)
-#   RELEASE_CORES the engines' release runs (5)
+#   SIDE_CORES    every sign-off run but B1's top's in B1's part (6)
+#   MEMORY_GB     the memory budget (40)
 #
 # 'scripts/signoff_all.sh b1' (make signoff-b1) runs only B1's part on the
 # A0 layouts that the build folder already holds, as a metal respin is made
@@ -53,7 +55,6 @@ engine_cores=${ENGINE_CORES:-8}
 top_cores=${TOP_CORES:-8}
 side_cores=${SIDE_CORES:-6}
 b1_cores=${B1_CORES:-8}
-release_cores=${RELEASE_CORES:-5}
 build=$(cd build 2>/dev/null && pwd -P || echo "$PWD/build")
 log_dir=build/signoff_all
 rm -rf "$log_dir"
@@ -62,13 +63,72 @@ lines=$log_dir/lines.txt
 : >"$lines"
 started=$SECONDS
 
+# Memory. Three sign-off runs side by side (two tops and an engine) took
+# 42 GB of the machine's 48 and the kernel killed one, and B1's top flow
+# peaks at 23.5 GB in its window checks. Each step takes its peak in GB
+# from a shared budget (MEMORY_GB) before it starts and gives it back
+# after; a step waits while the budget lacks room, unless nothing else
+# holds any.
+memory_gb=${MEMORY_GB:-40}
+poll_seconds=${POLL_SECONDS:-15}
+memory_file=$log_dir/memory_in_use
+echo 0 >"$memory_file"
+peak_gb() {
+  case "$1" in
+    build_engine) echo 30 ;;
+    build_top_b1) echo 24 ;;
+    build_top | signoff_top* | release_top*) echo 16 ;;
+    signoff_engine* | release_engine*) echo 10 ;;
+    build_engine_b1 | scan_sim_top) echo 7 ;;
+    flat_timing | scan_sim_engine | xor_top) echo 5 ;;
+    *) echo 1 ;;
+  esac
+}
+take_memory() {
+  local used
+  while :; do
+    if (
+      flock 9
+      used=$(cat "$memory_file")
+      if [ "$used" -eq 0 ] || [ $((used + $1)) -le "$memory_gb" ]; then
+        echo $((used + $1)) >"$memory_file"
+        exit 0
+      fi
+      exit 1
+    ) 9>"$memory_file.lock"; then
+      return
+    fi
+    sleep "$poll_seconds"
+  done
+}
+give_memory() {
+  (
+    flock 9
+    echo $(($(cat "$memory_file") - $1)) >"$memory_file"
+  ) 9>"$memory_file.lock"
+}
+
+# marks that a lane leaves for another (a step started, B1's engine built
+# and signed off, a top built or signed off); a lane that ended without
+# the mark ends the wait too
+mark_dir=$log_dir/marks
+mkdir -p "$mark_dir"
+wait_mark() {
+  while [ ! -e "$mark_dir/$1" ] && kill -0 "$2" 2>/dev/null; do sleep "$poll_seconds"; done
+}
+
 # one check: NAME, then the command; its line goes to the lines file
 run() {
   local name=$1
   shift
+  local peak
+  peak=$(peak_gb "$name")
+  take_memory "$peak"
+  touch "$mark_dir/started_$name"
   local start=$SECONDS
   "$@" >"$log_dir/$name.log" 2>&1
   local status=$?
+  give_memory "$peak"
   local verdict=PASS
   [ "$status" -eq 0 ] || verdict=FAIL
   printf '%-5s %-28s %6d s  %s\n' "$verdict" "$name" $((SECONDS - start)) "$log_dir/$name.log" | tee -a "$lines"
@@ -85,8 +145,12 @@ run() {
 signoff_run() {
   local name=$1 dir=$2 config=$3 out=$4 jobs=$5
   shift 5
+  local peak
+  peak=$(peak_gb "$name")
+  take_memory "$peak"
   local start=$SECONDS
   (cd "$dir" && signoff run "$config" -j "$jobs" --out "$out" "$@") >"$log_dir/$name.log" 2>&1
+  give_memory "$peak"
   local verdict
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log_dir/$name.log" | tail -n 1 | awk '{print $2}')
   [ -n "$verdict" ] || verdict=ERROR
@@ -154,19 +218,19 @@ fi
 
 run build_engine make engine NUM_CORES="$engine_cores"
 
-# marks that a lane leaves for another: B1's engine built and signed off,
-# A0's top signed off. A lane that ended without its mark ends the wait too.
-mark_dir=$log_dir/marks
-mkdir -p "$mark_dir"
-wait_mark() {
-  while [ ! -e "$mark_dir/$1" ] && kill -0 "$2" 2>/dev/null; do sleep 20; done
-}
 
-# beside the top's flow: the engine's sign-off, its scan shift simulation,
-# B1's engine and its sign-off in B1's tree, then both engines' release runs
+# beside the top's flow, two lanes: A0's engine signed off and released,
+# and B1's engine made, signed off and released
 engine_side() {
   signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores" --record
   run scan_sim_engine make -s scan-sim-engine
+  signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$side_cores" \
+    --release
+}
+engine_side &
+engine_side_pid=$!
+
+engine_b1_side() {
   run b1_tree make -s b1-tree
   run build_engine_b1 make b1-engine NUM_CORES="$b1_cores"
   touch "$mark_dir/engine_b1_built"
@@ -175,15 +239,20 @@ engine_side() {
   touch "$mark_dir/engine_b1_signed"
   run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
     XOR_A0=build/slice_engine/6_final.gds
-  signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$release_cores" \
-    --release
   signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
-    "$release_cores" --release
+    "$side_cores" --release
 }
-engine_side &
-engine_side_pid=$!
+engine_b1_side &
+engine_b1_side_pid=$!
 
 run build_top make top NUM_CORES="$top_cores"
+
+# B1's top first, once B1's engine is built, since it needs the most
+# memory and its chain is the longest; then A0's top's lanes beside it
+wait_mark engine_b1_built "$engine_b1_side_pid"
+run build_top_b1 make b1-top NUM_CORES="$b1_cores" &
+build_top_b1_pid=$!
+wait_mark started_build_top_b1 "$build_top_b1_pid"
 
 # A0's top: its sign-off, then its release run
 top_side() {
@@ -209,18 +278,19 @@ checks_side() {
 checks_side &
 checks_side_pid=$!
 
-# B1's top, once B1's engine is built; its sign-off reads the engine's
-wait_mark engine_b1_built "$engine_side_pid"
-run build_top_b1 make b1-top NUM_CORES="$b1_cores"
+# B1's top: its checks, its sign-off, which reads the engine's, and its
+# release run
+wait "$build_top_b1_pid"
+touch "$mark_dir/top_b1_built"
 run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
   XOR_A0=build/slice_compounder/6_final.gds
 run b1_gates make -s b1-gates
-wait_mark engine_b1_signed "$engine_side_pid"
+wait_mark engine_b1_signed "$engine_b1_side_pid"
 signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_full \
   "$side_cores" --record
 signoff_run release_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_release \
   "$side_cores" --release
-wait "$engine_side_pid" "$top_side_pid" "$checks_side_pid"
+wait "$engine_side_pid" "$engine_b1_side_pid" "$top_side_pid" "$checks_side_pid"
 run handoff make -s handoff
 run handoff_b1 make -s handoff-b1
 

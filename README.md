@@ -152,10 +152,12 @@ of their own (`targets:...`).
   RL4's top it routed at the first attempt where RL4 needed three (EA1,
   `runs/eco_stage.rst`), and that top has not been through a release run.
   `make signoff` now starts each release run once its record run has
-  ended. With each step taking its time in RL4 (EA1's for the top's ECO
-  stage), that schedule would end after about 17,900 s against RL4's
-  24,437 s, before any slowing from the lanes that run side by side; it
-  has not run for real. The row `targets:one_release_run` in `signoff/pending` stands
+  ended, and holds the steps that run side by side to a 40 GB memory
+  budget (RL5's three sign-off runs beside each other took 42 GB, and
+  the kernel killed one). With each step taking its time in RL4 (EA1's
+  for the top's ECO stage), that schedule ends after about 18,600 s
+  against RL4's 24,437 s, before any slowing from the lanes that share
+  the cores; it has not run for real. The row `targets:one_release_run` in `signoff/pending` stands
   until one `make signoff` passes every line.
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
   chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
