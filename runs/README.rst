@@ -192,6 +192,10 @@ LR1    top B1       GDS, metal ECO    --        --        --        --       0  
 LR1s   top B1       signoff (LR1)     +18.6     0.0       +2.8      --       0     2,623.4      d9828f5
 EA1    top          ECO stage (RL4    +17.5     0.0       +5.0      --       28    --           c1b8ae5
                     copy), 1 attempt
+EA1s   top          signoff (EA1)     +18.1     0.0       +5.0      --       0     2,622.5      c1b8ae5
+EB1    top B1       GDS, metal ECO    --        --        --        --       0     --           c1b8ae5
+                    (on EA1)
+EB1s   top B1       signoff (EB1)     +18.1     0.0       +5.0      --       0     2,622.5      c1b8ae5
 RL5    engine B1    GDS, metal ECO    --        --        --        --       0     --           fd802b0, A0
                     (on RL4's A0)                                                               RL4
 RL5s   engine B1    signoff (RL5)     +9.0      0.0       +1.3      --       0     11,287.6     fd802b0

@@ -150,7 +150,9 @@ of their own (`targets:...`).
   RL4's A0 (`make signoff-b1`). Since RL4 the top's ECO route reroutes
   every kept net on a track over a changed pin (c1b8ae5): on a copy of
   RL4's top it routed at the first attempt where RL4 needed three (EA1,
-  `runs/eco_stage.rst`), and that top has not been through a release run.
+  `runs/eco_stage.rst`). That top and B1's top made on it pass sign-off
+  with 30 checks each, record included (EA1s, EB1s: setup +18.1 ps, hold
+  +5.0 ps), but neither comes from a release run.
   `make signoff` now starts each release run once its record run has
   ended, and holds the steps that run side by side to a 40 GB memory
   budget (RL5's three sign-off runs beside each other took 42 GB, and
