@@ -238,6 +238,51 @@ held-reset-bad:
 	grep -q "^BENCH FAIL" $$log || { echo "held-reset-bad: the bench passed the slave that serves a held access twice"; exit 1; }; \
 	echo "held-reset-bad: the bench rejects a held access served twice in all $$1 writes and $$3 clears, and $$mismatches rows of tilt_a"
 
+# Power-on with an access held from before the first apb_clk edge
+# (+test=power_on_held) from the states that gate simulation starts from:
+# every flop and uninitialised variable at 1, and at random values from
+# four seeds, for each of its three accesses (a GEOM_ADDR write, a
+# PLANE_EXP0 write, a CTRL read). From zeros, as the bench otherwise
+# starts, the slave's transfer state is already idle.
+.PHONY: power-on-states held-core-reset-bad
+POWER_ON_DIR ?= $(BUILD_ROOT)/power_on_states
+POWER_ON_ACCESSES := geom_addr plane_exp0 ctrl
+POWER_ON_STARTS := +verilator+rand+reset+1 $(foreach n,1 2 3 4,+verilator+rand+reset+2:+verilator+seed+$(n))
+power_on_runs = $(subst :, ,$(subst $(eval) ,;,$(strip $(foreach a,$(POWER_ON_ACCESSES),$(foreach s,$(POWER_ON_STARTS),+test=power_on_held:+access=$(a):$(s))))))
+
+power-on-states:
+	@BENCH_BUILD=$(POWER_ON_DIR) BENCH_XINIT=1 BENCH_RUNS="$(power_on_runs)" tb/run_bench.sh design.json
+
+# Both runs of the held access across a core reset must fail on the apb
+# slave whose held transfer outlives a core reset and rests on its power-on
+# state (tb/held_core_reset_bad.patch on a copy of rtl/): every access of
+# +test=held_core_resets, and the power-on access of each kind from all
+# ones.
+HELD_CORE_DIR ?= $(BUILD_ROOT)/held_core_reset_bad
+
+held-core-reset-bad:
+	@rm -f $(HELD_CORE_DIR)/*.log
+	@BENCH_BUILD=$(HELD_CORE_DIR) BENCH_PATCH=tb/held_core_reset_bad.patch BENCH_XINIT=1 \
+	  BENCH_RUNS="+test=held_core_resets +seed=3;$(subst :, ,$(subst $(eval) ,;,$(foreach a,$(POWER_ON_ACCESSES),+test=power_on_held:+access=$(a):+verilator+rand+reset+1)))" \
+	  tb/run_bench.sh design.json || true
+	@log=$(HELD_CORE_DIR)/test_held_core_resets,seed_3.log; \
+	[ -f $$log ] || { echo "held-core-reset-bad: the bad input did not run"; exit 1; }; \
+	summary=$$(grep -E "^held core resets: " $$log); \
+	[ -n "$$summary" ] || { echo "held-core-reset-bad: no summary of the held accesses"; exit 1; }; \
+	echo "$$summary"; \
+	set -- $$(echo "$$summary" | sed -nE 's/^held core resets: ([0-9]+) accesses, ([0-9]+) failed$$/\1 \2/p'); \
+	[ "$$#" -eq 2 ] || { echo "held-core-reset-bad: the summary line is incomplete"; exit 1; }; \
+	[ "$$1" -gt 0 ] && [ "$$2" -eq "$$1" ] || { echo "held-core-reset-bad: $$2 of $$1 held accesses failed, expected all"; exit 1; }; \
+	grep -q "^BENCH FAIL" $$log || { echo "held-core-reset-bad: the bench passed the held accesses"; exit 1; }; \
+	for access in $(POWER_ON_ACCESSES); do \
+	  log=$(HELD_CORE_DIR)/test_power_on_held,access_$$access,verilatorrandreset1.log; \
+	  [ -f $$log ] || { echo "held-core-reset-bad: the power-on run of $$access did not run"; exit 1; }; \
+	  grep -q "^ERROR at [0-9.]* us: power-on access $$access: " $$log || \
+	    { echo "held-core-reset-bad: the power-on access $$access from all ones ended as documented"; exit 1; }; \
+	  grep -q "^BENCH FAIL" $$log || { echo "held-core-reset-bad: the power-on run of $$access passed"; exit 1; }; \
+	done; \
+	echo "held-core-reset-bad: the bench rejects the slave in all $$1 held accesses and in the power-on access of each kind"
+
 # the floorplan, scan and spare check on each level's final database
 .PHONY: check-floorplan-final check-floorplan-top-final signoff
 check-floorplan-final: $(BUILD_ROOT)/$(ENGINE)/6_final.odb

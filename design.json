@@ -71,7 +71,11 @@
       "+test=registers",
       "+test=zoom_resets +seed=1",
       "+test=stall_resets",
-      "+test=held_resets"
+      "+test=held_resets",
+      "+test=held_core_resets +seed=3",
+      "+test=power_on_held +access=geom_addr",
+      "+test=power_on_held +access=plane_exp0",
+      "+test=power_on_held +access=ctrl"
     ]
   },
   "spec": "doc/interface.rst",

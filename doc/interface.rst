@@ -49,7 +49,11 @@ A reset of one domain alone has the following effect.
   access starts after the release and is carried out once. An access to
   ``ID`` or an unmapped offset is answered after the release. If the master
   drops ``apb_psel`` during the reset, the transfer is dropped, but a write
-  whose request was raised still takes effect completely in the core.
+  whose request was raised still takes effect completely in the core. If the
+  core reset asserts while the APB reset holds an access, the slave drops
+  the transfer, and the access, still driven by the master, is carried out
+  once after both resets are released, on the registers as the core reset
+  left them, and answered with ``apb_pslverr`` low.
 
 An APB access to any register other than ``ID`` while the core domain is in
 reset, or from its release until the release has passed the APB domain's
@@ -346,6 +350,7 @@ APB reset, core-domain access held by the master            carried out once and
                                                             resets)
 APB reset, ``apb_psel`` dropped during it                   transfer dropped, a write whose request was raised still
                                                             takes effect
+core reset inside an APB reset, access held by the master   carried out once after both releases (Clocks and resets)
 beat in the first cycle after the core reset ends           not taken (``s_axis_tready`` low)
 ``frame_sync`` in that cycle                                ignored
 APB access in the first cycle after APB reset               completes normally

@@ -374,7 +374,7 @@
    // geometry arithmetic of the pixel address, for the expectations that
    // depend on which blocks a row needs
    function automatic longint row_field(input int table_id, input int plane, input int firing, input int row,
-@@ -1608,6 +1911,7 @@
+@@ -1840,6 +2143,7 @@
        end
        "zoom_resets": begin
          limit_us = 500.0;
@@ -382,9 +382,9 @@
          test_zoom_resets();
        end
        "registers": begin
-@@ -1622,6 +1926,18 @@
-         limit_us = 250.0;
-         test_held_resets();
+@@ -1862,6 +2166,18 @@
+         limit_us = 20.0;
+         test_power_on_held();
        end
 +      "b1_clamp": begin
 +        limit_us = 100.0;
@@ -403,12 +403,12 @@
      repeat (10) @(posedge apb_clk);
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,10 @@
-       "+test=registers",
-       "+test=zoom_resets +seed=1",
-       "+test=stall_resets",
--      "+test=held_resets"
-+      "+test=held_resets",
+@@ -75,7 +75,10 @@
+       "+test=held_core_resets +seed=3",
+       "+test=power_on_held +access=geom_addr",
+       "+test=power_on_held +access=plane_exp0",
+-      "+test=power_on_held +access=ctrl"
++      "+test=power_on_held +access=ctrl",
 +      "+test=b1_clamp",
 +      "+test=b1_underrun",
 +      "+test=b1_resets"

@@ -1,3 +1,6 @@
+# the slow view alone: with several corners loaded, write_timing_model does
+# not say which corner's delays it writes
+set ::env(CORNERS) SS
 source $::env(FLOW_DIR)/load.tcl
 
 # write_timing_model adds a clock port's driving cell to every arc, so the

@@ -63,11 +63,15 @@ module apb_slave (
   // The master is not reset by apb_rst_n and holds an access until it takes
   // the answer. held_q marks that the access it holds has raised its
   // request: it is set with the request, cleared when the master takes the
-  // answer or drops apb_psel, and kept through apb_rst_n. While it is set and
-  // apb_psel is high, apb_rst_n holds the transfer where it stands (the
-  // request and the acknowledge under way keep their handshake, apb_pready
-  // stays low), and the access is answered once the reset is released,
-  // without a second request. Otherwise apb_rst_n returns the slave to IDLE.
+  // answer, drops apb_psel or while the core domain is in reset, and kept
+  // through apb_rst_n otherwise. While it is set, apb_psel is high and the
+  // core domain is out of reset, apb_rst_n holds the transfer where it
+  // stands (the request and the acknowledge under way keep their handshake,
+  // apb_pready stays low), and the access is answered once the reset is
+  // released, without a second request. Otherwise apb_rst_n returns the
+  // slave to IDLE: a held access that meets a core reset is dropped and, if
+  // the master still holds it, requested once after both releases. At
+  // power-on rst_n is low, so held_q never rests on its power-on value.
   logic held_q;
   logic hold_transfer;
   logic raise_req;
@@ -76,10 +80,10 @@ module apb_slave (
   assign raise_req = core_alive & ~ack_sync &
                      (((state_q == IDLE) & select & core_register) | (state_q == START));
 
-  assign hold_transfer = held_q & apb_psel;
+  assign hold_transfer = held_q & apb_psel & core_alive;
 
   always_ff @(posedge apb_clk) begin
-    if (~apb_psel) begin
+    if (~apb_psel | ~core_alive) begin
       held_q <= 1'b0;
     end else if (apb_rst_n & (state_q == DONE)) begin
       held_q <= 1'b0;

@@ -11,7 +11,7 @@ started=$SECONDS
 
 # every step in the order of the summary
 steps=(model_selftest vectors_current floorplan_check_fails_on_bad_input
-  held_reset_fails_on_bad_input signoff_b1_fails_without_a0 synth_top early_top function_top function_engine
+  held_reset_fails_on_bad_input held_core_reset_fails_on_bad_input power_on_states signoff_b1_fails_without_a0 synth_top early_top function_top function_engine
   engine_place early_engine floorplan_targets)
 
 # threads of the lanes below, 15 in all for the CI machine (1 for the short
@@ -72,6 +72,8 @@ done
   step vectors_current python3 -m model.gen --check tests/cases --jobs 1
   step floorplan_check_fails_on_bad_input make -s check-floorplan-bad
   step held_reset_fails_on_bad_input make -s held-reset-bad
+  step held_core_reset_fails_on_bad_input make -s held-core-reset-bad
+  step power_on_states make -s power-on-states
   step signoff_b1_fails_without_a0 make -s signoff-b1-bad
 ) &
 

@@ -4,7 +4,11 @@
 #   tb/run_bench.sh [design.json] [plusargs filter]
 # BENCH_BUILD names the build folder (default build/tb/NAME). BENCH_PATCH
 # names a patch that is applied to a copy of rtl/ in that folder, and the
-# bench is then built from the copy.
+# bench is then built from the copy. BENCH_XINIT=1 builds with
+# --x-initial unique, so that a run given +verilator+rand+reset+1 starts
+# every flop and uninitialised variable at 1, and +verilator+rand+reset+2
+# (with +verilator+seed+N) at random values, as gate simulation does.
+# BENCH_RUNS replaces the design file's plusargs: runs separated by ';'.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -28,6 +32,13 @@ print("runs=(" + " ".join(shlex.quote(run) for run in bench["plusargs"]) + ")")
 print("period=" + str(design["clocks"][0]["period_ns"]))
 EOF
 source "$build/bench.env"
+if [ -n "${BENCH_RUNS:-}" ]; then
+  IFS=';' read -r -a runs <<<"$BENCH_RUNS"
+fi
+xinit=()
+if [ "${BENCH_XINIT:-0}" = 1 ]; then
+  xinit=(--x-initial unique)
+fi
 
 if [ -n "${BENCH_PATCH:-}" ]; then
   rm -rf "$build/rtl"
@@ -42,7 +53,7 @@ fi
 # the macro model and the kit's clock gate cell stand in for the views
 # that signoff supplies itself
 kit_cells=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 "${xinit[@]}" \
   --top-module "$top" --Mdir "$build/obj" -o sim \
   tb/models/fakeram_256x64.sv "$kit_cells" "${files[@]}" >"$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"

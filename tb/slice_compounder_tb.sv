@@ -1453,6 +1453,236 @@ module slice_compounder_tb;
     rst_n = 1'b1;
   endtask
 
+  // An access that the master holds while apb_rst_n falls `start` apb_clk
+  // cycles after the edge that samples its setup phase. rst_n falls
+  // `core_delay` apb_clk cycles after apb_rst_n, stays low for `core_cycles`
+  // clk cycles, and apb_rst_n rises `apb_after` apb_clk cycles after rst_n.
+  // Clocks and resets: the access is carried out once after both releases.
+  task automatic held_core_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                  input real start, input real core_delay, input int core_cycles,
+                                  input real apb_after, output logic [31:0] read_data, output logic error);
+    repeat (2) @(posedge apb_clk);
+    apb.hold_in_reset = 1'b1;
+    fork
+      apb.access(write, address, data, read_data, error);
+      begin
+        wait (apb_psel && !apb_penable);
+        @(posedge apb_clk);
+        #(start * 10.0);
+        if (apb_pready) begin
+          report($sformatf("access to 0x%03x answered before apb_rst_n fell", address));
+        end
+        apb_rst_n = 1'b0;
+        #(core_delay * 10.0);
+        rst_n = 1'b0;
+        repeat (core_cycles) @(posedge clk);
+        #0.2;
+        rst_n = 1'b1;
+        #(apb_after * 10.0);
+        apb_rst_n = 1'b1;
+      end
+    join
+    apb.hold_in_reset = 1'b0;
+  endtask
+
+  // GEOM_DATA_HI and STATUS writes and CTRL and GEOM_ADDR reads held across
+  // an APB reset inside which the core reset falls and rises, at random
+  // placements of both resets. Every access must be answered, with
+  // apb_pslverr low, and act once on the registers as the core reset left
+  // them: GEOM_ADDR is 0 after the core reset, so a GEOM_DATA_HI write
+  // carried out once leaves it at 1, and a read returns the reset value.
+  task automatic test_held_core_resets();
+    logic [31:0] data;
+    logic        error;
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] want;
+    string       name;
+    string       held;
+    real         start;
+    real         core_delay;
+    int          core_cycles;
+    real         apb_after;
+    int          accesses;
+    int          failed;
+    int          errors_before;
+
+    accesses = 0;
+    failed = 0;
+    for (int k = 0; k < 16; k++) begin
+      start = 0.1 + 1.4 * real'($urandom_range(1000)) / 1000.0;
+      core_delay = 3.0 * real'($urandom_range(999)) / 1000.0;
+      core_cycles = int'($urandom_range(30, 2));
+      apb_after = 4.0 + 5.0 * real'($urandom_range(1000)) / 1000.0;
+      held = $sformatf("with apb_rst_n falling %0.2f cycles after the setup edge, rst_n %0.2f cycles later for %0d clk cycles, apb_rst_n rising %0.2f cycles after rst_n",
+                       start, core_delay, core_cycles, apb_after);
+      errors_before = all_errors();
+
+      // registers away from their reset values, so that a core reset that
+      // the access does not see shows
+      reg_write(GEOM_ADDR, 32'h55);
+      reg_write(GEOM_DATA_LO, 32'h0123_4567);
+      reg_write(CTRL, ENABLE);
+      case (k % 4)
+        0: begin
+          name = "GEOM_DATA_HI write";
+          write = 1'b1;
+          address = GEOM_DATA_HI;
+          wdata = 32'h89AB_CDEF;
+          want = 32'h0;
+        end
+        1: begin
+          name = "STATUS write";
+          write = 1'b1;
+          address = STATUS;
+          wdata = 32'hF;
+          want = 32'h0;
+        end
+        2: begin
+          name = "CTRL read";
+          write = 1'b0;
+          address = CTRL;
+          wdata = 32'h0;
+          want = 32'h0;
+        end
+        default: begin
+          name = "GEOM_ADDR read";
+          write = 1'b0;
+          address = GEOM_ADDR;
+          wdata = 32'h0;
+          want = 32'h0;
+        end
+      endcase
+      held_core_access(write, address, wdata, start, core_delay, core_cycles, apb_after, data, error);
+      if (apb.aborted) begin
+        // not answered in 1000 cycles (apb_master reports it): an APB reset
+        // with apb_psel low returns the slave to idle for the next placement
+        report($sformatf("%s %s: not answered", name, held));
+        apb_rst_n = 1'b0;
+        repeat (2) @(posedge apb_clk);
+        #1;
+        apb_rst_n = 1'b1;
+        repeat (4) @(posedge apb_clk);
+      end else begin
+        if (error || data != want) begin
+          report($sformatf("%s %s: apb_pslverr %0d, data 0x%08x, expected 0 and 0x%08x", name, held, error, data,
+                           want));
+        end
+        reg_expect(GEOM_ADDR, k % 4 == 0 ? 32'h1 : 32'h0, $sformatf("GEOM_ADDR after a %s %s", name, held));
+        reg_expect(CTRL, 32'h0, $sformatf("CTRL after a %s %s", name, held));
+        if (k % 4 == 0) begin
+          reg_expect(GEOM_DATA_HI, wdata, $sformatf("GEOM_DATA_HI after a %s %s", name, held));
+          reg_expect(GEOM_DATA_LO, 32'h0, $sformatf("GEOM_DATA_LO after a %s %s", name, held));
+        end
+      end
+      accesses++;
+      failed += int'(all_errors() != errors_before);
+    end
+    $display("held core resets: %0d accesses, %0d failed", accesses, failed);
+  endtask
+
+  // Power-on with an access that the master drives from before the first
+  // apb_clk edge and holds until apb_pready, while both resets are low. The
+  // core reset rises first, the APB reset 6 to 10 apb_clk cycles later. The
+  // setup phase is sampled during the reset, so the access is carried out
+  // once after the release, and no other register leaves its reset value.
+  // This shows only when the slave's flops start at 1 or at random values,
+  // as in gate simulation or with tb/run_bench.sh's BENCH_XINIT.
+  task automatic test_power_on_held();
+    string       kind;
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] data;
+    logic [31:0] want [16];
+    logic        error;
+    int          clk_cycles;
+    int          apb_cycles;
+    int          waits;
+
+    kind = "geom_addr";
+    void'($value$plusargs("access=%s", kind));
+    case (kind)
+      "geom_addr": begin
+        write = 1'b1;
+        address = GEOM_ADDR;
+        wdata = 32'h77;
+      end
+      "plane_exp0": begin
+        write = 1'b1;
+        address = PLANE_EXP;
+        wdata = 32'h5A;
+      end
+      "ctrl": begin
+        write = 1'b0;
+        address = CTRL;
+        wdata = 32'h0;
+      end
+      default: begin
+        report($sformatf("unknown access %s", kind));
+        write = 1'b0;
+        address = ID;
+        wdata = 32'h0;
+      end
+    endcase
+    clk_cycles = int'($urandom_range(8, 3));
+    apb_cycles = int'($urandom_range(10, 6));
+
+    // the resets and the setup phase at 1 ns, before apb_clk's first edge
+    #1;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    apb.hold_in_reset = 1'b1;
+    apb.start_now();
+    fork
+      apb.access(write, address, wdata, data, error);
+      begin
+        #10;
+        source.armed = 1'b1;
+        pixels.armed = 1'b1;
+        repeat (clk_cycles) @(posedge clk);
+        #0.2;
+        rst_n = 1'b1;
+        repeat (apb_cycles) @(posedge apb_clk);
+        #1;
+        apb_rst_n = 1'b1;
+      end
+      begin
+        while (!apb_rst_n || !rst_n) begin
+          @(negedge apb_clk);
+          if (!apb_rst_n && apb_pready) begin
+            report("apb_pready high in the APB reset");
+          end
+        end
+      end
+    join
+    waits = apb.wait_cycles;
+    apb.hold_in_reset = 1'b0;
+    $display("power-on access %s: %0d wait states, apb_pslverr %0d, data 0x%08x", kind, waits, error, data);
+
+    // reset values, and the written one
+    foreach (want[i]) begin
+      want[i] = 32'h0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      want[4 + p] = 32'h10;
+    end
+    if (write) begin
+      want[address[5:2]] = wdata;
+    end
+    if (error || (!write && data != want[address[5:2]])) begin
+      report($sformatf("power-on access %s: apb_pslverr %0d, data 0x%08x, expected 0 and 0x%08x", kind, error, data,
+                       write ? 32'h0 : want[address[5:2]]));
+    end
+    for (int i = 1; i < 16; i++) begin
+      if (i == 3 || i == 11) begin
+        continue;
+      end
+      reg_expect(12'(4 * i), want[i], $sformatf("register 0x%03x after the power-on access %s", 4 * i, kind));
+    end
+  endtask
+
   // ready rule at every stall. A slot holds a whole block of one engine, so
   // the first beat without a slot starts one engine's 256 beats of a block
   // (a position that is a multiple of 256), or follows a marked beat, which
@@ -1600,7 +1830,9 @@ module slice_compounder_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    power_on();
+    if (test != "power_on_held") begin
+      power_on();
+    end
     case (test)
       "workload": begin
         limit_us = 450.0;
@@ -1621,6 +1853,14 @@ module slice_compounder_tb;
       "held_resets": begin
         limit_us = 250.0;
         test_held_resets();
+      end
+      "held_core_resets": begin
+        limit_us = 250.0;
+        test_held_core_resets();
+      end
+      "power_on_held": begin
+        limit_us = 20.0;
+        test_power_on_held();
       end
       default: report($sformatf("unknown test %s", test));
     endcase

@@ -136,6 +136,7 @@ The RTL changes after freeze, each with its reason:
 |---|---|---|
 | `rtl/output_merge.sv` | `m_axis_tready` drives one flop, and the output and skid registers become a two-entry buffer whose head entry drives the port (review row C1). Nothing changes at the port. | run T6's setup report: -68.8 ps at SS from `m_axis_tready` into the merge's skid register, 149 endpoints |
 | `rtl/apb_slave.sv` | A flag kept through `apb_rst_n` marks that the access the master holds has raised its request. While the master holds it, the transfer waits through the reset and is answered once after the release. | the bench's `held_resets` run on the slave before the change: a `GEOM_DATA_HI` write held across `apb_rst_n` stored its entry twice (`GEOM_ADDR` stepped by two), and a held `STATUS` clear ran twice and lost an event (`make held-reset-bad`) |
+| `rtl/apb_slave.sv` | The held transfer is kept only while the core domain is out of reset, and the flag is cleared while it is in reset. A held access that meets a core reset is dropped by the slave and carried out once after both releases, and the flag never rests on its power-on value. | the bench's `held_core_resets` run on the slave before the change: every one of 16 accesses held across an APB reset with a core reset inside it went unanswered; its `power_on_held` runs from all ones: an access driven through power-on was answered with the slave's power-on state (`make held-core-reset-bad`) |
 
 ## Open items
 
@@ -243,6 +244,8 @@ ImageMagick's `convert` serves `make pictures` alone. Only
 | `make flat-timing`, `flat-timing-bad`, `flat-timing-reference-bad` | flat timing across the hierarchy in OpenSTA, every mode at SS and FF, with the port budgets from the top's sign-off reference pins; its bad inputs (a late derate, a second reference pin) |
 | `make ready-rule-bad` | the bench on a copy of the RTL whose ready reaches the port four cycles late, which must fail on the ready rule alone |
 | `make held-reset-bad` | the bench on a copy of the RTL whose APB slave requests an access held across `apb_rst_n` again after the release, which must fail on every held `GEOM_DATA_HI` write and `STATUS` clear and on the rows of tilt_a that read an entry stored twice |
+| `make held-core-reset-bad` | the bench on a copy of the RTL whose APB slave keeps a held transfer through a core reset and from its power-on state, which must fail on every access of `held_core_resets` and on the power-on access of each kind from all ones |
+| `make power-on-states` | the bench's `power_on_held` runs (an access driven from before the first `apb_clk` edge of power-on) built with `--x-initial unique`, from all ones and from four random starts, as gate simulation starts |
 | `make b1-tree`, `b1-bench`, `b1-bench-bad`, `b1-gates`, `b1-gates-bad`, `xor`, `xor-self`, `xor-bad` | revision B1: the patched copy, its bench and bad inputs, the gates each change adds, and the layer XOR through M1 |
 | `make b1-engine`, `b1-top`, `b1-map-bad` | revision B1's layout of each level from A0's final database (the clamp and the flag mapped onto spare gates, the touched nets routed again by the held route; `B1_TRIM`, `B1_CORNER_REPAIR`, `B1_DROUTE_END_ITER`, `B1_REPAIR_ROUNDS`, `B1_ACCEPT_MARKERS` in `eco/b1.mk`), and the mapper's failure on a gate limit of 10 |
 | `make eco-repair-bad` | the corner repair after the held route on the window check's bad wire, which it cannot mend, so the check after it must fail |
@@ -259,7 +262,8 @@ The views of a level are in `build/LEVEL/`: `6_final.gds`, `6_final.lef`,
 check, `signoff --only lock,design,bench,coverage,mutants` at both levels, the
 engine through global placement with its landing checks, `signoff --early` at
 both levels, the floorplan check with its bad-input case, `make
-held-reset-bad` and `make signoff-b1-bad`. Steps that do
+held-reset-bad`, `make held-core-reset-bad`, `make power-on-states` and
+`make signoff-b1-bad`. Steps that do
 not depend on each other run side by side with fixed thread counts that add
 up to 15 cores (`runs/ci.rst`). Each step keeps its log in `build/ci/`, and
 the run ends with a line `N passed, M failed`.
