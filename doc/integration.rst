@@ -161,7 +161,10 @@ resets).
   ``apb_pready`` is high. An access that the master keeps driving through
   the reset is carried out once and answered after the release. If the
   master drops ``apb_psel`` during the reset, the transfer is dropped, and a
-  write whose request had been raised still takes effect in the core.
+  write whose request had been raised still takes effect in the core. If
+  the core reset asserts while the APB reset holds an access, the access is
+  carried out once after both releases, on the registers as the core reset
+  left them.
 
 Port timing budgets
 -------------------

@@ -14,8 +14,8 @@
 # the command refuses to combine with --record. One line a check; a check
 # passes only on its own pass (SIGNOFF PASS for the sign-off runs, exit 0
 # for the others). The sign-off runs' other verdicts (OPEN, FAIL) are
-# printed as they are. A step that cannot run fails, and a step whose
-# input failed still runs and fails on its own.
+# printed as they are. A step that cannot run fails, and a step that
+# needs what a failed step makes is not run and fails with that reason.
 #
 # Work that does not depend on other work runs side by side, each with a
 # pinned thread count (15 cores) and within a memory budget (below). The
@@ -65,7 +65,10 @@ started=$SECONDS
 
 # Memory. Three sign-off runs side by side (two tops and an engine) took
 # 42 GB of the machine's 48 and the kernel killed one, and B1's top flow
-# peaks at 23.5 GB in its window checks. Each step takes its peak in GB
+# peaks at 23.5 GB in its window checks. An engine's sign-off run holds
+# about 6 GB and its routing check's tiles up to 8 GB more: two of them
+# beside the top's detailed route (15.5 GB) took the machine's memory and
+# the kernel killed the route. Each step takes its peak in GB
 # from a shared budget (MEMORY_GB) before it starts and gives it back
 # after; a step waits while the budget lacks room, unless nothing else
 # holds any.
@@ -78,7 +81,7 @@ peak_gb() {
     build_engine) echo 30 ;;
     build_top_b1) echo 24 ;;
     build_top | signoff_top* | release_top*) echo 16 ;;
-    signoff_engine* | release_engine*) echo 10 ;;
+    signoff_engine* | release_engine*) echo 16 ;;
     build_engine_b1 | scan_sim_top) echo 7 ;;
     flat_timing | scan_sim_engine | xor_top) echo 5 ;;
     *) echo 1 ;;
@@ -133,6 +136,23 @@ run() {
   [ "$status" -eq 0 ] || verdict=FAIL
   printf '%-5s %-28s %6d s  %s\n' "$verdict" "$name" $((SECONDS - start)) "$log_dir/$name.log" | tee -a "$lines"
   return "$status"
+}
+
+# a step that needs what an earlier step made runs only when that step
+# passed; otherwise its line fails with the reason, and make is not asked
+# to remake the failed step's files beside the steps still running:
+# after_pass EARLIER run|signoff_run NAME ...
+after_pass() {
+  local earlier=$1
+  shift
+  if grep -q "^PASS  $earlier " "$lines"; then
+    "$@"
+    return
+  fi
+  local args=("$@")
+  while [ "${args[0]}" = after_pass ]; do args=("${args[@]:2}"); done
+  printf '%-5s %-28s %6d s  not run: %s did not pass\n' FAIL "${args[1]}" 0 "$earlier" | tee -a "$lines"
+  return 1
 }
 
 # Each sign-off run writes its figures to runs/signoff.csv (--record), the
@@ -218,49 +238,49 @@ fi
 
 run build_engine make engine NUM_CORES="$engine_cores"
 
-
 # beside the top's flow, two lanes: A0's engine signed off and released,
 # and B1's engine made, signed off and released
 engine_side() {
-  signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" "$side_cores" --record
-  run scan_sim_engine make -s scan-sim-engine
-  signoff_run release_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_release" "$side_cores" \
-    --release
+  after_pass build_engine signoff_run signoff_engine . signoff/slice_engine.toml "$build/signoff/slice_engine_full" \
+    "$side_cores" --record
+  after_pass build_engine run scan_sim_engine make -s scan-sim-engine
+  after_pass signoff_engine signoff_run release_engine . signoff/slice_engine.toml \
+    "$build/signoff/slice_engine_release" "$side_cores" --release
 }
 engine_side &
 engine_side_pid=$!
 
 engine_b1_side() {
   run b1_tree make -s b1-tree
-  run build_engine_b1 make b1-engine NUM_CORES="$b1_cores"
+  after_pass build_engine after_pass b1_tree run build_engine_b1 make b1-engine NUM_CORES="$b1_cores"
   touch "$mark_dir/engine_b1_built"
-  signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_full \
-    "$side_cores" --record
+  after_pass build_engine_b1 signoff_run signoff_engine_b1 build/b1/tree signoff/slice_engine_b1.toml \
+    build/signoff/slice_engine_b1_full "$side_cores" --record
   touch "$mark_dir/engine_b1_signed"
-  run xor_engine make -s xor XOR_LEVEL=slice_engine XOR_B1=build/slice_engine_b1/6_final.gds \
-    XOR_A0=build/slice_engine/6_final.gds
-  signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml build/signoff/slice_engine_b1_release \
-    "$side_cores" --release
+  after_pass build_engine_b1 run xor_engine make -s xor XOR_LEVEL=slice_engine \
+    XOR_B1=build/slice_engine_b1/6_final.gds XOR_A0=build/slice_engine/6_final.gds
+  after_pass signoff_engine_b1 signoff_run release_engine_b1 build/b1/tree signoff/slice_engine_b1.toml \
+    build/signoff/slice_engine_b1_release "$side_cores" --release
 }
 engine_b1_side &
 engine_b1_side_pid=$!
 
-run build_top make top NUM_CORES="$top_cores"
+after_pass build_engine run build_top make top NUM_CORES="$top_cores"
 
 # B1's top first, once B1's engine is built, since it needs the most
 # memory and its chain is the longest; then A0's top's lanes beside it
 wait_mark engine_b1_built "$engine_b1_side_pid"
-run build_top_b1 make b1-top NUM_CORES="$b1_cores" &
+after_pass build_top after_pass build_engine_b1 run build_top_b1 make b1-top NUM_CORES="$b1_cores" &
 build_top_b1_pid=$!
 wait_mark started_build_top_b1 "$build_top_b1_pid"
 
 # A0's top: its sign-off, then its release run
 top_side() {
-  signoff_run signoff_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_full" "$side_cores" \
-    --record
+  after_pass build_top signoff_run signoff_top . signoff/slice_compounder.toml \
+    "$build/signoff/slice_compounder_full" "$side_cores" --record
   touch "$mark_dir/top_signed"
-  signoff_run release_top . signoff/slice_compounder.toml "$build/signoff/slice_compounder_release" "$side_cores" \
-    --release
+  after_pass signoff_top signoff_run release_top . signoff/slice_compounder.toml \
+    "$build/signoff/slice_compounder_release" "$side_cores" --release
 }
 top_side &
 top_side_pid=$!
@@ -268,11 +288,11 @@ top_side_pid=$!
 # the top's scan shift simulation, then the checks that read the top's
 # sign-off netlist and parasitics
 checks_side() {
-  run scan_sim_top make -s scan-sim-top
+  after_pass build_top run scan_sim_top make -s scan-sim-top
   wait_mark top_signed "$top_side_pid"
-  run flat_timing make -s flat-timing
-  run floorplan_engine_final make -s check-floorplan-final
-  run floorplan_top_final make -s check-floorplan-top-final
+  after_pass signoff_top run flat_timing make -s flat-timing
+  after_pass build_engine run floorplan_engine_final make -s check-floorplan-final
+  after_pass build_top run floorplan_top_final make -s check-floorplan-top-final
   run reset_four_state make -s xcheck
 }
 checks_side &
@@ -282,17 +302,17 @@ checks_side_pid=$!
 # release run
 wait "$build_top_b1_pid"
 touch "$mark_dir/top_b1_built"
-run xor_top make -s xor XOR_LEVEL=slice_compounder XOR_B1=build/slice_compounder_b1/6_final.gds \
-  XOR_A0=build/slice_compounder/6_final.gds
-run b1_gates make -s b1-gates
+after_pass build_top_b1 run xor_top make -s xor XOR_LEVEL=slice_compounder \
+  XOR_B1=build/slice_compounder_b1/6_final.gds XOR_A0=build/slice_compounder/6_final.gds
+after_pass build_top_b1 run b1_gates make -s b1-gates
 wait_mark engine_b1_signed "$engine_b1_side_pid"
-signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_full \
-  "$side_cores" --record
-signoff_run release_top_b1 build/b1/tree signoff/slice_compounder_b1.toml build/signoff/slice_compounder_b1_release \
-  "$side_cores" --release
+after_pass build_top_b1 signoff_run signoff_top_b1 build/b1/tree signoff/slice_compounder_b1.toml \
+  build/signoff/slice_compounder_b1_full "$side_cores" --record
+after_pass signoff_top_b1 signoff_run release_top_b1 build/b1/tree signoff/slice_compounder_b1.toml \
+  build/signoff/slice_compounder_b1_release "$side_cores" --release
 wait "$engine_side_pid" "$engine_b1_side_pid" "$top_side_pid" "$checks_side_pid"
-run handoff make -s handoff
-run handoff_b1 make -s handoff-b1
+after_pass build_top run handoff make -s handoff
+after_pass build_top_b1 run handoff_b1 make -s handoff-b1
 
 total=$(wc -l <"$lines")
 passed=$(grep -c '^PASS' "$lines")
