@@ -52,9 +52,15 @@ set max_hold_buffers [knob ECO_MAX_HOLD_BUFFERS ""]
 set hold_margin [knob ECO_HOLD_MARGIN 0]
 set extra_nets [knob ECO_EXTRA_NETS ""]
 set threshold_swaps [knob ECO_THRESHOLD_SWAPS 1]
-set routed_spef $::env(BUILD_DIR)/5_3_eco_routed.spef
+# the database that the pass edits and its extraction: 5_route.odb and
+# 5_3_eco_routed.spef in the first pass; in a second pass (flow/flow.mk,
+# when the first pass's route leaves hold below 0 ps) the first pass's
+# routed database and its extraction
+set base_db [knob ECO_BASE_DB 5_route.odb]
+set routed_spef $::env(BUILD_DIR)/[knob ECO_BASE_SPEF 5_3_eco_routed.spef]
 set clock_buffer [lindex $::env(CTS_BUFS) 0]
 set hold_cell BUFx2_ASAP7_75t_L
+set slew_cell BUFx4_ASAP7_75t_L
 set reports $::env(BUILD_DIR)/reports
 if {$max_hold_buffers ne "" && (![string is integer -strict $max_hold_buffers] || $max_hold_buffers < 0)} {
   error "eco: ECO_MAX_HOLD_BUFFERS is '$max_hold_buffers', not a count"
@@ -77,7 +83,8 @@ proc record {key value} {
   puts "eco: $key $value"
 }
 
-load_design 5_route.odb $::env(SDC_FUNC) 1
+load_design $base_db $::env(SDC_FUNC) 1
+record base "$base_db with [file tail $routed_spef]"
 free_scan_controls
 set block [ord::get_db_block]
 
@@ -194,6 +201,30 @@ foreach sink $slow_sinks {
 set hold_pins [hold_endpoints $hold_margin]
 record hold_endpoints_below_margin_before "[llength $hold_pins] (ECO_HOLD_MARGIN $hold_margin ps)"
 
+# data nets with an input pin whose transition exceeds its limit at any
+# corner on the extraction (sign-off's electrical check). Placement's
+# estimate cannot see a long routed wire: in run RL6 a buffer's net of 64
+# loads in a 77 um column reached 321.5 ps at its far loads, against
+# 320 ps. Clock pins and macro pins are left to the clock tree.
+set slew_nets {}
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+tee -quiet -variable slew_text {report_check_types -max_slew -violators -digits 4}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_text] {
+  if {[dict exists $clock_pins $name]} continue
+  set term [$block findITerm $name]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || ![$term isInputSignal]} continue
+  if {[[[$term getInst] getMaster] isBlock]} continue
+  set net [[$term getNet] getName]
+  if {$net ni $slew_nets} {
+    lappend slew_nets $net
+  }
+  puts "eco:   slew over the limit at $name (net $net)"
+}
+record slew_nets_over_limit_before "[llength $slew_nets] ([join $slew_nets { }])"
+
 # the router's markers in 5_2_route, and their nets
 set marker_nets {}
 set markers_before 0
@@ -229,6 +260,9 @@ if {[llength $slow_sinks]} {
 if {[llength $hold_pins]} {
   lappend reasons "[llength $hold_pins] hold endpoints to repair below $hold_margin ps"
 }
+if {[llength $slew_nets]} {
+  lappend reasons "[llength $slew_nets] data nets with pins above their slew limit"
+}
 if {$repair_setup} {
   lappend reasons "setup slack [format %.1f $setup_wns] ps"
 }
@@ -238,11 +272,11 @@ if {[llength $named]} {
 
 # nothing to repair: the routed database goes on as it is
 proc copy_routed {why} {
-  file copy -force $::env(BUILD_DIR)/5_route.odb $::env(BUILD_DIR)/5_3_eco.odb
-  # the copy keeps the date of 5_route.odb; make needs the target newer
+  file copy -force $::env(BUILD_DIR)/$::base_db $::env(BUILD_DIR)/5_3_eco.odb
+  # the copy keeps the date of its source; make needs the target newer
   # than its inputs
   file mtime $::env(BUILD_DIR)/5_3_eco.odb [clock seconds]
-  record result "nothing to repair ($why): 5_3_eco.odb is a copy of 5_route.odb"
+  record result "nothing to repair ($why): 5_3_eco.odb is a copy of $::base_db"
   record edits 0
   record nets_to_route 0
   record edit_session_s [expr {[clock seconds] - $::start}]
@@ -258,7 +292,7 @@ if {![llength $reasons]} {
   if {$max_hold_buffers ne "" && $setup_wns < 0} {
     append why ", setup not repaired with ECO_MAX_HOLD_BUFFERS"
   }
-  append why ", no flop clock pin above $slew_limit ps, no net named"
+  append why ", no flop clock pin above $slew_limit ps, no data pin above its slew limit, no net named"
   copy_routed $why
 }
 record repair [join $reasons "; "]
@@ -314,7 +348,7 @@ proc hold_path_cells {pin} {
 }
 set swap_target [expr {$hold_margin + 1.0}]
 set swaps {}
-if {$threshold_swaps && ![llength $slow_sinks] && !$repair_setup && ![llength $named] && [llength $hold_pins]} {
+if {$threshold_swaps && ![llength $slow_sinks] && ![llength $slew_nets] && !$repair_setup && ![llength $named] && [llength $hold_pins]} {
   foreach pin $hold_pins {
     set changed 1
     while {[endpoint_hold_slack $pin] < $swap_target && $changed} {
@@ -344,7 +378,7 @@ if {$threshold_swaps && ![llength $slow_sinks] && !$repair_setup && ![llength $n
   set left [hold_endpoints $hold_margin]
   if {![llength $left]} {
     write_db $::env(BUILD_DIR)/5_3_eco.odb
-    record result "hold repaired by [llength $swaps] threshold swaps, no wire changed: 5_3_eco.odb is 5_route.odb with those cells"
+    record result "hold repaired by [llength $swaps] threshold swaps, no wire changed: 5_3_eco.odb is $base_db with those cells"
     record edits "[llength $swaps] (0 cells added; [llength $swaps] cells swapped to a slower threshold: [join $swaps {, }])"
     record nets_to_route 0
     record edit_session_s [expr {[clock seconds] - $::start}]
@@ -402,6 +436,56 @@ foreach sink $slow_sinks {
   incr clock_buffers
 }
 
+# a data net over its slew limit: the half of its loads farthest from the
+# driver moves to a buffer at their centre, which halves the wire that the
+# driver sees and gives the far loads a short one of their own
+set slew_buffers 0
+foreach name $slew_nets {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getName] $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    puts "eco: slew net $name: [llength $loads] loads and driver '$driver', left to the report"
+    continue
+  }
+  lassign $driver dx dy
+  set ranked {}
+  foreach load $loads {
+    lassign $load pin x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach item $far {
+    lassign $item distance pin x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins $pin
+  }
+  set cx [ord::dbu_to_microns [expr {$sx / [llength $far]}]]
+  set cy [ord::dbu_to_microns [expr {$sy / [llength $far]}]]
+  insert_buffer -buffer_cell $slew_cell -load_pins [get_pins $pins] -location [list $cx $cy] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
+  puts "eco: slew net $name: [llength $pins] of [llength $loads] loads moved to eco_slew_$slew_buffers at ($cx, $cy)"
+  incr slew_buffers
+}
+
 set hold_buffers 0
 proc buffer_hold_pins {pins} {
   foreach pin $pins {
@@ -445,7 +529,7 @@ foreach inst $placed {
   }
 }
 set added [expr {[llength [$block getInsts]] - $instances_before}]
-record edits "[expr {$added + $resized}] ($added cells added: $clock_buffers clock buffers, $hold_buffers hold buffers at endpoints, [expr {$added - $clock_buffers - $hold_buffers}] by repair_timing; $resized cells resized)"
+record edits "[expr {$added + $resized}] ($added cells added: $clock_buffers clock buffers, $slew_buffers slew buffers, $hold_buffers hold buffers at endpoints, [expr {$added - $clock_buffers - $slew_buffers - $hold_buffers}] by repair_timing; $resized cells resized)"
 detailed_placement
 foreach inst $placed {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

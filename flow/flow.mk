@@ -295,6 +295,12 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 # would change: the router's workers take the pin from such an end and
 # stopped with DRT-1231 where the pin's access points all lay in the next
 # worker (run X6r, runs/eco_stage.rst).
+# When the route of a pass leaves hold below 0 ps at SS or FF on its
+# extraction, a second pass runs eco.tcl on that routed database and its
+# SPEF (5_3_eco_pass1.odb and .spef, the first pass's report and logs kept
+# as *_pass1): in run RL6 an ECO clock buffer on a flop's clock pin took
+# 41.9 ps routed, more than the placement estimate that the first pass's
+# hold repair read, and a scan path into that flop ended at -4.1 ps at FF.
 # When the router stops with DRT-1231 all the same, or the held route or that check leaves markers
 # between a changed net and a held signal net
 # (reports/5_3_eco_marker_nets.txt), the edits and the route run once more
@@ -367,6 +373,36 @@ for log in $(1); do \
 done
 endef
 
+# one pass of the stage: eco.tcl, then the route of the changed nets, up
+# to three attempts; $(1) the environment of eco.tcl (the second pass's
+# base database and extraction)
+define eco_attempts
+extra="$(ECO_EXTRA_NETS)"; \
+for attempt in 1 2 3; do \
+  $(call eco_session,5_3_eco,$(1) ECO_EXTRA_NETS="$$extra" $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco.tcl) || exit 1; \
+  [ -f $(eco_dir)/5_3_eco_placed.odb ] || break; \
+  if $(eco_route); then break; fi; \
+  grep -q "^result FAIL" $(eco_dir)/reports/5_3_eco.rpt || \
+    echo "result FAIL: the route session ended without a result (logs/5_3_eco_route.log)" >> $(eco_dir)/reports/5_3_eco.rpt; \
+  $(call eco_usage,5_3_eco 5_3_eco_access 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before); \
+  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $(eco_dir)/logs/5_3_eco_route.log | sort -u | tr '\n' ' '); \
+  blocking=$$(cat $(eco_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
+  if [ $$attempt = 3 ] || [ -z "$$pins$$blocking" ]; then rm -f $@; exit 1; fi; \
+  echo "$*: 5_3_eco: DRT-1231 at '$$pins', held nets in markers of the changed nets '$$blocking': their nets are routed again too"; \
+  cp $(eco_dir)/logs/5_3_eco_route.log $(eco_dir)/logs/5_3_eco_route_$$attempt.log; \
+  cp $(eco_dir)/reports/5_3_eco.rpt $(eco_dir)/reports/5_3_eco_$$attempt.rpt; \
+  extra="$$extra $$pins $$blocking"; \
+done
+endef
+
+# the extraction after a pass that routed, with its slack at each corner
+define eco_extract_after
+if [ -f $(eco_dir)/5_3_eco_placed.odb ]; then \
+  $(call eco_session,5_3_eco_extract,EXTRACT_DB=5_3_eco.odb EXTRACT_SPEF=5_3_eco.spef EXTRACT_REPORT=5_3_eco.rpt \
+    EXTRACT_TAG=after $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl) || { rm -f $@; exit 1; }; \
+else echo "extraction after: none (no wire changed since 5_route.odb)" >> $(eco_dir)/reports/5_3_eco.rpt; fi
+endef
+
 $(BUILD_ROOT)/%/5_3_eco_routed.spef: $(BUILD_ROOT)/%/5_route.odb $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/load.tcl $$($$*_SDC_FUNC)
 	@mkdir -p $(eco_dir)/logs $(eco_dir)/reports
 	@rm -f $(eco_dir)/reports/5_3_extract.rpt
@@ -381,27 +417,20 @@ $(BUILD_ROOT)/%/5_3_eco.odb: $(BUILD_ROOT)/%/5_route.odb $(BUILD_ROOT)/%/5_3_eco
 	@rm -f $(eco_dir)/logs/5_3_eco_route_[12].log $(eco_dir)/reports/5_3_eco_[12].rpt $(eco_dir)/logs/5_3_eco_route.log \
 	  $(eco_dir)/logs/5_3_eco_extract.log $(eco_dir)/logs/5_3_eco_access.log $(eco_dir)/logs/5_3_eco_hold.log $(eco_dir)/logs/5_3_eco_splice.log \
 	  $(eco_dir)/5_3_eco_held.def $(eco_dir)/5_3_eco_held.guide $(eco_dir)/5_3_eco_held.odb \
-	  $(eco_dir)/reports/5_3_eco_marker_nets.txt $(eco_dir)/logs/5_3_eco_check_*.log $(eco_dir)/logs/5_3_eco_*_r[0-9]*.log
-	@extra="$(ECO_EXTRA_NETS)"; \
-	for attempt in 1 2 3; do \
-	  $(call eco_session,5_3_eco,ECO_EXTRA_NETS="$$extra" $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco.tcl) || exit 1; \
-	  [ -f $(eco_dir)/5_3_eco_placed.odb ] || break; \
-	  if $(eco_route); then break; fi; \
-	  grep -q "^result FAIL" $(eco_dir)/reports/5_3_eco.rpt || \
-	    echo "result FAIL: the route session ended without a result (logs/5_3_eco_route.log)" >> $(eco_dir)/reports/5_3_eco.rpt; \
-	  $(call eco_usage,5_3_eco 5_3_eco_access 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before); \
-	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $(eco_dir)/logs/5_3_eco_route.log | sort -u | tr '\n' ' '); \
-	  blocking=$$(cat $(eco_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
-	  if [ $$attempt = 3 ] || [ -z "$$pins$$blocking" ]; then rm -f $@; exit 1; fi; \
-	  echo "$*: 5_3_eco: DRT-1231 at '$$pins', held nets in markers of the changed nets '$$blocking': their nets are routed again too"; \
-	  cp $(eco_dir)/logs/5_3_eco_route.log $(eco_dir)/logs/5_3_eco_route_$$attempt.log; \
-	  cp $(eco_dir)/reports/5_3_eco.rpt $(eco_dir)/reports/5_3_eco_$$attempt.rpt; \
-	  extra="$$extra $$pins $$blocking"; \
-	done
-	@if [ -f $(eco_dir)/5_3_eco_placed.odb ]; then \
-	  $(call eco_session,5_3_eco_extract,EXTRACT_DB=5_3_eco.odb EXTRACT_SPEF=5_3_eco.spef EXTRACT_REPORT=5_3_eco.rpt \
-	    EXTRACT_TAG=after $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/extract.tcl) || { rm -f $@; exit 1; }; \
-	else echo "extraction after: none (no wire changed since 5_route.odb)" >> $(eco_dir)/reports/5_3_eco.rpt; fi
+	  $(eco_dir)/reports/5_3_eco_marker_nets.txt $(eco_dir)/logs/5_3_eco_check_*.log $(eco_dir)/logs/5_3_eco_*_r[0-9]*.log \
+	  $(eco_dir)/5_3_eco_pass1.odb $(eco_dir)/5_3_eco_pass1.spef $(eco_dir)/reports/5_3_eco_pass1.rpt $(eco_dir)/logs/5_3_eco*_pass1.log
+	@$(call eco_attempts,)
+	@$(call eco_extract_after)
+	@if awk '/^hold_wns_after_(SS|FF)_ps / && $$2 < 0 { low = 1 } END { exit !low }' $(eco_dir)/reports/5_3_eco.rpt; then \
+	  echo "$*: 5_3_eco: hold below 0 ps after the route: a second pass edits 5_3_eco.odb on its own extraction"; \
+	  mv $(eco_dir)/5_3_eco.odb $(eco_dir)/5_3_eco_pass1.odb; mv $(eco_dir)/5_3_eco.spef $(eco_dir)/5_3_eco_pass1.spef; \
+	  cp $(eco_dir)/reports/5_3_eco.rpt $(eco_dir)/reports/5_3_eco_pass1.rpt; \
+	  for log in 5_3_eco 5_3_eco_access 5_3_eco_route 5_3_eco_extract; do \
+	    [ -f $(eco_dir)/logs/$$log.log ] && cp $(eco_dir)/logs/$$log.log $(eco_dir)/logs/$${log}_pass1.log; done; \
+	  $(call eco_attempts,ECO_BASE_DB=5_3_eco_pass1.odb ECO_BASE_SPEF=5_3_eco_pass1.spef) && \
+	  $(call eco_extract_after) && \
+	  echo "pass 2 of 2: the first pass's route left hold below 0 ps (reports/5_3_eco_pass1.rpt); this report is the second pass's, on 5_3_eco_pass1.odb" >> $(eco_dir)/reports/5_3_eco.rpt || { rm -f $@; exit 1; }; \
+	fi
 	@$(call eco_usage,5_3_extract 5_3_eco 5_3_eco_access 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before 5_3_eco_extract)
 	@sed 's/^/$*: 5_3_eco: /' $(eco_dir)/reports/5_3_eco.rpt
 
