@@ -181,8 +181,11 @@ $(BUILD_ROOT)/%_b1/map/plan.txt: $(BUILD_ROOT)/%/6_final.odb $(B1_DIR)/rtl.stamp
 # next route and in the later attempts (reports/5_3_b1_full_nets.txt),
 # since the held route holds a trimmed wire as it holds a kept one (run CR6
 # in runs/b1_corner.rst). A pin whose kept landing a marker on its own
-# net touches takes a new via in the later attempts
-# (reports/5_3_b1_new_landings.txt, flow/eco_landing.py). No clock net is
+# net touches takes a new via, or keeps A0's V1 via without A0's stack of
+# vias above it, from the next repair round on and from the start of the
+# later attempts, and such a landing listed in an attempt's repair rounds
+# is reason for another attempt (reports/5_3_b1_new_landings.txt,
+# flow/eco_landing.py). No clock net is
 # routed again: the check leaves them out of its repair rounds
 # (ECO_KEEP_CLOCKS) and flow/b1_eco.tcl refuses one among the nets to
 # route. B1_ROUTE incremental: the edit session's own incremental detailed
@@ -228,6 +231,7 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
 	  $(b1_new_landings) $(b1_dir)/logs/5_3_eco_route_[1-9].log $(b1_dir)/logs/5_3_b1_eco_[1-9].log
 	@extra="$(B1_EXTRA_NETS)"; \
 	for attempt in $$(seq $(B1_ROUTE_ATTEMPTS)); do \
+	  landed=$$(cat $(b1_new_landings) 2>/dev/null | wc -l); \
 	  rm -f $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_marker_nets.txt $(b1_dir)/logs/5_3_eco_route.log \
 	    $(b1_dir)/reports/5_3_eco_drc.rpt $(b1_dir)/reports/5_3_eco_check/new_markers.txt; \
 	  echo "$*_b1: 5_3_b1_eco ($(b1_eco_log))"; start=$$(date +%s); \
@@ -244,7 +248,6 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
 	  fi; \
 	  pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $$route_log 2>/dev/null | sort -u | tr '\n' ' '); \
 	  blocking=$$(sed '/^$$/d' $(b1_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
-	  landed=$$(cat $(b1_new_landings) 2>/dev/null | wc -l); \
 	  [ "$(B1_ROUTE)" != held ] || [ "$(B1_LANDINGS)" != 1 ] || [ -z "$$(ls $(b1_dir)/reports/5_3_eco_landings*.txt 2>/dev/null)" ] || \
 	    $(ODB_PYTHON) $(FLOW_DIR)/eco_landing.py marked $(b1_dir)/5_3_eco_placed.odb $(b1_new_landings) \
 	      $(b1_dir)/reports/5_3_eco_landings*.txt -- $(b1_dir)/reports/5_3_eco_drc.rpt \
@@ -253,7 +256,7 @@ $(BUILD_ROOT)/%_b1/5_3_eco.odb: $(BUILD_ROOT)/%_b1/map/plan.txt $(BUILD_ROOT)/%/
 	  moved=$$(tail -n +$$((landed + 1)) $(b1_new_landings) 2>/dev/null | paste -sd ';' -); \
 	  if [ $$attempt = $(B1_ROUTE_ATTEMPTS) ] || [ -z "$$pins$$blocking$$moved" ]; then tail -n 30 $$route_log; rm -f $@; echo "$*_b1: 5_3_b1_eco failed"; exit 1; fi; \
 	  echo "$*_b1: 5_3_b1_eco: DRT-1231 at '$$pins', kept nets in markers of the touched nets '$$blocking': their nets are routed again too"; \
-	  [ -z "$$moved" ] || echo "$*_b1: 5_3_b1_eco: kept landings in markers of their own nets '$$moved': their pins take new vias next"; \
+	  [ -z "$$moved" ] || echo "$*_b1: 5_3_b1_eco: kept landings in markers of their own nets '$$moved': they give way from the start of the next attempt"; \
 	  cp $(b1_eco_log) $(b1_dir)/logs/5_3_b1_eco_$$attempt.log; \
 	  [ ! -f $(b1_dir)/logs/5_3_eco_route.log ] || cp $(b1_dir)/logs/5_3_eco_route.log $(b1_dir)/logs/5_3_eco_route_$$attempt.log; \
 	  [ ! -f $(b1_dir)/reports/5_3_eco.rpt ] || cp $(b1_dir)/reports/5_3_eco.rpt $(b1_dir)/reports/5_3_eco_$$attempt.rpt; \

@@ -29,8 +29,10 @@
 # of every signal net in those markers off DIR/5_3_eco.odb
 # (flow/eco_unroute.py), routes those nets alone on everything else held,
 # copies them back and checks again, with the windows of every net routed
-# so far; up to ECO_REPAIR_ROUNDS rounds (4). The command fails when the
-# route fails or markers remain, and then leaves DIR/5_3_eco.odb removed;
+# so far; up to ECO_REPAIR_ROUNDS rounds (4). With ECO_NEW_LANDINGS, a
+# kept landing in such a marker gives way from the next round on. The
+# command fails when the route fails or markers remain, and then leaves
+# DIR/5_3_eco.odb removed;
 # with ECO_ACCEPT_MARKERS=1 it writes DIR/5_3_eco.odb with the markers that
 # remain, records them and passes, so that the layout can be carried on to
 # its views and sign-off, whose routing check then fails on them.
@@ -197,6 +199,21 @@ while true; do
     exit 1
   fi
   round=$((round + 1))
+  # with ECO_NEW_LANDINGS naming a file, each kept landing that a confirmed
+  # marker on its own net touches is listed there (flow/eco_landing.py
+  # marked) and gives way in this round's plan of landings, since a route
+  # of the marker's nets leaves A0's via and stack where they are
+  if [ "${ECO_LANDINGS:-0}" = 1 ] && [ -n "${ECO_NEW_LANDINGS:-}" ]; then
+    listed=$(cat "$ECO_NEW_LANDINGS" 2>/dev/null | wc -l)
+    session "5_3_eco_marked_r$round" "${python[@]}" "$FLOW_DIR/eco_landing.py" marked "$dir/5_3_eco.odb" \
+        "$ECO_NEW_LANDINGS" "$reports"/5_3_eco_landings*.txt -- "$reports/5_3_eco_check/new_markers.txt" ||
+      { rm -f "$dir/5_3_eco.odb"; exit 1; }
+    added=$(tail -n +$((listed + 1)) "$ECO_NEW_LANDINGS" | paste -sd ';' -)
+    if [ -n "$added" ]; then
+      echo "repair_round $round landings in markers of their own nets, given way: $added" >>"$reports/5_3_eco.rpt"
+      echo "$tag: 5_3_eco: kept landings in markers of their own nets give way in repair round $round: $added"
+    fi
+  fi
   # with ECO_REPAIR_KEEPOUT=1, each confirmed marker's box, widened by
   # 0.02 um along the track, is kept free of new wires in every later
   # round, so that the new line end moves off the held one's corner

@@ -20,7 +20,9 @@ A0 and now sit on different nets), or when a router's marker on its net
 touched that landing in an earlier attempt (ECO_NEW_LANDINGS; where none
 of the pins of such a marker changed net, each of them moves). The new
 via goes on another track of the pin; where none is clear, A0's via
-stays.
+stays. A listed landing with A0's stack of vias above keeps A0's V1 via
+and gives up the stack: its top pad, with a fill that the router does not
+see, can end next to another net's new wire where A0's wire went on.
 
 Where A0's wire left its via upwards through a stack of vias, the landing
 keeps the stack and A0's patches on its inner layers. In the routing
@@ -395,6 +397,16 @@ def listed_groups():
     return groups
 
 
+def unstack(owners, groups):
+    """Indexes of the kept landings with A0's stack of vias above whose
+    pins a listed group names. A marker on such a landing lies on the
+    stack's pads or the fill of its top pad, which the router does not see,
+    so no route of the marker's nets clears it."""
+    keys = {key for group in groups for key in group}
+    return [index for index, owner in enumerate(owners)
+            if owner[4] is not None and (owner[0][0].replace("\\", ""), owner[0][1]) in keys]
+
+
 def to_move(tech, landings, owners, groups):
     """Indexes of the kept landings that take a new via: in each listed
     group the pins that changed net, or all of them where none did, then
@@ -452,8 +464,12 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
                                   x, y, "kept", [v.getName() for v in stack], shapes, fill)
                 landings.append(landing)
                 changed = a0_net is not None and a0_net.getName() != net.getName()
+                bare = None
+                if len(stack) > 1:
+                    bare = Landing(landing.net, landing.inst, landing.pin, x, y, "kept", [via.getName()], [],
+                                   top_stub(a0_net, via, x, y, patches))
                 owners.append(((landing.inst, landing.pin), changed,
-                               m1_only and len(vias) == 1 and len(stack) == 1, (net, iterm, rects)))
+                               m1_only and len(vias) == 1 and len(stack) == 1, (net, iterm, rects), bare))
             # a pin with a shape above M1 and no via in A0 (a register's D
             # pin on M2) is reached there, as in A0: its M1 shapes are
             # closed to vias in the routing design
@@ -462,8 +478,15 @@ def plan(block, a0_block, dirty_nets, kept_shapes, patches):
             elif not vias:
                 guarded.extend(rects)
 
-    # kept landings that give way
-    move = to_move(tech, landings, owners, listed_groups())
+    # kept landings that give way: a listed one with a stack above keeps
+    # A0's V1 via alone, and the others move
+    groups = listed_groups()
+    for index in unstack(owners, groups):
+        kept = landings[index]
+        landings[index] = owners[index][4]
+        record("landing_unstacked", f"{kept.inst}/{kept.pin} on {kept.net}: A0's {kept.vias[0]} at ({kept.x}, {kept.y}) "
+               f"alone, without A0's {','.join(kept.vias[1:])} above")
+    move = to_move(tech, landings, owners, groups)
     moved = [(owners[index][3], landings[index]) for index in sorted(move)]
     landings = [landing for index, landing in enumerate(landings) if index not in move]
 
