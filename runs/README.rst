@@ -202,6 +202,21 @@ RL5s   engine B1    signoff (RL5)     +9.0      0.0       +1.3      --       0  
 RL5    top B1       GDS, metal ECO    --        --        --        --       0     --           fd802b0, A0
                     (on RL4's A0)                                                               RL4
 RL5s   top B1       signoff (RL5)     +18.6     0.0       +2.8      --       0     2,623.4      fd802b0
+RL6    engine       GDS (make         +9.0      0.0       +1.3      --       0     --           a73525f, RL4
+                    signoff, kept                                                               to 5_route
+                    to 5_route)
+RL6s   engine       signoff (RL6)     +9.0      0.0       +1.3      --       0     11,287.6     a73525f
+RL6s   engine B1    signoff (RL6)     +9.0      0.0       +1.3      --       0     --           a73525f
+RL6    top          GDS, ECO buffers  +20.3     0.0       -4.1      --       27    --           a73525f
+RL6s   top          signoff, FAIL     +20.4     0.0       -4.1      --       0     2,623.3      a73525f
+                    (hold, slew)
+RL6    top B1       held route, FAIL  --        --        --        --       4     --           a73525f
+                    (EOL keep-out)
+EH1    top          ECO stage, two    +20.3     0.0       +5.2      --       27    --           819b4b3
+                    passes (RL6
+                    copy)
+LU2    top B1       GDS, metal ECO    --        --        --        --       0     --           6240530
+                    (RL6 copy)
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 EA1's DRC column counts the router's markers among kept nets alone after

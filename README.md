@@ -14,25 +14,32 @@ edge, the band with its six SRAMs, the sample input and the merge along the
 south](doc/images/slice_compounder_final.png)
 
 The picture is revision A0's routed top of run RL4 (one `make signoff`
-from an empty build folder at 75f7c02), on the outlines derived from the
+from an empty build folder at 75f7c02, with the APB slave before 05481c1), on the outlines derived from the
 netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
 The engine's own picture from the same run is
 `doc/images/slice_engine_final.png`. `doc/images/slice_compounder_b1_final.png`
 is B1's top of run RL5 (`make signoff-b1` at fd802b0 on RL4's A0 layouts).
 
-Status. Both levels of both revisions pass sign-off (`SIGNOFF PASS`) in
-their record runs (`--record`) and their release runs (`--release`), on
-the layouts of two runs. RL4 (`make signoff` at 75f7c02, from an empty
-build folder in a clean clone, with the bench of 7e36752) built both
-levels of A0 from synthesis. Its B1 top failed in the held route, and
-RL5 (`make signoff-b1` at fd802b0, `runs/signoff_all.rst`) made both B1
-levels again on copies of RL4's A0 layouts, as a metal respin is made on
-the database of the revision before it. The statement of work signs the
-design off when one `make signoff` from a clean checkout passes every
-line, and no run at one commit has done that yet. The top's ECO route
-has also changed since RL4 (c1b8ae5, run EA1), so `make signoff` at the
-current commit has not run. `signoff/pending` lists this as
-`targets:one_release_run`.
+Status. The design at this commit is not signed off. Its RTL has the APB
+slave of 05481c1 (a held transfer no longer outlives a core reset), and
+the one `make signoff` with that RTL, RL6 at a73525f
+(`runs/signoff_all.rst`; A0's engine kept from RL4 through detailed
+routing, whose inputs are equal in content), passed 15 of 24 lines. Both
+engines pass sign-off with `--record` and `--release` (28 and 29 checks;
+their layouts are byte for byte RL4's and RL5's). A0's top fails two
+checks of sign-off: hold -4.1 ps at FF on one scan path, behind a clock
+buffer that the ECO stage added, and slew 321.5 ps against 320 ps at FF on
+one net of 64 loads. B1's top stopped in its held route on four
+end-of-line markers at a kept landing of A0's, which four repair rounds
+did not clear. After RL6 the ECO stage runs a second pass when its route
+leaves hold below 0 ps, and repairs data slew over the limit by splitting
+the net (EH1, `runs/eco_stage.rst`). B1's held route lets such a landing
+give way to A0's V1 via alone (LU2). Neither has yet run in a `make
+signoff`. `signoff/pending` lists what is open.
+
+The table below is from RL4 and RL5, which signed off both levels of
+both revisions with the APB slave before 05481c1. Those layouts are not
+those of the current RTL, whose top differs in the APB slave's flops.
 
 | level | run | verdict | figures |
 |---|---|---|---|
@@ -144,24 +151,26 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- No single `make signoff` has passed every line. RL4 signed off both
-  levels of A0 and B1's engine, and its B1 top stopped in the held route
-  (an end-of-line keep-out between two routed nets at a spare NOR's
-  landing, fixed in d9828f5). RL5 made and signed off both B1 levels on
-  RL4's A0 (`make signoff-b1`). Since RL4 the top's ECO route reroutes
-  every kept net on a track over a changed pin (c1b8ae5): on a copy of
-  RL4's top it routed at the first attempt where RL4 needed three (EA1,
-  `runs/eco_stage.rst`). That top and B1's top made on it pass sign-off
-  with 30 checks each, record included (EA1s, EB1s: setup +18.1 ps, hold
-  +5.0 ps), but neither comes from a release run.
-  `make signoff` now starts each release run once its record run has
-  ended, and holds the steps that run side by side to a 40 GB memory
-  budget (RL5's three sign-off runs beside each other took 42 GB, and
-  the kernel killed one). With each step taking its time in RL4 (EA1's
-  for the top's ECO stage), that schedule ends after about 18,600 s
-  against RL4's 24,437 s, before any slowing from the lanes that share
-  the cores; it has not run for real. The row `targets:one_release_run` in `signoff/pending` stands
-  until one `make signoff` passes every line.
+- No `make signoff` has passed every line with the current RTL. RL6
+  (a73525f, `runs/signoff_all.rst`) signed off both engines, with
+  `--record` and `--release`. A0's top failed on hold (-4.1 ps at FF,
+  behind a clock buffer that the ECO stage added for a flop's clock slew)
+  and on slew (321.5 ps against 320 ps at FF on one net of 64 loads). B1's
+  top stopped in its held route on four end-of-line markers at a landing of
+  B1's new net, which four repair rounds left. The ECO stage now runs a
+  second pass when its route leaves hold below 0 ps, and splits a data net
+  over its slew limit (819b4b3; EH1, `runs/eco_stage.rst`). On a copy of
+  RL6's top the second pass gave +5.2 ps hold at FF in the flow's
+  extraction, and after the slew repair sign-off's `slack` and
+`electrical` checks pass on that top (hold +5.3 ps, setup +20.3 ps).
+B1's held route now keeps A0's V1 via alone where a marker
+  touches a kept landing with A0's stack above it (6240530); on a copy of
+  RL6's A0 top B1's top then routed with no marker left and its layer XOR
+  through M1 passes (LU2), but it was not signed off. None of these
+  changes has run in a `make signoff` yet. RL4 and RL5 signed off every level of both
+  revisions with the APB slave before 05481c1. The row
+  `targets:one_release_run` in `signoff/pending` stands until one
+  `make signoff` passes every line.
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
   chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
   top's own chain adds more: flat timing leaves +588 ps of the 10 ns shift
@@ -235,7 +244,7 @@ ImageMagick's `convert` serves `make pictures` alone. Only
 | `make engine`, `make top` | the flow to GDS and the hand-off views at each level (engine first) |
 | `make engine-place`, `make top-place` | the flow through detailed placement, with reports and pictures |
 | `make engine-grt`, `make top-grt` | the flow through global routing and its repair |
-| `make build/LEVEL/5_3_eco.odb` | the routed-database ECO stage alone (`ECO_MAX_HOLD_BUFFERS`, `ECO_HOLD_MARGIN`, `ECO_EXTRA_NETS`, `ECO_CLOCK_SLEW`, `ECO_REPAIR_ROUNDS`, `ECO_ACCEPT_MARKERS` in `flow/flow.mk`); `make engine` runs it with no option |
+| `make build/LEVEL/5_3_eco.odb` | the routed-database ECO stage alone (a second pass on its own routed database when its route leaves hold below 0 ps; a data net over its slew limit split by a buffer) (`ECO_MAX_HOLD_BUFFERS`, `ECO_HOLD_MARGIN`, `ECO_EXTRA_NETS`, `ECO_CLOCK_SLEW`, `ECO_REPAIR_ROUNDS`, `ECO_ACCEPT_MARKERS` in `flow/flow.mk`); `make engine` runs it with no option |
 | `make views-bad` | the engine's timing view step on its SS view given as the FF one, which must be refused (the views carry the engine's derates in their input checks, `flow/views.tcl`) |
 | `make eco-check-bad` | the ECO's window check on a routed database with a wire drawn across routed nets, which must fail on that wire's markers |
 | `make check-floorplan`, `check-floorplan-top` | a placed level against the floorplan, scan and spare-cell targets |
