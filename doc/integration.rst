@@ -15,17 +15,22 @@ the floorplan, clocking and power grid are derived in *Implementation plan*.
 Status
 ------
 
-Both levels of both revisions pass sign-off in their record and release
-runs. A0's layouts are those of RL4 (``make signoff`` at 75f7c02 from an
-empty build folder, ``runs/signoff_all.rst``): A0's engine (setup +9.0 ps,
-hold +1.3 ps) and A0's top (setup +18.5 ps, hold +2.8 ps, port skew
-28.2 ps against 47.15 ps), with flat timing across the hierarchy passing
-at SS and FF in both modes, ``scan_en`` included. B1's layouts are those
-of RL5 (``make signoff-b1`` at fd802b0), made on RL4's A0 databases: B1's
-engine (setup +9.0 ps, hold +1.3 ps) and B1's top (setup +18.6 ps, hold
-+2.8 ps), every layer through M1 equal to A0's at both levels. No single
-``make signoff`` at one commit has yet passed every line, and the item
-stands in ``signoff/pending``. ``make handoff`` and ``make handoff-b1``
+The current RTL is not signed off. Its APB slave changed in 05481c1 (a
+held transfer no longer outlives a core reset), which changes the top's
+netlist; the engine is unchanged. In the one ``make signoff`` with that
+RTL (RL6 at a73525f, ``runs/signoff_all.rst``) both engines pass sign-off
+in their record and release runs (setup +9.0 ps, hold +1.3 ps), A0's top
+fails on hold (-4.1 ps at FF) and on slew (321.5 ps against 320 ps at FF),
+and B1's top was not made. The flow changes that followed (819b4b3,
+6240530) have not yet run in a ``make signoff``. Views for integration
+are to come from a ``make signoff`` that passes every line.
+
+The last signed-off layouts are of the RTL before 05481c1: A0's from RL4
+(``make signoff`` at 75f7c02 from an empty build folder), with A0's top at
+setup +18.5 ps, hold +2.8 ps and port skew 28.2 ps against 47.15 ps and
+flat timing passing at SS and FF in both modes, and B1's from RL5
+(``make signoff-b1`` at fd802b0 on RL4's A0), every layer through M1
+equal to A0's at both levels. ``make handoff`` and ``make handoff-b1``
 copy the views of ``build/LEVEL/`` and ``build/LEVEL_b1/`` with their sums.
 
 Outline, pins and layers
