@@ -167,9 +167,12 @@ resets).
   the reset is carried out once and answered after the release. If the
   master drops ``apb_psel`` during the reset, the transfer is dropped, and a
   write whose request had been raised still takes effect in the core. If
-  the core reset asserts while the APB reset holds an access, the access is
-  carried out once after both releases, on the registers as the core reset
-  left them.
+  the core reset asserts while the APB reset holds an access, the slave
+  drops it and takes the access that the master still drives as a new one
+  at the APB release: it is carried out once, on the registers as the core
+  reset left them, if the core domain is out of reset by then, and
+  otherwise ends with ``apb_pslverr`` high, read data 0 and no effect, as
+  any access made in a core reset.
 
 Port timing budgets
 -------------------

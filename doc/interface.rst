@@ -51,9 +51,11 @@ A reset of one domain alone has the following effect.
   drops ``apb_psel`` during the reset, the transfer is dropped, but a write
   whose request was raised still takes effect completely in the core. If the
   core reset asserts while the APB reset holds an access, the slave drops
-  the transfer, and the access, still driven by the master, is carried out
-  once after both resets are released, on the registers as the core reset
-  left them, and answered with ``apb_pslverr`` low.
+  the transfer, and the access, still driven by the master, starts again as
+  a new access when the APB reset is released. It is carried out once, on
+  the registers as the core reset left them, or it completes with
+  ``apb_pslverr`` high, read data 0 and no effect if the core domain is
+  still in reset then.
 
 An APB access to any register other than ``ID`` while the core domain is in
 reset, or from its release until the release has passed the APB domain's
@@ -350,7 +352,9 @@ APB reset, core-domain access held by the master            carried out once and
                                                             resets)
 APB reset, ``apb_psel`` dropped during it                   transfer dropped, a write whose request was raised still
                                                             takes effect
-core reset inside an APB reset, access held by the master   carried out once after both releases (Clocks and resets)
+core reset inside an APB reset, access held by the master   started again at the APB release: carried out once, or
+                                                            ``apb_pslverr``, read data 0 and no effect if the core
+                                                            domain is still in reset (Clocks and resets)
 beat in the first cycle after the core reset ends           not taken (``s_axis_tready`` low)
 ``frame_sync`` in that cycle                                ignored
 APB access in the first cycle after APB reset               completes normally

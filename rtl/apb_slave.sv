@@ -70,7 +70,9 @@ module apb_slave (
   // apb_pready stays low), and the access is answered once the reset is
   // released, without a second request. Otherwise apb_rst_n returns the
   // slave to IDLE: a held access that meets a core reset is dropped and, if
-  // the master still holds it, requested once after both releases. At
+  // the master still holds it, starts again as a new access when apb_rst_n
+  // is released. It is then carried out once, or, if the core domain is
+  // still in reset, ends with pslverr like any access in a core reset. At
   // power-on rst_n is low, so held_q never rests on its power-on value.
   logic held_q;
   logic hold_transfer;

@@ -1457,7 +1457,8 @@ module slice_compounder_tb;
   // cycles after the edge that samples its setup phase. rst_n falls
   // `core_delay` apb_clk cycles after apb_rst_n, stays low for `core_cycles`
   // clk cycles, and apb_rst_n rises `apb_after` apb_clk cycles after rst_n.
-  // Clocks and resets: the access is carried out once after both releases.
+  // rst_n rises before apb_rst_n here, so by Clocks and resets the access
+  // started again at the APB release is carried out once.
   task automatic held_core_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                                   input real start, input real core_delay, input int core_cycles,
                                   input real apb_after, output logic [31:0] read_data, output logic error);

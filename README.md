@@ -143,7 +143,7 @@ The RTL changes after freeze, each with its reason:
 |---|---|---|
 | `rtl/output_merge.sv` | `m_axis_tready` drives one flop, and the output and skid registers become a two-entry buffer whose head entry drives the port (review row C1). Nothing changes at the port. | run T6's setup report: -68.8 ps at SS from `m_axis_tready` into the merge's skid register, 149 endpoints |
 | `rtl/apb_slave.sv` | A flag kept through `apb_rst_n` marks that the access the master holds has raised its request. While the master holds it, the transfer waits through the reset and is answered once after the release. | the bench's `held_resets` run on the slave before the change: a `GEOM_DATA_HI` write held across `apb_rst_n` stored its entry twice (`GEOM_ADDR` stepped by two), and a held `STATUS` clear ran twice and lost an event (`make held-reset-bad`) |
-| `rtl/apb_slave.sv` | The held transfer is kept only while the core domain is out of reset, and the flag is cleared while it is in reset. A held access that meets a core reset is dropped by the slave and carried out once after both releases, and the flag never rests on its power-on value. | the bench's `held_core_resets` run on the slave before the change: every one of 16 accesses held across an APB reset with a core reset inside it went unanswered; its `power_on_held` runs from all ones: an access driven through power-on was answered with the slave's power-on state (`make held-core-reset-bad`) |
+| `rtl/apb_slave.sv` | The held transfer is kept only while the core domain is out of reset, and the flag is cleared while it is in reset. A held access that meets a core reset is dropped by the slave and starts again as a new access at the APB release, and the flag never rests on its power-on value. | the bench's `held_core_resets` run on the slave before the change: every one of 16 accesses held across an APB reset with a core reset inside it went unanswered; its `power_on_held` runs from all ones: an access driven through power-on was answered with the slave's power-on state (`make held-core-reset-bad`) |
 
 ## Open items
 
