@@ -231,3 +231,22 @@ machine while the release run's engine flow ran at 8 threads beside it:
 ``10 passed, 0 failed``, wall time 539 s (8:59). The longest lanes: the
 top's function checks 538 s, the engine to global placement 398 s and the
 engine's function checks 371 s.
+
+CI on 6240530
+-------------
+
+``bash .ci/run`` with an empty HOME on a clean clone of 6240530 (the APB
+slave of 05481c1 with its two bench runs and bad-input checks, the ECO
+stage's second pass and slew repair, B1's landing rule): ``14 passed, 0
+failed``, wall time 543 s.
+
+CI on 434fd10
+-------------
+
+``bash .ci/run`` under ``nice -n 5`` with an empty HOME (``env -i`` with
+only ``HOME`` and ``PATH``) on a clean clone of 434fd10 (the documents and
+the comment of the held access across both resets, the bad-input patches
+regenerated), while RL7's engine flow ran at 8 threads beside it: ``14
+passed, 0 failed``, wall time 552 s. ``held_core_reset_fails_on_bad_input``
+and ``held_reset_fails_on_bad_input`` passed on the regenerated patches,
+and ``power_on_states`` too.
