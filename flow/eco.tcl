@@ -438,8 +438,13 @@ foreach sink $slow_sinks {
 
 # a data net over its slew limit: the half of its loads farthest from the
 # driver moves to a buffer at their centre, which halves the wire that the
-# driver sees and gives the far loads a short one of their own
+# driver sees and gives the far loads a short one of their own. The kept
+# nets on the other inputs of the moved loads' cells lose their wires too:
+# the new net reaches each of those cells between their pins, and with
+# their wires kept it met one of them in end-of-line and spacing markers
+# on M2 (run EJ1 in runs/eco_stage.rst)
 set slew_buffers 0
+set slew_neighbours {}
 foreach name $slew_nets {
   set net [$block findNet $name]
   set driver ""
@@ -477,6 +482,16 @@ foreach name $slew_nets {
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
     lappend pins $pin
+    foreach iterm [[[$block findITerm $pin] getInst] getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other isSpecial] || [$other getName] eq $name || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[$other getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend slew_neighbours [$other getName]
+    }
   }
   set cx [ord::dbu_to_microns [expr {$sx / [llength $far]}]]
   set cy [ord::dbu_to_microns [expr {$sy / [llength $far]}]]
@@ -485,6 +500,8 @@ foreach name $slew_nets {
   puts "eco: slew net $name: [llength $pins] of [llength $loads] loads moved to eco_slew_$slew_buffers at ($cx, $cy)"
   incr slew_buffers
 }
+set slew_neighbours [lsort -unique $slew_neighbours]
+record slew_neighbour_nets "[llength $slew_neighbours] kept nets on the other inputs of the moved loads' cells, routed again ([join [lrange $slew_neighbours 0 7] { }])"
 
 set hold_buffers 0
 proc buffer_hold_pins {pins} {
@@ -560,7 +577,7 @@ foreach inst $placed {
   }
 }
 record cells_moved "$moved of the cells placed before (moved or resized)"
-set dirty [lsort -unique [concat $changed $marked]]
+set dirty [lsort -unique [concat $changed $marked $slew_neighbours]]
 if {![llength $dirty]} {
   copy_routed "the edits changed no net"
 }
