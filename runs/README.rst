@@ -215,6 +215,9 @@ RL6    top B1       held route, FAIL  --        --        --        --       4  
 EH1    top          ECO stage, two    +20.3     0.0       +5.2      --       27    --           819b4b3
                     passes (RL6
                     copy)
+EJ2    top          ECO stage, slew   +20.2     0.0       +5.2      --       27    --           2bf0347
+                    in pass 1 (RL6
+                    copy)
 LU2    top B1       GDS, metal ECO    --        --        --        --       0     --           6240530
                     (RL6 copy)
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
