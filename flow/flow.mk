@@ -306,6 +306,12 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/5_1_grt.odb $(FLOW_DIR)/detail_rout
 # (reports/5_3_eco_marker_nets.txt), the edits and the route run once more
 # with those nets among the changed ones, up to three attempts; each failed
 # attempt's log and report stay as 5_3_eco_route_N.log and 5_3_eco_N.rpt.
+# When the incremental route leaves markers on changed nets alone, with no
+# held net in them and no DRT-1231 (RL7's top: one Recheck marker on M2 on
+# a changed net after pass 2), the next attempt runs the router's passes
+# 0 to 4, whose repair passes from pass 3 on route kept nets beside a
+# marker again (run u1, runs/eco_stage.rst), unless ECO_DROUTE_END_ITER is
+# set.
 # reports/5_3_eco.rpt holds
 # the slack before and after at each corner, the edits, the nets routed
 # again, the markers left and each session's time and peak memory.
@@ -342,7 +348,7 @@ eco_dir = $(BUILD_ROOT)/$*
 ifeq ($(ECO_ROUTE),incremental)
 eco_route = $(call eco_session,5_3_eco_access,$(ECO_TIME) env PYTHONPATH=$(FLOW_DIR) openroad -python -no_init -exit \
     -threads $(NUM_CORES) $(FLOW_DIR)/eco_access.py $(eco_dir)/5_3_eco_placed.odb $(eco_dir)/reports/5_3_eco_nets.txt) && \
-  $(call eco_session,5_3_eco_route,$(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
+  $(call eco_session,5_3_eco_route,$(ECO_TIME) env ECO_DROUTE_END_ITER="$$route_iter" $(OPENROAD) $(FLOW_DIR)/eco_route.tcl)
 else
 eco_route = $(call level_env,$*) $(eco_env) TAG=$* ECO_TIME="$(ECO_TIME)" ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) \
   ECO_ACCEPT_MARKERS=$(ECO_ACCEPT_MARKERS) ECO_HOLD_NEAR="$(ECO_HOLD_NEAR)" \
@@ -377,7 +383,7 @@ endef
 # to three attempts; $(1) the environment of eco.tcl (the second pass's
 # base database and extraction)
 define eco_attempts
-extra="$(ECO_EXTRA_NETS)"; \
+extra="$(ECO_EXTRA_NETS)"; route_iter="$(ECO_DROUTE_END_ITER)"; \
 for attempt in 1 2 3; do \
   $(call eco_session,5_3_eco,$(1) ECO_EXTRA_NETS="$$extra" $(ECO_TIME) $(OPENROAD) $(FLOW_DIR)/eco.tcl) || exit 1; \
   [ -f $(eco_dir)/5_3_eco_placed.odb ] || break; \
@@ -387,8 +393,16 @@ for attempt in 1 2 3; do \
   $(call eco_usage,5_3_eco 5_3_eco_access 5_3_eco_hold 5_3_eco_route 5_3_eco_splice 5_3_eco_check_after 5_3_eco_check_before); \
   pins=$$(sed -n 's/.*DRT-1231.*Pin \([^ ]*\) does not have access point.*/\1/p' $(eco_dir)/logs/5_3_eco_route.log | sort -u | tr '\n' ' '); \
   blocking=$$(cat $(eco_dir)/reports/5_3_eco_marker_nets.txt 2>/dev/null | tr '\n' ' '); \
-  if [ $$attempt = 3 ] || [ -z "$$pins$$blocking" ]; then rm -f $@; exit 1; fi; \
-  echo "$*: 5_3_eco: DRT-1231 at '$$pins', held nets in markers of the changed nets '$$blocking': their nets are routed again too"; \
+  if [ $$attempt = 3 ]; then rm -f $@; exit 1; fi; \
+  if [ -z "$$pins$$blocking" ]; then \
+    if [ "$(ECO_ROUTE)" = incremental ] && [ -z "$$route_iter" ] && \
+      grep -q "^result FAIL: [0-9]* markers on changed nets" $(eco_dir)/reports/5_3_eco.rpt; then \
+      route_iter=4; \
+      echo "$*: 5_3_eco: markers on changed nets alone, no held net among them and no DRT-1231: the next attempt runs the router's passes 0 to 4"; \
+    else rm -f $@; exit 1; fi; \
+  else \
+    echo "$*: 5_3_eco: DRT-1231 at '$$pins', held nets in markers of the changed nets '$$blocking': their nets are routed again too"; \
+  fi; \
   cp $(eco_dir)/logs/5_3_eco_route.log $(eco_dir)/logs/5_3_eco_route_$$attempt.log; \
   cp $(eco_dir)/reports/5_3_eco.rpt $(eco_dir)/reports/5_3_eco_$$attempt.rpt; \
   extra="$$extra $$pins $$blocking"; \
