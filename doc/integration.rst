@@ -15,23 +15,19 @@ the floorplan, clocking and power grid are derived in *Implementation plan*.
 Status
 ------
 
-The current RTL is not signed off. Its APB slave changed in 05481c1 (a
-held transfer no longer outlives a core reset), which changes the top's
-netlist; the engine is unchanged. In the one ``make signoff`` with that
-RTL (RL6 at a73525f, ``runs/signoff_all.rst``) both engines pass sign-off
-in their record and release runs (setup +9.0 ps, hold +1.3 ps), A0's top
-fails on hold (-4.1 ps at FF) and on slew (321.5 ps against 320 ps at FF),
-and B1's top was not made. The flow changes that followed (819b4b3,
-6240530) have not yet run in a ``make signoff``. Views for integration
-are to come from a ``make signoff`` that passes every line.
-
-The last signed-off layouts are of the RTL before 05481c1: A0's from RL4
-(``make signoff`` at 75f7c02 from an empty build folder), with A0's top at
-setup +18.5 ps, hold +2.8 ps and port skew 28.2 ps against 47.15 ps and
-flat timing passing at SS and FF in both modes, and B1's from RL5
-(``make signoff-b1`` at fd802b0 on RL4's A0), every layer through M1
-equal to A0's at both levels. ``make handoff`` and ``make handoff-b1``
-copy the views of ``build/LEVEL/`` and ``build/LEVEL_b1/`` with their sums.
+The layouts of the current RTL (the APB slave of 05481c1) come from RL7
+(``runs/signoff_all.rst``): ``make signoff`` from an empty build folder,
+started at 434fd10, its top carried on at ccbd48a in the same folder.
+Both engines and both tops pass sign-off in their record runs, and both
+engines and A0's top in their release runs; B1's top's release run has no
+verdict yet.
+A0's top has setup +15.8 ps, hold +6.2 ps and port skew 39.2 ps against
+47.15 ps at SS; B1's top setup +15.8 ps and hold +5.3 ps, every layer
+through M1 equal to A0's at both levels. Flat timing across the
+hierarchy passes at SS and FF in both modes. ``make handoff``
+and ``make handoff-b1`` wrote the views of both levels of each revision
+from these layouts; they copy the views of ``build/LEVEL/`` and
+``build/LEVEL_b1/`` with their sums.
 
 Outline, pins and layers
 ------------------------

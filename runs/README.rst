@@ -220,6 +220,20 @@ EJ2    top          ECO stage, slew   +20.2     0.0       +5.2      --       27 
                     copy)
 LU2    top B1       GDS, metal ECO    --        --        --        --       0     --           6240530
                     (RL6 copy)
+RL7    engine       GDS (make         +9.0      0.0       +1.3      --       0     --           434fd10/2bf0347
+                    signoff, empty
+                    folder)
+RL7s   engine       signoff (RL7)     +9.0      0.0       +1.3      --       0     11,287.6     434fd10/2bf0347
+RL7    engine B1    GDS, metal ECO    --        --        --        --       0     --           434fd10/2bf0347
+RL7s   engine B1    signoff (RL7)     +9.0      0.0       +1.3      --       0     --           434fd10/2bf0347
+RL7    top          ECO stage, FAIL   --        --        --        --       1     --           2bf0347
+                    (Recheck marker)
+RL7    top          GDS, ECO two      +15.1     0.0       +5.3      --       12    --           ccbd48a
+                    passes (carried
+                    on)
+RL7s   top          signoff (RL7)     +15.8     0.0       +6.2      --       0     2,623.4      ccbd48a
+RL7    top B1       GDS, metal ECO    --        --        --        --       0     --           ccbd48a
+RL7s   top B1       signoff (RL7)     +15.8     0.0       +5.3      --       0     2,623.4      ccbd48a
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 EA1's DRC column counts the router's markers among kept nets alone after

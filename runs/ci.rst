@@ -250,3 +250,12 @@ regenerated), while RL7's engine flow ran at 8 threads beside it: ``14
 passed, 0 failed``, wall time 552 s. ``held_core_reset_fails_on_bad_input``
 and ``held_reset_fails_on_bad_input`` passed on the regenerated patches,
 and ``power_on_states`` too.
+
+CI on ccbd48a
+-------------
+
+``bash .ci/run`` under ``nice -n 19`` with an empty HOME on a clean clone
+of ccbd48a (the ECO stage's slew neighbours and its retry with the
+router's passes 0 to 4), while RL7's top and B1's top sign-off ran beside
+it: ``14 passed, 0 failed``, wall time 1,065 s, slowed by the runs beside
+it.

@@ -13,52 +13,39 @@ weights every firing by its coherence factor, and merges the planes into one
 edge, the band with its six SRAMs, the sample input and the merge along the
 south](doc/images/slice_compounder_final.png)
 
-The picture is revision A0's routed top of run RL4 (one `make signoff`
-from an empty build folder at 75f7c02, with the APB slave before 05481c1), on the outlines derived from the
+The picture is revision A0's routed top of run RL7 (one `make signoff`
+from an empty build folder, started at 434fd10, its top carried on at
+ccbd48a; `runs/signoff_all.rst`), on the outlines derived from the
 netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
 The engine's own picture from the same run is
-`doc/images/slice_engine_final.png`. `doc/images/slice_compounder_b1_final.png`
-is B1's top of run RL5 (`make signoff-b1` at fd802b0 on RL4's A0 layouts).
+`doc/images/slice_engine_final.png`, and
+`doc/images/slice_compounder_b1_final.png` is B1's top of RL7.
 
-Status. The design at this commit is not signed off. Its RTL has the APB
-slave of 05481c1 (a held transfer no longer outlives a core reset), and
-the one `make signoff` with that RTL, RL6 at a73525f
-(`runs/signoff_all.rst`; A0's engine kept from RL4 through detailed
-routing, whose inputs are equal in content), passed 15 of 24 lines. Both
-engines pass sign-off with `--record` and `--release` (28 and 29 checks;
-their layouts are byte for byte RL4's and RL5's). A0's top fails two
-checks of sign-off: hold -4.1 ps at FF on one scan path, behind a clock
-buffer that the ECO stage added, and slew 321.5 ps against 320 ps at FF on
-one net of 64 loads. B1's top stopped in its held route on four
-end-of-line markers at a kept landing of A0's, which four repair rounds
-did not clear. After RL6 the ECO stage runs a second pass when its route
-leaves hold below 0 ps, and repairs data slew over the limit by splitting
-the net (EH1, `runs/eco_stage.rst`). B1's held route lets such a landing
-give way to A0's V1 via alone (LU2). Neither has yet run in a `make
-signoff`. `signoff/pending` lists what is open.
-
-The table below is from RL4 and RL5, which signed off both levels of
-both revisions with the APB slave before 05481c1. Those layouts are not
-those of the current RTL, whose top differs in the APB slave's flops.
+Status. RL7 laid out both revisions from the RTL at this commit (the APB
+slave of 05481c1) and signed off all four configurations with
+`--record`: both engines with 28 checks, both tops with 29. The release
+runs (`--release`) passed for both engines (29 checks) and A0's top (30).
+B1's top's release run had not finished when this commit was written and
+has no verdict here.
+`signoff/pending` lists what is open.
 
 | level | run | verdict | figures |
 |---|---|---|---|
-| A0 engine | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 28 checks; release run 29 | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
-| A0 top | RL4, sign-off at 75f7c02 | `SIGNOFF PASS`, 29 checks; release run 30 | setup +18.5 ps, hold +2.8 ps, port skew 28.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.56 ns |
-| B1 engine | RL5, sign-off at fd802b0 on RL4's A0 | `SIGNOFF PASS`, 28 checks; release run 29 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL5, sign-off at fd802b0 on RL4's A0 | `SIGNOFF PASS`, 29 checks; release run 30 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +18.6 ps, hold +2.8 ps, port skew 28.3 ps, drop 1.59%, 351.9 mW; layer XOR through M1 equal |
+| A0 engine | RL7 | `SIGNOFF PASS`, 28 checks; release run 29 | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
+| A0 top | RL7 | `SIGNOFF PASS`, 29 checks; release run 30 | setup +15.8 ps, hold +6.2 ps, port skew on `clk` 39.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.24 ns |
+| B1 engine | RL7, on RL7's A0 | `SIGNOFF PASS`, 28 checks; release run 29 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
+| B1 top | RL7, on RL7's A0 | `SIGNOFF PASS`, 29 checks; release run not finished, no verdict | frozen, equiv against B1's RTL, lvs, routing, drc; setup +15.8 ps, hold +5.3 ps, port skew on `clk` 39.1 ps, drop 1.59%, 351.9 mW; layer XOR through M1 equal |
 
-On RL4's layouts flat timing across the hierarchy passes in both modes at
-SS and FF (hold +1.3 ps inside an engine, +6.3 ps at the engines' pins;
-shift setup +588 ps at SS, on the path from `scan_en` through the top's
-and an engine's buffer chains), as do scan shift through the engine's 8
-chains and the top's 40, both final floorplan checks and the four-state
-reset check. `make handoff` (RL4) and `make handoff-b1` (RL5) wrote the
-views of both levels of each revision. On RL5's layouts both layer XORs
-through M1 and B1's gate count pass. The DEFs of RL5's B1 layouts are byte
-for byte those of RL4's B1 engine and of LR1's B1 top (B1's top made with the fix
-of d9828f5 on a copy of RL4's build), and their sign-off figures equal
-those rows of `runs/signoff.csv`.
+RL7's A0 engine layout is byte for byte RL4's and RL6's (the engine's
+inputs did not change), its B1 engine's is RL5's, and the engines' sign-off
+figures equal RL4's and RL5's. On RL7's
+layouts scan shift through the engine's 8 chains and the top's 40
+passes, as do both final floorplan checks, the four-state reset check,
+both layer XORs through M1 and B1's gate count. Flat timing across the hierarchy passes in both modes at SS and FF (setup
++9.0 ps, hold +1.2 ps inside an engine and +8.8 ps at the engines' pins).
+`make handoff`
+and `make handoff-b1` wrote the views of both levels of each revision
+from RL7's layouts (10 files and a `MANIFEST` a level).
 
 ## Targets and results
 
@@ -66,8 +53,8 @@ Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
 Figures are of revision A0's layouts on the derived outlines: rows that
-name RL4 are of that run's layouts and their sign-off runs, rows that
-name RL5 are of B1's layouts made on them, and the rest name the earlier
+name RL7 are of that run's layouts and their sign-off runs (B1's rows of
+B1's layouts made in it on its A0), and the rest name the earlier
 run that measured them (W2, FT1, O2e2 and others,
 whose layouts were lost with the machine that held them). Rows that name
 W1 are of the outlines of RTL freeze (commit bb63d16) and were not measured
@@ -75,25 +62,25 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `signoff` RL4 (RL3, RL2 and W2es passed before) |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `signoff` RL4 (RL3 passed before; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
-| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 29 | `signoff` RL5 (RL4, RL3, RL2, CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 30 (RL4 made no layout: an end-of-line keep-out at a spare NOR's landing, fixed in d9828f5) | `signoff` RL5 (LR1s and LB1s on copies of RL4's and RL3's builds before) |
-| B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` RL5 |
+| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks; release run 29 | `signoff` RL7 (RL6, RL4, RL3, RL2 and W2es passed before) |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run 30 | `signoff` RL7 (RL4 and RL3 passed before; RL6 failed `slack` and `electrical`, mended in 819b4b3 and 2bf0347; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
+| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 29 | `signoff` RL7 (RL6, RL5, RL4, RL3, RL2, CR6f and CR6f2 before) |
+| B1 sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run not finished, no verdict | `signoff` RL7 (RL5 before; RL6 made no layout: end-of-line keep-outs at a kept landing with A0's stack, mended in 6240530) |
+| B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` RL7 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
-| B1 hand-off | views of both levels | 10 files and a `MANIFEST` a level | `make handoff-b1` RL5 |
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.0 ps (func, SS); in shift `scan_en` is timed from half the shift period outside, +2.93 ns at SS | `signoff` RL4 (`slack`) |
-| engine hold | met at every corner | met in func and shift at every corner, worst +1.3 ps (FF); input ports +6.2 ps (SS, `scan_in[3]`) | `signoff` RL4 (`slack`) |
-| engine clock slew | 60 ps at TT | met, worst 47.1 ps | `signoff` RL4 (`clocks`) |
-| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL4 |
-| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL4 (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL4 (`ir`) |
+| B1 hand-off | views of both levels | 10 files and a `MANIFEST` a level | `make handoff-b1` RL7 |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.0 ps (func, SS); in shift `scan_en` is timed from half the shift period outside, +2.93 ns at SS | `signoff` RL7 (`slack`) |
+| engine hold | met at every corner | met in func and shift at every corner, worst +1.3 ps (FF); input ports +6.2 ps (SS, `scan_in[3]`) | `signoff` RL7 (`slack`) |
+| engine clock slew | 60 ps at TT | met, worst 47.1 ps | `signoff` RL7 (`clocks`) |
+| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL7 |
+| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL7 (`gatesim`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL7 (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | met, worst +18.5 ps (func, SS); in shift `scan_en` +1.56 ns at SS | `signoff` RL4 (`slack`) |
-| top hold | met at every corner | met, worst +2.8 ps (FF, `apb_pwdata[25]`) | `signoff` RL4 (`slack`) |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 43.4 ps; no data pin over; port skew on `clk` 28.2 ps against 47.15 ps over 253 port registers (RL2: 53.3 ps) | `signoff` RL4 (`clocks`, `electrical`) |
-| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL4 |
-| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.0 ps (func, SS), hold +1.3 ps (FF, inside an engine), +6.3 ps at the engines' pins; shift setup +588 ps (SS, from `scan_en`) | `make flat-timing` RL4 on RL4's sign-off netlists and SPEF |
+| top setup at 943 ps | met at SS, TT, FF | met, worst +15.8 ps (func, SS, `s_axis_tdata[33]` to its input register); in shift `scan_en` +1.24 ns at SS | `signoff` RL7 (`slack`) |
+| top hold | met at every corner | met, worst +6.2 ps (FF, `u_input.port_data_q[52]` to `u_input.entry_data[180]`) | `signoff` RL7 (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 51.9 ps; no data pin over (worst 285.1 ps at SS); port skew on `clk` 39.2 ps at SS against 47.15 ps over 254 port registers (RL2: 53.3 ps) | `signoff` RL7 (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL7 |
+| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.0 ps (func, SS), hold +1.2 ps (FF, inside an engine), +8.8 ps at the engines' pins; shift setup +1,024 ps (SS) | `make flat-timing` RL7 on RL7's sign-off netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 151.362 x 211.95 um (1.40:1), derived from the netlist; 52.1% once placed, 54.3% after the tree, repair and routing (without fill), against 52% within a point and at most 57% | `check_floorplan.py` on O1's 3_place and O2e2's 6_final |
@@ -106,7 +93,7 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` W1 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` W1 |
-| power | (recorded) | engine 78.1 mW in the workload; top 351.0 mW with its four engines | `signoff` RL4 (`power`) |
+| power | (recorded) | engine 78.1 mW in the workload; top 351.0 mW with its four engines | `signoff` RL7 (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
@@ -151,30 +138,20 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- No `make signoff` has passed every line with the current RTL. RL6
-  (a73525f, `runs/signoff_all.rst`) signed off both engines, with
-  `--record` and `--release`. A0's top failed on hold (-4.1 ps at FF,
-  behind a clock buffer that the ECO stage added for a flop's clock slew)
-  and on slew (321.5 ps against 320 ps at FF on one net of 64 loads). B1's
-  top stopped in its held route on four end-of-line markers at a landing of
-  B1's new net, which four repair rounds left. The ECO stage now runs a
-  second pass when its route leaves hold below 0 ps, and splits a data net
-  over its slew limit (819b4b3; EH1, `runs/eco_stage.rst`). On a copy of
-  RL6's top the second pass gave +5.2 ps hold at FF in the flow's
-  extraction, and after the slew repair sign-off's `slack` and
-`electrical` checks pass on that top (hold +5.3 ps, setup +20.3 ps).
-B1's held route now keeps A0's V1 via alone where a marker
-  touches a kept landing with A0's stack above it (6240530); on a copy of
-  RL6's A0 top B1's top then routed with no marker left and its layer XOR
-  through M1 passes (LU2), but it was not signed off. None of these
-  changes has run in a `make signoff` yet. RL4 and RL5 signed off every level of both
-  revisions with the APB slave before 05481c1. The row
+- No single `make signoff` has passed every line at one commit. RL7
+  (`runs/signoff_all.rst`) started at 434fd10 from an empty build folder
+  and signed off both engines with `--record` and `--release`; its top
+  stopped in the ECO stage on one `Recheck` marker that the router's
+  three incremental passes left on a changed net. The stage now attempts
+  such a route again with the router's passes 0 to 4 (ccbd48a), and the
+  top was carried on at ccbd48a in the same folder, with the rest of the
+  run's lines repeated by a script outside the tree. The row
   `targets:one_release_run` in `signoff/pending` stands until one
   `make signoff` passes every line.
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
   chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
-  top's own chain adds more: flat timing leaves +588 ps of the 10 ns shift
-  period at SS (RL4). The budget is met; a balanced scan enable tree was
+  top's own chain adds more: flat timing leaves +1,024 ps of the 10 ns
+  shift period at SS (RL7). The budget is met; a balanced scan enable tree was
   not built.
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
@@ -210,8 +187,8 @@ B1's held route now keeps A0's V1 via alone where a marker
   routed again. On W2e's engine (CR6), FT1's top (QT1) and RL2's engine
   the window check ends clean and every layer through M1 is equal; on
   RL2's top the held route left a short against a held clock wire, which
-  the recipe cannot route again (`runs/signoff_all.rst`, RL2). RL5 made
-  both B1 levels on RL4's A0 and `make handoff-b1` wrote their views.
+  the recipe cannot route again (`runs/signoff_all.rst`, RL2). RL7 made
+  both B1 levels on its A0 and `make handoff-b1` wrote their views.
 - Design review row R14 (the clamp outside the window) is run by B1's
   bench, which passed on B1's layouts in CR6f and QT1s (`bench`,
   `gatesim`); R11 (the top's drop) is judged on FT1s (`ir`); R10 (the clamp's room) is read on W1 and on
@@ -244,7 +221,7 @@ ImageMagick's `convert` serves `make pictures` alone. Only
 | `make engine`, `make top` | the flow to GDS and the hand-off views at each level (engine first) |
 | `make engine-place`, `make top-place` | the flow through detailed placement, with reports and pictures |
 | `make engine-grt`, `make top-grt` | the flow through global routing and its repair |
-| `make build/LEVEL/5_3_eco.odb` | the routed-database ECO stage alone (a second pass on its own routed database when its route leaves hold below 0 ps; a data net over its slew limit split by a buffer) (`ECO_MAX_HOLD_BUFFERS`, `ECO_HOLD_MARGIN`, `ECO_EXTRA_NETS`, `ECO_CLOCK_SLEW`, `ECO_REPAIR_ROUNDS`, `ECO_ACCEPT_MARKERS` in `flow/flow.mk`); `make engine` runs it with no option |
+| `make build/LEVEL/5_3_eco.odb` | the routed-database ECO stage alone (a second pass on its own routed database when its route leaves hold below 0 ps; a data net over its slew limit split by a buffer, the kept nets on its moved loads' other inputs routed with it; an incremental route that leaves markers on changed nets alone attempted again with the router's passes 0 to 4) (`ECO_MAX_HOLD_BUFFERS`, `ECO_HOLD_MARGIN`, `ECO_EXTRA_NETS`, `ECO_CLOCK_SLEW`, `ECO_REPAIR_ROUNDS`, `ECO_ACCEPT_MARKERS` in `flow/flow.mk`); `make engine` runs it with no option |
 | `make views-bad` | the engine's timing view step on its SS view given as the FF one, which must be refused (the views carry the engine's derates in their input checks, `flow/views.tcl`) |
 | `make eco-check-bad` | the ECO's window check on a routed database with a wire drawn across routed nets, which must fail on that wire's markers |
 | `make check-floorplan`, `check-floorplan-top` | a placed level against the floorplan, scan and spare-cell targets |
