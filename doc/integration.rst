@@ -18,9 +18,8 @@ Status
 The layouts of the current RTL (the APB slave of 05481c1) come from RL7
 (``runs/signoff_all.rst``): ``make signoff`` from an empty build folder,
 started at 434fd10, its top carried on at ccbd48a in the same folder.
-Both engines and both tops pass sign-off in their record runs, and both
-engines and A0's top in their release runs; B1's top's release run has no
-verdict yet.
+Both engines and both tops pass sign-off in their record runs and in
+their release runs.
 A0's top has setup +15.8 ps, hold +6.2 ps and port skew 39.2 ps against
 47.15 ps at SS; B1's top setup +15.8 ps and hold +5.3 ps, every layer
 through M1 equal to A0's at both levels. Flat timing across the

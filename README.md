@@ -24,9 +24,9 @@ The engine's own picture from the same run is
 Status. RL7 laid out both revisions from the RTL at this commit (the APB
 slave of 05481c1) and signed off all four configurations with
 `--record`: both engines with 28 checks, both tops with 29. The release
-runs (`--release`) passed for both engines (29 checks) and A0's top (30).
-B1's top's release run had not finished when this commit was written and
-has no verdict here.
+runs (`--release`) passed for both engines (29 checks) and both tops
+(30); B1's top's release run was run again outside the script after the
+first had been stopped unfinished (`runs/signoff_all.rst`, RL7).
 `signoff/pending` lists what is open.
 
 | level | run | verdict | figures |
@@ -34,7 +34,7 @@ has no verdict here.
 | A0 engine | RL7 | `SIGNOFF PASS`, 28 checks; release run 29 | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
 | A0 top | RL7 | `SIGNOFF PASS`, 29 checks; release run 30 | setup +15.8 ps, hold +6.2 ps, port skew on `clk` 39.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.24 ns |
 | B1 engine | RL7, on RL7's A0 | `SIGNOFF PASS`, 28 checks; release run 29 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL7, on RL7's A0 | `SIGNOFF PASS`, 29 checks; release run not finished, no verdict | frozen, equiv against B1's RTL, lvs, routing, drc; setup +15.8 ps, hold +5.3 ps, port skew on `clk` 39.1 ps, drop 1.59%, 351.9 mW; layer XOR through M1 equal |
+| B1 top | RL7, on RL7's A0 | `SIGNOFF PASS`, 29 checks; release run 30 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +15.8 ps, hold +5.3 ps, port skew on `clk` 39.1 ps, drop 1.59%, 351.9 mW; layer XOR through M1 equal |
 
 RL7's A0 engine layout is byte for byte RL4's and RL6's (the engine's
 inputs did not change), its B1 engine's is RL5's, and the engines' sign-off
@@ -65,7 +65,7 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 | engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks; release run 29 | `signoff` RL7 (RL6, RL4, RL3, RL2 and W2es passed before) |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run 30 | `signoff` RL7 (RL4 and RL3 passed before; RL6 failed `slack` and `electrical`, mended in 819b4b3 and 2bf0347; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
 | B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 29 | `signoff` RL7 (RL6, RL5, RL4, RL3, RL2, CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run not finished, no verdict | `signoff` RL7 (RL5 before; RL6 made no layout: end-of-line keep-outs at a kept landing with A0's stack, mended in 6240530) |
+| B1 sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 30 | `signoff` RL7 (RL5 before; RL6 made no layout: end-of-line keep-outs at a kept landing with A0's stack, mended in 6240530) |
 | B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` RL7 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
 | B1 hand-off | views of both levels | 10 files and a `MANIFEST` a level | `make handoff-b1` RL7 |
@@ -145,7 +145,9 @@ of their own (`targets:...`).
   three incremental passes left on a changed net. The stage now attempts
   such a route again with the router's passes 0 to 4 (ccbd48a), and the
   top was carried on at ccbd48a in the same folder, with the rest of the
-  run's lines repeated by a script outside the tree. The row
+  run's lines repeated by a script outside the tree; every line has
+  passed on RL7's layouts, B1's top's release run after a second start.
+  The row
   `targets:one_release_run` in `signoff/pending` stands until one
   `make signoff` passes every line.
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
