@@ -259,3 +259,11 @@ of ccbd48a (the ECO stage's slew neighbours and its retry with the
 router's passes 0 to 4), while RL7's top and B1's top sign-off ran beside
 it: ``14 passed, 0 failed``, wall time 1,065 s, slowed by the runs beside
 it.
+
+CI on 699f869
+-------------
+
+``bash .ci/run`` under ``nice -n 5`` with an empty HOME on a clean clone
+of 699f869 (records and documents only since ccbd48a: RL7's B1 top
+release run), while RL8's engine flow ran at 8 threads beside it: ``14
+passed, 0 failed``, wall time 701 s.
