@@ -15,13 +15,12 @@ the floorplan, clocking and power grid are derived in *Implementation plan*.
 Status
 ------
 
-The layouts of the current RTL (the APB slave of 05481c1) come from RL7
-(``runs/signoff_all.rst``): ``make signoff`` from an empty build folder,
-started at 434fd10, its top carried on at ccbd48a in the same folder.
-Both engines and both tops pass sign-off in their record runs and in
-their release runs.
-A0's top has setup +15.8 ps, hold +6.2 ps and port skew 39.2 ps against
-47.15 ps at SS; B1's top setup +15.8 ps and hold +5.3 ps, every layer
+The layouts of the current RTL (the APB slave of 05481c1) come from RL8
+(``runs/signoff_all.rst``): one ``make signoff`` at f772deb from an empty
+build folder, which passed every line. Both engines and both tops pass
+sign-off in their record runs and in their release runs.
+A0's top has setup +20.4 ps, hold +4.8 ps and port skew 36.0 ps against
+47.15 ps at SS; B1's top setup +20.3 ps and hold +4.8 ps, every layer
 through M1 equal to A0's at both levels. Flat timing across the
 hierarchy passes at SS and FF in both modes. ``make handoff``
 and ``make handoff-b1`` wrote the views of both levels of each revision

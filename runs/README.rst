@@ -234,6 +234,17 @@ RL7    top          GDS, ECO two      +15.1     0.0       +5.3      --       12 
 RL7s   top          signoff (RL7)     +15.8     0.0       +6.2      --       0     2,623.4      ccbd48a
 RL7    top B1       GDS, metal ECO    --        --        --        --       0     --           ccbd48a
 RL7s   top B1       signoff (RL7)     +15.8     0.0       +5.3      --       0     2,623.4      ccbd48a
+RL8    engine       GDS (make         +9.0      0.0       +1.3      --       0     --           f772deb
+                    signoff, empty
+                    folder)
+RL8s   engine       signoff (RL8)     +9.0      0.0       +1.3      --       0     11,287.6     f772deb
+RL8    engine B1    GDS, metal ECO    --        --        --        --       0     --           f772deb
+RL8s   engine B1    signoff (RL8)     +9.0      0.0       +1.3      --       0     --           f772deb
+RL8    top          GDS, ECO one      +20.4     0.0       +4.8      --       26    --           f772deb
+                    pass
+RL8s   top          signoff (RL8)     +20.4     0.0       +4.8      --       0     2,623.5      f772deb
+RL8    top B1       GDS, metal ECO    --        --        --        --       0     --           f772deb
+RL8s   top B1       signoff (RL8)     +20.3     0.0       +4.8      --       0     2,623.5      f772deb
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 EA1's DRC column counts the router's markers among kept nets alone after

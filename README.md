@@ -13,39 +13,41 @@ weights every firing by its coherence factor, and merges the planes into one
 edge, the band with its six SRAMs, the sample input and the merge along the
 south](doc/images/slice_compounder_final.png)
 
-The picture is revision A0's routed top of run RL7 (one `make signoff`
-from an empty build folder, started at 434fd10, its top carried on at
-ccbd48a; `runs/signoff_all.rst`), on the outlines derived from the
+The picture is revision A0's routed top of run RL8 (one `make signoff`
+at f772deb from an empty build folder; `runs/signoff_all.rst`), on the outlines derived from the
 netlist, written by `flow/final.tcl` and scaled down by `make pictures`.
 The engine's own picture from the same run is
 `doc/images/slice_engine_final.png`, and
-`doc/images/slice_compounder_b1_final.png` is B1's top of RL7.
+`doc/images/slice_compounder_b1_final.png` is B1's top of RL8.
 
-Status. RL7 laid out both revisions from the RTL at this commit (the APB
-slave of 05481c1) and signed off all four configurations with
-`--record`: both engines with 28 checks, both tops with 29. The release
-runs (`--release`) passed for both engines (29 checks) and both tops
-(30); B1's top's release run was run again outside the script after the
-first had been stopped unfinished (`runs/signoff_all.rst`, RL7).
-`signoff/pending` lists what is open.
+Status. RL8, one `make signoff` at f772deb from an empty build folder
+(`runs/signoff_all.rst`), laid out both revisions from the RTL at this
+commit (the APB slave of 05481c1) and passed every one of its 24 lines:
+all four configurations give `SIGNOFF PASS` with `--record` (both engines
+28 checks, both tops 29) and with `--release` (29 and 30), and the
+project's own checks pass on the same layouts. The design is signed off.
+The commits after f772deb change records, documents and pictures only.
+`signoff/pending` holds no row.
 
 | level | run | verdict | figures |
 |---|---|---|---|
-| A0 engine | RL7 | `SIGNOFF PASS`, 28 checks; release run 29 | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
-| A0 top | RL7 | `SIGNOFF PASS`, 29 checks; release run 30 | setup +15.8 ps, hold +6.2 ps, port skew on `clk` 39.2 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.24 ns |
-| B1 engine | RL7, on RL7's A0 | `SIGNOFF PASS`, 28 checks; release run 29 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
-| B1 top | RL7, on RL7's A0 | `SIGNOFF PASS`, 29 checks; release run 30 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +15.8 ps, hold +5.3 ps, port skew on `clk` 39.1 ps, drop 1.59%, 351.9 mW; layer XOR through M1 equal |
+| A0 engine | RL8 | `SIGNOFF PASS`, 28 checks; release run 29 | setup +9.0 ps, hold +1.3 ps, port skew 22.4 ps, drop 0.53%, 78.1 mW; `scan_en` timed in shift, +2.93 ns |
+| A0 top | RL8 | `SIGNOFF PASS`, 29 checks; release run 30 | setup +20.4 ps, hold +4.8 ps, port skew on `clk` 36.0 ps against 47.15 ps, drop 1.59%, 351.0 mW; `scan_en` timed in shift, +1.24 ns |
+| B1 engine | RL8, on RL8's A0 | `SIGNOFF PASS`, 28 checks; release run 29 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +9.0 ps, hold +1.3 ps, 78.3 mW; layer XOR through M1 equal |
+| B1 top | RL8, on RL8's A0 | `SIGNOFF PASS`, 29 checks; release run 30 | frozen, equiv against B1's RTL, lvs, routing, drc; setup +20.3 ps, hold +4.8 ps, port skew on `clk` 35.9 ps, drop 1.59%, 351.9 mW; layer XOR through M1 equal |
 
-RL7's A0 engine layout is byte for byte RL4's and RL6's (the engine's
-inputs did not change), its B1 engine's is RL5's, and the engines' sign-off
-figures equal RL4's and RL5's. On RL7's
+RL8's A0 engine layout is byte for byte RL4's, RL6's and RL7's (the
+engine's inputs did not change), its B1 engine's is RL5's, and the
+engines' sign-off figures equal RL7's. RL8's top is a new layout: its
+placement is byte for byte RL7's, and its clock tree stage's detailed
+placement mirrored 5,127 cells where RL7's mirrored 5,133. On RL8's
 layouts scan shift through the engine's 8 chains and the top's 40
 passes, as do both final floorplan checks, the four-state reset check,
-both layer XORs through M1 and B1's gate count. Flat timing across the hierarchy passes in both modes at SS and FF (setup
-+9.0 ps, hold +1.2 ps inside an engine and +8.8 ps at the engines' pins).
-`make handoff`
-and `make handoff-b1` wrote the views of both levels of each revision
-from RL7's layouts (10 files and a `MANIFEST` a level).
+both layer XORs through M1 and B1's gate count. Flat timing across the
+hierarchy passes in both modes at SS and FF (setup +9.0 ps, hold +1.3 ps
+inside an engine and +7.9 ps at the engines' pins). `make handoff` and
+`make handoff-b1` wrote the views of both levels of each revision from
+RL8's layouts (10 files and a `MANIFEST` a level).
 
 ## Targets and results
 
@@ -53,7 +55,7 @@ Timing is sign-off's (extracted parasitics, SS and FF, 5% OCV derates, the
 specification's uncertainty) where the run column names `signoff`; other
 rows name the flow stage or the project's own check that measured them.
 Figures are of revision A0's layouts on the derived outlines: rows that
-name RL7 are of that run's layouts and their sign-off runs (B1's rows of
+name RL8 are of that run's layouts and their sign-off runs (B1's rows of
 B1's layouts made in it on its A0), and the rest name the earlier
 run that measured them (W2, FT1, O2e2 and others,
 whose layouts were lost with the machine that held them). Rows that name
@@ -62,25 +64,25 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks; release run 29 | `signoff` RL7 (RL6, RL4, RL3, RL2 and W2es passed before) |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run 30 | `signoff` RL7 (RL4 and RL3 passed before; RL6 failed `slack` and `electrical`, mended in 819b4b3 and 2bf0347; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
-| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 29 | `signoff` RL7 (RL6, RL5, RL4, RL3, RL2, CR6f and CR6f2 before) |
-| B1 sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 30 | `signoff` RL7 (RL5 before; RL6 made no layout: end-of-line keep-outs at a kept landing with A0's stack, mended in 6240530) |
-| B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` RL7 |
+| engine sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks; release run 29 | `signoff` RL8 (RL7, RL6, RL4, RL3, RL2 and W2es passed before) |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; release run 30 | `signoff` RL8 (RL7, RL4 and RL3 passed before; RL6 failed `slack` and `electrical`, mended in 819b4b3 and 2bf0347; RL2 failed `clocks` on one register's port skew, fixed in SK1) |
+| B1 sign-off, engine | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 29 | `signoff` RL8 (RL7, RL6, RL5, RL4, RL3, RL2, CR6f and CR6f2 before) |
+| B1 sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (frozen, equiv against B1's RTL, lvs, routing and drc among them); release run 30 | `signoff` RL8 (RL7 and RL5 before; RL6 made no layout: end-of-line keep-outs at a kept landing with A0's stack, mended in 6240530) |
+| B1 layer XOR through M1 | no difference at either level | every layer through M1 equal at both levels | `make xor` RL8 |
 | B1 gates a change | at most 30 in each instance | clamp 28 spare gates an engine (14 a lane); flag 13 spare gates and one spare flop at the top | `b1_map.py` CR6, QT1 |
-| B1 hand-off | views of both levels | 10 files and a `MANIFEST` a level | `make handoff-b1` RL7 |
-| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.0 ps (func, SS); in shift `scan_en` is timed from half the shift period outside, +2.93 ns at SS | `signoff` RL7 (`slack`) |
-| engine hold | met at every corner | met in func and shift at every corner, worst +1.3 ps (FF); input ports +6.2 ps (SS, `scan_in[3]`) | `signoff` RL7 (`slack`) |
-| engine clock slew | 60 ps at TT | met, worst 47.1 ps | `signoff` RL7 (`clocks`) |
-| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL7 |
-| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL7 (`gatesim`) |
-| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL7 (`ir`) |
+| B1 hand-off | views of both levels | 10 files and a `MANIFEST` a level | `make handoff-b1` RL8 |
+| engine setup at 943 ps | met at SS, TT, FF | met in func and shift at every corner, worst +9.0 ps (func, SS); in shift `scan_en` is timed from half the shift period outside, +2.93 ns at SS | `signoff` RL8 (`slack`) |
+| engine hold | met at every corner | met in func and shift at every corner, worst +1.3 ps (FF); input ports +6.2 ps (SS, `scan_in[3]`) | `signoff` RL8 (`slack`) |
+| engine clock slew | 60 ps at TT | met, worst 47.1 ps | `signoff` RL8 (`clocks`) |
+| engine LVS, equivalence, RTL against netlist, crossings, DRC, routing | clean | pass (routing 0 violations) | `signoff` RL8 |
+| engine gate-level simulation | bench passes on the netlists | pass | `signoff` RL8 (`gatesim`) |
+| static IR drop | 3% per rail (1.0% engine, 2.0% top) | engine 0.53% (3.72 mV, VSS); top 1.59% (11.1 mV, VDD) with the engines' power counted | `signoff` RL8 (`ir`) |
 | weight register paths (review R10) | room for a B1 clamp of 180 to 400 ps at SS | 790.0 ps of setup slack at worst (lane 1), against the clamp's 400 ps | `make weight-paths` on W1 |
-| top setup at 943 ps | met at SS, TT, FF | met, worst +15.8 ps (func, SS, `s_axis_tdata[33]` to its input register); in shift `scan_en` +1.24 ns at SS | `signoff` RL7 (`slack`) |
-| top hold | met at every corner | met, worst +6.2 ps (FF, `u_input.port_data_q[52]` to `u_input.entry_data[180]`) | `signoff` RL7 (`slack`) |
-| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 51.9 ps; no data pin over (worst 285.1 ps at SS); port skew on `clk` 39.2 ps at SS against 47.15 ps over 254 port registers (RL2: 53.3 ps) | `signoff` RL7 (`clocks`, `electrical`) |
-| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL7 |
-| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.0 ps (func, SS), hold +1.2 ps (FF, inside an engine), +8.8 ps at the engines' pins; shift setup +1,024 ps (SS) | `make flat-timing` RL7 on RL7's sign-off netlists and SPEF |
+| top setup at 943 ps | met at SS, TT, FF | met, worst +20.4 ps (func, SS, `s_axis_tdata[33]` to its input register); in shift `scan_en` +1.24 ns at SS | `signoff` RL8 (`slack`) |
+| top hold | met at every corner | met, worst +4.8 ps (FF, `u_port2.band_pix_last` to the scan input of `u_port3.band_sts_error`, in both modes) | `signoff` RL8 (`slack`) |
+| top clock and data slew | 60 ps on clocks at TT, the kit's 320 ps on data; port skew 5% of the period | clock pins met, worst 47.4 ps; no data pin over (worst 283.2 ps at SS); port skew on `clk` 36.0 ps at SS against 47.15 ps over 254 port registers (RL2: 53.3 ps) | `signoff` RL8 (`clocks`, `electrical`) |
+| top LVS, equivalence, crossings, routing, DRC | clean | pass | `signoff` RL8 |
+| flat timing across the hierarchy | met | met in both modes at SS and FF: setup +9.0 ps (func, SS), hold +1.3 ps (FF, inside an engine), +7.9 ps at the engines' pins; shift setup +1,022 ps (SS) | `make flat-timing` RL8 on RL8's sign-off netlists and SPEF |
 | slice time | `slice_ns * lanes / 2 <= 124,000` | 123,247 ns at 2 lanes | `signoff` A0 (`bench`) |
 | ready rule | ready falls at most 4 cycles after the last beat with a free slot | the bench judges the rule at every stall of every volume: 277 stalls in 10 volumes, none failed; `make ready-rule-bad` fails on ready four cycles late | bench of bd68e39 (`make bench`) |
 | engine outline | 1.4:1 at 52% | 151.362 x 211.95 um (1.40:1), derived from the netlist; 52.1% once placed, 54.3% after the tree, repair and routing (without fill), against 52% within a point and at most 57% | `check_floorplan.py` on O1's 3_place and O2e2's 6_final |
@@ -93,7 +95,7 @@ again on the new ones. `runs/README.rst` gives each run's commit.
 | four-state reset | no control output unknown after reset | passes (and fails on its broken-reset input) | `make xcheck`, `make xcheck-bad` |
 | RTL coverage | 90% lines and branches | 99.7% lines, 99.2% branches (engine's run of the top's bench); 99.4% lines, 99.0% branches at the top | `signoff` W1 (`coverage`) |
 | mutants | 85% of 30, 70% of 20 in control | engine 90% and 95% in control; top 86.7% and 100% in control | `signoff` W1 |
-| power | (recorded) | engine 78.1 mW in the workload; top 351.0 mW with its four engines | `signoff` RL7 (`power`) |
+| power | (recorded) | engine 78.1 mW in the workload; top 351.0 mW with its four engines | `signoff` RL8 (`power`) |
 | engine size | `files.synth` at most 1.5 x 160,000 logic cells | 76,438 logic cells (79,142 synthesized) | `signoff` A0 (`size`) |
 
 The engine's planned size is about 80,000 cells at two lanes, and its cell
@@ -138,22 +140,10 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
-- No single `make signoff` has passed every line at one commit. RL7
-  (`runs/signoff_all.rst`) started at 434fd10 from an empty build folder
-  and signed off both engines with `--record` and `--release`; its top
-  stopped in the ECO stage on one `Recheck` marker that the router's
-  three incremental passes left on a changed net. The stage now attempts
-  such a route again with the router's passes 0 to 4 (ccbd48a), and the
-  top was carried on at ccbd48a in the same folder, with the rest of the
-  run's lines repeated by a script outside the tree; every line has
-  passed on RL7's layouts, B1's top's release run after a second start.
-  The row
-  `targets:one_release_run` in `signoff/pending` stands until one
-  `make signoff` passes every line.
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
   chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
-  top's own chain adds more: flat timing leaves +1,024 ps of the 10 ns
-  shift period at SS (RL7). The budget is met; a balanced scan enable tree was
+  top's own chain adds more: flat timing leaves +1,022 ps of the 10 ns
+  shift period at SS (RL8). The budget is met; a balanced scan enable tree was
   not built.
 - The engine's clock tree is balanced by branch after the tree builder
   (`flow/clock_balance.tcl`), the SRAMs are clocked ahead of their
@@ -189,7 +179,7 @@ of their own (`targets:...`).
   routed again. On W2e's engine (CR6), FT1's top (QT1) and RL2's engine
   the window check ends clean and every layer through M1 is equal; on
   RL2's top the held route left a short against a held clock wire, which
-  the recipe cannot route again (`runs/signoff_all.rst`, RL2). RL7 made
+  the recipe cannot route again (`runs/signoff_all.rst`, RL2). RL8 made
   both B1 levels on its A0 and `make handoff-b1` wrote their views.
 - Design review row R14 (the clamp outside the window) is run by B1's
   bench, which passed on B1's layouts in CR6f and QT1s (`bench`,
