@@ -140,6 +140,16 @@ Each miss of a `signoff` check stands in `signoff/pending` with its figure
 and cause; the project's own targets that are not met stand there under keys
 of their own (`targets:...`).
 
+- The top's flow does not repeat exactly from one run to the next. RL7's
+  and RL8's tops have the same placement byte for byte; in the clock tree
+  stage, whose inputs were the same files at 8 threads in both, the
+  detailed placement mirrored 5,127 cells in RL8 and 5,133 in RL7, and
+  the routes differ from there. RL7's ECO stage needed the retry with the
+  router's passes 0 to 4 and a second hold pass; RL8's routed in its
+  first attempt and needed one pass. The cause of the difference in the
+  mirroring was not found.
+- Hold margins are thin: +1.3 ps inside the engine (its sign-off and flat
+  timing, FF) and +4.8 ps at the top (FF, RL8).
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
   chain of about 40 buffers that the flow's repair laid (1.9 ns), and the
   top's own chain adds more: flat timing leaves +1,022 ps of the 10 ns
