@@ -267,3 +267,10 @@ CI on 699f869
 of 699f869 (records and documents only since ccbd48a: RL7's B1 top
 release run), while RL8's engine flow ran at 8 threads beside it: ``14
 passed, 0 failed``, wall time 701 s.
+
+CI on 65a5005
+-------------
+
+``bash .ci/run`` with an empty HOME on a clean clone of 65a5005 (RL8's
+records, ``signoff/pending`` with no row), with nothing running beside
+it: ``14 passed, 0 failed``, wall time 567 s.
