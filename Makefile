@@ -283,6 +283,31 @@ held-core-reset-bad:
 	done; \
 	echo "held-core-reset-bad: the bench rejects the slave in all $$1 held accesses and in the power-on access of each kind"
 
+# The rows of geo_bad that start inside the window but span more blocks than
+# it holds must fail zoom_resets on a coordinate generator whose row extent
+# keeps a stale maximum (tb/row_extent_bad.patch on a copy of rtl/: the
+# update condition of ext_max inverted), at the top and in the engine's
+# bench, and every error must be the watchdog, a row of plane 1 in the
+# volumes of geo_bad, or STATUS after the rows of bad_a.
+.PHONY: row-extent-bad
+ROW_EXTENT_DIR ?= $(BUILD_ROOT)/row_extent_bad
+
+row-extent-bad:
+	@for level in design designs/slice_engine; do \
+	  name=$$(basename $$level); dir=$(ROW_EXTENT_DIR)/$$name; rm -f $$dir/*.log; \
+	  BENCH_BUILD=$$dir BENCH_PATCH=tb/row_extent_bad.patch BENCH_RUNS="+test=zoom_resets +seed=1" \
+	    tb/run_bench.sh $$level.json >/dev/null 2>&1; \
+	  log=$$dir/test_zoom_resets,seed_1.log; \
+	  [ -f $$log ] || { echo "row-extent-bad: the bad input did not run on $$name"; exit 1; }; \
+	  grep -q "^BENCH FAIL" $$log || { echo "row-extent-bad: zoom_resets passed on $$name with the stale row extent"; exit 1; }; \
+	  errors=$$(grep -E "^ERROR|^%Error|Assertion failed" $$log); \
+	  [ -n "$$errors" ] || { echo "row-extent-bad: zoom_resets failed on $$name without an error line"; exit 1; }; \
+	  other=$$(echo "$$errors" | grep -vE "^ERROR at [0-9.]* us: (watchdog: no beat or register access|volume [23] \((bad_a|short_a)\) plane 1 row|after [0-9]+ rows of bad_a: STATUS)"); \
+	  if [ -n "$$other" ]; then echo "row-extent-bad: the bad input failed on $$name for another reason too:"; echo "$$other"; exit 1; fi; \
+	  echo "row-extent-bad: $$name: $$(echo "$$errors" | head -n 1)"; \
+	done; \
+	echo "row-extent-bad: zoom_resets fails at both levels on the stale row extent"
+
 # the floorplan, scan and spare check on each level's final database
 .PHONY: check-floorplan-final check-floorplan-top-final signoff
 check-floorplan-final: $(BUILD_ROOT)/$(ENGINE)/6_final.odb

@@ -90,7 +90,9 @@ First review
      - serious
      - A row outside the window is rendered blank and sets
        ``STATUS.ROW_WINDOW``.
-     - ``zoom_resets`` (``geo_bad`` after the core reset)
+     - ``zoom_resets`` (``geo_bad`` after the core reset: rows of plane 2
+       that start below the blocks held, and rows of plane 1 wider than the
+       window); ``make row-extent-bad``
    * - R9
      - In a core reset alone, ready stayed high in the edge after the reset
        asserted, and after the release the fabric's mid-volume beat was taken

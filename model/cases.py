@@ -25,6 +25,11 @@ VOLUME_SEEDS = {"vol_a": 0x5A17, "vol_b": 0x0B0E}
 BAD_ENTRY = (2, 1, 8)
 BAD_RANGE_START = -480
 
+# a range step that crosses 24 samples over the row, so that the rows around
+# this anchor are wider than the window while they start above the last base
+WIDE_ENTRY = (1, 2, 2)
+WIDE_RANGE_SPAN = 24
+
 
 # geometry
 
@@ -120,6 +125,9 @@ def geometries():
     address = entry_address(*BAD_ENTRY)
     beam_start, beam_step, _, range_step = decode_entry(bad[address])
     bad[address] = encode_entry(beam_start, beam_step, BAD_RANGE_START * 64, range_step)
+    address = entry_address(*WIDE_ENTRY)
+    beam_start, beam_step, range_start, _ = decode_entry(bad[address])
+    bad[address] = encode_entry(beam_start, beam_step, range_start, round(WIDE_RANGE_SPAN * 16384 / 255))
     tables["geo_bad"] = bad
     return tables
 

@@ -111,6 +111,17 @@ def check_geometry(tables, renders):
             first, after = min(invalid), max(invalid) + 1
             require(renders["tilt_a"][2].hi_pix[first][1] >= 0 and render.hi_pix[after][1] >= 0,
                     f"bad_a plane 2 rows {first} and {after} start with a blank slot")
+        elif plane == 1:
+            # rows that start at or above the last base but span more blocks than the window holds
+            require(len(invalid) >= 10 and max(invalid) < 113, f"bad_a plane 1 blank rows {invalid}")
+            base = 0
+            for row in range(ROWS):
+                lo, hi = render.extent[row]
+                if render.valid[row]:
+                    base = lo
+                else:
+                    require(lo >= base and hi > lo + 3,
+                            f"bad_a plane 1 row {row} spans blocks {lo} to {hi} with the base at {base}")
         else:
             require(not invalid, f"bad_a plane {plane} blank rows {invalid}")
 
@@ -146,7 +157,7 @@ def check_expect(expect):
     require(all(errors > 0 for errors in [int(line, 16) for line in expect["short_a"][1026:1030]]),
             "short_a has a plane without missing blocks")
     bad = [int(line, 16) for line in expect["bad_a"][1026:1030]]
-    require(bad[2] > 0 and bad[0] == bad[1] == bad[3] == 0, f"bad_a error rows {bad}")
+    require(bad[1] > 0 and bad[2] > 0 and bad[0] == bad[3] == 0, f"bad_a error rows {bad}")
 
 
 # files

@@ -245,6 +245,9 @@ RL8    top          GDS, ECO one      +20.4     0.0       +4.8      --       26 
 RL8s   top          signoff (RL8)     +20.4     0.0       +4.8      --       0     2,623.5      f772deb
 RL8    top B1       GDS, metal ECO    --        --        --        --       0     --           f772deb
 RL8s   top B1       signoff (RL8)     +20.3     0.0       +4.8      --       0     2,623.5      f772deb
+RX1    top          bench on a fault  --        --        --        --       --    --           532f0c7
+RX2    top, engine  bench on a fault  --        --        --        --       --    --           after 532f0c7
+RX3    top, engine  bench on a fault  --        --        --        --       --    --           after 532f0c7
 ====== ============ ================= ========= ========= ========= ======== ===== ============ ==================
 
 EA1's DRC column counts the router's markers among kept nets alone after
@@ -327,6 +330,9 @@ Records
 * ``signoff.csv``: the figures of the last whole sign-off run of each level
   (W1's engine and top), written by ``scripts/signoff_figures.py`` from
   their ``report.json``.
+* ``row_extent.rst``: RX1 to RX3, the bench on a coordinate generator whose
+  row extent keeps a stale maximum, before and after ``geo_bad`` gained rows
+  wider than the window, and ``make row-extent-bad``.
 * ``ci.rst``: the time of the continuous integration run, before and after
   its steps ran side by side.
 * ``signoff_all.rst``: W1, one ``make signoff`` from an empty build folder:

@@ -11,7 +11,8 @@ started=$SECONDS
 
 # every step in the order of the summary
 steps=(model_selftest vectors_current floorplan_check_fails_on_bad_input
-  held_reset_fails_on_bad_input held_core_reset_fails_on_bad_input power_on_states signoff_b1_fails_without_a0 synth_top early_top function_top function_engine
+  held_reset_fails_on_bad_input held_core_reset_fails_on_bad_input power_on_states row_extent_fails_on_bad_input
+  signoff_b1_fails_without_a0 synth_top early_top function_top function_engine
   engine_place early_engine floorplan_targets)
 
 # threads of the lanes below, 15 in all for the CI machine (1 for the short
@@ -74,6 +75,7 @@ done
   step held_reset_fails_on_bad_input make -s held-reset-bad
   step held_core_reset_fails_on_bad_input make -s held-core-reset-bad
   step power_on_states make -s power-on-states
+  step row_extent_fails_on_bad_input make -s row-extent-bad
   step signoff_b1_fails_without_a0 make -s signoff-b1-bad
 ) &
 

@@ -26,7 +26,13 @@ commit (the APB slave of 05481c1) and passed every one of its 24 lines:
 all four configurations give `SIGNOFF PASS` with `--record` (both engines
 28 checks, both tops 29) and with `--release` (29 and 30), and the
 project's own checks pass on the same layouts. The design is signed off.
-The commits after f772deb change records, documents and pictures only.
+The commits after f772deb change records, documents and pictures, and
+the bench's vectors and checks: `geo_bad` has rows wider than the window
+in plane 1, and `make row-extent-bad` runs the bench on a row extent that
+keeps a stale maximum (`runs/row_extent.rst`). The RTL, the flow and the
+layouts are RL8's. On the new vectors the bench passes at both levels
+and in B1's tree (RX2), and CI runs the function checks of both levels;
+sign-off's gate simulation (`gatesim`) has not run on them.
 `signoff/pending` holds no row.
 
 | level | run | verdict | figures |
@@ -233,6 +239,7 @@ ImageMagick's `convert` serves `make pictures` alone. Only
 | `make ready-rule-bad` | the bench on a copy of the RTL whose ready reaches the port four cycles late, which must fail on the ready rule alone |
 | `make held-reset-bad` | the bench on a copy of the RTL whose APB slave requests an access held across `apb_rst_n` again after the release, which must fail on every held `GEOM_DATA_HI` write and `STATUS` clear and on the rows of tilt_a that read an entry stored twice |
 | `make held-core-reset-bad` | the bench on a copy of the RTL whose APB slave keeps a held transfer through a core reset and from its power-on state, which must fail on every access of `held_core_resets` and on the power-on access of each kind from all ones |
+| `make row-extent-bad` | the bench's `zoom_resets` run at the top and in the engine's bench on a copy of the RTL whose coordinate generator keeps a stale row maximum (`tb/row_extent_bad.patch`), which must fail, through the watchdog or on plane 1's rows of `geo_bad` that are wider than the window |
 | `make power-on-states` | the bench's `power_on_held` runs (an access driven from before the first `apb_clk` edge of power-on) built with `--x-initial unique`, from all ones and from four random starts, as gate simulation starts |
 | `make b1-tree`, `b1-bench`, `b1-bench-bad`, `b1-gates`, `b1-gates-bad`, `xor`, `xor-self`, `xor-bad` | revision B1: the patched copy, its bench and bad inputs, the gates each change adds, and the layer XOR through M1 |
 | `make b1-engine`, `b1-top`, `b1-map-bad` | revision B1's layout of each level from A0's final database (the clamp and the flag mapped onto spare gates, the touched nets routed again by the held route; `B1_TRIM`, `B1_CORNER_REPAIR`, `B1_DROUTE_END_ITER`, `B1_REPAIR_ROUNDS`, `B1_ACCEPT_MARKERS` in `eco/b1.mk`), and the mapper's failure on a gate limit of 10 |
@@ -250,8 +257,8 @@ The views of a level are in `build/LEVEL/`: `6_final.gds`, `6_final.lef`,
 check, `signoff --only lock,design,bench,coverage,mutants` at both levels, the
 engine through global placement with its landing checks, `signoff --early` at
 both levels, the floorplan check with its bad-input case, `make
-held-reset-bad`, `make held-core-reset-bad`, `make power-on-states` and
-`make signoff-b1-bad`. Steps that do
+held-reset-bad`, `make held-core-reset-bad`, `make power-on-states`, `make
+row-extent-bad` and `make signoff-b1-bad`. Steps that do
 not depend on each other run side by side with fixed thread counts that add
 up to 15 cores (`runs/ci.rst`). Each step keeps its log in `build/ci/`, and
 the run ends with a line `N passed, M failed`.
