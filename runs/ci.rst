@@ -274,3 +274,14 @@ CI on 65a5005
 ``bash .ci/run`` with an empty HOME on a clean clone of 65a5005 (RL8's
 records, ``signoff/pending`` with no row), with nothing running beside
 it: ``14 passed, 0 failed``, wall time 567 s.
+
+CI on a1b36ee
+-------------
+
+``bash .ci/run`` with an empty HOME on a clean clone of a1b36ee (``geo_bad``
+with plane 1's rows wider than the window, and the new step
+``row_extent_fails_on_bad_input``), while RL9's engine flow ran at 8
+threads beside it: ``15 passed, 0 failed``, wall time 570 s.
+``row_extent_fails_on_bad_input`` took 134 s; ``function_top`` (563 s) and
+``function_engine`` (387 s) passed on the new vectors, the top's mutant
+draws at 86.7% and 100% in control.
