@@ -15,10 +15,11 @@ the floorplan, clocking and power grid are derived in *Implementation plan*.
 Status
 ------
 
-The layouts of the current RTL (the APB slave of 05481c1) come from RL8
-(``runs/signoff_all.rst``): one ``make signoff`` at f772deb from an empty
-build folder, which passed every line. Both engines and both tops pass
-sign-off in their record runs and in their release runs.
+The layouts of the current RTL (the APB slave of 05481c1) come from RL9
+(``runs/signoff_all.rst``): one ``make signoff`` at a1b36ee from an empty
+build folder, which passed every line, with every sign-off figure equal
+to RL8's at f772deb. Both engines and both tops pass sign-off in their
+record runs and in their release runs.
 A0's top has setup +20.4 ps, hold +4.8 ps and port skew 36.0 ps against
 47.15 ps at SS; B1's top setup +20.3 ps and hold +4.8 ps, every layer
 through M1 equal to A0's at both levels. Flat timing across the

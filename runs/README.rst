@@ -245,6 +245,17 @@ RL8    top          GDS, ECO one      +20.4     0.0       +4.8      --       26 
 RL8s   top          signoff (RL8)     +20.4     0.0       +4.8      --       0     2,623.5      f772deb
 RL8    top B1       GDS, metal ECO    --        --        --        --       0     --           f772deb
 RL8s   top B1       signoff (RL8)     +20.3     0.0       +4.8      --       0     2,623.5      f772deb
+RL9    engine       GDS (make         +9.0      0.0       +1.3      --       0     --           a1b36ee
+                    signoff, empty
+                    folder)
+RL9s   engine       signoff (RL9)     +9.0      0.0       +1.3      --       0     11,287.6     a1b36ee
+RL9    engine B1    GDS, metal ECO    --        --        --        --       0     --           a1b36ee
+RL9s   engine B1    signoff (RL9)     +9.0      0.0       +1.3      --       0     --           a1b36ee
+RL9    top          GDS, ECO one      +20.4     0.0       +4.8      --       26    --           a1b36ee
+                    pass
+RL9s   top          signoff (RL9)     +20.4     0.0       +4.8      --       0     2,623.5      a1b36ee
+RL9    top B1       GDS, metal ECO    --        --        --        --       0     --           a1b36ee
+RL9s   top B1       signoff (RL9)     +20.3     0.0       +4.8      --       0     2,623.5      a1b36ee
 RX1    top          bench on a fault  --        --        --        --       --    --           532f0c7
 RX2    top, engine  bench on a fault  --        --        --        --       --    --           after 532f0c7
 RX3    top, engine  bench on a fault  --        --        --        --       --    --           after 532f0c7
@@ -347,7 +358,9 @@ Records
   on copies of RL2's build (A0's top from its placement, B1's top), named
   PT1 and PT2 in the messages of 805c773 and 3a8089c; RL3, the release
   run at 3a8089c; and LB1, B1's top with the landing fix on a copy of
-  RL3's build.
+  RL3's build. It also holds RL4 to RL9, the later ``make signoff`` runs
+  (RL5 ``make signoff-b1``); RL8 at f772deb and RL9 at a1b36ee passed
+  every line from an empty build folder.
 * ``clock_balance.rst``: K1 to K4, the engine's clock branches brought to
   the free registers' mean with the SRAM clocks on, and the interpolator's
   operand nets split by their loads, through global routing on W1's

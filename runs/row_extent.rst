@@ -57,5 +57,5 @@ or ``STATUS`` after the rows of ``bad_a``. On the new vectors it passed
 a copy, it failed as it should: ``row-extent-bad: zoom_resets passed on
 design with the stale row extent``.
 
-Not run here: sign-off's ``gatesim`` on the new vectors, which needs the
-layouts of both levels (``make signoff``).
+Sign-off's ``bench`` and ``gatesim`` ran on the new vectors in RL9, one
+``make signoff`` at a1b36ee (``runs/signoff_all.rst``).

@@ -20,19 +20,18 @@ The engine's own picture from the same run is
 `doc/images/slice_engine_final.png`, and
 `doc/images/slice_compounder_b1_final.png` is B1's top of RL8.
 
-Status. RL8, one `make signoff` at f772deb from an empty build folder
+Status. RL9, one `make signoff` at a1b36ee from an empty build folder
 (`runs/signoff_all.rst`), laid out both revisions from the RTL at this
 commit (the APB slave of 05481c1) and passed every one of its 24 lines:
 all four configurations give `SIGNOFF PASS` with `--record` (both engines
 28 checks, both tops 29) and with `--release` (29 and 30), and the
 project's own checks pass on the same layouts. The design is signed off.
-The commits after f772deb change records, documents and pictures, and
-the bench's vectors and checks: `geo_bad` has rows wider than the window
-in plane 1, and `make row-extent-bad` runs the bench on a row extent that
-keeps a stale maximum (`runs/row_extent.rst`). The RTL, the flow and the
-layouts are RL8's. On the new vectors the bench passes at both levels
-and in B1's tree (RX2), and CI runs the function checks of both levels;
-sign-off's gate simulation (`gatesim`) has not run on them.
+a1b36ee gave `geo_bad` rows wider than the window in plane 1 and added
+`make row-extent-bad` (`runs/row_extent.rst`); RL9's sign-off ran the
+bench with those vectors on the RTL and on the netlists of all four
+configurations (`bench`, `gatesim`). Every sign-off figure of RL9 equals
+RL8's (f772deb, the same RTL and flow), so the table below, which names
+RL8, holds for RL9 too. The commits after a1b36ee change records only.
 `signoff/pending` holds no row.
 
 | level | run | verdict | figures |
@@ -149,11 +148,13 @@ of their own (`targets:...`).
 - The top's flow does not repeat exactly from one run to the next. RL7's
   and RL8's tops have the same placement byte for byte; in the clock tree
   stage, whose inputs were the same files at 8 threads in both, the
-  detailed placement mirrored 5,127 cells in RL8 and 5,133 in RL7, and
-  the routes differ from there. RL7's ECO stage needed the retry with the
-  router's passes 0 to 4 and a second hold pass; RL8's routed in its
-  first attempt and needed one pass. The cause of the difference in the
-  mirroring was not found.
+  detailed placement mirrored 5,127 cells in RL8, 5,133 in RL7 and
+  5,131 in RL9, and the routes differ from there (166,147 vias in RL8,
+  166,401 in RL7 and RL9). RL7's ECO stage needed the retry with the
+  router's passes 0 to 4 and a second hold pass; RL8's and RL9's routed
+  in their first attempt and needed one pass, and their sign-off figures
+  are equal. The cause of the difference in the mirroring was not
+  found.
 - Hold margins are thin: +1.3 ps inside the engine (its sign-off and flat
   timing, FF) and +4.8 ps at the top (FF, RL8).
 - In shift, `scan_en` now reaches its 8,631 SE pins in an engine through a
