@@ -285,3 +285,10 @@ threads beside it: ``15 passed, 0 failed``, wall time 570 s.
 ``row_extent_fails_on_bad_input`` took 134 s; ``function_top`` (563 s) and
 ``function_engine`` (387 s) passed on the new vectors, the top's mutant
 draws at 86.7% and 100% in control.
+
+CI on 7966138
+-------------
+
+``bash .ci/run`` with an empty HOME on a clean clone of 7966138 (records
+only since a1b36ee: RL9), with nothing running beside it: ``15 passed, 0
+failed``, wall time 553 s.
